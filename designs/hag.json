@@ -1,0 +1,87 @@
+{
+  "top": "hag",
+  "files": [
+    "rtl/hag_pkg.sv",
+    "rtl/hag_clock_gate.sv",
+    "rtl/hag_skid.sv",
+    "rtl/hag_sram_2p_512x32.sv",
+    "rtl/hag_sram_1p_256x64.sv",
+    "rtl/hag_channel.sv",
+    "rtl/hag_part_merge.sv",
+    "rtl/hag_hit_fifo.sv",
+    "rtl/hag_part_regs.sv",
+    "rtl/hag_part.sv",
+    "rtl/hag_reset_sync.sv",
+    "rtl/hag_time_pipe.sv",
+    "rtl/hag_fork.sv",
+    "rtl/hag_merge4.sv",
+    "rtl/hag_coinc.sv",
+    "rtl/hag_dirsum.sv",
+    "rtl/hag_packer.sv",
+    "rtl/hag_throttle.sv",
+    "rtl/hag_readout.sv",
+    "rtl/hag_store.sv",
+    "rtl/hag_regfile.sv",
+    "rtl/hag_axi_slave.sv",
+    "rtl/hag.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_i",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    },
+    {
+      "port": "clk_axi_i",
+      "period_ns": 16.0,
+      "target_ns": 16.0
+    }
+  ],
+  "reset": {
+    "port": "rst_ni",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_axi_ni",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "hag_tb",
+    "files": [
+      "tb/hag_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=smoke"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/hag_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/hag/config.mk",
+    "sdc": [
+      "constraints/hag_func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

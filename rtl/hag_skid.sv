@@ -1,0 +1,57 @@
+// Two-entry buffer that registers both the data and the ready of a stream.
+module hag_skid #(
+  parameter int WIDTH = 64
+) (
+  input  logic             clk_i,
+  input  logic             rst_ni,
+  input  logic             in_valid_i,
+  input  logic [WIDTH-1:0] in_data_i,
+  output logic             in_ready_o,
+  output logic             out_valid_o,
+  output logic [WIDTH-1:0] out_data_o,
+  input  logic             out_ready_i
+);
+
+  logic             spare_valid;
+  logic [WIDTH-1:0] spare_data;
+
+  // OUTPUT STAGE
+  always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      out_valid_o <= 1'b0;
+      out_data_o <= '0;
+    end else if (!out_valid_o || out_ready_i) begin
+      if (spare_valid) begin
+        out_valid_o <= 1'b1;
+        out_data_o <= spare_data;
+      end else begin
+        out_valid_o <= in_valid_i && in_ready_o;
+        out_data_o <= in_data_i;
+      end
+    end
+  end
+
+  // SPARE ENTRY
+  // It catches the word accepted in the cycle in which the output stalls,
+  // because the ready seen upstream is one cycle old.
+  always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      spare_valid <= 1'b0;
+      spare_data <= '0;
+    end else if (!out_valid_o || out_ready_i) begin
+      spare_valid <= 1'b0;
+    end else if (in_valid_i && in_ready_o) begin
+      spare_valid <= 1'b1;
+      spare_data <= in_data_i;
+    end
+  end
+
+  always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      in_ready_o <= 1'b0;
+    end else begin
+      in_ready_o <= !spare_valid && !(out_valid_o && !out_ready_i && in_valid_i && in_ready_o);
+    end
+  end
+
+endmodule
