@@ -190,7 +190,8 @@ for sample ``n``. After the sample, unless the sample is frozen,
 
 where ``s`` is the channel's ``BASELINE.shift`` (0 to 7) and the subtraction
 is 17-bit signed. A sample is frozen when the channel is enabled and the
-discriminator is in (or enters) a pulse with it. The accumulator resets to 0
+sample starts a pulse or adds one to its time over threshold. The sample that
+closes a pulse is not frozen. The accumulator resets to 0
 and keeps tracking while the channel is disabled, so an enabled channel starts
 with a settled pedestal. With ``s = 4`` a step of the pedestal settles to one
 count in about 100 samples.
@@ -202,18 +203,19 @@ The baseline-subtracted sample is ``d[n] = x[n] - b[n]`` (11-bit signed). It
 is over threshold when ``d[n] > thr + off``. The discriminator has three
 states:
 
-- IDLE: a sample over threshold starts a pulse, provided at least ``TAPS``
-  samples have passed since the previous pulse's crossing. That sample is the
+- IDLE: a sample over threshold starts a pulse, provided its index is at
+  least ``n0 + TAPS`` for the previous crossing ``n0``. That sample is the
   crossing sample, and the time over threshold counts from 1.
 - PULSE: each further sample over threshold adds one. The first sample at or
-  below threshold closes the record with its count and returns to IDLE. When
-  the count reaches 255 and the sample is still over threshold, the record is
-  closed with the saturated flag and the state goes to REARM.
+  below threshold closes the record with its count and returns to IDLE. A
+  sample still over threshold when the count is already 255 closes the record
+  with the saturated flag and a count of 255, and the state goes to REARM. A
+  pulse of exactly 255 samples is therefore not flagged.
 - REARM: the restorer tracks again, and the state returns to IDLE at the first
   sample at or below threshold.
 
-The dead time of ``TAPS`` samples keeps one record at most under construction
-in a channel. A pedestal step larger than the threshold therefore ends as one
+The dead time of ``TAPS`` samples bounds the records under construction in a
+channel to two, of which only the older can be waiting for its charge. A pedestal step larger than the threshold therefore ends as one
 saturated record, after which the restorer follows the new pedestal and the
 channel re-arms.
 
@@ -244,8 +246,9 @@ Disabling a channel clears its discriminator state, its record under
 construction and its output register in the next cycle. Its clock gate stays
 open until that state is clear, and the channel then stops contributing to the
 partition's time frontier. After an enable, no pulse can start until
-``TAPS`` plus the integrator's pipeline depth samples have been taken with the
-channel enabled, so that the delay line holds only such samples.
+``TAPS + INTEG_STAGES`` samples (``INTEG_STAGES`` is 2) have been taken with
+the channel enabled, so that the delay line holds only such samples. A record
+cleared by a disable is not counted in ``CH_DROPS``.
 
 Time frontier
 ~~~~~~~~~~~~~
@@ -267,7 +270,10 @@ the record moves to the FIFO in that cycle. The pick and the pop close in one
 cycle from the channels' registers. A record therefore leaves the merge only
 when no channel can still produce an earlier one, so the FIFO is in time
 order. The partition frontier ``F`` is the earliest ``lb`` over the eight
-lanes. When the FIFO is full the merge stops, and new records are lost at the
+lanes. Note that a pulse of up to 255 samples holds the merge back for its
+whole length, and the other lanes can each keep only one finished record
+meanwhile. Their further records in that time are lost and counted in
+``CH_DROPS``. When the FIFO is full the merge stops, and new records are lost at the
 channels' output registers.
 
 Hit FIFO
@@ -330,7 +336,9 @@ cycle.
 Fork
 ~~~~
 
-Each partition's stream is registered at the top and forked. The store writer
+Each partition's stream is registered at the top and forked. The partitions
+are one hardened block, so their records leave with bits [31:30] of the
+channel field at zero, and the fork sets them to the partition number. The store writer
 of that partition takes every record, unless the partition's raw ring is
 disabled. The merge takes a copy into a queue of two records for that
 partition. A record is accepted from the partition when the writer queue has
@@ -356,7 +364,9 @@ watermark. The watermark is delayed by exactly the latency of a record from
 the partition pins to the merge head, so that it never overtakes the record
 it covers. The merge emits the earliest head that is a record (the lower
 partition on a tie) when it is not later than every other head. The frontier
-is the earliest head.
+is the earliest head. A watermark bounds records from below but does not
+exclude a later record of equal time, so records of equal time from
+different partitions may leave in either order.
 
 A slice strobe's time goes into a queue of four. A SLICE item is emitted once
 the frontier is not earlier than the slice time, ahead of any record with a
@@ -373,7 +383,9 @@ products and a valid bit. For each HIT on PMT ``i`` it compares the hit's time
 ``t`` with every entry ``j`` whose bit is set in the neighbour mask of ``i``
 (``NEIGHBOUR[i]``; bit ``i`` itself is ignored). Entry ``j`` matches when it is
 valid and ``t - t_j`` is at most ``COINC_WINDOW``. In the same cycle entry
-``i`` is written with the hit. Compare and update take one cycle, so a hit
+``i`` is written with the hit. The difference is taken unsigned modulo
+2\ :sup:`32`. Entries do not expire, so an entry older than 2\ :sup:`32`
+cycles (34 s) can match again. Compare and update take one cycle, so a hit
 sees a hit of the previous cycle. The neighbour row and the products are
 formed in the stages before. The products of entry ``i`` are
 ``(W[i].d * q) >>> 8`` for the three directions ``d`` of ``DIR_WEIGHT[i]``.
@@ -395,14 +407,17 @@ Packer
 ``hag_packer`` writes words into the packed ring in this order for each item:
 
 - HIT: a FULL_TIME word first if there is no time base since reset, if the
-  difference does not fit in 28 bits, or if 63 words have been written since
-  the last FULL_TIME or SLICE word; then the HIT word; then COINC_A and
-  COINC_B for a coincidence.
+  difference (unsigned) does not fit in 28 bits, or if 63 words or more of
+  any type have been written since the last FULL_TIME or SLICE word; then the
+  HIT word; then COINC_A and COINC_B for a coincidence.
 - SLICE: the SLICE word.
 - GAP: the GAP word.
 
-The 48-bit time of a FULL_TIME word is rebuilt from the stamp and the current
-time. A word waits while the packer's store port is full, and the packer's
+A time-base word is therefore never more than 66 words behind a HIT word,
+unless GAP words follow each other. The 48-bit time of a FULL_TIME word is
+rebuilt from the stamp and the current time. With ``CTRL.merge_en`` low no
+hits reach the packer, but slice strobes still do, so the packed ring then
+holds SLICE words alone. A word waits while the packer's store port is full, and the packer's
 ready then holds the merged path. A pending item opens the packer's clock
 gate.
 
@@ -437,9 +452,13 @@ written.
 A writer never waits for ring space. A full ring overwrites its oldest word,
 and a ring that is disabled in ``CTRL.ring_en`` takes no writes. To keep a
 read in flight from meeting a write to the same slot, the readout keeps
-``RING_MARGIN`` (64) slots between the words that it still has to read and the
-writer's next accepted word: when a ring holds more than 1984 (raw 448) unread
-words, the readout skips the oldest ones and counts them as overwritten.
+``RING_MARGIN`` (64) slots between each word that it reads and the ring's
+visible write pointer: when a ring holds more than 1984 (raw 448) unread
+words, the readout skips the oldest ones and counts them as overwritten. It
+checks every word against the margin before its read, including words that a
+burst header has already announced. The Murphi store model shows that two
+slots plus one for each cycle by which the readout's copy of the pointer
+lags the bank write are enough, so 64 leaves a wide margin.
 
 Port statistics
 ~~~~~~~~~~~~~~~
@@ -466,11 +485,17 @@ was sampled high, into a skid buffer of eight words that is deeper than the
 read pipeline. A word of a burst whose slot has fallen under the margin before
 its read is sent as the filler ``0xFFFF_FFFF_FFFF_FFFF`` and counted as
 overwritten. After the packed ring has lost words, the readout replaces
-packed words by fillers up to the next FULL_TIME or SLICE word, since their
-time differences have lost their base.
+packed words of every type by fillers up to the next FULL_TIME or SLICE word,
+since their time differences have lost their base. These fillers stand for
+words that were read, so they are not counted as lost.
 
-The readout issues no read to the bank that the packer's next write will use,
-and waits one cycle instead, so that the packer never loses a bank cycle.
+The readout issues no read to a bank on which the packer will have a queue
+head in the next cycle, and waits one cycle instead, so that the packer never
+loses a bank cycle. That bank is the one after the current head's bank when
+the packer holds a head, else the bank of its next address, and the rule
+applies only when the packer will in fact have a head: it holds two words, or
+holds one and is offered another, or holds none and is offered one. Applied
+to an idle packer the rule would stall the readout for good on that bank.
 
 The read pipeline is:
 

@@ -2,7 +2,7 @@
 package hag_pkg;
 
   // SIZING
-  parameter int TAPS = 6;               // integrator taps per channel, 2 to 8
+  parameter int TAPS = 2;               // integrator taps per channel, 2 to 8
 
   // GEOMETRY
   parameter int NUM_PART = 4;
@@ -51,7 +51,7 @@ package hag_pkg;
   parameter logic [3:0] PK_COINC_B = 4'h5;
   parameter logic [3:0] PK_GAP = 4'h6;
   parameter int DELTA_W = 28;
-  parameter int TIME_BASE_EVERY = 64;   // words between time-base words, at most
+  parameter int TIME_BASE_EVERY = 64;   // a HIT after 63 words without a time base gets a FULL_TIME word
 
   // HIT STORE
   parameter int BANKS = 16;
@@ -70,6 +70,7 @@ package hag_pkg;
   // PIPELINE ALIGNMENT
   parameter int TOP_TIME_STAGES = 2;    // top registers from time_i to a partition's time_i pin
   parameter int TOP_ADC_STAGES = 0;     // adc_i reaches the partition pins through buffers only
+  parameter int INTEG_STAGES = 2;       // product and sum stages behind a channel's delay line
 
   // REGISTER BUS TO PARTITIONS
   parameter int CFG_ADDR_W = 8;
