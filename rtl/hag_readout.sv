@@ -1,0 +1,427 @@
+// Readout engine that drains the store rings in bursts.
+module hag_readout
+  import hag_pkg::*;
+(
+  input  logic             clk_i,
+  input  logic             rst_ni,
+  input  logic             test_en_i,
+
+  input  logic [4:0]       ring_en_i,
+  input  logic [3:0][9:0]  raw_wptr_i,      // visible write pointers, with wrap bit
+  input  logic [11:0]      pk_wptr_i,
+  input  logic             pk_next_valid_i, // the packer writes in the next cycle
+  input  logic [3:0]       pk_next_bank_i,
+
+  output logic             rd_valid_o,      // readout request, E1
+  output logic [11:0]      rd_addr_o,
+  input  logic [63:0]      rd_data_i,       // OR of the group read-data registers, E4
+
+  output logic [63:0]      ro_data_o,
+  output logic             ro_valid_o,
+  input  logic             ro_ready_i,
+
+  output logic             issue_o,         // a read or a header left the engine
+  output logic [4:0][15:0] ring_lost_o,
+  output logic [3:0]       raw_lost_event_o
+);
+
+  localparam int RAW_LIMIT = RAW_RING_WORDS - RING_MARGIN;
+  localparam int PACKED_LIMIT = PACKED_RING_WORDS - RING_MARGIN;
+  localparam int SKID_DEPTH = 8;
+  localparam int HOLD_WORDS = SKID_DEPTH + 1;  // skid buffer and output register
+  localparam int STAGES = 5;                   // E1 to E5
+  localparam logic [63:0] FILLER = '1;
+
+  typedef struct packed {
+    logic valid;
+    logic header;
+    logic filler;
+    logic packed_ring;
+    logic after_loss;  // first packed read after the packed ring lost words
+  } slot_t;
+
+  logic              clk_engine;
+  logic              engine_enable;
+  logic              ready_q;
+
+  logic [4:0][11:0]  unread;
+  logic [4:0]        idle_skip;        // drop without a read of the ring in this cycle
+  logic [4:0][11:0]  idle_ptr_next;
+  logic [4:0]        slot_held;
+  logic [4:0]        read_step;
+  logic [4:0]        skip;
+  logic [4:0][15:0]  lost_since_header;
+  logic              packed_loss_pending;
+
+  logic              burst_active;
+  logic [2:0]        burst_ring;
+  logic [5:0]        burst_left;
+  logic [11:0]       burst_ptr;
+  logic [2:0]        visit;
+  logic [2:0]        header_ring;
+  logic [15:0]       header_lost;
+  logic [5:0]        header_count;
+  logic [3:0]        reserved;
+
+  logic [4:0]        avail;
+  logic              found;
+  logic [2:0]        found_ring;
+  logic [11:0]       found_unread;
+  logic [15:0]       found_lost;
+  logic              found_skip;
+  logic [11:0]       found_ptr;
+  logic [5:0]        found_count;
+  logic [15:0]       header_lost_next;
+  logic [11:0]       burst_resume;
+  logic              may_issue;
+  logic              header_free;
+  logic              slot_read;
+  logic              packer_wait;
+  logic              issue;
+  logic              issue_header;
+  slot_t             slot_new;
+  slot_t [STAGES:1]  slot;
+
+  logic [63:0]       return_data;
+  logic              discard;
+  logic              keep_word;
+  logic [63:0]       word;
+  logic              take;
+  logic              out_load;
+  logic [SKID_DEPTH-1:0][63:0] skid;
+  logic [2:0]        skid_head;
+  logic [2:0]        skid_tail;
+  logic [3:0]        skid_count;
+  logic              skid_push;
+  logic              skid_pop;
+
+  // READY SAMPLE, E0
+  always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= ro_ready_i;
+    end
+  end
+
+  // RING POINTERS
+  // A ring that holds more unread words than its limit drops its oldest word
+  // in the same cycle. The writer lands one word a cycle at most, so the
+  // excess never exceeds one.
+  for (genvar r = 0; r < RINGS; r++) begin : g_ring
+    localparam int W = (r == RINGS - 1) ? 12 : 10;
+    localparam int LIMIT = (r == RINGS - 1) ? PACKED_LIMIT : RAW_LIMIT;
+
+    logic [W-1:0] write_ptr;
+    logic [W-1:0] read_ptr;
+    logic [W-1:0] left;
+    logic         skip_read;
+
+    if (r == RINGS - 1) begin : g_packed
+      assign write_ptr = pk_wptr_i;
+    end else begin : g_raw
+      assign write_ptr = raw_wptr_i[r];
+    end
+
+    // Both outcomes are formed ahead of the late read step, which only selects.
+    assign left = write_ptr - read_ptr;
+    assign idle_skip[r] = left > W'(LIMIT);
+    assign skip_read = left > W'(LIMIT + 1);
+    assign skip[r] = read_step[r] ? skip_read : idle_skip[r];
+    assign unread[r] = 12'(left);
+    assign idle_ptr_next[r] = 12'(read_ptr + W'(idle_skip[r]));
+    assign slot_held[r] = burst_ptr[W-1:0] == read_ptr;
+
+    always_ff @(posedge clk_i or negedge rst_ni) begin
+      if (!rst_ni) begin
+        read_ptr <= '0;
+      end else begin
+        read_ptr <= read_ptr + W'(read_step[r]) + W'(skip[r]);
+      end
+    end
+
+    always_ff @(posedge clk_i or negedge rst_ni) begin
+      if (!rst_ni) begin
+        ring_lost_o[r] <= '0;
+      end else if (skip[r] && ring_lost_o[r] != 16'hFFFF) begin
+        ring_lost_o[r] <= ring_lost_o[r] + 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk_i or negedge rst_ni) begin
+      if (!rst_ni) begin
+        lost_since_header[r] <= '0;
+      end else if (issue_header && found_ring == 3'(r)) begin
+        lost_since_header[r] <= '0;
+      end else if (skip[r] && lost_since_header[r] != 16'hFFFF) begin
+        lost_since_header[r] <= lost_since_header[r] + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      raw_lost_event_o <= '0;
+    end else begin
+      raw_lost_event_o <= skip[RINGS-2:0];
+    end
+  end
+
+  // The first packed read after a loss starts the discard at the return stage.
+  always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      packed_loss_pending <= 1'b0;
+    end else if (skip[RINGS-1]) begin
+      packed_loss_pending <= 1'b1;
+    end else if (issue && slot_read && burst_ring == 3'(RINGS - 1)) begin
+      packed_loss_pending <= 1'b0;
+    end
+  end
+
+  // RING SEARCH
+  for (genvar r = 0; r < RINGS; r++) begin : g_avail
+    assign avail[r] = ring_en_i[r] && unread[r] != '0;
+  end
+
+  always_comb begin
+    found = 1'b0;
+    found_ring = '0;
+    for (int k = 0; k < RINGS; k++) begin
+      for (int r = 0; r < RINGS; r++) begin
+        if (!found && avail[r] && (r >= int'(visit) ? r - int'(visit) : r + RINGS - int'(visit)) == k) begin
+          found = 1'b1;
+          found_ring = 3'(r);
+        end
+      end
+    end
+  end
+
+  // RING SELECT
+  // A header cycle reads no ring, and a filler reads nothing from its ring.
+  always_comb begin
+    found_unread = '0;
+    found_lost = '0;
+    found_skip = 1'b0;
+    found_ptr = '0;
+    slot_read = 1'b0;
+    burst_resume = '0;
+    for (int r = 0; r < RINGS; r++) begin
+      if (found_ring == 3'(r)) begin
+        found_unread = unread[r];
+        found_lost = lost_since_header[r];
+        found_skip = idle_skip[r];
+        found_ptr = idle_ptr_next[r];
+      end
+      if (burst_ring == 3'(r)) begin
+        slot_read = slot_held[r];
+        burst_resume = idle_ptr_next[r];
+      end
+    end
+  end
+
+  assign found_count = (found_unread > 12'(BURST_MAX)) ? 6'(BURST_MAX) : 6'(found_unread);
+
+  // The header counts a word dropped in its own cycle, because the burst
+  // starts after it.
+  assign header_lost_next = (found_skip && found_lost != 16'hFFFF) ? found_lost + 1'b1 : found_lost;
+
+  // ISSUE
+  // The first word is fetched while nothing is held or in flight. Later slots
+  // need ready sampled high and a free place in the skid buffer.
+  assign may_issue = (reserved == '0) || (ready_q && reserved < 4'(HOLD_WORDS));
+  assign header_free = !(slot[1].header || slot[2].header || slot[3].header || slot[4].header);
+  assign packer_wait = slot_read && pk_next_valid_i && pk_next_bank_i == burst_ptr[3:0];
+  assign issue_header = !burst_active && found && header_free && may_issue;
+  assign issue = issue_header || (burst_active && may_issue && !packer_wait);
+
+  for (genvar r = 0; r < RINGS; r++) begin : g_step
+    assign read_step[r] = issue && burst_active && slot_read && burst_ring == 3'(r);
+  end
+
+  always_comb begin
+    slot_new = '0;
+    slot_new.valid = issue;
+    slot_new.header = issue_header;
+    slot_new.filler = burst_active && !slot_read;
+    slot_new.packed_ring = burst_ring == 3'(RINGS - 1);
+    slot_new.after_loss = packed_loss_pending;
+  end
+
+  // ENGINE CLOCK GATE
+  // The gate closes while the output waits for the consumer with nothing in
+  // flight. Ring pointers and loss counters stay on the free clock.
+  assign engine_enable = issue
+                      || ro_ready_i
+                      || slot[1].valid
+                      || slot[2].valid
+                      || slot[3].valid
+                      || slot[4].valid
+                      || slot[5].valid;
+
+  hag_clock_gate u_gate (
+    .clk_i     (clk_i),
+    .en_i      (engine_enable),
+    .test_en_i (test_en_i),
+    .clk_o     (clk_engine)
+  );
+
+  // BURST STATE
+  // A fallen slot goes out as a filler and the burst resumes at the oldest
+  // word still held. Otherwise a single stall against a writer running at
+  // full rate would turn the rest of the burst into fillers.
+  always_ff @(posedge clk_engine or negedge rst_ni) begin
+    if (!rst_ni) begin
+      burst_active <= 1'b0;
+      burst_ring <= '0;
+      burst_left <= '0;
+      burst_ptr <= '0;
+      visit <= '0;
+    end else if (issue_header) begin
+      burst_active <= 1'b1;
+      burst_ring <= found_ring;
+      burst_left <= found_count;
+      burst_ptr <= found_ptr;
+      visit <= (found_ring == 3'(RINGS - 1)) ? '0 : found_ring + 1'b1;
+    end else if (issue) begin
+      burst_active <= burst_left != 6'd1;
+      burst_left <= burst_left - 1'b1;
+      if (slot_read) begin
+        burst_ptr <= burst_ptr + 1'b1;
+      end else begin
+        burst_ptr <= burst_resume;
+      end
+    end
+  end
+
+  // HEADER REGISTER
+  always_ff @(posedge clk_engine or negedge rst_ni) begin
+    if (!rst_ni) begin
+      header_ring <= '0;
+      header_lost <= '0;
+      header_count <= '0;
+    end else if (issue_header) begin
+      header_ring <= found_ring;
+      header_lost <= header_lost_next;
+      header_count <= found_count;
+    end
+  end
+
+  // REQUEST, E1
+  always_ff @(posedge clk_engine or negedge rst_ni) begin
+    if (!rst_ni) begin
+      rd_valid_o <= 1'b0;
+      rd_addr_o <= '0;
+    end else begin
+      rd_valid_o <= issue && burst_active && slot_read;
+      if (burst_ring == 3'(RINGS - 1)) begin
+        rd_addr_o <= {1'b1, burst_ptr[10:0]};
+      end else begin
+        rd_addr_o <= {1'b0, burst_ring[1:0], burst_ptr[8:0]};
+      end
+    end
+  end
+
+  // SLOT PIPELINE, E1 TO E5
+  always_ff @(posedge clk_engine or negedge rst_ni) begin
+    if (!rst_ni) begin
+      slot <= '0;
+    end else begin
+      slot[1] <= slot_new;
+      for (int s = 2; s <= STAGES; s++) begin
+        slot[s] <= slot[s-1];
+      end
+    end
+  end
+
+  assign issue_o = slot[1].valid && !slot[1].filler;
+
+  // RETURN REGISTER, E5
+  always_ff @(posedge clk_engine or negedge rst_ni) begin
+    if (!rst_ni) begin
+      return_data <= '0;
+    end else begin
+      return_data <= rd_data_i;
+    end
+  end
+
+  // WORD AT THE RETURN STAGE
+  // Packed words after a loss have lost their time base and are sent as
+  // fillers up to the next word that sets a new one.
+  assign keep_word = !slot[STAGES].packed_ring
+                  || !(discard || slot[STAGES].after_loss)
+                  || return_data[63:60] == PK_FULL_TIME
+                  || return_data[63:60] == PK_SLICE;
+
+  always_comb begin
+    if (slot[STAGES].header) begin
+      word = {BURST_TAG + 8'(header_ring), header_lost, 24'd0, 10'd0, header_count};
+    end else if (slot[STAGES].filler || !keep_word) begin
+      word = FILLER;
+    end else begin
+      word = return_data;
+    end
+  end
+
+  always_ff @(posedge clk_engine or negedge rst_ni) begin
+    if (!rst_ni) begin
+      discard <= 1'b0;
+    end else if (slot[STAGES].valid && !slot[STAGES].header && !slot[STAGES].filler && slot[STAGES].packed_ring) begin
+      discard <= !keep_word;
+    end
+  end
+
+  // OUTPUT REGISTER AND SKID BUFFER, E6
+  assign take = ro_valid_o && ro_ready_i;
+  assign out_load = !ro_valid_o || ro_ready_i;
+  assign skid_pop = out_load && skid_count != '0;
+  assign skid_push = slot[STAGES].valid && !(out_load && skid_count == '0);
+
+  always_ff @(posedge clk_engine or negedge rst_ni) begin
+    if (!rst_ni) begin
+      ro_valid_o <= 1'b0;
+      ro_data_o <= '0;
+    end else if (out_load) begin
+      if (skid_count != '0) begin
+        ro_valid_o <= 1'b1;
+        ro_data_o <= skid[skid_head];
+      end else begin
+        ro_valid_o <= slot[STAGES].valid;
+        ro_data_o <= word;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_engine or negedge rst_ni) begin
+    if (!rst_ni) begin
+      skid <= '0;
+    end else if (skid_push) begin
+      skid[skid_tail] <= word;
+    end
+  end
+
+  always_ff @(posedge clk_engine or negedge rst_ni) begin
+    if (!rst_ni) begin
+      skid_head <= '0;
+      skid_tail <= '0;
+      skid_count <= '0;
+    end else begin
+      if (skid_pop) begin
+        skid_head <= skid_head + 1'b1;
+      end
+      if (skid_push) begin
+        skid_tail <= skid_tail + 1'b1;
+      end
+      skid_count <= skid_count + 4'(skid_push) - 4'(skid_pop);
+    end
+  end
+
+  // RESERVED PLACES
+  always_ff @(posedge clk_engine or negedge rst_ni) begin
+    if (!rst_ni) begin
+      reserved <= '0;
+    end else begin
+      reserved <= reserved + 4'(issue) - 4'(take);
+    end
+  end
+
+endmodule
