@@ -36,6 +36,8 @@
       "rtl/hag_dirsum.sv",
       "rtl/hag_packer.sv",
       "rtl/hag_throttle.sv",
+      "rtl/hag_store_queue.sv",
+      "rtl/hag_bank_group.sv",
       "rtl/hag_readout.sv",
       "rtl/hag_store.sv",
       "rtl/hag_regfile.sv",

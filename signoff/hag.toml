@@ -7,6 +7,98 @@ synth = "build/hag/synth/hag.v"
 def = "build/hag/final/hag.def"
 gds = "build/hag/final/hag.gds"
 
+[[mode]]
+name = "func"
+sdc = ["constraints/hag_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hag_shift.sdc"]
+
+# PORT BUDGETS
+# Ports that the specification gives no budget: clocks, resets and test.
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.2]
+output_ns = [0.0, 3.2]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "rst_*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+driver = "sg13g2_buf_2"
+
+# Functional ports keep their func budgets in shift.
+[[timing.port]]
+name = "adc_*"
+modes = ["shift"]
+input_ns = [0.0, 3.2]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "time_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "ro_*"
+modes = ["shift"]
+input_ns = [0.0, 3.6]
+output_ns = [0.0, 3.6]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "axi_*"
+modes = ["shift"]
+input_ns = [0.0, 7.2]
+output_ns = [0.0, 7.2]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_ni", "rst_axi_ni"]
+modes = ["func"]
+reason = "reset ports, asynchronous to both clocks, each sampled by a two-flop synchroniser of its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rst_core.stage_q*"]
+to = ["u_rst_core_axi.stage_q*"]
+modes = ["func"]
+reason = "the synchronised core reset enters the AXI domain through its own two-flop synchroniser on axi_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_ni", "rst_axi_ni"]
+modes = ["shift"]
+reason = "in shift test_mode_i replaces each synchroniser's output by its reset port, which the tester holds"
+
+[[inserted]]
+hold = { scan_en_i = 0, test_mode_i = 0 }
+ports = ["scan_in_i*", "scan_out_o*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after the floorplan, chains are stitched after global placement, and synthesis's own clock gates get test_mode_i on their test enable"
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 

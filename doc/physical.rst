@@ -1,0 +1,636 @@
+Rangitoto-HAG physical design
+=============================
+
+The block is hardened as four identical channel partitions (``hag_part``) in a
+row along the south edge and a top (``hag``) that holds the store banks above
+them. This note gives the partition's floorplan, its power grid, clocks and
+scan, the budgets at its pins, and the constraints of both levels. The
+partition is placed from the flow's ``place-part`` target; the top's floorplan
+follows with the same infrastructure.
+
+.. image:: images/hag_part_placed.png
+   :width: 300
+
+Partition floorplan
+-------------------
+
+Samples enter on the south edge, flow north through the channels and the
+merge into the hit FIFO, and leave on the north edge towards the top's forks.
+The floorplan follows that flow:
+
+- The eight channels stand side by side over the south edge, lane 0 to the
+  west, each above its own ``adc_i`` pins.
+- The two FIFO macros stand on top of each other against the north and west
+  core edges. Their pin edges face each other across the FIFO channel, the
+  northern macro as drawn (pins on its south edge) and the southern one
+  mirrored (pins on its north edge).
+- East of the macros a corridor runs the full height of the partition. It
+  carries the merge output up to the FIFO channel's mouth and the FIFO output
+  up to the north pins, and it is the stretch of north edge that holds every
+  north pin, because the macros block Metal1 to Metal4.
+- The 64 read registers of the FIFO (``u_fifo.capture_q``) are fixed in the
+  channel rows next to their ``B_DOUT`` pins, one row per macro, before global
+  placement. The macro's read leaves about half a nanosecond after 6.56 ns of
+  clock-to-output, 5% derate, 0.25 ns of uncertainty and setup, which a
+  placer-chosen spot does not reliably keep.
+
+The macros and read registers are found by master and by the nets at the
+macro pins, and every place is derived from the core and the macro sizes, so
+the same scripts serve any outline.
+
+Outline
+~~~~~~~
+
+The die width comes from the top. The store's banks set the die at about
+3.4 mm, and four partitions with three 40 um channels between them share it,
+so each partition is (3400 - 3 x 40) / 4 = 820 um wide. The core sits one
+row (3.78 um) inside the die at top and bottom and ten sites (4.8 um) at the
+sides.
+
+The height comes from the synthesized area, so that standard cells fill 62%
+of the core less the macros and their halos once scan, the clock tree and
+repair are in. The figures at ``TAPS`` = 6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - standard cells after synthesis (32,721 cells, 3,844 flops)
+     - 467,960 um2
+   * - scan flops in place of plain ones (3,844 x 14.5 um2)
+     - 56,007 um2
+   * - planned cell area, with 15% for tree and repair
+     - 602,562 um2
+   * - free core needed at 62%
+     - 971,874 um2
+   * - macro stack and halos, less the FIFO channel's free rows
+     - 326,860 um2
+   * - core, 810.24 um wide, 425 rows
+     - 810.24 x 1606.50 um
+   * - die
+     - 820 x 1614.06 um, 1.324 mm2
+
+The macro stack is 695.49 um wide (macro and east halo) and 499.54 um high
+(two macros, the 50 um FIFO channel and the south halo). The north and west
+halos fall outside the core. Of the channel, 30 um between the two halos is
+placeable.
+
+After placement the cells fill 56.4% of the free core, which leaves 5.6
+points for the tree, hold repair and timing repair.
+
+Macros and halos
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - orientation
+     - lower left (um)
+     - pins face
+   * - ``u_fifo.u_sram_hi.u_macro``
+     - R0
+     - 4.80, 1390.51
+     - south
+   * - ``u_fifo.u_sram_lo.u_macro``
+     - MX
+     - 4.80, 1120.74
+     - north
+
+Each macro has a 10 um halo, held by hard placement blockages so that no cell,
+repair buffers included, enters it. The FIFO channel is 50 um: a halo on each
+pin edge for pin access and 30 um of rows for the read registers and the write
+data.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins, west to east
+   * - south
+     - ``adc_i``, lane ``l`` within the ``l``-th eighth of the core width
+   * - north, east of the macros
+     - ``hit_*`` next to the FIFO channel's mouth, then ``cfg_*``, then
+       ``clk_i``, ``rst_ni``, ``rst_done_o``, then ``time_i`` and
+       ``thr_offset_i``, then ``scan_*`` and ``test_mode_i``
+
+The north groups share the 115 um above the corridor in proportion to their
+pin counts. With 234 pins there, pins take every track of Metal2 and Metal4.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Signals route on Metal2 to Metal5, with pins on Metal2 and Metal4. Tracks on
+Metal1 to Metal5 follow the cells' grid (0.48 um across, 0.42 um up), because
+the kit's own tracks miss it. Global routing keeps 65% of Metal2, 50% of
+Metal3 and 15% of the layers above free for pin access.
+
+Power grid
+----------
+
+The partition has one supply pair, VDD and VSS. The FIFO macros' ``VDD!`` and
+``VDDARRAY!`` both join VDD.
+
+- Metal1 rails, 0.44 um wide, along the cell rows.
+- TopMetal1 stripes, 2.2 um wide on a 75.6 um pitch, over the whole core and
+  the macros, joined to the rails by via stacks. They are the block's supply
+  pins, and the top joins them from TopMetal2.
+- Over each macro, Metal5 stripes 2.0 um wide on a 20 um pitch cross its
+  upright Metal4 supply pins and join TopMetal1 above.
+
+The partition's share of the static drop is 1.5% per rail. It has not been
+analysed yet, since the grid is judged on the routed layout.
+
+Clocks
+------
+
+``clk_i`` enters on the north edge in the corridor. The eight channel gates
+(``g_lane[*].u_gate``) and the 68 gates that synthesis puts on the
+configuration registers' write enables belong near that root, early in the
+tree, so that their branches can be balanced against the ungated baseline
+restorers. The kit's fanout limit of 8 binds the tree too, so clusters hold at
+most 8 sinks, and the root buffers are at most 100 um apart.
+
+The FIFO macros' clock pins are sinks of the same tree. Scheduling them a
+little early is the first remedy if the read paths lose their margin after the
+tree.
+
+After the tree, the flow reads the constraints again with the tree built, so
+that port budgets count from the registers' mean clock arrival, and only then
+repairs timing. The tree is not built at this stage, so placed timing uses
+ideal clocks.
+
+Scan
+----
+
+Every reset flop is replaced by its muxed-scan twin (``sg13g2_sdfrbpq_1``
+family) after the floorplan and before the power grid, with its test enable
+on ``scan_en_i``. The gates that synthesis adds come with their test enable
+tied low; they are moved to ``test_mode_i``, as the planned gates are, so
+every gate passes the clock in shift.
+
+After global placement the scan flops are ordered along a serpentine over
+20 um bands of rows, from the south edge up, and the order is cut into four
+chains of equal length, ``scan_in_i[k]`` to ``scan_out_o[k]``. At ``TAPS`` = 6
+that gives four chains of 961 flops. The partition has no synchroniser, so no
+chain can end on one.
+
+Partition budgets
+-----------------
+
+One set of budgets serves all four placements, because the partitions stand in
+one row with the same orientation and the top registers every partition
+signal near its pins. The budgets count from the partition's mean clock
+arrival, as the top's port budgets do, and every minimum is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - mode
+     - input (ns)
+     - output (ns)
+   * - ``adc_i``
+     - func, shift
+     - 3.5
+     -
+   * - every other input
+     - func, shift
+     - 1.2
+     -
+   * - every output
+     - func, shift
+     - 
+     - 1.2
+   * - ``scan_in_i``, ``scan_out_o``
+     - shift
+     - 16.0
+     - 16.0
+
+``adc_i`` comes from the top's ``adc_i`` ports through buffers alone. Its
+budget is the top's 3.2 ns plus the top's port buffer and the wire up to the
+farthest partition pin. The ports stand on the die's south edge under their
+lanes, and the top keeps its strip of rows under the partitions below 40 um,
+so the wire stays under 100 um. A buffer driving that wire and a partition
+input takes about 0.15 ns at the slow corner with the 5% derate, and we allow
+0.3 ns.
+
+Every other input leaves a top register. Its budget is the register's
+clock-to-output, the wire to the pin and the skew between that register and
+the partition's mean arrival:
+
+- clock-to-output of a scan flop at the slow corner, derated: 0.32 ns;
+- one repeater and up to 0.5 mm of Metal3 to Metal5: 0.45 ns;
+- skew between the top's register and the partition: 0.15 ns.
+
+That is 0.92 ns, which we round up to 1.2 ns. Every output ends at a top
+register: 0.45 ns of wire, 0.39 ns of derated setup and 0.15 ns of skew come to
+0.99 ns, also budgeted at 1.2 ns. These budgets hold only while the top keeps
+each register that faces a partition within 0.5 mm of wire of its pin, in all
+four placements.
+
+In shift, the chain ends run to the top's scan ports, so they get 40% of the
+40 ns shift period each way. The functional pins keep their func budgets on
+the shift clock.
+
+Constraints
+-----------
+
+Each level has one file per mode, arranged by clock and interface.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - case analysis
+   * - func
+     - ``clk`` 8.0 ns on ``clk_i``; at the top also ``axi_clk`` 16.0 ns on
+       ``clk_axi_i``, from time zero and timed as synchronous with ``clk``
+     - ``scan_en_i`` and ``test_mode_i`` at 0
+   * - shift
+     - ``scan_clk`` 40 ns on ``clk_i`` (at the top also on ``clk_axi_i``)
+     - ``scan_en_i`` and ``test_mode_i`` at 1
+
+Every clock has 0.25 ns of setup and 0.05 ns of hold uncertainty, and cells
+and nets carry 5% early and late derates. Inputs are driven by
+``sg13g2_buf_2`` and outputs load 20 fF.
+
+The top's port budgets are the specification's: ``adc_*`` 3.2 ns, ``time_*``
+4.0 ns, ``ro_*`` 3.6 ns in and out, and ``axi_*`` 7.2 ns in and out of
+``axi_clk``. Scan ports get 3.2 ns in func, where they carry nothing but the
+scan data pins are still timed, and 16 ns in shift.
+
+The only paths that are not timed as synchronous are at the top, in func:
+
+- ``rst_ni`` and ``rst_axi_ni`` into the first stage of their synchronisers,
+  bounded by one period of their domain (8.0 and 16.0 ns) with no hold check;
+- the synchronised core reset into the first stage of its synchroniser on
+  ``axi_clk``, bounded by 8.0 ns with no hold check.
+
+In shift ``test_mode_i`` bypasses the synchronisers, so the reset ports are
+timed as inputs held by the tester. The partition has no asynchronous path:
+its ``rst_ni`` comes from a top register and is timed like any other input.
+
+Top level
+---------
+
+The top stands over the partitions and carries the data from their north
+pins up into the store. Its floorplan follows that flow from south to north:
+
+- Six rows under the partitions hold the ADC port buffers. Each ``adc_i``
+  port stands on the die's south edge straight under the partition pin that
+  it feeds, on the same layer, so the samples run up through these rows
+  alone. The rows carry a soft blockage, because global placement would
+  otherwise push logic out of the partitions into them, a partition's height
+  away from everything it drives.
+- ``u_part0`` to ``u_part3`` stand in one row, west to east, in the same
+  orientation, with channels of 39.68 um between them that hold no cells.
+- A strip across the whole width between the partitions and the store holds
+  the time pipeline, the registers at the partition pins, the forks and
+  merge, the coincidence unit, the direction sums, the packer, the throttle
+  and the configuration registers that the coincidence unit reads. Time
+  enters on the west edge just above the partitions, and its pipeline runs
+  east along the strip.
+- The top registers that face a partition's pins are held in a region of
+  260 x 150 um over the stretch of that partition's north edge that holds
+  its pins, because the partition's 1.2 ns budgets assume at most 0.5 mm of
+  wire between a pin and its top register. A register belongs to the region
+  when it reads or drives the pin through its D or Q, directly or behind one
+  gate whose other nets have at most four pins (156 to 159 registers a
+  partition). The farthest is now 321 um from its pin.
+- The store fills the north of the die. Its sixteen banks form a west and an
+  east block of two columns by four rows, and each pair of rows faces a
+  bank-port channel that holds its ``hag_bank_group``.
+- A central column between the two blocks runs from the strip to the north
+  edge. Its south end meets the merged path in the strip, and its north end
+  is meant for the readout, the AXI slave and the register file's access
+  logic next to their ports. Request buses run east and west from the column along
+  the bank-port channels, and read data returns the same way.
+
+.. image:: images/hag_placed.png
+   :width: 500
+
+Every position is derived from the core, the masters and the heights in the
+outline, and every block is found by master and instance name, so the same
+scripts serve any outline (``flow/scripts/hag_outline.py``,
+``hag_macros.tcl``, ``hag_pins.tcl`` and ``hag_pdn.tcl``).
+
+Top synthesis
+~~~~~~~~~~~~~
+
+The top is synthesized with the partitions as black boxes, timed by their slow
+Liberty view, and the banks as macros. The configuration registers of
+``u_regs`` and the store's queues get clock gates on their write enables.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - flops
+   * - ``u_coinc``
+     - 3,039
+   * - ``u_regs``
+     - 2,157
+   * - ``u_store`` without the readout
+     - 1,760
+   * - ``u_merge``, with the forks and merge queues
+     - 1,318
+   * - ``u_store.u_readout``
+     - 962
+   * - ``u_dirsum``
+     - 519
+   * - ``u_packer``
+     - 459
+   * - ``u_time``, ``u_axi``, ``u_throttle``, the offset registers and the
+       reset stages
+     - 341
+   * - top
+     - 10,555
+
+The top has 60,931 cells, 10,555 of them flops, about twice the estimate of
+30,000 cells and 4,500 flops. Note that this is already over the 60,000 cells
+that the top's limits allow.
+
+Outline
+~~~~~~~
+
+The partition row sets the width. The partition pitch is 820 um plus the
+40 um channel, rounded down to the 0.48 um site, so that the partitions'
+tracks fall on the top's. The height follows from the synthesized area, so
+that standard cells fill 60% of the core less the partitions, the banks,
+their halos and the channels between the partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - standard cells after synthesis
+     - 991,207 um2
+   * - scan flops in place of plain ones (10,555 x 14.5 um2)
+     - 153,310 um2
+   * - planned cell area, with 15% for tree and repair
+     - 1,316,194 um2
+   * - free core needed at 60%
+     - 2,193,656 um2
+   * - partition row, 4 x 820 + 3 x 39.68
+     - 3,399.04 um, core 3,399.36 um on the site grid
+   * - central column, core less four bank columns of 784.48
+     - 261.44 um
+   * - ADC rows, six rows of 3.78 (10 um of it the partitions' south halo)
+     - 22.68 um
+   * - partitions and their north halo
+     - 1,614.06 + 10 um
+   * - strip
+     - 461.16 um
+   * - store: four bank rows, 20 um between the pairs, two 90.72 um channels
+     - 676.56 um
+   * - core, rounded up to whole rows
+     - 3,399.36 x 2,785.86 um
+   * - die, with 4.8 um and 3.78 um margins
+     - 3,408.96 x 2,793.42 um, 9.52 mm2
+   * - free core
+     - 2,189,516 um2, for 60.1%
+
+The strip takes the share of the free core that its units hold of the top's
+flops (73.4%), less the free part of the ADC rows. The central column and
+the four bank-port channels share the rest, which sets the channel height.
+Flops stand in for area here because the netlist is flat. The placer is not
+fenced by these regions, so a unit can spill into its neighbour's.
+
+The outline is 2.52 mm2 over the limit of 7 mm2. The die holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - mm2
+   * - four partitions
+     - 5.29
+   * - sixteen banks
+     - 1.49
+   * - halos and the channels between the partitions
+     - 0.50
+   * - free core for the top's own cells
+     - 2.19
+   * - margins between core and die
+     - 0.05
+   * - die
+     - 9.52
+
+The partitions, banks and halos alone take 7.28 mm2, so at ``TAPS`` = 6 no
+arrangement of this floorplan fits 7 mm2, even without top logic. At the
+same width 7 mm2 allows a die of 2,053 um. With the store at its smallest
+(bank-port channels of 79.38 um), that leaves:
+
+.. list-table::
+   :header-rows: 1
+
+   * - TAPS
+     - partition height (um)
+     - strip (um)
+     - top cells that fit, synthesized with scan (um2)
+     - share of today's top
+   * - 6
+     - 1,614.06
+     - none
+     - none
+     -
+   * - 3
+     - 1,251.18
+     - 108
+     - 491,000
+     - 43%
+   * - 2
+     - 1,126.44
+     - 233
+     - 712,000
+     - 62%
+
+The top's own logic at 1,144,516 um2 with scan is the larger part of the
+excess, and only a smaller partition and a top near its estimate together
+reach 7 mm2.
+
+Blocks and halos
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - place
+     - orientation
+   * - ``u_part0`` to ``u_part3``
+     - x = 4.80, 864.48, 1,724.16, 2,583.84 um, y = 26.46 um
+     - R0
+   * - ``u_store.u_group0``, banks 0 to 3
+     - west block, rows 1 and 2 from the south
+     - 
+   * - ``u_store.u_group1``, banks 4 to 7
+     - west block, rows 3 and 4
+     - 
+   * - ``u_store.u_group2``, banks 8 to 11
+     - east block, rows 1 and 2
+     - 
+   * - ``u_store.u_group3``, banks 12 to 15
+     - east block, rows 3 and 4
+     - 
+   * - ``u_bank0``, ``u_bank1`` of a group
+     - inner and outer column, south of the channel
+     - MX, pins north
+   * - ``u_bank2``, ``u_bank3`` of a group
+     - inner and outer column, north of the channel
+     - R0, pins south
+
+The bank rows start at y = 2,111.68 um, and the outer columns stand against
+the west and east core edges. Banks 1 and 9 are the farthest from the
+readout. Each bank has a 10 um halo all round, and each partition a 10 um halo
+on its north and south edges. The channels between the partitions are
+blocked whole. All halos are hard placement blockages.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+   * - south
+     - ``adc_i``, channel ``c`` under lane ``c%8`` of partition ``c/8``
+   * - west, 120 um above the partitions' halo
+     - ``time_i[0]`` to ``time_i[47]``, then ``time_slice_i``
+   * - north, over the central column, west to east
+     - ``axi_*``, then ``clk_i``, ``clk_axi_i``, ``rst_ni``, ``rst_axi_ni``,
+       then ``ro_*``, then ``scan_*`` and ``test_mode_i``
+
+The north groups share the central column's width less 5 um at each side, in
+proportion to their pin counts, on Metal2 and Metal4.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Signals route on Metal2 to TopMetal1, and the cells' pins are on Metal1.
+TopMetal2 carries chip power only. Global routing keeps 65% of Metal2, 50% of
+Metal3, 15% of Metal4 and Metal5 and 30% of TopMetal1 free. Over the
+partitions only TopMetal1 is open to the top's signals, and over the banks
+mainly Metal5 and TopMetal1.
+
+Power grid
+~~~~~~~~~~
+
+The top has one supply pair, VDD and VSS. The banks' ``VDD!`` and
+``VDDARRAY!`` and the partitions' ``VDD`` join VDD.
+
+- Metal1 rails, 0.44 um wide, along the cell rows.
+- TopMetal1 stripes, 2.2 um wide, VDD and VSS 38.76 um apart (77.52 um
+  pitch), outside the partitions and over the banks. Each is centred on a
+  TopMetal1 track, so it takes as few signal tracks as it can, and the
+  stripes are in place before any signal is routed.
+- Over each bank, Metal5 stripes 2.0 um wide on a 20 um pitch cross its
+  upright Metal4 supply pins and join the TopMetal1 stripes above.
+- TopMetal2 straps across the whole die, 4.8 um wide, VDD and VSS 18 um
+  apart. They are the block's supply pins, they join the TopMetal1 stripes,
+  and over each partition a grid with only a TopMetal1 to TopMetal2
+  connection joins them to the partition's own TopMetal1 supply pins. At
+  4.8 um the straps stay under the width from which the kit's wide-line
+  spacing (TM2.bR) applies, and 13.2 um lie between neighbours.
+
+Both nets pass the grid's connectivity check after placement. The top's share
+of the static drop is 1.5% per rail and has not been analysed yet.
+
+Scan
+~~~~
+
+The top's flops become scan flops after the floorplan, as in the partition,
+except the reset synchronisers (``u_rst_*``), which stay plain. After global
+placement each clock tree gets chains of its own, so no chain crosses
+between ``clk`` and ``axi_clk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+   * - 16
+     - ``axi_clk``
+     - 82
+   * - 17 to 23
+     - ``clk``
+     - 1,494 or 1,495 each
+
+Chains 0 to 15 run through the partitions, straight from and to the ports.
+
+Placement
+~~~~~~~~~
+
+The top is placed from the flow's ``place-top`` target, which also joins the
+``place`` target. Placed timing is at the slow corner with scan flops, clock
+gates, 5% derates, 0.25 ns of setup uncertainty and ideal clocks, with the
+partitions timed by their slow Liberty view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - standard cells, after repair
+     - 76,727 (1,256,104 um2)
+   * - utilisation of the free core
+     - 57.4%
+   * - worst setup slack
+     - -0.163 ns
+   * - total negative slack
+     - -0.163 ns
+   * - worst hold slack, before repair
+     - +0.008 ns
+
+The worst paths are the designed single-cycle loops and the far banks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - slack (ns)
+   * - ``u_coinc.input_data[34]``
+     - ``u_coinc.out_coinc_o``
+     - -0.163
+   * - ``u_coinc.input_data[34]``
+     - ``u_coinc.out_mask_o[12]``
+     - +0.144
+   * - ``u_store.u_group2.u_bank1.u_macro``
+     - ``u_store.u_group2.rdata_o[45]``
+     - +0.287
+   * - ``u_store.pk_wptr[6]``
+     - ``u_store.u_readout.header_lost[14]``
+     - +0.343
+   * - ``u_store.raw_wptr[31]``
+     - ``u_store.u_group1.u_bank1.u_macro/A_MEN``
+     - +0.362
+
+The coincidence compare is a 32-bit subtraction, the window compare, the
+mask and the OR in one cycle, about 7.2 ns of logic with little wire. Its
+slack moved by 0.27 ns between two placements that did not touch it, so it
+sits within placement noise of the period. The write pointer to a far bank's
+enable carries the bank decode and the AND-OR across about 1.5 mm. Both are
+the first to watch once the tree is built.
+
+Both checks of the placed top pass: the floorplan check (utilisation, halos,
+pin sides, macro pairs, routing layers, scan flops and chains), and the
+early sign-off run (constraints, exceptions and the lock).
+
+Open items
+~~~~~~~~~~
+
+- The outline is 9.52 mm2, 2.52 mm2 over the limit.
+- The top's 60,931 cells exceed its cell limit of 60,000.
+- The coincidence compare misses the period by 0.163 ns at placement.
+- The tree, routing and the static drop are not run, so hold and the port
+  budgets' reference to the mean clock arrival are not yet judged.

@@ -1,0 +1,67 @@
+HAG_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export BANK_MACRO = RM_IHPSG13_1P_256x64_c2_bm_bist
+export PART_MACRO = hag_part
+
+# DESIGN
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = hag
+export DESIGN_NICKNAME = hag
+export SDC_FILE = $(HAG_ROOT)/constraints/hag_func.sdc
+export HAG_SDC = $(SDC_FILE)
+
+# Store banks and the partitions' abstract, with slow and fast views for
+# repair.
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(BANK_MACRO).lef $(HAG_PART_VIEWS)/hag_part.lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(BANK_MACRO).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(BANK_MACRO)_slow_1p08V_125C.lib $(HAG_PART_VIEWS)/hag_part_slow.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(BANK_MACRO)_fast_1p32V_m55C.lib $(HAG_PART_VIEWS)/hag_part_fast.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(BANK_MACRO)_typ_1p20V_25C.lib $(HAG_PART_VIEWS)/hag_part_typ.lib
+export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
+export CORNERS = slow fast
+
+# FLOORPLAN
+# flow/scripts/hag_outline.py derives the die from the synthesized area,
+# the partitions and the banks, at 60% of the core less the blocks and
+# their halos, and writes the strip and channel heights beside it.
+export UTILISATION_TARGET = 60
+export GROWTH_ALLOWANCE = 15
+include $(HAG_OUTLINE)
+export MAKE_TRACKS = $(HAG_ROOT)/flow/scripts/tracks.tcl
+export FASTROUTE_TCL = $(HAG_ROOT)/flow/scripts/hag_fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export REMOVE_ABC_BUFFERS = 1
+
+# Scan flops go in before the power grid. The reset synchronisers stay
+# plain and out of the chains, as the test-mode bypass expects.
+export POST_FLOORPLAN_TCL = $(HAG_ROOT)/flow/scripts/scan_swap.tcl
+export SCAN_EXCLUDE = u_rst_*
+export IO_CONSTRAINTS = $(HAG_ROOT)/flow/scripts/hag_pins.tcl
+export IO_PLACER_V = Metal2 Metal4
+export IO_PLACER_H = Metal3
+export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks -corner_avoidance 20
+
+# MACROS
+export MACRO_PLACEMENT_TCL = $(HAG_ROOT)/flow/scripts/hag_macros.tcl
+export MACRO_PLACE_HALO = 10 10
+
+# POWER GRID
+export PDN_TCL = $(HAG_ROOT)/flow/scripts/hag_pdn.tcl
+
+# PLACEMENT
+# Chains 16 to 23 are the top's: one for the AXI clock, the rest for clk.
+export PLACE_DENSITY = 0.66
+export POST_GLOBAL_PLACE_TCL = $(HAG_ROOT)/flow/scripts/hag_scan_stitch.tcl
+export SCAN_FIRST_CHAIN = 16
+export SCAN_CHAINS = 8
+
+# CLOCK TREE
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(HAG_ROOT)/flow/scripts/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.1
+
+# FINISH
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

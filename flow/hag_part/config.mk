@@ -1,0 +1,69 @@
+HAG_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export FIFO_MACRO = RM_IHPSG13_2P_512x32_c2_bm_bist
+
+# DESIGN
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = hag_part
+export DESIGN_NICKNAME = hag_part
+export SDC_FILE = $(HAG_ROOT)/constraints/hag_part_func.sdc
+# The flow unsets SDC_FILE before the tree's hook reads the constraints again.
+export HAG_SDC = $(SDC_FILE)
+
+# FIFO macros, with their slow and fast views for repair
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(FIFO_MACRO).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(FIFO_MACRO).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(FIFO_MACRO)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(FIFO_MACRO)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(FIFO_MACRO)_typ_1p20V_25C.lib
+export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
+export CORNERS = slow fast
+
+# FLOORPLAN
+# The outline comes from the synthesized area, by flow/scripts/outline.py:
+# standard cells with scan flops and 15% for tree and repair, at 62% of the
+# core less the macros and halos, on the partition's share of the die width.
+export PARTITION_WIDTH = 820
+export UTILISATION_TARGET = 62
+export GROWTH_ALLOWANCE = 15
+include $(HAG_OUTLINE)
+export MAKE_TRACKS = $(HAG_ROOT)/flow/scripts/tracks.tcl
+export FASTROUTE_TCL = $(HAG_ROOT)/flow/scripts/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export REMOVE_ABC_BUFFERS = 1
+
+# Scan flops go in before the power grid.
+export POST_FLOORPLAN_TCL = $(HAG_ROOT)/flow/scripts/scan_swap.tcl
+export SCAN_CHAINS = 4
+export IO_CONSTRAINTS = $(HAG_ROOT)/flow/scripts/hag_part_pins.tcl
+export IO_PLACER_V = Metal2 Metal4
+export IO_PLACER_H = Metal3
+# 234 pins share the 115 um of north edge above the corridor, so pins take
+# every track.
+export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks -corner_avoidance 5
+
+# MACROS
+export MACRO_PLACEMENT_TCL = $(HAG_ROOT)/flow/scripts/hag_part_macros.tcl
+export MACRO_PLACE_HALO = 10 10
+export FIFO_CHANNEL = 50
+
+# POWER GRID
+export PDN_TCL = $(HAG_ROOT)/flow/scripts/hag_part_pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.68
+export POST_GLOBAL_PLACE_TCL = $(HAG_ROOT)/flow/scripts/scan_stitch.tcl
+
+# CLOCK TREE
+# The kit's fanout limit of 8 binds the tree too.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(HAG_ROOT)/flow/scripts/post_cts.tcl
+# Hold into the kit's SRAMs needs this margin.
+export HOLD_SLACK_MARGIN = 0.1
+
+# FINISH
+# Fill without decap cells, which break the kit's Metal1 rule M1.b.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

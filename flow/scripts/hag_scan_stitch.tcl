@@ -1,0 +1,119 @@
+# SCAN CHAINS
+# The top's chains start at scan_in_i[SCAN_FIRST_CHAIN]. Each clock tree gets
+# chains of its own, in proportion to its flops, so that no chain crosses
+# between clk and axi_clk. Within a tree the flops are ordered along a
+# serpentine over bands of rows, from the south edge up, and cut into
+# chains of equal length.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set band [expr {round(20.0 * $dbu)}]
+set scan_masters {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2}
+set first $::env(SCAN_FIRST_CHAIN)
+set chains $::env(SCAN_CHAINS)
+
+# The clock port behind a clock pin, through buffers and clock gates.
+proc clock_port {iterm} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set iterm [$inst findITerm CLK]
+        if {$iterm eq "NULL"} {
+            set iterm [$inst findITerm A]
+        }
+        if {$iterm eq "NULL"} {
+            return ""
+        }
+    }
+    return ""
+}
+
+# FLOPS BY CLOCK
+set trees {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $scan_masters} {
+        continue
+    }
+    set port [clock_port [$inst findITerm CLK]]
+    if {$port eq ""} {
+        error "scan: no clock port found behind [$inst getName]"
+    }
+    lassign [$inst getLocation] x y
+    set row [expr {$y / $band}]
+    dict lappend trees $port [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+}
+
+# CHAINS PER TREE
+# Every tree gets at least one chain, and the rest go by flop count, the
+# largest tree taking what rounding leaves.
+set total 0
+set largest ""
+set ports [lsort [dict keys $trees]]
+foreach port $ports {
+    set count [llength [dict get $trees $port]]
+    incr total $count
+    if {$largest eq "" || $count > [llength [dict get $trees $largest]]} {
+        set largest $port
+    }
+}
+set shares {}
+foreach port $ports {
+    dict set shares $port [expr {max(1, round(double($chains) * [llength [dict get $trees $port]] / $total))}]
+}
+dict incr shares $largest [expr {$chains - [tcl::mathop::+ {*}[dict values $shares]]}]
+
+# STITCH
+# Each chain ends at scan_out_o of its own number, which the RTL ties low
+# until now; the tie goes with its net.
+set chain $first
+foreach port $ports {
+    set keyed [dict get $trees $port]
+    set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+    set count [llength $ordered]
+    set parts [dict get $shares $port]
+    for {set part 0} {$part < $parts} {incr part} {
+        set from [expr {$part * $count / $parts}]
+        set to [expr {($part + 1) * $count / $parts - 1}]
+        set previous [[$block findBTerm "scan_in_i\[$chain\]"] getNet]
+        foreach flop [lrange $ordered $from $to] {
+            [$flop findITerm SCD] connect $previous
+            set output [$flop findITerm Q]
+            set previous [$output getNet]
+            if {$previous eq "NULL"} {
+                set previous [odb::dbNet_create $block "scan_chain${chain}_[$flop getName]"]
+                $output connect $previous
+            }
+        }
+
+        set out [$block findBTerm "scan_out_o\[$chain\]"]
+        set tied [$out getNet]
+        $out disconnect
+        $out connect $previous
+        if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
+            foreach iterm [$tied getITerms] {
+                if {[[[$iterm getInst] getMaster] getName] in {sg13g2_tielo sg13g2_tiehi}} {
+                    odb::dbInst_destroy [$iterm getInst]
+                }
+            }
+            if {[llength [$tied getITerms]] == 0} {
+                odb::dbNet_destroy $tied
+            }
+        }
+        puts "scan: chain $chain on $port holds [expr {$to - $from + 1}] flops"
+        incr chain
+    }
+}

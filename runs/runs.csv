@@ -1,0 +1,15 @@
+run,date,level,stage,TAPS,cells,area_um2,outline_mm2,util_pct,wns_ns,tns_ns,hold_ns,overflow,drc,note
+001,2026-12-25,hag_part,synth,6,32721,467960,1.3235,,,,,,,first synthesis; standard cells without the FIFO macros; outline at 62% with scan and 15% growth
+001,2026-12-25,hag_part,synth,2,18084,274153,0.9237,,,,,,,throwaway package copy with TAPS = 2
+001,2026-12-25,hag_part,synth,3,21773,323013,1.0260,,,,,,,throwaway package copy with TAPS = 3
+001,2026-12-25,hag_part,synth,4,25388,370171,1.1221,,,,,,,throwaway package copy with TAPS = 4
+002,2026-12-25,hag_part,place,6,36385,550208,1.3235,56.4,0.089,0.000,-0.240,,,read registers placed by the placer; ideal clocks; hold before repair
+002,2026-12-25,hag_part,place,3,,,1.0260,,-0.234,-0.234,-0.235,,,TAPS = 3 netlist with read registers placed by the placer; cell count not kept
+002,2026-12-25,hag_part,place,6,36326,549725,1.3235,56.4,0.515,0.000,-0.338,,,read registers fixed at the FIFO pins; ideal clocks; hold before repair
+002,2026-12-25,hag_part,place,3,24678,386767,1.0260,56.8,0.515,0.000,-0.368,,,as above with the TAPS = 3 netlist
+003,2026-12-25,hag,synth,6,60931,991207,9.5227,,,,,,,top synthesis with the partitions as black boxes; 10555 flops; outline at 60% with scan and 15% growth
+004,2026-12-25,hag,place,6,,,9.4996,,-3.195,-40.247,,,,views of an early partition placement; logic spilled into the ADC rows; cell count not kept
+004,2026-12-25,hag,place,6,76967,1256749,9.4996,57.4,0.245,0.000,-0.021,,,soft blockage over the ADC rows; views of an early partition placement; ideal clocks
+004,2026-12-25,hag,place,6,,,9.4996,,0.089,0.000,0.199,,,partition flow's views; ideal clocks; cell count not kept
+004,2026-12-25,hag,place,6,76757,1255587,9.5227,57.3,0.103,0.000,-0.042,,,partition flow's views; 10 um south halo on the partitions; ideal clocks; hold before repair
+005,2026-12-25,hag,place,6,76727,1256104,9.5227,57.4,-0.163,-0.163,0.008,,,registers facing the partition pins in regions over each partition's pin stretch

@@ -1,0 +1,3 @@
+export MAX_ROUTING_LAYER = TopMetal1
+export MACRO_PLACE_HALO = 10 10
+export SCAN_CHAINS = 4

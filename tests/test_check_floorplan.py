@@ -1,0 +1,65 @@
+import os
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[1]
+CASES = ROOT / "tests" / "cases"
+FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+PDK_ROOT = Path(os.environ.get("PDK_ROOT", "/opt/pdk"))
+LEFS = [
+    FLOW_HOME / "platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
+    FLOW_HOME / "platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+    PDK_ROOT / "ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef",
+]
+
+
+def check(def_file, config=ROOT / "flow/hag_part/config.mk"):
+    command = [sys.executable, str(ROOT / "scripts/check_floorplan.py"), "--def", str(def_file),
+               "--config", str(config), "--limits", str(ROOT / "signoff/hag_part.limits.toml"),
+               "--lef", *map(str, LEFS)]
+    return subprocess.run(command, capture_output=True, text=True)
+
+
+def failed_rules(result):
+    return [line.split(":")[0][5:] for line in result.stdout.splitlines() if line.startswith("FAIL ")]
+
+
+def test_good_floorplan_passes():
+    result = check(CASES / "floorplan_good.def")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "0 rules failed" in result.stdout
+
+
+@pytest.mark.parametrize("case, rule", [
+    ("floorplan_crowded.def", "utilisation"),
+    ("floorplan_halo.def", "halo"),
+    ("floorplan_pin_side.def", "pin sides"),
+    ("floorplan_lane.def", "lane order"),
+    ("floorplan_orientation.def", "macros"),
+    ("floorplan_chain.def", "scan chains"),
+])
+def test_broken_floorplan_fails(case, rule):
+    result = check(CASES / case)
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert failed_rules(result) == [rule]
+
+
+@pytest.mark.parametrize("settings, rule", [
+    ("floorplan_top_layer.mk", "routing layers"),
+    ("floorplan_chains.mk", "scan chains"),
+])
+def test_broken_settings_fail(settings, rule):
+    result = check(CASES / "floorplan_good.def", CASES / settings)
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert failed_rules(result) == [rule]
+
+
+def test_missing_lef_fails(tmp_path):
+    text = (CASES / "floorplan_good.def").read_text().replace("sg13g2_inv_1", "unknown_cell")
+    (tmp_path / "unknown.def").write_text(text)
+    result = check(tmp_path / "unknown.def")
+    assert result.returncode != 0
+    assert "no LEF" in result.stderr
