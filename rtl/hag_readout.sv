@@ -67,8 +67,7 @@ module hag_readout
   logic              found;
   logic [2:0]        found_ring;
   logic [11:0]       found_unread;
-  logic [15:0]       found_lost;
-  logic              found_skip;
+  logic [4:0][15:0]  header_lost_ring; // a ring's next header count, its own drop included
   logic [11:0]       found_ptr;
   logic [5:0]        found_count;
   logic [15:0]       header_lost_next;
@@ -200,16 +199,14 @@ module hag_readout
   // A header cycle reads no ring, and a filler reads nothing from its ring.
   always_comb begin
     found_unread = '0;
-    found_lost = '0;
-    found_skip = 1'b0;
+    header_lost_next = '0;
     found_ptr = '0;
     slot_read = 1'b0;
     burst_resume = '0;
     for (int r = 0; r < RINGS; r++) begin
       if (found_ring == 3'(r)) begin
         found_unread = unread[r];
-        found_lost = lost_since_header[r];
-        found_skip = idle_skip[r];
+        header_lost_next = header_lost_ring[r];
         found_ptr = idle_ptr_next[r];
       end
       if (burst_ring == 3'(r)) begin
@@ -222,8 +219,11 @@ module hag_readout
   assign found_count = (found_unread > 12'(BURST_MAX)) ? 6'(BURST_MAX) : 6'(found_unread);
 
   // The header counts a word dropped in its own cycle, because the burst
-  // starts after it.
-  assign header_lost_next = (found_skip && found_lost != 16'hFFFF) ? found_lost + 1'b1 : found_lost;
+  // starts after it. Each ring's count is formed beside the ring search, so
+  // that the search only selects it.
+  for (genvar r = 0; r < RINGS; r++) begin : g_header_lost
+    assign header_lost_ring[r] = (idle_skip[r] && lost_since_header[r] != 16'hFFFF) ? lost_since_header[r] + 1'b1 : lost_since_header[r];
+  end
 
   // ISSUE
   // The first word is fetched while nothing is held or in flight. Later slots
