@@ -63,16 +63,28 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
-      "+test=smoke"
+      "+test=smoke",
+      "+test=workload",
+      "+test=idle",
+      "+test=latency",
+      "+test=resets",
+      "+test=reset_phase",
+      "+test=axi",
+      "+test=coinc",
+      "+test=channel",
+      "+test=slices",
+      "+test=overflow",
+      "+test=model"
     ]
   },
   "spec": "doc/spec.rst",
   "model": "model/hag_model.py",
   "macros": [
     "RM_IHPSG13_2P_512x32_c2_bm_bist",
-    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "hag_part"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -658,8 +658,13 @@ Units
 Sizes
 -----
 
-The sizes below are the plan's estimates. They are replaced by the first
-synthesis figures in the closure report.
+The first syntheses gave 18,084 cells for a partition at ``TAPS`` = 2 and
+61,351 for the top's own logic with 10,555 flops, against estimates of 25,000
+and 30,000. No ``TAPS`` from 2 to 8 brings the outline within 7 mm2, so
+``TAPS`` is 2, which comes nearest: the placed die is 3408.96 x 2309.58 um,
+7.87 mm2, and the outline target is open. The derivation is in the physical
+design note (Rangitoto-HAG physical design, Outline) and the runs behind it in
+the run records 001, 003 and 006.
 
 Memories
 ~~~~~~~~
@@ -685,3 +690,19 @@ the slow corner leaves about 0.5 ns for its output register after 0.25 ns of
 uncertainty, 5% derate and setup, which is why the read data lands in a
 register at the pins. The bank's 5.2 ns leaves about 2 ns for the select among
 four banks.
+
+Unit notes
+----------
+
+Each unit's notes give its pipeline depths, flop counts, the decisions that
+this specification leaves to the unit, and every outcome where two requests
+meet on one resource. They are part of this specification:
+
+- Channel partition
+- Hit store and readout
+- Merged stream units
+- Top, resets and register access
+- Murphi models of the merge and the store
+- Reference model
+- Testbench
+

@@ -13,3 +13,6 @@ run,date,level,stage,TAPS,cells,area_um2,outline_mm2,util_pct,wns_ns,tns_ns,hold
 004,2026-12-25,hag,place,6,,,9.4996,,0.089,0.000,0.199,,,partition flow's views; ideal clocks; cell count not kept
 004,2026-12-25,hag,place,6,76757,1255587,9.5227,57.3,0.103,0.000,-0.042,,,partition flow's views; 10 um south halo on the partitions; ideal clocks; hold before repair
 005,2026-12-25,hag,place,6,76727,1256104,9.5227,57.4,-0.163,-0.163,0.008,,,registers facing the partition pins in regions over each partition's pin stretch
+006,2026-12-25,hag_part,place,2,20706,,0.9237,,0.372,0.000,-0.315,,,TAPS = 2; ideal clocks; hold before repair
+006,2026-12-25,hag,place,2,76768,,7.8733,,-0.439,-0.843,0.015,,,TAPS = 2; readout header count behind the ring search
+006,2026-12-25,hag,place,2,76768,,7.8733,,0.051,0.000,0.015,,,TAPS = 2; header count formed beside the ring search

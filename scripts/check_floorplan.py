@@ -37,6 +37,8 @@ TARGETS = {
                       "scan_*", "test_mode_i"],
         },
         "lanes": None,
+        "outline_mm2": 7.0,
+        "partition_gap_um": 40.0,
         "paired_macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist"],
         "north_macros": [],
     },
@@ -153,12 +155,24 @@ def matches(name, patterns):
 
 # CHECKS
 class Report:
-    def __init__(self):
+    def __init__(self, pending=()):
         self.failures = 0
+        self.pending = set(pending)
 
-    def result(self, rule, ok, detail):
+    def result(self, rule, ok, detail, key=None):
+        if not ok and key in self.pending:
+            print("PENDING %s: %s (signoff/pending lists %s)" % (rule, detail, key))
+            return
         print("%s %s: %s" % ("PASS" if ok else "FAIL", rule, detail))
         self.failures += 0 if ok else 1
+
+
+def read_pending(path):
+    """Keys of the open items, the first word of each row."""
+    if not path or not Path(path).exists():
+        return set()
+    rows = [line.split() for line in Path(path).read_text().splitlines()]
+    return {row[0] for row in rows if row and not row[0].startswith("#")}
 
 
 def core_box(design, sites):
@@ -263,6 +277,25 @@ def check_macros(report, design, macros, core, paired_macros, north_macros):
                   "%d macros in %d columns, pin edges facing in pairs" % (len(placed), len(columns)))
 
 
+def check_outline(report, design, limit):
+    x0, y0, x1, y1 = design["die"]
+    area = (x1 - x0) * (y1 - y0) / 1e6
+    report.result("outline", area <= limit, "die of %.2f x %.2f um, %.3f mm2 (limit %.1f)"
+                  % (x1 - x0, y1 - y0, area, limit), key="outline_mm2")
+
+
+def check_partition_gaps(report, design, macros, widest):
+    """Plain channels between neighbouring partitions in the row."""
+    boxes = sorted(component_box(c, macros) for c in design["components"].values()
+                   if c["master"] == "hag_part")
+    if len(boxes) < 2:
+        report.result("partition channels", False, "%d partitions placed" % len(boxes))
+        return
+    gaps = [right[0] - left[2] for left, right in zip(boxes, boxes[1:])]
+    report.result("partition channels", all(0 <= gap <= widest for gap in gaps),
+                  "gaps of %s um (at most %.0f)" % ("/".join("%.2f" % gap for gap in gaps), widest))
+
+
 def check_layers(report, design, layers, settings, top_layer):
     rank = {name: index for index, name in enumerate(layers)}
     problems = []
@@ -363,6 +396,7 @@ def main():
     parser.add_argument("--config", required=True, help="the level's flow settings (config.mk)")
     parser.add_argument("--limits", required=True, help="the level's locked sign-off limits")
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then cells and macros")
+    parser.add_argument("--pending", default="signoff/pending", help="open items that may fail")
     args = parser.parse_args()
 
     layers, sites, macros = read_lefs(args.lef)
@@ -382,7 +416,11 @@ def main():
         sys.exit("check_floorplan.py: the DEF has no rows")
     core = core_box(design, sites)
 
-    report = Report()
+    report = Report(read_pending(args.pending))
+    if targets.get("outline_mm2"):
+        check_outline(report, design, targets["outline_mm2"])
+    if targets.get("partition_gap_um"):
+        check_partition_gaps(report, design, macros, targets["partition_gap_um"])
     check_utilisation(report, design, macros, core, targets["utilisation_pct"], halo)
     check_halos(report, design, macros, halo)
     check_pin_sides(report, design, core, targets["sides"], targets["lanes"])

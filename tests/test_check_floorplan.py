@@ -63,3 +63,39 @@ def test_missing_lef_fails(tmp_path):
     result = check(tmp_path / "unknown.def")
     assert result.returncode != 0
     assert "no LEF" in result.stderr
+
+
+TOP_DEF = """VERSION 5.8 ;
+DESIGN hag ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 3500000 2100000 ) ;
+ROW ROW_0 CoreSite 10000 10000 N DO 100 BY 1 STEP 480 0 ;
+COMPONENTS 2 ;
+- u_part0 hag_part + PLACED ( 10000 30000 ) N ;
+- u_part1 hag_part + PLACED ( 880000 30000 ) N ;
+END COMPONENTS
+PINS 0 ;
+END PINS
+NETS 0 ;
+END NETS
+END DESIGN
+"""
+
+PART_LEF = """MACRO hag_part
+  CLASS BLOCK ;
+  SIZE 820 BY 1126 ;
+END hag_part
+"""
+
+
+def test_top_outline_and_channels_fail(tmp_path):
+    (tmp_path / "hag.def").write_text(TOP_DEF)
+    (tmp_path / "hag_part.lef").write_text(PART_LEF)
+    (tmp_path / "pending").write_text("")
+    command = [sys.executable, str(ROOT / "scripts/check_floorplan.py"), "--def", str(tmp_path / "hag.def"),
+               "--config", str(ROOT / "flow/hag/config.mk"), "--limits", str(ROOT / "signoff/hag.limits.toml"),
+               "--lef", str(LEFS[0]), str(LEFS[1]), str(tmp_path / "hag_part.lef"),
+               "--pending", str(tmp_path / "pending")]
+    result = subprocess.run(command, capture_output=True, text=True)
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert {"outline", "partition channels"} <= set(failed_rules(result))
