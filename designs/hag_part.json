@@ -51,10 +51,21 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 10,
     "instance": "dut.u_part0",
     "plusargs": [
-      "+test=smoke"
+      "+test=smoke",
+      "+test=workload",
+      "+test=idle",
+      "+test=latency",
+      "+test=resets",
+      "+test=reset_phase",
+      "+test=axi",
+      "+test=coinc",
+      "+test=channel",
+      "+test=slices",
+      "+test=overflow",
+      "+test=model"
     ]
   },
   "spec": "doc/spec.rst",

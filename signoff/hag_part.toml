@@ -45,3 +45,7 @@ reason = "scan flops replace the plain ones after the floorplan, chains are stit
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# The partition is tested where it stands, so the top's banks are in its bench.
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

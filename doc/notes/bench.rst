@@ -1,0 +1,368 @@
+Testbench
+=========
+
+``hag_tb`` drives ``hag`` at its ports only and checks what comes out of the
+readout and the AXI port against a reference that the bench computes itself
+from the Rangitoto-HAG specification and the Rangitoto-HAG interface. The
+design stands once, as ``dut``, with its parameters untouched. The same runs
+serve the partition, which is tested where it stands (``dut.u_part0``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``tb/hag_tb.sv``
+     - ports, clocks, the cycle process that drives ``adc_i``, ``time_i``,
+       ``time_slice_i`` and ``ro_ready_i``, and one process per run
+   * - ``tb/hag_tb_model.svh``
+     - register mirror, channel model, coincidence and packer model,
+       pulse scheduling
+   * - ``tb/hag_tb_readout.svh``
+     - burst framing, ring comparison, checks for runs that lose words
+   * - ``tb/hag_tb_axi.svh``
+     - AXI4-Lite master and its protocol monitor
+   * - ``tb/hag_tb_tests.svh``
+     - the twelve runs
+
+How the bench works
+-------------------
+
+Both clocks rise together at time zero, ``clk_i`` at the period given by
+``+period_ns`` and ``clk_axi_i`` at twice it. Inputs change and outputs are
+sampled at the falling edge of ``clk_i``, half a cycle from every edge the
+design acts on. The AXI master acts at the falling ``clk_i`` edge just ahead
+of each ``axi_clk`` edge. ``time_i`` is a 48-bit counter that advances by one
+every cycle from a start value that is not zero, and several runs start it
+close to a wrap of its low 32 bits.
+
+Every sample that the bench puts on ``adc_i`` also goes through its own model
+of the channel (Channel section): the restorer with its 16-bit accumulator,
+the discriminator states with the dead time, the weighted charge over
+``TAPS`` samples with 18-bit saturation, and the time over threshold with the
+saturated flag. The time stamp of a record is ``time_i`` in the cycle of the
+crossing sample. At a checkpoint, with every pulse of the run so far closed,
+the records are sorted by time and channel. This gives each raw ring in order
+(Partition, Merge), and with the slice strobes it gives the merged stream,
+which runs through the coincidence table, the direction sums and the packer
+(Top, Coincidence to Packer) into the packed ring's words.
+
+The readout consumer parses every burst header (tag, zero bits, count of 1
+to 32) and sorts the data words by ring. Each ring is compared word for word
+with its reference, and a run fails at the first difference with both words
+decoded. Runs that lose words by design check invariants instead: every raw
+record that comes out is the next one in the reference order, every packed
+HIT decodes to a reference record in time order, and after a loss the packed
+words are fillers up to the next FULL_TIME or SLICE word.
+
+The bench fails on a watchdog of cycles per run and of simulated time, on an
+AXI transfer that does not end, on a response without a transfer, and on a
+ready or valid output that stays high in a reset.
+
+Readings of the specification
+-----------------------------
+
+We check against these readings, which the specification and the unit
+notes now state:
+
+- A sample is frozen when it starts a pulse or adds to its time over
+  threshold. The closing sample and the saturating sample are tracked.
+- A crossing needs an index of at least ``n0 + TAPS``.
+- A sample still over threshold when the count is 255 closes the record with
+  the saturated flag, so a pulse of exactly 255 samples is not flagged.
+- The packer writes FULL_TIME before a HIT once 63 words or more follow the
+  last time base, and the difference is unsigned.
+- The coincidence difference ``t - t_j`` is unsigned modulo 2\ :sup:`32`.
+- Records of equal time from different partitions may leave the merge in
+  either order, so no exact run has two partitions cross in one cycle.
+- Unused partition offsets answer SLVERR, and writes to read-only registers
+  answer OKAY and change nothing (Top, resets and register access, Address
+  map decisions).
+
+Rules for exact runs
+--------------------
+
+The reference is exact only where the outcome does not depend on the
+design's latencies. The stimulus of the exact runs keeps to these rules:
+
+- Every pulse is closed by a sample exactly at the pedestal, and pedestals
+  settle before the first pulse.
+- Configuration changes while the channel inputs are flat and the stream has
+  drained.
+- A pulse longer than three samples keeps the other lanes of its partition
+  quiet until it closes, because a lane holds only one finished record while
+  the partition merge waits.
+- No FIFO reaches ``DROP_MARK`` or ``THR_HIGH``, or the pulses stand so far
+  above threshold that a throttle offset cannot change a record.
+- After a channel is disabled in mid-pulse, its input returns to the pedestal
+  from above, so the restorer of the design and of the model meet again
+  whatever cycle the disable took effect.
+
+Runs
+----
+
+Each run is selected by ``+test=NAME``. The design review cases are those of
+the project's design review table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 46 22 10 12
+
+   * - run
+     - what it checks
+     - specification
+     - review
+     - figures
+   * - ``smoke``
+     - Random pulses of 1 to 12 samples on ten channels in all partitions,
+       with changed weights, thresholds and shifts, across a wrap of the low
+       32 time bits. Every raw ring and the packed ring exactly, the
+       ``BASELINE`` read-back, zero loss and drop counters. A sweep in which
+       a 24-sample pulse holds one partition's watermark while a later short
+       pulse of another partition is already complete, in both directions.
+     - Channel, Partition, Four-way merge, Packer, Readout
+     - DR-04
+     -
+   * - ``workload``
+     - All 31 channels fire every 6 to 9 cycles, every PMT a neighbour of
+       every other, ``ro_ready_i`` high, the throttle stopped and
+       ``DROP_MARK`` at 64. ``PERF_CTRL`` opens a window of about 10,000
+       cycles. Each writer must offer at least one word every two cycles
+       and the packer one every cycle. Every raw record delivered is the
+       next reference record, every packed HIT decodes to a reference record
+       in time order, fillers run up to a time base after each loss, and
+       every ring reports losses. ``THR_OFFSET`` stays 0 with the throttle
+       stopped. After the drain one last record of each partition gives
+       every ring a header after its last loss, and the header counts must
+       then add up to ``RING_LOST`` for all five rings.
+     - Port statistics, Hit store, Readout, Fork
+     - DR-01, DR-02, DR-05, SR-4, SR-6
+     - ``store_rate_pct``
+   * - ``idle``
+     - Rings enabled, channels disabled while their inputs still pulse,
+       ``ro_ready_i`` low, time running, AXI reads and writes every 200
+       cycles. ``ro_valid_o`` must stay low and nothing may come out once
+       ready rises.
+     - Clock gating, Register file
+     -
+     -
+   * - ``latency``
+     - One record at a time into raw ring 0 until all sixteen banks have been
+       read. The fetch latency from the edge that first samples
+       ``ro_ready_i`` high after the waiting header to the edge that shows the
+       data word, at most 7. Then 70 records waiting in ring 0 are read while
+       the other three writers compete for the banks, and each burst must
+       deliver a word every cycle. Then a consumer that raises ready only
+       after it sees valid, and one with random ready.
+     - Readout, Hit store
+     - DR-05, SR-3
+     - ``ro_latency_cycles``
+   * - ``resets``
+     - Core reset in mid-traffic for 16 ``clk`` cycles, AXI reset in
+       mid-traffic for 8 ``axi_clk`` cycles with the streams still exact
+       across it, both together, each followed by an access at the first
+       ``axi_clk`` edge. Defaults after a core reset. A core reset right
+       after the address of a partition read, a partition write, a write and
+       read offered together, and a status read must end each with SLVERR.
+     - Resets, Register file and AXI slave
+     - DR-07, SR-2
+     -
+   * - ``reset_phase``
+     - An AXI reset in every ``clk`` cycle of a write to ``COINC_WINDOW``,
+       ``NEIGHBOUR[7]`` and a partition ``THRESHOLD``, at both ``clk``
+       phases of the ``axi_clk`` period: the register holds the old or the
+       new value whole, a completed write is never lost, and the value does
+       not change afterwards. A core reset in every cycle of a read or write
+       of a top and a partition register: the transfer ends, read data is the
+       default, and a write answered after the reset has taken effect.
+     - Resets, Register file and AXI slave
+     - DR-08, SR-2
+     -
+   * - ``axi``
+     - Every reset value, every read-write register with all ones and two
+       patterns, every read-only register after a write, all partition
+       registers of all four partitions, weights above ``TAPS`` reading 0,
+       channel 31's enable held at 0, SLVERR and read data 0 for unmapped top
+       addresses, 0xC00 to 0xFFF and unused partition offsets, SLVERR for
+       every partial ``WSTRB``, byte addresses, a write and a read of one
+       register offered in one cycle (the read returns the new value),
+       address before data and data before address, slow ``BREADY`` and
+       ``RREADY``.
+     - Register file and AXI slave; interface, Top registers and Partition
+       registers
+     -
+     -
+   * - ``coinc``
+     - Pairs of neighbours at every difference from 0 to 7 with a window of
+       5, records one cycle apart from two partitions, chains, the own bit
+       in a mask, a second hit on one PMT, one-way masks, every PMT in turn,
+       then a window of 40 with all PMTs neighbours and a window of 0.
+       Finally every PMT is hit in turn inside one window with all PMTs
+       neighbours, three times with new random direction weights and
+       full-scale channel weights, so that every table entry joins the sums
+       and every product bit is used. COINC_A and COINC_B words exactly.
+     - Coincidence, Direction sums, Packer
+     - DR-02
+     -
+   * - ``channel``
+     - Shifts 0 to 7, thresholds of 3, 200 and 1023, pulses of up to 30
+       samples, time over threshold of 254, 255 (not flagged), 256 and 300
+       (flagged) in partitions 0 to 2, charge saturating high and low,
+       crossings exactly ``TAPS`` apart and an over-threshold sample inside
+       the dead time, a channel of partition 0 and one of partition 1
+       disabled 50 cycles into a 200-sample pulse while a neighbour lane
+       keeps sending, then enabled again, a quick disable and enable, and a
+       pedestal step of 200 during a pulse that must give one saturated
+       record and re-arm on the new pedestal. Last, a 200-sample pulse in
+       lane 3 holds partition 0's merge while every other lane keeps one
+       record and loses two, so ``CH_DROPS`` must read exactly 14.
+     - Channel
+     - DR-06
+     -
+   * - ``slices``
+     - Strobes in a quiet period, in the cycle of a hit, one cycle after a
+       hit, four in consecutive cycles. Then a 220-sample pulse holds the
+       frontier while partition 0 builds a backlog of over 100 records and
+       six strobes arrive: four SLICE words in place and ``SLICE_DROPS`` at
+       2. Then strobes every 97 cycles under steady load. Every hit lands
+       in the right slice.
+     - Four-way merge, Packer
+     - DR-03
+     -
+   * - ``overflow``
+     - A light partition beside a backlog of about 200 records below
+       ``DROP_MARK``: no copy dropped and the streams exact. With
+       ``DROP_MARK`` at 40 only partition 0 copies go missing, and GAP words
+       and ``MERGE_DROPS[0]`` count them exactly. The throttle with a step
+       of 40 must pass 40 and 63 on the way up and 23 on the way down to 0,
+       with quiet partitions at 0. With the readout stalled, ring 0 is
+       overwritten (``THR_CTRL.ring`` raises its offset), then only the packed
+       ring is enabled while the raw rings are full, and the packed stream
+       must go on exactly. Finally ring 0 is read out: records delivered plus
+       ``RING_LOST[0]`` equal the records written, and the header counts add
+       up to ``RING_LOST[0]``.
+     - Fork, Occupancy throttle, Hit store, Readout
+     - DR-01, SR-1, SR-5
+     -
+   * - ``model``
+     - Replays the case in ``tests/cases``: the register writes after
+       reset, zero samples until line 0, then one line a cycle with the
+       listed strobes and ``time_i`` meeting the case time at line 0, and
+       compares every ring with the case's expected words. A missing or
+       empty file fails the run. Note that the case holds one tie of two
+       partitions (channels 7 and 8 at line 3500), which the specification
+       lets leave the merge in either order. The current RTL gives the
+       case's order.
+     - all of the above at light load
+     -
+     -
+
+Results
+-------
+
+The figures come from the sign-off command's bench check on the current
+RTL, with ``TAPS`` at 2. All twelve runs take about 2 s of processor time
+together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cycles
+     - processor time (s)
+     - result
+   * - ``smoke``
+     - 4,839
+     - 0.09
+     - pass
+   * - ``workload``
+     - 18,827
+     - 0.45
+     - pass, ``store_rate_pct`` 100
+   * - ``idle``
+     - 4,095
+     - 0.08
+     - pass
+   * - ``latency``
+     - 5,149
+     - 0.11
+     - pass, ``ro_latency_cycles`` 6 for every bank
+   * - ``resets``
+     - 5,677
+     - 0.12
+     - pass
+   * - ``reset_phase``
+     - 10,437
+     - 0.17
+     - pass
+   * - ``axi``
+     - 11,967
+     - 0.20
+     - pass
+   * - ``coinc``
+     - 8,413
+     - 0.19
+     - pass
+   * - ``channel``
+     - 8,345
+     - 0.17
+     - pass
+   * - ``slices``
+     - 4,047
+     - 0.08
+     - pass
+   * - ``overflow``
+     - 8,493
+     - 0.18
+     - pass
+   * - ``model``
+     - 9,601
+     - 0.22
+     - pass
+
+In the workload window every writer offered 5,006 words in 10,012 cycles and
+the packer 10,003, and the store took all of them. The runs also pass with
+other seeds of ``$urandom`` and with random initial values.
+
+Over all runs the RTL reaches 99.8% of its lines and 98.8% of its branches.
+What is left is the saturation of the drop and gap counters, an unused
+partition register block, one branch of the packer's output stage and the
+test-mode reset bypass.
+
+The mutants check of sign-off catches 27 of 30 general and 17 of 20 control
+mutants at the top, and 28 of 30 and 18 of 20 in the partition. Of the
+general survivors at the top, one moves the partition's idle lower bound,
+which the watermark delay hides from the merge, one changes the saturation
+value of a merge drop counter that no short run reaches, and one changes
+where a packed burst resumes after a fallen slot, which the fillers after a
+loss mostly hide.
+
+Design faults found
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run and cycle
+     - expected
+     - seen
+     - specification
+     - status
+   * - ``smoke``, cycle 4,524, ring 1 word 0 (every run with records of
+       partitions 1 to 3 failed the same way)
+     - record of channel 10 (``fffff36f5001a602``)
+     - channel field 2 (``fffff36f1001a602``): bits [31:30] of the channel
+       left at zero in the raw rings and the merged stream
+     - Fork: the fork sets bits [31:30] to the partition number
+     - fixed in the top, all runs pass since
+
+Not covered
+-----------
+
+- The scan shift (DR-09) and everything physical are outside this bench.
+- The fetch latency is measured with the packer idle. The extra cycle of a
+  read that waits for the packer's bank is not measured on its own.
+- Channel output-register drops under load and ring overwrites are checked
+  as invariants, not word for word, because where they fall depends on
+  cycle timing. Only the drops behind a long pulse in the ``channel`` run
+  are predicted exactly.
