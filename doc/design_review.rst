@@ -1,0 +1,202 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and who worked concrete cases through it. A second set of cases came from a
+later reading of the plan. Every case below held for the plan as it then
+stood. The fix is in the specification (Rangitoto-HAG specification), and the
+last column names the test or run that covers it. A row says covered only
+when that test exists and passes; otherwise it says open, with the reason.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-01
+     - At the rated rates three words a cycle enter the store and one leaves,
+       so the store fills in about 2,050 cycles. A full ring that held its
+       writer would stop the partition, its watermark, and with it the whole
+       merged path, capping the store rate at 33% and deadlocking a packed
+       ring enabled alone.
+     - high
+     - A full ring overwrites its oldest word and counts it, a writer waits
+       only for bank arbitration, and a disabled ring takes no writes.
+     - testbench runs ``workload`` (``store_rate_pct``) and ``overflow``
+       (packed ring alone with the raw rings full; lost counts against the
+       headers and ``RING_LOST``). Status: covered, the runs pass.
+   * - DR-02
+     - With the merge at one hit a cycle the packer port is full, so each
+       summary, header or full-time word needs an extra cycle. Without a
+       ready the packer lost words uncounted. Three sums of up to 31 weighted
+       charges need about 87 bits.
+     - high
+     - Registered ready from the packer back through the sums and the
+       coincidence unit to the merge, skid buffers at each stage, a stall
+       freezing the coincidence input and table write together. Products are
+       rounded to 18 bits and the sums to 23, in two summary words.
+     - testbench runs ``coinc`` and ``overflow`` (drops counted only at the
+       merge queues and marked by GAP words). Status: covered, the runs pass.
+   * - DR-03
+     - A strobe while a partition FIFO still holds 600 cycles of older
+       records put the slice header ahead of them, with a negative time
+       difference after it. Strobes while the packer's gate was closed were
+       lost.
+     - high
+     - Strobe times are queued, and a SLICE item leaves the merge only once
+       the frontier has passed the slice time. A pending item opens the
+       packer's gate.
+     - testbench run ``slices``. Status: covered, the runs pass.
+   * - DR-04
+     - Partition B hands over record 100 and its watermark then rises to
+       120. The top sees B's queue empty with watermark 120 and emits A's
+       110 before B's 100.
+     - high
+     - Each watermark is delayed by the record latency from the pins to the
+       merge head, and a record held at the fork counts as the head.
+     - Murphi merge model (a variant without the delay is shown to fail) and
+       testbench run ``smoke``. Status: covered, the models and the run pass.
+   * - DR-05
+     - Reads of consecutive words in consecutive cycles land out of order
+       when a writer wins one bank first, and a pointer counting landed
+       writes exposes a stale word when word 17 lands before word 16.
+     - high
+     - The readout has fixed priority at every bank and only a queue's head
+       requests, so a port's words land in order and the visible pointer
+       advances over landed words alone.
+     - Murphi store model and testbench runs ``workload`` and ``latency``.
+       Status: covered, the runs pass.
+   * - DR-06
+     - A channel disabled mid-pulse stopped with its pulse flag set and held
+       both merges, or emitted a stale record after re-enable. A pedestal
+       step froze the baseline for good.
+     - high
+     - Disable clears the pulse state with the gate open until clear, and
+       withdraws the pending start. Hits are suppressed after enable until
+       the taps refill. Saturation closes the record, releases the restorer
+       and re-arms below threshold.
+     - testbench run ``channel``. Status: covered, the runs pass.
+   * - DR-07
+     - A read of a partition register in flight at a core reset got no
+       answer, and the slave saw the core reset only through an
+       unsynchronised edge.
+     - high
+     - The core reset reaches the slave through a two-flop synchroniser on
+       ``axi_clk``, the slave answers SLVERR and holds its ready outputs low
+       until the partitions report reset done.
+     - testbench run ``resets``. Status: covered, the runs pass.
+   * - DR-08
+     - An AXI reset during a register write could leave a mix of old and new
+       bits in a core register, or a clock-gate latch metastable.
+     - high
+     - Flops that cross to the other clock are reset synchronously in their
+       own domain, and the four-phase handshake makes each write whole or
+       absent.
+     - testbench run ``reset_phase``. Status: covered, the runs pass.
+   * - DR-09
+     - With the reset synchroniser flops in a scan chain, a shifted zero
+       reset the design mid-shift.
+     - high
+     - Each synchroniser is bypassed by its reset port in test mode, and its
+       flops stay out of the chains.
+     - scan shift simulation through every chain with zeros at every
+       position. Status: open, the scan shift simulation is being written.
+   * - DR-10
+     - At six taps the outline came to about 7.8 mm2 against 7, and per-bank
+       queues would have added about 5,800 flops.
+     - high
+     - Area budgeted by cell class, ``TAPS`` set from the first synthesis,
+       queues per port, read data registered once per bank-port channel.
+     - first synthesis cell count and the outline computed from it (run
+       records 001, 003 and 006). Status: covered. The outline itself is
+       7.87 mm2 and stays open in the pending list.
+   * - DR-11
+     - With only TopMetal2 and Metal5 at the top the horizontal Metal1 rails
+       were never joined, so the top's cells floated.
+     - high
+     - The top grid adds vertical TopMetal1 stripes outside the partitions
+       and over the banks, joined to Metal5 and TopMetal2.
+     - grid and drop checks of the top's sign-off run and the project's
+       electromigration check. Status: open, the top is not routed yet.
+   * - DR-12
+     - The FIFO macro's 6.56 ns read leaves 0.50 ns at the slow corner, so a
+       load-enable mux at its output register fails.
+     - medium
+     - Read data is registered at the pins with no logic in front, and the
+       macro clock may be scheduled early.
+     - placed and routed slack on the FIFO read paths at the slow corner.
+       Status: covered at placement (+0.52 ns, run record 002); the routed
+       figure follows with the partition's sign-off.
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SR-1
+     - A partition with a 400-record backlog runs 800 cycles late, so every
+       light-traffic record of another partition waits at the merge and a
+       small merge queue drops most of them, although the merge has spare
+       rate.
+     - high
+     - The fork holds a partition while its merge queue is full and drops
+       copies only once its FIFO level reaches ``DROP_MARK``.
+     - testbench run ``overflow`` (light partition beside a backlog, no
+       drops below the mark). Status: covered, the runs pass.
+   * - SR-2
+     - An asynchronously asserted reset could pull the AXI ready outputs low
+       just after an edge that the master saw as accepting, losing the
+       transfer, and could change crossing flops at any time.
+     - high
+     - Both edges of every reset are clocked through the two synchroniser
+       flops, so reset reaches running logic only on its clock's edge, and
+       the slave sees the core reset on ``axi_clk`` flops.
+     - testbench runs ``resets`` and ``reset_phase``. Status: covered, the
+       runs pass. The crossing check of sign-off adds the structure of the
+       synchronisers when it runs.
+   * - SR-3
+     - A consumer that waits for valid before raising ready never saw a word,
+       because reads were issued only after ready.
+     - high
+     - The first waiting word is fetched without ready, and the fetch
+       latency is counted from the ready edge to the next word.
+     - testbench run ``latency``. Status: covered, the runs pass.
+   * - SR-4
+     - After the packed ring overwrote a FULL_TIME word, the words after it
+       decoded against a stale time base.
+     - high
+     - The readout replaces packed words by fillers after a loss up to the
+       next FULL_TIME or SLICE word, and the packer writes a time-base word
+       at least every 64 words.
+     - testbench run ``overflow`` and the reference model's tests. Status:
+       open until they pass.
+   * - SR-5
+     - A read in flight to the oldest slot of a full ring could meet a write
+       of the same slot and return a record 512 places newer.
+     - high
+     - The readout keeps 64 slots between its unread words and the writer's
+       next word, skipping and counting the oldest words at that margin.
+     - Murphi store model (a variant without the margin is shown to fail)
+       and testbench run ``overflow``. Status: covered, the runs pass.
+   * - SR-6
+     - Under round robin the packer lost about one bank cycle in sixteen to
+       the writers and the readout, and a lost cycle is never recovered.
+     - high
+     - The packer has priority over the partition writers, and the readout
+       issues no read to the bank of the packer's next write.
+     - testbench run ``workload`` (``store_rate_pct`` = 100). Status:
+       covered, the run passes.
