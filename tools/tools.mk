@@ -46,3 +46,5 @@ define pnr_script
 endef
 
 -include tools/equiv.mk
+-include tools/simchecks.mk
+-include tools/layoutchecks.mk
