@@ -6,7 +6,8 @@ SHELL := /bin/bash
 include tools/tools.mk
 -include model/murphi/model.mk
 
-.PHONY: place synth-part place-part views-part early-part check-floorplan-part image-part FORCE
+.PHONY: place synth-part place-part cts-part grt-part route-part final-part views-part early-part \
+  check-floorplan-part image-part image-routed-part signoff-part FORCE
 
 # STAMPS
 # A stage reruns when the content of its inputs or settings changes. Its
@@ -21,6 +22,12 @@ endef
 
 # A setting of a flow configuration, such as its utilisation target.
 config_value = $(strip $(shell sed -n 's/^export $(2) *= *//p' $(1)))
+
+# The hash of a configuration's lines from its first line or the section
+# headed $(2) up to the section headed $(3), so that a stage reruns only
+# when settings that it reads change.
+# $(call config_section,CONFIG,FROM,TO)
+config_section = $(firstword $(shell sed -n '$(if $(2),/^\# $(2)$$/,1),/^\# $(3)$$/p' $(1) | sha256sum))
 
 KIT_LEFS := $(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef
 KIT_LIB_slow := $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -59,12 +66,12 @@ $(PART)/synth/hag_part.v: $(PART)/synth/inputs.txt
 	$(call synthesize,hag_part,$(PART)/synth,$(PART_SDC),$(PART_FILES),$(SRAM_DIR)/lib/$(PART_MACRO)_$(SRAM_CORNER_slow).lib,$(SRAM_DIR)/lef/$(PART_MACRO).lef,$(PART_GATED),)
 
 # Floorplan: outline, macros, pins, scan flops and power grid
-PART_FLOORPLAN_INPUTS = $(PART)/synth/hag_part.v $(PART_SDC) $(PART_CONFIG) flow/scripts/outline.py \
+PART_FLOORPLAN_INPUTS = $(PART)/synth/hag_part.v $(PART_SDC) flow/scripts/outline.py \
   flow/scripts/tracks.tcl flow/scripts/fastroute.tcl flow/scripts/scan_swap.tcl \
   flow/scripts/hag_part_pins.tcl flow/scripts/hag_part_macros.tcl flow/scripts/hag_part_pdn.tcl
 
 $(PART)/floorplan/inputs.txt: $(PART)/synth/hag_part.v FORCE
-	$(call stamp,$@,$(PART_FLOORPLAN_INPUTS),)
+	$(call stamp,$@,$(PART_FLOORPLAN_INPUTS),$(call config_section,$(PART_CONFIG),,CLOCK TREE))
 
 $(PART)/floorplan/hag_part.odb: $(PART)/floorplan/inputs.txt
 	python3 flow/scripts/outline.py --cells $(PART)/synth/cells.txt --liberty $(KIT_LIB_slow) \
@@ -82,11 +89,11 @@ $(PART)/floorplan/hag_part.odb: $(PART)/floorplan/inputs.txt
 
 # Placement: global placement, scan chains stitched after it, repair and
 # detailed placement, then the DEF and the timing at the slow corner
-PART_PLACE_INPUTS = $(PART)/floorplan/hag_part.odb $(PART_CONFIG) $(PART_SDC) \
+PART_PLACE_INPUTS = $(PART)/floorplan/hag_part.odb $(PART_SDC) \
   flow/scripts/scan_stitch.tcl flow/scripts/report_placed.tcl
 
 $(PART)/place/inputs.txt: $(PART)/floorplan/hag_part.odb FORCE
-	$(call stamp,$@,$(PART_PLACE_INPUTS),)
+	$(call stamp,$@,$(PART_PLACE_INPUTS),$(call config_section,$(PART_CONFIG),,CLOCK TREE))
 
 place-part: $(PART)/place/hag_part.def
 
@@ -103,12 +110,117 @@ $(PART)/place/hag_part.def: $(PART)/place/inputs.txt
 	  REPORT_LEFS="$(PART_LEFS)" REPORT_LIBS="$(call part_libs,slow)" PLATFORM_DIR=$(KIT_DIR))
 	@cat $(PART)/place/worst_setup.txt $(PART)/place/tns.txt
 
+# Timing of a stage at both corners, the clock tree's latency by branch and
+# the scan enable's buffer tree.
+# $(call part_report,STAGE,PARASITICS,VARIABLES)
+part_report = $(call pnr_script,flow/scripts/report_tree.tcl,$(PART)/$(1)/report.log,\
+  REPORT_DIR=$(PART)/$(1) REPORT_DB=$(PART)/$(1)/hag_part.odb REPORT_SDC=$(PART_SDC) REPORT_RC=$(2) \
+  REPORT_LEFS="$(PART_LEFS)" REPORT_LIBS_SLOW="$(call part_libs,slow)" REPORT_LIBS_FAST="$(call part_libs,fast)" \
+  PLATFORM_DIR=$(KIT_DIR) $(3))
+
+# A stage's database and constraints, from its folder into the flow's
+# results or back.
+# $(call part_stage_in,STAGE,RESULT) and $(call part_stage_out,STAGE,RESULT)
+define part_stage_in
+	@mkdir -p $(PART_RESULTS)
+	cp $(PART)/$(1)/hag_part.odb $(PART_RESULTS)/$(2).odb
+	cp $(PART)/$(1)/hag_part.sdc $(PART_RESULTS)/$(2).sdc
+endef
+
+define part_stage_out
+	cp $(PART_RESULTS)/$(2).odb $(PART)/$(1)/hag_part.odb
+	cp $(PART_RESULTS)/$(2).sdc $(PART)/$(1)/hag_part.sdc
+endef
+
+# Clock tree: the channel gates at the channels' branch point, the tree, the
+# FIFO macros' clock buffer, then repair at both corners with the
+# constraints read again and the tree built
+PART_CTS_INPUTS = $(PART)/place/hag_part.odb $(PART_SDC) flow/scripts/hag_part_clock.tcl \
+  flow/scripts/hag_part_fifo_clock.tcl flow/scripts/post_cts.tcl flow/scripts/report_tree.tcl \
+  flow/scripts/cut_resistance.tcl
+
+$(PART)/cts/inputs.txt: $(PART)/place/hag_part.def FORCE
+	$(call stamp,$@,$(PART_CTS_INPUTS),$(call config_section,$(PART_CONFIG),CLOCK TREE,ROUTING))
+
+cts-part: $(PART)/cts/hag_part.odb
+
+$(PART)/cts/hag_part.odb: $(PART)/cts/inputs.txt
+	$(call part_stage_in,place,3_place)
+	rm -f $(PART_RESULTS)/4_* $(PART_RESULTS)/5_* $(PART_RESULTS)/6_*
+	$(call orfs,$(PART_CONFIG),$(PART_ORFS),$(PART)/synth/hag_part.v,do-cts,$(PART_ORFS_VARS))
+	$(call part_stage_out,cts,4_cts)
+	$(call part_report,cts,placement,)
+	@cat $(PART)/cts/branches.txt $(PART)/cts/worst_*.txt
+
+# Global route: port buffers and diodes, then routing with repair, judged
+# here before the detailed route
+PART_GRT_INPUTS = $(PART)/cts/hag_part.odb $(PART_SDC) flow/scripts/fastroute.tcl \
+  flow/scripts/hag_part_ports.tcl flow/scripts/report_tree.tcl
+
+$(PART)/grt/inputs.txt: $(PART)/cts/hag_part.odb FORCE
+	$(call stamp,$@,$(PART_GRT_INPUTS),$(call config_section,$(PART_CONFIG),ROUTING,DETAILED ROUTING))
+
+grt-part: $(PART)/grt/hag_part.odb
+
+$(PART)/grt/hag_part.odb: $(PART)/grt/inputs.txt
+	$(call part_stage_in,cts,4_cts)
+	rm -f $(PART_RESULTS)/5_* $(PART_RESULTS)/6_*
+	$(call orfs,$(PART_CONFIG),$(PART_ORFS),$(PART)/synth/hag_part.v,do-5_1_grt,$(PART_ORFS_VARS))
+	$(call part_stage_out,grt,5_1_grt)
+	cp $(PART_RESULTS)/route.guide $(PART)/grt/hag_part.guide
+	cp $(PART_ORFS)/reports/ihp-sg13g2/hag_part/base/congestion.rpt $(PART)/grt/congestion.rpt
+	grep -h -A12 'Final congestion report' $(PART_ORFS)/logs/ihp-sg13g2/hag_part/base/5_1_grt.log \
+	  > $(PART)/grt/overflow.txt
+	$(call part_report,grt,global_routing,)
+	@cat $(PART)/grt/overflow.txt $(PART)/grt/worst_*.txt
+
+# Detailed route with fill placed ahead of it, and antenna repair
+PART_ROUTE_INPUTS = $(PART)/grt/hag_part.odb $(PART_SDC) flow/scripts/hag_part_fill.tcl flow/scripts/report_tree.tcl
+
+$(PART)/route/inputs.txt: $(PART)/grt/hag_part.odb FORCE
+	$(call stamp,$@,$(PART_ROUTE_INPUTS),$(call config_section,$(PART_CONFIG),DETAILED ROUTING,))
+
+route-part: $(PART)/route/hag_part.odb
+
+$(PART)/route/hag_part.odb: $(PART)/route/inputs.txt
+	$(call part_stage_in,grt,5_1_grt)
+	cp $(PART)/grt/hag_part.guide $(PART_RESULTS)/route.guide
+	rm -f $(PART_RESULTS)/5_2_* $(PART_RESULTS)/5_3_* $(PART_RESULTS)/5_route* $(PART_RESULTS)/6_*
+	$(call orfs,$(PART_CONFIG),$(PART_ORFS),$(PART)/synth/hag_part.v,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(PART_ORFS_VARS))
+	$(call part_stage_out,route,5_route)
+	cp $(PART_ORFS)/reports/ihp-sg13g2/hag_part/base/5_route_drc.rpt $(PART)/route/drc.rpt
+	cp $(PART_ORFS)/reports/ihp-sg13g2/hag_part/base/drt_antennas.log $(PART)/route/antennas.txt
+	$(call part_report,route,extraction,REPORT_DEF=$(PART)/route/hag_part.def)
+	@cat $(PART)/route/worst_*.txt
+
+# Final: the flow's final DEF and netlist, the routed SPEF, then the GDS
+# with every pin labelled
+PART_FINAL_INPUTS = $(PART)/route/hag_part.odb $(PART)/route/hag_part.spef flow/scripts/gds_labels.py
+
+$(PART)/final/inputs.txt: $(PART)/route/hag_part.odb FORCE
+	$(call stamp,$@,$(PART_FINAL_INPUTS),)
+
+final-part: $(PART)/final/hag_part.gds
+
+$(PART)/final/hag_part.gds: $(PART)/final/inputs.txt
+	$(call part_stage_in,route,5_route)
+	rm -f $(PART_RESULTS)/6_*
+	$(call orfs,$(PART_CONFIG),$(PART_ORFS),$(PART)/synth/hag_part.v,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,$(PART_ORFS_VARS))
+	cp $(PART_RESULTS)/6_final.odb $(PART)/final/hag_part.odb
+	cp $(PART_RESULTS)/6_final.def $(PART)/final/hag_part.def
+	cp $(PART_RESULTS)/6_final.v $(PART)/final/hag_part.v
+	cp $(PART)/route/hag_part.spef $(PART)/final/hag_part.spef
+	cp $(PART_RESULTS)/6_final.sdc $(PART)/final/hag_part.sdc
+	klayout -b -r flow/scripts/gds_labels.py -rd input=$(PART_RESULTS)/6_final.gds -rd output=$@ \
+	  > $(PART)/final/gds_labels.log
+
 # Views for the top: LEF and one Liberty per corner, each corner in its own
-# session, from the constraints without the input drivers
+# session, from the routed database and the constraints without the input
+# drivers
 views-part: $(PART)/views/hag_part.lef
 
-$(PART)/views/inputs.txt: $(PART)/place/hag_part.def FORCE
-	$(call stamp,$@,$(PART)/place/hag_part.odb $(PART_SDC) flow/scripts/write_views.tcl,)
+$(PART)/views/inputs.txt: $(PART)/route/hag_part.odb FORCE
+	$(call stamp,$@,$(PART)/route/hag_part.odb $(PART_SDC) flow/scripts/write_views.tcl flow/scripts/cut_resistance.tcl,)
 
 $(PART)/views/hag_part.lef: $(PART)/views/inputs.txt
 	grep -v '^set_driving_cell' $(PART_SDC) > $(PART)/views/hag_part_views.sdc
@@ -117,9 +229,13 @@ $(PART)/views/hag_part.lef: $(PART)/views/inputs.txt
 	$(call part_view,slow)
 
 part_view = $(call pnr_script,flow/scripts/write_views.tcl,$(PART)/views/$(1).log,\
-  VIEW_CORNER=$(1) VIEW_DIR=$(PART)/views VIEW_DB=$(PART)/place/hag_part.odb \
+  VIEW_CORNER=$(1) VIEW_DIR=$(PART)/views VIEW_DB=$(PART)/route/hag_part.odb \
   VIEW_SDC=$(PART)/views/hag_part_views.sdc VIEW_LEFS="$(PART_LEFS)" VIEW_LIBS="$(call part_libs,$(1))" \
   PLATFORM_DIR=$(KIT_DIR))
+
+# Sign-off of the partition, every check
+signoff-part: $(PART)/final/hag_part.gds
+	signoff run signoff/hag_part.toml -j $(TOOL_THREADS) --out build/signoff/hag_part
 
 # Checks of the placed partition
 early-part: $(PART)/place/hag_part.def
@@ -132,6 +248,10 @@ check-floorplan-part: $(PART)/place/hag_part.def
 image-part: $(PART)/place/hag_part.def
 	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(PART_LEFS)" IMAGE_DEF=$< IMAGE_WIDTH=300 \
 	  IMAGE_PNG=doc/images/hag_part_placed.png openroad -no_init -no_splash -exit flow/scripts/save_image.tcl
+
+image-routed-part: $(PART)/final/hag_part.gds
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(PART_LEFS)" IMAGE_DEF=$(PART)/final/hag_part.def IMAGE_WIDTH=300 \
+	  IMAGE_PNG=doc/images/hag_part_routed.png openroad -no_init -no_splash -exit flow/scripts/save_image.tcl
 
 # TOP LEVEL
 include flow/hag/hag.mk
@@ -152,7 +272,7 @@ test-scripts:
 function: $(addprefix function-,$(LEVELS))
 
 $(addprefix function-,$(LEVELS)): function-%:
-	signoff run signoff/$*.toml --only lock,design,bench --out build/signoff/$*.function
+	signoff run signoff/$*.toml --only lock,design,bench,mutants -j 8 --out build/signoff/$*.function
 
 early: early-part early-top
 

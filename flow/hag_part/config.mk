@@ -56,14 +56,26 @@ export PLACE_DENSITY = 0.68
 export POST_GLOBAL_PLACE_TCL = $(HAG_ROOT)/flow/scripts/scan_stitch.tcl
 
 # CLOCK TREE
-# The kit's fanout limit of 8 binds the tree too.
+# The kit's fanout limit of 8 binds the tree too. The channel gates move to
+# the channels' branch point. After the tree the FIFO macros get a clock
+# buffer of their own, ahead of the registers for their read.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export PRE_CTS_TCL = $(HAG_ROOT)/flow/scripts/hag_part_clock.tcl
+export FIFO_CLOCK_ADVANCE = 1.0
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(HAG_ROOT)/flow/scripts/post_cts.tcl
+export POST_CTS_TCL = $(HAG_ROOT)/flow/scripts/hag_part_fifo_clock.tcl
 # Hold into the kit's SRAMs needs this margin.
 export HOLD_SLACK_MARGIN = 0.1
 
-# FINISH
-# Fill without decap cells, which break the kit's Metal1 rule M1.b.
+# ROUTING
+# Buffers and diodes at the ports, then global routing with repair at both
+# corners. The layer adjustments are in FASTROUTE_TCL, since the placer reads
+# them too.
+export PRE_GLOBAL_ROUTE_TCL = $(HAG_ROOT)/flow/scripts/hag_part_ports.tcl
+
+# DETAILED ROUTING
+# Fill without decap cells, which break the kit's Metal1 rule M1.b, goes in
+# ahead of the router.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export PRE_DETAIL_ROUTE_TCL = $(HAG_ROOT)/flow/scripts/hag_part_fill.tcl
