@@ -16,3 +16,8 @@ run,date,level,stage,TAPS,cells,area_um2,outline_mm2,util_pct,wns_ns,tns_ns,hold
 006,2026-12-25,hag_part,place,2,20706,,0.9237,,0.372,0.000,-0.315,,,TAPS = 2; ideal clocks; hold before repair
 006,2026-12-25,hag,place,2,76768,,7.8733,,-0.439,-0.843,0.015,,,TAPS = 2; readout header count behind the ring search
 006,2026-12-25,hag,place,2,76768,,7.8733,,0.051,0.000,0.015,,,TAPS = 2; header count formed beside the ring search
+008,2026-12-25,hag_part,cts,2,21598,342410,0.9237,59.1,0.724,0.000,0.095,,,channel gates at the channels' branch point; FIFO clock 1.0 ns ahead; placement estimates; hold at fast
+008,2026-12-25,hag_part,grt,2,21825,343872,0.9237,59.3,0.717,0.000,0.103,0,,port buffers and diodes; no edge over full capacity; 115 edges over the adjusted capacity by 177 tracks
+008,2026-12-25,hag_part,route,2,21841,343981,0.9237,59.3,0.765,0.000,0.085,0,0,FIFO clock 0.5 ns ahead for comparison; 121 hold buffers; extracted at nominal capacitance
+008,2026-12-25,hag_part,route,2,21825,343872,0.9237,59.3,0.777,0.000,0.074,0,0,FIFO clock 1.0 ns ahead; 98 hold buffers; extracted at nominal capacitance; no antenna violation
+008,2026-12-25,hag_part,signoff,2,21825,343872,0.9237,59.3,0.679,0.000,0.098,,0,SIGNOFF OPEN: 28 checks pass; structure open on 18 unread inputs; RC at 1.12 and 0.88 of nominal
