@@ -107,7 +107,9 @@ First review
      - Each synchroniser is bypassed by its reset port in test mode, and its
        flops stay out of the chains.
      - scan shift simulation through every chain with zeros at every
-       position. Status: open, the scan shift simulation is being written.
+       position. Status: covered, ``scan-sim-part`` and ``scan-sim-top``
+       pass on the placed netlists with no reset during shift (run record
+       007).
    * - DR-10
      - At six taps the outline came to about 7.8 mm2 against 7, and per-bank
        queues would have added about 5,800 flops.
