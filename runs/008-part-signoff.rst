@@ -127,6 +127,16 @@ signoff/pending.
 Every other check passed: 21,825 cells on 0.906 mm2 of core at 71.2% with
 the macros, 1,068 mm of signal wire with 165,976 vias.
 
+Fourth run
+----------
+
+With the two register-bus bit groups listed under ``[[allow]]`` with their
+reasons, in place of the pending row, the whole run passes::
+
+  PASS  structure    7 of 7 items passed, 7 s
+          note: unread inputs that are listed: 18
+  SIGNOFF PASS hag_part: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+
 Not checked
 -----------
 
