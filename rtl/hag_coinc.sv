@@ -51,10 +51,13 @@ module hag_coinc
   logic                                 input_hit;
   logic [CH_W-1:0]                      input_channel;
   logic [STAMP_W-1:0]                   input_time;
+  logic [STAMP_W-WINDOW_W-1:0]          input_high_less;  // upper time bits less one
 
   logic [NUM_PMT-1:0]                   entry_valid;
   logic [NUM_PMT-1:0][STAMP_W-1:0]      entry_time;
-  logic [NUM_PMT-1:0][STAMP_W-1:0]      age;
+  logic [NUM_PMT-1:0][WINDOW_W-1:0]     age;
+  logic [NUM_PMT-1:0]                   borrow;
+  logic [NUM_PMT-1:0]                   near;
   logic [NUM_PMT-1:0]                   match;
   logic [NUM_PMT-1:0]                   own;
   logic [NUM_PMT-1:0]                   entry_clk;
@@ -122,12 +125,14 @@ module hag_coinc
       input_data <= '0;
       input_prod <= '0;
       input_row <= '0;
+      input_high_less <= '0;
     end else begin
       input_valid <= select_valid;
       input_kind <= select_kind;
       input_data <= select_data;
       input_prod <= prod;
       input_row <= row;
+      input_high_less <= select_data[REC_TIME_LSB + WINDOW_W +: STAMP_W - WINDOW_W] - 1'b1;
     end
   end
 
@@ -136,10 +141,14 @@ module hag_coinc
   assign input_channel = input_data[REC_CH_LSB +: CH_W];
   assign input_time = input_data[REC_TIME_LSB +: STAMP_W];
 
+  // The age is below 2^16 only when the upper halves are equal, or differ
+  // by one with a borrow from the lower half. Comparing the upper halves for
+  // equality keeps a 32-bit subtract out of this one-cycle loop.
   always_comb begin
     for (int j = 0; j < NUM_PMT; j++) begin
-      age[j] = input_time - entry_time[j];
-      match[j] = input_row[j] && entry_valid[j] && (age[j] <= STAMP_W'(window_i));
+      {borrow[j], age[j]} = {1'b0, input_time[WINDOW_W-1:0]} - {1'b0, entry_time[j][WINDOW_W-1:0]};
+      near[j] = borrow[j] ? (entry_time[j][STAMP_W-1:WINDOW_W] == input_high_less) : (entry_time[j][STAMP_W-1:WINDOW_W] == input_time[STAMP_W-1:WINDOW_W]);
+      match[j] = input_row[j] && entry_valid[j] && near[j] && (age[j] <= window_i);
       own[j] = (input_channel == CH_W'(j));
     end
   end
