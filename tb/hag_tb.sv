@@ -106,6 +106,7 @@ module hag_tb;
   int     auto_height_min;
   int     auto_height_max;
   int     auto_slice_every;    // slice strobe period in cycles, 0 for none
+  longint strobe_count;
   bit     auto_exclusive;
 
   // READOUT CONSUMER
@@ -214,6 +215,7 @@ module hag_tb;
       if (auto_slice_every > 0 && cyc % auto_slice_every == 0) slice_set[slot] = 1'b1;
       time_slice_i = slice_set[slot];
       if (slice_set[slot]) begin
+        strobe_count++;
         if (!core_in_reset && !slice_lost[slot]) new_slice(time_start + 48'(cyc));
         slice_set[slot] = 1'b0;
         slice_lost[slot] = 1'b0;

@@ -1103,12 +1103,111 @@
     drain(4000, 100);
   endtask
 
+  function automatic int part_lanes(int p);
+    return (NCH - LANES * p < LANES) ? NCH - LANES * p : LANES;
+  endfunction
+
+  function automatic logic [31:0] lane_mask(int p);
+    return (32'h1 << part_lanes(p)) - 1;
+  endfunction
+
+  // WARM-UP
+  // Every lane of a partition is enabled with its input already far above
+  // threshold, so it crosses at the first sample the warm-up allows. Returns
+  // the cycle in which the write response was taken.
+  task automatic enable_into_pulse(int p, output longint done_cycle);
+    for (int l = 0; l < part_lanes(p); l++) pulse(LANES * p + l, cyc + 2, 60, 600);
+    reg_write(part_addr(p, P_CH_ENABLE), lane_mask(p));
+    done_cycle = axi_done_cycle;
+    wait_cycles(300);
+  endtask
+
+  // The first enable after reset and an enable after a disable in idle must
+  // both hold off the crossing for the same warm-up. The model is not used
+  // here. The records are read from the raw rings, which are then skipped.
+  task automatic check_warmup();
+    longint done_cycle [2][NUM_PART];
+    int     seen [NCH];
+    int     delta [NCH][2];
+    logic [63:0] w;
+    int     c;
+    int     p;
+
+    reg_write(A_CTRL, 32'h00F);
+    for (int r = 0; r < NUM_PART; r++) cmp_exact[r] = 1'b0;
+    for (int q = 0; q < NUM_PART; q++) enable_into_pulse(q, done_cycle[0][q]);
+    for (int q = 0; q < NUM_PART; q++) begin
+      reg_write(part_addr(q, P_CH_ENABLE), 32'h0);
+      wait_cycles(100);
+      enable_into_pulse(q, done_cycle[1][q]);
+    end
+    set_enables('0);
+    request_checkpoint();
+    drain_lossy(3000, 100);
+
+    for (int i = 0; i < NCH; i++) seen[i] = 0;
+    for (int r = 0; r < NUM_PART; r++) begin
+      for (int i = rx_head[r]; i < rx_tail[r]; i++) begin
+        w = rx_mem[r][i];
+        c = int'(w[31:27]);
+        p = c / LANES;
+        if (w == FILLER || p != r || seen[c] >= 2) fail($sformatf("warm-up: unexpected word %h in ring %0d", w, r));
+        delta[c][seen[c]] = int'(w[63:32] - 32'(time_start + 48'(done_cycle[seen[c]][p])));
+        seen[c]++;
+      end
+      rx_head[r] = rx_tail[r];
+      exp_head[r] = exp_tail[r];
+      cmp_exact[r] = 1'b1;
+    end
+    for (int i = 0; i < NCH; i++) begin
+      if (seen[i] != 2) fail($sformatf("warm-up: channel %0d gave %0d records for two enables", i, seen[i]));
+      if (delta[i][1] != delta[i][0])
+        fail($sformatf("warm-up: channel %0d crosses %0d cycles from the write response after reset, %0d after a disable",
+                       i, delta[i][0], delta[i][1]));
+    end
+    $display("hag_tb: warm-up: every lane crosses %0d cycles from the enable's write response, after reset and after a disable", delta[0][0]);
+  endtask
+
+  // OUTPUT REGISTER FULL
+  // A 200-sample pulse on the holder lane of every partition holds its merge.
+  // Every other lane keeps its first record in its output register and loses
+  // the next two.
+  task automatic drops_behind_holder(int holder, int round);
+    longint t;
+    int p;
+    int l;
+    t = cyc + 8;
+    for (int c = 0; c < NCH; c++) begin
+      p = c / LANES;
+      l = c % LANES;
+      if (l == holder) begin
+        pulse(c, t + p, 200, 300);
+      end else begin
+        pulse(c, t + 10 + 8 * p + l, 1, 300);
+        pulse(c, t + 60 + 8 * p + l, 2, 300);
+        pulse(c, t + 110 + 8 * p + l, 1, 300);
+        m_keep[c] = 1;
+        m_lose[c] = 2;
+      end
+    end
+    wait_cycles(260);
+    drain(4000, 100);
+    for (int q = 0; q < NUM_PART; q++)
+      reg_expect(part_addr(q, P_CH_DROPS), 32'(2 * round * (part_lanes(q) - 1)), "CH_DROPS behind a long pulse");
+  endtask
+
   task automatic run_channel();
     longint t;
     logic [30:0] chans;
 
-    start_run(48'h0000_0D00_0000, 40000);
+    start_run(48'h0000_0D00_0000, 60000);
     ped[4] = 20;
+
+    // WARM-UP AFTER RESET AND AFTER A DISABLE
+    wait_cycles(300);
+    check_warmup();
+    wait_cycles(200);
+
     reg_write(A_CTRL, 32'h11F);
     // every lane index has a shift of 0 or 1 in some partition, and every
     // shift from 0 to 7 is used
@@ -1208,23 +1307,69 @@
     if (m_records[11] < 1 || m_records[14] < 2) fail("channel: the long pulses produced no record in the reference");
     expect_counters_zero();
 
-    // OUTPUT REGISTER FULL
-    // Lane 3 holds partition 0's merge with a 200-sample pulse. Every other
-    // lane keeps its first record in its output register and loses the next
-    // two, so CH_DROPS must count exactly 14.
+    // EVERY LANE
+    // All channels at the default threshold, so that every lane of every
+    // partition meets the cases below.
+    reg_write(lane_addr(12, L_THRESHOLD), 32'd32);
+    reg_write(lane_addr(20, L_THRESHOLD), 32'd32);
+    reg_write(lane_addr(21, L_THRESHOLD), 32'd32);
+    set_enables(ALL_CH);
+    wait_cycles(100);
+
+    // Crossings exactly TAPS apart, then a pulse that saturates, on every lane
     t = cyc + 8;
-    pulse(3, t, 200, 300);
-    for (int l = 0; l < LANES; l++) begin
-      if (l == 3) continue;
-      pulse(l, t + 10 + l, 1, 300);
-      pulse(l, t + 40 + l, 2, 300);
-      pulse(l, t + 80 + l, 1, 300);
-      m_keep[l] = 1;
-      m_lose[l] = 2;
+    for (int c = 0; c < NCH; c++) begin
+      pulse(c, t + 4 * c, 1, 300);
+      pulse(c, t + 4 * c + TAPS, 1, 300);
     end
-    wait_cycles(260);
+    wait_cycles(4 * NCH + 40);
+    t = cyc + 8;
+    for (int c = 0; c < NCH; c++) pulse(c, t + c / LANES, 300, 250);
+    wait_cycles(340);
     drain(4000, 100);
-    reg_expect(part_addr(0, P_CH_DROPS), 32'd14, "CH_DROPS behind a long pulse");
+    expect_counters_zero();
+
+    // Output register full, with two holder lanes in turn
+    drops_behind_holder(3, 1);
+    drops_behind_holder(4, 2);
+
+    // LOWER BOUND OF A NEW CROSSING
+    // Lane y holds the merge until its record leaves at a + 14. Lane x has a
+    // record waiting, popped at a + 15, and completes its next one in that
+    // same cycle. Lane z crosses at a + 13 and must report that crossing at
+    // a + 15, or the pop slips and x loses its second record.
+    for (int z = 0; z < LANES; z++) begin
+      t = cyc + 8;
+      for (int p = 0; p < NUM_PART; p++) begin
+        int n;
+        longint a;
+        n = part_lanes(p);
+        a = t + 20 * p;
+        pulse(LANES * p + (z + 1) % n, a, 12, 300);
+        pulse(LANES * p + (z + 2) % n, a + 3, 1, 300);
+        pulse(LANES * p + (z + 2) % n, a + 11, 1, 300);
+        pulse(LANES * p + z % n, a + 13, 1, 300);
+      end
+      wait_cycles(120);
+    end
+    drain(4000, 100);
+    for (int p = 0; p < NUM_PART; p++)
+      reg_expect(part_addr(p, P_CH_DROPS), 32'(4 * (part_lanes(p) - 1)), "CH_DROPS after the lower bound cases");
+
+    // RESTORER LOW BITS
+    // Shift 0 first brings every accumulator to its pedestal exactly, so the
+    // shift writes that follow change nothing by their timing. A step of one
+    // count then leaves the accumulator a fraction short of the new pedestal
+    // at each of the shifts 1 to 3.
+    for (int c = 0; c < NCH; c++) reg_write(lane_addr(c, L_BASELINE), 32'd0);
+    wait_cycles(20);
+    for (int s = 1; s <= 3; s++) begin
+      for (int c = 0; c < NCH; c++) reg_write(lane_addr(c, L_BASELINE), 32'(s));
+      wait_cycles(20);
+      for (int c = 0; c < NCH; c++) ped[c] = ped[c] + 1;
+      wait_cycles(150);
+      for (int c = 0; c < NCH; c++) check_baseline_field(c);
+    end
     report_rings("channel");
   endtask
 
@@ -1286,22 +1431,137 @@
     auto_stop();
     drain(4000, 100);
     reg_expect(A_SLICE_DROPS, 32'd2, "SLICE_DROPS");
+
+    // HIT JUST AHEAD OF A STROBE
+    // A crossing one or two cycles before a strobe must leave the merge ahead
+    // of the slice. Each partition does this at all sixteen phases of the low
+    // time bits, because its lower bound in the crossing cycle holds the slice.
+    for (int p = 0; p < NUM_PART; p++) begin
+      for (int k = 0; k < 32; k++) begin
+        t = cyc + 10;
+        pulse(LANES * p, t, 1, 300);
+        strobe(t + 1 + k / 16, 1'b0);
+        wait_cycles(33);
+      end
+    end
+    drain(4000, 100);
+    reg_expect(A_SLICE_DROPS, 32'd2, "SLICE_DROPS");
     report_rings("slices");
+
+    packed_overrun();
+  endtask
+
+  // PACKED RING OVERRUN
+  // A strobe in every cycle fills the packed ring with SLICE words while the
+  // readout is stalled, then a consumer with random ready keeps it overrun.
+  // SLICE words are never discarded after a loss, so every filler is a slot
+  // that fell, and each of those stands for a word counted in RING_LOST.
+  task automatic packed_overrun();
+    longint strobes;
+    int drops_before;
+    int drops_after;
+    int lost;
+    int words;
+    int fillers;
+    int run;
+    int longest;
+    int late_fillers;
+    longint start;
+    logic [63:0] w;
+    logic [47:0] last;
+
+    drain(3000, 100);
+    reg_write(A_CTRL, 32'h110);
+    read_value(A_SLICE_DROPS, drops_before);
+    cmp_exact[PACKED_RING_ID] = 1'b0;
+    rx_head[PACKED_RING_ID] = rx_tail[PACKED_RING_ID];
+    ro_mode = 0;
+    strobes = strobe_count;
+    auto_slice_every = 1;
+    wait_cycles(2300);
+    ro_mode = 2;
+    ro_pct = 60;
+    wait_cycles(2000);
+
+    // One stall in the middle of a full burst, then no more writes. The slot
+    // after the words already fetched falls during the stall, and the burst
+    // must go on from the oldest word still held, with no further filler.
+    ro_mode = 1;
+    wait_cycles(40);
+    start = cyc;
+    while (!(rx_ring == PACKED_RING_ID && rx_left == BURST_MAX / 2 && rx_data_seen)) begin
+      if (cyc - start > 400) fail("packed overrun: no full burst of the packed ring");
+      @(negedge clk_i);
+    end
+    ro_mode = 0;
+    wait_cycles(40);
+    auto_slice_every = 0;
+    wait_cycles(40);
+    late_fillers = rx_fillers[PACKED_RING_ID];
+    ro_mode = 1;
+    drain_lossy(6000, 200);
+    late_fillers = rx_fillers[PACKED_RING_ID] - late_fillers;
+    if (late_fillers != 1)
+      fail($sformatf("packed overrun: %0d fillers after a stall inside a burst with the writer stopped, expected 1", late_fillers));
+    strobe(cyc + 4, 1'b0);
+    wait_cycles(40);
+    strobes = strobe_count - strobes;
+    drain_lossy(3000, 200);
+    read_value(A_SLICE_DROPS, drops_after);
+    read_value(A_RING_LOST + 12'(4 * PACKED_RING_ID), lost);
+
+    words = 0;
+    fillers = 0;
+    run = 0;
+    longest = 0;
+    last = '0;
+    for (int i = rx_head[PACKED_RING_ID]; i < rx_tail[PACKED_RING_ID]; i++) begin
+      w = rx_mem[PACKED_RING_ID][i];
+      if (w == FILLER) begin
+        fillers++;
+        run++;
+        if (run > longest) longest = run;
+        continue;
+      end
+      run = 0;
+      if (w[63:60] != PK_SLICE || w[59:48] != 0) fail($sformatf("packed overrun: word %0d is %s, expected a SLICE", i, word_text(PACKED_RING_ID, w)));
+      if (words > 0 && w[47:0] <= last) fail($sformatf("packed overrun: SLICE %h after SLICE %h", w[47:0], last));
+      last = w[47:0];
+      words++;
+    end
+    $display("hag_tb: packed overrun: %0d strobes, %0d slices dropped, %0d SLICE words, %0d fillers (at most %0d in a row), RING_LOST %0d",
+             strobes, drops_after - drops_before, words, fillers, longest, lost);
+    if (lost == 0 || fillers == 0) fail("packed overrun: the packed ring lost no word inside a burst");
+    if (longint'(words + lost) != strobes - (drops_after - drops_before))
+      fail($sformatf("packed overrun: %0d words delivered and %0d lost for %0d written", words, lost, strobes - longint'(drops_after - drops_before)));
+    if (fillers > lost) fail($sformatf("packed overrun: %0d fillers for %0d lost words", fillers, lost));
+    if (rx_hdr_lost[PACKED_RING_ID] != lost)
+      fail($sformatf("packed overrun: headers report %0d lost words, RING_LOST %0d", rx_hdr_lost[PACKED_RING_ID], lost));
   endtask
 
   // OVERFLOW
-  // Channel 8 holds partition 1's watermark while every lane of partition 0
-  // fires, so that partition 0 builds a backlog behind the merge.
-  // Lanes of partition 0 cross in eight of every nine cycles, and the light
-  // partitions in the ninth, so that no two partitions share a time stamp.
-  task automatic backlog(int length);
+  // The holder channel holds its partition's watermark while every lane of
+  // the heavy partition fires, so that the heavy partition builds a backlog
+  // behind the merge. Its lanes cross in eight of every nine cycles, and the
+  // light partitions in the ninth, so that no two partitions share a time
+  // stamp.
+  task automatic backlog_in(int heavy, int holder, int length);
     longint t;
+    int k;
     t = cyc + 10;
-    pulse(8, t, length, 300);
-    for (int l = 0; l < LANES; l++)
-      for (longint s = t + 1 + l; s < t + length - 10; s += 9) pulse(l, s, 1, 300);
-    for (longint s = t + 9; s < t + length; s += 27) pulse(16, s, 1, 300);
-    for (longint s = t + 18; s < t + length; s += 27) pulse(24, s, 1, 300);
+    pulse(holder, t, length, 300);
+    for (int l = 0; l < part_lanes(heavy); l++)
+      for (longint s = t + 1 + l; s < t + length - 10; s += 9) pulse(LANES * heavy + l, s, 1, 300);
+    k = 0;
+    for (int p = 0; p < NUM_PART; p++) begin
+      if (p == heavy || p == holder / LANES) continue;
+      for (longint s = t + 9 * (k + 1); s < t + length; s += 27) pulse(LANES * p, s, 1, 300);
+      k++;
+    end
+  endtask
+
+  task automatic backlog(int length);
+    backlog_in(0, 8, length);
   endtask
 
   task automatic run_overflow();
@@ -1335,6 +1595,22 @@
     drain(4000, 100);
     expect_counters_zero();
     report_rings("below DROP_MARK");
+
+    // Every other partition takes its turn as the heavy one
+    set_enables(ALL_CH);
+    wait_cycles(100);
+    for (int p = 1; p < NUM_PART; p++) begin
+      backlog_in(p, LANES * ((p + 1) % NUM_PART), 250);
+      wait_cycles(230);
+      read_value(part_addr(p, P_STATUS), value);
+      $display("hag_tb: partition %0d FIFO level %0d", p, value & 'h3FF);
+      if ((value & 'h3FF) < 150) fail($sformatf("overflow: no backlog built up in partition %0d", p));
+      wait_cycles(100);
+      drain(4000, 100);
+    end
+    expect_counters_zero();
+    set_enables(31'h0101_01FF);
+    wait_cycles(100);
 
     // MERGE QUEUE DROPS
     // The packed ring is checked item by item: only partition 0 copies may be

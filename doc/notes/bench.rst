@@ -98,6 +98,13 @@ design's latencies. The stimulus of the exact runs keeps to these rules:
   from above, so the restorer of the design and of the model meet again
   whatever cycle the disable took effect.
 
+The ``channel`` run breaks the third rule on purpose in two places, where the
+outcome is still exact. Behind a holder lane every other lane loses a known
+number of records, and in the lower bound cases the partition notes'
+pipeline depths make the waiting record leave in the very cycle in which the
+next one completes. Before a shift is changed, shift 0 brings every
+accumulator to its pedestal exactly, so the write's timing does not matter.
+
 Runs
 ----
 
@@ -205,18 +212,33 @@ the project's design review table.
      - DR-02
      -
    * - ``channel``
-     - Shifts 0 to 7, thresholds of 3, 200 and 1023, pulses of up to 30
-       samples, time over threshold of 254, 255 (not flagged), 256 and 300
-       (flagged) in partitions 0 to 2, charge saturating high and low,
+     - First every lane is enabled straight from reset, and again after a
+       disable in idle, each time with its input already over threshold. The
+       crossing must come as many cycles after the write response the second
+       time as the first (warm-up). Then shifts 0 to 7, thresholds of 3,
+       200 and 1023, pulses of up to 30 samples, time over threshold of
+       254, 255 (not flagged), 256 and 300 (flagged) in partitions 0 to 2,
+       charge saturating high and low,
        crossings exactly ``TAPS`` apart and an over-threshold sample inside
        the dead time, a channel of partition 0 and one of partition 1
        disabled 50 cycles into a 200-sample pulse while a neighbour lane
        keeps sending, then enabled again, a quick disable and enable, and a
        pedestal step of 200 during a pulse that must give one saturated
-       record and re-arm on the new pedestal. Last, a 200-sample pulse in
-       lane 3 holds partition 0's merge while every other lane keeps one
-       record and loses two, so ``CH_DROPS`` must read exactly 14.
-     - Channel
+       record and re-arm on the new pedestal. Then, on every lane of every
+       partition, two crossings exactly ``TAPS`` apart and a 300-sample
+       pulse that saturates. A 200-sample pulse on lane 3 and then on lane 4
+       of every partition holds its merge while every other lane keeps one
+       record and loses two, so ``CH_DROPS`` must grow by 14 in each round
+       (12 in partition 3). For every lane, a 12-sample pulse on the next
+       lane holds the merge, the lane after that has a record waiting and
+       completes its next one in the cycle in which the first leaves, and
+       the lane itself crosses two cycles before. By the partition's pipeline
+       depths that pop falls in the first cycle in which the lower bound must
+       report the new crossing from its register, so a late report loses a
+       record. Last, every lane at shifts 1, 2 and 3 takes a pedestal step of
+       one count, which leaves the accumulator a fraction short of the new
+       pedestal, and every ``BASELINE`` is read back.
+     - Channel, Partition
      - DR-06
      -
    * - ``slices``
@@ -225,13 +247,22 @@ the project's design review table.
        frontier while partition 0 builds a backlog of over 100 records and
        six strobes arrive: four SLICE words in place and ``SLICE_DROPS`` at
        2. Then strobes every 97 cycles under steady load. Every hit lands
-       in the right slice.
-     - Four-way merge, Packer
+       in the right slice. Each partition then crosses one and two cycles
+       before a strobe at all sixteen phases of the low time bits. Last, a
+       strobe in every cycle overruns the packed ring with SLICE words, with
+       the readout stalled and then with random ready. SLICE words are never
+       discarded, so every filler is a fallen slot. Words delivered plus
+       ``RING_LOST[4]`` must equal the strobes taken, fillers may not
+       outnumber ``RING_LOST[4]``, the header counts must add up to it, and
+       after one stall in the middle of a full burst, with the writer
+       stopped, exactly one filler may come out.
+     - Four-way merge, Packer, Readout
      - DR-03
      -
    * - ``overflow``
      - A light partition beside a backlog of about 200 records below
-       ``DROP_MARK``: no copy dropped and the streams exact. With
+       ``DROP_MARK``: no copy dropped and the streams exact, with each of the
+       four partitions as the heavy one in turn. With
        ``DROP_MARK`` at 40 only partition 0 copies go missing, and GAP words
        and ``MERGE_DROPS[0]`` count them exactly. The throttle with a step
        of 40 must pass 40 and 63 on the way up and 23 on the way down to 0,
@@ -277,19 +308,19 @@ together.
      - pass
    * - ``workload``
      - 18,827
-     - 0.45
+     - 0.44
      - pass, ``store_rate_pct`` 100
    * - ``idle``
      - 4,095
-     - 0.08
+     - 0.07
      - pass
    * - ``latency``
      - 5,149
-     - 0.11
+     - 0.06
      - pass, ``ro_latency_cycles`` 6 for every bank
    * - ``resets``
      - 5,677
-     - 0.12
+     - 0.10
      - pass
    * - ``reset_phase``
      - 10,437
@@ -297,27 +328,27 @@ together.
      - pass
    * - ``axi``
      - 11,967
-     - 0.20
+     - 0.10
      - pass
    * - ``coinc``
      - 8,413
-     - 0.19
-     - pass
-   * - ``channel``
-     - 8,345
      - 0.17
      - pass
+   * - ``channel``
+     - 18,645
+     - 0.22
+     - pass
    * - ``slices``
-     - 4,047
-     - 0.08
+     - 15,369
+     - 0.24
      - pass
    * - ``overflow``
-     - 8,493
-     - 0.18
+     - 11,907
+     - 0.19
      - pass
    * - ``model``
      - 9,601
-     - 0.22
+     - 0.19
      - pass
 
 In the workload window every writer offered 5,006 words in 10,012 cycles and
@@ -329,13 +360,38 @@ What is left is the saturation of the drop and gap counters, an unused
 partition register block, one branch of the packer's output stage and the
 test-mode reset bypass.
 
-The mutants check of sign-off catches 27 of 30 general and 17 of 20 control
-mutants at the top, and 28 of 30 and 18 of 20 in the partition. Of the
-general survivors at the top, one moves the partition's idle lower bound,
-which the watermark delay hides from the merge, one changes the saturation
-value of a merge drop counter that no short run reaches, and one changes
-where a packed burst resumes after a fallen slot, which the fillers after a
-loss mostly hide.
+The mutants check of sign-off catches 28 of 30 general and 19 of 20
+control mutants at the top, and all 30 general and 20 control mutants in the
+partition. The three survivors at the top are described below.
+
+Survivors
+---------
+
+We leave three mutants of the top. The first needs a single run nearly as
+long as the whole bench, and the other two change nothing at the ports under
+the stimulus that the specification allows:
+
+- Bit 13 of the saturation constant of partition 2's merge drop counter
+  (``hag_fork``), which then stops at 57,343. A partition sends at most one
+  record every two cycles, so the counter needs at least 114,688 cycles of
+  dropped copies from one partition to reach the changed value. That is
+  about as long as all twelve runs together (124,926 cycles), and gate-level
+  sign-off repeats every run eight times.
+- Bit 2 of ``burst_ring`` stuck at 0 in the comparison with ring 2 that
+  selects ``burst_resume`` in ``hag_readout``. The comparison then also
+  matches ring number 6, which ``burst_ring`` never holds because it is
+  loaded from the ring search, so the mutant changes nothing. Its proof ran
+  out of time. The packed-ring overrun in ``slices`` checks the resume
+  itself, and a copy of the readout whose packed ring resumes at address 0
+  fails it with 9 fillers after the stall.
+- The lost reset of partition 2's reset-done shift register. Every
+  partition takes its reset from the synchronised core reset through a
+  one-stage register of its own, so all four done flags rise in the same
+  cycle, and the AXI slave opens only when all four are set. Partition 2's
+  flag differs only while the slave is closed, and ``STATUS`` and
+  ``PART_STATUS`` read the same once it opens. In the ``resets`` and
+  ``reset_phase`` runs the AXI ready outputs rise in the same cycles with
+  and without the mutant.
 
 Design faults found
 -------------------
@@ -364,5 +420,8 @@ Not covered
   read that waits for the packer's bank is not measured on its own.
 - Channel output-register drops under load and ring overwrites are checked
   as invariants, not word for word, because where they fall depends on
-  cycle timing. Only the drops behind a long pulse in the ``channel`` run
-  are predicted exactly.
+  cycle timing. Only the drops behind a holder lane and the lower bound
+  cases in the ``channel`` run are predicted exactly.
+- The warm-up is checked as equal after reset and after a disable, not
+  against an absolute cycle, because the bench does not see the cycle in
+  which a ``CH_ENABLE`` write takes effect.
