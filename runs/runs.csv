@@ -22,3 +22,5 @@ run,date,level,stage,TAPS,cells,area_um2,outline_mm2,util_pct,wns_ns,tns_ns,hold
 008,2026-12-25,hag_part,route,2,21825,343872,0.9237,59.3,0.777,0.000,0.074,0,0,FIFO clock 1.0 ns ahead; 98 hold buffers; extracted at nominal capacitance; no antenna violation
 008,2026-12-25,hag_part,signoff,2,21825,343872,0.9237,59.3,0.679,0.000,0.098,,0,SIGNOFF OPEN: 28 checks pass; structure open on 18 unread inputs; RC at 1.12 and 0.88 of nominal
 008,2026-12-25,hag_part,signoff,2,21825,343872,0.9237,71.2,0.679,0.000,0.098,0,0,SIGNOFF PASS; register-bus bits listed under allow
+010,2026-12-25,hag,place,2,,,7.8733,,-0.744,-1.114,0.089,,,routed partition views; 32-bit subtract in the coincidence compare
+010,2026-12-25,hag,place,2,,,7.8733,,0.008,0.000,0.056,,,coincidence compare on the lower half with equal upper halves
