@@ -262,9 +262,9 @@ include flow/hag/hag.mk
 PYTHON ?= /usr/bin/python3
 LEVELS := hag_part hag
 
-.PHONY: ci test-scripts function $(addprefix function-,$(LEVELS)) early check-floorplan check-slack
+.PHONY: ci test-scripts function $(addprefix function-,$(LEVELS)) early check-floorplan check-slack check-route
 
-ci: test-scripts function place early check-floorplan check-slack equiv
+ci: test-scripts function place early check-floorplan check-slack check-route equiv
 
 test-scripts:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests
@@ -283,3 +283,9 @@ check-slack: $(PART)/place/hag_part.def $(TOP)/place/hag.def
 	  --setup $(PART)/place/worst_setup.txt --hold $(PART)/place/worst_hold.txt
 	$(PYTHON) scripts/check_slack.py --level hag --stage placed \
 	  --setup $(TOP)/place/worst_setup.txt --hold $(TOP)/place/worst_hold.txt
+
+# The partition routes in the flow that builds its views; the top joins
+# here once it routes.
+check-route: $(PART)/route/hag_part.odb
+	$(PYTHON) scripts/check_route.py --level hag_part --log $(PART_ORFS)/logs/ihp-sg13g2/hag_part/base/5_2_route.log
+

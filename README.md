@@ -11,9 +11,10 @@ drains it. It is built in IHP SG13G2 at 125 MHz as four channel partitions
 
 <img src="doc/images/hag_placed.png" width="420" alt="placed top level">
 
-The design is **not signed off**. Both levels are placed at full size from
-this repository. The clock tree, routing, GDS and the sign-off runs come next.
-Every open item is listed in `signoff/pending`.
+The design is **not signed off**. The partition `hag_part` passes its whole
+sign-off run (SIGNOFF PASS, run 008). The top is placed at full size with
+the routed partition's views, and its clock tree, routing and sign-off are
+the open work. Every open item is listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -22,20 +23,28 @@ the commit that carries this README.
 
 | target | required | measured | source |
 |---|---|---|---|
-| core clock, slow corner | 8.0 ns | placed WNS +0.372 ns (`hag_part`), +0.051 ns (`hag`), ideal clocks | run 006 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +0.679 ns, hold +0.098 ns, DRC and LVS clean | run 008 |
+| top sign-off | SIGNOFF PASS | not run, the top is not routed | |
+| core clock, slow corner | 8.0 ns | top placed WNS +0.008 ns, ideal clocks | run 010 |
 | setup and hold uncertainty | 250 ps, 50 ps | in the constraints of both levels and modes | `constraints/` |
-| port budgets | ADC 3.2, time 4.0, readout 3.6, AXI 7.2 ns | in the constraints; early sign-off passes | `make early` |
-| utilisation | partitions 62%, top 60% | 57.2%, 55.3% after placement | `make check-floorplan` |
+| port budgets | ADC 3.2, time 4.0, readout 3.6, AXI 7.2 ns | met at the partition's sign-off; early run passes at the top | runs 008, `make early` |
+| utilisation | partitions 62%, top 60% | 59.3% (partition, routed), 55.3% (top, placed) | run 008, `make check-floorplan` |
 | channels between partitions | at most 40 um | 39.68 um | `make check-floorplan` |
 | outline | at most 7 mm2 | 7.87 mm2, **open** | run 006 |
 | size | about 130,000 cells, `TAPS` 2 to 8 | 133,000 synthesized at `TAPS` = 2 | runs 001, 003, 006 |
 | store rate | 100% | 100% (`store_rate_pct`, RTL) | testbench `workload` |
-| farthest-bank read | at most 7 cycles | 6 cycles (`ro_latency_cycles`, RTL) | testbench `latency` |
-| idle power | at most 15% of full load | not measured yet | |
-| static IR drop, electromigration | 3% per rail, LEF limits | not measured yet | |
+| farthest-bank read | at most 7 cycles | 6 cycles, RTL and placed netlist | testbench `latency`, run 007 |
+| idle power | at most 15% of full load | 27.4%, **open** | run 007 |
+| static IR drop | 1.5% per rail in a partition, 1.5% at the top | 0.06% in the partition; top not run | run 008 |
+| electromigration | within the LEF's DC limits | 13.2% of the limit in the partition; top not run | run 009 |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | no line over 5 um wide (placed top) | run 009 |
+| flat timing across both levels | closes in every mode | stand-in on placed data only, **open** | run 009 |
+| mutants caught | 85% of 30, 70% of 20 | top 28 and 19, partition 30 and 20 | testbench plan |
 
 Targets not measured yet are open. A figure from the RTL is confirmed on the
-routed netlist at sign-off.
+routed netlist at sign-off. Figures that rest on the SRAM macros' own
+timing and power views are estimates, since the macros are the kit's black
+boxes.
 
 ## Using it
 
