@@ -375,3 +375,41 @@ writes to it are ignored.
      - tap ``k`` = 4 to 7 on [8(k-4)+7:8(k-4)], signed
 
 Weights of taps at or above ``TAPS`` are not stored and read as 0.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - a write and a read address waiting at the AXI port in one cycle
+     - the write goes first, so a read of the same register returns the new
+       value
+   * - a write to a read-only register
+     - OKAY, and nothing changes
+   * - an access to an unmapped address, including unused partition offsets
+       and 0xC00 to 0xFFF
+     - SLVERR; a read returns 0
+   * - a core reset during an AXI transfer
+     - the transfer ends with SLVERR, and the port accepts again once every
+       partition reports reset done
+   * - an AXI reset during a transfer
+     - the transfer is dropped without a response; a register write already
+       passed to the register file completes, one not yet passed never
+       happens, so a register never holds a mix of old and new bits
+   * - two store ports on one bank in one cycle
+     - the readout first, then the packer, then the partition writers in
+       round robin; a port's own words land in the order it sent them
+   * - a write to a ring that is full
+     - the oldest word is overwritten and counted in ``RING_LOST`` and in the
+       next header of that ring; a word announced by a header and lost
+       before its read is sent as a filler
+   * - a read and a write of one ring slot
+     - never in flight together, because the readout keeps 64 slots between
+       its next read and the ring's write pointer
+   * - records of equal time from two partitions
+     - either order in the merged stream
+   * - a slice strobe and a record of the same time
+     - the SLICE word comes first, and the record belongs to the new slice
