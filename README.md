@@ -25,13 +25,13 @@ the commit that carries this README.
 |---|---|---|---|
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +0.679 ns, hold +0.098 ns, DRC and LVS clean | run 008 |
 | top sign-off | SIGNOFF PASS | not run, the top is not routed | |
-| core clock, slow corner | 8.0 ns | top placed WNS +0.008 ns, ideal clocks | run 010 |
+| core clock, slow corner | 8.0 ns | placed WNS +0.372 ns (partition), +0.008 ns (top), TNS 0, ideal clocks | runs 006, 010 |
 | setup and hold uncertainty | 250 ps, 50 ps | in the constraints of both levels and modes | `constraints/` |
 | port budgets | ADC 3.2, time 4.0, readout 3.6, AXI 7.2 ns | met at the partition's sign-off; early run passes at the top | runs 008, `make early` |
 | utilisation | partitions 62%, top 60% | 59.3% (partition, routed), 55.3% (top, placed) | run 008, `make check-floorplan` |
 | channels between partitions | at most 40 um | 39.68 um | `make check-floorplan` |
 | outline | at most 7 mm2 | 7.87 mm2, **open** | run 006 |
-| size | about 130,000 cells, `TAPS` 2 to 8 | 133,000 synthesized at `TAPS` = 2 | runs 001, 003, 006 |
+| size | about 130,000 cells, `TAPS` 2 to 8 | 133,000 synthesized at `TAPS` = 2: 18,084 a partition, 61,351 the top | runs 001, 003, 006 |
 | store rate | 100% | 100% (`store_rate_pct`, RTL) | testbench `workload` |
 | farthest-bank read | at most 7 cycles | 6 cycles, RTL and placed netlist | testbench `latency`, run 007 |
 | idle power | at most 15% of full load | 27.4%, **open** | run 007 |
