@@ -24,3 +24,10 @@ run,date,level,stage,TAPS,cells,area_um2,outline_mm2,util_pct,wns_ns,tns_ns,hold
 008,2026-12-25,hag_part,signoff,2,21825,343872,0.9237,71.2,0.679,0.000,0.098,0,0,SIGNOFF PASS; register-bus bits listed under allow
 010,2026-12-25,hag,place,2,,,7.8733,,-0.744,-1.114,0.089,,,routed partition views; 32-bit subtract in the coincidence compare
 010,2026-12-25,hag,place,2,,,7.8733,,0.008,0.000,0.056,,,coincidence compare on the lower half with equal upper halves
+012,2026-12-25,hag,place,2,,,,,,,,,,idle_power_ratio 27.4% on the placed netlists; idle 21.00 mW; workload 76.58 mW
+012,2026-12-25,hag,cts,2,,,,,,,,,,idle_power_ratio 36.7% with clock trees; routed partition with extracted RC; top after its tree with placement RC; idle 40.79 mW; workload 111.28 mW
+012,2026-12-25,hag,synth,2,59747,982930,,,,,,,,128 bits behind synthesis clock gates; func constraints as committed
+012,2026-12-25,hag,synth,2,51681,923604,,,,,,,,4135 bits behind 526 synthesis gates; reset ports timed and reset exceptions cut back; unplaced idle 5.53 mW and workload 11.45 mW below the committed build
+012,2026-12-25,hag,synth,2,54841,945600,,,,,,,,2356 bits behind 302 synthesis gates; none behind a planned gate; unplaced idle 5.53 mW and workload 6.90 mW below the committed build
+012,2026-12-25,hag_part,synth,2,18086,274153,,,,,,,,240 bits behind synthesis clock gates; u_regs only as committed
+012,2026-12-25,hag_part,synth,2,17677,271189,,,,,,,,560 bits behind 77 synthesis gates; FIFO read side and merge added; unplaced idle 3.15 mW and workload 2.53 mW below the committed build
