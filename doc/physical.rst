@@ -3,10 +3,12 @@ Rangitoto-HAG physical design
 
 The block is hardened as four identical channel partitions (``hag_part``) in a
 row along the south edge and a top (``hag``) that holds the store banks above
-them. This note gives the partition's floorplan, its power grid, clocks and
-scan, the budgets at its pins, and the constraints of both levels. The
-partition is placed from the flow's ``place-part`` target; the top's floorplan
-follows with the same infrastructure.
+them. This note gives the partition's floorplan, its power grid, clock tree,
+scan and routing, the budgets at its pins, and the constraints of both
+levels. The partition is taken to GDS by the flow's ``place-part``,
+``cts-part``, ``grt-part``, ``route-part`` and ``final-part`` targets, each
+of which reruns only when its inputs change; the top's floorplan follows
+with the same infrastructure.
 
 .. image:: images/hag_part_placed.png
    :width: 300
@@ -142,27 +144,110 @@ The partition has one supply pair, VDD and VSS. The FIFO macros' ``VDD!`` and
 - Over each macro, Metal5 stripes 2.0 um wide on a 20 um pitch cross its
   upright Metal4 supply pins and join TopMetal1 above.
 
-The partition's share of the static drop is 1.5% per rail. It has not been
-analysed yet, since the grid is judged on the routed layout.
+The partition's share of the static drop is 1.5% per rail. On the routed
+layout, fed at the TopMetal1 pins, the workload's 21 mW give a drop of
+0.06% (0.72 mV).
 
-Clocks
-------
+Clock tree
+----------
 
-``clk_i`` enters on the north edge in the corridor. The eight channel gates
-(``g_lane[*].u_gate``) and the 68 gates that synthesis puts on the
-configuration registers' write enables belong near that root, early in the
-tree, so that their branches can be balanced against the ungated baseline
-restorers. The kit's fanout limit of 8 binds the tree too, so clusters hold at
-most 8 sinks, and the root buffers are at most 100 um apart.
+``clk_i`` enters on the north edge in the corridor, so the tree's trunk runs
+from the north-east corner down to the channels in the south half. The tree
+is built by the flow's ``cts-part`` target in three steps:
 
-The FIFO macros' clock pins are sinks of the same tree. Scheduling them a
-little early is the first remedy if the read paths lose their margin after the
-tree.
+- Before the tree, the eight channel gates (``g_lane[*].u_gate``) are moved
+  to the centre of the channels' registers and fixed there. That point is
+  where the trunk meets the channels, so each gated branch starts beside the
+  ungated restorers' branch, and the tree balances the nine branches from
+  one point. Left alone, the tree builder drags each gate to its own
+  cluster.
+- The tree is built with clusters of at most 8 sinks, the kit's fanout limit.
+  The 36 gates that synthesis puts on the configuration registers stay next
+  to their registers as leaves of the tree.
+- After the tree, the FIFO macros' four clock pins leave it and get a buffer
+  of their own (``fifo_clock_buffer``) in the FIFO channel. Its input is
+  the tree net that brings the pins closest to 1.0 ns
+  (``FIFO_CLOCK_ADVANCE``) ahead of the registers' mean latency.
 
-After the tree, the flow reads the constraints again with the tree built, so
-that port budgets count from the registers' mean clock arrival, and only then
-repairs timing. The tree is not built at this stage, so placed timing uses
-ideal clocks.
+The macros are clocked early for two reasons. The read data leaves
+``B_DOUT`` 6.56 ns after the clock at the slow corner, so the read
+registers at the pins gain what the macro is advanced by. The macro's input
+hold times are long (1.0 ns at the slow corner on ``A_DIN``) and its setup
+times are negative, so an early macro clock also spares hold buffers on the
+write port. Routed and extracted, against an advance of 0.5 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - advance
+     - read registers, setup at slow (ns)
+     - macro inputs, hold at fast (ns)
+     - macro inputs, setup at slow (ns)
+     - hold buffers
+   * - 0.5 ns
+     - +0.88
+     - +0.09
+     - +4.18
+     - 121
+   * - 1.0 ns
+     - +1.31
+     - +0.17
+     - +4.01
+     - 98
+
+Latency at the slow corner, routed and extracted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - branch
+     - clock pins
+     - min (ns)
+     - mean (ns)
+     - max (ns)
+   * - channel gates
+     - 8
+     - 0.86
+     - 0.93
+     - 1.06
+   * - FIFO macros
+     - 4
+     - 0.73
+     - 0.73
+     - 0.73
+   * - registers behind the channel gates
+     - 1,560
+     - 1.66
+     - 1.70
+     - 1.77
+   * - restorers
+     - 136
+     - 1.66
+     - 1.70
+     - 1.75
+   * - ``u_fifo``, ``u_merge``, ``u_regs`` and the rest
+     - 684
+     - 1.64
+     - 1.70
+     - 1.78
+   * - registers behind synthesis's gates
+     - 240
+     - 1.68
+     - 1.72
+     - 1.77
+
+The registers lie within 0.14 ns of each other, and the channel gates
+sit at about half the tree's latency.
+
+After the tree the flow reads the constraints again with
+``clock_tree_built`` set, so that port budgets count from the registers'
+mean clock arrival, and repairs setup and hold with both corners loaded and
+a hold margin of 0.1 ns, which hold into the kit's SRAMs needs.
+
+``scan_en_i`` is constant in both modes, so no timing repair sees it. The
+placement's design repair gives it a buffer tree for the fanout limit: 2,620
+scan enables behind 489 buffers and inverters in 17 levels, at most 8 loads
+a net.
 
 Scan
 ----
@@ -175,9 +260,80 @@ every gate passes the clock in shift.
 
 After global placement the scan flops are ordered along a serpentine over
 20 um bands of rows, from the south edge up, and the order is cut into four
-chains of equal length, ``scan_in_i[k]`` to ``scan_out_o[k]``. At ``TAPS`` = 6
-that gives four chains of 961 flops. The partition has no synchroniser, so no
-chain can end on one.
+chains of equal length, ``scan_in_i[k]`` to ``scan_out_o[k]``. At ``TAPS`` = 2
+that gives four chains of 655 flops. The partition has no synchroniser, so
+no chain can end on one.
+
+Routing
+-------
+
+Global routing keeps the layer adjustments of the floorplan (Metal2 65%,
+Metal3 50%, Metal4 and Metal5 15%). It ends with no edge over its full
+capacity. 115 gcell edges exceed the adjusted capacity by 177 tracks in
+all, most of them on Metal2 in the corridor east of the macros (tightest at
+705.6, 820.8 um), where the merge output and the FIFO output run north.
+Timing at global route is met at both corners, so the detailed route follows
+without changes.
+
+Before global routing every port whose net still reached a flop gets a
+buffer at its pin (the scan chains' ends, which are stitched after the ports
+were buffered), and every input gets an ``sg13g2_antennanp`` diode beside
+its first cell, because the top's router sees only the pin. Fill cells
+without decap go in ahead of the detailed route. The router clears its own
+antenna violations.
+
+.. image:: images/hag_part_routed.png
+   :width: 300
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - cells and macros over the core
+     - 71%
+   * - signal wire
+     - 1,068 mm, 165,976 vias
+   * - router violations, antenna violations
+     - 0, 0
+   * - setup slack, slow corner
+     - +0.78 ns
+   * - hold slack, fast corner
+     - +0.07 ns
+
+Timing here is the flow's own, extracted with the kit's rules and the
+technology LEF's cut resistance at nominal capacitance. Sign-off's figures
+are in the run records.
+
+Views for the top
+~~~~~~~~~~~~~~~~~
+
+The flow's ``views-part`` target writes the LEF and one Liberty view per
+corner from the routed database, each corner in a session of its own, with
+the tree built, extracted wires and no driving cells on the inputs. The LEF
+carries the pins' antenna areas, the diodes included. The clock's insertion
+delay is in each view at ``clk_i``, as ``max_clock_tree_path`` for the latest
+register and ``min_clock_tree_path`` for the FIFO macros' early branch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - registers (ns)
+     - FIFO macros (ns)
+   * - slow
+     - 1.58 to 1.98
+     - 0.59 to 0.98
+   * - typ
+     - 1.04 to 1.32
+     - 0.41 to 0.69
+   * - fast
+     - 0.73 to 0.94
+     - 0.31 to 0.51
+
+The range follows the slew at ``clk_i`` (0 to 2.5 ns). The top's tree must
+deliver the partition's clock that much ahead of its own registers, and
+must balance to the registers' figure, not to the macros'.
 
 Partition budgets
 -----------------
@@ -626,11 +782,172 @@ Both checks of the placed top pass: the floorplan check (utilisation, halos,
 pin sides, macro pairs, routing layers, scan flops and chains), and the
 early sign-off run (constraints, exceptions and the lock).
 
+Clock tree
+~~~~~~~~~~
+
+The tree is built by the flow's ``cts-top`` target. Left to the tree builder
+with the planned gates fixed, the registers of ``clk`` lie within 0.25 ns of
+each other, but ``axi_clk``'s 86 registers come 1.9 ns ahead of them, and
+the banks are clocked with the registers whatever their read paths need.
+The tree is therefore built in three steps:
+
+- Before the tree, the 41 planned gates of the RTL move to the centre of the
+  registers that they clock and are fixed there: the merged path's four
+  (``u_merge``, ``u_coinc``, ``u_dirsum``, ``u_packer``), the readout's, the
+  five store ports' queues and the coincidence table's 31 entry gates. The
+  tree then reaches each gate from its trunk, 1.3 to 2.9 ns after
+  ``clk_i``, and balances the gated branch below it against the ungated
+  registers. The 16 gates that synthesis adds stay free.
+- The tree is built with clusters of at most 8 sinks. The partitions'
+  ``clk_i`` pins are sinks with the insertion delay of their views, so the
+  tree delivers them about 1.8 ns ahead of the top's registers.
+- After the tree, each bank's ``A_CLK`` leaves it for a buffer of its own
+  beside the pin, fed from the tree net that brings the pin to its
+  scheduled time, and buffers go in after ``clk_axi_i`` until ``axi_clk``'s
+  registers are within 0.05 ns of ``clk``'s
+  (``flow/scripts/hag_clock_schedule.tcl``).
+
+A bank's read data leaves 5.2 ns after its clock at the slow corner, and
+its address, enables and write data come from the grant registers in the
+central column. Each bank is moved by half the difference between its
+read slack and its write slack, at most 1.0 ns earlier
+(``BANK_CLOCK_EARLIEST``) and 0.5 ns later (``BANK_CLOCK_LATEST``). On the
+current placement that moves the sixteen banks between 0.53 ns earlier and
+0.17 ns later than the registers.
+
+After the tree the constraints are read again with ``clock_tree_built`` set,
+and setup and hold are repaired with both corners loaded and a hold margin
+of 0.1 ns. ``scan_en_i`` reaches its 10,565 loads through a buffer tree
+that placement repair builds, with at most 8 loads a net.
+
+Latency at the slow corner, routed and extracted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - branch
+     - clock pins
+     - min (ns)
+     - mean (ns)
+     - max (ns)
+   * - partitions' ``clk_i``
+     - 4
+     - 1.85
+     - 1.90
+     - 1.95
+   * - planned gates of the table entries
+     - 31
+     - 1.78
+     - 2.09
+     - 2.50
+   * - other planned gates
+     - 10
+     - 1.32
+     - 2.44
+     - 2.88
+   * - banks
+     - 16
+     - 2.92
+     - 3.58
+     - 4.01
+   * - registers behind the table entries' gates
+     - 2,697
+     - 3.57
+     - 3.69
+     - 3.81
+   * - registers behind the merged path's, readout's and store ports' gates
+     - 4,082
+     - 3.59
+     - 3.65
+     - 3.77
+   * - ungated registers of ``clk``
+     - 3,578
+     - 3.59
+     - 3.70
+     - 4.68
+   * - registers of ``axi_clk``
+     - 86
+     - 3.62
+     - 3.63
+     - 3.63
+
+After placement estimates every register lay below 4.0 ns. Routed, 105 of
+them come later, the read-data registers of ``u_store.u_group0`` and
+``u_group1``, whose clock wires detour round the crowded channels as the
+data does. With the views' 1.58 to 1.66 ns inside a partition, the
+partitions' registers fall within 0.1 ns of the top's mean.
+
+Routing
+~~~~~~~
+
+Routing, fill and the GDS follow from the ``route-top`` and ``final-top``
+targets:
+
+- Global routing gets TopMetal1 in full. Over the banks it is the only
+  upright layer open to the top, and its supply stripes are blockages to the
+  global router already, so the 30% that the floorplan holds back on it
+  counted them twice. That took the worst slack at global route from -3.90
+  to -1.92 ns on the earlier netlist, with fewer detours round the channel
+  below, though more tracks there are crowded past their capacity.
+- Before global routing an ``sg13g2_antennanp`` goes beside each of the
+  partitions' 676 inputs and beside the 588 gate inputs that their outputs
+  drive, because the partitions' abstracts show the router their pins alone.
+- Fill cells without decap go in ahead of the detailed route, which is held
+  to 10 minutes and one round of antenna repair.
+- The GDS merges the banks' and the routed partitions' GDS, and every top
+  pin shape is copied to its layer's label datatype.
+
+The store does not route. Over the first bank-port channel (y = 1,630 to
+1,960 um) global routing asks for up to 233% of the tracks, and 10% of the
+die for more than the detailed route can fill. Each ``hag_bank_group``
+receives every port's write data (five by 64 bits) and selects it per bank
+at the bank's pins, so 400 wires run the whole 1.57 mm of each channel,
+which has 90.72 um of rows and only Metal5 and TopMetal1 over the banks on
+either side. The group's logic also spreads out of its channel into the
+strip below and the channel above, since no region holds it. Global
+routing then ends with overflow, the write data detours around the
+channel, and the detailed route stops with 8,883 violations, 82% of them
+on Metal5 and TopMetal1 over the first two bank rows.
+
+.. image:: images/hag_routed.png
+   :width: 500
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - standard cells, without fill
+     - 82,664 (1,326,885 um2)
+   * - global route, overflow over the adjusted capacity
+     - 29,014 tracks, up to 233% of the real capacity
+   * - router violations
+     - 8,883
+   * - nets over the antenna ratio
+     - 456
+   * - setup slack, slow corner
+     - -5.66 ns (213 endpoints, TNS -269.8 ns)
+   * - setup slack, fast corner
+     - +2.44 ns
+   * - hold slack, fast corner
+     - +0.065 ns
+   * - hold slack, slow corner
+     - +0.228 ns
+
+The routed timing is the flow's own, extracted with the shorts left in, so
+it is only a guide. All but one of the setup misses lie on the bank write
+paths from the grant registers of ``u_store`` to a bank's ``A_DIN`` or
+``A_ADDR``, or on the read select into ``u_store.u_groupN.rdata_o``, where
+the detours put up to 0.47 pF on a single gate. The other ends at
+``u_part3/scan_in_i[0]``. The sign-off run of the routed top is in the run
+records.
+
 Open items
 ~~~~~~~~~~
 
-- The outline is 9.52 mm2, 2.52 mm2 over the limit.
-- The top's 60,931 cells exceed its cell limit of 60,000.
-- The coincidence compare misses the period by 0.163 ns at placement.
-- The tree, routing and the static drop are not run, so hold and the port
-  budgets' reference to the mean clock arrival are not yet judged.
+- The outline is 7.83 mm2, 0.83 mm2 over the limit.
+- The store's first bank-port channel does not route. A fix needs the
+  write data selected per bank in the central column (``hag_store`` in
+  place of ``hag_bank_group``), so that each bank gets only its own
+  address, enables and data, or taller bank-port channels with the groups'
+  logic held in them.

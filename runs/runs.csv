@@ -31,3 +31,7 @@ run,date,level,stage,TAPS,cells,area_um2,outline_mm2,util_pct,wns_ns,tns_ns,hold
 012,2026-12-25,hag,synth,2,54841,945600,,,,,,,,2356 bits behind 302 synthesis gates; none behind a planned gate; unplaced idle 5.53 mW and workload 6.90 mW below the committed build
 012,2026-12-25,hag_part,synth,2,18086,274153,,,,,,,,240 bits behind synthesis clock gates; u_regs only as committed
 012,2026-12-25,hag_part,synth,2,17677,271189,,,,,,,,560 bits behind 77 synthesis gates; FIFO read side and merge added; unplaced idle 3.15 mW and workload 2.53 mW below the committed build
+011,2026-12-25,hag,cts,2,79328,1300711,7.8346,,0.230,0.000,0.089,,,planned gates fixed at their registers; banks scheduled by read and write slack; axi_clk 24 buffers later; placement estimates; hold at fast
+011,2026-12-25,hag,grt,2,82664,1326885,7.8346,,-4.912,-177.768,0.097,29014,,TopMetal1 in full; 1276 partition diodes; overflow in the first bank-port channel at up to 233%; ended with overflow
+011,2026-12-25,hag,route,2,82664,1326885,7.8346,,-5.664,-269.800,0.065,,8883,detailed route stopped at 10 minutes; antenna repair declined; extracted with shorts kept
+011,2026-12-25,hag,signoff,2,82664,1326885,7.8346,83.6,-5.949,-373,0.064,,10035,SIGNOFF FAIL: structure crossings routing antenna drc lvs slack electrical levels; 5207 DRC markers; 150 LVS shorts; 449 antenna nets

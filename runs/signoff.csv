@@ -1,4 +1,19 @@
 name,figure,value
+hag,bench_ro_latency_cycles,6
+hag,bench_store_rate_pct,100
+hag,cell_area_um2,1.32689e+06
+hag,core_area_um2,7.78685e+06
+hag,die_area_um2,7.83461e+06
+hag,excepted_endpoints,20
+hag,exceptions,9
+hag,hold_slack_ns,0.064426
+hag,max_delays_ns,24
+hag,period_ns,8
+hag,power_mw,162.319
+hag,setup_slack_ns,-5.94915
+hag,synth_cells,59727
+hag,timed_endpoints,67265
+hag,wire_length_um,7.42801e+06
 hag_part,bench_ro_latency_cycles,6
 hag_part,bench_store_rate_pct,100
 hag_part,cell_area_um2,343872

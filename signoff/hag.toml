@@ -1,6 +1,8 @@
 include = "signoff/hag.limits.toml"
 design = "designs/hag.json"
 related_clocks = [["clk", "axi_clk"]]
+# The top has four times the partition's cells and eight times its area.
+patience = 4
 
 [files]
 synth = "build/hag/synth/hag.v"
@@ -81,13 +83,6 @@ modes = ["func"]
 reason = "reset ports, asynchronous to both clocks, each sampled by a two-flop synchroniser of its own domain"
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["u_rst_core.stage_q*"]
-to = ["u_rst_core_axi.stage_q*"]
-modes = ["func"]
-reason = "the synchronised core reset enters the AXI domain through its own two-flop synchroniser on axi_clk"
-
-[[crossing]]
 scheme = "other"
 from = ["rst_ni", "rst_axi_ni"]
 modes = ["shift"]
@@ -110,3 +105,20 @@ name = "hag_part"
 lef = "build/hag_part/views/hag_part.lef"
 gds = "build/hag_part/final/hag_part.gds"
 lib = { slow = "build/hag_part/views/hag_part_slow.lib", typical = "build/hag_part/views/hag_part_typ.lib", fast = "build/hag_part/views/hag_part_fast.lib" }
+
+# The top has over 10,000 cells, so the kit's extra rules stay out, as at a
+# release.
+[decks]
+extra_rules = false
+
+# PORT BITS
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr_i[0]", "axi_awaddr_i[1]", "axi_araddr_i[0]", "axi_araddr_i[1]"]
+reason = "AXI addresses are byte addresses and every register is a 32-bit word"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp_o[0]", "axi_rresp_o[0]"]
+reason = "the slave answers only OKAY (0) or SLVERR (2), so bit 0 of a response is always 0"
+

@@ -57,11 +57,41 @@ export SCAN_FIRST_CHAIN = 16
 export SCAN_CHAINS = 8
 
 # CLOCK TREE
+# The planned gates stand at the centre of their registers before the tree,
+# fixed, so that the tree feeds them early and balances their branches. The
+# tree balances the partitions' clk_i by the insertion delay in their views.
+# After it the banks and axi_clk get their clocks by schedule
+# (flow/scripts/hag_clock_schedule.tcl).
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export PRE_CTS_TCL = $(HAG_ROOT)/flow/scripts/hag_clock_gates.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(HAG_ROOT)/flow/scripts/post_cts.tcl
+export POST_CTS_TCL = $(HAG_ROOT)/flow/scripts/hag_clock_schedule.tcl
+export BANK_CLOCK_EARLIEST = 1.0
+export BANK_CLOCK_LATEST = 0.5
+export AXI_CLOCK_TOLERANCE = 0.05
 export HOLD_SLACK_MARGIN = 0.1
 
-# FINISH
+# ROUTING
+# TopMetal1 in full, diodes at the partitions' inputs and at the gates that
+# they drive, then global routing with repair at both corners. The first
+# bank-port channel asks for up to twice the tracks that the banks leave it,
+# so global routing ends with its overflow rather than stopping, and the
+# detailed route shows where it stays.
+export PRE_GLOBAL_ROUTE_TCL = $(HAG_ROOT)/flow/scripts/hag_global_route.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+
+# DETAILED ROUTING
+# Fill without decap cells, which break the kit's Metal1 rule M1.b, goes in
+# ahead of the router.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export PRE_DETAIL_ROUTE_TCL = $(HAG_ROOT)/flow/scripts/hag_part_fill.tcl
+# The router stops after 10 minutes with what violations it has left, and
+# after one round of antenna repair, since each round routes the crowded
+# channel afresh.
+export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5 -droute_time_limit 600
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+
+# FINISH
+# The routed partitions' GDS goes in with the banks'.
+export ADDITIONAL_GDS += $(HAG_PART_GDS)

@@ -1,4 +1,5 @@
-.PHONY: synth-top floorplan-top place-top early-top check-floorplan-top image-top
+.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top final-top signoff-top early-top \
+  check-floorplan-top image-top image-routed-top
 
 # TOP SETTINGS
 TOP := build/hag
@@ -12,7 +13,8 @@ TOP_UTILISATION = $(call config_value,$(TOP_CONFIG),UTILISATION_TARGET)
 TOP_GROWTH = $(call config_value,$(TOP_CONFIG),GROWTH_ALLOWANCE)
 TOP_ORFS = $(TOP)/orfs
 TOP_RESULTS = $(TOP_ORFS)/results/ihp-sg13g2/hag/base
-TOP_ORFS_VARS = HAG_OUTLINE=$(abspath $(TOP)/floorplan/outline.mk) HAG_PART_VIEWS=$(abspath $(TOP_PART_VIEWS))
+TOP_ORFS_VARS = HAG_OUTLINE=$(abspath $(TOP)/floorplan/outline.mk) HAG_PART_VIEWS=$(abspath $(TOP_PART_VIEWS)) \
+  HAG_PART_GDS=$(abspath $(TOP_PART_GDS))
 
 # The partitions are black boxes here, timed and placed by the views that
 # the partition flow writes. Another folder of views can stand in for them.
@@ -21,6 +23,7 @@ TOP_PART_LEF = $(TOP_PART_VIEWS)/hag_part.lef
 TOP_PART_LIB = $(TOP_PART_VIEWS)/hag_part_slow.lib
 TOP_PART_LIBS = $(foreach corner,slow typ fast,$(TOP_PART_VIEWS)/hag_part_$(corner).lib)
 TOP_PART_VIEW_FILES = $(TOP_PART_LEF) $(TOP_PART_LIBS)
+TOP_PART_GDS ?= $(PART)/final/hag_part.gds
 
 $(TOP_PART_LIBS): $(TOP_PART_LEF)
 
@@ -41,14 +44,15 @@ TOP_PART_GAP := 40
 TOP_PART_HALO := 10
 TOP_BANK_HALO := 10
 TOP_ADC_ROWS := 6
-TOP_FLOORPLAN_INPUTS = $(TOP)/synth/hag.v $(TOP_SDC) $(TOP_CONFIG) $(TOP_PART_VIEW_FILES) flow/scripts/outline.py \
+TOP_FLOORPLAN_INPUTS = $(TOP)/synth/hag.v $(TOP_SDC) $(TOP_PART_VIEW_FILES) flow/scripts/outline.py \
   flow/scripts/hag_outline.py flow/scripts/tracks.tcl flow/scripts/hag_fastroute.tcl flow/scripts/scan_swap.tcl \
   flow/scripts/hag_pins.tcl flow/scripts/hag_macros.tcl flow/scripts/hag_pdn.tcl
 
 floorplan-top: $(TOP)/floorplan/hag.odb
 
 $(TOP)/floorplan/inputs.txt: $(TOP)/synth/hag.v FORCE
-	$(call stamp,$@,$(TOP_FLOORPLAN_INPUTS),$(TOP_UTILISATION) $(TOP_GROWTH) $(TOP_PART_GAP) $(TOP_PART_HALO) $(TOP_BANK_HALO) $(TOP_ADC_ROWS))
+	$(call stamp,$@,$(TOP_FLOORPLAN_INPUTS),$(TOP_UTILISATION) $(TOP_GROWTH) $(TOP_PART_GAP) $(TOP_PART_HALO) $(TOP_BANK_HALO) \
+	  $(TOP_ADC_ROWS) $(call config_section,$(TOP_CONFIG),,CLOCK TREE))
 
 $(TOP)/floorplan/hag.odb: $(TOP)/floorplan/inputs.txt
 	python3 flow/scripts/hag_outline.py --cells $(TOP)/synth/cells.txt --registers $(TOP)/synth/hag.registers.tsv \
@@ -69,11 +73,11 @@ $(TOP)/floorplan/hag.odb: $(TOP)/floorplan/inputs.txt
 
 TOP_LEFS = $(KIT_LEFS) $(SRAM_DIR)/lef/$(TOP_BANK).lef $(TOP_PART_LEF)
 TOP_SLOW_LIBS = $(KIT_LIB_slow) $(SRAM_DIR)/lib/$(TOP_BANK)_$(SRAM_CORNER_slow).lib $(TOP_PART_LIB)
-TOP_PLACE_INPUTS = $(TOP)/floorplan/hag.odb $(TOP_CONFIG) $(TOP_PART_VIEW_FILES) \
+TOP_PLACE_INPUTS = $(TOP)/floorplan/hag.odb $(TOP_PART_VIEW_FILES) \
   flow/scripts/hag_scan_stitch.tcl flow/scripts/report_placed.tcl
 
 $(TOP)/place/inputs.txt: $(TOP)/floorplan/hag.odb FORCE
-	$(call stamp,$@,$(TOP_PLACE_INPUTS),)
+	$(call stamp,$@,$(TOP_PLACE_INPUTS),$(call config_section,$(TOP_CONFIG),,CLOCK TREE))
 
 place-top: $(TOP)/place/hag.def
 
@@ -90,6 +94,124 @@ $(TOP)/place/hag.def: $(TOP)/place/inputs.txt
 	  REPORT_LEFS="$(TOP_LEFS)" REPORT_LIBS="$(TOP_SLOW_LIBS)" PLATFORM_DIR=$(KIT_DIR))
 	@cat $(TOP)/place/worst_setup.txt $(TOP)/place/tns.txt
 
+# Timing of a stage at both corners, the tree's latency by branch and the
+# scan enable's buffer tree.
+# $(call top_report,STAGE,PARASITICS,VARIABLES)
+TOP_FAST_LIBS = $(KIT_LIB_fast) $(SRAM_DIR)/lib/$(TOP_BANK)_$(SRAM_CORNER_fast).lib $(TOP_PART_VIEWS)/hag_part_fast.lib
+
+top_report = $(call pnr_script,flow/scripts/hag_report_tree.tcl,$(TOP)/$(1)/report.log,\
+  REPORT_DIR=$(TOP)/$(1) REPORT_DB=$(TOP)/$(1)/hag.odb REPORT_SDC=$(TOP_SDC) REPORT_RC=$(2) \
+  REPORT_LEFS="$(TOP_LEFS)" REPORT_LIBS_SLOW="$(TOP_SLOW_LIBS)" REPORT_LIBS_FAST="$(TOP_FAST_LIBS)" \
+  PLATFORM_DIR=$(KIT_DIR) $(3))
+
+# A stage's database and constraints, from its folder into the flow's
+# results or back.
+# $(call top_stage_in,STAGE,RESULT) and $(call top_stage_out,STAGE,RESULT)
+define top_stage_in
+	@mkdir -p $(TOP_RESULTS)
+	cp $(TOP)/$(1)/hag.odb $(TOP_RESULTS)/$(2).odb
+	cp $(TOP)/$(1)/hag.sdc $(TOP_RESULTS)/$(2).sdc
+endef
+
+define top_stage_out
+	cp $(TOP_RESULTS)/$(2).odb $(TOP)/$(1)/hag.odb
+	cp $(TOP_RESULTS)/$(2).sdc $(TOP)/$(1)/hag.sdc
+endef
+
+# CLOCK TREE
+# Planned gates fixed at their registers, the tree, the scheduled clocks of
+# the banks and axi_clk, then repair at both corners with the constraints
+# read again and the tree built.
+TOP_CTS_INPUTS = $(TOP)/place/hag.odb $(TOP_SDC) $(TOP_PART_VIEW_FILES) flow/scripts/hag_clock_gates.tcl \
+  flow/scripts/hag_clock_schedule.tcl flow/scripts/post_cts.tcl flow/scripts/hag_report_tree.tcl
+
+$(TOP)/cts/inputs.txt: $(TOP)/place/hag.def FORCE
+	$(call stamp,$@,$(TOP_CTS_INPUTS),$(call config_section,$(TOP_CONFIG),CLOCK TREE,ROUTING))
+
+cts-top: $(TOP)/cts/hag.odb
+
+$(TOP)/cts/hag.odb: $(TOP)/cts/inputs.txt
+	$(call top_stage_in,place,3_place)
+	rm -f $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
+	$(call orfs,$(TOP_CONFIG),$(TOP_ORFS),$(TOP)/synth/hag.v,do-cts,$(TOP_ORFS_VARS))
+	$(call top_stage_out,cts,4_cts)
+	$(call top_report,cts,placement,)
+	@cat $(TOP)/cts/branches.txt $(TOP)/cts/worst_*.txt
+
+# GLOBAL ROUTE
+# TopMetal1 in full and diodes at the partitions, then routing with repair,
+# judged here before the detailed route.
+TOP_GRT_INPUTS = $(TOP)/cts/hag.odb $(TOP_SDC) flow/scripts/hag_fastroute.tcl flow/scripts/hag_global_route.tcl \
+  flow/scripts/hag_antennas.tcl flow/scripts/hag_report_tree.tcl
+
+$(TOP)/grt/inputs.txt: $(TOP)/cts/hag.odb FORCE
+	$(call stamp,$@,$(TOP_GRT_INPUTS),$(call config_section,$(TOP_CONFIG),ROUTING,DETAILED ROUTING))
+
+grt-top: $(TOP)/grt/hag.odb
+
+$(TOP)/grt/hag.odb: $(TOP)/grt/inputs.txt
+	$(call top_stage_in,cts,4_cts)
+	rm -f $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
+	$(call orfs,$(TOP_CONFIG),$(TOP_ORFS),$(TOP)/synth/hag.v,do-5_1_grt,$(TOP_ORFS_VARS))
+	$(call top_stage_out,grt,5_1_grt)
+	cp $(TOP_RESULTS)/route.guide $(TOP)/grt/hag.guide
+	cp $(TOP_ORFS)/reports/ihp-sg13g2/hag/base/congestion.rpt $(TOP)/grt/congestion.rpt
+	grep -h -A12 'Final congestion report' $(TOP_ORFS)/logs/ihp-sg13g2/hag/base/5_1_grt.log \
+	  > $(TOP)/grt/overflow.txt
+	$(call top_report,grt,global_routing,)
+	@cat $(TOP)/grt/overflow.txt $(TOP)/grt/worst_*.txt
+
+# DETAILED ROUTE
+# Fill ahead of the router, then the route with antenna repair.
+TOP_ROUTE_INPUTS = $(TOP)/grt/hag.odb $(TOP_SDC) flow/scripts/hag_part_fill.tcl flow/scripts/hag_report_tree.tcl \
+  flow/scripts/cut_resistance.tcl
+
+$(TOP)/route/inputs.txt: $(TOP)/grt/hag.odb FORCE
+	$(call stamp,$@,$(TOP_ROUTE_INPUTS),$(call config_section,$(TOP_CONFIG),DETAILED ROUTING,FINISH))
+
+route-top: $(TOP)/route/hag.odb
+
+$(TOP)/route/hag.odb: $(TOP)/route/inputs.txt
+	$(call top_stage_in,grt,5_1_grt)
+	cp $(TOP)/grt/hag.guide $(TOP_RESULTS)/route.guide
+	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route* $(TOP_RESULTS)/6_*
+	$(call orfs,$(TOP_CONFIG),$(TOP_ORFS),$(TOP)/synth/hag.v,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(TOP_ORFS_VARS))
+	$(call top_stage_out,route,5_route)
+	cp $(TOP_ORFS)/reports/ihp-sg13g2/hag/base/5_route_drc.rpt $(TOP)/route/drc.rpt
+	cp $(TOP_ORFS)/reports/ihp-sg13g2/hag/base/drt_antennas.log $(TOP)/route/antennas.txt
+	$(call top_report,route,extraction,REPORT_DEF=$(TOP)/route/hag.def)
+	@cat $(TOP)/route/worst_*.txt
+
+# FINAL
+# The flow's final report and the GDS with the banks' and the routed
+# partitions' GDS merged in, then every top pin labelled. The final report
+# estimates from the routes: its extraction stops at a route with shorts,
+# and the route stage's report has extracted already.
+TOP_FINAL_INPUTS = $(TOP)/route/hag.odb $(TOP_PART_GDS) flow/scripts/gds_labels.py
+
+$(TOP)/final/inputs.txt: $(TOP)/route/hag.odb FORCE
+	$(call stamp,$@,$(TOP_FINAL_INPUTS),$(call config_section,$(TOP_CONFIG),FINISH,))
+
+final-top: $(TOP)/final/hag.gds
+
+$(TOP)/final/hag.gds: $(TOP)/final/inputs.txt
+	$(call top_stage_in,route,5_route)
+	rm -f $(TOP_RESULTS)/6_*
+	$(call orfs,$(TOP_CONFIG),$(TOP_ORFS),$(TOP)/synth/hag.v,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,$(TOP_ORFS_VARS) RCX_RULES=)
+	cp $(TOP_RESULTS)/6_final.odb $(TOP)/final/hag.odb
+	cp $(TOP_RESULTS)/6_final.def $(TOP)/final/hag.def
+	cp $(TOP_RESULTS)/6_final.v $(TOP)/final/hag.v
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP)/final/hag.sdc
+	klayout -b -r flow/scripts/gds_labels.py -rd input=$(TOP_RESULTS)/6_final.gds -rd output=$@ \
+	  > $(TOP)/final/gds_labels.log
+
+# SIGN-OFF
+# SIGNOFF_TOP_ARGS=--record writes the figures to runs/signoff.csv.
+SIGNOFF_TOP_ARGS ?=
+
+signoff-top: $(TOP)/final/hag.gds
+	signoff run signoff/hag.toml -j $(TOOL_THREADS) $(SIGNOFF_TOP_ARGS) --out build/signoff/hag
+
 # CHECKS OF THE PLACED TOP
 early-top: $(TOP)/place/hag.def
 	signoff run signoff/hag.toml --early $< --out $(TOP)/early
@@ -104,3 +226,8 @@ image-top: $(TOP)/place/hag.def
 	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(TOP_LEFS)" IMAGE_DEF=$< IMAGE_WIDTH=1000 \
 	  IMAGE_PNG=$(TOP)/place/hag_placed.png openroad -no_init -no_splash -exit flow/scripts/save_image.tcl
 	python3 flow/scripts/hag_png_palette.py $(TOP)/place/hag_placed.png doc/images/hag_placed.png
+
+image-routed-top: $(TOP)/final/hag.gds
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(TOP_LEFS)" IMAGE_DEF=$(TOP)/final/hag.def IMAGE_WIDTH=1000 \
+	  IMAGE_PNG=$(TOP)/final/hag_routed.png openroad -no_init -no_splash -exit flow/scripts/save_image.tcl
+	python3 flow/scripts/hag_png_palette.py $(TOP)/final/hag_routed.png doc/images/hag_routed.png
