@@ -289,3 +289,11 @@ check-slack: $(PART)/place/hag_part.def $(TOP)/place/hag.def
 check-route: $(PART)/route/hag_part.odb
 	$(PYTHON) scripts/check_route.py --level hag_part --log $(PART_ORFS)/logs/ihp-sg13g2/hag_part/base/5_2_route.log
 
+# SIGN-OFF
+# Both levels to GDS, the sign-off command on each, then the project's own
+# checks on the final layouts. It runs outside CI.
+.PHONY: signoff
+signoff: SIM_PART_DB = $(PART)/final/hag_part.odb
+signoff: SIM_TOP_DB = $(TOP)/final/hag.odb
+signoff: signoff-part signoff-top simchecks layoutchecks
+

@@ -126,7 +126,9 @@ First review
      - The top grid adds vertical TopMetal1 stripes outside the partitions
        and over the banks, joined to Metal5 and TopMetal2.
      - grid and drop checks of the top's sign-off run and the project's
-       electromigration check. Status: open, the top is not routed yet.
+       electromigration check. Status: covered, the grid and drop checks of
+       the top's first sign-off run pass (0.21%, run record 011) and the
+       electromigration check gives 14.1% of the limit (run record 009).
    * - DR-12
      - The FIFO macro's 6.56 ns read leaves 0.50 ns at the slow corner, so a
        load-enable mux at its output register fails.
@@ -134,8 +136,9 @@ First review
      - Read data is registered at the pins with no logic in front, and the
        macro clock may be scheduled early.
      - placed and routed slack on the FIFO read paths at the slow corner.
-       Status: covered at placement (+0.52 ns, run record 002); the routed
-       figure follows with the partition's sign-off.
+       Status: covered, +0.52 ns placed (run record 002) and
+       +1.31 ns routed with the macro clock 1.0 ns early, in a partition
+       that passes its sign-off (run record 008).
 
 Second reading
 --------------

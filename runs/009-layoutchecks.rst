@@ -202,3 +202,26 @@ Not run
 - ``tm2-spacing`` on a GDS of the top: there is none yet. The GDS path ran
   only in the tests.
 - Clock-path slew: no constraint limits it, so there is no check.
+
+On the routed top
+-----------------
+
+Once the top was routed and its first sign-off run had written the grid's
+currents (run 011), the two layout checks ran on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - verdict
+   * - ``em-top``
+     - worst 14.1% of the LEF's limit, none over
+     - pass
+   * - ``tm2-spacing`` on the top's GDS
+     - widest TopMetal2 line 4.80 um, none wider than 5 um; least space over
+       a run longer than 50 um 4.09 um
+     - pass
+
+Flat timing was not run on the routed levels, because the top's route does
+not close (run 011).
