@@ -284,10 +284,11 @@ check-slack: $(PART)/place/hag_part.def $(TOP)/place/hag.def
 	$(PYTHON) scripts/check_slack.py --level hag --stage placed \
 	  --setup $(TOP)/place/worst_setup.txt --hold $(TOP)/place/worst_hold.txt
 
-# The partition routes in the flow that builds its views; the top joins
-# here once it routes.
-check-route: $(PART)/route/hag_part.odb
+# Both levels through detailed routing: the partition in the flow that
+# builds its views, the top here.
+check-route: $(PART)/route/hag_part.odb $(TOP)/route/hag.odb
 	$(PYTHON) scripts/check_route.py --level hag_part --log $(PART_ORFS)/logs/ihp-sg13g2/hag_part/base/5_2_route.log
+	$(PYTHON) scripts/check_route.py --level hag --log $(TOP_ORFS)/logs/ihp-sg13g2/hag/base/5_2_route.log
 
 # SIGN-OFF
 # Both levels to GDS, the sign-off command on each, then the project's own

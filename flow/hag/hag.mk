@@ -189,7 +189,7 @@ $(TOP)/route/hag.odb: $(TOP)/route/inputs.txt
 # and the route stage's report has extracted already.
 TOP_FINAL_INPUTS = $(TOP)/route/hag.odb $(TOP_PART_GDS) flow/scripts/gds_labels.py
 
-$(TOP)/final/inputs.txt: $(TOP)/route/hag.odb FORCE
+$(TOP)/final/inputs.txt: $(TOP)/route/hag.odb $(TOP_PART_GDS) FORCE
 	$(call stamp,$@,$(TOP_FINAL_INPUTS),$(call config_section,$(TOP_CONFIG),FINISH,))
 
 final-top: $(TOP)/final/hag.gds
