@@ -50,10 +50,10 @@ boxes.
 ## Using it
 
 `make ci` is the test command. It runs the script tests, the testbench and
-mutants at both levels, synthesis and placement of both levels, the early
-sign-off of each level's constraints, the floorplan and slack checks, and
-equivalence of each placed netlist with its RTL. `.ci/run` installs what it
-needs and calls it.
+mutants at both levels, the flow of both levels through detailed routing,
+the early sign-off of each level's constraints, the floorplan, slack and
+router checks, and equivalence of each placed netlist with its RTL.
+`.ci/run` installs what it needs and calls it.
 
 | target | what it builds |
 |---|---|
