@@ -31,7 +31,7 @@ the commit that carries this README.
 | port budgets | ADC 3.2, time 4.0, readout 3.6, AXI 7.2 ns | met at the partition's sign-off; early run passes at the top | runs 008, `make early` |
 | utilisation | partitions 62%, top 60% | 59.3% (partition, routed), 55.3% (top, placed) | run 008, `make check-floorplan` |
 | channels between partitions | at most 40 um | 39.68 um | `make check-floorplan` |
-| outline | at most 7 mm2 | 7.87 mm2, **open** | run 006 |
+| outline | at most 7 mm2 | 7.83 mm2 (3408.96 x 2298.24 um), **open** | runs 006, 011 |
 | size | about 130,000 cells, `TAPS` 2 to 8 | 133,000 synthesized at `TAPS` = 2: 18,084 a partition, 61,351 the top | runs 001, 003, 006 |
 | store rate | 100% | 100% (`store_rate_pct`, RTL) | testbench `workload` |
 | farthest-bank read | at most 7 cycles | 6 cycles, RTL and placed netlist | testbench `latency`, run 007 |
