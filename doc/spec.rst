@@ -661,10 +661,10 @@ Sizes
 The first syntheses gave 18,084 cells for a partition at ``TAPS`` = 2 and
 61,351 for the top's own logic with 10,555 flops, against estimates of 25,000
 and 30,000. No ``TAPS`` from 2 to 8 brings the outline within 7 mm2, so
-``TAPS`` is 2, which comes nearest: the placed die is 3408.96 x 2309.58 um,
-7.87 mm2, and the outline target is open. The derivation is in the physical
+``TAPS`` is 2, which comes nearest: the die is 3408.96 x 2298.24 um,
+7.83 mm2, and the outline target is open. The derivation is in the physical
 design note (Rangitoto-HAG physical design, Outline) and the runs behind it in
-the run records 001, 003 and 006.
+the run records 001, 003, 006 and 011.
 
 Memories
 ~~~~~~~~
