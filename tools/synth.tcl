@@ -24,9 +24,10 @@ set_design_rules -same_polarity
 set_reset_inputs rst_ni
 
 # CLOCK GATES
-# Configuration words get a gate on their write enable.
+# Registers of the units named get a gate on their load enable, but none
+# behind a planned gate, which would put two gates in series on a clock.
 if {$::env(HAG_GATED) ne ""} {
-    set_clock_gating -cells sg13g2_slgcp_1 -min_bits 8 {*}$::env(HAG_GATED)
+    set_clock_gating -cells sg13g2_slgcp_1 -min_bits 8 -not_behind_gates {*}$::env(HAG_GATED)
 }
 
 # DESIGN
@@ -34,6 +35,9 @@ foreach box $::env(HAG_BLACK_BOXES) {
     read_rtl -blackbox $box
 }
 read_rtl -top $top {*}$files
+# The constraints time the reset ports for synthesis alone, so that the
+# registers that they clear can be gated.
+set ::hag_synthesis 1
 read_sdc -read_dir /opt/signoff $sdc
 
 # The planned gates are the kit's gate inside hag_clock_gate (u_cell), and
