@@ -49,7 +49,7 @@ PART_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(
 PART_SDC := constraints/hag_part_func.sdc
 PART_CONFIG := flow/hag_part/config.mk
 PART_MACRO := $(call config_value,$(PART_CONFIG),FIFO_MACRO)
-PART_GATED ?= u_regs.*
+PART_GATED ?= u_regs.* u_fifo.* u_merge.*
 PART_ORFS = $(PART)/orfs
 PART_RESULTS = $(PART_ORFS)/results/ihp-sg13g2/hag_part/base
 PART_ORFS_VARS = HAG_OUTLINE=$(abspath $(PART)/floorplan/outline.mk)

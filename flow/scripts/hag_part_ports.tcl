@@ -20,20 +20,20 @@ foreach bterm [$block getBTerms] {
     if {!$bare} {
         continue
     }
+    # The port keeps its net, whose name the netlist gives the port, and
+    # the cells move to a new net behind the buffer.
     set inst [odb::dbInst_create $block $buffer_master "port_buffer_$count"]
     set inner [odb::dbNet_create $block "port_net_$count"]
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+    }
     if {[$bterm getIoType] eq "INPUT"} {
-        foreach iterm [$net getITerms] {
-            $iterm disconnect
-            $iterm connect $inner
-        }
         [$inst findITerm A] connect $net
         [$inst findITerm X] connect $inner
     } else {
-        $bterm disconnect
-        $bterm connect $inner
-        [$inst findITerm A] connect $net
-        [$inst findITerm X] connect $inner
+        [$inst findITerm A] connect $inner
+        [$inst findITerm X] connect $net
     }
     set pin [[lindex [$bterm getBPins] 0] getBBox]
     set core [$block getCoreArea]
