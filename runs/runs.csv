@@ -35,3 +35,5 @@ run,date,level,stage,TAPS,cells,area_um2,outline_mm2,util_pct,wns_ns,tns_ns,hold
 011,2026-12-25,hag,grt,2,82664,1326885,7.8346,,-4.912,-177.768,0.097,29014,,TopMetal1 in full; 1276 partition diodes; overflow in the first bank-port channel at up to 233%; ended with overflow
 011,2026-12-25,hag,route,2,82664,1326885,7.8346,,-5.664,-269.800,0.065,,8883,detailed route stopped at 10 minutes; antenna repair declined; extracted with shorts kept
 011,2026-12-25,hag,signoff,2,82664,1326885,7.8346,83.6,-5.949,-373,0.064,,10035,SIGNOFF FAIL: structure crossings routing antenna drc lvs slack electrical levels; 5207 DRC markers; 150 LVS shorts; 449 antenna nets
+013,2026-12-25,hag_part,synth,2,17675,271189,0.9206,,,,,,,77 gates for 560 bits; u_fifo and u_merge gated; no gate behind a planned gate
+013,2026-12-25,hag_part,signoff,2,17675,339229,0.9206,,0.993,0.000,0.084,,0,SIGNOFF PASS; output port buffer keeps the port's net
