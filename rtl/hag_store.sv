@@ -62,6 +62,11 @@ module hag_store
   logic                    grant_pk_index;
   logic [PACKER:0][63:0]   grant_data;
 
+  logic [BANKS-1:0]        bank_en;
+  logic [BANKS-1:0]        bank_we;
+  logic [BANKS-1:0][7:0]   bank_addr;
+  logic [BANKS-1:0][63:0]  bank_wdata;
+
   logic [3:0][63:0]        group_rdata;
   logic [63:0]             rd_data;
   logic                    rd_issue;
@@ -198,49 +203,77 @@ module hag_store
   assign grant_addr[PACKER] = {1'b1, pk_wptr[10:0]};
   assign grant_addr[READOUT] = grant_rd_addr;
 
+  // BANK DRIVE
+  // Each bank's address, enables and write data are selected here, in the
+  // central column, from the port that the arbiter granted it. A bank-port
+  // channel then carries only its own four banks' buses, not every port's
+  // data. The arbiter grants a bank to one port at most, so the drive is an
+  // OR of the granted port's fields and stays at zero while the bank is idle.
+  for (genvar k = 0; k < BANKS; k++) begin : g_drive
+    logic [PORTS-1:0] hit;
+
+    for (genvar p = 0; p < PORTS; p++) begin : g_hit
+      assign hit[p] = grant_valid[p] && grant_addr[p][3:0] == 4'(k);
+    end
+
+    always_comb begin
+      bank_addr[k] = '0;
+      for (int p = 0; p < PORTS; p++) begin
+        bank_addr[k] |= {8{hit[p]}} & grant_addr[p][11:4];
+      end
+    end
+
+    always_comb begin
+      bank_wdata[k] = '0;
+      for (int p = 0; p <= PACKER; p++) begin
+        bank_wdata[k] |= {64{hit[p]}} & grant_data[p];
+      end
+    end
+
+    assign bank_en[k] = |hit;
+    assign bank_we[k] = |hit[PACKER:0];
+  end
+
   // BANK GROUPS
-  hag_bank_group #(
-    .GROUP (0)
-  ) u_group0 (
-    .clk_i         (clk_i),
-    .rst_ni        (rst_ni),
-    .grant_valid_i (grant_valid),
-    .grant_addr_i  (grant_addr),
-    .grant_data_i  (grant_data),
-    .rdata_o       (group_rdata[0])
+  // Group g holds banks 4g to 4g+3 in one bank-port channel.
+  hag_bank_group u_group0 (
+    .clk_i        (clk_i),
+    .rst_ni       (rst_ni),
+    .bank_en_i    (bank_en[3:0]),
+    .bank_we_i    (bank_we[3:0]),
+    .bank_addr_i  (bank_addr[3:0]),
+    .bank_wdata_i (bank_wdata[3:0]),
+    .rdata_o      (group_rdata[0])
   );
 
-  hag_bank_group #(
-    .GROUP (1)
-  ) u_group1 (
-    .clk_i         (clk_i),
-    .rst_ni        (rst_ni),
-    .grant_valid_i (grant_valid),
-    .grant_addr_i  (grant_addr),
-    .grant_data_i  (grant_data),
-    .rdata_o       (group_rdata[1])
+  hag_bank_group u_group1 (
+    .clk_i        (clk_i),
+    .rst_ni       (rst_ni),
+    .bank_en_i    (bank_en[7:4]),
+    .bank_we_i    (bank_we[7:4]),
+    .bank_addr_i  (bank_addr[7:4]),
+    .bank_wdata_i (bank_wdata[7:4]),
+    .rdata_o      (group_rdata[1])
   );
 
-  hag_bank_group #(
-    .GROUP (2)
-  ) u_group2 (
-    .clk_i         (clk_i),
-    .rst_ni        (rst_ni),
-    .grant_valid_i (grant_valid),
-    .grant_addr_i  (grant_addr),
-    .grant_data_i  (grant_data),
-    .rdata_o       (group_rdata[2])
+  hag_bank_group u_group2 (
+    .clk_i        (clk_i),
+    .rst_ni       (rst_ni),
+    .bank_en_i    (bank_en[11:8]),
+    .bank_we_i    (bank_we[11:8]),
+    .bank_addr_i  (bank_addr[11:8]),
+    .bank_wdata_i (bank_wdata[11:8]),
+    .rdata_o      (group_rdata[2])
   );
 
-  hag_bank_group #(
-    .GROUP (3)
-  ) u_group3 (
-    .clk_i         (clk_i),
-    .rst_ni        (rst_ni),
-    .grant_valid_i (grant_valid),
-    .grant_addr_i  (grant_addr),
-    .grant_data_i  (grant_data),
-    .rdata_o       (group_rdata[3])
+  hag_bank_group u_group3 (
+    .clk_i        (clk_i),
+    .rst_ni       (rst_ni),
+    .bank_en_i    (bank_en[15:12]),
+    .bank_we_i    (bank_we[15:12]),
+    .bank_addr_i  (bank_addr[15:12]),
+    .bank_wdata_i (bank_wdata[15:12]),
+    .rdata_o      (group_rdata[3])
   );
 
   // A group that did not read holds zero, so the return needs no select.

@@ -80,10 +80,13 @@ writing port and the readout's address. It needs no address of a writing port,
 because that port's visible write pointer holds the granted word's address
 until the word lands. We register no data there either. The granted entry
 stays unchanged in its queue for the following cycle, because a push can
-refill that slot only at the edge at which the bank samples it. The bank's
-local drive in its group decodes the bank bits of the six grant registers and
-forms enable, write enable, row address and write data as an AND-OR of the
-granted port's fields, so an idle bank sees zeros.
+refill that slot only at the edge at which the bank samples it. The bank
+drive of ``hag_store`` decodes the bank bits of the six grant registers and
+forms each bank's enable, write enable, row address and write data as an
+AND-OR of the granted port's fields, so an idle bank sees zeros. Each
+``hag_bank_group`` then receives only its own four banks' drive (4 x 75
+bits) rather than every port's data and address (5 x 64 + 6 x 13 bits), so
+that a bank-port channel carries only its own banks' wires.
 
 A ring's visible write pointer advances at the edge at which its bank writes
 the word. The readout therefore sees a word in the cycle after it is written,
@@ -183,7 +186,8 @@ Between the macro's output and the group register there is only the AND-OR
 select, because the macro's 5.2 ns access leaves about 2 ns of the cycle.
 The wire budget of the plan falls on two register-to-register paths:
 E2 to the bank pins, with the queue entry mux, the bank decode and the AND-OR
-at the far end, and E4 to E5, with the four-input OR at the near end.
+of the bank drive before the wire, and E4 to E5, with the four-input OR at
+the near end.
 
 Readout engine
 --------------
