@@ -65,12 +65,27 @@ set_output_delay {*}$core -min 0.0 [get_ports scan_out_o*]
 # Each reset port is asynchronous and only the first flop of its
 # synchroniser reads it in func. The wire to that flop is bounded to one
 # period of its domain, and its hold check is dropped.
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_ni]
-set_max_delay 16.0 -ignore_clock_latency -from [get_ports rst_axi_ni]
-set_false_path -hold -from [get_ports {rst_ni rst_axi_ni}]
-
+#
 # The synchronised core reset enters the AXI domain through u_rst_core_axi,
 # the one crossing between the clocks. It is bounded to one core period,
 # with no hold check.
-set_max_delay 8.0 -ignore_clock_latency -from [get_pins {u_rst_core.stage_q[1]*/CLK}] -to [get_pins {u_rst_core_axi.stage_q[0]*/D}]
-set_false_path -hold -from [get_pins {u_rst_core.stage_q[1]*/CLK}] -to [get_pins {u_rst_core_axi.stage_q[0]*/D}]
+#
+# Synthesis reads this file with ::hag_synthesis set. It leaves the load
+# multiplexer in place of a clock gate wherever a register's clear is not
+# timed, and every top register is cleared behind the reset's test bypass.
+# For synthesis the reset ports are therefore timed into the first stage
+# alone and the crossing keeps no exception; it times no hold and bounds the
+# crossing at one core period anyway (run 012).
+if {[info exists ::hag_synthesis] && $::hag_synthesis} {
+    set_input_delay 0.0 -clock clk [get_ports {rst_ni test_mode_i}]
+    set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_ni] -to [get_pins {u_rst_core.stage_q[0]*/D}]
+    set_input_delay 0.0 -clock axi_clk [get_ports rst_axi_ni]
+    set_max_delay 16.0 -ignore_clock_latency -from [get_ports rst_axi_ni] -to [get_pins {u_rst_axi.stage_q[0]*/D}]
+    set_false_path -hold -from [get_ports {rst_ni rst_axi_ni}]
+} else {
+    set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_ni]
+    set_max_delay 16.0 -ignore_clock_latency -from [get_ports rst_axi_ni]
+    set_false_path -hold -from [get_ports {rst_ni rst_axi_ni}]
+    set_max_delay 8.0 -ignore_clock_latency -from [get_pins {u_rst_core.stage_q[1]*/CLK}] -to [get_pins {u_rst_core_axi.stage_q[0]*/D}]
+    set_false_path -hold -from [get_pins {u_rst_core.stage_q[1]*/CLK}] -to [get_pins {u_rst_core_axi.stage_q[0]*/D}]
+}
