@@ -207,3 +207,20 @@ foreach inst $banks {
     block_box $block $core [expr {[$box xMin] - $bank_halo}] [expr {[$box yMin] - $bank_halo}] \
         [expr {[$box xMax] + $bank_halo}] [expr {[$box yMax] + $bank_halo}]
 }
+
+# WIRE BANDS
+# The middle of each bank-port channel, above the height that the channel's
+# logic needs, is a wire band: a soft blockage along both bank blocks keeps
+# global placement out of it and still lets buffers be legalised there. The
+# central column stays open.
+set wire_band [to_dbu $::env(HAG_WIRE_BAND)]
+if {$wire_band > 0} {
+    foreach y $pair_y {
+        set band_y [expr {$y + $bank_h + ($channel - $wire_band) / 2}]
+        foreach {x0 x1} [list [$core xMin] [expr {[dict get $column_x west,inner] + $bank_w}] \
+                             [dict get $column_x east,inner] [$core xMax]] {
+            set blockage [odb::dbBlockage_create $block $x0 $band_y $x1 [expr {$band_y + $wire_band}]]
+            $blockage setSoft
+        }
+    }
+}

@@ -17,6 +17,16 @@ PARTITIONS = 4
 # it reads sit in the strip over the partitions, the store's queues and
 # groups in the bank-port channels, and the readout and AXI slave in the
 # central column.
+# Wires that leave the central column into one side of a bank-port channel:
+# each of the group's four banks takes 64 data bits, 8 address bits and its
+# three enables from the column, and the group's registered read data
+# returns. Over the banks only Metal5 runs along the channel and nothing
+# across it but TopMetal1, so these wires stay in the channel on its two
+# horizontal layers, Metal3 and Metal5, at a 0.42 um pitch.
+CHANNEL_WIRES = 4 * (64 + 8 + 3) + 64
+CHANNEL_LAYERS = 2
+TRACK_PITCH = 0.42
+
 STRIP_UNITS = {"u_time", "u_merge", "u_coinc", "u_dirsum", "u_packer", "u_throttle", "u_regs",
                "part_offset_q", "u_rst_part0", "u_rst_part1", "u_rst_part2", "u_rst_part3"}
 
@@ -71,6 +81,8 @@ def main():
     parser.add_argument("--part-halo", type=float, required=True, help="halo on the partitions' pin edges")
     parser.add_argument("--bank-halo", type=float, required=True)
     parser.add_argument("--adc-rows", type=int, required=True, help="rows under the partitions")
+    parser.add_argument("--wire-fill", type=float, default=0.6,
+                        help="share of the channel's tracks that its wires may take")
     parser.add_argument("--margin", type=float, nargs=2, default=(4.8, 3.78), metavar=("X", "Y"))
     parser.add_argument("--limit", type=float, default=7.0, help="outline limit in mm2")
     parser.add_argument("--mk", required=True, help="make include to write")
@@ -125,6 +137,12 @@ def main():
     channel_h = (store_share - (column_w - 2 * halo) * fixed_store_h + blocks_w * 4 * halo) \
         / (2 * (column_w - 2 * halo) + 2 * blocks_w)
     channel_h = snap(max(channel_h, 4 * halo + 10 * ROW_HEIGHT), ROW_HEIGHT)
+    # The channel is at least as high as its wires need. Rows above the
+    # height that the area gives are kept free of cells in its middle, as a
+    # wire band, so that the logic keeps its share.
+    wire_h = snap(CHANNEL_WIRES * TRACK_PITCH / (CHANNEL_LAYERS * args.wire_fill), ROW_HEIGHT)
+    band_h = max(0.0, wire_h - channel_h)
+    channel_h = max(channel_h, wire_h)
     store_h = fixed_store_h + 2 * channel_h
     core_h = snap(adc_h + part_h + args.part_halo + strip_h + store_h, ROW_HEIGHT)
     die_w = round(core_w + 2 * margin_x, 3)
@@ -162,7 +180,8 @@ def main():
         + "export HAG_PART_HALO = %g\n" % args.part_halo
         + "export HAG_STRIP = %g\n" % round(strip_h, 3)
         + "export HAG_BANK_CHANNEL = %g\n" % round(channel_h, 3)
-        + "export HAG_BANK_HALO = %g\n" % halo)
+        + "export HAG_BANK_HALO = %g\n" % halo
+        + "export HAG_WIRE_BAND = %g\n" % round(band_h, 3))
     outline = die_w * die_h / 1e6
     figures = {
         "cells": cells, "flops": flops,
@@ -172,6 +191,7 @@ def main():
         "partition_um": [part_w, part_h], "partition_gap_um": round(gap, 3), "bank_um": [bank_w, bank_h],
         "column_um": round(column_w, 3), "adc_strip_um": round(adc_h, 3),
         "strip_um": round(strip_h, 3), "bank_channel_um": round(channel_h, 3),
+        "channel_wires": CHANNEL_WIRES, "wire_band_um": round(band_h, 3),
         "die_um": [die_w, die_h], "core_um": [round(v, 3) for v in core],
         "blocked_um2": round(blocked, 1), "free_um2": round(free, 1),
         "utilisation_pct": round(utilisation, 1),
