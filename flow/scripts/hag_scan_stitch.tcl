@@ -76,6 +76,38 @@ foreach port $ports {
 }
 dict incr shares $largest [expr {$chains - [tcl::mathop::+ {*}[dict values $shares]]}]
 
+# PORT BUFFER
+# The ports were buffered before the chains existed, so each chain's input
+# gets a buffer of its own here, placed at its pin, and the chain starts on
+# the buffer's output. A buffer that the port already drives serves instead.
+proc chain_input {block chain} {
+    set bterm [$block findBTerm "scan_in_i\[$chain\]"]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_in_net_$chain"]
+        $bterm connect $net
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match {sg13g2_buf_*} [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
+            set out [[$inst findITerm X] getNet]
+            if {$out ne "NULL"} {
+                return $out
+            }
+        }
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "scan_in_buffer_$chain"]
+    set out [odb::dbNet_create $block "scan_in_buffered_$chain"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $out
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    $buffer setLocation [expr {min(max([$pin xCenter], [$core xMin]), [$core xMax] - 10000)}] \
+        [expr {min(max([$pin yCenter], [$core yMin]), [$core yMax] - 4000)}]
+    $buffer setPlacementStatus PLACED
+    return $out
+}
+
 # STITCH
 # Each chain ends at scan_out_o of its own number, which the RTL ties low
 # until now; the tie goes with its net.
@@ -88,7 +120,7 @@ foreach port $ports {
     for {set part 0} {$part < $parts} {incr part} {
         set from [expr {$part * $count / $parts}]
         set to [expr {($part + 1) * $count / $parts - 1}]
-        set previous [[$block findBTerm "scan_in_i\[$chain\]"] getNet]
+        set previous [chain_input $block $chain]
         foreach flop [lrange $ordered $from $to] {
             [$flop findITerm SCD] connect $previous
             set output [$flop findITerm Q]
