@@ -272,7 +272,7 @@ test-scripts:
 function: $(addprefix function-,$(LEVELS))
 
 $(addprefix function-,$(LEVELS)): function-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants -j 8 --out build/signoff/$*.function
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/$*.function
 
 early: early-part early-top
 
@@ -285,7 +285,8 @@ check-slack: $(PART)/place/hag_part.def $(TOP)/place/hag.def
 	  --setup $(TOP)/place/worst_setup.txt --hold $(TOP)/place/worst_hold.txt
 
 # Both levels through detailed routing: the partition in the flow that
-# builds its views, the top here.
+# builds its views, the top here. The top's ECO and final stages run
+# outside CI, with its sign-off.
 check-route: $(PART)/route/hag_part.odb $(TOP)/route/hag.odb
 	$(PYTHON) scripts/check_route.py --level hag_part --log $(PART_ORFS)/logs/ihp-sg13g2/hag_part/base/5_2_route.log
 	$(PYTHON) scripts/check_route.py --level hag --log $(TOP_ORFS)/logs/ihp-sg13g2/hag/base/5_2_route.log

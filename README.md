@@ -58,7 +58,7 @@ router checks, and equivalence of each placed netlist with its RTL.
 | target | what it builds |
 |---|---|
 | `make place` | synthesis, floorplan and placement of `hag_part`, its views, then `hag` |
-| `make function` | lock, design and testbench checks of both levels |
+| `make function` | lock, design, testbench, coverage and mutant checks of both levels |
 | `make early` | the sign-off command's early run on each placed level |
 | `make equiv` | equivalence of each placed netlist with the RTL |
 | `make model` | the Murphi models of the merge and the store |
