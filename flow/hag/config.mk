@@ -74,10 +74,10 @@ export HOLD_SLACK_MARGIN = 0.1
 
 # ROUTING
 # TopMetal1 in full, diodes at the partitions' inputs and at the gates that
-# they drive, then global routing with repair at both corners. The first
-# bank-port channel asks for up to twice the tracks that the banks leave it,
-# so global routing ends with its overflow rather than stopping, and the
-# detailed route shows where it stays.
+# they drive, then global routing with repair at both corners. Global
+# routing still reports overflow in the first bank-port channel, against
+# capacities cut for pin access, so it ends with it rather than stopping,
+# and the detailed route settles it.
 export PRE_GLOBAL_ROUTE_TCL = $(HAG_ROOT)/flow/scripts/hag_global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 
@@ -86,10 +86,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # ahead of the router.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export PRE_DETAIL_ROUTE_TCL = $(HAG_ROOT)/flow/scripts/hag_part_fill.tcl
-# The router stops after 10 minutes with what violations it has left, and
-# after one round of antenna repair, since each round routes the crowded
-# channel afresh.
-export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5 -droute_time_limit 600
+# The router stops after 25 minutes with what violations it has left, and
+# after one round of antenna repair, since each round routes the channels
+# afresh.
+export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5 -droute_time_limit 1500
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 
 # FINISH

@@ -1,4 +1,4 @@
-.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top final-top signoff-top early-top \
+.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top eco-top final-top signoff-top early-top \
   check-floorplan-top image-top image-routed-top
 
 # TOP SETTINGS
@@ -182,20 +182,51 @@ $(TOP)/route/hag.odb: $(TOP)/route/inputs.txt
 	$(call top_report,route,extraction,REPORT_DEF=$(TOP)/route/hag.def)
 	@cat $(TOP)/route/worst_*.txt
 
+# ECO
+# Slew, capacitance, setup and hold repaired on the routed database, timed
+# at both corners from its extraction, then the nets whose pins changed or
+# moved routed again, in three rounds (flow/scripts/hag_eco.tcl). Each
+# round's detailed route stops after 10 minutes.
+TOP_ECO_ROUNDS := 3
+TOP_ECO_MARGIN := 20
+TOP_ECO_SETUP_MARGIN := 0.1
+TOP_ECO_HOLD_MARGIN := 0.03
+TOP_ECO_ROUTE_ARGS := -droute_end_iter 64 -verbose 1 -droute_time_limit 600
+TOP_ECO_INPUTS = $(TOP)/route/hag.odb $(TOP_SDC) $(TOP_PART_VIEW_FILES) flow/scripts/hag_eco.tcl \
+  flow/scripts/cut_resistance.tcl flow/scripts/hag_report_tree.tcl
+TOP_ECO_SETTINGS = $(TOP_ECO_ROUNDS) $(TOP_ECO_MARGIN) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) \
+  $(TOP_ECO_ROUTE_ARGS) $(call config_value,$(TOP_CONFIG),FILL_CELLS)
+
+$(TOP)/eco/inputs.txt: $(TOP)/route/hag.odb FORCE
+	$(call stamp,$@,$(TOP_ECO_INPUTS),$(TOP_ECO_SETTINGS))
+
+eco-top: $(TOP)/eco/hag.odb
+
+$(TOP)/eco/hag.odb: $(TOP)/eco/inputs.txt
+	$(call pnr_script,flow/scripts/hag_eco.tcl,$(TOP)/eco/eco.log,\
+	  ECO_DIR=$(TOP)/eco ECO_DB=$(TOP)/route/hag.odb ECO_SDC=$(TOP_SDC) \
+	  ECO_LEFS="$(TOP_LEFS)" ECO_LIBS_SLOW="$(TOP_SLOW_LIBS)" ECO_LIBS_FAST="$(TOP_FAST_LIBS)" \
+	  ECO_DONT_USE="$(SYNTH_DONT_USE) sg13g2_slgcp_1" ECO_ROUNDS=$(TOP_ECO_ROUNDS) ECO_MARGIN=$(TOP_ECO_MARGIN) \
+	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	  ECO_ROUTE_ARGS="$(TOP_ECO_ROUTE_ARGS)" \
+	  FILL_CELLS="$(call config_value,$(TOP_CONFIG),FILL_CELLS)" PLATFORM_DIR=$(KIT_DIR))
+	$(call top_report,eco,extraction,REPORT_DEF=$(TOP)/eco/hag.def)
+	@cat $(TOP)/eco/worst_*.txt
+
 # FINAL
 # The flow's final report and the GDS with the banks' and the routed
 # partitions' GDS merged in, then every top pin labelled. The final report
 # estimates from the routes: its extraction stops at a route with shorts,
 # and the route stage's report has extracted already.
-TOP_FINAL_INPUTS = $(TOP)/route/hag.odb $(TOP_PART_GDS) flow/scripts/gds_labels.py
+TOP_FINAL_INPUTS = $(TOP)/eco/hag.odb $(TOP_PART_GDS) flow/scripts/gds_labels.py
 
-$(TOP)/final/inputs.txt: $(TOP)/route/hag.odb $(TOP_PART_GDS) FORCE
+$(TOP)/final/inputs.txt: $(TOP)/eco/hag.odb $(TOP_PART_GDS) FORCE
 	$(call stamp,$@,$(TOP_FINAL_INPUTS),$(call config_section,$(TOP_CONFIG),FINISH,))
 
 final-top: $(TOP)/final/hag.gds
 
 $(TOP)/final/hag.gds: $(TOP)/final/inputs.txt
-	$(call top_stage_in,route,5_route)
+	$(call top_stage_in,eco,5_route)
 	rm -f $(TOP_RESULTS)/6_*
 	$(call orfs,$(TOP_CONFIG),$(TOP_ORFS),$(TOP)/synth/hag.v,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,$(TOP_ORFS_VARS) RCX_RULES=)
 	cp $(TOP_RESULTS)/6_final.odb $(TOP)/final/hag.odb

@@ -1,0 +1,132 @@
+# ECO ON THE ROUTED TOP
+# Repair of slew, capacitance, setup and hold on the routed database, timed
+# at both corners with its extracted parasitics, then an incremental global
+# and detailed route of the nets whose pins changed or moved.
+
+# DESIGN
+set out $::env(ECO_DIR)
+foreach lef $::env(ECO_LEFS) {
+    read_lef $lef
+}
+define_corners slow fast
+foreach lib $::env(ECO_LIBS_SLOW) {
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(ECO_LIBS_FAST) {
+    read_liberty -corner fast $lib
+}
+read_db $::env(ECO_DB)
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] cut_resistance.tcl]
+set_dont_use $::env(ECO_DONT_USE)
+
+# Each net's pins with their cells' places, to find the nets that the
+# repair changes.
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]"
+    }
+    return [lsort $pins]
+}
+
+define_process_corner -ext_model_index 0 nominal
+
+# BANK PINS
+# A far driver can leave a bank input over the macro's own slew limit, which
+# repair does not mend when the last buffer stands far from the pin. Such a
+# pin gets a buffer of its own beside it, in the channel.
+proc bank_pin_buffers {block round} {
+    with_output_to_variable violators { report_check_types -max_slew -violators }
+    set count 0
+    set done {}
+    foreach line [split $violators \n] {
+        if {![regexp {^(\S+u_macro)/(A_\S+)\s+\S+\s+\S+\s+-} $line -> name pin] || "$name/$pin" in $done} {
+            continue
+        }
+        lappend done $name/$pin
+        set iterm [[$block findInst $name] findITerm $pin]
+        set box [$iterm getBBox]
+        set bank [[$iterm getInst] getBBox]
+        set dbu [$block getDbUnitsPerMicron]
+        set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+        set y [expr {([$box yMin] > [$bank yCenter] ? double([$bank yMax]) / $dbu + 14 : double([$bank yMin]) / $dbu - 18)}]
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins [string map {\[ \\[ \] \\]} $name/$pin]] -location [list $x $y] \
+            -buffer_name eco${round}_pin -net_name eco${round}_pin
+        incr count
+    }
+    puts "eco: round $round buffers $count bank pins"
+}
+
+# ROUNDS
+# A round extracts the routed database, repairs it and routes again the
+# nets whose pins changed or moved. Rerouted wires can come out longer than
+# repair estimated, so the next round starts from their extraction. The
+# slow corner is timed with the nominal extraction's capacitance times 1.12
+# and the fast one with 0.88, as sign-off times them.
+for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -allow_connection_faults
+    write_spef $out/round$round.spef
+    foreach {corner factor} {slow 1.12 fast 0.88} {
+        exec python3 [file join [file dirname [info script]] scale_spef.py] \
+            $out/round$round.spef $out/round${round}_$corner.spef $factor
+        read_spef -corner $corner $out/round${round}_$corner.spef
+    }
+    report_tns -digits 3 > $out/tns_round$round.txt
+    report_worst_slack -max -digits 3 > $out/wns_round$round.txt
+    report_worst_slack -min -digits 3 > $out/whs_round$round.txt
+    report_check_types -max_slew -max_capacitance -violators > $out/electrical_round$round.txt
+
+    set before [dict create]
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            dict set before [$net getName] [net_pins $net]
+        }
+    }
+
+    remove_fillers
+    global_route -start_incremental
+    repair_design -slew_margin $::env(ECO_MARGIN) -cap_margin $::env(ECO_MARGIN) -verbose
+    bank_pin_buffers $block $round
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+    detailed_placement
+    check_placement -verbose
+
+    # The nets whose pins changed or moved lose their wires; the others
+    # keep theirs.
+    set changed 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set name [$net getName]
+        if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            incr changed
+        }
+    }
+    puts "eco: round $round routes $changed nets again"
+    global_route -end_incremental -congestion_report_file $out/congestion_round$round.rpt
+    detailed_route {*}$::env(ECO_ROUTE_ARGS) -output_drc $out/drc.rpt
+
+    # One round of antenna repair, as in the route stage.
+    if {[repair_antennas]} {
+        detailed_route {*}$::env(ECO_ROUTE_ARGS) -output_drc $out/drc.rpt
+    }
+    filler_placement $::env(FILL_CELLS)
+}
+check_antennas -report_file $out/antennas.txt
+
+# SUPPLIES
+global_connect
+check_placement -verbose
+write_db $out/hag.odb
+write_sdc -no_timestamp $out/hag.sdc
