@@ -37,3 +37,17 @@ run,date,level,stage,TAPS,cells,area_um2,outline_mm2,util_pct,wns_ns,tns_ns,hold
 011,2026-12-25,hag,signoff,2,82664,1326885,7.8346,83.6,-5.949,-373,0.064,,10035,SIGNOFF FAIL: structure crossings routing antenna drc lvs slack electrical levels; 5207 DRC markers; 150 LVS shorts; 449 antenna nets
 013,2026-12-25,hag_part,synth,2,17675,271189,0.9206,,,,,,,77 gates for 560 bits; u_fifo and u_merge gated; no gate behind a planned gate
 013,2026-12-25,hag_part,signoff,2,17675,339229,0.9206,,0.993,0.000,0.084,,0,SIGNOFF PASS; output port buffer keeps the port's net
+014,2026-12-25,hag,synth,2,54804,946549,8.0537,,,,,,,302 gates for 2356 bits; bank drive in hag_store; channels of 128.52 um from their wires
+014,2026-12-25,hag,grt,2,,,7.7702,,-0.548,-1.712,0.031,60498,,trial: drive in regions over the column at the pairs' height; 86.94 um channels; peak 633%
+014,2026-12-25,hag,grt,2,,,8.0537,,-0.578,-1.176,0.099,45246,,trial: as above with 128.52 um channels and wire bands
+014,2026-12-25,hag,grt,2,,,8.0537,,-0.153,-0.216,,37925,,trial: as above with AXI and scan ports over the bank blocks
+014,2026-12-25,hag,grt,2,,,8.0537,,-1.534,,0.099,36227,,trial: compact drive regions in the column; detailed route 113691 violations after 8 minutes
+014,2026-12-25,hag,grt,2,,,8.0537,,-1.561,-1020.8,,159935,,trial: drive at the channels' mouths and the readout in the column
+014,2026-12-25,hag,grt,2,,,8.0537,,-1.641,,0.102,19192,,trial: repair with 30% slew and capacitance margins; detailed route 2588 violations after 10 minutes
+014,2026-12-25,hag,place,2,,,8.0537,,0.303,0.000,0.002,,,no drive regions; ideal clocks
+014,2026-12-25,hag,cts,2,,,8.0537,,0.523,0.000,0.007,,,
+014,2026-12-25,hag,grt,2,,,8.0537,,-2.169,-4.578,-0.008,8708,,
+014,2026-12-25,hag,route,2,,,8.0537,,-4.076,-31.123,-0.003,,0,detailed route closed in 16 minutes; no antenna violation
+014,2026-12-25,hag,signoff,2,54784,1291250,8.0537,,-1.228,-12.57,0.058,,0,SIGNOFF FAIL: slack and electrical (bank inputs' slew); routing DRC LVS antenna clean; ECO at nominal capacitance
+014,2026-12-25,hag,eco,2,,,8.0537,,0.257,0.000,0.067,,0,three rounds from a 1.12/0.88 scaled extraction; 5 bank inputs buffered; 198 buffers and 763 hold buffers
+014,2026-12-25,hag,signoff,2,54784,1313123,8.0537,,0.132,0.000,0.071,,0,SIGNOFF PASS (second whole run; the first failed only on stale pending rows)

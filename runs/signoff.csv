@@ -1,19 +1,19 @@
 name,figure,value
 hag,bench_ro_latency_cycles,6
 hag,bench_store_rate_pct,100
-hag,cell_area_um2,1.32689e+06
-hag,core_area_um2,7.78685e+06
-hag,die_area_um2,7.83461e+06
+hag,cell_area_um2,1.31312e+06
+hag,core_area_um2,8.00529e+06
+hag,die_area_um2,8.05367e+06
 hag,excepted_endpoints,20
 hag,exceptions,9
-hag,hold_slack_ns,0.064426
+hag,hold_slack_ns,0.070948
 hag,max_delays_ns,24
 hag,period_ns,8
-hag,power_mw,162.319
-hag,setup_slack_ns,-5.94915
-hag,synth_cells,59727
-hag,timed_endpoints,67265
-hag,wire_length_um,7.42801e+06
+hag,power_mw,142.547
+hag,setup_slack_ns,0.132469
+hag,synth_cells,54784
+hag,timed_endpoints,67837
+hag,wire_length_um,7.25085e+06
 hag_part,bench_ro_latency_cycles,6
 hag_part,bench_store_rate_pct,100
 hag_part,cell_area_um2,339229
