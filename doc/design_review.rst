@@ -118,7 +118,8 @@ First review
        queues per port, read data registered once per bank-port channel.
      - first synthesis cell count and the outline computed from it (run
        records 001, 003 and 006). Status: covered. The outline itself is
-       7.87 mm2 and stays open in the pending list.
+       8.05 mm2 since the bank-port channels were sized from their wires
+       (run record 014) and stays open in the pending list.
    * - DR-11
      - With only TopMetal2 and Metal5 at the top the horizontal Metal1 rails
        were never joined, so the top's cells floated.
@@ -127,8 +128,8 @@ First review
        and over the banks, joined to Metal5 and TopMetal2.
      - grid and drop checks of the top's sign-off run and the project's
        electromigration check. Status: covered, the grid and drop checks of
-       the top's first sign-off run pass (0.21%, run record 011) and the
-       electromigration check gives 14.1% of the limit (run record 009).
+       the top's sign-off run pass (0.09%, run record 014) and the
+       electromigration check gives 13.7% of the limit (run record 014).
    * - DR-12
      - The FIFO macro's 6.56 ns read leaves 0.50 ns at the slow corner, so a
        load-enable mux at its output register fails.
@@ -138,7 +139,7 @@ First review
      - placed and routed slack on the FIFO read paths at the slow corner.
        Status: covered, +0.52 ns placed (run record 002) and
        +1.31 ns routed with the macro clock 1.0 ns early, in a partition
-       that passes its sign-off (run record 008).
+       that passes its sign-off (run records 008 and 013).
 
 Second reading
 --------------
@@ -188,7 +189,7 @@ Second reading
        next FULL_TIME or SLICE word, and the packer writes a time-base word
        at least every 64 words.
      - testbench run ``overflow`` and the reference model's tests. Status:
-       open until they pass.
+       covered, the runs and the model's tests pass.
    * - SR-5
      - A read in flight to the oldest slot of a full ring could meet a write
        of the same slot and return a record 512 places newer.

@@ -461,12 +461,17 @@ pins up into the store. Its floorplan follows that flow from south to north:
   partition). The farthest is now 321 um from its pin.
 - The store fills the north of the die. Its sixteen banks form a west and an
   east block of two columns by four rows, and each pair of rows faces a
-  bank-port channel that holds its ``hag_bank_group``.
+  bank-port channel that holds its ``hag_bank_group``. A channel is as high
+  as its wires need (128.52 um), and its middle is a wire band that keeps
+  cells out (see Outline).
 - A central column between the two blocks runs from the strip to the north
   edge. Its south end meets the merged path in the strip, and its north end
   is meant for the readout, the AXI slave and the register file's access
-  logic next to their ports. Request buses run east and west from the column along
-  the bank-port channels, and read data returns the same way.
+  logic next to their ports. Each bank's drive (enable, write enable,
+  address and write data) is selected in ``hag_store`` and runs east or west
+  along its channel, and read data returns the same way. The placer is free
+  to put the selects along the column and at the channels' mouths; regions
+  that held them in the column made the column unroutable (run 014).
 
 .. image:: images/hag_placed.png
    :width: 500
@@ -481,7 +486,11 @@ Top synthesis
 
 The top is synthesized with the partitions as black boxes, timed by their slow
 Liberty view, and the banks as macros. The configuration registers of
-``u_regs`` and the store's queues get clock gates on their write enables.
+``u_regs`` and the store's registers get clock gates on their load enables,
+except behind a planned gate. Every top register is cleared behind the
+reset's test bypass, so synthesis reads the func constraints with the reset
+ports timed into their first synchroniser stage, without which it gates
+only 128 bits (run 012). It places 302 gates over 2,356 bits.
 
 .. list-table::
    :header-rows: 1
@@ -489,7 +498,7 @@ Liberty view, and the banks as macros. The configuration registers of
    * - unit
      - flops
    * - ``u_coinc``
-     - 3,039
+     - 3,055
    * - ``u_regs``
      - 2,157
    * - ``u_store`` without the readout
@@ -506,11 +515,10 @@ Liberty view, and the banks as macros. The configuration registers of
        reset stages
      - 341
    * - top
-     - 10,555
+     - 10,571
 
-The top has 60,931 cells, 10,555 of them flops, about twice the estimate of
-30,000 cells and 4,500 flops. Note that this is already over the 60,000 cells
-that the top's limits allow.
+The top has 54,804 cells, 10,571 of them flops, against estimates of 30,000
+cells and 4,500 flops.
 
 Outline
 ~~~~~~~
@@ -519,7 +527,8 @@ The partition row sets the width. The partition pitch is 820 um plus the
 40 um channel, rounded down to the 0.48 um site, so that the partitions'
 tracks fall on the top's. The height follows from the synthesized area, so
 that standard cells fill 60% of the core less the partitions, the banks,
-their halos and the channels between the partitions.
+their halos and the channels between the partitions, and from the bank-port
+channels' wires (``flow/scripts/hag_outline.py``).
 
 .. list-table::
    :header-rows: 1
@@ -527,13 +536,13 @@ their halos and the channels between the partitions.
    * - item
      - value
    * - standard cells after synthesis
-     - 991,207 um2
-   * - scan flops in place of plain ones (10,555 x 14.5 um2)
-     - 153,310 um2
+     - 946,549 um2
+   * - scan flops in place of plain ones
+     - 153,506 um2
    * - planned cell area, with 15% for tree and repair
-     - 1,316,194 um2
+     - 1,265,063 um2
    * - free core needed at 60%
-     - 2,193,656 um2
+     - 2,108,438 um2
    * - partition row, 4 x 820 + 3 x 39.68
      - 3,399.04 um, core 3,399.36 um on the site grid
    * - central column, core less four bank columns of 784.48
@@ -541,76 +550,38 @@ their halos and the channels between the partitions.
    * - ADC rows, six rows of 3.78 (10 um of it the partitions' south halo)
      - 22.68 um
    * - partitions and their north halo
-     - 1,614.06 + 10 um
+     - 1,122.66 + 10 um
    * - strip
-     - 461.16 um
-   * - store: four bank rows, 20 um between the pairs, two 90.72 um channels
-     - 676.56 um
-   * - core, rounded up to whole rows
-     - 3,399.36 x 2,785.86 um
+     - 446.04 um
+   * - store: four bank rows, 20 um between the pairs, two channels
+     - 752.16 um
+   * - bank-port channel, from its wires
+     - 128.52 um, of which a 41.58 um wire band
+   * - core
+     - 3,399.36 x 2,354.94 um
    * - die, with 4.8 um and 3.78 um margins
-     - 3,408.96 x 2,793.42 um, 9.52 mm2
-   * - free core
-     - 2,189,516 um2, for 60.1%
+     - 3,408.96 x 2,362.50 um, 8.05 mm2
+   * - utilisation of the free core, planned
+     - 52.8%
 
 The strip takes the share of the free core that its units hold of the top's
 flops (73.4%), less the free part of the ADC rows. The central column and
-the four bank-port channels share the rest, which sets the channel height.
-Flops stand in for area here because the netlist is flat. The placer is not
-fenced by these regions, so a unit can spill into its neighbour's.
+the four bank-port channels share the rest, which gives channels of
+86.94 um. Flops stand in for area here because the netlist is flat.
 
-The outline is 2.52 mm2 over the limit of 7 mm2. The die holds:
+Each side of a bank-port channel takes 364 wires from the central column:
+four banks' drive of 75 bits and the group's 64 bits of read data. Over a
+bank only Metal5 runs along the channel and only TopMetal1 across it, so
+these wires keep to the channel's own Metal3 and Metal5, at a 0.42 um pitch.
+At 60% of those tracks they need 127.4 um, 128.52 um on whole rows. The
+41.58 um above the area's share lie in the middle of the channel under a
+soft blockage, so that global placement keeps out of them and the logic
+keeps its share.
 
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - mm2
-   * - four partitions
-     - 5.29
-   * - sixteen banks
-     - 1.49
-   * - halos and the channels between the partitions
-     - 0.50
-   * - free core for the top's own cells
-     - 2.19
-   * - margins between core and die
-     - 0.05
-   * - die
-     - 9.52
-
-The partitions, banks and halos alone take 7.28 mm2, so at ``TAPS`` = 6 no
-arrangement of this floorplan fits 7 mm2, even without top logic. At the
-same width 7 mm2 allows a die of 2,053 um. With the store at its smallest
-(bank-port channels of 79.38 um), that leaves:
-
-.. list-table::
-   :header-rows: 1
-
-   * - TAPS
-     - partition height (um)
-     - strip (um)
-     - top cells that fit, synthesized with scan (um2)
-     - share of today's top
-   * - 6
-     - 1,614.06
-     - none
-     - none
-     -
-   * - 3
-     - 1,251.18
-     - 108
-     - 491,000
-     - 43%
-   * - 2
-     - 1,126.44
-     - 233
-     - 712,000
-     - 62%
-
-The top's own logic at 1,144,516 um2 with scan is the larger part of the
-excess, and only a smaller partition and a top near its estimate together
-reach 7 mm2.
+The outline is 1.05 mm2 over the limit of 7 mm2. The partitions, banks and
+halos take 5.61 mm2, and the top's own logic at 1,100,055 um2 with scan,
+more than twice its estimate, needs 2.11 mm2 of free core at 60%. The wire
+bands add 0.28 mm2 (run 014).
 
 Blocks and halos
 ~~~~~~~~~~~~~~~~
@@ -643,7 +614,7 @@ Blocks and halos
      - inner and outer column, north of the channel
      - R0, pins south
 
-The bank rows start at y = 2,111.68 um, and the outer columns stand against
+The bank rows start at y = 1,605.16 um, and the outer columns stand against
 the west and east core edges. Banks 1 and 9 are the farthest from the
 readout. Each bank has a 10 um halo all round, and each partition a 10 um halo
 on its north and south edges. The channels between the partitions are
@@ -735,19 +706,24 @@ partitions timed by their slow Liberty view.
    :header-rows: 1
 
    * - figure
-     - value
-   * - standard cells, after repair
-     - 76,727 (1,256,104 um2)
+     - run 005, ``TAPS`` = 6
+     - run 014
    * - utilisation of the free core
      - 57.4%
+     - 49.1%
    * - worst setup slack
      - -0.163 ns
+     - +0.303 ns
    * - total negative slack
      - -0.163 ns
+     - 0
    * - worst hold slack, before repair
      - +0.008 ns
+     - +0.002 ns
 
-The worst paths are the designed single-cycle loops and the far banks:
+Run 014 has ``TAPS`` = 2, the bank drive in ``hag_store`` and the taller
+channels. The worst paths of run 005 were the designed single-cycle loops
+and the far banks:
 
 .. list-table::
    :header-rows: 1
@@ -820,7 +796,7 @@ and setup and hold are repaired with both corners loaded and a hold margin
 of 0.1 ns. ``scan_en_i`` reaches its 10,565 loads through a buffer tree
 that placement repair builds, with at most 8 loads a net.
 
-Latency at the slow corner, routed and extracted:
+Latency at the slow corner, routed and extracted, on the top of run 011:
 
 .. list-table::
    :header-rows: 1
@@ -880,34 +856,35 @@ partitions' registers fall within 0.1 ns of the top's mean.
 Routing
 ~~~~~~~
 
-Routing, fill and the GDS follow from the ``route-top`` and ``final-top``
-targets:
+Routing, the ECO, fill and the GDS follow from the ``route-top``,
+``eco-top`` and ``final-top`` targets:
 
 - Global routing gets TopMetal1 in full. Over the banks it is the only
   upright layer open to the top, and its supply stripes are blockages to the
-  global router already, so the 30% that the floorplan holds back on it
-  counted them twice. That took the worst slack at global route from -3.90
-  to -1.92 ns on the earlier netlist, with fewer detours round the channel
-  below, though more tracks there are crowded past their capacity.
+  global router already.
 - Before global routing an ``sg13g2_antennanp`` goes beside each of the
-  partitions' 676 inputs and beside the 588 gate inputs that their outputs
-  drive, because the partitions' abstracts show the router their pins alone.
+  partitions' inputs and beside the gate inputs that their outputs drive,
+  because the partitions' abstracts show the router their pins alone.
 - Fill cells without decap go in ahead of the detailed route, which is held
-  to 10 minutes and one round of antenna repair.
+  to 25 minutes and one round of antenna repair.
+- An ECO on the routed database then repairs slew, capacitance, setup and
+  hold from its extraction, timed at the slow corner with the capacitance
+  times 1.12 and at the fast corner times 0.88, as sign-off times them. A
+  bank input still over the macro's slew limit gets a buffer beside it in
+  the channel. The nets whose pins changed or moved lose their wires and
+  are routed again, with a round of antenna repair. Rerouted wires can come
+  out longer than repair estimated, so the ECO runs three rounds
+  (``flow/scripts/hag_eco.tcl``).
 - The GDS merges the banks' and the routed partitions' GDS, and every top
   pin shape is copied to its layer's label datatype.
 
-The store does not route. Over the first bank-port channel (y = 1,630 to
-1,960 um) global routing asks for up to 233% of the tracks, and 10% of the
-die for more than the detailed route can fill. Each ``hag_bank_group``
-receives every port's write data (five by 64 bits) and selects it per bank
-at the bank's pins, so 400 wires run the whole 1.57 mm of each channel,
-which has 90.72 um of rows and only Metal5 and TopMetal1 over the banks on
-either side. The group's logic also spreads out of its channel into the
-strip below and the channel above, since no region holds it. Global
-routing then ends with overflow, the write data detours around the
-channel, and the detailed route stops with 8,883 violations, 82% of them
-on Metal5 and TopMetal1 over the first two bank rows.
+The store's wires decide whether the top routes (run 014). With the bank
+drive in ``hag_store`` each side of a bank-port channel takes 364 wires
+from the central column, and with channels of 128.52 um global routing
+leaves 8,708 tracks of overflow over the capacity that it keeps after its
+adjustments, mostly in the first channel. The detailed route closes with no
+violation. Holding the drive logic in regions in the column, or at the
+channels' mouths, made the column or the mouths unroutable.
 
 .. image:: images/hag_routed.png
    :width: 500
@@ -916,38 +893,30 @@ on Metal5 and TopMetal1 over the first two bank rows.
    :header-rows: 1
 
    * - figure
-     - value
-   * - standard cells, without fill
-     - 82,664 (1,326,885 um2)
-   * - global route, overflow over the adjusted capacity
-     - 29,014 tracks, up to 233% of the real capacity
+     - route stage
+     - after the ECO
    * - router violations
-     - 8,883
-   * - nets over the antenna ratio
-     - 456
+     - 0
+     - 0
    * - setup slack, slow corner
-     - -5.66 ns (213 endpoints, TNS -269.8 ns)
-   * - setup slack, fast corner
-     - +2.44 ns
+     - -4.076 ns (49 endpoints)
+     - +0.257 ns
    * - hold slack, fast corner
-     - +0.065 ns
-   * - hold slack, slow corner
-     - +0.228 ns
+     - -0.003 ns
+     - +0.067 ns
+   * - slew and capacitance violations
+     - 47
+     - 0
 
-The routed timing is the flow's own, extracted with the shorts left in, so
-it is only a guide. All but one of the setup misses lie on the bank write
-paths from the grant registers of ``u_store`` to a bank's ``A_DIN`` or
-``A_ADDR``, or on the read select into ``u_store.u_groupN.rdata_o``, where
-the detours put up to 0.47 pF on a single gate. The other ends at
-``u_part3/scan_in_i[0]``. The sign-off run of the routed top is in the run
-records.
+Both columns come from the flow's own extraction at nominal capacitance. At
+the route stage the misses are the far banks' write data, where a select
+gate drives up to 0.3 pF round the crowded channel. The ECO's three rounds
+insert 198 buffers and 763 hold buffers, resize about 900 cells and buffer
+5 bank inputs, and route 5,349, 294 and 36 nets again. At sign-off, whose
+slow corner takes the capacitance times 1.12, the top closes with +0.132 ns
+of setup and +0.071 ns of hold (run 014).
 
 Open items
 ~~~~~~~~~~
 
-- The outline is 7.83 mm2, 0.83 mm2 over the limit.
-- The store's first bank-port channel does not route. A fix needs the
-  write data selected per bank in the central column (``hag_store`` in
-  place of ``hag_bank_group``), so that each bank gets only its own
-  address, enables and data, or taller bank-port channels with the groups'
-  logic held in them.
+- The outline is 8.05 mm2, 1.05 mm2 over the limit.

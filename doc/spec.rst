@@ -625,8 +625,9 @@ Each channel's discriminator, integrator and hit builder sit behind one gate
 enable, placed near the partition's clock root. The top gates the merged path
 (merge, coincidence, sums and packer) when no item is pending, the readout
 engine while it is stalled, and each store port's queue when it is idle.
-Configuration registers are gated by their write enables, by synthesis. The
-baseline restorers, the time pipeline, the forks, the throttle and the AXI
+Configuration registers, the store's registers, the partitions' FIFO read
+side and merge are gated by their load enables, by synthesis, except behind
+a planned gate. The baseline restorers, the time pipeline, the forks, the throttle and the AXI
 slave stay ungated. Gates sit early in the tree and their branches are
 balanced against the ungated ones.
 
@@ -661,10 +662,24 @@ Sizes
 The first syntheses gave 18,084 cells for a partition at ``TAPS`` = 2 and
 61,351 for the top's own logic with 10,555 flops, against estimates of 25,000
 and 30,000. No ``TAPS`` from 2 to 8 brings the outline within 7 mm2, so
-``TAPS`` is 2, which comes nearest: the die is 3408.96 x 2298.24 um,
-7.83 mm2, and the outline target is open. The derivation is in the physical
-design note (Rangitoto-HAG physical design, Outline) and the runs behind it in
-the run records 001, 003, 006 and 011.
+``TAPS`` is 2, which comes nearest. With synthesis clock gating the frozen
+RTL gives 17,675 cells a partition and 54,804 at the top. The bank-port
+channels are as high as their wires need, and the die is 3408.96 x
+2362.50 um, 8.05 mm2, so the outline target is open. The derivation is in the
+physical design note (Rangitoto-HAG physical design, Outline) and the runs
+behind it in the run records 001, 003, 006, 011, 013 and 014.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit b27d6fe, the move of the bank drive into
+``hag_store`` that the top's first sign-off run called for (run 011). From
+then on an RTL change needs a reason from a report, a review or a failing
+test, named in its commit message. Run 012's RTL changes for idle power
+(clock enables on the FIFO capture register, the partition's register-bus
+registers and the groups' read data) were not made, because with them the
+estimate still stood at 22.4% against 15%, the rest lying in units that this
+specification keeps ungated.
 
 Memories
 ~~~~~~~~

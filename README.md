@@ -11,36 +11,40 @@ drains it. It is built in IHP SG13G2 at 125 MHz as four channel partitions
 
 <img src="doc/images/hag_routed.png" width="420" alt="routed top level">
 
-The design is **not signed off**. The partition `hag_part` passes its whole
-sign-off run (SIGNOFF PASS, run 008). The top is taken to GDS, but its first
-bank-port channel does not route, so its first sign-off run fails (run 011):
-the store must select each bank's write data in the central column before
-the top can close. Every open item is listed in `signoff/pending`.
+Both levels pass their whole sign-off runs: the partition `hag_part`
+(SIGNOFF PASS, run 013) and the top `hag` (SIGNOFF PASS, run 014), on the
+RTL frozen at commit b27d6fe. The design still misses two of its own
+targets, which the sign-off command does not measure: the outline is
+8.05 mm2 against 7 mm2, and the idle power is 27.9% of full load against
+15%. Flat timing across both levels, with both levels' extracted
+parasitics, closes in both modes. Every open item is listed in
+`signoff/pending`.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in `runs/`) at
-the commit that carries this README.
+Figures come from the runs named in the last column (records in `runs/`),
+made from the commit that carries this README.
 
 | target | required | measured | source |
 |---|---|---|---|
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +0.679 ns, hold +0.098 ns, DRC and LVS clean | run 008 |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: routing, DRC, LVS, antennas, slow-corner setup (-5.95 ns) and slew, all from the first bank-port channel | run 011 |
-| core clock, slow corner | 8.0 ns | placed WNS +0.372 ns (partition), +0.008 ns (top), TNS 0, ideal clocks | runs 006, 010 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +0.993 ns, hold +0.084 ns, DRC and LVS clean | run 013 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +0.132 ns (slow), hold +0.071 ns (fast), DRC, LVS, routing and antennas clean | run 014 |
+| core clock, slow corner | 8.0 ns | met at sign-off in both modes at every corner, both levels | runs 013, 014 |
 | setup and hold uncertainty | 250 ps, 50 ps | in the constraints of both levels and modes | `constraints/` |
-| port budgets | ADC 3.2, time 4.0, readout 3.6, AXI 7.2 ns | met at the partition's sign-off; early run passes at the top | runs 008, `make early` |
-| utilisation | partitions 62%, top 60% | 59.3% (partition, routed), 55.3% (top, placed) | run 008, `make check-floorplan` |
+| port budgets | ADC 3.2, time 4.0, readout 3.6, AXI 7.2 ns | met at both levels' sign-off | runs 013, 014 |
+| utilisation | partitions 62%, top 60% | 56.6% (partition), 49.1% (top), placed | `make check-floorplan` |
 | channels between partitions | at most 40 um | 39.68 um | `make check-floorplan` |
-| outline | at most 7 mm2 | 7.83 mm2 (3408.96 x 2298.24 um), **open** | runs 006, 011 |
-| size | about 130,000 cells, `TAPS` 2 to 8 | 133,000 synthesized at `TAPS` = 2: 18,084 a partition, 61,351 the top | runs 001, 003, 006 |
-| store rate | 100% | 100% (`store_rate_pct`, RTL) | testbench `workload` |
-| farthest-bank read | at most 7 cycles | 6 cycles, RTL and placed netlist | testbench `latency`, run 007 |
-| idle power | at most 15% of full load | 27.4% placed, 36.7% with the clock trees, **open** | runs 007, 012 |
-| static IR drop | 1.5% per rail in a partition, 1.5% at the top | 0.06% in the partition, 0.21% at the top | runs 008, 011 |
-| electromigration | within the LEF's DC limits | 13.2% of the limit in the partition, 14.1% at the top | run 009 |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | no line over 5 um wide in the top's GDS | run 009 |
-| flat timing across both levels | closes in every mode | stand-in on placed data only, **open**, the top does not route | run 009 |
-| mutants caught | 85% of 30, 70% of 20 | top 28 and 19, partition 30 and 20 | testbench plan |
+| outline | at most 7 mm2 | 8.05 mm2 (3408.96 x 2362.50 um), **open** | runs 006, 011, 014 |
+| size | about 130,000 cells, `TAPS` 2 to 8 | 125,504 synthesized at `TAPS` = 2: 17,675 a partition, 54,804 the top | runs 013, 014 |
+| store rate | 100% | 100% (`store_rate_pct`, RTL and netlists) | run 014 |
+| farthest-bank read | at most 7 cycles | 6 cycles, RTL and routed netlist | run 014, `make simchecks` |
+| idle power | at most 15% of full load | 27.9% on the routed netlists with their clock trees and placement parasitics, **open** | runs 007, 012, 014 |
+| static IR drop | 1.5% per rail in a partition, 1.5% at the top | 0.06% in the partition, 0.09% at the top | runs 013, 014 |
+| electromigration | within the LEF's DC limits | 11.5% of the limit in the partition, 13.7% at the top | run 014, `make layoutchecks` |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | no line over 5 um wide in the top's GDS | run 014, `make layoutchecks` |
+| flat timing across both levels | closes in every mode | closes: func setup +0.132 ns (slow), hold +0.070 ns (shift, fast), extracted parasitics of both levels | run 014, `make layoutchecks` |
+| coverage | 90% of lines and branches | 99.8% and 98.8% at the top | run 014 |
+| mutants caught | 85% of 30, 70% of 20 | top 28 and 19, partition 30 and 20 | runs 013, 014 |
 
 Targets not measured yet are open. A figure from the RTL is confirmed on the
 routed netlist at sign-off. Figures that rest on the SRAM macros' own
@@ -49,10 +53,12 @@ boxes.
 
 ## Using it
 
-`make ci` is the test command. It runs the script tests, the testbench and
-mutants at both levels, the flow of both levels through detailed routing,
-the early sign-off of each level's constraints, the floorplan, slack and
-router checks, and equivalence of each placed netlist with its RTL.
+`make ci` is the test command. It runs the script tests, the testbench,
+coverage and mutants at both levels, the flow of both levels through
+detailed routing, the early sign-off of each level's constraints, the
+floorplan, slack and router checks, and equivalence of each placed netlist
+with its RTL. The top's ECO, the GDS of both levels and the whole sign-off
+runs are outside CI (`make signoff`).
 `.ci/run` installs what it needs and calls it.
 
 | target | what it builds |
@@ -62,6 +68,7 @@ router checks, and equivalence of each placed netlist with its RTL.
 | `make early` | the sign-off command's early run on each placed level |
 | `make equiv` | equivalence of each placed netlist with the RTL |
 | `make model` | the Murphi models of the merge and the store |
+| `make eco-top` | the top's ECO on its routed database |
 | `make signoff-part`, `make signoff-top` | each level to GDS and its whole sign-off run |
 | `make simchecks` | scan shift, four-state reset, netlist latency and idle power |
 | `make layoutchecks` | electromigration, TopMetal2 spacing and flat timing |
