@@ -272,6 +272,8 @@ this run's outputs:
      - 6 cycles against at most 7
    * - idle power ratio, with the clock trees, placement parasitics
      - 27.9% against 15% (28.06 mW idle, 100.58 mW workload), open
+   * - the same with both levels' extracted parasitics (typical corner)
+     - 27.7% (27.85 mW idle, 100.68 mW workload), open
    * - electromigration
      - partition 11.5%, top 13.7% of the LEF's limits
    * - TopMetal2 spacing

@@ -15,7 +15,7 @@ Both levels pass their whole sign-off runs: the partition `hag_part`
 (SIGNOFF PASS, run 013) and the top `hag` (SIGNOFF PASS, run 014), on the
 RTL frozen at commit b27d6fe. The design still misses two of its own
 targets, which the sign-off command does not measure: the outline is
-8.05 mm2 against 7 mm2, and the idle power is 27.9% of full load against
+8.05 mm2 against 7 mm2, and the idle power is 27.7% of full load against
 15%. Flat timing across both levels, with both levels' extracted
 parasitics, closes in both modes. Every open item is listed in
 `signoff/pending`.
@@ -38,7 +38,7 @@ made from the commit that carries this README.
 | size | about 130,000 cells, `TAPS` 2 to 8 | 125,504 synthesized at `TAPS` = 2: 17,675 a partition, 54,804 the top | runs 013, 014 |
 | store rate | 100% | 100% (`store_rate_pct`, RTL and netlists) | run 014 |
 | farthest-bank read | at most 7 cycles | 6 cycles, RTL and routed netlist | run 014, `make simchecks` |
-| idle power | at most 15% of full load | 27.9% on the routed netlists with their clock trees and placement parasitics, **open** | runs 007, 012, 014 |
+| idle power | at most 15% of full load | 27.7% on the routed netlists with their clock trees and extracted parasitics, **open** | runs 007, 012, 014 |
 | static IR drop | 1.5% per rail in a partition, 1.5% at the top | 0.06% in the partition, 0.09% at the top | runs 013, 014 |
 | electromigration | within the LEF's DC limits | 11.5% of the limit in the partition, 13.7% at the top | run 014, `make layoutchecks` |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide | no line over 5 um wide in the top's GDS | run 014, `make layoutchecks` |
