@@ -39,11 +39,11 @@ made from the commit that carries this README.
 | store rate | 100% | 100% (`store_rate_pct`, RTL and netlists) | run 014 |
 | farthest-bank read | at most 7 cycles | 6 cycles, RTL and routed netlist | run 014, `make simchecks` |
 | idle power | at most 15% of full load | 27.7% on the routed netlists with their clock trees and extracted parasitics, **open** | runs 007, 012, 014 |
-| static IR drop | 1.5% per rail in a partition, 1.5% at the top | 0.06% in the partition, 0.09% at the top | runs 013, 014 |
+| static IR drop | 1.5% per rail in a partition, 1.5% at the top | 0.07% in the partition, 0.09% at the top | runs 013, 014 |
 | electromigration | within the LEF's DC limits | 11.5% of the limit in the partition, 13.7% at the top | run 014, `make layoutchecks` |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide | no line over 5 um wide in the top's GDS | run 014, `make layoutchecks` |
 | flat timing across both levels | closes in every mode | closes: func setup +0.132 ns (slow), hold +0.070 ns (shift, fast), extracted parasitics of both levels | run 014, `make layoutchecks` |
-| coverage | 90% of lines and branches | 99.8% and 98.8% at the top | run 014 |
+| coverage | 90% of lines and branches | 99.8% and 98.8% at the top, 99.1% and 98.3% in the partition | runs 013, 014 |
 | mutants caught | 85% of 30, 70% of 20 | top 28 and 19, partition 30 and 20 | runs 013, 014 |
 
 Targets not measured yet are open. A figure from the RTL is confirmed on the
