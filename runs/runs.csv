@@ -52,3 +52,4 @@ run,date,level,stage,TAPS,cells,area_um2,outline_mm2,util_pct,wns_ns,tns_ns,hold
 014,2026-12-25,hag,eco,2,,,8.0537,,0.257,0.000,0.067,,0,three rounds from a 1.12/0.88 scaled extraction; 5 bank inputs buffered; 198 buffers and 763 hold buffers
 014,2026-12-25,hag,signoff,2,54784,1313123,8.0537,,0.132,0.000,0.071,,0,SIGNOFF PASS (second whole run; the first failed only on stale pending rows)
 014,2026-12-25,hag,signoff,2,,,,,,,,,,idle_power_ratio 27.7% on the routed netlists with trees and extracted parasitics; idle 27.85 mW; workload 100.68 mW
+014,2026-12-25,hag,route,2,,,7.9248,,-1.072,,,12152,667,trial: channels of 109.62 um for 70% of their tracks; the router stopped itself after 10 minutes
