@@ -34,7 +34,7 @@ made from the commit that carries this README.
 | port budgets | ADC 3.2, time 4.0, readout 3.6, AXI 7.2 ns | met at both levels' sign-off | runs 013, 014 |
 | utilisation | partitions 62%, top 60% | 56.6% (partition), 49.1% (top), placed | `make check-floorplan` |
 | channels between partitions | at most 40 um | 39.68 um | `make check-floorplan` |
-| outline | at most 7 mm2 | 8.05 mm2 (3408.96 x 2362.50 um), **open** | runs 006, 011, 014 |
+| outline | at most 7 mm2 | 8.05 mm2 (3408.96 x 2362.50 um), **open** after three attempts; narrower channels (7.92 mm2) do not route | runs 006, 011, 014 |
 | size | about 130,000 cells, `TAPS` 2 to 8 | 125,504 synthesized at `TAPS` = 2: 17,675 a partition, 54,804 the top | runs 013, 014 |
 | store rate | 100% | 100% (`store_rate_pct`, RTL and netlists) | run 014 |
 | farthest-bank read | at most 7 cycles | 6 cycles, RTL and routed netlist | run 014, `make simchecks` |
