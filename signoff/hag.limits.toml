@@ -68,3 +68,7 @@ min = 100
 [[goal]]
 figure = "bench_ro_latency_cycles" # FIGURE ro_latency_cycles, farthest bank
 max = 7
+
+[[goal]]
+figure = "die_area_um2"            # the whole outline, at most 7 mm2; joined at RTL freeze
+max = 7000000
