@@ -4,6 +4,7 @@ module hag_hit_fifo
 (
   input  logic                        clk_i,
   input  logic                        rst_ni,
+  input  logic                        test_en_i,
   input  logic                        claim_i,        // merge takes a record in this cycle
   output logic                        room_o,
   input  logic                        wr_valid_i,
@@ -94,9 +95,19 @@ module hag_hit_fifo
   end
 
   // READ CAPTURE
+  // The capture clock opens only in the cycle after a read, on read_q. A
+  // load enable here would put a multiplexer on the path from the macros.
   logic [REC_W-1:0]   capture_q;
+  logic               capture_clk;
 
-  always_ff @(posedge clk_i or negedge rst_ni) begin
+  hag_clock_gate u_capture_gate (
+    .clk_i     (clk_i),
+    .en_i      (read_q),
+    .test_en_i (test_en_i),
+    .clk_o     (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_ni) begin
     if (!rst_ni) begin
       capture_q <= '0;
     end else begin

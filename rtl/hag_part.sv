@@ -155,6 +155,7 @@ module hag_part
   hag_hit_fifo u_fifo (
     .clk_i       (clk_i),
     .rst_ni      (rst_ni),
+    .test_en_i   (test_mode_i),
     .claim_i     (|pop),
     .room_o      (room),
     .wr_valid_i  (merged_valid),
