@@ -34,11 +34,19 @@ module hag_part_regs
     if (!rst_ni) begin
       req_q <= 1'b0;
       we_q <= 1'b0;
-      addr_q <= '0;
-      wdata_q <= '0;
     end else begin
       req_q <= cfg_req_i;
       we_q <= cfg_we_i;
+    end
+  end
+
+  // Address and write data are read only with req_q, so they load only with
+  // a request.
+  always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      addr_q <= '0;
+      wdata_q <= '0;
+    end else if (cfg_req_i) begin
       addr_q <= cfg_addr_i;
       wdata_q <= cfg_wdata_i;
     end
@@ -136,10 +144,8 @@ module hag_part_regs
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
       drops_q <= '0;
-    end else if (drops_sum[DROPS_W]) begin
-      drops_q <= '1;
-    end else begin
-      drops_q <= drops_sum[DROPS_W-1:0];
+    end else if (|drop_i) begin
+      drops_q <= drops_sum[DROPS_W] ? '1 : drops_sum[DROPS_W-1:0];
     end
   end
 
@@ -160,12 +166,20 @@ module hag_part_regs
     end
   end
 
+  // The read data loads with a request and once after it, so that it
+  // returns to zero in the cycle after its acknowledge.
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
       cfg_ack_o <= 1'b0;
-      cfg_rdata_o <= '0;
     end else begin
       cfg_ack_o <= req_q;
+    end
+  end
+
+  always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      cfg_rdata_o <= '0;
+    end else if (req_q || cfg_ack_o) begin
       cfg_rdata_o <= req_q && !we_q ? read_value : '0;
     end
   end
