@@ -4,6 +4,7 @@
 module hag_bank_group (
   input  logic             clk_i,
   input  logic             rst_ni,
+  input  logic             test_en_i,
   input  logic [3:0]       bank_en_i,
   input  logic [3:0]       bank_we_i,
   input  logic [3:0][7:0]  bank_addr_i,
@@ -60,10 +61,31 @@ module hag_bank_group (
     end
   end
 
+  // READ DATA CLOCK
+  // The register loads with a read select and once after it, to return to
+  // zero. A gate rather than a load enable keeps the macro paths free.
+  logic read_q;
+  logic rdata_clk;
+
+  always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      read_q <= 1'b0;
+    end else begin
+      read_q <= |read_select;
+    end
+  end
+
+  hag_clock_gate u_rdata_gate (
+    .clk_i     (clk_i),
+    .en_i      (|read_select || read_q),
+    .test_en_i (test_en_i),
+    .clk_o     (rdata_clk)
+  );
+
   // READ DATA REGISTER
   // Only the select lies between the macro outputs and this register, because
   // the macro leaves about 2 ns of the cycle after its 5.2 ns access.
-  always_ff @(posedge clk_i or negedge rst_ni) begin
+  always_ff @(posedge rdata_clk or negedge rst_ni) begin
     if (!rst_ni) begin
       rdata_o <= '0;
     end else begin

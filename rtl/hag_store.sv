@@ -239,6 +239,7 @@ module hag_store
   hag_bank_group u_group0 (
     .clk_i        (clk_i),
     .rst_ni       (rst_ni),
+    .test_en_i    (test_en_i),
     .bank_en_i    (bank_en[3:0]),
     .bank_we_i    (bank_we[3:0]),
     .bank_addr_i  (bank_addr[3:0]),
@@ -249,6 +250,7 @@ module hag_store
   hag_bank_group u_group1 (
     .clk_i        (clk_i),
     .rst_ni       (rst_ni),
+    .test_en_i    (test_en_i),
     .bank_en_i    (bank_en[7:4]),
     .bank_we_i    (bank_we[7:4]),
     .bank_addr_i  (bank_addr[7:4]),
@@ -259,6 +261,7 @@ module hag_store
   hag_bank_group u_group2 (
     .clk_i        (clk_i),
     .rst_ni       (rst_ni),
+    .test_en_i    (test_en_i),
     .bank_en_i    (bank_en[11:8]),
     .bank_we_i    (bank_we[11:8]),
     .bank_addr_i  (bank_addr[11:8]),
@@ -269,6 +272,7 @@ module hag_store
   hag_bank_group u_group3 (
     .clk_i        (clk_i),
     .rst_ni       (rst_ni),
+    .test_en_i    (test_en_i),
     .bank_en_i    (bank_en[15:12]),
     .bank_we_i    (bank_we[15:12]),
     .bank_addr_i  (bank_addr[15:12]),
