@@ -2,7 +2,8 @@
 module hag_hit_fifo
   import hag_pkg::*;
 (
-  input  logic                        clk_i,
+  input  logic                        clk_i,          // macros
+  input  logic                        gated_clk_i,    // registers, stopped while empty
   input  logic                        rst_ni,
   input  logic                        test_en_i,
   input  logic                        claim_i,        // merge takes a record in this cycle
@@ -61,7 +62,7 @@ module hag_hit_fifo
   assign pf_claimed = pf_count_q + read_q + landed_q;
   assign read = stored != '0 && pf_claimed < (SLOT_W+1)'(PREFETCH);
 
-  always_ff @(posedge clk_i or negedge rst_ni) begin
+  always_ff @(posedge gated_clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
       wr_ptr_q <= '0;
     end else if (wr_valid_i) begin
@@ -69,7 +70,7 @@ module hag_hit_fifo
     end
   end
 
-  always_ff @(posedge clk_i or negedge rst_ni) begin
+  always_ff @(posedge gated_clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
       rd_ptr_q <= '0;
     end else if (read) begin
@@ -84,7 +85,7 @@ module hag_hit_fifo
 
   assign stored_next = stored + wr_valid_i - read;
 
-  always_ff @(posedge clk_i or negedge rst_ni) begin
+  always_ff @(posedge gated_clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
       room_o <= 1'b1;
     end else if (claim_i) begin
@@ -101,7 +102,7 @@ module hag_hit_fifo
   logic               capture_clk;
 
   hag_clock_gate u_capture_gate (
-    .clk_i     (clk_i),
+    .clk_i     (gated_clk_i),
     .en_i      (read_q),
     .test_en_i (test_en_i),
     .clk_o     (capture_clk)
@@ -115,7 +116,7 @@ module hag_hit_fifo
     end
   end
 
-  always_ff @(posedge clk_i or negedge rst_ni) begin
+  always_ff @(posedge gated_clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
       read_q <= 1'b0;
       landed_q <= 1'b0;
@@ -131,17 +132,28 @@ module hag_hit_fifo
   logic [SLOT_W-1:0]  pf_tail_q;
   logic               load;
 
+  // Each slot and the output register have a gate of their own, since
+  // synthesis adds none behind the FIFO's gate.
   for (genvar s = 0; s < PREFETCH; s++) begin : g_slot
-    always_ff @(posedge clk_i or negedge rst_ni) begin
+    logic slot_clk;
+
+    hag_clock_gate u_slot_gate (
+      .clk_i     (gated_clk_i),
+      .en_i      (landed_q && pf_tail_q == SLOT_W'(s)),
+      .test_en_i (test_en_i),
+      .clk_o     (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk or negedge rst_ni) begin
       if (!rst_ni) begin
         pf_data_q[s] <= '0;
-      end else if (landed_q && pf_tail_q == SLOT_W'(s)) begin
+      end else begin
         pf_data_q[s] <= capture_q;
       end
     end
   end
 
-  always_ff @(posedge clk_i or negedge rst_ni) begin
+  always_ff @(posedge gated_clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
       pf_tail_q <= '0;
     end else if (landed_q) begin
@@ -149,7 +161,7 @@ module hag_hit_fifo
     end
   end
 
-  always_ff @(posedge clk_i or negedge rst_ni) begin
+  always_ff @(posedge gated_clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
       pf_head_q <= '0;
     end else if (load) begin
@@ -157,7 +169,7 @@ module hag_hit_fifo
     end
   end
 
-  always_ff @(posedge clk_i or negedge rst_ni) begin
+  always_ff @(posedge gated_clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
       pf_count_q <= '0;
     end else begin
@@ -175,7 +187,7 @@ module hag_hit_fifo
   assign taken = out_full_q && !out_valid_o && out_ready_i;
   assign load = pf_count_q != '0 && (!out_full_q || taken);
 
-  always_ff @(posedge clk_i or negedge rst_ni) begin
+  always_ff @(posedge gated_clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
       out_full_q <= 1'b0;
       out_valid_o <= 1'b0;
@@ -195,16 +207,25 @@ module hag_hit_fifo
     endcase
   end
 
-  always_ff @(posedge clk_i or negedge rst_ni) begin
+  logic               out_clk;
+
+  hag_clock_gate u_out_gate (
+    .clk_i     (gated_clk_i),
+    .en_i      (load),
+    .test_en_i (test_en_i),
+    .clk_o     (out_clk)
+  );
+
+  always_ff @(posedge out_clk or negedge rst_ni) begin
     if (!rst_ni) begin
       out_data_o <= '0;
-    end else if (load) begin
+    end else begin
       out_data_o <= pf_head_data;
     end
   end
 
   // LEVEL
-  always_ff @(posedge clk_i or negedge rst_ni) begin
+  always_ff @(posedge gated_clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
       level_o <= '0;
     end else begin

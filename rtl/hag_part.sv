@@ -34,19 +34,16 @@ module hag_part
   logic [LANES*SAMPLE_W-1:0]  adc_q;
   logic [STAMP_W-1:0]         time_q;
   logic [OFFSET_W-1:0]        offset_q;
-  logic                       ready_q;
 
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
       adc_q <= '0;
       time_q <= '0;
       offset_q <= '0;
-      ready_q <= 1'b0;
     end else begin
       adc_q <= adc_i;
       time_q <= time_i;
       offset_q <= thr_offset_i;
-      ready_q <= hit_ready_i;
     end
   end
 
@@ -73,9 +70,23 @@ module hag_part
   logic [LANES*TAPS*WEIGHT_W-1:0]   weights;
   logic [LANES*SAMPLE_W-1:0]        baseline;
   logic [LANES-1:0]                 drop;
+  logic                             bus_busy;
+
+  // The bus registers stop while no request is pending and no channel
+  // reports a drop. Both partition gates stay open until reset is done,
+  // because several registers reset to nonzero values and a simulation that
+  // starts in reset sees no reset edge.
+  logic                             bus_clk;
+
+  hag_clock_gate u_bus_gate (
+    .clk_i     (clk_i),
+    .en_i      (cfg_req_i || bus_busy || (|drop) || !rst_done_o),
+    .test_en_i (test_mode_i),
+    .clk_o     (bus_clk)
+  );
 
   hag_part_regs u_regs (
-    .clk_i       (clk_i),
+    .clk_i       (bus_clk),
     .rst_ni      (rst_ni),
     .cfg_req_i   (cfg_req_i),
     .cfg_we_i    (cfg_we_i),
@@ -90,7 +101,8 @@ module hag_part
     .baseline_i  (baseline),
     .drop_i      (drop),
     .level_i     (hit_level_o),
-    .rst_done_i  (rst_done_o)
+    .rst_done_i  (rst_done_o),
+    .busy_o      (bus_busy)
   );
 
   // CHANNELS
@@ -132,14 +144,37 @@ module hag_part
     );
   end
 
-  // MERGE
+  // HIT PATH CLOCK
+  // The merge and the FIFO registers run while a channel holds a record or
+  // the FIFO is not empty. A channel's record valid is a register, so it
+  // opens the gate in time for the edge at which the merge takes the record.
   logic                   room;
   logic [STAMP_W-1:0]     frontier;
   logic                   merged_valid;
   logic [REC_W-1:0]       merged_data;
+  logic                   ready_q;
+  logic                   hit_clk;
 
+  hag_clock_gate u_hit_gate (
+    .clk_i     (clk_i),
+    .en_i      ((|rec_valid) || merged_valid || hit_level_o != '0 || !room || !rst_done_o),
+    .test_en_i (test_mode_i),
+    .clk_o     (hit_clk)
+  );
+
+  // Ready is only read with a record in the output register, which the
+  // level announces cycles ahead.
+  always_ff @(posedge hit_clk or negedge rst_ni) begin
+    if (!rst_ni) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= hit_ready_i;
+    end
+  end
+
+  // MERGE
   hag_part_merge u_merge (
-    .clk_i       (clk_i),
+    .clk_i       (hit_clk),
     .rst_ni      (rst_ni),
     .lb_i        (lb),
     .rec_valid_i (rec_valid),
@@ -154,6 +189,7 @@ module hag_part
   // HIT FIFO
   hag_hit_fifo u_fifo (
     .clk_i       (clk_i),
+    .gated_clk_i (hit_clk),
     .rst_ni      (rst_ni),
     .test_en_i   (test_mode_i),
     .claim_i     (|pop),

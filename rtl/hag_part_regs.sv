@@ -17,7 +17,8 @@ module hag_part_regs
   input  logic [LANES*SAMPLE_W-1:0]           baseline_i,
   input  logic [LANES-1:0]                    drop_i,
   input  logic [LEVEL_W-1:0]                  level_i,
-  input  logic                                rst_done_i
+  input  logic                                rst_done_i,
+  output logic                                busy_o          // request or acknowledge in flight
 );
 
   localparam int DROPS_W = 16;
@@ -51,6 +52,8 @@ module hag_part_regs
       wdata_q <= cfg_wdata_i;
     end
   end
+
+  assign busy_o = req_q || cfg_ack_o;
 
   // DECODE
   // Offsets 0x20 + 0x10l hold lane l, with the word in bits [3:2].
