@@ -4,6 +4,7 @@ module hag_fork
 (
   input  logic                 clk_i,
   input  logic                 rst_ni,
+  input  logic                 test_en_i,
 
   // PARTITION PINS
   input  logic                 part_valid_i,
@@ -50,11 +51,25 @@ module hag_fork
   assign wr_valid_o = held_valid_o && merge_ok && ring_en_i;
   assign wr_data_o = held_data_o;
 
+  // CLOCK GATE
+  // The partition's level rises at least three cycles before its first
+  // valid, so the holding registers run only while the level is not zero,
+  // a record is held or a drop is reported. A ready still low from reset
+  // keeps the gate open until it rises.
+  logic gclk;
+
+  hag_clock_gate u_fork_gate (
+    .clk_i     (clk_i),
+    .en_i      (level_o != '0 || held_valid_o || drop_event_o || !part_ready_o),
+    .test_en_i (test_en_i),
+    .clk_o     (gclk)
+  );
+
   // PIN REGISTERS
   // The holding register is the top's register on the record pins. The
   // ready is high only while it is empty, so its data loads on the ready
   // alone and the late pins see no logic but the load mux.
-  always_ff @(posedge clk_i or negedge rst_ni) begin
+  always_ff @(posedge gclk or negedge rst_ni) begin
     if (!rst_ni) begin
       held_data_o <= '0;
     end else if (part_ready_o) begin
@@ -62,7 +77,7 @@ module hag_fork
     end
   end
 
-  always_ff @(posedge clk_i or negedge rst_ni) begin
+  always_ff @(posedge gclk or negedge rst_ni) begin
     if (!rst_ni) begin
       held_valid_o <= 1'b0;
       part_ready_o <= 1'b0;
@@ -72,6 +87,7 @@ module hag_fork
     end
   end
 
+  // The watermark and level follow the pins on the free clock.
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
       wmark_o <= '0;
@@ -83,7 +99,7 @@ module hag_fork
   end
 
   // DROP COUNT
-  always_ff @(posedge clk_i or negedge rst_ni) begin
+  always_ff @(posedge gclk or negedge rst_ni) begin
     if (!rst_ni) begin
       drop_event_o <= 1'b0;
       drop_count_o <= '0;

@@ -86,6 +86,7 @@ module hag_merge4
     hag_fork u_fork (
       .clk_i        (clk_i),
       .rst_ni       (rst_ni),
+      .test_en_i    (test_en_i),
       .part_valid_i (part_valid_i[p]),
       .part_data_i  (part_data_i[p]),
       .part_wmark_i (part_wmark_i[p]),
