@@ -94,8 +94,27 @@ module hag_readout
   logic              skid_push;
   logic              skid_pop;
 
+  // READOUT CLOCK
+  // The whole engine stops once a word is shown and the consumer stalls.
+  // Pointers and loss counters move only with an issue or a ring over its
+  // limit, and the ready sample follows ro_ready_i.
+  logic              clk_free;
+  logic              readout_enable;
+
+  assign readout_enable = engine_enable
+                       || ready_q
+                       || (|idle_skip)
+                       || (|raw_lost_event_o);
+
+  hag_clock_gate u_readout_gate (
+    .clk_i     (clk_i),
+    .en_i      (readout_enable),
+    .test_en_i (test_en_i),
+    .clk_o     (clk_free)
+  );
+
   // READY SAMPLE, E0
-  always_ff @(posedge clk_i or negedge rst_ni) begin
+  always_ff @(posedge clk_free or negedge rst_ni) begin
     if (!rst_ni) begin
       ready_q <= 1'b0;
     end else begin
@@ -131,7 +150,7 @@ module hag_readout
     assign idle_ptr_next[r] = 12'(read_ptr + W'(idle_skip[r]));
     assign slot_held[r] = burst_ptr[W-1:0] == read_ptr;
 
-    always_ff @(posedge clk_i or negedge rst_ni) begin
+    always_ff @(posedge clk_free or negedge rst_ni) begin
       if (!rst_ni) begin
         read_ptr <= '0;
       end else begin
@@ -139,7 +158,7 @@ module hag_readout
       end
     end
 
-    always_ff @(posedge clk_i or negedge rst_ni) begin
+    always_ff @(posedge clk_free or negedge rst_ni) begin
       if (!rst_ni) begin
         ring_lost_o[r] <= '0;
       end else if (skip[r] && ring_lost_o[r] != 16'hFFFF) begin
@@ -147,7 +166,7 @@ module hag_readout
       end
     end
 
-    always_ff @(posedge clk_i or negedge rst_ni) begin
+    always_ff @(posedge clk_free or negedge rst_ni) begin
       if (!rst_ni) begin
         lost_since_header[r] <= '0;
       end else if (issue_header && found_ring == 3'(r)) begin
@@ -158,7 +177,7 @@ module hag_readout
     end
   end
 
-  always_ff @(posedge clk_i or negedge rst_ni) begin
+  always_ff @(posedge clk_free or negedge rst_ni) begin
     if (!rst_ni) begin
       raw_lost_event_o <= '0;
     end else begin
@@ -167,7 +186,7 @@ module hag_readout
   end
 
   // The first packed read after a loss starts the discard at the return stage.
-  always_ff @(posedge clk_i or negedge rst_ni) begin
+  always_ff @(posedge clk_free or negedge rst_ni) begin
     if (!rst_ni) begin
       packed_loss_pending <= 1'b0;
     end else if (skip[RINGS-1]) begin
@@ -249,7 +268,7 @@ module hag_readout
 
   // ENGINE CLOCK GATE
   // The gate closes while the output waits for the consumer with nothing in
-  // flight. Ring pointers and loss counters stay on the free clock.
+  // flight. Ring pointers and loss counters stay on the readout clock.
   assign engine_enable = issue
                       || ro_ready_i
                       || slot[1].valid
@@ -259,7 +278,7 @@ module hag_readout
                       || slot[5].valid;
 
   hag_clock_gate u_gate (
-    .clk_i     (clk_i),
+    .clk_i     (clk_free),
     .en_i      (engine_enable),
     .test_en_i (test_en_i),
     .clk_o     (clk_engine)

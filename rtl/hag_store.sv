@@ -73,6 +73,29 @@ module hag_store
   logic                    pk_next_valid;
   logic [3:0]              pk_next_bank;
 
+  // STORE CLOCK
+  // Queues, grant stage, write pointers and statistics run while a word is
+  // offered, queued or granted, or while the statistics start or stop. The
+  // bank groups and the readout keep their own gates on the free clock.
+  logic                    clk_store;
+  logic                    perf_run_q;
+  logic                    store_enable;
+
+  assign store_enable = (|wr_valid_i)
+                     || pk_valid_i
+                     || rd_valid
+                     || rd_issue
+                     || (|request)
+                     || (|grant_valid)
+                     || (perf_run_i != perf_run_q);
+
+  hag_clock_gate u_store_gate (
+    .clk_i     (clk_i),
+    .en_i      (store_enable),
+    .test_en_i (test_en_i),
+    .clk_o     (clk_store)
+  );
+
   // WRITER QUEUES
   // A word for a disabled ring is taken and dropped.
   for (genvar i = 0; i < WRITERS; i++) begin : g_writer
@@ -82,7 +105,7 @@ module hag_store
     hag_store_queue #(
       .INDEX_W (WRITER_INDEX_W)
     ) u_queue (
-      .clk_i        (clk_i),
+      .clk_i        (clk_store),
       .rst_ni       (rst_ni),
       .test_en_i    (test_en_i),
       .push_i       (wr_push[i]),
@@ -107,7 +130,7 @@ module hag_store
   hag_store_queue #(
     .INDEX_W (PACKER_INDEX_W)
   ) u_packer_queue (
-    .clk_i        (clk_i),
+    .clk_i        (clk_store),
     .rst_ni       (rst_ni),
     .test_en_i    (test_en_i),
     .push_i       (pk_push),
@@ -153,7 +176,7 @@ module hag_store
   end
 
   // Each bank starts the next writer round after the writer it granted last.
-  always_ff @(posedge clk_i or negedge rst_ni) begin
+  always_ff @(posedge clk_store or negedge rst_ni) begin
     if (!rst_ni) begin
       writer_first <= '0;
     end else begin
@@ -166,7 +189,7 @@ module hag_store
   end
 
   // GRANT STAGE, E2
-  always_ff @(posedge clk_i or negedge rst_ni) begin
+  always_ff @(posedge clk_store or negedge rst_ni) begin
     if (!rst_ni) begin
       grant_valid <= '0;
       grant_wr_index <= '0;
@@ -184,7 +207,7 @@ module hag_store
   // A pointer passes a word at the edge at which its bank writes it. While a
   // word waits in the grant stage the pointer holds that word's address, and
   // the queue head is the word after it.
-  always_ff @(posedge clk_i or negedge rst_ni) begin
+  always_ff @(posedge clk_store or negedge rst_ni) begin
     if (!rst_ni) begin
       raw_wptr <= '0;
       pk_wptr <= '0;
@@ -305,7 +328,6 @@ module hag_store
   );
 
   // PORT STATISTICS
-  logic             perf_run_q;
   logic             perf_clear;
   logic [PORTS-1:0] offered;
   logic [PORTS-1:0] taken;
@@ -314,7 +336,7 @@ module hag_store
   assign taken = {rd_issue, pk_valid_i && pk_ready_o, wr_valid_i & wr_ready_o};
   assign perf_clear = perf_run_i && !perf_run_q;
 
-  always_ff @(posedge clk_i or negedge rst_ni) begin
+  always_ff @(posedge clk_store or negedge rst_ni) begin
     if (!rst_ni) begin
       perf_run_q <= 1'b0;
     end else begin
@@ -323,7 +345,7 @@ module hag_store
   end
 
   for (genvar k = 0; k < PORTS; k++) begin : g_perf
-    always_ff @(posedge clk_i or negedge rst_ni) begin
+    always_ff @(posedge clk_store or negedge rst_ni) begin
       if (!rst_ni) begin
         perf_offered_o[k] <= '0;
       end else if (perf_clear) begin
@@ -333,7 +355,7 @@ module hag_store
       end
     end
 
-    always_ff @(posedge clk_i or negedge rst_ni) begin
+    always_ff @(posedge clk_store or negedge rst_ni) begin
       if (!rst_ni) begin
         perf_taken_o[k] <= '0;
       end else if (perf_clear) begin
