@@ -620,16 +620,99 @@ insertion.
 Clock gating
 ~~~~~~~~~~~~
 
-Each channel's discriminator, integrator and hit builder sit behind one gate
-(``hag_clock_gate``, the kit's ``sg13g2_slgcp_1``) driven by the channel
-enable, placed near the partition's clock root. The top gates the merged path
-(merge, coincidence, sums and packer) when no item is pending, the readout
-engine while it is stalled, and each store port's queue when it is idle.
-Configuration registers, the store's registers, the partitions' FIFO read
-side and merge are gated by their load enables, by synthesis, except behind
-a planned gate. The baseline restorers, the time pipeline, the forks, the throttle and the AXI
-slave stay ungated. Gates sit early in the tree and their branches are
-balanced against the ungated ones.
+Every gate is a ``hag_clock_gate`` (the kit's ``sg13g2_slgcp_1``), whose test
+enable is ``test_mode_i``, so that every gate passes its clock in shift. A
+branch that is idle most of the time has one gate near its root, and the
+tree above that gate stops with it. The enables are registered signals, or
+an OR of a few, so that each has most of a cycle ahead of its gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - gate
+     - clocks
+     - enable
+   * - partition
+     - ``g_lane[l].u_gate``
+     - discriminator, integrator and hit builder of channel ``l``
+     - channel enabled, or its state not yet clear
+   * - partition
+     - ``u_hit_gate``
+     - merge, FIFO registers, ``ready_q``
+     - a channel holds a record, the merge holds one, FIFO level not zero,
+       no room, or reset not done
+   * - partition
+     - ``u_fifo.u_capture_gate``, ``u_fifo.g_slot[s].u_slot_gate``,
+       ``u_fifo.u_out_gate``
+     - FIFO read capture, prefetch slot ``s``, output register
+     - a read in the cycle before, a record landing in slot ``s``, a load
+       of the output register
+   * - partition
+     - ``u_bus_gate``
+     - register bus and all partition registers
+     - ``cfg_req_i``, a request or acknowledge in flight, a drop, or reset
+       not done
+   * - top
+     - ``u_merge.g_fork[p].u_fork.u_fork_gate``
+     - holding registers, ready and drop count of partition ``p``
+     - partition level not zero, a record held, a drop reported, or the
+       ready still low from reset
+   * - top
+     - ``u_merge.u_gate``
+     - merge queues, slice queue, gap account, merge output
+     - an item pending anywhere in the merge
+   * - top
+     - ``u_coinc``, ``u_dirsum``, ``u_packer`` gates
+     - merged path after the merge
+     - an item pending in the unit
+   * - top
+     - ``u_store.u_store_gate``
+     - store queues, grant stage, write pointers, port statistics
+     - a word offered, queued or granted, a readout request, or a change of
+       ``perf_run``
+   * - top
+     - queue gates in ``u_store``
+     - entries and pointers of one store port
+     - a push or a pop
+   * - top
+     - ``u_store.u_group0.u_rdata_gate`` to ``u_group3``
+     - read data of one bank group
+     - a read select in this cycle or the one before
+   * - top
+     - ``u_store.u_readout.u_readout_gate``
+     - the whole readout
+     - the engine enable, ``ready_q``, a ring over its limit, or a loss
+       event
+   * - top
+     - ``u_store.u_readout.u_gate``
+     - readout engine
+     - an issue, ``ro_ready_i``, or a slot in flight
+
+The FIFO's slot, capture and output gates sit behind ``u_hit_gate``, and
+the store's queue and readout engine gates behind the store and readout
+gates. The units that synthesis may gate (``u_regs``, ``u_fifo`` and
+``u_merge`` in the partition, ``u_store`` at the top) now all sit behind
+planned gates, and synthesis adds no gate behind a planned gate, so their
+load enables stay multiplexers. The top's register file has no planned
+gate. Synthesis gates its registers by their load enables, which stop 2,084
+of its 2,157 bits while the register bus is quiet. A gate at its root would
+turn those enables into multiplexers and clock every bit on each access.
+
+In idle (channels disabled, readout stalled with a word shown, register
+bus quiet) only these run:
+
+- the baseline restorers and ``adc_q``, because the baseline must track the
+  input while a channel is disabled,
+- the time pipeline, the partitions' ``time_q``, ``stamp_q`` and
+  ``hit_wmark_o``, and the forks' ``wmark_o`` and ``level_o``, because slice
+  strobes still pass the merge, which orders them against the watermarks,
+- the throttle, the throttle offset registers and the reset synchronisers,
+- the AXI slave,
+- the bank groups' read selects.
+
+The partition's gates stay open until reset is done, because several registers behind them reset to nonzero values and
+a simulation that starts in reset sees no reset edge.
 
 Units
 -----
@@ -675,11 +758,11 @@ RTL freeze
 The RTL is frozen at commit b27d6fe, the move of the bank drive into
 ``hag_store`` that the top's first sign-off run called for (run 011). From
 then on an RTL change needs a reason from a report, a review or a failing
-test, named in its commit message. Run 012's RTL changes for idle power
-(clock enables on the FIFO capture register, the partition's register-bus
-registers and the groups' read data) were not made, because with them the
-estimate still stood at 22.4% against 15%, the rest lying in units that this
-specification keeps ungated.
+test, named in its commit message. The idle power ratio of run 014 (27.7%
+against 15%) is such a reason. Run 012's clock enables on the FIFO capture
+register, the partition's register-bus registers and the groups' read data
+were made for it, and the gates near the branch roots listed under Clock
+gating were added.
 
 Memories
 ~~~~~~~~

@@ -8,12 +8,12 @@ set block [ord::get_db_block]
 
 set gates {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [string match {*u_gate.u_cell} [$inst getName]]} {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [string match {*u_*gate.u_cell} [$inst getName]]} {
         lappend gates $inst
     }
 }
-if {[llength $gates] != 41} {
-    error "expected 41 planned clock gates, found [llength $gates]"
+if {[llength $gates] != 51} {
+    error "expected 51 planned clock gates, found [llength $gates]"
 }
 
 set width [[[lindex $gates 0] getMaster] getWidth]

@@ -90,7 +90,7 @@ proc branch_group {inst mterm} {
         if {[string match {u_coinc.g_entry*} $name]} {
             return "entry gates"
         }
-        if {[string match {*u_gate.u_cell} $name]} {
+        if {[string match {*u_*gate.u_cell} $name]} {
             return "unit gates"
         }
         return "synthesis gates"
@@ -102,11 +102,17 @@ proc branch_group {inst mterm} {
     if {[regexp {^(u_merge|u_coinc|u_dirsum|u_packer)\.u_gate} $gate]} {
         return "merged path"
     }
-    if {[string match {u_store.u_readout.u_gate*} $gate]} {
+    if {[string match {u_merge.g_fork*.u_fork_gate*} $gate]} {
+        return "forks"
+    }
+    if {[string match {u_store.u_readout.u_*gate*} $gate]} {
         return "readout"
     }
-    if {[string match {u_store*queue.u_gate*} $gate]} {
+    if {[string match {u_store*queue.u_gate*} $gate] || [string match {u_store.u_store_gate*} $gate]} {
         return "store ports"
+    }
+    if {[string match {u_store.u_group*.u_rdata_gate*} $gate]} {
+        return "bank read data"
     }
     if {$gate ne ""} {
         return "configuration"
