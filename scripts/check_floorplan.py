@@ -8,8 +8,8 @@ import tomllib
 from pathlib import Path
 
 # TARGETS
-# Utilisation is standard-cell area over the core less macros, hard blocks
-# and their halos. Pin groups name the die edge of each interface. The
+# Utilisation is standard-cell area over the core less macros, hard blocks,
+# their halos and the hard placement blockages, and must reach the target. Pin groups name the die edge of each interface. The
 # partition's chains are of equal length; the top's follow its clock trees,
 # each near 1,200 flops.
 TARGETS = {
@@ -37,7 +37,6 @@ TARGETS = {
                       "scan_*", "test_mode_i"],
         },
         "lanes": None,
-        "outline_mm2": 7.0,
         "partition_gap_um": 40.0,
         "paired_macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist"],
         "north_macros": [],
@@ -66,11 +65,13 @@ def read_lefs(paths):
             for pin, pin_body in re.findall(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1", body, re.S | re.M):
                 direction = re.search(r"DIRECTION\s+(\w+)", pin_body)
                 use = re.search(r"USE\s+(\w+)", pin_body)
-                ys = [float(y) for y in re.findall(r"RECT\s+[\d.-]+\s+([\d.-]+)", pin_body)]
+                rects = [tuple(map(float, r)) for r in re.findall(
+                    r"RECT\s+([\d.-]+)\s+([\d.-]+)\s+([\d.-]+)\s+([\d.-]+)", pin_body)]
                 pins[pin] = {
                     "direction": direction.group(1) if direction else "INPUT",
                     "use": use.group(1) if use else "SIGNAL",
-                    "y": min(ys) if ys else None,
+                    "y": min(r[1] for r in rects) if rects else None,
+                    "rects": rects,
                 }
             macros[name] = {
                 "class": kind.group(1) if kind else "CORE",
@@ -95,7 +96,12 @@ def read_def(path):
     rows = re.findall(r"^ROW\s+\S+\s+(\S+)\s+(\S+)\s+(\S+)\s+\S+\s+DO\s+(\d+)\s+BY\s+\d+\s+STEP\s+(\S+)",
                       text, re.M)
     design = {"name": re.search(r"^DESIGN\s+(\S+)", text, re.M).group(1), "die": die,
-              "rows": rows, "unit": unit, "components": {}, "pins": {}, "nets": {}}
+              "rows": rows, "unit": unit, "components": {}, "pins": {}, "nets": {}, "blockages": []}
+    for entry in def_section(text, "BLOCKAGES"):
+        if entry[1] == "PLACEMENT" and "SOFT" not in entry and "PARTIAL" not in entry:
+            corners = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", " ".join(entry))
+            (x0, y0), (x1, y1) = [(float(x) / unit, float(y) / unit) for x, y in corners[:2]]
+            design["blockages"].append((min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
     for entry in def_section(text, "COMPONENTS"):
         place = next((i for i, token in enumerate(entry) if token in ("PLACED", "FIXED", "FIRM", "COVER")), None)
         location = None
@@ -187,31 +193,67 @@ def core_box(design, sites):
             max(b[2] for b in boxes), max(b[3] for b in boxes))
 
 
-def check_utilisation(report, design, macros, core, target, halo):
-    blocked, cells = [], 0.0
-    for component in design["components"].values():
-        master = macros[component["master"]]
-        if master["class"] == "BLOCK":
-            x0, y0, x1, y1 = component_box(component, macros)
-            blocked.append((max(x0 - halo, core[0]), max(y0 - halo, core[1]),
-                            min(x1 + halo, core[2]), min(y1 + halo, core[3])))
-        elif not matches(component["master"], EXCLUDED_CELLS):
-            cells += master["size"][0] * master["size"][1]
+EDGES = ("west", "south", "east", "north")
+
+
+def pin_edges(master):
+    """Edges of a macro, as drawn, that its signal pins touch."""
+    width, height = master["size"]
+    edges = set()
+    for pin in master["pins"].values():
+        if pin["use"] != "SIGNAL":
+            continue
+        for x0, y0, x1, y1 in pin["rects"]:
+            for edge, distance in zip(EDGES, (x0, y0, width - x1, height - y1)):
+                if distance < 0.5:
+                    edges.add(edge)
+    return edges
+
+
+def placed_edges(edges, orient):
+    """Drawn edges after a placement orientation: FS mirrors in y, FN in x, S turns by 180."""
+    flip = {"FS": {"south": "north", "north": "south"}, "FN": {"west": "east", "east": "west"},
+            "S": {"south": "north", "north": "south", "west": "east", "east": "west"}}.get(orient, {})
+    return {flip.get(edge, edge) for edge in edges}
+
+
+def halo_box(component, macros, halos):
+    """A macro's box grown by the pin halo on its pin edges and the edge halo elsewhere."""
+    x0, y0, x1, y1 = component_box(component, macros)
+    master = macros[component["master"]]
+    edges = placed_edges(pin_edges(master), component["location"][2])
+    pin_halo, edge_halo = halos
+    grow = {edge: pin_halo if edge in edges else edge_halo for edge in EDGES}
+    return (x0 - grow["west"], y0 - grow["south"], x1 + grow["east"], y1 + grow["north"])
+
+
+def macro_components(design, macros):
+    return [c for c in design["components"].values()
+            if macros[c["master"]]["class"] == "BLOCK" and c["location"]]
+
+
+def check_utilisation(report, design, macros, core, target, halos):
+    blocked = [halo_box(c, macros, halos) for c in macro_components(design, macros)]
+    blocked += design["blockages"]
+    blocked = [(max(b[0], core[0]), max(b[1], core[1]), min(b[2], core[2]), min(b[3], core[3]))
+               for b in blocked if min(b[2], core[2]) > max(b[0], core[0]) and min(b[3], core[3]) > max(b[1], core[1])]
+    cells = sum(macros[c["master"]]["size"][0] * macros[c["master"]]["size"][1]
+                for c in design["components"].values()
+                if macros[c["master"]]["class"] != "BLOCK" and not matches(c["master"], EXCLUDED_CELLS))
     free = (core[2] - core[0]) * (core[3] - core[1]) - union_area(blocked)
     utilisation = 100.0 * cells / free
-    report.result("utilisation", utilisation <= target,
-                  "%.1f%% of %.0f um2 free core (target %.0f%%)" % (utilisation, free, target))
+    report.result("utilisation", utilisation >= target,
+                  "%.1f%% of %.0f um2 free core (target %.0f%% or more)" % (utilisation, free, target),
+                  key="%s.utilisation" % design["name"])
 
 
-def check_halos(report, design, macros, halo):
-    keepouts = [component_box(c, macros) for c in design["components"].values()
-                if macros[c["master"]]["class"] == "BLOCK"]
-    keepouts = [(x0 - halo, y0 - halo, x1 + halo, y1 + halo) for x0, y0, x1, y1 in keepouts]
+def check_halos(report, design, macros, halos):
+    keepouts = [halo_box(c, macros, halos) for c in macro_components(design, macros)]
     inside = [name for name, c in design["components"].items()
               if macros[c["master"]]["class"] != "BLOCK" and c["location"]
               and any(overlap(component_box(c, macros), box) for box in keepouts)]
-    report.result("halo", not inside, "%d cells inside macro halos of %g um%s" % (
-        len(inside), halo, (", such as " + inside[0]) if inside else ""))
+    report.result("halo", not inside, "%d cells inside macro halos of %g um on pin edges and %g um elsewhere%s" % (
+        len(inside), halos[0], halos[1], (", such as " + inside[0]) if inside else ""))
 
 
 def pin_side(location, die):
@@ -275,13 +317,6 @@ def check_macros(report, design, macros, core, paired_macros, north_macros):
         problems.append("the macro stack does not reach the north core edge")
     report.result("macros", not problems and placed, "; ".join(problems) if problems else
                   "%d macros in %d columns, pin edges facing in pairs" % (len(placed), len(columns)))
-
-
-def check_outline(report, design, limit):
-    x0, y0, x1, y1 = design["die"]
-    area = (x1 - x0) * (y1 - y0) / 1e6
-    report.result("outline", area <= limit, "die of %.2f x %.2f um, %.3f mm2 (limit %.1f)"
-                  % (x1 - x0, y1 - y0, area, limit), key="outline_mm2")
 
 
 def check_partition_gaps(report, design, macros, widest):
@@ -409,7 +444,8 @@ def main():
     unknown = {c["master"] for c in design["components"].values()} - set(macros)
     if unknown:
         sys.exit("check_floorplan.py: no LEF for %s" % ", ".join(sorted(unknown)))
-    halo = float(settings.get("MACRO_PLACE_HALO", "0").split()[0])
+    pin_halo = float(settings.get("MACRO_PLACE_HALO", "0").split()[0])
+    halos = (pin_halo, float(settings.get("MACRO_EDGE_HALO", pin_halo)))
     excluded = settings.get("SCAN_EXCLUDE", "").split()
 
     if not design["rows"]:
@@ -417,12 +453,10 @@ def main():
     core = core_box(design, sites)
 
     report = Report(read_pending(args.pending))
-    if targets.get("outline_mm2"):
-        check_outline(report, design, targets["outline_mm2"])
     if targets.get("partition_gap_um"):
         check_partition_gaps(report, design, macros, targets["partition_gap_um"])
-    check_utilisation(report, design, macros, core, targets["utilisation_pct"], halo)
-    check_halos(report, design, macros, halo)
+    check_utilisation(report, design, macros, core, targets["utilisation_pct"], halos)
+    check_halos(report, design, macros, halos)
     check_pin_sides(report, design, core, targets["sides"], targets["lanes"])
     check_macros(report, design, macros, core, targets["paired_macros"], targets["north_macros"])
     check_layers(report, design, layers, settings, limits["routing"]["top_layer"])

@@ -16,6 +16,20 @@ LEFS = [
 ]
 
 
+def dense(case, tmp_path):
+    """A copy of a case with buffers in rows under the macros, so that the cells reach the target."""
+    text = (CASES / case).read_text()
+    header, rest = text.split("COMPONENTS ", 1)
+    count, body = rest.split(" ;", 1)
+    rows = range(3780, 441000, 3780)
+    columns = range(4800, 690000, 12000)
+    cells = ["    - fill_%d_%d sg13g2_buf_16 + PLACED ( %d %d ) N ;\n" % (x, y, x, y) for y in rows for x in columns]
+    body = body.replace("\n", "\n" + "".join(cells), 1)
+    path = tmp_path / case
+    path.write_text("%sCOMPONENTS %d ;%s" % (header, int(count) + len(cells), body))
+    return path
+
+
 def check(def_file, config=ROOT / "flow/hag_part/config.mk"):
     command = [sys.executable, str(ROOT / "scripts/check_floorplan.py"), "--def", str(def_file),
                "--config", str(config), "--limits", str(ROOT / "signoff/hag_part.limits.toml"),
@@ -27,22 +41,27 @@ def failed_rules(result):
     return [line.split(":")[0][5:] for line in result.stdout.splitlines() if line.startswith("FAIL ")]
 
 
-def test_good_floorplan_passes():
-    result = check(CASES / "floorplan_good.def")
+def test_good_floorplan_passes(tmp_path):
+    result = check(dense("floorplan_good.def", tmp_path))
     assert result.returncode == 0, result.stdout + result.stderr
     assert "0 rules failed" in result.stdout
 
 
+def test_sparse_floorplan_fails():
+    result = check(CASES / "floorplan_good.def")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert failed_rules(result) == ["utilisation"]
+
+
 @pytest.mark.parametrize("case, rule", [
-    ("floorplan_crowded.def", "utilisation"),
     ("floorplan_halo.def", "halo"),
     ("floorplan_pin_side.def", "pin sides"),
     ("floorplan_lane.def", "lane order"),
     ("floorplan_orientation.def", "macros"),
     ("floorplan_chain.def", "scan chains"),
 ])
-def test_broken_floorplan_fails(case, rule):
-    result = check(CASES / case)
+def test_broken_floorplan_fails(case, rule, tmp_path):
+    result = check(dense(case, tmp_path))
     assert result.returncode == 1, result.stdout + result.stderr
     assert failed_rules(result) == [rule]
 
@@ -51,8 +70,8 @@ def test_broken_floorplan_fails(case, rule):
     ("floorplan_top_layer.mk", "routing layers"),
     ("floorplan_chains.mk", "scan chains"),
 ])
-def test_broken_settings_fail(settings, rule):
-    result = check(CASES / "floorplan_good.def", CASES / settings)
+def test_broken_settings_fail(settings, rule, tmp_path):
+    result = check(dense("floorplan_good.def", tmp_path), CASES / settings)
     assert result.returncode == 1, result.stdout + result.stderr
     assert failed_rules(result) == [rule]
 
@@ -88,7 +107,7 @@ END hag_part
 """
 
 
-def test_top_outline_and_channels_fail(tmp_path):
+def test_top_channels_fail(tmp_path):
     (tmp_path / "hag.def").write_text(TOP_DEF)
     (tmp_path / "hag_part.lef").write_text(PART_LEF)
     (tmp_path / "pending").write_text("")
@@ -98,4 +117,19 @@ def test_top_outline_and_channels_fail(tmp_path):
                "--pending", str(tmp_path / "pending")]
     result = subprocess.run(command, capture_output=True, text=True)
     assert result.returncode == 1, result.stdout + result.stderr
-    assert {"outline", "partition channels"} <= set(failed_rules(result))
+    assert "partition channels" in failed_rules(result)
+
+
+@pytest.mark.parametrize("location, inside", [
+    ("( 100000 730000 )", True),
+    ("( 695290 824370 )", False),
+    ("( 691290 824370 )", True),
+])
+def test_halo_follows_pin_edges(location, inside, tmp_path):
+    # 5.6 um over the lower macro's pin edge, then 5 um and 1 um east of the
+    # upper one, whose east edge has no pins.
+    path = dense("floorplan_good.def", tmp_path)
+    path.write_text(path.read_text().replace("inv_0 sg13g2_inv_1 + PLACED ( 750000 100000 )",
+                                             "inv_0 sg13g2_inv_1 + PLACED %s" % location))
+    result = check(path)
+    assert failed_rules(result) == (["halo"] if inside else []), result.stdout

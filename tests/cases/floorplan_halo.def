@@ -278,7 +278,7 @@ COMPONENTS 12 ;
     - flop_3_0 sg13g2_sdfrbpq_1 + PLACED ( 780000 20000 ) N ;
     - flop_3_1 sg13g2_sdfrbpq_1 + PLACED ( 780000 27560 ) N ;
     - inv_0 sg13g2_inv_1 + PLACED ( 750000 100000 ) N ;
-    - inv_halo sg13g2_inv_1 + PLACED ( 693290 824370 ) N ;
+    - inv_halo sg13g2_inv_1 + PLACED ( 691290 824370 ) N ;
 END COMPONENTS
 PINS 19 ;
     - adc_i[0] + NET adc_i[0] + DIRECTION INPUT + USE SIGNAL
