@@ -80,6 +80,7 @@ $(PART)/floorplan/hag_part.odb: $(PART)/floorplan/inputs.txt
 	  --utilisation $(call config_value,$(PART_CONFIG),UTILISATION_TARGET) \
 	  --growth $(call config_value,$(PART_CONFIG),GROWTH_ALLOWANCE) \
 	  --halo $(firstword $(call config_value,$(PART_CONFIG),MACRO_PLACE_HALO)) \
+	  --edge-halo $(call config_value,$(PART_CONFIG),MACRO_EDGE_HALO) \
 	  --channel $(call config_value,$(PART_CONFIG),FIFO_CHANNEL) \
 	  --mk $(PART)/floorplan/outline.mk --json $(PART)/floorplan/outline.json
 	rm -rf $(PART_ORFS)

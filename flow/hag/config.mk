@@ -21,11 +21,13 @@ export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
 export CORNERS = slow fast
 
 # FLOORPLAN
-# flow/scripts/hag_outline.py derives the die from the synthesized area,
-# the partitions and the banks, at 60% of the core less the blocks and
-# their halos, and writes the strip and channel heights beside it.
-export UTILISATION_TARGET = 60
-export GROWTH_ALLOWANCE = 15
+# flow/scripts/hag_outline.py derives the die from the synthesized area with
+# scan flops and 10% for the buffers of placement, the partitions and the
+# banks, at 68% of the core less the blocks and their halos, and writes the
+# strip and channel heights beside it. The specification asks for 60% or
+# more after placement, and the outline must stay within 7 mm2.
+export UTILISATION_TARGET = 68
+export GROWTH_ALLOWANCE = 10
 include $(HAG_OUTLINE)
 export MAKE_TRACKS = $(HAG_ROOT)/flow/scripts/tracks.tcl
 export FASTROUTE_TCL = $(HAG_ROOT)/flow/scripts/hag_fastroute.tcl
@@ -43,8 +45,10 @@ export IO_PLACER_H = Metal3
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks -corner_avoidance 20
 
 # MACROS
+# The pin edges keep 10 um for pin access, the other edges 2 um.
 export MACRO_PLACEMENT_TCL = $(HAG_ROOT)/flow/scripts/hag_macros.tcl
 export MACRO_PLACE_HALO = 10 10
+export MACRO_EDGE_HALO = 2
 
 # POWER GRID
 export PDN_TCL = $(HAG_ROOT)/flow/scripts/hag_pdn.tcl

@@ -43,7 +43,16 @@ $(TOP)/synth/hag.v: $(TOP)/synth/inputs.txt
 TOP_PART_GAP := 40
 TOP_PART_HALO := 10
 TOP_BANK_HALO := 10
-TOP_ADC_ROWS := 6
+TOP_EDGE_HALO = $(call config_value,$(TOP_CONFIG),MACRO_EDGE_HALO)
+TOP_ADC_ROWS := 4
+# Each side of a bank-port channel takes 364 wires from the central column.
+# The southern channel also carries the strip's traffic into the column: at
+# the busiest cut of a routed trial it held 545 wires against 346 (run 015).
+# It is sized for 36 wires more and the northern one for 30 fewer, so that
+# the store keeps its height. The wire bands run along the inner columns.
+TOP_CHANNEL_WIRES := 400 334
+TOP_WIRE_FILL := 0.6
+TOP_BAND_COLUMNS := 1
 TOP_FLOORPLAN_INPUTS = $(TOP)/synth/hag.v $(TOP_SDC) $(TOP_PART_VIEW_FILES) flow/scripts/outline.py \
   flow/scripts/hag_outline.py flow/scripts/tracks.tcl flow/scripts/hag_fastroute.tcl flow/scripts/scan_swap.tcl \
   flow/scripts/hag_pins.tcl flow/scripts/hag_macros.tcl flow/scripts/hag_pdn.tcl
@@ -51,7 +60,7 @@ TOP_FLOORPLAN_INPUTS = $(TOP)/synth/hag.v $(TOP_SDC) $(TOP_PART_VIEW_FILES) flow
 floorplan-top: $(TOP)/floorplan/hag.odb
 
 $(TOP)/floorplan/inputs.txt: $(TOP)/synth/hag.v FORCE
-	$(call stamp,$@,$(TOP_FLOORPLAN_INPUTS),$(TOP_UTILISATION) $(TOP_GROWTH) $(TOP_PART_GAP) $(TOP_PART_HALO) $(TOP_BANK_HALO) \
+	$(call stamp,$@,$(TOP_FLOORPLAN_INPUTS),$(TOP_UTILISATION) $(TOP_GROWTH) $(TOP_PART_GAP) $(TOP_PART_HALO) $(TOP_BANK_HALO) $(TOP_EDGE_HALO) $(TOP_BAND_COLUMNS) $(TOP_CHANNEL_WIRES) $(TOP_WIRE_FILL) \
 	  $(TOP_ADC_ROWS) $(call config_section,$(TOP_CONFIG),,CLOCK TREE))
 
 $(TOP)/floorplan/hag.odb: $(TOP)/floorplan/inputs.txt
@@ -59,7 +68,8 @@ $(TOP)/floorplan/hag.odb: $(TOP)/floorplan/inputs.txt
 	  --liberty $(SYNTH_STD_LIB) --part-lef $(TOP_PART_LEF) \
 	  --bank-lef $(SRAM_DIR)/lef/$(TOP_BANK).lef --bank $(TOP_BANK) \
 	  --utilisation $(TOP_UTILISATION) --growth $(TOP_GROWTH) --part-gap $(TOP_PART_GAP) \
-	  --part-halo $(TOP_PART_HALO) --bank-halo $(TOP_BANK_HALO) --adc-rows $(TOP_ADC_ROWS) \
+	  --part-halo $(TOP_PART_HALO) --bank-halo $(TOP_BANK_HALO) --edge-halo $(TOP_EDGE_HALO) --band-columns $(TOP_BAND_COLUMNS) \
+	  --channel-wires $(TOP_CHANNEL_WIRES) --wire-fill $(TOP_WIRE_FILL) --adc-rows $(TOP_ADC_ROWS) \
 	  --mk $(TOP)/floorplan/outline.mk --json $(TOP)/floorplan/outline.json
 	rm -rf $(TOP_ORFS)
 	$(call orfs,$(TOP_CONFIG),$(TOP_ORFS),$(TOP)/synth/hag.v,do-yosys do-1_synth do-floorplan,$(TOP_ORFS_VARS))

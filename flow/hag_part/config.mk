@@ -21,11 +21,12 @@ export CORNERS = slow fast
 
 # FLOORPLAN
 # The outline comes from the synthesized area, by flow/scripts/outline.py:
-# standard cells with scan flops and 15% for tree and repair, at 62% of the
-# core less the macros and halos, on the partition's share of the die width.
+# standard cells with scan flops and 5% for the buffers of placement, at 76%
+# of the core less the macros and halos, on the partition's share of the die
+# width. The specification asks for 62% or more after placement.
 export PARTITION_WIDTH = 820
-export UTILISATION_TARGET = 62
-export GROWTH_ALLOWANCE = 15
+export UTILISATION_TARGET = 76
+export GROWTH_ALLOWANCE = 5
 include $(HAG_OUTLINE)
 export MAKE_TRACKS = $(HAG_ROOT)/flow/scripts/tracks.tcl
 export FASTROUTE_TCL = $(HAG_ROOT)/flow/scripts/fastroute.tcl
@@ -45,14 +46,16 @@ export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks -corner_avoidan
 
 # MACROS
 export MACRO_PLACEMENT_TCL = $(HAG_ROOT)/flow/scripts/hag_part_macros.tcl
+# The pin edges keep 10 um for pin access, the other edges 2 um.
 export MACRO_PLACE_HALO = 10 10
+export MACRO_EDGE_HALO = 2
 export FIFO_CHANNEL = 50
 
 # POWER GRID
 export PDN_TCL = $(HAG_ROOT)/flow/scripts/hag_part_pdn.tcl
 
 # PLACEMENT
-export PLACE_DENSITY = 0.68
+export PLACE_DENSITY = 0.78
 export POST_GLOBAL_PLACE_TCL = $(HAG_ROOT)/flow/scripts/scan_stitch.tcl
 
 # CLOCK TREE

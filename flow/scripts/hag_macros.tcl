@@ -177,11 +177,12 @@ set bank_master [[lindex $banks 0] getMaster]
 set bank_w [$bank_master getWidth]
 set bank_h [$bank_master getHeight]
 set bank_halo [to_dbu $::env(HAG_BANK_HALO)]
-set channel [to_dbu $::env(HAG_BANK_CHANNEL)]
+set edge_halo [to_dbu $::env(HAG_BANK_EDGE_HALO)]
+set channels [lmap height $::env(HAG_BANK_CHANNEL) {to_dbu $height}]
 set store_y [expr {$part_y + $part_h + $part_halo + [to_dbu $::env(HAG_STRIP)]}]
-set pair_gap [expr {2 * $bank_halo}]
+set pair_gap [expr {2 * $edge_halo}]
 
-set pair_y [list $store_y [expr {$store_y + 2 * $bank_h + $channel + $pair_gap}]]
+set pair_y [list $store_y [expr {$store_y + 2 * $bank_h + [lindex $channels 0] + $pair_gap}]]
 set column_x [dict create \
     west,inner [expr {[$core xMin] + $bank_w}] \
     west,outer [$core xMin] \
@@ -198,29 +199,41 @@ foreach inst $banks {
     if {$position < 2} {
         place_fixed $inst [dict get $column_x $side,$column] $y MX
     } else {
+        set channel [lindex $channels [expr {$group % 2}]]
         place_fixed $inst [dict get $column_x $side,$column] [expr {$y + $bank_h + $channel}] R0
     }
 }
 
+# The pin edge keeps the full halo for pin access, the other edges the edge
+# halo.
 foreach inst $banks {
     set box [$inst getBBox]
-    block_box $block $core [expr {[$box xMin] - $bank_halo}] [expr {[$box yMin] - $bank_halo}] \
-        [expr {[$box xMax] + $bank_halo}] [expr {[$box yMax] + $bank_halo}]
+    if {[$inst getOrient] eq "MX"} {
+        set south $edge_halo
+        set north $bank_halo
+    } else {
+        set south $bank_halo
+        set north $edge_halo
+    }
+    block_box $block $core [expr {[$box xMin] - $edge_halo}] [expr {[$box yMin] - $south}] \
+        [expr {[$box xMax] + $edge_halo}] [expr {[$box yMax] + $north}]
 }
 
 # WIRE BANDS
 # The middle of each bank-port channel, above the height that the channel's
-# logic needs, is a wire band: a soft blockage along both bank blocks keeps
-# global placement out of it and still lets buffers be legalised there. The
-# central column stays open.
-set wire_band [to_dbu $::env(HAG_WIRE_BAND)]
-if {$wire_band > 0} {
-    foreach y $pair_y {
+# logic needs, is a wire band along the inner columns, where the wires of
+# all four banks of a group pass. A hard blockage keeps every cell out of
+# it, since a soft one still filled at the channels' mouths. The central
+# column and the outer columns' stretch of channel stay open.
+set west_x1 [expr {[dict get $column_x west,inner] + $bank_w}]
+set east_x0 [dict get $column_x east,inner]
+set length [expr {$::env(HAG_BAND_COLUMNS) * $bank_w}]
+foreach y $pair_y channel $channels band $::env(HAG_WIRE_BAND) {
+    set wire_band [to_dbu $band]
+    if {$wire_band > 0 && $length > 0} {
         set band_y [expr {$y + $bank_h + ($channel - $wire_band) / 2}]
-        foreach {x0 x1} [list [$core xMin] [expr {[dict get $column_x west,inner] + $bank_w}] \
-                             [dict get $column_x east,inner] [$core xMax]] {
-            set blockage [odb::dbBlockage_create $block $x0 $band_y $x1 [expr {$band_y + $wire_band}]]
-            $blockage setSoft
+        foreach {x0 x1} [list [expr {$west_x1 - $length}] $west_x1 $east_x0 [expr {$east_x0 + $length}]] {
+            odb::dbBlockage_create $block $x0 $band_y $x1 [expr {$band_y + $wire_band}]
         }
     }
 }

@@ -76,13 +76,19 @@ def main():
     parser.add_argument("--bank-lef", required=True)
     parser.add_argument("--bank", required=True)
     parser.add_argument("--utilisation", type=float, required=True, help="target in percent")
-    parser.add_argument("--growth", type=float, required=True, help="tree and repair, in percent")
+    parser.add_argument("--growth", type=float, required=True, help="buffers of placement, in percent")
     parser.add_argument("--part-gap", type=float, required=True, help="channel between partitions")
     parser.add_argument("--part-halo", type=float, required=True, help="halo on the partitions' pin edges")
-    parser.add_argument("--bank-halo", type=float, required=True)
+    parser.add_argument("--bank-halo", type=float, required=True, help="halo on the banks' pin edges")
+    parser.add_argument("--edge-halo", type=float, required=True, help="halo on the banks' other edges")
     parser.add_argument("--adc-rows", type=int, required=True, help="rows under the partitions")
     parser.add_argument("--wire-fill", type=float, default=0.6,
                         help="share of the channel's tracks that its wires may take")
+    parser.add_argument("--channel-wires", type=int, nargs=2, default=(CHANNEL_WIRES, CHANNEL_WIRES),
+                        metavar=("SOUTH", "NORTH"),
+                        help="wires across the busiest cut of each bank-port channel")
+    parser.add_argument("--band-columns", type=int, default=2, choices=(0, 1, 2),
+                        help="bank columns on each side of the central column along which a wire band runs")
     parser.add_argument("--margin", type=float, nargs=2, default=(4.8, 3.78), metavar=("X", "Y"))
     parser.add_argument("--limit", type=float, default=7.0, help="outline limit in mm2")
     parser.add_argument("--mk", required=True, help="make include to write")
@@ -116,7 +122,7 @@ def main():
     row_w = PARTITIONS * part_w + (PARTITIONS - 1) * gap
     core_w = snap(row_w, SITE_WIDTH)
     column_w = core_w - 2 * BANKS_PER_BLOCK_ROW * bank_w
-    if column_w < 2 * args.bank_halo + 50:
+    if column_w < 2 * args.edge_halo + 50:
         raise SystemExit("hag_outline.py: no central column between the bank blocks")
 
     # HEIGHT
@@ -129,21 +135,34 @@ def main():
     adc_free = core_w * (adc_h - args.part_halo)
     strip_h = snap((strip_share * placeable - adc_free) / core_w, ROW_HEIGHT)
     store_share = (1 - strip_share) * placeable
+    # The pin edges face each other across a channel and keep the full halo.
+    # The pairs meet at edges without pins, each with the edge halo.
     halo = args.bank_halo
-    pair_gap = 2 * halo
+    edge = args.edge_halo
+    pair_gap = 2 * edge
     fixed_store_h = BANK_ROWS * bank_h + pair_gap
     blocks_w = 2 * BANKS_PER_BLOCK_ROW * bank_w
     # column * (fixed + 2c) + blocks * 2 * (c - 2 halo) = store share
-    channel_h = (store_share - (column_w - 2 * halo) * fixed_store_h + blocks_w * 4 * halo) \
-        / (2 * (column_w - 2 * halo) + 2 * blocks_w)
+    channel_h = (store_share - (column_w - 2 * edge) * fixed_store_h + blocks_w * 4 * halo) \
+        / (2 * (column_w - 2 * edge) + 2 * blocks_w)
     channel_h = snap(max(channel_h, 4 * halo + 10 * ROW_HEIGHT), ROW_HEIGHT)
-    # The channel is at least as high as its wires need. Rows above the
+    # Each channel is at least as high as its wires need. Rows above the
     # height that the area gives are kept free of cells in its middle, as a
     # wire band, so that the logic keeps its share.
-    wire_h = snap(CHANNEL_WIRES * TRACK_PITCH / (CHANNEL_LAYERS * args.wire_fill), ROW_HEIGHT)
-    band_h = max(0.0, wire_h - channel_h)
-    channel_h = max(channel_h, wire_h)
-    store_h = fixed_store_h + 2 * channel_h
+    area_h = channel_h
+    wire_h = [snap(wires * TRACK_PITCH / (CHANNEL_LAYERS * args.wire_fill), ROW_HEIGHT)
+              for wires in args.channel_wires]
+    band_h = [max(0.0, height - area_h) for height in wire_h]
+    channel_h = [max(area_h, height) for height in wire_h]
+    store_h = fixed_store_h + sum(channel_h)
+    # The band runs only along the inner columns, where the wires of all four
+    # banks pass. The outer columns' stretch of channel takes cells in full,
+    # and the strip gives up as much area.
+    if args.band_columns < BANKS_PER_BLOCK_ROW:
+        open_area = sum(band_h) * (BANKS_PER_BLOCK_ROW - args.band_columns) * 2 * bank_w
+        strip_h = snap((strip_share * placeable - adc_free - open_area) / core_w, ROW_HEIGHT)
+    if args.band_columns == 0:
+        band_h = [0.0, 0.0]
     core_h = snap(adc_h + part_h + args.part_halo + strip_h + store_h, ROW_HEIGHT)
     die_w = round(core_w + 2 * margin_x, 3)
     die_h = round(core_h + 2 * margin_y, 3)
@@ -159,13 +178,21 @@ def main():
         boxes.append((x - gap / 2, part_y - args.part_halo, x + part_w + gap / 2,
                       part_y + part_h + args.part_halo))
     store_y = part_y + part_h + args.part_halo + strip_h
-    rows = [store_y, store_y + bank_h + channel_h,
-            store_y + 2 * bank_h + channel_h + pair_gap,
-            store_y + 3 * bank_h + 2 * channel_h + pair_gap]
+    rows = [store_y, store_y + bank_h + channel_h[0],
+            store_y + 2 * bank_h + channel_h[0] + pair_gap,
+            store_y + 3 * bank_h + sum(channel_h) + pair_gap]
     columns = [core[0], core[0] + bank_w, core[2] - 2 * bank_w, core[2] - bank_w]
-    for y in rows:
+    for index, y in enumerate(rows):
+        south, north = (edge, halo) if index % 2 == 0 else (halo, edge)
         for x in columns:
-            boxes.append((x - halo, y - halo, x + bank_w + halo, y + bank_h + halo))
+            boxes.append((x - edge, y - south, x + bank_w + edge, y + bank_h + north))
+    inner_x = (columns[1] + bank_w, columns[2])
+    length = args.band_columns * bank_w
+    for y, channel, band in zip(rows[0::2], channel_h, band_h):
+        band_y = y + bank_h + (channel - band) / 2
+        if band > 0 and length > 0:
+            boxes.append((inner_x[0] - length, band_y, inner_x[0], band_y + band))
+            boxes.append((inner_x[1], band_y, inner_x[1] + length, band_y + band))
     clipped = [(max(b[0], core[0]), max(b[1], core[1]), min(b[2], core[2]), min(b[3], core[3]))
                for b in boxes]
     blocked = union_area(clipped)
@@ -179,9 +206,11 @@ def main():
         + "export HAG_PART_GAP = %g\n" % args.part_gap
         + "export HAG_PART_HALO = %g\n" % args.part_halo
         + "export HAG_STRIP = %g\n" % round(strip_h, 3)
-        + "export HAG_BANK_CHANNEL = %g\n" % round(channel_h, 3)
+        + "export HAG_BANK_CHANNEL = %s\n" % " ".join("%g" % round(h, 3) for h in channel_h)
         + "export HAG_BANK_HALO = %g\n" % halo
-        + "export HAG_WIRE_BAND = %g\n" % round(band_h, 3))
+        + "export HAG_BANK_EDGE_HALO = %g\n" % edge
+        + "export HAG_WIRE_BAND = %s\n" % " ".join("%g" % round(h, 3) for h in band_h)
+        + "export HAG_BAND_COLUMNS = %d\n" % args.band_columns)
     outline = die_w * die_h / 1e6
     figures = {
         "cells": cells, "flops": flops,
@@ -190,8 +219,8 @@ def main():
         "strip_flop_share": round(strip_share, 3), "unit_flops": dict(units.most_common()),
         "partition_um": [part_w, part_h], "partition_gap_um": round(gap, 3), "bank_um": [bank_w, bank_h],
         "column_um": round(column_w, 3), "adc_strip_um": round(adc_h, 3),
-        "strip_um": round(strip_h, 3), "bank_channel_um": round(channel_h, 3),
-        "channel_wires": CHANNEL_WIRES, "wire_band_um": round(band_h, 3),
+        "strip_um": round(strip_h, 3), "bank_channel_um": [round(h, 3) for h in channel_h],
+        "channel_wires": list(args.channel_wires), "wire_band_um": [round(h, 3) for h in band_h],
         "die_um": [die_w, die_h], "core_um": [round(v, 3) for v in core],
         "blocked_um2": round(blocked, 1), "free_um2": round(free, 1),
         "utilisation_pct": round(utilisation, 1),

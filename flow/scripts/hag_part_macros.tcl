@@ -7,6 +7,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set halo [expr {round([lindex $::env(MACRO_PLACE_HALO) 0] * $dbu)}]
+set edge_halo [expr {round($::env(MACRO_EDGE_HALO) * $dbu)}]
 set channel [expr {round($::env(FIFO_CHANNEL) * $dbu)}]
 
 set fifo {}
@@ -31,12 +32,21 @@ foreach inst $fifo orient {R0 MX} y [list [expr {$top - $height}] [expr {$top - 
 }
 
 # HALOS
-# Hard blockages keep every cell, repair buffers included, out of the halo.
+# Hard blockages keep every cell, repair buffers included, out of the halo:
+# the full halo on the pin edge, which faces the channel, and the edge halo
+# on the others.
 foreach inst $fifo {
     set box [$inst getBBox]
+    if {[$inst getOrient] eq "R0"} {
+        set south $halo
+        set north $edge_halo
+    } else {
+        set south $edge_halo
+        set north $halo
+    }
     odb::dbBlockage_create $block \
-        [expr {max([$box xMin] - $halo, [$core xMin])}] [expr {max([$box yMin] - $halo, [$core yMin])}] \
-        [expr {min([$box xMax] + $halo, [$core xMax])}] [expr {min([$box yMax] + $halo, [$core yMax])}]
+        [expr {max([$box xMin] - $edge_halo, [$core xMin])}] [expr {max([$box yMin] - $south, [$core yMin])}] \
+        [expr {min([$box xMax] + $edge_halo, [$core xMax])}] [expr {min([$box yMax] + $north, [$core yMax])}]
 }
 
 # READ REGISTERS

@@ -26,7 +26,7 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 # Their supply pins run upright on Metal4, so Metal5 stripes cross them
 # and reach the TopMetal1 stripes over the bank.
 define_pdn_grid -name banks -macro -cells $::env(BANK_MACRO) -voltage_domains CORE
-add_pdn_stripe -grid banks -layer Metal5 -width 2.0 -pitch 20.0 -offset 6.0
+add_pdn_stripe -grid banks -layer Metal5 -width 2.0 -pitch 40.0 -offset 6.0
 add_pdn_stripe -grid banks -layer TopMetal1 -width 2.2 -pitch 77.52 -offset 12.62 -snap_to_grid
 add_pdn_connect -grid banks -layers {Metal4 Metal5}
 add_pdn_connect -grid banks -layers {Metal5 TopMetal1}

@@ -56,7 +56,8 @@ def main():
     parser.add_argument("--width", type=float, required=True, help="die width in um")
     parser.add_argument("--utilisation", type=float, required=True, help="target in percent")
     parser.add_argument("--growth", type=float, required=True, help="tree and repair, in percent")
-    parser.add_argument("--halo", type=float, required=True)
+    parser.add_argument("--halo", type=float, required=True, help="halo on the macros' pin edges")
+    parser.add_argument("--edge-halo", type=float, required=True, help="halo on their other edges")
     parser.add_argument("--channel", type=float, required=True, help="FIFO channel height in um")
     parser.add_argument("--margin", type=float, nargs=2, default=(4.8, 3.78), metavar=("X", "Y"))
     parser.add_argument("--mk", required=True, help="make include to write")
@@ -77,10 +78,11 @@ def main():
     # MACROS AND HALOS
     # The two macros stand on top of each other against the north and west
     # core edges, with the FIFO channel between their pin edges, so their
-    # halos are cut by the core on those sides.
+    # halos are cut by the core on those sides. The east and south edges
+    # carry no pins.
     macro_w, macro_h = lef_size(args.macro_lef, args.macro)
-    blocked_w = macro_w + args.halo
-    blocked_h = 2 * macro_h + args.channel + args.halo
+    blocked_w = macro_w + args.edge_halo
+    blocked_h = 2 * macro_h + args.channel + args.edge_halo
     placeable_channel = macro_w * (args.channel - 2 * args.halo)
     blocked = blocked_w * blocked_h - placeable_channel
 
