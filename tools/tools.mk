@@ -3,7 +3,7 @@ SYNTH_EXE := gatesyn
 PNR_EXE := $(shell command -v laypnr)
 SIM_EXE := poppy
 EQUIV_EXE := eqcheck
-TOOL_THREADS ?= 6
+TOOL_THREADS ?= 8
 
 KIT_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
