@@ -256,6 +256,7 @@ image-routed-part: $(PART)/final/hag_part.gds
 
 # TOP LEVEL
 include flow/hag/hag.mk
+include flow/handoff.mk
 
 # CHECKS
 # The README's test command. Function first, since it needs only the RTL,

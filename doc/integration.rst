@@ -1,59 +1,391 @@
 Integration notes
 =================
 
-These notes are for the chip around ``hag``. Ports and registers are in the
-interface document (Rangitoto-HAG interface), and the behaviour behind them in
-the specification (Rangitoto-HAG specification).
+``hag`` is delivered to the chip as one hardened block. It holds the four
+channel partitions (``hag_part``), themselves hardened, and the sixteen store
+banks, and it is a rectangle of 3408.96 x 2362.50 um on the current layout
+(run 014), with its long side against the ADC array to the south. These notes
+give what the chip must provide at the block's edge and how to build and read
+back the views that integration uses. Ports and registers are in the
+interface document (Rangitoto-HAG interface), and the behaviour behind them
+in the specification (Rangitoto-HAG specification).
 
-Clocks and resets
------------------
-
-- ``clk_axi_i`` must be divided from ``clk_i`` by two and rise with every
-  second rising edge of ``clk_i``. The paths between the two clocks are timed
-  as synchronous and carry no synchroniser.
-- Both resets are clocked through two flops on assertion and on release, so
-  both clocks must run while a reset is low. The minimum lengths are 16
-  ``clk`` cycles for ``rst_ni`` and 8 ``axi_clk`` cycles for ``rst_axi_ni``.
-- After a core reset, ``STATUS`` shows the four partitions' reset done. The
-  AXI port accepts no transfer until then.
-
-Inputs
+Clocks
 ------
 
-- ``time_i`` must advance by exactly one every cycle. The block forms time
-  stamps from a delayed copy of it plus a fixed offset, and rebuilds 48-bit
-  times from 32-bit stamps.
-- The ADC samples go through port buffers to the partitions' input
-  registers, so the ADC array must sit against the south edge with its
-  output delay within the 3.2 ns budget.
-- ``adc_i[309:300]`` is channel 30. Channel 31 does not exist at the ports.
+.. list-table::
+   :header-rows: 1
 
-Readout
--------
+   * - clock
+     - port
+     - period
+     - mode
+   * - ``clk``
+     - ``clk_i``
+     - 8.0 ns (125 MHz)
+     - func
+   * - ``axi_clk``
+     - ``clk_axi_i``
+     - 16.0 ns (62.5 MHz)
+     - func
+   * - ``scan_clk``
+     - ``clk_i`` and ``clk_axi_i``
+     - 40.0 ns (25 MHz)
+     - shift
 
-The readout sends bursts of up to 32 words, each led by a header that names
-the ring and the number of words. The consumer must count words by the
-header, because raw records and packed words carry no ring of their own. A
-word ``0xFFFF_FFFF_FFFF_FFFF`` is a filler for a word lost to overwriting.
-The first waiting word is shown without ``ro_ready_i``, so a consumer may
-wait for ``ro_valid_o`` before raising ready.
+``clk_axi_i`` must be the core clock divided by two outside the block, in
+phase with it, so that every rising edge of ``clk_axi_i`` falls on a rising
+edge of ``clk_i``. The constraints create both clocks from time zero and time the
+paths between them as synchronous, with no synchroniser, so the block relies
+on that phase.
 
-Bring-up
---------
+The chip must bring the two rising edges to the pins together, since the
+block's tree balances the registers of both clocks from the pins. On the
+current layout the paths between the clocks keep 0.19 ns of hold slack from
+``axi_clk`` to ``clk`` and 0.22 ns from ``clk`` to ``axi_clk`` at the fast
+corner, after the 50 ps hold uncertainty. An offset between the pins beyond
+about 0.19 ns in either direction therefore breaks hold. The read-back
+(``make handoff-check``) prints these slacks for each layout.
 
-A typical sequence after reset is: wait for ``STATUS`` to show reset done,
-write thresholds, baseline shifts and weights of each channel, the neighbour
-masks, direction weights and ``COINC_WINDOW``, enable the rings and the merge
-in ``CTRL``, wait some hundred cycles for the baselines to settle (they track
-while the channels are disabled), then enable the channels.
+The clock tree's insertion delay is inside the block. Port budgets count from
+the mean clock arrival at the block's registers, not from the clock pins
+(see Port budgets), and the Liberty view gives the insertion delay at each
+clock pin as its clock tree path.
 
-Physical
---------
+Resets
+------
 
-- The outline is a rectangle with its long side on the south edge. Samples
-  enter on the south edge, time on the west, and readout, AXI, clocks, resets
-  and scan leave on the north edge.
-- Signals use Metal1 to TopMetal1. TopMetal2 carries chip power in
-  horizontal straps, which the chip's grid joins.
-- The hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC) are built by
-  the flow once the block is routed. They are not delivered yet.
+Both resets are active low and asynchronous to both clocks. Each passes a
+two-flop synchroniser of its own domain, on assertion and on release, so
+both clocks must run while a reset is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - minimum low time
+   * - ``rst_ni``
+     - the data path, store, configuration and partitions
+     - 16 ``clk`` cycles
+   * - ``rst_axi_ni``
+     - the AXI slave alone
+     - 8 ``axi_clk`` cycles
+
+The resets may be asserted and released in either order, apart or together.
+After ``rst_ni`` is released, each partition reports reset done four cycles
+after its own reset register releases it, and ``STATUS`` shows it. The AXI
+port accepts no transfer until every partition has reported reset done, and
+holds its ready outputs low until then. A core reset during a transfer ends
+that transfer with SLVERR. An AXI reset alone abandons a transfer in flight
+without a response and leaves the configuration as it was.
+
+The reset ports are timed into the first stage of their synchronisers only,
+bounded by one period of their domain (8.0 and 16.0 ns) with no hold check.
+In test mode the synchronisers are bypassed and the ports reach the
+registers directly (see Scan).
+
+Port budgets
+------------
+
+The budgets are the specification's, as the top's constraints state them.
+Every minimum is 0. Inputs are driven by ``sg13g2_buf_2`` and every output
+drives 20 fF. The budgets leave the rest of the period to the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay, max (ns)
+     - output delay, max (ns)
+     - source or sink
+   * - ``adc_i``
+     - ``clk``
+     - 3.2
+     -
+     - the adjacent ADC array
+   * - ``time_i``, ``time_slice_i``
+     - ``clk``
+     - 4.0
+     -
+     - the timing unit across the die
+   * - ``ro_ready_i``
+     - ``clk``
+     - 3.6
+     -
+     - the readout consumer
+   * - ``ro_data_o``, ``ro_valid_o``
+     - ``clk``
+     -
+     - 3.6
+     - the readout consumer
+   * - ``axi_*`` inputs
+     - ``axi_clk``
+     - 7.2
+     -
+     - the AXI4-Lite master
+   * - ``axi_*`` outputs
+     - ``axi_clk``
+     -
+     - 7.2
+     - the AXI4-Lite master
+   * - ``scan_in_i``, ``scan_out_o``
+     - ``clk`` in func, ``scan_clk`` in shift
+     - 3.2 in func, 16.0 in shift
+     - 3.2 in func, 16.0 in shift
+     - the tester
+   * - ``rst_ni``, ``rst_axi_ni``
+     - none in func, ``scan_clk`` in shift
+     - 16.0 in shift
+     -
+     - reset controller, tester
+
+In shift the functional ports keep their func budgets on ``scan_clk``.
+
+Each delay counts from the mean clock arrival at the block's registers. In
+the hand-off constraints this is a ``-reference_pin`` on a register near the
+mean. At sign-off (run 014) the mean arrival after the clock pin was:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - slow (ns)
+     - typical (ns)
+     - fast (ns)
+   * - ``clk``
+     - 3.12
+     - 1.98
+     - 1.35
+   * - ``axi_clk``
+     - 2.94
+     - 1.85
+     - 1.25
+
+A chip register that launches into the block or captures from it must be
+clocked with this latency in mind, or the chip must time the boundary with
+the block's Liberty view, which carries it.
+
+Pins and layers
+---------------
+
+Every signal pin stands on the die edge. On the current layout (run 014):
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layers
+     - place (um)
+   * - south
+     - ``adc_i``, 310 pins, channel ``c`` under lane ``c%8`` of partition
+       ``c/8``
+     - Metal2 and Metal4
+     - x from 108.5 to 3198.2
+   * - west
+     - ``time_i[0]`` to ``time_i[47]``, then ``time_slice_i``
+     - Metal3
+     - y from 1223.5 to 1263.8
+   * - north
+     - ``axi_*``, then ``clk_i``, ``clk_axi_i``, ``rst_ni``, ``rst_axi_ni``,
+       then ``ro_*``, then ``scan_*`` and ``test_mode_i``, west to east
+     - Metal2 and Metal4
+     - x from 1579.7 to 1829.3
+
+The east edge has no pin. The south pins stand straight under the
+partition pins that they feed, so the ADC array must meet them there within
+the 3.2 ns budget. The core sits 4.8 um inside the west and east edges and
+3.78 um inside the south and north edges.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS, and its supply pins are
+horizontal TopMetal2 straps across the whole die. They are 4.8 um wide, VDD
+and VSS alternate every 18 um, and each runs from 4.8 um inside the west edge
+to 4.8 um inside the east edge. The straps feed the TopMetal1 stripes,
+which feed the Metal5 stripes over the banks, and they join the partitions'
+TopMetal1 pins directly. The chip's grid joins the straps, and the block
+needs no other supply connection.
+
+The specification allows 3% of static drop per rail. The two levels share
+it, because their drops add, so a partition has 1.5% and the top 1.5%. The
+sign-off runs feed each level over its supply pins along their whole length,
+so the figures (0.07% in a partition, run 013, and 0.09% at the top, run 014)
+hold when the chip supplies every strap along its length. A feed at the
+strap ends alone has not been analysed, and the chip's own drop up to the
+straps comes on top of the block's. The banks' share of the current comes
+from their power views, so the drop figures are estimates.
+
+The straps stay under 5 um wide, so the kit's wide-line spacing rule
+(TM2.bR) does not bind inside the block. A chip wire on TopMetal2 wider than
+5 um must keep 5 um from the straps where it runs beside them for more than
+50 um.
+
+Keep-outs
+---------
+
+The block uses Metal1 to TopMetal1 for signals and TopMetal2 for its straps,
+and its LEF abstract obstructs every layer over the whole outline. The chip
+therefore routes nothing over the block, and reaches its pins and straps only
+from outside the edge. The block's own cells keep to its core, inside the
+margins given under Pins and layers, while its pins and straps reach into
+them.
+
+Scan
+----
+
+The block has full scan with muxed scan flops and 24 chains. Chain ``n``
+runs from ``scan_in_i[n]`` to ``scan_out_o[n]``. The ten reset synchroniser
+flops (``u_rst_*``) stay out of the chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - ports
+     - clock tree
+     - flops a chain
+   * - 0 to 15
+     - chain ``k`` of partition ``p`` on bit ``4p+k``
+     - ``clk``
+     - 655
+   * - 16
+     - bit 16
+     - ``axi_clk``
+     - 82
+   * - 17 to 23
+     - bits 17 to 23
+     - ``clk``
+     - up to 1,497
+
+The lengths are those of run 014. In shift the tester holds ``scan_en_i``
+and ``test_mode_i`` at 1 and drives ``scan_clk`` into both clock ports.
+``test_mode_i`` opens every clock gate and replaces each reset
+synchroniser's output by its reset port, so the tester must hold
+``rst_ni`` and ``rst_axi_ni`` high through shift, or the design resets. Only
+shift is timed with ``test_mode_i`` at 1. Capture should therefore use
+``scan_clk`` as well. In func both ``scan_en_i`` and ``test_mode_i`` must be
+held at 0.
+
+What the chip provides
+----------------------
+
+- ``clk_i`` at 125 MHz and ``clk_axi_i`` divided from it by two, in phase at
+  the pins (see Clocks), and a 25 MHz scan clock on both in shift.
+- ``rst_ni`` and ``rst_axi_ni`` low for at least their minimum times with
+  both clocks running.
+- ``time_i`` advancing by exactly one every ``clk`` cycle. The block forms
+  its time stamps from a delayed copy of it plus a fixed offset, and rebuilds
+  48-bit times from 32-bit stamps.
+- The ADC array against the south edge, ``adc_i[10c+9:10c]`` for channel
+  ``c``. ``adc_i[309:300]`` is channel 30, and channel 31 does not exist at
+  the ports.
+- A readout consumer that counts words by the burst headers, since raw
+  records and packed words carry no ring of their own. A word
+  ``0xFFFF_FFFF_FFFF_FFFF`` is a filler for a word lost to overwriting. The
+  first waiting word is shown without ``ro_ready_i``, so the consumer may
+  wait for ``ro_valid_o`` before it raises ready.
+- An AXI4-Lite master on ``axi_clk`` that accepts SLVERR.
+- Drivers no weaker than ``sg13g2_buf_2`` on every input and at most 20 fF
+  on every output, within the budgets above.
+- The supply on every TopMetal2 strap.
+- ``scan_en_i`` and ``test_mode_i`` at 0 in func.
+
+After reset, software waits for ``STATUS`` to show reset done, writes the
+thresholds, baseline shifts and weights of each channel, the neighbour masks,
+the direction weights and ``COINC_WINDOW``, enables the rings and the merge
+in ``CTRL``, waits some hundred cycles for the baselines to settle (they
+track while the channels are disabled), and then enables the channels.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels into ``build/handoff``, one
+folder for each level, from the final stage of each. Make rebuilds the final
+stages first where they are out of date, and a group of views is written
+again only when the content of its inputs changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``LEVEL.gds``
+     - the final layout, every pin labelled
+   * - ``LEVEL.lef``
+     - the abstract, with the pins' antenna areas
+   * - ``LEVEL.v``
+     - the netlist without fill, decap, taps or antenna diodes
+   * - ``LEVEL_physical.v``
+     - the netlist with every cell and the supply connections
+   * - ``LEVEL_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing models, one corner a session
+   * - ``LEVEL_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - extracted parasitics at each corner
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the constraints of each mode
+   * - ``hag_part_budgets.csv``
+     - the partition's port budgets, as its constraints state them
+   * - ``README.rst``
+     - the list of files with their sizes and checksums, the commit and the
+       final stages that they came from
+
+The chip needs the views of ``hag``. Those of ``hag_part`` serve timing
+across the hierarchy, and the top's own views are made with them.
+
+The corners are the kit's slow (1.08 V, 125 C), typical (1.20 V, 25 C) and
+fast (1.32 V, -40 C) libraries. Each SPEF comes from one extraction at
+nominal capacitance, from the final DEF, with the technology LEF's cut
+resistance, scaled by 1.12 at the slow corner and 0.88 at the fast one, as
+sign-off times them. Each Liberty view is written in a session of its own,
+because with several corners loaded the fast view gets the slow corner's
+clock-to-output and hides hold misses. It is written from the func
+constraints without the input drivers, which the model would otherwise count
+into every arc, and with the clock's source latency at 0.
+
+The SDC files are written by OpenSTA after the mode's constraints are read
+on the hand-off netlist with all three corners loaded, so that each port's
+reference register is near the mean arrival at every corner. They read in a
+plain ``sta`` session without the sign-off helper, and they hold the derates
+and the propagated clocks. Note that ``LEVEL.v`` leaves out the antenna
+diodes, whose pins the SPEF still names, so a timer warns about each of them
+and leaves out their 1.1 fF of pin load.
+
+``make handoff-check`` reads the views back as integration would, and builds
+nothing:
+
+- Every file must be there.
+- A plain ``sta`` session reads the top's netlist with the partition's
+  Liberty view as a black box, the bank and kit Liberty, the hand-off SDC
+  and the SPEF, in func at the slow corner for setup and at the fast corner
+  for hold. Each worst slack must not be negative, and must lie within 2% of
+  the period of the last sign-off run's figure, which is the tolerance of
+  sign-off's own record.
+- A fresh OpenROAD session reads both levels' LEF and all six Liberty views,
+  which must read without error, and each Liberty view must name exactly the
+  pins of its LEF.
+
+On the run 014 layout it printed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - hand-off read-back (ns)
+     - sign-off (ns)
+   * - setup, func, slow
+     - +0.133
+     - +0.132
+   * - hold, func, fast
+     - +0.071
+     - +0.071
+
+The read-back needs the corner's SPEF, the derates and the propagated
+clocks, and without any one of them it misses sign-off's setup figure by
+0.13 to 0.57 ns. The slow corner gave +0.260 ns with the nominal SPEF,
++0.702 ns without the derates and -0.126 ns with ideal clocks. The hand-off
+SDC carries the derates and the propagated clocks, so nothing need be added
+to it.

@@ -1,0 +1,47 @@
+# DESIGN
+# A plain sta session: the sign-off helper is not sourced, so constraints
+# that still need it fail to read.
+foreach lib $::env(HANDOFF_LIBS) {
+    read_liberty $lib
+}
+read_verilog $::env(HANDOFF_NETLIST)
+link_design $::env(HANDOFF_NAME)
+read_spef $::env(HANDOFF_SPEF)
+read_sdc $::env(HANDOFF_SDC)
+
+# RESULT
+set out [open $::env(HANDOFF_RESULT) w]
+puts $out "corner $::env(HANDOFF_CORNER)"
+foreach clock [all_clocks] {
+    set sources [lmap pin [get_property $clock sources] {get_full_name $pin}]
+    puts $out "clock [get_name $clock] [format %.4f [get_property $clock period]] [lsort $sources]"
+}
+
+with_output_to_variable annotation { report_parasitic_annotation }
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> bare]} {
+    error "report_parasitic_annotation gave no count of unannotated drivers"
+}
+puts $out "unannotated_drivers $bare"
+
+set side [expr {$::env(HANDOFF_CHECK) eq "setup" ? "max" : "min"}]
+puts $out "slack [format %.4f [worst_slack -$side]]"
+set path [lindex [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 1] 0]
+if {$path ne ""} {
+    puts $out "from [get_full_name [get_property $path startpoint]]"
+    puts $out "to [get_full_name [get_property $path endpoint]]"
+}
+# Paths between the clocks bound how far apart the chip may bring their
+# edges to the pins.
+foreach from [all_clocks] {
+    foreach to [all_clocks] {
+        if {$from eq $to} {
+            continue
+        }
+        set path [lindex [find_timing_paths -from $from -to $to -path_delay $side -group_path_count 1] 0]
+        if {$path ne ""} {
+            puts $out "between [get_name $from] [get_name $to] [format %.4f [get_property $path slack]]"
+        }
+    }
+}
+puts $out "end"
+close $out

@@ -1,0 +1,50 @@
+foreach lef $::env(HANDOFF_LEFS) {
+    read_lef $lef
+}
+foreach lib $::env(HANDOFF_LIBS) {
+    read_liberty $lib
+}
+
+proc missing_from {names others} {
+    lmap name $names { if {$name in $others} continue; set name }
+}
+
+# PINS
+# Each block's LEF and every Liberty view of it must name the same signal
+# pins, bit by bit.
+set out [open $::env(HANDOFF_RESULT) w]
+foreach lib $::env(HANDOFF_LIBS) {
+    set library [file rootname [file tail $lib]]
+    set name [regsub {_(slow|typ|fast)$} $library {}]
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} {
+        puts $out "missing_lef $name"
+        continue
+    }
+    set lef_pins {}
+    foreach term [$master getMTerms] {
+        if {[$term getSigType] ni {POWER GROUND}} {
+            lappend lef_pins [$term getName]
+        }
+    }
+    if {[get_lib_cells -quiet $library/$name] eq ""} {
+        puts $out "missing_cell $library $name"
+        continue
+    }
+    set ports {}
+    foreach port [get_lib_pins -quiet $library/$name/*] {
+        if {[get_property $port direction] in {input output bidirect}} {
+            lappend ports [get_property $port name]
+        }
+    }
+    set lib_pins [lmap port $ports { if {[lsearch -glob $ports "$port\\\[*"] >= 0} continue; set port }]
+    puts $out "view $library $name lef_pins [llength $lef_pins] liberty_pins [llength $lib_pins]"
+    foreach pin [lsort [missing_from $lef_pins $lib_pins]] {
+        puts $out "only_lef $library $pin"
+    }
+    foreach pin [lsort [missing_from $lib_pins $lef_pins]] {
+        puts $out "only_liberty $library $pin"
+    }
+}
+puts $out "end"
+close $out

@@ -81,6 +81,20 @@ synthesis, layout, simulation and equivalence tools, their versions and the
 step each runs are in `tools/README.rst`. `build/` holds every result and is
 never committed.
 
+## Hand-off
+
+`make handoff` writes the views for chip integration into `build/handoff`,
+a folder for each level, from each level's final stage: the labelled GDS,
+the LEF abstract, the netlist with and without physical cells, Liberty and
+SPEF at the slow, typical and fast corners, the SDC of each mode, and the
+partition's budgets. Its `README.rst` lists the files with their checksums.
+`make handoff-check` then reads them back without building anything. The
+top is timed in plain `sta` from its hand-off netlist, the partition's
+Liberty, the SDC and the SPEF, and its worst setup and hold must lie within
+2% of the period of the last sign-off run's figures. Every LEF and Liberty
+view must also read in a fresh OpenROAD session. The integration notes
+describe the views and what the chip must provide.
+
 ## Documents
 
 - `doc/spec.rst`: the specification, with the unit notes in `doc/notes/`
