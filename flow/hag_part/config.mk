@@ -76,6 +76,10 @@ export HOLD_SLACK_MARGIN = 0.1
 # corners. The layer adjustments are in FASTROUTE_TCL, since the placer reads
 # them too.
 export PRE_GLOBAL_ROUTE_TCL = $(HAG_ROOT)/flow/scripts/hag_part_ports.tcl
+# Sign-off times the slow corner with 1.12 times the extracted capacitance,
+# which took 0.38 ns from the FIFO level's path to the watermark at 76%
+# (run 015), so repair here keeps that margin.
+export SETUP_SLACK_MARGIN = 0.4
 
 # DETAILED ROUTING
 # Fill without decap cells, which break the kit's Metal1 rule M1.b, goes in
