@@ -4,6 +4,9 @@ PNR_EXE := $(shell command -v laypnr)
 SIM_EXE := poppy
 EQUIV_EXE := eqcheck
 TOOL_THREADS ?= 8
+# The router's own setting of repair effort, for the repair on routed
+# databases.
+PNR_REPAIR_HOOK := tools/repair_effort.tcl
 
 KIT_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
