@@ -45,14 +45,15 @@ TOP_PART_HALO := 10
 TOP_BANK_HALO := 10
 TOP_EDGE_HALO = $(call config_value,$(TOP_CONFIG),MACRO_EDGE_HALO)
 TOP_ADC_ROWS := 4
-# Each side of a bank-port channel takes 364 wires from the central column.
-# The southern channel also carries the strip's traffic into the column: at
-# the busiest cut of a routed trial it held 545 wires against 346 (run 015).
-# It is sized for 36 wires more and the northern one for 30 fewer, so that
-# the store keeps its height. The wire bands run along the inner columns.
-TOP_CHANNEL_WIRES := 400 334
+# Each side of a bank-port channel takes 364 wires from the central column,
+# at 60% of the channel's two layers. Channels sized apart for 400 and 334
+# wires, after a routed trial that counted 545 and 346 at the busiest cuts,
+# left the northern groups' write data 1 ns short (run 015). The wire bands
+# are hard blockages along the inner columns, given up at global routing.
+TOP_CHANNEL_WIRES := 364 364
 TOP_WIRE_FILL := 0.6
 TOP_BAND_COLUMNS := 1
+TOP_BAND_KIND :=
 TOP_FLOORPLAN_INPUTS = $(TOP)/synth/hag.v $(TOP_SDC) $(TOP_PART_VIEW_FILES) flow/scripts/outline.py \
   flow/scripts/hag_outline.py flow/scripts/tracks.tcl flow/scripts/hag_fastroute.tcl flow/scripts/scan_swap.tcl \
   flow/scripts/hag_pins.tcl flow/scripts/hag_macros.tcl flow/scripts/hag_pdn.tcl
@@ -60,7 +61,7 @@ TOP_FLOORPLAN_INPUTS = $(TOP)/synth/hag.v $(TOP_SDC) $(TOP_PART_VIEW_FILES) flow
 floorplan-top: $(TOP)/floorplan/hag.odb
 
 $(TOP)/floorplan/inputs.txt: $(TOP)/synth/hag.v FORCE
-	$(call stamp,$@,$(TOP_FLOORPLAN_INPUTS),$(TOP_UTILISATION) $(TOP_GROWTH) $(TOP_PART_GAP) $(TOP_PART_HALO) $(TOP_BANK_HALO) $(TOP_EDGE_HALO) $(TOP_BAND_COLUMNS) $(TOP_CHANNEL_WIRES) $(TOP_WIRE_FILL) \
+	$(call stamp,$@,$(TOP_FLOORPLAN_INPUTS),$(TOP_UTILISATION) $(TOP_GROWTH) $(TOP_PART_GAP) $(TOP_PART_HALO) $(TOP_BANK_HALO) $(TOP_EDGE_HALO) $(TOP_BAND_COLUMNS) $(TOP_BAND_KIND) $(TOP_CHANNEL_WIRES) $(TOP_WIRE_FILL) \
 	  $(TOP_ADC_ROWS) $(call config_section,$(TOP_CONFIG),,CLOCK TREE))
 
 $(TOP)/floorplan/hag.odb: $(TOP)/floorplan/inputs.txt
@@ -68,7 +69,7 @@ $(TOP)/floorplan/hag.odb: $(TOP)/floorplan/inputs.txt
 	  --liberty $(SYNTH_STD_LIB) --part-lef $(TOP_PART_LEF) \
 	  --bank-lef $(SRAM_DIR)/lef/$(TOP_BANK).lef --bank $(TOP_BANK) \
 	  --utilisation $(TOP_UTILISATION) --growth $(TOP_GROWTH) --part-gap $(TOP_PART_GAP) \
-	  --part-halo $(TOP_PART_HALO) --bank-halo $(TOP_BANK_HALO) --edge-halo $(TOP_EDGE_HALO) --band-columns $(TOP_BAND_COLUMNS) \
+	  --part-halo $(TOP_PART_HALO) --bank-halo $(TOP_BANK_HALO) --edge-halo $(TOP_EDGE_HALO) --band-columns $(TOP_BAND_COLUMNS) $(TOP_BAND_KIND) \
 	  --channel-wires $(TOP_CHANNEL_WIRES) --wire-fill $(TOP_WIRE_FILL) --adc-rows $(TOP_ADC_ROWS) \
 	  --mk $(TOP)/floorplan/outline.mk --json $(TOP)/floorplan/outline.json
 	rm -rf $(TOP_ORFS)
@@ -196,13 +197,16 @@ $(TOP)/route/hag.odb: $(TOP)/route/inputs.txt
 # Slew, capacitance, setup and hold repaired on the routed database, timed
 # at both corners from its extraction, then the nets whose pins changed or
 # moved routed again, in three rounds (flow/scripts/hag_eco.tcl). Each
-# round's detailed route stops after 10 minutes.
+# round's detailed route stops after 10 minutes. The slow corner is timed
+# with sign-off's 1.12 times the capacitance already, so repair keeps only
+# 5% of the slew and capacitance limits in hand: at 20% it repaired 492 nets
+# for 113 violations (run 015), and each repaired net is routed again.
 TOP_ECO_ROUNDS := 3
-TOP_ECO_MARGIN := 20
+TOP_ECO_MARGIN := 5
 TOP_ECO_SETUP_MARGIN := 0.1
 TOP_ECO_HOLD_MARGIN := 0.03
 TOP_ECO_ROUTE_ARGS := -droute_end_iter 64 -verbose 1 -droute_time_limit 600
-TOP_ECO_INPUTS = $(TOP)/route/hag.odb $(TOP_SDC) $(TOP_PART_VIEW_FILES) flow/scripts/hag_eco.tcl \
+TOP_ECO_INPUTS = $(TOP)/route/hag.odb $(TOP_SDC) $(TOP_PART_VIEW_FILES) flow/scripts/hag_eco.tcl $(PNR_REPAIR_HOOK) \
   flow/scripts/cut_resistance.tcl flow/scripts/hag_report_tree.tcl
 TOP_ECO_SETTINGS = $(TOP_ECO_ROUNDS) $(TOP_ECO_MARGIN) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) \
   $(TOP_ECO_ROUTE_ARGS) $(call config_value,$(TOP_CONFIG),FILL_CELLS)
@@ -218,7 +222,7 @@ $(TOP)/eco/hag.odb: $(TOP)/eco/inputs.txt
 	  ECO_LEFS="$(TOP_LEFS)" ECO_LIBS_SLOW="$(TOP_SLOW_LIBS)" ECO_LIBS_FAST="$(TOP_FAST_LIBS)" \
 	  ECO_DONT_USE="$(SYNTH_DONT_USE) sg13g2_slgcp_1" ECO_ROUNDS=$(TOP_ECO_ROUNDS) ECO_MARGIN=$(TOP_ECO_MARGIN) \
 	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
-	  ECO_ROUTE_ARGS="$(TOP_ECO_ROUTE_ARGS)" \
+	  ECO_ROUTE_ARGS="$(TOP_ECO_ROUTE_ARGS)" ECO_HOOK=$(PNR_REPAIR_HOOK) \
 	  FILL_CELLS="$(call config_value,$(TOP_CONFIG),FILL_CELLS)" PLATFORM_DIR=$(KIT_DIR))
 	$(call top_report,eco,extraction,REPORT_DEF=$(TOP)/eco/hag.def)
 	@cat $(TOP)/eco/worst_*.txt

@@ -21,11 +21,11 @@ export CORNERS = slow fast
 
 # FLOORPLAN
 # The outline comes from the synthesized area, by flow/scripts/outline.py:
-# standard cells with scan flops and 5% for the buffers of placement, at 76%
+# standard cells with scan flops and 5% for the buffers of placement, at 79%
 # of the core less the macros and halos, on the partition's share of the die
 # width. The specification asks for 62% or more after placement.
 export PARTITION_WIDTH = 820
-export UTILISATION_TARGET = 76
+export UTILISATION_TARGET = 79
 export GROWTH_ALLOWANCE = 5
 include $(HAG_OUTLINE)
 export MAKE_TRACKS = $(HAG_ROOT)/flow/scripts/tracks.tcl

@@ -22,6 +22,9 @@ read_sdc $::env(ECO_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source [file join [file dirname [info script]] cut_resistance.tcl]
 set_dont_use $::env(ECO_DONT_USE)
+if {[info exists ::env(ECO_HOOK)] && $::env(ECO_HOOK) ne ""} {
+    source $::env(ECO_HOOK)
+}
 
 # Each net's pins with their cells' places, to find the nets that the
 # repair changes.
@@ -62,6 +65,54 @@ proc bank_pin_buffers {block round} {
     puts "eco: round $round buffers $count bank pins"
 }
 
+# CRITICAL NETS
+# Setup repair on the routed database sizes cells but adds no buffer. On
+# each of the worst paths that still miss, the net with the most load gets
+# a buffer halfway between its driver and the path's next pin: a bank's read
+# data crossed 280 um unbuffered to its register and gained 0.9 ns so (run
+# 015).
+proc critical_net_buffers {block round} {
+    set dbu [$block getDbUnitsPerMicron]
+    set count 0
+    set done {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+        set worst_cap 0.0
+        set worst_load ""
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "input"} {
+                continue
+            }
+            set net [get_nets -of_objects $pin]
+            set cap [get_property $net capacitance]
+            if {$cap ne "" && $cap > $worst_cap} {
+                set worst_cap $cap
+                set worst_load $pin
+            }
+        }
+        if {$worst_load eq "" || $worst_cap < 0.1} {
+            continue
+        }
+        set net [get_nets -of_objects $worst_load]
+        if {[get_full_name $net] in $done} {
+            continue
+        }
+        lappend done [get_full_name $net]
+        set driver [lindex [get_pins -of_objects $net -filter "direction==output"] 0]
+        if {$driver eq ""} {
+            continue
+        }
+        set from [[$block findInst [get_full_name [get_property $driver instance]]] getLocation]
+        set to [[$block findInst [get_full_name [get_property $worst_load instance]]] getLocation]
+        set x [expr {([lindex $from 0] + [lindex $to 0]) / 2.0 / $dbu}]
+        set y [expr {([lindex $from 1] + [lindex $to 1]) / 2.0 / $dbu}]
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $worst_load -location [list $x $y] \
+            -buffer_name eco${round}_net -net_name eco${round}_net
+        incr count
+    }
+    puts "eco: round $round buffers $count critical nets"
+}
+
 # ROUNDS
 # A round extracts the routed database, repairs it and routes again the
 # nets whose pins changed or moved. Rerouted wires can come out longer than
@@ -87,14 +138,37 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
             dict set before [$net getName] [net_pins $net]
         }
     }
+    set masters [dict create]
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
 
     remove_fillers
     global_route -start_incremental
     repair_design -slew_margin $::env(ECO_MARGIN) -cap_margin $::env(ECO_MARGIN) -verbose
     bank_pin_buffers $block $round
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+    critical_net_buffers $block $round
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+    # Only new and resized cells move in legalisation. Moving their
+    # neighbours as well routed some 3,000 nets again in a round, whose
+    # detours in the bank-port channels cost more than the repair gained
+    # (run 015).
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+            && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
     detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
     check_placement -verbose
 
     # The nets whose pins changed or moved lose their wires; the others

@@ -222,9 +222,11 @@ foreach inst $banks {
 # WIRE BANDS
 # The middle of each bank-port channel, above the height that the channel's
 # logic needs, is a wire band along the inner columns, where the wires of
-# all four banks of a group pass. A hard blockage keeps every cell out of
-# it, since a soft one still filled at the channels' mouths. The central
-# column and the outer columns' stretch of channel stay open.
+# all four banks of a group pass, or along both columns. A soft band keeps
+# global placement out and lets buffers be legalised in it. A hard band keeps
+# every cell out, since a soft one filled at the channels' mouths at 68%
+# (run 015), until global routing gives it up for repair. The central column
+# stays open.
 set west_x1 [expr {[dict get $column_x west,inner] + $bank_w}]
 set east_x0 [dict get $column_x east,inner]
 set length [expr {$::env(HAG_BAND_COLUMNS) * $bank_w}]
@@ -233,7 +235,10 @@ foreach y $pair_y channel $channels band $::env(HAG_WIRE_BAND) {
     if {$wire_band > 0 && $length > 0} {
         set band_y [expr {$y + $bank_h + ($channel - $wire_band) / 2}]
         foreach {x0 x1} [list [expr {$west_x1 - $length}] $west_x1 $east_x0 [expr {$east_x0 + $length}]] {
-            odb::dbBlockage_create $block $x0 $band_y $x1 [expr {$band_y + $wire_band}]
+            set blockage [odb::dbBlockage_create $block $x0 $band_y $x1 [expr {$band_y + $wire_band}]]
+            if {$::env(HAG_BAND_SOFT)} {
+                $blockage setSoft
+            }
         }
     }
 }

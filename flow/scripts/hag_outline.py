@@ -89,6 +89,7 @@ def main():
                         help="wires across the busiest cut of each bank-port channel")
     parser.add_argument("--band-columns", type=int, default=2, choices=(0, 1, 2),
                         help="bank columns on each side of the central column along which a wire band runs")
+    parser.add_argument("--soft-bands", action="store_true", help="soft wire bands in place of hard ones")
     parser.add_argument("--margin", type=float, nargs=2, default=(4.8, 3.78), metavar=("X", "Y"))
     parser.add_argument("--limit", type=float, default=7.0, help="outline limit in mm2")
     parser.add_argument("--mk", required=True, help="make include to write")
@@ -190,7 +191,7 @@ def main():
     length = args.band_columns * bank_w
     for y, channel, band in zip(rows[0::2], channel_h, band_h):
         band_y = y + bank_h + (channel - band) / 2
-        if band > 0 and length > 0:
+        if band > 0 and length > 0 and not args.soft_bands:
             boxes.append((inner_x[0] - length, band_y, inner_x[0], band_y + band))
             boxes.append((inner_x[1], band_y, inner_x[1] + length, band_y + band))
     clipped = [(max(b[0], core[0]), max(b[1], core[1]), min(b[2], core[2]), min(b[3], core[3]))
@@ -210,7 +211,8 @@ def main():
         + "export HAG_BANK_HALO = %g\n" % halo
         + "export HAG_BANK_EDGE_HALO = %g\n" % edge
         + "export HAG_WIRE_BAND = %s\n" % " ".join("%g" % round(h, 3) for h in band_h)
-        + "export HAG_BAND_COLUMNS = %d\n" % args.band_columns)
+        + "export HAG_BAND_COLUMNS = %d\n" % args.band_columns
+        + "export HAG_BAND_SOFT = %d\n" % args.soft_bands)
     outline = die_w * die_h / 1e6
     figures = {
         "cells": cells, "flops": flops,
