@@ -87,6 +87,7 @@ module hag_tb;
   string  test_name;
   longint cyc;                 // clock edge that samples the inputs driven now
   longint watchdog_cycles;
+  int     time_limit_ms = 1;   // simulated time, raised by a run that needs more
   logic [47:0] time_start;     // time_i at cycle 0
   bit     core_in_reset;       // the bench holds rst_ni low
 
@@ -259,8 +260,13 @@ module hag_tb;
 
   // WATCHDOG IN TIME
   initial begin
-    #(1ms);
-    fail("watchdog: simulation time limit");
+    int elapsed_ms;
+    elapsed_ms = 0;
+    forever begin
+      #(1ms);
+      elapsed_ms++;
+      if (elapsed_ms >= time_limit_ms) fail("watchdog: simulation time limit");
+    end
   end
 
   // TEST SEQUENCE
@@ -318,6 +324,7 @@ module hag_tb;
     wait (run_go);
     if (test_name == "idle") begin
       run_idle();
+      run_gating();
       bench_pass();
     end
   end

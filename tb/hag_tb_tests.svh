@@ -465,6 +465,55 @@
     ro_quiet = 1'b0;
   endtask
 
+  // GATED BRANCHES
+  // The statistics start and stop while every gated branch stands still, and
+  // the first records arrive after a long quiet spell. Each writer port
+  // must count exactly the words that its ring delivered.
+  task automatic run_gating();
+    logic [30:0] chans;
+    int offered;
+    int taken;
+
+    start_run(48'h0000_0005_0000, 30000);
+    reg_write(A_CTRL, 32'h11F);
+    wait_cycles(300);
+    reg_write(A_PERF_CTRL, 32'h1);
+    wait_cycles(300);
+    for (int k = 0; k < NUM_PART + 2; k++) begin
+      reg_expect(A_PERF_OFFERED + 12'(4 * k), 32'h0, "PERF_OFFERED while idle");
+      reg_expect(A_PERF_TAKEN + 12'(4 * k), 32'h0, "PERF_TAKEN while idle");
+    end
+
+    chans = '0;
+    for (int p = 0; p < NUM_PART; p++) chans[LANES * p + 2] = 1'b1;
+    set_enables(chans);
+    wait_cycles(600);
+    random_pulses(chans, 40, 40, 8, 20, 400);
+    drain(4000, 100);
+    set_enables('0);
+    wait_cycles(300);
+    reg_write(A_PERF_CTRL, 32'h0);
+    wait_cycles(300);
+
+    for (int p = 0; p < NUM_PART; p++) begin
+      read_value(A_PERF_OFFERED + 12'(4 * p), offered);
+      read_value(A_PERF_TAKEN + 12'(4 * p), taken);
+      $display("hag_tb: writer %0d offered %0d taken %0d, ring words %0d", p, offered, taken, rx_matched[p]);
+      if (rx_matched[p] == 0) fail($sformatf("gating: ring %0d received no words", p));
+      if (taken != rx_matched[p]) fail($sformatf("gating: writer %0d took %0d words, its ring sent %0d", p, taken, rx_matched[p]));
+      if (offered < taken) fail($sformatf("gating: writer %0d offered %0d words, fewer than taken", p, offered));
+    end
+
+    // A restart while idle clears the counts
+    reg_write(A_PERF_CTRL, 32'h1);
+    wait_cycles(300);
+    for (int k = 0; k < NUM_PART + 2; k++) begin
+      reg_expect(A_PERF_OFFERED + 12'(4 * k), 32'h0, "PERF_OFFERED after a restart");
+      reg_expect(A_PERF_TAKEN + 12'(4 * k), 32'h0, "PERF_TAKEN after a restart");
+    end
+    expect_counters_zero();
+  endtask
+
   // LATENCY
   task automatic wait_valid(int limit);
     int n;
@@ -1727,6 +1776,92 @@
     if (lost == 0) fail("overflow: RING_LOST[0] did not count the overwritten words");
     if (found + lost != written) fail("overflow: delivered and lost words of ring 0 do not add up to the written ones");
     if (rx_hdr_lost[0] != lost) fail("overflow: header lost counts do not add up to RING_LOST[0]");
+
+    drop_saturation();
+  endtask
+
+  // DROP COUNTER SATURATION
+  // Every lane of partition 0 crosses once in eight cycles, twice what the
+  // partition can send, so its FIFO stays full and its records reach the
+  // merge about a thousand cycles late. Partitions 1 to 3 each send a record
+  // every two cycles, the fastest a partition can. Their copies are newer
+  // than every partition 0 record still to come, so their merge queues stay
+  // full, and with DROP_MARK at 0 nearly every copy is dropped. Each
+  // MERGE_DROPS counter then needs about 132,000 cycles to saturate.
+  localparam int DROPS_MAX = 65535;
+  localparam int DROPS_POLL = 2000;
+  localparam longint DROPS_LIMIT = 140000;
+
+  task automatic drop_saturation();
+    int value;
+    int previous [NUM_PART];
+    longint read_at [NUM_PART];
+    longint start;
+    longint elapsed;
+    bit saturated;
+
+    reset_both(20);
+    watchdog_cycles = cyc + DROPS_LIMIT + 10000;
+    time_limit_ms = 2 + int'((real'(watchdog_cycles) * period_ns) / 1.0e6);
+    reg_write(A_CTRL, 32'h100);
+    reg_write(A_THR_PERIOD, 32'd0);
+    reg_write(A_DROP_MARK, 32'd0);
+    set_enables(31'h0F0F_0FFF);
+    wait_cycles(50);
+
+    // FIXED PHASES
+    auto_gap_min = 8;
+    auto_gap_max = 8;
+    auto_len_max = 1;
+    auto_height_min = 250;
+    auto_height_max = 400;
+    auto_exclusive = 1'b0;
+    for (int l = 0; l < LANES; l++) begin
+      auto_next[l] = cyc + 10 + l;
+      auto_on[l] = 1'b1;
+    end
+    for (int p = 1; p < NUM_PART; p++) begin
+      for (int l = 0; l < 4; l++) begin
+        auto_next[LANES * p + l] = cyc + 10 + 2 * l;
+        auto_on[LANES * p + l] = 1'b1;
+      end
+    end
+
+    // POLLING
+    // A counter never falls, rises by at most one every two cycles, and
+    // below its limit keeps rising at about that rate while copies drop.
+    start = cyc;
+    for (int p = 1; p < NUM_PART; p++) begin
+      previous[p] = 0;
+      read_at[p] = cyc;
+    end
+    do begin
+      wait_cycles(DROPS_POLL);
+      pend_items.delete();
+      saturated = 1'b1;
+      for (int p = 1; p < NUM_PART; p++) begin
+        read_value(A_MERGE_DROPS + 12'(4 * p), value);
+        elapsed = cyc - read_at[p];
+        if (value < previous[p])
+          fail($sformatf("MERGE_DROPS[%0d] fell from %0d to %0d", p, previous[p], value));
+        if (value - previous[p] > elapsed / 2 + 1)
+          fail($sformatf("MERGE_DROPS[%0d] rose by %0d in %0d cycles, faster than one copy every two cycles", p, value - previous[p], elapsed));
+        if (value != DROPS_MAX && cyc - start > 2 * DROPS_POLL && value - previous[p] < elapsed / 4)
+          fail($sformatf("MERGE_DROPS[%0d] rose by only %0d in %0d cycles, to %0d, while its copies still drop", p, value - previous[p], elapsed, value));
+        if (value != DROPS_MAX) saturated = 1'b0;
+        previous[p] = value;
+        read_at[p] = cyc;
+      end
+      if (!saturated && cyc - start > DROPS_LIMIT)
+        fail($sformatf("MERGE_DROPS of partitions 1 to 3 still at %0d %0d %0d after %0d cycles", previous[1], previous[2], previous[3], cyc - start));
+    end while (!saturated);
+    $display("hag_tb: MERGE_DROPS of partitions 1 to 3 saturated at %0d after %0d cycles", DROPS_MAX, cyc - start);
+
+    // Copies keep dropping, and the counters stay at their limit.
+    wait_cycles(DROPS_POLL);
+    for (int p = 1; p < NUM_PART; p++) reg_expect(A_MERGE_DROPS + 12'(4 * p), 32'(DROPS_MAX), "saturated MERGE_DROPS");
+    auto_stop();
+    pend_items.delete();
   endtask
 
   // MODEL CASE

@@ -269,10 +269,16 @@ the project's design review table.
        with quiet partitions at 0. With the readout stalled, ring 0 is
        overwritten (``THR_CTRL.ring`` raises its offset), then only the packed
        ring is enabled while the raw rings are full, and the packed stream
-       must go on exactly. Finally ring 0 is read out: records delivered plus
+       must go on exactly. Then ring 0 is read out: records delivered plus
        ``RING_LOST[0]`` equal the records written, and the header counts add
-       up to ``RING_LOST[0]``.
-     - Fork, Occupancy throttle, Hit store, Readout
+       up to ``RING_LOST[0]``. Last, after a reset, ``MERGE_DROPS[1]`` to
+       ``[3]`` are driven to saturation (see below): read every 2,000
+       cycles, each must never fall, never rise by more than one every two
+       cycles, rise by at least one every four cycles below 65,535, reach
+       65,535 within 140,000 cycles and still read 65,535 2,000 cycles
+       later.
+     - Fork, Occupancy throttle, Hit store, Readout; interface, Top
+       registers
      - DR-01, SR-1, SR-5
      -
    * - ``model``
@@ -292,8 +298,8 @@ Results
 -------
 
 The figures come from the sign-off command's bench check on the current
-RTL, with ``TAPS`` at 2. All twelve runs take about 2 s of processor time
-together.
+RTL, with ``TAPS`` at 2. All twelve runs take about 3.3 s of processor time
+together, of which the drop counter saturation in ``overflow`` takes 1.7 s.
 
 .. list-table::
    :header-rows: 1
@@ -343,9 +349,10 @@ together.
      - 0.24
      - pass
    * - ``overflow``
-     - 11,907
-     - 0.19
-     - pass
+     - 146,524
+     - 1.88
+     - pass, ``MERGE_DROPS`` of partitions 1 to 3 at 65,535 after 132,340
+       cycles
    * - ``model``
      - 9,601
      - 0.19
@@ -355,43 +362,137 @@ In the workload window every writer offered 5,006 words in 10,012 cycles and
 the packer 10,003, and the store took all of them. The runs also pass with
 other seeds of ``$urandom`` and with random initial values.
 
-Over all runs the RTL reaches 99.8% of its lines and 98.8% of its branches.
-What is left is the saturation of the drop and gap counters, an unused
-partition register block, one branch of the packer's output stage and the
-test-mode reset bypass.
+Over all runs the RTL reaches 99.9% of its lines and 99.0% of its branches.
+What is left is the saturation of the gap counter, an unused partition
+register block, one branch of the packer's output stage and the test-mode
+reset bypass.
 
 The mutants check of sign-off catches 28 of 30 general and 19 of 20
 control mutants at the top, and all 30 general and 20 control mutants in the
-partition. The three survivors at the top are described below.
+partition. The survivors at the top are described below.
 
 Survivors
 ---------
 
-We leave three mutants of the top. The first needs a single run nearly as
-long as the whole bench, and the other two change nothing at the ports under
-the stimulus that the specification allows:
+Of the three survivors that the top had, the first is now caught and the
+other two are proved to change no output under the stimulus that the
+specification allows. A fourth appeared with the gated prefetch slots of
+the hit FIFO and is proved the same way. The sign-off check still lists the
+proved ones as survivors, since its own proof allows any inputs, core
+resets shorter than the specification's included, and gives up after about
+a minute.
 
-- Bit 13 of the saturation constant of partition 2's merge drop counter
-  (``hag_fork``), which then stops at 57,343. A partition sends at most one
-  record every two cycles, so the counter needs at least 114,688 cycles of
-  dropped copies from one partition to reach the changed value. That is
-  about as long as all twelve runs together (124,926 cycles), and gate-level
-  sign-off repeats every run eight times.
-- Bit 2 of ``burst_ring`` stuck at 0 in the comparison with ring 2 that
-  selects ``burst_resume`` in ``hag_readout``. The comparison then also
-  matches ring number 6, which ``burst_ring`` never holds because it is
-  loaded from the ring search, so the mutant changes nothing. Its proof ran
-  out of time. The packed-ring overrun in ``slices`` checks the resume
-  itself, and a copy of the readout whose packed ring resumes at address 0
-  fails it with 9 fillers after the stall.
-- The lost reset of partition 2's reset-done shift register. Every
-  partition takes its reset from the synchronised core reset through a
-  one-stage register of its own, so all four done flags rise in the same
-  cycle, and the AXI slave opens only when all four are set. Partition 2's
-  flag differs only while the slave is closed, and ``STATUS`` and
-  ``PART_STATUS`` read the same once it opens. In the ``resets`` and
-  ``reset_phase`` runs the AXI ready outputs rise in the same cycles with
-  and without the mutant.
+.. list-table::
+   :header-rows: 1
+   :widths: 36 22 42
+
+   * - mutant
+     - outcome
+     - how
+   * - Bit 13 of the saturation constant of partition 2's merge drop
+       counter (``hag_fork``), which then stops at 57,343
+     - caught by ``overflow``
+     - the first poll after the counter stops, about 118,000 cycles into
+       the saturation phase, fails
+   * - Bit 2 of ``burst_ring`` stuck at 0 in the comparison with ring 2
+       that selects ``burst_resume`` in ``hag_readout``
+     - proved equivalent
+     - ``readout`` proof, below
+   * - The lost reset of partition 2's reset-done shift register
+     - proved equivalent with resets of the specified lengths
+     - ``reset_done_gates`` and ``reset_done_reads`` proofs, below
+   * - The lost reset of a prefetch slot (``pf_data_q``) in partition 1's
+       hit FIFO
+     - proved equivalent
+     - ``hit_fifo`` proof, below
+
+Drop counter saturation
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A partition sends at most one record every two cycles, so a 16-bit drop
+counter needs at least 131,070 cycles to saturate and the mutant's value is
+reached after 114,688. The stimulus drops at nearly that rate. Every lane of
+partition 0 crosses once in eight cycles, twice what the partition can send,
+so its FIFO stays full and its records reach the merge about a thousand
+cycles late. Partitions 1 to 3 cross on four lanes each, one record every two
+cycles, and with ``DROP_MARK`` at 0 and the rings off every copy that finds
+its merge queue full is dropped and counted. Their queues stay full because
+the merge takes their records only once partition 0's backlog has passed
+their time, about two records per thousand cycles. All three counters
+saturate after 132,340 cycles.
+
+The phase takes 1.7 s of the bench's 3.3 s on RTL. Gate-level sign-off runs
+every run of the design's bench eight times, and at about 1,800 cycles a
+second on the final netlist each repetition of ``overflow`` now takes about
+80 s. The sign-off command can run an extra bench in the coverage and
+mutants checks alone (``[[extra_bench]]``), which would keep it out of
+gate-level simulation, but an extra bench does not count at a release and
+the design's bench already has its twelve runs, so the phase stays in
+``overflow``.
+
+Formal proofs
+~~~~~~~~~~~~~
+
+Each proof compares the RTL with a mutated copy in SymbiYosys: both copies
+start from zeros, see the same inputs and must give the same outputs in
+every step. The engine is ABC's signal correspondence followed by PDR, with
+``multiclock`` on, so the clock gates keep their latches. Each job also runs
+a control, a copy that differs for real, and passes only if the control
+fails. ``make formal`` runs all four jobs, four solvers side by side, in
+under three minutes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 46 36
+
+   * - job
+     - compared
+     - control, which must fail
+   * - ``readout``
+     - ``hag_readout`` against the mutant, with free inputs, clock and
+       reset. Both copies also assert that ``burst_ring`` is below 5, so
+       ring number 6 is never reached.
+     - the same bit stuck at 1, which never selects ring 2
+   * - ``reset_done_gates``
+     - the top against a copy whose partition 2 clock gates take the
+       reset-done flag from a register without reset
+     - the same copy without the record term in the hit-path gate
+   * - ``reset_done_reads``
+     - that copy against the mutant, in which the flag lost its reset
+       everywhere
+     - core resets of two cycles
+   * - ``hit_fifo``
+     - ``hag_hit_fifo`` against each of three mutants, one for each slot,
+       behind a real hit-path gate with a free enable. Every input changes
+       at a rising ``clk`` edge, reset is asserted at the start, and the
+       macros are cut out.
+     - slot 0 without reset and the output register's gate always open
+
+Both reset-done jobs run the top inside an environment that gives
+``axi_clk`` as every second ``clk`` edge, holds each reset for at least its
+minimum length from the Resets section of the specification (16 ``clk`` and
+8 ``axi_clk`` cycles, asserted at start-up), ties ``test_mode_i`` and
+``scan_en_i`` to 0 and leaves every other input free. The data path is cut
+out: the inputs of every cut block and register become compared outputs and
+its outputs become inputs that both copies share, so the proof covers any
+behaviour of the cut logic. What stays is the reset synchronisers, the
+reset-done registers, the register file's control, the AXI slave and
+partition 2's register block, and for the gates job partition 2's hit path
+without its data registers.
+
+The flag reaches the register file and ``PART_STATUS`` only in accesses
+that the slave lets through, and the slave opens only once every partition
+reports reset done. It closes two ``axi_clk`` edges after the synchronised
+core reset asserts, while the register file and the partitions are held for
+at least sixteen ``clk`` cycles, so no access made before the reset is
+answered by a register file out of reset. With a reset of two cycles this
+no longer holds: in the control's counterexample a read of partition 2's
+``PART_STATUS`` that straddles the reset returns bit 16 set.
+
+In the gates the flag only opens the bus and hit-path clocks during a reset
+and the four cycles after it, when the registers behind them hold their
+values, apart from the registered ``hit_ready_i``, which is sampled again
+at the first gated edge before any record can leave.
 
 Design faults found
 -------------------
