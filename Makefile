@@ -257,6 +257,7 @@ image-routed-part: $(PART)/final/hag_part.gds
 # TOP LEVEL
 include flow/hag/hag.mk
 include flow/handoff.mk
+include formal/formal.mk
 
 # CHECKS
 # The README's test command. Function first, since it needs only the RTL,
@@ -266,7 +267,7 @@ LEVELS := hag_part hag
 
 .PHONY: ci test-scripts function $(addprefix function-,$(LEVELS)) early check-floorplan check-slack check-route
 
-ci: test-scripts function place early check-floorplan check-slack check-route equiv
+ci: test-scripts function formal place early check-floorplan check-slack check-route equiv
 
 test-scripts:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests
