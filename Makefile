@@ -189,6 +189,7 @@ $(PART)/route/hag_part.odb: $(PART)/route/inputs.txt
 	rm -f $(PART_RESULTS)/5_2_* $(PART_RESULTS)/5_3_* $(PART_RESULTS)/5_route* $(PART_RESULTS)/6_*
 	$(call orfs,$(PART_CONFIG),$(PART_ORFS),$(PART)/synth/hag_part.v,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(PART_ORFS_VARS))
 	$(call part_stage_out,route,5_route)
+	cp $(PART_ORFS)/logs/ihp-sg13g2/hag_part/base/5_2_route.log $(PART)/route/route.log
 	cp $(PART_ORFS)/reports/ihp-sg13g2/hag_part/base/5_route_drc.rpt $(PART)/route/drc.rpt
 	cp $(PART_ORFS)/reports/ihp-sg13g2/hag_part/base/drt_antennas.log $(PART)/route/antennas.txt
 	$(call part_report,route,extraction,REPORT_DEF=$(PART)/route/hag_part.def)
@@ -291,8 +292,8 @@ check-slack: $(PART)/place/hag_part.def $(TOP)/place/hag.def
 # builds its views, the top here. The top's ECO and final stages run
 # outside CI, with its sign-off.
 check-route: $(PART)/route/hag_part.odb $(TOP)/route/hag.odb
-	$(PYTHON) scripts/check_route.py --level hag_part --log $(PART_ORFS)/logs/ihp-sg13g2/hag_part/base/5_2_route.log
-	$(PYTHON) scripts/check_route.py --level hag --log $(TOP_ORFS)/logs/ihp-sg13g2/hag/base/5_2_route.log
+	$(PYTHON) scripts/check_route.py --level hag_part --log $(PART)/route/route.log
+	$(PYTHON) scripts/check_route.py --level hag --log $(TOP)/route/route.log
 
 # SIGN-OFF
 # Both levels to GDS, the sign-off command on each, then the project's own

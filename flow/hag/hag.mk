@@ -188,6 +188,7 @@ $(TOP)/route/hag.odb: $(TOP)/route/inputs.txt
 	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route* $(TOP_RESULTS)/6_*
 	$(call orfs,$(TOP_CONFIG),$(TOP_ORFS),$(TOP)/synth/hag.v,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(TOP_ORFS_VARS))
 	$(call top_stage_out,route,5_route)
+	cp $(TOP_ORFS)/logs/ihp-sg13g2/hag/base/5_2_route.log $(TOP)/route/route.log
 	cp $(TOP_ORFS)/reports/ihp-sg13g2/hag/base/5_route_drc.rpt $(TOP)/route/drc.rpt
 	cp $(TOP_ORFS)/reports/ihp-sg13g2/hag/base/drt_antennas.log $(TOP)/route/antennas.txt
 	$(call top_report,route,extraction,REPORT_DEF=$(TOP)/route/hag.def)
