@@ -1405,6 +1405,20 @@
     for (int p = 0; p < NUM_PART; p++)
       reg_expect(part_addr(p, P_CH_DROPS), 32'(4 * (part_lanes(p) - 1)), "CH_DROPS after the lower bound cases");
 
+    // ODD DROP COUNT
+    // Every count checked so far is even, which hides a counter bit that
+    // toggles on each drop. One lane of partition 0 now loses a single record.
+    t = cyc + 8;
+    pulse(3, t, 200, 300);
+    pulse(5, t + 15, 1, 300);
+    pulse(5, t + 65, 1, 300);
+    m_keep[5] = 1;
+    m_lose[5] = 1;
+    wait_cycles(260);
+    drain(4000, 100);
+    for (int p = 0; p < NUM_PART; p++)
+      reg_expect(part_addr(p, P_CH_DROPS), 32'(4 * (part_lanes(p) - 1) + (p == 0)), "CH_DROPS after a single drop");
+
     // RESTORER LOW BITS
     // Shift 0 first brings every accumulator to its pedestal exactly, so the
     // shift writes that follow change nothing by their timing. A step of one

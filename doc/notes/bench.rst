@@ -235,7 +235,9 @@ the project's design review table.
        the lane itself crosses two cycles before. By the partition's pipeline
        depths that pop falls in the first cycle in which the lower bound must
        report the new crossing from its register, so a late report loses a
-       record. Last, every lane at shifts 1, 2 and 3 takes a pedestal step of
+       record. Lane 5 of partition 0 then loses a single record behind lane
+       3, which leaves that partition's ``CH_DROPS`` at an odd count of 29.
+       Last, every lane at shifts 1, 2 and 3 takes a pedestal step of
        one count, which leaves the accumulator a fraction short of the new
        pedestal, and every ``BASELINE`` is read back.
      - Channel, Partition
@@ -298,7 +300,7 @@ Results
 -------
 
 The figures come from the sign-off command's bench check on the current
-RTL, with ``TAPS`` at 2. All twelve runs take about 3.3 s of processor time
+RTL, with ``TAPS`` at 2. All twelve runs take about 3.4 s of processor time
 together, of which the drop counter saturation in ``overflow`` takes 1.7 s.
 
 .. list-table::
@@ -341,8 +343,8 @@ together, of which the drop counter saturation in ``overflow`` takes 1.7 s.
      - 0.17
      - pass
    * - ``channel``
-     - 18,645
-     - 0.22
+     - 19,051
+     - 0.24
      - pass
    * - ``slices``
      - 15,369
@@ -368,8 +370,8 @@ register block, one branch of the packer's output stage and the test-mode
 reset bypass.
 
 The mutants check of sign-off catches 28 of 30 general and 19 of 20
-control mutants at the top, and all 30 general and 20 control mutants in the
-partition. The survivors at the top are described below.
+control mutants at the top, and 29 of 30 general and all 20 control mutants
+in the partition. The survivors are described below.
 
 Survivors
 ---------
@@ -377,10 +379,12 @@ Survivors
 Of the three survivors that the top had, the first is now caught and the
 other two are proved to change no output under the stimulus that the
 specification allows. A fourth appeared with the gated prefetch slots of
-the hit FIFO and is proved the same way. The sign-off check still lists the
-proved ones as survivors, since its own proof allows any inputs, core
-resets shorter than the specification's included, and gives up after about
-a minute.
+the hit FIFO and is proved the same way. The partition's clock gates at the
+roots of its hit path and register bus and the load enables on its bus
+registers left two more in the partition, one now caught and one proved.
+The sign-off check still lists the proved ones as survivors, since its own
+proof allows any inputs, core resets shorter than the specification's
+included, and gives up after about a minute.
 
 .. list-table::
    :header-rows: 1
@@ -405,6 +409,15 @@ a minute.
        hit FIFO
      - proved equivalent
      - ``hit_fifo`` proof, below
+   * - Bit 12 of the drop counter's sum after lane 4 inverted
+       (``hag_part_regs``), which toggles that bit of ``CH_DROPS`` on every
+       drop
+     - caught by ``channel``
+     - every count checked before was even, and after the single drop
+       ``CH_DROPS[0]`` reads 0x101D instead of 0x1D
+   * - The lost reset of the hit FIFO's output valid (``out_valid_o``)
+     - proved equivalent with resets of the specified lengths
+     - ``hit_valid`` proof, below
 
 Drop counter saturation
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -438,7 +451,7 @@ start from zeros, see the same inputs and must give the same outputs in
 every step. The engine is ABC's signal correspondence followed by PDR, with
 ``multiclock`` on, so the clock gates keep their latches. Each job also runs
 a control, a copy that differs for real, and passes only if the control
-fails. ``make formal`` runs all four jobs, four solvers side by side, in
+fails. ``make formal`` runs all five jobs, four solvers side by side, in
 under three minutes.
 
 .. list-table::
@@ -467,6 +480,14 @@ under three minutes.
        at a rising ``clk`` edge, reset is asserted at the start, and the
        macros are cut out.
      - slot 0 without reset and the output register's gate always open
+   * - ``hit_valid``
+     - ``hag_hit_fifo`` against the mutant, behind a hit-path gate that has
+       a free enable and, as in the partition, stays open until four cycles
+       after reset. The core reset lasts at least 16 cycles and the
+       partition's reset follows it one cycle later. The valid is compared
+       through a fork register in the core reset domain with a free ready,
+       every other output directly, and the macros are cut out.
+     - the gate without its reset-done term, and core resets of one cycle
 
 Both reset-done jobs run the top inside an environment that gives
 ``axi_clk`` as every second ``clk`` edge, holds each reset for at least its
@@ -493,6 +514,15 @@ In the gates the flag only opens the bus and hit-path clocks during a reset
 and the four cycles after it, when the registers behind them hold their
 values, apart from the registered ``hit_ready_i``, which is sampled again
 at the first gated edge before any record can leave.
+
+Without its reset the output valid falls at the first gated edge of the
+partition's reset, because the output register is empty then and the gate
+stays open until reset done. This holds from any start state. Until that
+edge the valid can still be high at the partition's pin, but the fork, which
+alone reads it, has been in reset since the cycle before. The gate control's
+counterexample shows the fork taking a record after reset that was never
+written, and the short-reset control's a record taken in the cycle after a
+one-cycle core reset.
 
 Design faults found
 -------------------
