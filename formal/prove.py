@@ -177,6 +177,55 @@ def hit_fifo_sources(case):
     return sources
 
 
+# HIT VALID
+# The output register's valid loses its reset, so that it falls only at the
+# first edge of the gated clock in reset. The gate is open until reset done,
+# and the fork's pin register, which alone reads the valid, is reset a cycle
+# ahead of the partition. The controls close the gate in reset, or allow core
+# resets of one cycle.
+VALID_BLOCK = (
+    "  always_ff @(posedge gated_clk_i or negedge rst_ni) begin\n"
+    "    if (!rst_ni) begin\n"
+    "      out_full_q <= 1'b0;\n"
+    "      out_valid_o <= 1'b0;\n"
+    "    end else begin\n"
+    "      out_full_q <= load || (out_full_q && !taken);\n"
+    "      out_valid_o <= !out_valid_o && (load || (out_full_q && !taken));\n"
+    "    end\n"
+    "  end\n")
+
+
+def hit_valid_sources(case):
+    lost = edit(rtl("hag_hit_fifo.sv"), VALID_BLOCK,
+                "  always_ff @(posedge gated_clk_i or negedge rst_ni) begin\n"
+                "    if (!rst_ni) begin\n"
+                "      out_full_q <= 1'b0;\n"
+                "    end else begin\n"
+                "      out_full_q <= load || (out_full_q && !taken);\n"
+                "    end\n"
+                "  end\n\n"
+                "  always_ff @(posedge gated_clk_i) begin\n"
+                "    out_valid_o <= !out_valid_o && (load || (out_full_q && !taken));\n"
+                "  end\n", "hag_hit_fifo")
+    env = (FORMAL / "hit_valid_env.sv").read_text()
+    if case == "gate":
+        env = edit(env, "(enable_q || !done_q[3])", "(enable_q)", "environment")
+    if case == "short_reset":
+        env = edit(env, "CORE_RESET_CYCLES = 16", "CORE_RESET_CYCLES = 1", "environment")
+    kit = [KIT_SRAM / name for name in ("RM_IHPSG13_2P_512x32_c2_bm_bist.v",
+                                        "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v")]
+    sources = {path.name: path for path in kit + [ROOT / "sim/sg13g2_slgcp_1.v"]}
+    for name in ("hag_pkg.sv", "hag_clock_gate.sv", "hag_sram_2p_512x32.sv"):
+        sources[name] = ROOT / "rtl" / name
+    sources["hit_valid_env.sv"] = env
+    shared = list(sources)
+    sources.update({"gold_hag_hit_fifo.sv": ROOT / "rtl/hag_hit_fifo.sv", "gate_hag_hit_fifo.sv": lost})
+    for side in ("gold", "gate"):
+        sources[f"{side}_files.f"] = "\n".join(shared + [f"{side}_hag_hit_fifo.sv"]) + "\n"
+    sources["hit_valid_cut.ys"] = FORMAL / "hit_valid_cut.ys"
+    return sources
+
+
 # Each job: its sources, its SBY file and the outcome expected of each case.
 PROOF_AND_CONTROL = {"proof": "PASS", "control": "FAIL"}
 JOBS = {
@@ -185,6 +234,7 @@ JOBS = {
     "reset_done_reads": (reset_done_reads_sources, "reset_done.sby", PROOF_AND_CONTROL),
     "hit_fifo": (hit_fifo_sources, "hit_fifo.sby",
                  {"slot0": "PASS", "slot1": "PASS", "slot2": "PASS", "control": "FAIL"}),
+    "hit_valid": (hit_valid_sources, "hit_valid.sby", {"proof": "PASS", "gate": "FAIL", "short_reset": "FAIL"}),
 }
 
 
