@@ -6,6 +6,7 @@ TOP := build/hag
 TOP_JSON := designs/hag.json
 TOP_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(TOP_JSON)"))["files"]))')
 TOP_SDC := constraints/hag_func.sdc
+TOP_SHIFT_SDC := constraints/hag_shift.sdc
 TOP_CONFIG := flow/hag/config.mk
 TOP_BANK = $(call config_value,$(TOP_CONFIG),BANK_MACRO)
 TOP_GATED ?= u_regs.* u_store.*
@@ -207,7 +208,7 @@ TOP_ECO_MARGIN := 5
 TOP_ECO_SETUP_MARGIN := 0.1
 TOP_ECO_HOLD_MARGIN := 0.03
 TOP_ECO_ROUTE_ARGS := -droute_end_iter 64 -verbose 1 -droute_time_limit 600
-TOP_ECO_INPUTS = $(TOP)/route/hag.odb $(TOP_SDC) $(TOP_PART_VIEW_FILES) flow/scripts/hag_eco.tcl $(PNR_REPAIR_HOOK) \
+TOP_ECO_INPUTS = $(TOP)/route/hag.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_PART_VIEW_FILES) flow/scripts/hag_eco.tcl $(PNR_REPAIR_HOOK) \
   flow/scripts/cut_resistance.tcl flow/scripts/hag_report_tree.tcl
 TOP_ECO_SETTINGS = $(TOP_ECO_ROUNDS) $(TOP_ECO_MARGIN) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) \
   $(TOP_ECO_ROUTE_ARGS) $(call config_value,$(TOP_CONFIG),FILL_CELLS)
@@ -217,14 +218,22 @@ $(TOP)/eco/inputs.txt: $(TOP)/route/hag.odb FORCE
 
 eco-top: $(TOP)/eco/hag.odb
 
+# $(call top_eco,OUT_DIR,DATABASE,SDC,ROUNDS)
+top_eco = $(call pnr_script,flow/scripts/hag_eco.tcl,$(1)/eco.log,\
+  ECO_DIR=$(1) ECO_DB=$(2) ECO_SDC=$(3) \
+  ECO_LEFS="$(TOP_LEFS)" ECO_LIBS_SLOW="$(TOP_SLOW_LIBS)" ECO_LIBS_FAST="$(TOP_FAST_LIBS)" \
+  ECO_DONT_USE="$(SYNTH_DONT_USE) sg13g2_slgcp_1" ECO_ROUNDS=$(4) ECO_MARGIN=$(TOP_ECO_MARGIN) \
+  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+  ECO_ROUTE_ARGS="$(TOP_ECO_ROUTE_ARGS)" ECO_HOOK=$(PNR_REPAIR_HOOK) \
+  FILL_CELLS="$(call config_value,$(TOP_CONFIG),FILL_CELLS)" PLATFORM_DIR=$(KIT_DIR))
+
+# The rounds time func. A last round times shift, whose reset ports reach
+# their synchronisers' first stage with no input delay: after the tree that
+# path missed hold by 0.063 ns at the fast corner (run 016).
 $(TOP)/eco/hag.odb: $(TOP)/eco/inputs.txt
-	$(call pnr_script,flow/scripts/hag_eco.tcl,$(TOP)/eco/eco.log,\
-	  ECO_DIR=$(TOP)/eco ECO_DB=$(TOP)/route/hag.odb ECO_SDC=$(TOP_SDC) \
-	  ECO_LEFS="$(TOP_LEFS)" ECO_LIBS_SLOW="$(TOP_SLOW_LIBS)" ECO_LIBS_FAST="$(TOP_FAST_LIBS)" \
-	  ECO_DONT_USE="$(SYNTH_DONT_USE) sg13g2_slgcp_1" ECO_ROUNDS=$(TOP_ECO_ROUNDS) ECO_MARGIN=$(TOP_ECO_MARGIN) \
-	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
-	  ECO_ROUTE_ARGS="$(TOP_ECO_ROUTE_ARGS)" ECO_HOOK=$(PNR_REPAIR_HOOK) \
-	  FILL_CELLS="$(call config_value,$(TOP_CONFIG),FILL_CELLS)" PLATFORM_DIR=$(KIT_DIR))
+	@mkdir -p $(TOP)/eco/func
+	$(call top_eco,$(TOP)/eco/func,$(TOP)/route/hag.odb,$(TOP_SDC),$(TOP_ECO_ROUNDS))
+	$(call top_eco,$(TOP)/eco,$(TOP)/eco/func/hag.odb,$(TOP_SHIFT_SDC),1)
 	$(call top_report,eco,extraction,REPORT_DEF=$(TOP)/eco/hag.def)
 	@cat $(TOP)/eco/worst_*.txt
 
