@@ -3,8 +3,8 @@ Integration notes
 
 ``hag`` is delivered to the chip as one hardened block. It holds the four
 channel partitions (``hag_part``), themselves hardened, and the sixteen store
-banks, and it is a rectangle of 3408.96 x 2362.50 um on the current layout
-(run 014), with its long side against the ADC array to the south. These notes
+banks, and it is a rectangle of 3408.96 x 2097.90 um on the current layout
+(run 016), with its long side against the ADC array to the south. These notes
 give what the chip must provide at the block's edge and how to build and read
 back the views that integration uses. Ports and registers are in the
 interface document (Rangitoto-HAG interface), and the behaviour behind them
@@ -41,10 +41,10 @@ on that phase.
 
 The chip must bring the two rising edges to the pins together, since the
 block's tree balances the registers of both clocks from the pins. On the
-current layout the paths between the clocks keep 0.19 ns of hold slack from
-``axi_clk`` to ``clk`` and 0.22 ns from ``clk`` to ``axi_clk`` at the fast
-corner, after the 50 ps hold uncertainty. An offset between the pins beyond
-about 0.19 ns in either direction therefore breaks hold. The read-back
+current layout the paths between the clocks keep 0.289 ns of hold slack from
+``axi_clk`` to ``clk`` and 0.252 ns from ``clk`` to ``axi_clk`` at the fast
+corner, after the 50 ps hold uncertainty (run 016). An offset between the
+pins beyond about 0.25 ns in either direction therefore breaks hold. The read-back
 (``make handoff-check``) prints these slacks for each layout.
 
 The clock tree's insertion delay is inside the block. Port budgets count from
@@ -145,7 +145,7 @@ In shift the functional ports keep their func budgets on ``scan_clk``.
 
 Each delay counts from the mean clock arrival at the block's registers. In
 the hand-off constraints this is a ``-reference_pin`` on a register near the
-mean. At sign-off (run 014) the mean arrival after the clock pin was:
+mean. At sign-off (run 016) the mean arrival after the clock pin was:
 
 .. list-table::
    :header-rows: 1
@@ -155,13 +155,13 @@ mean. At sign-off (run 014) the mean arrival after the clock pin was:
      - typical (ns)
      - fast (ns)
    * - ``clk``
-     - 3.12
-     - 1.98
-     - 1.35
+     - 4.32
+     - 2.66
+     - 1.72
    * - ``axi_clk``
-     - 2.94
-     - 1.85
-     - 1.25
+     - 4.10
+     - 2.56
+     - 1.73
 
 A chip register that launches into the block or captures from it must be
 clocked with this latency in mind, or the chip must time the boundary with
@@ -170,7 +170,7 @@ the block's Liberty view, which carries it.
 Pins and layers
 ---------------
 
-Every signal pin stands on the die edge. On the current layout (run 014):
+Every signal pin stands on the die edge. On the current layout (run 016):
 
 .. list-table::
    :header-rows: 1
@@ -183,11 +183,11 @@ Every signal pin stands on the die edge. On the current layout (run 014):
      - ``adc_i``, 310 pins, channel ``c`` under lane ``c%8`` of partition
        ``c/8``
      - Metal2 and Metal4
-     - x from 108.5 to 3198.2
+     - x from 46.6 to 3198.2
    * - west
      - ``time_i[0]`` to ``time_i[47]``, then ``time_slice_i``
      - Metal3
-     - y from 1223.5 to 1263.8
+     - y from 1026.9 to 1067.2
    * - north
      - ``axi_*``, then ``clk_i``, ``clk_axi_i``, ``rst_ni``, ``rst_axi_ni``,
        then ``ro_*``, then ``scan_*`` and ``test_mode_i``, west to east
@@ -213,7 +213,7 @@ needs no other supply connection.
 The specification allows 3% of static drop per rail. The two levels share
 it, because their drops add, so a partition has 1.5% and the top 1.5%. The
 sign-off runs feed each level over its supply pins along their whole length,
-so the figures (0.07% in a partition, run 013, and 0.09% at the top, run 014)
+so the figures (0.07% in a partition and 0.10% at the top, run 016)
 hold when the chip supplies every strap along its length. A feed at the
 strap ends alone has not been analysed, and the chip's own drop up to the
 straps comes on top of the block's. The banks' share of the current comes
@@ -259,9 +259,9 @@ flops (``u_rst_*``) stay out of the chains.
    * - 17 to 23
      - bits 17 to 23
      - ``clk``
-     - up to 1,497
+     - up to 1,498
 
-The lengths are those of run 014. In shift the tester holds ``scan_en_i``
+The lengths are those of run 016. In shift the tester holds ``scan_en_i``
 and ``test_mode_i`` at 1 and drives ``scan_clk`` into both clock ports.
 ``test_mode_i`` opens every clock gate and replaces each reset
 synchroniser's output by its reset port, so the tester must hold
@@ -368,7 +368,7 @@ nothing:
   which must read without error, and each Liberty view must name exactly the
   pins of its LEF.
 
-On the run 014 layout it printed:
+On the layout of run 016 it printed:
 
 .. list-table::
    :header-rows: 1
@@ -377,15 +377,16 @@ On the run 014 layout it printed:
      - hand-off read-back (ns)
      - sign-off (ns)
    * - setup, func, slow
-     - +0.133
-     - +0.132
+     - +0.061
+     - +0.061
    * - hold, func, fast
-     - +0.071
-     - +0.071
+     - +0.098
+     - +0.098
 
 The read-back needs the corner's SPEF, the derates and the propagated
 clocks, and without any one of them it misses sign-off's setup figure by
-0.13 to 0.57 ns. The slow corner gave +0.260 ns with the nominal SPEF,
-+0.702 ns without the derates and -0.126 ns with ideal clocks. The hand-off
+0.13 to 0.57 ns (run 014's layout: +0.260 ns with the nominal SPEF,
++0.702 ns without the derates and -0.126 ns with ideal clocks, against
++0.132 ns). The hand-off
 SDC carries the derates and the propagated clocks, so nothing need be added
 to it.

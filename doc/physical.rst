@@ -49,37 +49,40 @@ so each partition is (3400 - 3 x 40) / 4 = 820 um wide. The core sits one
 row (3.78 um) inside the die at top and bottom and ten sites (4.8 um) at the
 sides.
 
-The height comes from the synthesized area, so that standard cells fill 62%
-of the core less the macros and their halos once scan, the clock tree and
-repair are in. The figures at ``TAPS`` = 6:
+The height comes from the synthesized area. The specification asks for 62%
+or more of the free core (the core less the macros, their halos and the hard
+blockages) after placement. The partition is planned at 79%, with 5% for the
+buffers of placement, because every square micrometre saved in the partition
+row is saved four times across the die. At 82% global routing stopped with
+congestion, and at 79% the route closes with no violation and +0.670 ns of
+setup at nominal capacitance (run 015). The figures of run 015:
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - value
-   * - standard cells after synthesis (32,721 cells, 3,844 flops)
-     - 467,960 um2
-   * - scan flops in place of plain ones (3,844 x 14.5 um2)
-     - 56,007 um2
-   * - planned cell area, with 15% for tree and repair
-     - 602,562 um2
-   * - free core needed at 62%
-     - 971,874 um2
+   * - standard cells after synthesis (18,736 cells, 2,620 flops)
+     - 277,761 um2
+   * - scan flops in place of plain ones
+     - 38,102 um2
+   * - planned cell area, with 5% for the buffers of placement
+     - 331,657 um2
+   * - free core needed at 79%
+     - 419,819 um2
    * - macro stack and halos, less the FIFO channel's free rows
-     - 326,860 um2
-   * - core, 810.24 um wide, 425 rows
-     - 810.24 x 1606.50 um
+     - 317,364 um2
+   * - core, 810.24 um wide
+     - 810.24 x 910.98 um
    * - die
-     - 820 x 1614.06 um, 1.324 mm2
+     - 820 x 918.54 um, 0.7532 mm2
+   * - utilisation of the free core after placement
+     - 79.3%
 
-The macro stack is 695.49 um wide (macro and east halo) and 499.54 um high
+The macro stack is 687.49 um wide (macro and east halo) and 491.54 um high
 (two macros, the 50 um FIFO channel and the south halo). The north and west
 halos fall outside the core. Of the channel, 30 um between the two halos is
 placeable.
-
-After placement the cells fill 56.4% of the free core, which leaves 5.6
-points for the tree, hold repair and timing repair.
 
 Macros and halos
 ~~~~~~~~~~~~~~~~
@@ -93,17 +96,18 @@ Macros and halos
      - pins face
    * - ``u_fifo.u_sram_hi.u_macro``
      - R0
-     - 4.80, 1390.51
+     - 4.80, 694.99
      - south
    * - ``u_fifo.u_sram_lo.u_macro``
      - MX
-     - 4.80, 1120.74
+     - 4.80, 425.22
      - north
 
-Each macro has a 10 um halo, held by hard placement blockages so that no cell,
-repair buffers included, enters it. The FIFO channel is 50 um: a halo on each
-pin edge for pin access and 30 um of rows for the read registers and the write
-data.
+Each macro keeps 10 um on its pin edge, for pin access, and 2 um on its other
+edges, for the kit's spacing and the site grid. The halos are hard placement
+blockages, so that no cell, repair buffers included, enters them. The FIFO
+channel is 50 um: a halo on each pin edge and 30 um of rows for the read
+registers and the write data.
 
 Pins
 ~~~~
@@ -490,7 +494,9 @@ Liberty view, and the banks as macros. The configuration registers of
 except behind a planned gate. Every top register is cleared behind the
 reset's test bypass, so synthesis reads the func constraints with the reset
 ports timed into their first synchroniser stage, without which it gates
-only 128 bits (run 012). It places 302 gates over 2,356 bits.
+only 128 bits (run 012). It placed 302 gates over 2,356 bits in run 014,
+and 268 once the store sits behind planned gates at its root (run 015),
+since synthesis adds no gate behind a planned one.
 
 .. list-table::
    :header-rows: 1
@@ -517,8 +523,9 @@ only 128 bits (run 012). It places 302 gates over 2,356 bits.
    * - top
      - 10,571
 
-The top has 54,804 cells, 10,571 of them flops, against estimates of 30,000
-cells and 4,500 flops.
+The top has 55,174 cells, 10,575 of them flops, against estimates of 30,000
+cells and 4,500 flops (run 015, with the planned gates at the branch roots,
+which leave synthesis 268 gates of its own).
 
 Outline
 ~~~~~~~
@@ -526,9 +533,10 @@ Outline
 The partition row sets the width. The partition pitch is 820 um plus the
 40 um channel, rounded down to the 0.48 um site, so that the partitions'
 tracks fall on the top's. The height follows from the synthesized area, so
-that standard cells fill 60% of the core less the partitions, the banks,
-their halos and the channels between the partitions, and from the bank-port
-channels' wires (``flow/scripts/hag_outline.py``).
+that standard cells fill the planned share of the core less the partitions,
+the banks, their halos, the channels between the partitions and the wire
+bands, and from the bank-port channels' wires
+(``flow/scripts/hag_outline.py``). The figures of run 015:
 
 .. list-table::
    :header-rows: 1
@@ -536,52 +544,100 @@ channels' wires (``flow/scripts/hag_outline.py``).
    * - item
      - value
    * - standard cells after synthesis
-     - 946,549 um2
+     - 949,449 um2
    * - scan flops in place of plain ones
-     - 153,506 um2
-   * - planned cell area, with 15% for tree and repair
-     - 1,265,063 um2
-   * - free core needed at 60%
-     - 2,108,438 um2
+     - 153,578 um2
+   * - planned cell area, with 10% for the buffers of placement
+     - 1,213,330 um2
+   * - free core needed at 58%
+     - 2,091,949 um2
    * - partition row, 4 x 820 + 3 x 39.68
      - 3,399.04 um, core 3,399.36 um on the site grid
    * - central column, core less four bank columns of 784.48
      - 261.44 um
-   * - ADC rows, six rows of 3.78 (10 um of it the partitions' south halo)
-     - 22.68 um
+   * - ADC rows, four rows of 3.78 (10 um of it the partitions' south halo)
+     - 15.12 um
    * - partitions and their north halo
-     - 1,122.66 + 10 um
+     - 918.54 + 10 um
    * - strip
-     - 446.04 um
-   * - store: four bank rows, 20 um between the pairs, two channels
-     - 752.16 um
+     - 408.24 um
+   * - store: four bank rows, 4 um between the pairs, two channels
+     - 736.20 um
    * - bank-port channel, from its wires
-     - 128.52 um, of which a 41.58 um wire band
+     - 128.52 um, of which a 45.36 um wire band
    * - core
-     - 3,399.36 x 2,354.94 um
+     - 3,399.36 x 2,090.34 um
    * - die, with 4.8 um and 3.78 um margins
-     - 3,408.96 x 2,362.50 um, 8.05 mm2
-   * - utilisation of the free core, planned
-     - 52.8%
-
-The strip takes the share of the free core that its units hold of the top's
-flops (73.4%), less the free part of the ADC rows. The central column and
-the four bank-port channels share the rest, which gives channels of
-86.94 um. Flops stand in for area here because the netlist is flat.
+     - 3,408.96 x 2,097.90 um, 7.15 mm2
 
 Each side of a bank-port channel takes 364 wires from the central column:
 four banks' drive of 75 bits and the group's 64 bits of read data. Over a
 bank only Metal5 runs along the channel and only TopMetal1 across it, so
 these wires keep to the channel's own Metal3 and Metal5, at a 0.42 um pitch.
 At 60% of those tracks they need 127.4 um, 128.52 um on whole rows. The
-41.58 um above the area's share lie in the middle of the channel under a
-soft blockage, so that global placement keeps out of them and the logic
-keeps its share.
+rows above the area's share form a wire band in the middle of the channel,
+along the inner columns, where all four banks' wires pass. The band is a
+hard blockage during placement, so that the logic stays out of it, and
+global routing gives it up, so that repair can buffer the channel's wires in
+it. A soft band kept global placement out only where few wires run: at the
+channels' mouths the placer filled it (run 015). Along the outer columns the
+channel takes cells in full, and the strip gives up as much area.
 
-The outline is 1.05 mm2 over the limit of 7 mm2. The partitions, banks and
-halos take 5.61 mm2, and the top's own logic at 1,100,055 um2 with scan,
-more than twice its estimate, needs 2.11 mm2 of free core at 60%. The wire
-bands add 0.28 mm2 (run 014).
+Area budget
+~~~~~~~~~~~
+
+From the placed and the routed top of run 015 (``scripts/area_budget.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+   * - die
+     - 7,151,657
+   * - margins between die and core
+     - 45,839
+   * - four partitions, 820 x 918.54 um each
+     - 3,012,811
+   * - sixteen banks
+     - 1,490,889
+   * - halos of banks and partitions
+     - 229,875
+   * - channels between the partitions
+     - 100,461
+   * - wire bands, during placement
+     - 142,336
+   * - free core during placement
+     - 2,129,446
+   * - standard cells placed: synthesis and scan, repair, port buffers
+     - 1,089,395 + 121,688 + 4,182 = 1,215,265 (57.1%)
+   * - standard cells routed: synthesis and scan, clock tree, repair, hold,
+       port buffers
+     - 1,093,192 + 49,495 + 115,378 + 41,348 + 4,171 = 1,303,584
+
+The partitions and banks take 4.50 mm2 of the 7.15, and the partitions are
+placed at 79% of their own free core, above their target of 62%. The top's
+cells grow by 18% from synthesis with scan to sign-off. Most of the growth
+is buffering that the kit's fanout limit of 8 and the strip's width ask
+for: in run 014's routed top, of 14,650 repair buffers 9,542 drive trees of
+more than eight loads (the reset of 10,000 registers alone takes 1,973, the
+configuration write data 458, the coincidence table's inputs 700) and 5,108
+split long wires. The clock tree adds 49,495 um2 (3,081 buffers) and hold
+buffers 41,348 um2: 3,507 from the repair after the tree and at global
+route, and 1,128 from the ECO, against 2,860 in all in run 014. Which
+branches they pad was not traced path by path.
+
+The smallest die that the targets allow for these cells has the top at 60%
+of its free core and the partitions at the 79% that routes: 2,025,442 um2 of
+free core, 7.05 mm2. To reach 7.0 mm2 the top needs about 62.6% after
+placement, and every trial at 61% or more routed clean but left the far
+banks' write data and the groups' read data 0.5 to 1.4 ns short after the
+ECO. Those paths cross up to 1.6 mm of bank-port channel within one cycle,
+from the grant registers in the central column to the outer banks and from
+a group's four banks to its read register. Registering each bank's drive
+beside the bank (1,184 flops) would add a cycle to the fetch, within the
+7-cycle bound, but its cells would take the 0.1 mm2 that it saves. The
+outline target stays open at 7.15 mm2 (``signoff/pending``).
 
 Blocks and halos
 ~~~~~~~~~~~~~~~~
@@ -593,7 +649,7 @@ Blocks and halos
      - place
      - orientation
    * - ``u_part0`` to ``u_part3``
-     - x = 4.80, 864.48, 1,724.16, 2,583.84 um, y = 26.46 um
+     - x = 4.80, 864.48, 1,724.16, 2,583.84 um, y = 18.90 um
      - R0
    * - ``u_store.u_group0``, banks 0 to 3
      - west block, rows 1 and 2 from the south
@@ -614,11 +670,13 @@ Blocks and halos
      - inner and outer column, north of the channel
      - R0, pins south
 
-The bank rows start at y = 1,605.16 um, and the outer columns stand against
+The bank rows start at y = 1,355.68 um, and the outer columns stand against
 the west and east core edges. Banks 1 and 9 are the farthest from the
-readout. Each bank has a 10 um halo all round, and each partition a 10 um halo
-on its north and south edges. The channels between the partitions are
-blocked whole. All halos are hard placement blockages.
+readout. Each bank keeps 10 um on its pin edge, for pin access, and 2 um on
+the other edges, for the kit's spacing and the site grid, so that the pairs
+meet 4 um apart. Each partition has a 10 um halo on its north and south
+edges, which carry its pins. The channels between the partitions are blocked
+whole. All halos are hard placement blockages.
 
 Pins
 ~~~~
@@ -690,7 +748,7 @@ between ``clk`` and ``axi_clk``:
      - 82
    * - 17 to 23
      - ``clk``
-     - 1,494 or 1,495 each
+     - 1,497 or 1,498 each (run 015)
 
 Chains 0 to 15 run through the partitions, straight from and to the ports.
 
@@ -708,21 +766,27 @@ partitions timed by their slow Liberty view.
    * - figure
      - run 005, ``TAPS`` = 6
      - run 014
+     - run 015
    * - utilisation of the free core
      - 57.4%
      - 49.1%
+     - 57.1%
    * - worst setup slack
      - -0.163 ns
      - +0.303 ns
+     - +0.216 ns
    * - total negative slack
      - -0.163 ns
+     - 0
      - 0
    * - worst hold slack, before repair
      - +0.008 ns
      - +0.002 ns
+     - -0.033 ns
 
 Run 014 has ``TAPS`` = 2, the bank drive in ``hag_store`` and the taller
-channels. The worst paths of run 005 were the designed single-cycle loops
+channels. Run 015 counts the wire bands as blocked, since they are hard
+blockages during placement, and has the gates at the branch roots. The worst paths of run 005 were the designed single-cycle loops
 and the far banks:
 
 .. list-table::
@@ -867,14 +931,21 @@ Routing, the ECO, fill and the GDS follow from the ``route-top``,
   because the partitions' abstracts show the router their pins alone.
 - Fill cells without decap go in ahead of the detailed route, which is held
   to 25 minutes and one round of antenna repair.
+- Global routing first gives up the wire bands, so that repair can buffer
+  the channels' wires in them, and its repair keeps 0.5 ns of setup margin,
+  since the detailed route costs the far banks' write data up to 2.3 ns
+  against the global route's estimate (run 015).
 - An ECO on the routed database then repairs slew, capacitance, setup and
   hold from its extraction, timed at the slow corner with the capacitance
-  times 1.12 and at the fast corner times 0.88, as sign-off times them. A
-  bank input still over the macro's slew limit gets a buffer beside it in
-  the channel. The nets whose pins changed or moved lose their wires and
-  are routed again, with a round of antenna repair. Rerouted wires can come
-  out longer than repair estimated, so the ECO runs three rounds
-  (``flow/scripts/hag_eco.tcl``).
+  times 1.12 and at the fast corner times 0.88, as sign-off times them, with
+  5% of the slew and capacitance limits in hand. A bank input still over the
+  macro's slew limit gets a buffer beside it in the channel, and on each of
+  the worst missing paths the net of most load over 0.1 pF gets a buffer
+  halfway along. Only new and resized cells move in legalisation. The nets
+  whose pins changed or moved lose their wires and are routed again, with a
+  round of antenna repair. Rerouted wires can come out longer than repair
+  estimated, so the ECO runs three rounds from the func constraints and a
+  last one from the shift constraints (``flow/scripts/hag_eco.tcl``).
 - The GDS merges the banks' and the routed partitions' GDS, and every top
   pin shape is copied to its layer's label datatype.
 
@@ -882,8 +953,9 @@ The store's wires decide whether the top routes (run 014). With the bank
 drive in ``hag_store`` each side of a bank-port channel takes 364 wires
 from the central column, and with channels of 128.52 um global routing
 leaves 8,708 tracks of overflow over the capacity that it keeps after its
-adjustments, mostly in the first channel. The detailed route closes with no
-violation. Holding the drive logic in regions in the column, or at the
+adjustments, mostly in the first channel (run 014), and 12,262 in the 7.15
+mm2 outline of run 015. The detailed route closes with no violation in
+both, in 9 minutes in run 015. Holding the drive logic in regions in the column, or at the
 channels' mouths, made the column or the mouths unroutable.
 
 .. image:: images/hag_routed.png
@@ -899,24 +971,29 @@ channels' mouths, made the column or the mouths unroutable.
      - 0
      - 0
    * - setup slack, slow corner
-     - -4.076 ns (49 endpoints)
-     - +0.257 ns
+     - -2.220 ns
+     - +0.267 ns
    * - hold slack, fast corner
-     - -0.003 ns
-     - +0.067 ns
+     - +0.072 ns
+     - +0.105 ns
    * - slew and capacitance violations
-     - 47
+     - 50
      - 0
 
-Both columns come from the flow's own extraction at nominal capacitance. At
-the route stage the misses are the far banks' write data, where a select
-gate drives up to 0.3 pF round the crowded channel. The ECO's three rounds
-insert 198 buffers and 763 hold buffers, resize about 900 cells and buffer
-5 bank inputs, and route 5,349, 294 and 36 nets again. At sign-off, whose
-slow corner takes the capacitance times 1.12, the top closes with +0.132 ns
-of setup and +0.071 ns of hold (run 014).
+Both columns come from the flow's own extraction at nominal capacitance
+(run 015). At the route stage the misses are the far banks' write data. The
+ECO's three rounds start at -3.174, -0.952 and +0.064 ns with the scaled
+capacitance, insert 121 buffers and 1,128 hold buffers, resize 185 cells and
+buffer 4 bank inputs, and route 2,132, 261 and 64 nets again. A last round
+timed from the shift constraints adds 68 hold buffers for the reset ports'
+paths into their synchronisers and routes 123 nets again (run 016). No net
+over 0.1 pF was left on a missing path for the critical-net step in this
+layout.
+In run 014, where every cell could move, the first round routed 5,349 nets
+again. The sign-off figures are in the run record.
 
 Open items
 ~~~~~~~~~~
 
-- The outline is 8.05 mm2, 1.05 mm2 over the limit.
+- The outline is 7.15 mm2, 0.15 mm2 over the limit (see Area budget).
+- The top is placed at 57.1% of its free core, under its target of 60%.

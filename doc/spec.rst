@@ -745,12 +745,13 @@ Sizes
 The first syntheses gave 18,084 cells for a partition at ``TAPS`` = 2 and
 61,351 for the top's own logic with 10,555 flops, against estimates of 25,000
 and 30,000. No ``TAPS`` from 2 to 8 brings the outline within 7 mm2, so
-``TAPS`` is 2, which comes nearest. With synthesis clock gating the frozen
-RTL gives 17,675 cells a partition and 54,804 at the top. The bank-port
-channels are as high as their wires need, and the die is 3408.96 x
-2362.50 um, 8.05 mm2, so the outline target is open. The derivation is in the
-physical design note (Rangitoto-HAG physical design, Outline) and the runs
-behind it in the run records 001, 003, 006, 011, 013 and 014.
+``TAPS`` is 2, which comes nearest. With the clock gating of Clock gating the
+RTL gives 18,736 cells a partition and 55,174 at the top. The die is
+3408.96 x 2097.90 um, 7.15 mm2, with the partitions placed at 79% of their
+free core and the top at 57%, so the outline target is open. The derivation
+is in the physical design note (Rangitoto-HAG physical design, Outline and
+Area budget) and the runs behind it in the run records 001, 003, 006, 011,
+013, 014 and 015.
 
 RTL freeze
 ----------

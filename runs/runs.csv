@@ -53,3 +53,29 @@ run,date,level,stage,TAPS,cells,area_um2,outline_mm2,util_pct,wns_ns,tns_ns,hold
 014,2026-12-25,hag,signoff,2,54784,1313123,8.0537,,0.132,0.000,0.071,,0,SIGNOFF PASS (second whole run; the first failed only on stale pending rows)
 014,2026-12-25,hag,signoff,2,,,,,,,,,,idle_power_ratio 27.7% on the routed netlists with trees and extracted parasitics; idle 27.85 mW; workload 100.68 mW
 014,2026-12-25,hag,route,2,,,7.9248,,-1.072,,,12152,667,trial: channels of 109.62 um for 70% of their tracks; the router stopped itself after 10 minutes
+015,2026-12-25,hag_part,synth,2,18736,277761,0.7532,,,,,,,planned gates at the hit path and register bus roots; 15 planned gates and no synthesis gate
+015,2026-12-25,hag_part,route,2,,,0.7532,79.3,0.670,0.000,0.094,,0,partition planned at 79% with 0.4 ns of repair margin; 82% stopped at global route with congestion
+015,2026-12-25,hag,synth,2,55174,949449,,,,,,,,gates at the fork store and readout roots; 51 planned gates and 268 of synthesis
+015,2026-12-25,hag,grt,2,,,7.2419,,-2.145,,,6954,,trial: partition 75% top 62% halos by edge soft bands
+015,2026-12-25,hag,grt,2,,,6.9315,,-2.808,,,60300,,trial: no wire band; 18% of the die over
+015,2026-12-25,hag,grt,2,,,7.1126,,-2.827,,,18738,,trial: top 68% four ADC rows soft bands
+015,2026-12-25,hag,route,2,,,6.9584,,-2.976,,-0.015,11456,0,trial b1: hard bands along the inner columns; ECO did not converge and was stopped
+015,2026-12-25,hag,grt,2,,,6.9584,,-3.792,,,37895,,trial: b1 with six ADC rows
+015,2026-12-25,hag,grt,2,,,6.9713,,-15.336,,,42829,,trial: channels for 545 and 346 wires and Metal5 straps 40 um apart
+015,2026-12-25,hag,grt,2,,,7.0099,,-0.660,,,110586,,trial: coincidence configuration in a region over the western strip
+015,2026-12-25,hag,grt,2,,,7.0099,,-0.636,,,17482,,trial e1: gating RTL as b1
+015,2026-12-25,hag,eco,2,,,6.9970,,-1.611,,-0.017,7362,0,trial e2: partition 76% channels 400 and 334; route -2.658 ns; ECO moving every cell
+015,2026-12-25,hag,grt,2,,,6.9459,,-5.109,,-2.106,62339,,trial: partition 79% channels 420 and 364 at 68%
+015,2026-12-25,hag,eco,2,,,6.9970,,-0.510,,0.033,7182,0,trial g1: partition 79% top 64% bands released at global route; locked ECO; -1.42 ns with the ECO's critical-net buffers at sign-off's scaling
+015,2026-12-25,hag,eco,2,,,6.9841,,,,,6997,778,trial: channels 364 each at 64%; route stopped with 778 violations
+015,2026-12-25,hag,eco,2,,,7.0488,,-1.664,,,6165,0,trial: channels for 400 wires each at 64%; ECO round starts -2.48 -1.69 -1.66 ns scaled
+015,2026-12-25,hag,route,2,,,7.3707,,-0.651,,0.062,8759,979,trial: top 55% hard bands along both columns; route stopped with 979 violations
+015,2026-12-25,hag,place,2,,,7.1517,57.1,0.216,0.000,-0.033,,,final floorplan: top 58% hard bands along the inner columns four ADC rows
+015,2026-12-25,hag,grt,2,,,7.1517,,-1.734,,,12262,,
+015,2026-12-25,hag,route,2,,,7.1517,,-2.220,,0.072,,0,detailed route closed in 9 minutes
+015,2026-12-25,hag,eco,2,,,7.1517,,0.267,0.000,0.105,,0,three rounds; scaled slow +0.115 ns and fast hold +0.079 ns; the same at six and eight threads
+016,2026-12-25,hag_part,signoff,2,18736,350404,0.7532,79.3,0.521,0.000,0.092,,0,SIGNOFF PASS; clean checkouts at 68ba821 and 486a37c gave the same layout and figures
+016,2026-12-25,hag,signoff,2,,,7.1517,,,,-0.063,,0,clean checkout at 68ba821: shift hold miss from rst_axi_ni into its synchroniser; ECO shift round added in fe2753f
+016,2026-12-25,hag,eco,2,,,7.1517,,0.267,0.000,0.105,,0,three func rounds and a shift round with 68 hold buffers
+016,2026-12-25,hag,signoff,2,55174,1311490,7.1517,57.1,0.061,0.000,0.098,,0,every check passes but the outline goal; first run failed lvs and levels for want of the partition's own run on its GDS
+016,2026-12-25,hag,signoff,2,,,,,,,,,,idle_power_ratio 13.5% on the routed netlists with trees and extracted parasitics; idle 12.70 mW; workload 94.41 mW

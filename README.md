@@ -11,50 +11,59 @@ drains it. It is built in IHP SG13G2 at 125 MHz as four channel partitions
 
 <img src="doc/images/hag_routed.png" width="420" alt="routed top level">
 
-Both levels pass their whole sign-off runs: the partition `hag_part`
-(SIGNOFF PASS, run 013) and the top `hag` (SIGNOFF PASS, run 014), on the
-RTL frozen at commit b27d6fe. The design still misses two of its own
-targets, which the sign-off command does not measure: the outline is
-8.05 mm2 against 7 mm2, and the idle power is 27.7% of full load against
-15%. Flat timing across both levels, with both levels' extracted
-parasitics, closes in both modes. Every open item is listed in
-`signoff/pending`.
+Release 1.0 is commit 486a37c with the documents after it. The partition
+`hag_part` is signed off (SIGNOFF PASS, run 016). The top `hag` is **not
+signed off**: every check of the sign-off command passes but its outline
+goal, so it reads SIGNOFF OPEN (run 016). Its outline is 7.15 mm2 against
+the 7 mm2 that its limits hold. Two more of the design's own targets are
+open: the top's utilisation after placement (57.1% against 60%) and the
+hold slack of both levels at placement, which the tree and the ECO repair.
+Each stands in `signoff/pending` with its best figure and cause. The idle
+power is 13.5% of full load against at most 15%, and flat timing across
+both levels closes in both modes.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in `runs/`),
-made from the commit that carries this README.
+Each figure names the run that measured it, and the table below it the
+commit that each run was made from. Run records are in `runs/`.
 
-| target | required | measured | source |
+| target | required | measured | run |
 |---|---|---|---|
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +0.993 ns, hold +0.084 ns, DRC and LVS clean | run 013 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +0.132 ns (slow), hold +0.071 ns (fast), DRC, LVS, routing and antennas clean | run 014 |
-| core clock, slow corner | 8.0 ns | met at sign-off in both modes at every corner, both levels | runs 013, 014 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +0.521 ns (slow), hold +0.092 ns (fast), DRC, LVS, routing and antennas clean | 016 |
+| top sign-off | SIGNOFF PASS | **SIGNOFF OPEN**, the outline goal only: setup +0.061 ns (slow), hold +0.098 ns (fast), DRC, LVS, routing and antennas clean | 016 |
+| core clock, slow corner | 8.0 ns | met at sign-off in both modes at every corner, both levels | 016 |
 | setup and hold uncertainty | 250 ps, 50 ps | in the constraints of both levels and modes | `constraints/` |
-| port budgets | ADC 3.2, time 4.0, readout 3.6, AXI 7.2 ns | met at both levels' sign-off | runs 013, 014 |
-| utilisation | partitions 62%, top 60% | 56.6% (partition), 49.1% (top), placed | `make check-floorplan` |
-| channels between partitions | at most 40 um | 39.68 um | `make check-floorplan` |
-| outline | at most 7 mm2 | 8.05 mm2 (3408.96 x 2362.50 um), **open** after three attempts; narrower channels (7.92 mm2) do not route | runs 006, 011, 014 |
-| size | about 130,000 cells, `TAPS` 2 to 8 | 125,504 synthesized at `TAPS` = 2: 17,675 a partition, 54,804 the top | runs 013, 014 |
-| store rate | 100% | 100% (`store_rate_pct`, RTL and netlists) | run 014 |
-| farthest-bank read | at most 7 cycles | 6 cycles, RTL and routed netlist | run 014, `make simchecks` |
-| idle power | at most 15% of full load | 27.7% on the routed netlists with their clock trees and extracted parasitics, **open** | runs 007, 012, 014 |
-| static IR drop | 1.5% per rail in a partition, 1.5% at the top | 0.07% in the partition, 0.09% at the top | runs 013, 014 |
-| electromigration | within the LEF's DC limits | 11.5% of the limit in the partition, 13.7% at the top | run 014, `make layoutchecks` |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | no line over 5 um wide in the top's GDS | run 014, `make layoutchecks` |
-| flat timing across both levels | closes in every mode | closes: func setup +0.132 ns (slow), hold +0.070 ns (shift, fast), extracted parasitics of both levels | run 014, `make layoutchecks` |
-| coverage | 90% of lines and branches | 99.8% and 98.8% at the top, 99.1% and 98.3% in the partition | runs 013, 014 |
-| mutants caught | 85% of 30, 70% of 20 | top 28 and 19, partition 30 and 20 | runs 013, 014 |
+| port budgets | ADC 3.2, time 4.0, readout 3.6, AXI 7.2 ns | met at both levels' sign-off | 016 |
+| utilisation after placement | partitions 62%, top 60% | partition 79.3%, top 57.1%, **open** at the top | 015, `make check-floorplan` |
+| channels between partitions | at most 40 um | 39.68 um | 015, `make check-floorplan` |
+| outline | at most 7 mm2 | 7.15 mm2 (3408.96 x 2097.90 um), **open** after six attempts | 006, 014, 015, 016 |
+| size | about 130,000 cells, `TAPS` 2 to 8 | 130,118 synthesized at `TAPS` = 2: 18,736 a partition, 55,174 the top | 015 |
+| store rate | 100% | 100% (`store_rate_pct`, RTL and netlists) | 016 |
+| farthest-bank read | at most 7 cycles | 6 cycles, RTL and routed netlist | 016, `make simchecks` |
+| idle power | at most 15% of full load | 13.5% on the routed netlists with their clock trees and extracted parasitics (12.70 mW against 94.41 mW) | 016, `make simchecks` |
+| static IR drop | 1.5% per rail in a partition, 1.5% at the top | 0.07% in the partition, 0.10% at the top | 016 |
+| electromigration | within the LEF's DC limits | 10.3% of the limit in the partition, 15.2% at the top | 016, `make layoutchecks` |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | no line over 5 um wide in the top's GDS, the widest 4.80 um | 016, `make layoutchecks` |
+| flat timing across both levels | closes in every mode | closes: func setup +0.061 ns (slow), hold +0.092 ns (func, fast) and +0.063 ns (shift, fast), extracted parasitics of both levels | 016, `make layoutchecks` |
+| coverage | 90% of lines and branches | 99.9% and 99.0% at the top, 99.7% and 98.9% in the partition | 016 |
+| mutants caught | 85% of 30, 70% of 20 | top 28 and 19, partition 29 and 20; the four survivors are proved equal to the RTL (`make formal`), one of them under the specification's minimum reset lengths | 016 |
 
-Targets not measured yet are open. A figure from the RTL is confirmed on the
-routed netlist at sign-off. Figures that rest on the SRAM macros' own
-timing and power views are estimates, since the macros are the kit's black
-boxes.
+| run | made from | what |
+|---|---|---|
+| 014 | e318473 | the top's first clean route and sign-off at 8.05 mm2 |
+| 015 | 0e497b0 to fe2753f | the floorplan trials for 7 mm2 and the idle gating |
+| 016 | 68ba821, fe2753f, 486a37c | the release: `make signoff` from a clean checkout at 68ba821, then the top's ECO with a shift round (fe2753f), whole sign-off runs of both levels with `--record`, `make simchecks layoutchecks` and `signoff run --release`, and `make signoff` again from a clean checkout at 486a37c |
+
+Figures that rest on the SRAM macros' own timing and power views are
+estimates, since the macros are the kit's black boxes: the fetch timing, the
+store's read and write paths, the idle ratio's standard-cell scope and the
+banks' supply drop (`doc/closure.rst`).
 
 ## Using it
 
 `make ci` is the test command. It runs the script tests, the testbench,
-coverage and mutants at both levels, the flow of both levels through
+coverage and mutants at both levels, the proofs of the surviving mutants
+(`make formal`), the flow of both levels through
 detailed routing, the early sign-off of each level's constraints, the
 floorplan, slack and router checks, and equivalence of each placed netlist
 with its RTL. The top's ECO, the GDS of both levels and the whole sign-off
@@ -68,6 +77,7 @@ runs are outside CI (`make signoff`).
 | `make early` | the sign-off command's early run on each placed level |
 | `make equiv` | equivalence of each placed netlist with the RTL |
 | `make model` | the Murphi models of the merge and the store |
+| `make formal` | the equivalence proofs of the mutants that no port can tell apart |
 | `make eco-top` | the top's ECO on its routed database |
 | `make signoff-part`, `make signoff-top` | each level to GDS and its whole sign-off run |
 | `make simchecks` | scan shift, four-state reset, netlist latency and idle power |
@@ -102,4 +112,5 @@ describe the views and what the chip must provide.
 - `doc/physical.rst`: floorplans, budgets, power grid, clocks and scan
 - `doc/design_review.rst`: the review cases and what covers each
 - `doc/integration.rst`: notes for chip integration
+- `doc/closure.rst`: the closure report, target by target
 - `runs/`: the table of runs and a record of each run that decided something
