@@ -9,7 +9,7 @@ hag,exceptions,9
 hag,hold_slack_ns,0.098359
 hag,max_delays_ns,24
 hag,period_ns,8
-hag,power_mw,62.3443
+hag,power_mw,140.463
 hag,setup_slack_ns,0.060909
 hag,synth_cells,55174
 hag,timed_endpoints,67813
