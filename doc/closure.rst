@@ -255,13 +255,13 @@ Channels between partitions
 
 The partition pitch is 820 um plus the channel, rounded down to the 0.48 um
 site, which gives channels of 39.68 um. They are blocked whole, so they hold
-no cell (``make check-floorplan``, run 014).
+no cell (``make check-floorplan``, run 015).
 
 Store read latency
 ------------------
 
 A read of the farthest bank takes 6 cycles from ready to data, against at
-most 7, on the RTL and on the routed netlist (``make simchecks``, run 014).
+most 7, on the RTL and on the routed netlist (``make simchecks``, run 016).
 The count is the pipeline's. That the bank read and its select fit one cycle
 rests on the bank's timing view, so the timing behind the count is an
 estimate.

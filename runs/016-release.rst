@@ -32,7 +32,16 @@ Both whole runs were made with ``--record``, which writes their figures to
   figures: synth_cells=18736 die_area_um2=7.532e+05 cell_area_um2=3.504e+05 power_mw=19.53
   setup_slack_ns=0.52101 hold_slack_ns=0.092345 timed_endpoints=16250
 
-@TOP@
+  SIGNOFF FAIL hag (not signed off): 27 passed; failed: lvs, levels; open: goals
+  figures: synth_cells=55174 die_area_um2=7.1517e+06 cell_area_um2=1.3115e+06
+  power_mw=62.344 setup_slack_ns=0.060909 hold_slack_ns=0.098359
+
+The top's first run started while the partition's run on the same GDS was
+still going, so its ``levels`` and ``lvs`` checks found no partition run that
+had judged that GDS, and its power counted the partitions as zero (62.34 mW
+in place of 140.46 mW). Every other check passed, the goal stayed open, and
+the runs made after the partition's (below) pass ``levels`` and ``lvs``. The
+top's figures were recorded again from such a run.
 
 .. list-table::
    :header-rows: 1
@@ -60,7 +69,7 @@ Both whole runs were made with ``--record``, which writes their figures to
      - 0.10%
    * - power of the workload run (mW)
      - 19.53
-     - 62.34
+     - 140.46, the partitions' four copies included
    * - DRC markers, router violations
      - 0, 0
      - 0, 0
@@ -110,4 +119,60 @@ cells only, so it is an estimate of the block's idle behaviour.
 ``signoff run --release``
 -------------------------
 
-@RELEASE@
+With the release bars every open item fails::
+
+  SIGNOFF PASS hag_part: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+  SIGNOFF FAIL hag (not signed off): 29 passed; failed: goals, record
+        fail die_area_um2: 7.1517e+06 (at most 7e+06)
+        fail power_mw: 140.46, recorded as 62.344 (within 1.25)
+
+The top's release run fails on the outline goal, which is open, and on the
+power that its first run had recorded without the partitions. The top's
+figures were then recorded again with ``--record`` from a whole run made
+after the partition's, which reads::
+
+  SIGNOFF OPEN hag (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, faults, record
+
+The release stays failed while the outline goal is open.
+
+Clean checkout at 486a37c
+-------------------------
+
+``make -k signoff`` from a clean checkout of 486a37c, at eight threads, took
+49 minutes and rebuilt both levels to GDS, ECO included, with the same
+layouts and figures as above::
+
+  SIGNOFF PASS hag_part: 28 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults
+  SIGNOFF FAIL hag (not signed off): 28 passed; failed: record; open: goals; not applicable: lock, frozen, rebuilt, faults
+        fail power_mw: 140.46, recorded as 62.344 (within 1.25)
+
+The top's record still held the power of its first run at that commit; the
+record of commit 96ea69a holds 140.46 mW, and every other figure came out
+exactly as recorded (setup +0.060909 ns, hold +0.098359 ns, 7.1517 mm2,
+55,174 cells). Its own checks all passed: scan shift through every chain,
+four-state reset on RTL and netlist, the farthest-bank fetch in 6 cycles,
+the idle ratio at 13.6% with placement parasitics, electromigration at
+10.3% and 15.2%, TopMetal2 spacing, and flat timing at +0.061 ns.
+``make handoff handoff-check`` in the same checkout then built every view
+and read them back (below).
+
+Not checked
+-----------
+
+- The lock check is not applicable in a checkout without the lock folder.
+- The hand-off read-back times func only, and the partition's own timing is
+  not read back.
+
+Hand-off
+--------
+
+``make handoff handoff-check`` in the clean checkout of 486a37c::
+
+  handoff: 25 files listed in build/handoff/README.rst
+  check  corner  hand-off  sign-off    diff
+  setup  slow      +0.061    +0.061  -0.000
+  hold   fast      +0.098    +0.098  +0.000
+  handoff check: PASS
+
+Every LEF and Liberty view read in a fresh OpenROAD session with matching
+pins (314 for ``hag_part``, 585 for ``hag``).

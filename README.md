@@ -30,7 +30,7 @@ commit that each run was made from. Run records are in `runs/`.
 | target | required | measured | run |
 |---|---|---|---|
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +0.521 ns (slow), hold +0.092 ns (fast), DRC, LVS, routing and antennas clean | 016 |
-| top sign-off | SIGNOFF PASS | **SIGNOFF OPEN**, the outline goal only: setup +0.061 ns (slow), hold +0.098 ns (fast), DRC, LVS, routing and antennas clean | 016 |
+| top sign-off | SIGNOFF PASS | **SIGNOFF OPEN**, the outline goal only: setup +0.061 ns (slow), hold +0.098 ns (fast), DRC, LVS, routing and antennas clean, 140.5 mW on the workload | 016 |
 | core clock, slow corner | 8.0 ns | met at sign-off in both modes at every corner, both levels | 016 |
 | setup and hold uncertainty | 250 ps, 50 ps | in the constraints of both levels and modes | `constraints/` |
 | port budgets | ADC 3.2, time 4.0, readout 3.6, AXI 7.2 ns | met at both levels' sign-off | 016 |
@@ -103,7 +103,9 @@ top is timed in plain `sta` from its hand-off netlist, the partition's
 Liberty, the SDC and the SPEF, and its worst setup and hold must lie within
 2% of the period of the last sign-off run's figures. Every LEF and Liberty
 view must also read in a fresh OpenROAD session. The integration notes
-describe the views and what the chip must provide.
+describe the views and what the chip must provide. In a clean checkout of
+the release the hand-off read back +0.061 ns of setup and +0.098 ns of hold,
+equal to sign-off's (run 016).
 
 ## Documents
 
