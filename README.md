@@ -11,7 +11,7 @@ drains it. It is built in IHP SG13G2 at 125 MHz as four channel partitions
 
 <img src="doc/images/hag_routed.png" width="420" alt="routed top level">
 
-Release 1.0 is commit 486a37c with the documents after it. The partition
+Release 1.0 is commit 486a37c, with the sign-off record and documents after it. The partition
 `hag_part` is signed off (SIGNOFF PASS, run 016). The top `hag` is **not
 signed off**: every check of the sign-off command passes but its outline
 goal, so it reads SIGNOFF OPEN (run 016). Its outline is 7.15 mm2 against
