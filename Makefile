@@ -301,5 +301,9 @@ check-route: $(PART)/route/hag_part.odb $(TOP)/route/hag.odb
 .PHONY: signoff
 signoff: SIM_PART_DB = $(PART)/final/hag_part.odb
 signoff: SIM_TOP_DB = $(TOP)/final/hag.odb
+# The idle ratio is taken with the sign-off run's extracted parasitics at the
+# typical corner, as the exit criteria ask for the routed netlists.
+signoff: SIM_PART_SPEF = build/signoff/hag_part/parasitics/typ_1p20V_25C.spef
+signoff: SIM_TOP_SPEF = build/signoff/hag/parasitics/typ_1p20V_25C.spef
 signoff: signoff-part signoff-top simchecks layoutchecks
 

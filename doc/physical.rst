@@ -727,7 +727,9 @@ The top has one supply pair, VDD and VSS. The banks' ``VDD!`` and
   spacing (TM2.bR) applies, and 13.2 um lie between neighbours.
 
 Both nets pass the grid's connectivity check after placement. The top's share
-of the static drop is 1.5% per rail and has not been analysed yet.
+of the static drop is 1.5% per rail. The sign-off run measured 0.10% on the
+worse rail (run 016), with the straps fed along their whole length and the
+banks' currents taken from their power views, so the figure is an estimate.
 
 Scan
 ~~~~
