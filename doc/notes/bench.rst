@@ -556,3 +556,161 @@ Not covered
 - The warm-up is checked as equal after reset and after a disable, not
   against an absolute cycle, because the bench does not see the cycle in
   which a ``CH_ENABLE`` write takes effect.
+
+Store bench
+-----------
+
+``store_tb`` (``sim/store_tb.sv``, with its model in
+``sim/store_tb_model.svh``) drives ``hag_store`` alone at its ports, with the
+kit's behavioural bank models, and compares every output in every cycle
+with a cycle model of the store. The model is written from the sections
+Hit store, Port statistics and Readout of the specification and from the
+store's unit notes. It holds the writer and packer queues, the per-bank
+arbitration with its round-robin pointers, the grant stage, the visible
+write pointers, the readout engine (ready sample, reserved count, burst and
+header state, ring margin, fillers, packed-word discard and the packer's
+bank rule) and the skid buffer as a queue of words in issue order.
+
+In every cycle the bench compares ``ro_valid_o`` and ``ro_data_o``, every
+writer's ready and ``pk_ready_o``, ``ring_lost_o``, ``raw_lost_event_o`` and
+all twelve port statistics. Every word that leaves the port is therefore
+checked, headers and fillers included. The model also checks two rules of
+the specification on itself, so that a change of timing cannot hide behind
+an equal change in the model: a read at its bank edge must find the word of
+its own pass round the ring, and the readout may never take a bank from
+the packer's head.
+
+Each producer holds its word until the store takes it. Words carry the
+port and a sequence number, and packed words a random type, so that the
+discard after a packed loss meets FULL_TIME and SLICE words at random.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - case
+     - what it does
+   * - ``first``
+     - One word into each ring alone, then into all five at once. The
+       header must leave eight edges after the edge that took the word
+       (grant, bank write, decision, then E1 to E6).
+   * - ``latency``
+     - For each of the 16 banks a header waits with ready low, and the data
+       word must show six edges after the edge that samples ready high. For
+       banks 0, 1, 9 and 15 the packer is offered a word for the same bank
+       in the next cycle, and the word must show after seven.
+   * - ``close``
+     - Each ring alone at one word a cycle with ready high, across several
+       wraps, then all rings at once. The readout trails the writer and
+       reads words in the cycle in which they become visible.
+   * - ``margin``
+     - Ring 0 at one word a cycle with the readout stalled until it drops
+       words, then ready patterns 1, 10, 110 and 1110 from twelve different
+       offsets while the writer keeps pace. Then the packed ring past its
+       limit of 1,984 words, with the discard up to the next time base.
+   * - ``packer``
+     - Ring 0 read at full speed while the packer is offered words at 10 to
+       100 percent, and a raw word on the next bank of an idle packer.
+   * - ``skid``
+     - All rings hold words while ready follows the patterns 10, 01, 1100,
+       110, 100 and 1000000000, random ready at 10, 50 and 90 percent,
+       and stalls of 20 to 205 cycles.
+   * - ``reset``
+     - Core reset of one, two or sixteen cycles in 24 different cycles of
+       full traffic, with words queued and in the grant stage, and every
+       producer offering a word with ready high in the first cycle after it.
+   * - ``roundrobin``
+     - With the readout stalled, all four writers start on bank 0, then
+       chosen sets of writers and the packer meet on one bank, then random
+       traffic.
+   * - ``disable``
+     - Ring 2 disabled with its queue full, ring 1 during its burst, then
+       the packed ring, and all enabled again.
+   * - ``perf``
+     - Four windows of ``perf_run_i``, whose counts must equal the bench's
+       own counts of offers and transfers.
+   * - ``traffic``
+     - Every writer offers a word every two cycles, the packer one every
+       cycle and ready stays high. Over a window of 10,000 cycles
+       ``store_rate_pct`` must be 100 and the port must deliver at least
+       0.99 words per cycle. Then random rates, random ready and rings
+       switched off and on.
+
+``make store-bench`` runs every case for the seeds in
+``STORE_BENCH_SEEDS`` (1 to 4), one simulation each, and prints one line
+with the passes, failures and cycles. It fails on any mismatch, on a
+watchdog of 400,000 cycles and on a simulation that ends without its pass
+line. ``+case=NAME`` runs one case and ``+trace`` prints the port and the
+model in every cycle. ``STORE_BENCH_RTL`` points the bench at another copy
+of the store's RTL.
+
+Readings of the store
+~~~~~~~~~~~~~~~~~~~~~
+
+Three points were not fixed by the specification, or the RTL departed from
+the unit notes, when the bench was written. The model follows the RTL on
+each, and the store's unit notes now state them, so a change of any of them
+fails the bench.
+
+- A header follows the previous header by five cycles at least, not four
+  as the unit notes (Readout engine) state. A burst of one word therefore
+  delays the next header by three cycles. Bursts of 32 words are not
+  slowed.
+- A drop on the ring of a burst makes the next slot a filler, unless a
+  filler of that burst is issued in the same cycle, which then stands for
+  the dropped word too.
+- ``PERF_OFFERED[5]`` counts a read or header in the cycle after its issue
+  decision, when the slot is in the request register.
+
+The packer's queue never holds two words. The packer offers one word a
+cycle at most and the packer's bank rule lets it be granted in every cycle
+in which it has a head, so the rule's case of two words queued cannot be
+reached from the ports.
+
+Results
+~~~~~~~
+
+Four seeds take 387,288 cycles and about 10 s. With seed 1 the bench
+checks 67,928 words at the port (2,754 headers, 2,030 fillers and 1,078
+discarded packed words among them).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - read latency, every bank
+     - 6 cycles
+   * - read latency behind the packer, banks 0, 1, 9 and 15
+     - 7 cycles
+   * - ``store_rate_pct`` in the traffic window
+     - 100
+   * - words delivered per cycle with ready high, traffic window
+     - 0.998
+   * - reads held for the packer with 0 and 1 words queued
+     - 183 and 85
+   * - bank cycles with 2, 3 and 4 writer heads
+     - 21,819, 81 and 106
+   * - resets with words queued and in the grant stage
+     - 24
+
+The bench fails on changed copies of the store's RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - change
+     - first failure
+   * - margin skip removed in ``hag_readout``
+     - ``RING_LOST[2]`` stays 0 where the model drops a word
+   * - round-robin pointer moved two writers on
+     - a writer's ready differs from the model while writers meet on a bank
+   * - visible raw pointers delayed by one register before the readout
+     - the first header comes a cycle late
+   * - packer's bank rule removed
+     - the readout's timing differs after a read on the packer's bank
+   * - write data taken from the queue head instead of the granted entry
+     - the first data word reads back as zero
+   * - grant stage not cleared by reset, registers starting at zero
+     - a word granted before a reset is written and read out after it

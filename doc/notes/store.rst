@@ -258,12 +258,16 @@ Decisions where the specification is silent:
 - A burst in flight is finished when its ring is disabled. The header has
   announced its length, and its words are still valid.
 - At most one header is in the pipeline at a time, so that one header register
-  serves the return stage. A header then follows the previous one by four
-  cycles at least, so a burst of one or two words delays the next header by
-  up to two cycles.
+  serves the return stage. A header then follows the previous one by five
+  cycles at least, so a burst of one word delays the next header by three
+  cycles. Bursts of 32 words are not slowed.
+- A drop on the ring of a burst makes the burst's next slot a filler. When a
+  filler of that burst is issued in the same cycle, that filler stands for
+  the dropped word too.
 - ``PERF_OFFERED[5]`` and ``PERF_TAKEN[5]`` count reads and headers, not
-  fillers. Writing ``PERF_CTRL.run`` from 0 to 1 restarts every counter with
-  the events of that cycle.
+  fillers, in the cycle after the issue decision, when the slot is in the
+  request register. Writing ``PERF_CTRL.run`` from 0 to 1 restarts every
+  counter with the events of that cycle.
 
 When two requests meet
 ----------------------
