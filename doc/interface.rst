@@ -51,7 +51,9 @@ Ports of ``hag``
      - 1
      - in
      - ``clk``
-     - slice strobe, one cycle; the slice time is ``time_i`` in that cycle
+     - slice strobe, one cycle; the slice time is ``time_i`` in that cycle.
+       After a core reset the first strobe taken is the one sampled at the
+       fourth rising edge after ``rst_ni`` rises, with the first ADC sample
    * - ``ro_data_o``
      - 64
      - out

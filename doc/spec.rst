@@ -481,8 +481,9 @@ one burst of up to 32 words per visit, skipping empty and disabled rings. Each
 burst begins with a header, which the readout forms itself. The first word
 that waits at the output, header or data, is fetched without waiting for
 ``ro_ready_i``. Further reads are issued only in cycles after ``ro_ready_i``
-was sampled high, into a skid buffer of eight words that is deeper than the
-read pipeline. A word of a burst whose slot has fallen under the margin before
+was sampled high, into a skid buffer of six words. Six is the slot issued in
+the cycle in which ``ro_ready_i`` falls and the five in flight behind it,
+which is all that can arrive while the output register holds a word. A word of a burst whose slot has fallen under the margin before
 its read is sent as the filler ``0xFFFF_FFFF_FFFF_FFFF`` and counted as
 overwritten. After the packed ring has lost words, the readout replaces
 packed words of every type by fillers up to the next FULL_TIME or SLICE word,
@@ -576,7 +577,11 @@ Each reset port passes through a two-flop synchroniser in its own domain
 (``hag_reset_sync``). Both assertion and release are clocked through the two
 flops, so every reset that reaches running logic changes only on its clock's
 edge, and the clocks must run while a reset is low. The synchronised core
-reset is registered once more for each partition. The core reset also reaches
+reset is registered once more for each partition and for each unit of the
+top, so every unit of the core domain leaves reset on the same edge. Only
+configuration, valid bits, pointers, counts, state, counters and registers
+that drive a port in every cycle are reset. Data behind a valid bit or a
+pointer is not. The core reset also reaches
 the AXI slave through a two-flop synchroniser on ``axi_clk``, which is the one
 crossing between the clocks. With ``test_mode_i`` at 1 each synchroniser's
 output is replaced by its reset port through a mux, and the synchroniser flops
@@ -601,9 +606,11 @@ stay out of the scan chains.
        and the slave starts no new request until its acknowledge has fallen.
      - 8 ``axi_clk`` cycles
 
-The core length covers the two synchroniser stages, the partition reset
-register, the partitions' four cycles to reset done and the register bus with
-margin. The AXI length covers the synchroniser and a register-bus round trip,
+The core length covers the two synchroniser stages, the partition and unit
+reset registers, the partitions' four cycles to reset done and the register
+bus with margin. The first slice strobe taken after a core reset is the one
+sampled at the fourth rising ``clk`` edge after ``rst_ni`` rises, the edge of
+the partitions' first ADC sample. The AXI length covers the synchroniser and a register-bus round trip,
 so that an acknowledge of a request from before the reset has fallen by the
 time the first new request can be raised.
 

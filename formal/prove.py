@@ -126,14 +126,15 @@ def reset_done_gates_sources(case):
     return reset_done_common(kept, original, hybrid(original, hit_gate), env)
 
 
-# The control allows core resets of two cycles, shorter than the
-# specification's sixteen.
+# The control allows core resets of one cycle, shorter than the
+# specification's sixteen. A reset of two cycles no longer shows the lost
+# reset, since the register file leaves reset with the partitions.
 def reset_done_reads_sources(case):
     kept = ("hag_part_regs",)
     original = partition_two(kept)
     env = (FORMAL / "reset_done_env.sv").read_text()
     if case == "control":
-        env = edit(env, "CORE_RESET_CYCLES = 16", "CORE_RESET_CYCLES = 2", "environment")
+        env = edit(env, "CORE_RESET_CYCLES = 16", "CORE_RESET_CYCLES = 1", "environment")
     return reset_done_common(kept, hybrid(original), lost_reset(original), env)
 
 

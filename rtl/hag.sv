@@ -45,20 +45,26 @@ module hag
 
   localparam int PART_ADC_W = LANES * SAMPLE_W;
   localparam int TOP_CHAINS = 8;
-  localparam int PART_W = $clog2(NUM_PART);
 
   // RESETS
   logic                                core_rst_n;
   logic                                axi_rst_n;
   logic                                core_axi_rst_n;
   logic [NUM_PART-1:0]                 part_rst_n;
+  logic                                time_rst_n;
+  logic                                merge_rst_n;
+  logic                                coinc_rst_n;
+  logic                                dirsum_rst_n;
+  logic                                packer_rst_n;
+  logic                                throttle_rst_n;
+  logic                                store_rst_n;
+  logic                                regs_rst_n;
 
   // PARTITION PINS
   logic [NUM_PART-1:0][PART_ADC_W-1:0] part_adc;
   logic [NUM_PART-1:0][STAMP_W-1:0]    part_time;
   logic [NUM_PART-1:0][OFFSET_W-1:0]   part_offset_q;
   logic [NUM_PART-1:0][REC_W-1:0]      hit_data;
-  logic [NUM_PART-1:0][REC_W-1:0]      part_record;
   logic [NUM_PART-1:0]                 hit_valid;
   logic [NUM_PART-1:0]                 hit_ready;
   logic [NUM_PART-1:0][STAMP_W-1:0]    hit_wmark;
@@ -197,10 +203,86 @@ module hag
     .rst_no      (part_rst_n[3])
   );
 
+  // UNIT RESET REGISTERS
+  // One stage each, like the partitions' registers, so that every unit of
+  // the core domain leaves reset on the same edge and its reset net has a
+  // cycle of its own.
+  hag_reset_sync #(
+    .STAGES (1)
+  ) u_rst_time (
+    .clk_i       (clk_i),
+    .rst_ni      (core_rst_n),
+    .test_mode_i (test_mode_i),
+    .rst_no      (time_rst_n)
+  );
+
+  hag_reset_sync #(
+    .STAGES (1)
+  ) u_rst_merge (
+    .clk_i       (clk_i),
+    .rst_ni      (core_rst_n),
+    .test_mode_i (test_mode_i),
+    .rst_no      (merge_rst_n)
+  );
+
+  hag_reset_sync #(
+    .STAGES (1)
+  ) u_rst_coinc (
+    .clk_i       (clk_i),
+    .rst_ni      (core_rst_n),
+    .test_mode_i (test_mode_i),
+    .rst_no      (coinc_rst_n)
+  );
+
+  hag_reset_sync #(
+    .STAGES (1)
+  ) u_rst_dirsum (
+    .clk_i       (clk_i),
+    .rst_ni      (core_rst_n),
+    .test_mode_i (test_mode_i),
+    .rst_no      (dirsum_rst_n)
+  );
+
+  hag_reset_sync #(
+    .STAGES (1)
+  ) u_rst_packer (
+    .clk_i       (clk_i),
+    .rst_ni      (core_rst_n),
+    .test_mode_i (test_mode_i),
+    .rst_no      (packer_rst_n)
+  );
+
+  hag_reset_sync #(
+    .STAGES (1)
+  ) u_rst_throttle (
+    .clk_i       (clk_i),
+    .rst_ni      (core_rst_n),
+    .test_mode_i (test_mode_i),
+    .rst_no      (throttle_rst_n)
+  );
+
+  hag_reset_sync #(
+    .STAGES (1)
+  ) u_rst_store (
+    .clk_i       (clk_i),
+    .rst_ni      (core_rst_n),
+    .test_mode_i (test_mode_i),
+    .rst_no      (store_rst_n)
+  );
+
+  hag_reset_sync #(
+    .STAGES (1)
+  ) u_rst_regs (
+    .clk_i       (clk_i),
+    .rst_ni      (core_rst_n),
+    .test_mode_i (test_mode_i),
+    .rst_no      (regs_rst_n)
+  );
+
   // TIME PIPELINE
   hag_time_pipe u_time (
     .clk_i         (clk_i),
-    .rst_ni        (core_rst_n),
+    .rst_ni        (time_rst_n),
     .time_i        (time_i),
     .time_slice_i  (time_slice_i),
     .now_o         (now),
@@ -211,8 +293,8 @@ module hag
 
   // THROTTLE OFFSET REGISTERS
   // One set per partition, placed at its thr_offset_i pins.
-  always_ff @(posedge clk_i or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge clk_i or negedge throttle_rst_n) begin
+    if (!throttle_rst_n) begin
       part_offset_q <= '0;
     end else begin
       part_offset_q <= thr_offset;
@@ -329,22 +411,13 @@ module hag
   // Tied low until the chains are stitched after placement.
   assign scan_out_o[NUM_PART*4 +: TOP_CHAINS] = '0;
 
-  // PARTITION NUMBER
-  // The partitions are one hardened block and send the lane alone in the
-  // channel field. The upper channel bits are the partition number.
-  for (genvar p = 0; p < NUM_PART; p++) begin : g_record
-    assign part_record[p] = {hit_data[p][REC_W-1:REC_TIME_LSB],
-                             PART_W'(p),
-                             hit_data[p][REC_TIME_LSB-PART_W-1:0]};
-  end
-
   // MERGE
   hag_merge4 u_merge (
     .clk_i          (clk_i),
-    .rst_ni         (core_rst_n),
+    .rst_ni         (merge_rst_n),
     .test_en_i      (test_mode_i),
     .part_valid_i   (hit_valid),
-    .part_data_i    (part_record),
+    .part_data_i    (hit_data),
     .part_wmark_i   (hit_wmark),
     .part_level_i   (hit_level),
     .part_ready_o   (hit_ready),
@@ -369,7 +442,7 @@ module hag
   // COINCIDENCE AND DIRECTION SUMS
   hag_coinc u_coinc (
     .clk_i          (clk_i),
-    .rst_ni         (core_rst_n),
+    .rst_ni         (coinc_rst_n),
     .test_en_i      (test_mode_i),
     .in_valid_i     (merge_valid),
     .in_kind_i      (merge_kind),
@@ -389,7 +462,7 @@ module hag
 
   hag_dirsum u_dirsum (
     .clk_i          (clk_i),
-    .rst_ni         (core_rst_n),
+    .rst_ni         (dirsum_rst_n),
     .test_en_i      (test_mode_i),
     .in_valid_i     (coinc_valid),
     .in_kind_i      (coinc_kind),
@@ -410,7 +483,7 @@ module hag
   // PACKER
   hag_packer u_packer (
     .clk_i          (clk_i),
-    .rst_ni         (core_rst_n),
+    .rst_ni         (packer_rst_n),
     .test_en_i      (test_mode_i),
     .in_valid_i     (sum_valid),
     .in_kind_i      (sum_kind),
@@ -428,7 +501,7 @@ module hag
   // THROTTLE
   hag_throttle u_throttle (
     .clk_i          (clk_i),
-    .rst_ni         (core_rst_n),
+    .rst_ni         (throttle_rst_n),
     .level_i        (level),
     .drop_event_i   (drop_event),
     .lost_event_i   (raw_lost_event),
@@ -443,7 +516,7 @@ module hag
   // HIT STORE AND READOUT
   hag_store u_store (
     .clk_i            (clk_i),
-    .rst_ni           (core_rst_n),
+    .rst_ni           (store_rst_n),
     .test_en_i        (test_mode_i),
     .wr_valid_i       (wr_valid),
     .wr_data_i        (wr_data),
@@ -465,7 +538,7 @@ module hag
   // REGISTER FILE
   hag_regfile u_regs (
     .clk_i          (clk_i),
-    .rst_ni         (core_rst_n),
+    .rst_ni         (regs_rst_n),
     .req_i          (reg_req),
     .we_i           (reg_we),
     .addr_i         (reg_addr),

@@ -41,7 +41,7 @@ module hag_axi_slave
   logic                  req_q;
   logic                  we_q;
   logic [AXI_ADDR_W-1:2] addr_q;
-  logic [31:0]           wdata_q;
+  logic [NUM_PMT-1:0]    wdata_q;      // bit 31 is never written to a register
   logic                  bvalid_q;
   logic                  rvalid_q;
   logic                  slverr_q;
@@ -97,26 +97,31 @@ module hag_axi_slave
   assign axi_arready_o = read_ready_q;
 
   // REQUEST TO THE REGISTER FILE
-  // Request, direction, address and data cross to clk. They are reset from
-  // the synchronised AXI reset, so they change just after an axi_clk edge.
+  // Request, direction, address and data cross to clk. The request and
+  // direction are reset from the synchronised AXI reset, so they change just
+  // after an axi_clk edge. Address and data are read only with the request
+  // and load only on a take.
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
       we_q <= 1'b0;
-      addr_q <= '0;
     end else if (write_take) begin
       we_q <= 1'b1;
-      addr_q <= axi_awaddr_i[AXI_ADDR_W-1:2];
     end else if (read_take) begin
       we_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_i) begin
+    if (write_take) begin
+      addr_q <= axi_awaddr_i[AXI_ADDR_W-1:2];
+    end else if (read_take) begin
       addr_q <= axi_araddr_i[AXI_ADDR_W-1:2];
     end
   end
 
-  always_ff @(posedge clk_i or negedge rst_ni) begin
-    if (!rst_ni) begin
-      wdata_q <= '0;
-    end else if (write_take) begin
-      wdata_q <= axi_wdata_i;
+  always_ff @(posedge clk_i) begin
+    if (write_take) begin
+      wdata_q <= axi_wdata_i[NUM_PMT-1:0];
     end
   end
 
@@ -138,7 +143,7 @@ module hag_axi_slave
   assign req_o = req_q;
   assign we_o = we_q;
   assign addr_o = addr_q;
-  assign wdata_o = wdata_q;
+  assign wdata_o = 32'(wdata_q);
 
   // RESPONSES
   // A write with partial strobes, or any transfer taken while the core is in

@@ -87,15 +87,15 @@ module hag_coinc
   always_ff @(posedge gclk or negedge rst_ni) begin
     if (!rst_ni) begin
       select_valid <= 1'b0;
-      select_kind <= ITEM_HIT;
-      select_data <= '0;
-      select_weight <= '0;
     end else begin
       select_valid <= in_valid_i;
-      select_kind <= in_kind_i;
-      select_data <= in_data_i;
-      select_weight <= weight;
     end
+  end
+
+  always_ff @(posedge gclk) begin
+    select_kind <= in_kind_i;
+    select_data <= in_data_i;
+    select_weight <= weight;
   end
 
   // PRODUCTS AND NEIGHBOUR ROW
@@ -121,19 +121,17 @@ module hag_coinc
   always_ff @(posedge gclk or negedge rst_ni) begin
     if (!rst_ni) begin
       input_valid <= 1'b0;
-      input_kind <= ITEM_HIT;
-      input_data <= '0;
-      input_prod <= '0;
-      input_row <= '0;
-      input_high_less <= '0;
     end else begin
       input_valid <= select_valid;
-      input_kind <= select_kind;
-      input_data <= select_data;
-      input_prod <= prod;
-      input_row <= row;
-      input_high_less <= select_data[REC_TIME_LSB + WINDOW_W +: STAMP_W - WINDOW_W] - 1'b1;
     end
+  end
+
+  always_ff @(posedge gclk) begin
+    input_kind <= select_kind;
+    input_data <= select_data;
+    input_prod <= prod;
+    input_row <= row;
+    input_high_less <= select_data[REC_TIME_LSB + WINDOW_W +: STAMP_W - WINDOW_W] - 1'b1;
   end
 
   // COMPARE AND UPDATE
@@ -155,6 +153,8 @@ module hag_coinc
 
   // Each entry has a gate of its own, opened only for its write. Enable
   // muxes on the 87 flops of every entry would cost about two cells a flop.
+  // Only the valid bit is reset: a match needs it, and the direction sums
+  // read an entry's products only through a match or the hit's own write.
   for (genvar j = 0; j < NUM_PMT; j++) begin : g_entry
     logic                       valid_q;
     logic [STAMP_W-1:0]         time_q;
@@ -170,13 +170,14 @@ module hag_coinc
     always_ff @(posedge entry_clk[j] or negedge rst_ni) begin
       if (!rst_ni) begin
         valid_q <= 1'b0;
-        time_q <= '0;
-        prod_q <= '0;
       end else begin
         valid_q <= 1'b1;
-        time_q <= input_time;
-        prod_q <= input_prod;
       end
+    end
+
+    always_ff @(posedge entry_clk[j]) begin
+      time_q <= input_time;
+      prod_q <= input_prod;
     end
 
     assign entry_valid[j] = valid_q;
@@ -187,17 +188,16 @@ module hag_coinc
   always_ff @(posedge gclk or negedge rst_ni) begin
     if (!rst_ni) begin
       out_valid_o <= 1'b0;
-      out_kind_o <= ITEM_HIT;
-      out_data_o <= '0;
-      out_mask_o <= '0;
-      out_coinc_o <= 1'b0;
     end else begin
       out_valid_o <= input_valid;
-      out_kind_o <= input_kind;
-      out_data_o <= input_data;
-      out_mask_o <= match | own;
-      out_coinc_o <= input_hit && (|match);
     end
+  end
+
+  always_ff @(posedge gclk) begin
+    out_kind_o <= input_kind;
+    out_data_o <= input_data;
+    out_mask_o <= match | own;
+    out_coinc_o <= input_hit && (|match);
   end
 
 endmodule

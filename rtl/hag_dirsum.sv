@@ -44,6 +44,7 @@ module hag_dirsum
   logic [NUM_PMT-1:0]                            read_mask;
   logic                                          read_coinc;
   logic [2:0][GROUPS-1:0][GROUP_W-1:0]           read_group;
+  logic [2:0][SUM_REG_W-1:0]                     sum_q;
 
   // CLOCK GATE
   hag_clock_gate u_gate (
@@ -81,19 +82,17 @@ module hag_dirsum
   always_ff @(posedge gclk or negedge rst_ni) begin
     if (!rst_ni) begin
       read_valid <= 1'b0;
-      read_kind <= ITEM_HIT;
-      read_data <= '0;
-      read_mask <= '0;
-      read_coinc <= 1'b0;
-      read_group <= '0;
     end else begin
       read_valid <= in_valid_i;
-      read_kind <= in_kind_i;
-      read_data <= in_data_i;
-      read_mask <= in_mask_i;
-      read_coinc <= in_coinc_i;
-      read_group <= level3;
     end
+  end
+
+  always_ff @(posedge gclk) begin
+    read_kind <= in_kind_i;
+    read_data <= in_data_i;
+    read_mask <= in_mask_i;
+    read_coinc <= in_coinc_i;
+    read_group <= level3;
   end
 
   // FINAL SUMS
@@ -108,21 +107,25 @@ module hag_dirsum
   always_ff @(posedge gclk or negedge rst_ni) begin
     if (!rst_ni) begin
       out_valid_o <= 1'b0;
-      out_kind_o <= ITEM_HIT;
-      out_data_o <= '0;
-      out_mask_o <= '0;
-      out_coinc_o <= 1'b0;
-      out_sum_o <= '0;
     end else begin
       out_valid_o <= read_valid;
-      out_kind_o <= read_kind;
-      out_data_o <= read_data;
-      out_mask_o <= read_mask;
-      out_coinc_o <= read_coinc;
-      for (int d = 0; d < 3; d++) begin
-        out_sum_o[d] <= $signed(level4[d][0]) + $signed(level4[d][1]);
-      end
     end
+  end
+
+  // A sum of at most 31 products of magnitude 2^16 or less stays within
+  // 22 bits, so the top bit of the 23-bit field is a copy of bit 21.
+  always_ff @(posedge gclk) begin
+    out_kind_o <= read_kind;
+    out_data_o <= read_data;
+    out_mask_o <= read_mask;
+    out_coinc_o <= read_coinc;
+    for (int d = 0; d < 3; d++) begin
+      sum_q[d] <= SUM_REG_W'($signed(level4[d][0]) + $signed(level4[d][1]));
+    end
+  end
+
+  for (genvar d = 0; d < 3; d++) begin : g_sum
+    assign out_sum_o[d] = SUM_W'($signed(sum_q[d]));
   end
 
 endmodule

@@ -1,7 +1,9 @@
 // Pin registers of one partition stream and its fork to the store writer and the merge queue.
 module hag_fork
   import hag_pkg::*;
-(
+#(
+  parameter int PART = 0
+) (
   input  logic                 clk_i,
   input  logic                 rst_ni,
   input  logic                 test_en_i,
@@ -36,10 +38,11 @@ module hag_fork
   output logic [15:0]          drop_count_o
 );
 
-  logic merge_ok;
-  logic accept;
-  logic take;
-  logic drop;
+  logic                     merge_ok;
+  logic                     accept;
+  logic                     take;
+  logic                     drop;
+  logic [REC_W-PART_W-1:0]  held_q;   // record without its partition bits
 
   // ACCEPTANCE
   assign merge_ok = !merge_en_i || copy_room_i || (level_o >= drop_mark_i);
@@ -68,14 +71,17 @@ module hag_fork
   // PIN REGISTERS
   // The holding register is the top's register on the record pins. The
   // ready is high only while it is empty, so its data loads on the ready
-  // alone and the late pins see no logic but the load mux.
-  always_ff @(posedge gclk or negedge rst_ni) begin
-    if (!rst_ni) begin
-      held_data_o <= '0;
-    end else if (part_ready_o) begin
-      held_data_o <= part_data_i;
+  // alone and the late pins see no logic but the load mux. The partitions
+  // are one hardened block and send the lane alone in the channel field, so
+  // the upper channel bits are the partition number, added here and not
+  // stored.
+  always_ff @(posedge gclk) begin
+    if (part_ready_o) begin
+      held_q <= {part_data_i[REC_W-1:REC_PART_LSB+PART_W], part_data_i[REC_PART_LSB-1:0]};
     end
   end
+
+  assign held_data_o = {held_q[REC_W-PART_W-1:REC_PART_LSB], PART_W'(PART), held_q[REC_PART_LSB-1:0]};
 
   always_ff @(posedge gclk or negedge rst_ni) begin
     if (!rst_ni) begin

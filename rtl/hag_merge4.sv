@@ -54,6 +54,7 @@ module hag_merge4
 
   logic [NUM_PART-1:0][1:0]               queue_count;
   logic [NUM_PART-1:0][1:0][REC_W-1:0]    queue;
+  logic [NUM_PART-1:0][1:0][REC_W-PART_W-1:0] queue_q;   // entries without the partition bits
   logic [NUM_PART-1:0]                    queue_pop;
 
   logic [NUM_PART-1:0][STAMP_W-1:0]       head;
@@ -83,7 +84,9 @@ module hag_merge4
 
   // FORKS
   for (genvar p = 0; p < NUM_PART; p++) begin : g_fork
-    hag_fork u_fork (
+    hag_fork #(
+      .PART (p)
+    ) u_fork (
       .clk_i        (clk_i),
       .rst_ni       (rst_ni),
       .test_en_i    (test_en_i),
@@ -180,22 +183,34 @@ module hag_merge4
     end
   end
 
+  // The entries hold no partition bits, which are the queue's own number,
+  // and need no reset, since the count qualifies them.
   for (genvar p = 0; p < NUM_PART; p++) begin : g_queue
+    logic [REC_W-PART_W-1:0] held_body;
+
+    assign held_body = {held_data[p][REC_W-1:REC_PART_LSB+PART_W], held_data[p][REC_PART_LSB-1:0]};
+
     always_ff @(posedge gclk or negedge rst_ni) begin
       if (!rst_ni) begin
         queue_count[p] <= '0;
-        queue[p] <= '0;
       end else begin
         queue_count[p] <= queue_count[p] + 2'(copy_push[p]) - 2'(queue_pop[p]);
-        if (queue_pop[p]) begin
-          queue[p][0] <= (queue_count[p] == 2'd2) ? queue[p][1] : held_data[p];
-        end else if (copy_push[p] && queue_count[p] == 2'd0) begin
-          queue[p][0] <= held_data[p];
-        end
-        if (copy_push[p] && queue_count[p] == 2'd1 && !queue_pop[p]) begin
-          queue[p][1] <= held_data[p];
-        end
       end
+    end
+
+    always_ff @(posedge gclk) begin
+      if (queue_pop[p]) begin
+        queue_q[p][0] <= (queue_count[p] == 2'd2) ? queue_q[p][1] : held_body;
+      end else if (copy_push[p] && queue_count[p] == 2'd0) begin
+        queue_q[p][0] <= held_body;
+      end
+      if (copy_push[p] && queue_count[p] == 2'd1 && !queue_pop[p]) begin
+        queue_q[p][1] <= held_body;
+      end
+    end
+
+    for (genvar k = 0; k < 2; k++) begin : g_entry
+      assign queue[p][k] = {queue_q[p][k][REC_W-PART_W-1:REC_PART_LSB], PART_W'(p), queue_q[p][k][REC_PART_LSB-1:0]};
     end
   end
 
@@ -205,15 +220,17 @@ module hag_merge4
   always_ff @(posedge gclk or negedge rst_ni) begin
     if (!rst_ni) begin
       slice_count <= '0;
-      slice_queue <= '0;
     end else begin
       slice_count <= slice_count + 3'(slice_push) - 3'(slice_go);
-      for (int s = 0; s < SLICES; s++) begin
-        if (slice_push && (slice_count - 3'(slice_go)) == 3'(s)) begin
-          slice_queue[s] <= slice_time_i;
-        end else if (slice_go && s < SLICES - 1) begin
-          slice_queue[s] <= slice_queue[s + 1];
-        end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    for (int s = 0; s < SLICES; s++) begin
+      if (slice_push && (slice_count - 3'(slice_go)) == 3'(s)) begin
+        slice_queue[s] <= slice_time_i;
+      end else if (slice_go && s < SLICES - 1) begin
+        slice_queue[s] <= slice_queue[s + 1];
       end
     end
   end
@@ -248,10 +265,13 @@ module hag_merge4
   always_ff @(posedge gclk or negedge rst_ni) begin
     if (!rst_ni) begin
       out_valid_o <= 1'b0;
-      out_kind_o <= ITEM_HIT;
-      out_data_o <= '0;
     end else if (free) begin
       out_valid_o <= slice_go || (|record_go) || gap_go;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (free) begin
       if (slice_go) begin
         out_kind_o <= ITEM_SLICE;
         out_data_o <= REC_W'(slice_queue[0]);

@@ -24,7 +24,7 @@ module hag_packer
   input  logic                                   pk_ready_i
 );
 
-  localparam int ITEM_W = 2 + REC_W + NUM_PMT + 1 + 3 * SUM_W;
+  localparam int ITEM_W = 2 + REC_W + NUM_PMT + 1 + 3 * SUM_REG_W;
   localparam int COUNT_W = $clog2(TIME_BASE_EVERY);
 
   typedef enum logic [1:0] {
@@ -44,6 +44,8 @@ module hag_packer
   logic [NUM_PMT-1:0]        item_mask;
   logic                      item_coinc;
   logic [2:0][SUM_W-1:0]     item_sum;
+  logic [2:0][SUM_REG_W-1:0] in_sum;
+  logic [2:0][SUM_REG_W-1:0] item_sum_held;
 
   step_t                     step;
   logic                      base_valid;
@@ -74,20 +76,26 @@ module hag_packer
   );
 
   // INPUT BUFFER
+  // The sums keep 22 bits in the buffer, since bit 22 copies bit 21.
+  for (genvar d = 0; d < 3; d++) begin : g_sum
+    assign in_sum[d] = in_sum_i[d][SUM_REG_W-1:0];
+    assign item_sum[d] = SUM_W'($signed(item_sum_held[d]));
+  end
+
   hag_skid #(
     .WIDTH (ITEM_W)
   ) u_skid (
     .clk_i       (gclk),
     .rst_ni      (rst_ni),
     .in_valid_i  (in_valid_i),
-    .in_data_i   ({in_kind_i, in_data_i, in_mask_i, in_coinc_i, in_sum_i}),
+    .in_data_i   ({in_kind_i, in_data_i, in_mask_i, in_coinc_i, in_sum}),
     .in_ready_o  (in_ready_o),
     .out_valid_o (item_valid),
     .out_data_o  (item),
     .out_ready_i (item_pop)
   );
 
-  assign {item_kind, item_data, item_mask, item_coinc, item_sum} = item;
+  assign {item_kind, item_data, item_mask, item_coinc, item_sum_held} = item;
 
   // TIME OF THE HIT
   // The stamp is older than the current time, so a stamp above the low half
@@ -175,12 +183,16 @@ module hag_packer
   always_ff @(posedge gclk or negedge rst_ni) begin
     if (!rst_ni) begin
       base_valid <= 1'b0;
-      base <= '0;
-    end else if (issue && base_from_slice) begin
+    end else if (issue && (base_from_slice || base_from_hit)) begin
       base_valid <= 1'b1;
+    end
+  end
+
+  // The base is read only while base_valid is set.
+  always_ff @(posedge gclk) begin
+    if (issue && base_from_slice) begin
       base <= item_data[TIME_W-1:0];
     end else if (issue && base_from_hit) begin
-      base_valid <= 1'b1;
       base <= hit_time;
     end
   end
@@ -201,9 +213,13 @@ module hag_packer
   always_ff @(posedge gclk or negedge rst_ni) begin
     if (!rst_ni) begin
       pk_valid_o <= 1'b0;
-      pk_data_o <= '0;
     end else if (!pk_valid_o || pk_ready_i) begin
       pk_valid_o <= item_valid;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (!pk_valid_o || pk_ready_i) begin
       pk_data_o <= word;
     end
   end

@@ -18,6 +18,8 @@ package hag_pkg;
   parameter int REC_W = 64;
   parameter int REC_TIME_LSB = 32;      // [63:32] time stamp
   parameter int REC_CH_LSB = 27;        // [31:27] channel 0..30
+  parameter int REC_PART_LSB = 30;      // [31:30] partition, the upper channel bits
+  parameter int PART_W = 2;
   parameter int REC_SAT_BIT = 26;       // [26] time over threshold saturated
   parameter int REC_CHARGE_LSB = 8;     // [25:8] charge, signed
   parameter int CHARGE_W = 18;
@@ -42,6 +44,7 @@ package hag_pkg;
   parameter int PROD_W = 18;            // (weight * charge) >>> 8
   parameter int PROD_SHIFT = 8;
   parameter int SUM_W = 23;
+  parameter int SUM_REG_W = 22;         // 31 products of at most 2^16 in magnitude
 
   // PACKED WORD TYPES, BITS [63:60]
   parameter logic [3:0] PK_HIT = 4'h1;

@@ -27,7 +27,11 @@ module hag_readout
 
   localparam int RAW_LIMIT = RAW_RING_WORDS - RING_MARGIN;
   localparam int PACKED_LIMIT = PACKED_RING_WORDS - RING_MARGIN;
-  localparam int SKID_DEPTH = 8;
+  // A word issued in the cycle in which ro_ready_i falls and the five in
+  // flight behind it are all that can arrive once the output register holds
+  // a word, so six skid entries never overflow and at most seven places are
+  // ever reserved.
+  localparam int SKID_DEPTH = 6;
   localparam int HOLD_WORDS = SKID_DEPTH + 1;  // skid buffer and output register
   localparam int STAGES = 5;                   // E1 to E5
   localparam logic [63:0] FILLER = '1;
@@ -61,7 +65,7 @@ module hag_readout
   logic [2:0]        header_ring;
   logic [15:0]       header_lost;
   logic [5:0]        header_count;
-  logic [3:0]        reserved;
+  logic [2:0]        reserved;
 
   logic [4:0]        avail;
   logic              found;
@@ -90,7 +94,7 @@ module hag_readout
   logic [SKID_DEPTH-1:0][63:0] skid;
   logic [2:0]        skid_head;
   logic [2:0]        skid_tail;
-  logic [3:0]        skid_count;
+  logic [2:0]        skid_count;
   logic              skid_push;
   logic              skid_pop;
 
@@ -247,7 +251,7 @@ module hag_readout
   // ISSUE
   // The first word is fetched while nothing is held or in flight. Later slots
   // need ready sampled high and a free place in the skid buffer.
-  assign may_issue = (reserved == '0) || (ready_q && reserved < 4'(HOLD_WORDS));
+  assign may_issue = (reserved == '0) || (ready_q && reserved < 3'(HOLD_WORDS));
   assign header_free = !(slot[1].header || slot[2].header || slot[3].header || slot[4].header);
   assign packer_wait = slot_read && pk_next_valid_i && pk_next_bank_i == burst_ptr[3:0];
   assign issue_header = !burst_active && found && header_free && may_issue;
@@ -329,14 +333,16 @@ module hag_readout
   always_ff @(posedge clk_engine or negedge rst_ni) begin
     if (!rst_ni) begin
       rd_valid_o <= 1'b0;
-      rd_addr_o <= '0;
     end else begin
       rd_valid_o <= issue && burst_active && slot_read;
-      if (burst_ring == 3'(RINGS - 1)) begin
-        rd_addr_o <= {1'b1, burst_ptr[10:0]};
-      end else begin
-        rd_addr_o <= {1'b0, burst_ring[1:0], burst_ptr[8:0]};
-      end
+    end
+  end
+
+  always_ff @(posedge clk_engine) begin
+    if (burst_ring == 3'(RINGS - 1)) begin
+      rd_addr_o <= {1'b1, burst_ptr[10:0]};
+    end else begin
+      rd_addr_o <= {1'b0, burst_ring[1:0], burst_ptr[8:0]};
     end
   end
 
@@ -355,6 +361,8 @@ module hag_readout
   assign issue_o = slot[1].valid && !slot[1].filler;
 
   // RETURN REGISTER, E5
+  // The output register loads the return word also while it stays invalid,
+  // so this register keeps its reset to keep ro_data_o defined at the port.
   always_ff @(posedge clk_engine or negedge rst_ni) begin
     if (!rst_ni) begin
       return_data <= '0;
@@ -410,10 +418,8 @@ module hag_readout
     end
   end
 
-  always_ff @(posedge clk_engine or negedge rst_ni) begin
-    if (!rst_ni) begin
-      skid <= '0;
-    end else if (skid_push) begin
+  always_ff @(posedge clk_engine) begin
+    if (skid_push) begin
       skid[skid_tail] <= word;
     end
   end
@@ -425,12 +431,12 @@ module hag_readout
       skid_count <= '0;
     end else begin
       if (skid_pop) begin
-        skid_head <= skid_head + 1'b1;
+        skid_head <= (skid_head == 3'(SKID_DEPTH - 1)) ? '0 : skid_head + 1'b1;
       end
       if (skid_push) begin
-        skid_tail <= skid_tail + 1'b1;
+        skid_tail <= (skid_tail == 3'(SKID_DEPTH - 1)) ? '0 : skid_tail + 1'b1;
       end
-      skid_count <= skid_count + 4'(skid_push) - 4'(skid_pop);
+      skid_count <= skid_count + 3'(skid_push) - 3'(skid_pop);
     end
   end
 
@@ -439,7 +445,7 @@ module hag_readout
     if (!rst_ni) begin
       reserved <= '0;
     end else begin
-      reserved <= reserved + 4'(issue) - 4'(take);
+      reserved <= reserved + 3'(issue) - 3'(take);
     end
   end
 

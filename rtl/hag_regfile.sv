@@ -74,6 +74,19 @@ module hag_regfile
   localparam int PART_LANE_BASE = 8;            // THRESHOLD[0] at offset 0x20
   localparam int PART_LANE_WORDS = 4;
 
+  // PARTITION BUS WIDTHS
+  // A partition reads write data up to its widest field, the weights of one
+  // bus word, and its read data above the baseline field (bits [25:16]) are
+  // always 0. The bits beyond these are not stored.
+  localparam int PART_WEIGHT_BITS = ((TAPS < 4) ? TAPS : 4) * WEIGHT_W;
+  localparam int PART_BASELINE_TOP = 16 + SAMPLE_W;
+  localparam int PART_WDATA_W = (PART_WEIGHT_BITS > THRESH_W) ? PART_WEIGHT_BITS : THRESH_W;
+  localparam int PART_RDATA_W = (PART_WEIGHT_BITS > PART_BASELINE_TOP) ? PART_WEIGHT_BITS : PART_BASELINE_TOP;
+
+  // The widest write field is a NEIGHBOUR row, so bit 31 of the write data
+  // is never read.
+  localparam int WDATA_W = NUM_PMT;
+
   // RESET VALUES
   localparam logic [WINDOW_W-1:0] COINC_WINDOW_RESET = 16;
   localparam logic [LEVEL_W-1:0] THR_HIGH_RESET = 384;
@@ -89,7 +102,7 @@ module hag_regfile
   logic [31:0]           rdata_q;
   logic                  we_q;
   logic [AXI_ADDR_W-1:2] addr_q;
-  logic [31:0]           wdata_q;
+  logic [WDATA_W-1:0]    wdata_q;
 
   logic                  idle;
   logic [6:0]            word;
@@ -104,26 +117,24 @@ module hag_regfile
   logic                  local_write;
 
   logic [NUM_PART-1:0][CFG_ADDR_W-3:0] cfg_word_q;
+  logic [NUM_PART-1:0][PART_WDATA_W-1:0] cfg_wdata_q;
   logic [NUM_PART-1:0]   cfg_ack_q;
-  logic [NUM_PART-1:0][31:0] cfg_rdata_q;
+  logic [NUM_PART-1:0][PART_RDATA_W-1:0] cfg_rdata_q;
   logic [NUM_PART-1:0]   rst_done_q;
   logic                  ready_q;
 
   // REQUEST CAPTURE
   // The fields are registered on the first clk edge that sees the request.
   // The paths from axi_clk then end at flops, and a reset of the AXI domain
-  // after that edge cannot tear the access apart.
+  // after that edge cannot tear the access apart. They are read only from
+  // the decode cycle on, so they take no reset.
   assign idle = !access_q && !part_wait_q && !ack_q;
 
-  always_ff @(posedge clk_i or negedge rst_ni) begin
-    if (!rst_ni) begin
-      we_q <= 1'b0;
-      addr_q <= '0;
-      wdata_q <= '0;
-    end else if (idle && req_i) begin
+  always_ff @(posedge clk_i) begin
+    if (idle && req_i) begin
       we_q <= we_i;
       addr_q <= addr_i;
-      wdata_q <= wdata_i;
+      wdata_q <= wdata_i[WDATA_W-1:0];
     end
   end
 
@@ -163,7 +174,7 @@ module hag_regfile
       end else if (part_wait_q && |cfg_ack_q) begin
         ack_q <= 1'b1;
         err_q <= 1'b0;
-        rdata_q <= cfg_rdata_q[part_index];
+        rdata_q <= 32'(cfg_rdata_q[part_index]);
       end else if (ack_q && !req_i) begin
         ack_q <= 1'b0;
       end
@@ -339,9 +350,9 @@ module hag_regfile
 
     if (p == NUM_PART - 1) begin : g_tied
       // Channel 31 does not exist, so its enable bit is never written.
-      assign wdata = part_word == '0 ? wdata_q & ~(32'd1 << TIED_LANE) : wdata_q;
+      assign wdata = part_word == '0 ? 32'(wdata_q) & ~(32'd1 << TIED_LANE) : 32'(wdata_q);
     end else begin : g_plain
-      assign wdata = wdata_q;
+      assign wdata = 32'(wdata_q);
     end
 
     always_ff @(posedge clk_i or negedge rst_ni) begin
@@ -352,19 +363,17 @@ module hag_regfile
       end
     end
 
-    always_ff @(posedge clk_i or negedge rst_ni) begin
-      if (!rst_ni) begin
-        cfg_we_o[p] <= 1'b0;
-        cfg_word_q[p] <= '0;
-        cfg_wdata_o[p] <= '0;
-      end else if (select) begin
+    // Read by the partition only with cfg_req_o.
+    always_ff @(posedge clk_i) begin
+      if (select) begin
         cfg_we_o[p] <= we_q;
         cfg_word_q[p] <= part_word;
-        cfg_wdata_o[p] <= wdata;
+        cfg_wdata_q[p] <= wdata[PART_WDATA_W-1:0];
       end
     end
 
     assign cfg_addr_o[p] = {cfg_word_q[p], 2'b00};
+    assign cfg_wdata_o[p] = 32'(cfg_wdata_q[p]);
 
     // ANSWER REGISTERS
     always_ff @(posedge clk_i or negedge rst_ni) begin
@@ -375,11 +384,9 @@ module hag_regfile
       end
     end
 
-    always_ff @(posedge clk_i or negedge rst_ni) begin
-      if (!rst_ni) begin
-        cfg_rdata_q[p] <= '0;
-      end else if (cfg_ack_i[p]) begin
-        cfg_rdata_q[p] <= cfg_rdata_i[p];
+    always_ff @(posedge clk_i) begin
+      if (cfg_ack_i[p]) begin
+        cfg_rdata_q[p] <= cfg_rdata_i[p][PART_RDATA_W-1:0];
       end
     end
   end

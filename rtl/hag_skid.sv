@@ -16,18 +16,18 @@ module hag_skid #(
   logic [WIDTH-1:0] spare_data;
 
   // OUTPUT STAGE
+  // The data registers are qualified by their valid bits and take no reset.
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
       out_valid_o <= 1'b0;
-      out_data_o <= '0;
     end else if (!out_valid_o || out_ready_i) begin
-      if (spare_valid) begin
-        out_valid_o <= 1'b1;
-        out_data_o <= spare_data;
-      end else begin
-        out_valid_o <= in_valid_i && in_ready_o;
-        out_data_o <= in_data_i;
-      end
+      out_valid_o <= spare_valid || (in_valid_i && in_ready_o);
+    end
+  end
+
+  always_ff @(posedge clk_i) begin
+    if (!out_valid_o || out_ready_i) begin
+      out_data_o <= spare_valid ? spare_data : in_data_i;
     end
   end
 
@@ -37,11 +37,15 @@ module hag_skid #(
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
       spare_valid <= 1'b0;
-      spare_data <= '0;
     end else if (!out_valid_o || out_ready_i) begin
       spare_valid <= 1'b0;
     end else if (in_valid_i && in_ready_o) begin
       spare_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_i) begin
+    if (out_valid_o && !out_ready_i && in_valid_i && in_ready_o) begin
       spare_data <= in_data_i;
     end
   end

@@ -473,7 +473,7 @@ under three minutes.
    * - ``reset_done_reads``
      - that copy against the mutant, in which the flag lost its reset
        everywhere
-     - core resets of two cycles
+     - core resets of one cycle
    * - ``hit_fifo``
      - ``hag_hit_fifo`` against each of three mutants, one for each slot,
        behind a real hit-path gate with a free enable. Every input changes
@@ -506,9 +506,11 @@ that the slave lets through, and the slave opens only once every partition
 reports reset done. It closes two ``axi_clk`` edges after the synchronised
 core reset asserts, while the register file and the partitions are held for
 at least sixteen ``clk`` cycles, so no access made before the reset is
-answered by a register file out of reset. With a reset of two cycles this
-no longer holds: in the control's counterexample a read of partition 2's
-``PART_STATUS`` that straddles the reset returns bit 16 set.
+answered by a register file out of reset. With a reset of one cycle this
+no longer holds, and the control finds a counterexample. A reset of two
+cycles no longer does since the register file has its own reset stage and
+leaves reset with the partitions. Before that, a read of partition 2's
+``PART_STATUS`` that straddled a two-cycle reset returned bit 16 set.
 
 In the gates the flag only opens the bus and hit-path clocks during a reset
 and the four cycles after it, when the registers behind them hold their

@@ -199,11 +199,17 @@ ring's previous header and a count of ``min(unread, 32)``. Further slots of
 the burst are reads of consecutive words.
 
 Flow control uses a count of reserved places: slots issued and not yet taken
-at the port, against the eight skid entries and the output register. A slot is
+at the port, against the six skid entries and the output register. A slot is
 issued when nothing is reserved, which fetches the first word without ready,
-or when ``ready_q`` is high and fewer than nine places are reserved. With
+or when ``ready_q`` is high and fewer than seven places are reserved. With
 ready held high the count settles at six, so the port delivers one word a
-cycle. The output register loads on ``ro_ready_i`` itself and the skid buffer
+cycle. The count never exceeds seven: with the output holding a word, only
+the slot issued as ``ro_ready_i`` falls and the five in flight can arrive
+without a take. The derivation is in the top's notes (Storage). The skid
+entries, the request address and the return data of a read are qualified by
+pointers and valid bits. The return and output registers and the header
+register keep their reset, because ``ro_data_o`` shows the return word also
+while ``ro_valid_o`` is low. The output register loads on ``ro_ready_i`` itself and the skid buffer
 takes every word that arrives while the output holds one.
 
 The engine holds back a read whose bank equals the bank of the packer's head
@@ -327,7 +333,7 @@ Flops by part, as written in the RTL.
    * - packer queue
      - 132
    * - skid buffer and its pointers
-     - 522
+     - 393
    * - port statistics
      - 193
    * - read pointers, ``RING_LOST``, counts since the last header, loss events
@@ -339,9 +345,9 @@ Flops by part, as written in the RTL.
    * - grant stage, visible write pointers, round-robin pointers
      - 111
    * - ready sample, slot pipeline, request, header, burst state, reserved count
-     - 94
+     - 93
    * - total
-     - 2,722
+     - 2,592
 
 A trial synthesis of ``hag_store`` alone at the slow corner gives about 19,200
 cells, 2,718 of them flops, with the 8 ns clock met by the estimate of the

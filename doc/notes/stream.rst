@@ -7,6 +7,11 @@ a ready and registered data, and a transfer takes place on a rising edge with
 valid and ready high. Each ready that crosses a unit boundary is the output of
 a flop, as the specification asks for the merge's ready.
 
+Valid bits, counts and state are reset. The data registers of every stage,
+the merge and slice queue entries, the coincidence table's times and
+products and the packer's time base are qualified by a valid bit, a count or
+``base_valid`` and take no reset.
+
 Pipeline
 --------
 
@@ -142,6 +147,10 @@ after the held record is accepted, which is in time for the partition's next
 record two cycles after the last one, so a partition keeps its full rate of
 one record every two cycles.
 
+Bits [31:30] of a record are the fork's partition number, which the fork
+adds to ``held_data_o`` and the merge queue adds to its entries. Neither
+stores them, and the partition pins for these bits are not read.
+
 The rules of the Murphi merge model put a pin register without enable in
 front of the holding register, with a ready that follows acceptance in the
 same cycle and a watermark two registers deep. We depart from them and merge
@@ -251,8 +260,11 @@ Direction sums
 them with the registered match mask (own bit included), and adds them in a
 balanced tree of two-input adders: three levels into four group sums of eight
 entries per direction in the read cycle, two levels into the 23-bit sums in
-the next. The 23 bits cannot overflow, since a product is at most 2^16 in
-magnitude and 31 of them stay below 2^22.
+the next. A product is at most 2^16 in magnitude (weight -128 with charge
+-2^17 gives +2^16), so a group sum of eight stays within 21 bits and the
+sum of 31 within 22 (2,031,616 < 2^21). The sums are registered in 22 bits
+and sign-extended to the 23-bit ports and fields, and the packer's input
+buffer holds 22 bits of each.
 
 The read stage and the compare stage move on the same ready and behind gates
 with the same condition, so the read sees the table after the hit's own
@@ -365,6 +377,9 @@ Size
 ----
 
 Counted by synthesis at full size, at the slow corner with an 8 ns clock.
+The flops are those of the narrowed RTL (the top's notes, Storage). The
+cells are from the synthesis before it, since the top's netlist is flat and
+gives no cells by unit.
 
 .. list-table::
    :header-rows: 1
@@ -375,28 +390,28 @@ Counted by synthesis at full size, at the slow corner with an 8 ns clock.
      - flops by group
    * - ``hag_merge4``
      - 5,998
-     - 1,318
-     - forks 500, merge queues 520, slice queue 195, GAP account and slice
+     - 1,294
+     - forks 492, merge queues 504, slice queue 195, GAP account and slice
        drops 36, output 67
    * - ``hag_coinc``
      - 12,801
-     - 3,039
-     - table 2,697, select stage 91, input stage 152, compare stage 99
+     - 3,055
+     - table 2,697, select stage 91, input stage 168, compare stage 99
    * - ``hag_dirsum``
      - 9,375
-     - 519
-     - read stage 351, sums 168
+     - 516
+     - read stage 351, sums 165
    * - ``hag_packer``
      - 2,418
-     - 459
-     - input buffer 337, word 65, time base 49, count and step 8
+     - 453
+     - input buffer 331, word 65, time base 49, count and step 8
    * - ``hag_throttle``
      - 546
      - 48
      - period 16, offsets 24, flags 8
    * - all
      - 31,138
-     - 5,383
+     - 5,366
      -
 
 The three adder trees take most of ``hag_dirsum``, and the 31 window
