@@ -296,6 +296,12 @@ check-route: $(PART)/route/hag_part.odb $(TOP)/route/hag.odb
 	$(PYTHON) scripts/check_route.py --level hag_part --log $(PART)/route/route.log
 	$(PYTHON) scripts/check_route.py --level hag --log $(TOP)/route/route.log
 
+# Hold buffers of the routed top by cause, from the sign-off run's
+# parasitics.
+.PHONY: hold-causes
+hold-causes:
+	python3 scripts/hold_causes.py --threads 4 --out build/hold_causes/causes.md
+
 # SIGN-OFF
 # Both levels to GDS, the sign-off command on each, then the project's own
 # checks on the final layouts. It runs outside CI.

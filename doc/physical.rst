@@ -639,6 +639,52 @@ beside the bank (1,184 flops) would add a cycle to the fetch, within the
 7-cycle bound, but its cells would take the 0.1 mm2 that it saves. The
 outline target stays open at 7.15 mm2 (``signoff/pending``).
 
+Area plan for release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 016 missed the outline by 0.15 mm2. We aimed at about 2% in hand,
+6.86 mm2, and derived the gain of each change from run 016's figures with
+``flow/scripts/hag_outline.py``, which sizes the die from the synthesized
+cells with scan flops, 10% for the buffers of placement and the placement
+target. Its outline for run 016's netlist and settings is 7.139 mm2
+(7.152 mm2 as laid out, one row taller). The changes in order of gain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - gain alone (mm2)
+     - outline after it (mm2)
+   * - top planned at 64% of its free core in place of 58% (about 63% after
+       placement), once its paths no longer cross the bank-port channels
+       with logic in the same cycle
+     - 0.155
+     - 6.984
+   * - partitions 842.4 um wide with 9.6 um channels between them, in place
+       of 820 um and 39.7 um: run 016's routed top has no signal wire in
+       those channels, and the partitions become 22.7 um lower
+     - 0.079
+     - 6.905
+   * - bank-port channels sized from run 016's routed wires (510 at the
+       busiest cut of the southern channels, 304 of the northern ones) at
+       the 83% of tracks that the southern channel routed at, in place of
+       364 wires each at 60%: the northern channel needs no wire band
+     - 0.077
+     - 6.828
+   * - the storage audit and data without reset: 245 fewer flops, fewer
+       reset buffers
+     - about 0.03
+     - about 6.80
+   * - bank drive registered at the grant stage (407 more flops), if the
+       far banks' write data still misses after the ECO
+     - about -0.04
+     - about 6.84
+
+The sums leave 2.3% in hand with the store change and 2.9% without it. The
+hold buffers and the clock tree do not enter the outline, which counts the
+cells of placement, but they take free core after it: run 016 placed 41,348
+um2 of hold buffers and 49,495 um2 of tree buffers (Hold buffers by cause).
+
 Blocks and halos
 ~~~~~~~~~~~~~~~~
 
@@ -918,6 +964,85 @@ them come later, the read-data registers of ``u_store.u_group0`` and
 ``u_group1``, whose clock wires detour round the crowded channels as the
 data does. With the views' 1.58 to 1.66 ns inside a partition, the
 partitions' registers fall within 0.1 ns of the top's mean.
+
+Hold buffers by cause
+~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/hold_causes.py`` follows each hold buffer of a routed top to the
+pins that it feeds and sorts it by the worst hold path at each pin, in
+func mode at the fast corner with the sign-off run's parasitics. Skew is the
+capture clock's late arrival less the launch clock's early arrival, both
+from their last common tree cell, and the derate part is what the 5% early
+and late derates add on the two branches below it. On run 016's top
+(4,703 hold buffers, medians over 3,156 protected pins):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cause
+     - buffers
+     - area (um2)
+     - skew (ns)
+     - derate part (ns)
+     - needed at 0.1 ns
+   * - scan links (``SCD``, ``SCE``)
+     - 3,667
+     - 32,106
+     - 0.102
+     - 0.089
+     - 754
+   * - clock-gated branches
+     - 497
+     - 4,547
+     - 0.150
+     - 0.132
+     - 42
+   * - ports
+     - 300
+     - 2,722
+     - 0.165
+     - 0.172
+     - 24
+   * - bank pins
+     - 184
+     - 2,036
+     - 0.112
+     - 0.133
+     - 7
+   * - partition pins
+     - 41
+     - 544
+     - 0.960
+     - 0.066
+     - 1
+   * - reset removal, common tree, no timed path
+     - 14
+     - 119
+     - 0.015
+     - 0.013
+     - 2
+
+The "needed" column is an estimate, linear in the delay that each pin would
+lack without its hold cells. Nothing was removed and timed again.
+
+- The chains were stitched by place alone, so 2,343 of the 2,347 padded scan
+  links joined flops under two different clock gates. Their clocks part
+  about ten levels down the tree and leave 0.93 ns of branch at the fast
+  corner, whose derates make up nearly all of the skew. A shift path has no
+  logic, so the skew is its whole hold margin.
+- Gated branches and banks part at the fourth level, with 1.4 ns below.
+- Most buffers went in against estimates: after the tree and at global
+  route the worst hold slacks were -0.037 and -0.041 ns, so nearly every
+  repaired pin met hold and lay only under the 0.1 ns margin.
+- The tree is deep because the top's registers are balanced against the
+  partitions' pins (1.9 to 2.2 ns at the slow corner) plus the partitions'
+  own 1.6 to 2.0 ns: 19 to 26 levels to the registers, 955 of its buffers
+  driving a single load, and a run of six on the core reset synchroniser's
+  branch.
+
+The chains are therefore stitched by clock gate now
+(``flow/scripts/hag_scan_stitch.tcl``), so that neighbours in a chain share
+their branch down to the leaves.
 
 Routing
 ~~~~~~~
