@@ -6,6 +6,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 -include model/murphi/model.mk
 -include tools/storebench.mk
+-include tools/stagebench.mk
 
 .PHONY: place synth-part place-part cts-part grt-part route-part final-part views-part early-part \
   check-floorplan-part image-part image-routed-part signoff-part FORCE
@@ -269,7 +270,7 @@ LEVELS := hag_part hag
 
 .PHONY: ci test-scripts function $(addprefix function-,$(LEVELS)) early check-floorplan check-slack check-route
 
-ci: test-scripts function store-bench formal place early check-floorplan check-slack check-route equiv
+ci: test-scripts function store-bench stage-bench formal place early check-floorplan check-slack check-route equiv
 
 test-scripts:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests

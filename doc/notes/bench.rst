@@ -716,3 +716,27 @@ The bench fails on changed copies of the store's RTL:
      - the first data word reads back as zero
    * - grant stage not cleared by reset, registers starting at zero
      - a word granted before a reset is written and read out after it
+
+Stage bench
+-----------
+
+``stage_tb`` (``sim/stage_tb.sv``) runs the top's RTL and checks two sets of
+registers between units that the top-level bench cannot see at the ports.
+
+- The reset of every unit of the core domain (time pipeline, merge,
+  coincidence, direction sums, packer, throttle, store, register file and
+  the four partitions) must equal, at every falling ``clk_i`` edge in func
+  mode, the synchroniser's output one edge earlier. Core resets of 16, 1, 2
+  and 5 cycles are applied. In test mode every unit's reset must follow
+  ``rst_ni``.
+- Each partition's offset register must hold, at the partition's
+  ``thr_offset_i`` pins, the throttle's output for that partition one edge
+  later. Each of the 24 bits is driven alone high and alone low.
+
+A store reset whose stage is bypassed leaves reset one cycle early without
+any effect at the ports, and a stuck bit of an offset register needs the
+throttle at a given level, so the top-level bench let both changes through
+(mutants 6 and 22 of the mutant run on the RTL of the storage audit). ``make
+stage-bench`` fails on both: on a copy of ``hag.sv`` with the store's stage
+bypassed it reports 8 errors, and with bit 1 of partition 2's offset held
+low 24.
