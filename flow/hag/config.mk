@@ -23,12 +23,12 @@ export CORNERS = slow fast
 # FLOORPLAN
 # flow/scripts/hag_outline.py derives the die from the synthesized area with
 # scan flops and 10% for the buffers of placement, the partitions and the
-# banks, at 58% of the core less the blocks and their halos, and writes the
+# banks, at 61% of the core less the blocks and their halos, and writes the
 # strip and channel heights beside it. The specification asks for 60% or
-# more after placement. Planned at 64% and 68%, the top routed in 6.96 to
-# 7.01 mm2 but its ECO left the far banks' paths 0.5 to 1.4 ns short (run
-# 015), so the top stays under the target.
-export UTILISATION_TARGET = 58
+# more after placement. Planned at 64%, the top's detailed route did not
+# converge (Metal3 at 78% of its tracks at global route); at 60% and 62% the
+# placement left the southern channels over their tracks (run 017).
+export UTILISATION_TARGET = 61
 export GROWTH_ALLOWANCE = 10
 include $(HAG_OUTLINE)
 export MAKE_TRACKS = $(HAG_ROOT)/flow/scripts/tracks.tcl
@@ -57,7 +57,7 @@ export PDN_TCL = $(HAG_ROOT)/flow/scripts/hag_pdn.tcl
 
 # PLACEMENT
 # Chains 16 to 23 are the top's: one for the AXI clock, the rest for clk.
-export PLACE_DENSITY = 0.66
+export PLACE_DENSITY = 0.69
 export POST_GLOBAL_PLACE_TCL = $(HAG_ROOT)/flow/scripts/hag_scan_stitch.tcl
 export SCAN_FIRST_CHAIN = 16
 export SCAN_CHAINS = 8

@@ -41,18 +41,21 @@ $(TOP)/synth/hag.v: $(TOP)/synth/inputs.txt
 
 # FLOORPLAN
 # Outline, blocks, pins, scan flops and power grid.
-TOP_PART_GAP := 40
+# Run 016's routed top has no signal wire in the channels between the
+# partitions, so they keep only the partitions' halos.
+TOP_PART_GAP := 10
 TOP_PART_HALO := 10
 TOP_BANK_HALO := 10
 TOP_EDGE_HALO = $(call config_value,$(TOP_CONFIG),MACRO_EDGE_HALO)
 TOP_ADC_ROWS := 4
-# Each side of a bank-port channel takes 364 wires from the central column,
-# at 60% of the channel's two layers. Channels sized apart for 400 and 334
-# wires, after a routed trial that counted 545 and 346 at the busiest cuts,
-# left the northern groups' write data 1 ns short (run 015). The wire bands
-# are hard blockages along the inner columns, given up at global routing.
-TOP_CHANNEL_WIRES := 364 364
-TOP_WIRE_FILL := 0.6
+# The bank-port channels are sized from the routed wires of run 016: 510 at
+# the busiest cut of the southern channels and 304 of the northern ones, at
+# 75% of the channel's two layers (the southern channel routed clean at 83%
+# with fewer cells in it). The northern channel then needs no more than its
+# cells' area. The wire bands are hard blockages along the inner columns,
+# given up at global routing.
+TOP_CHANNEL_WIRES := 510 304
+TOP_WIRE_FILL := 0.75
 TOP_BAND_COLUMNS := 1
 TOP_BAND_KIND :=
 TOP_FLOORPLAN_INPUTS = $(TOP)/synth/hag.v $(TOP_SDC) $(TOP_PART_VIEW_FILES) flow/scripts/outline.py \

@@ -23,8 +23,9 @@ export CORNERS = slow fast
 # The outline comes from the synthesized area, by flow/scripts/outline.py:
 # standard cells with scan flops and 5% for the buffers of placement, at 79%
 # of the core less the macros and halos, on the partition's share of the die
-# width. The specification asks for 62% or more after placement.
-export PARTITION_WIDTH = 820
+# width. The specification asks for 62% or more after placement. Four
+# partitions and three 9.6 um channels fill the store's width.
+export PARTITION_WIDTH = 842.4
 export UTILISATION_TARGET = 79
 export GROWTH_ALLOWANCE = 5
 include $(HAG_OUTLINE)

@@ -1,9 +1,16 @@
 # SCAN CHAINS
 # The top's chains start at scan_in_i[SCAN_FIRST_CHAIN]. Each clock tree gets
 # chains of its own, in proportion to its flops, so that no chain crosses
-# between clk and axi_clk. Within a tree the flops are ordered along a
-# serpentine over bands of rows, from the south edge up, and cut into
-# chains of equal length.
+# between clk and axi_clk. Within a tree the flops are grouped by the clock
+# gate that feeds them, the groups are ordered along a serpentine over bands
+# of rows by their centres, and so are the flops inside each group. The
+# order is then cut into chains of equal length.
+#
+# A shift path from one flop to the next has no logic, so its hold margin is
+# the skew between the two clock pins. Flops of one gate share a branch down
+# to the leaves, while flops of two gates part near the root and differ by
+# the derates on the whole branch below (run 016: 2,343 of 2,347 padded scan
+# links crossed gates and took 3,667 hold buffers).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set band [expr {round(20.0 * $dbu)}]
@@ -42,20 +49,74 @@ proc clock_port {iterm} {
     return ""
 }
 
-# FLOPS BY CLOCK
+# The clock gate or port that drives a clock pin, through buffers.
+proc clock_source {iterm} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set iterm [$inst findITerm A]
+        if {$iterm eq "NULL"} {
+            return [$inst getName]
+        }
+    }
+    return ""
+}
+
+proc serpentine {x y band} {
+    set row [expr {$y / $band}]
+    return [list $row [expr {$row % 2 ? -$x : $x}]]
+}
+
+# FLOPS BY CLOCK AND GATE
 set trees {}
+set groups {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $scan_masters} {
         continue
     }
     set port [clock_port [$inst findITerm CLK]]
-    if {$port eq ""} {
+    set source [clock_source [$inst findITerm CLK]]
+    if {$port eq "" || $source eq ""} {
         error "scan: no clock port found behind [$inst getName]"
     }
     lassign [$inst getLocation] x y
-    set row [expr {$y / $band}]
-    dict lappend trees $port [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+    dict lappend groups $port,$source [list {*}[serpentine $x $y $band] $inst $x $y]
+    if {![dict exists $trees $port]} {
+        dict set trees $port {}
+    }
 }
+
+# Each group takes the place of its centre, and its flops follow in their
+# own serpentine order.
+dict for {key members} $groups {
+    set port [lindex [split $key ,] 0]
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+        incr sum_x [lindex $member 3]
+        incr sum_y [lindex $member 4]
+    }
+    set count [llength $members]
+    set centre [serpentine [expr {$sum_x / $count}] [expr {$sum_y / $count}] $band]
+    set inside [lmap member [lsort -integer -index 0 [lsort -integer -index 1 $members]] {lindex $member 2}]
+    dict lappend trees $port [list {*}$centre $inside]
+}
+puts "scan: [dict size $groups] groups of flops by clock gate"
 
 # CHAINS PER TREE
 # Every tree gets at least one chain, and the rest go by flop count, the
@@ -63,16 +124,21 @@ foreach inst [$block getInsts] {
 set total 0
 set largest ""
 set ports [lsort [dict keys $trees]]
+set flops {}
 foreach port $ports {
-    set count [llength [dict get $trees $port]]
+    set count 0
+    foreach entry [dict get $trees $port] {
+        incr count [llength [lindex $entry 2]]
+    }
+    dict set flops $port $count
     incr total $count
-    if {$largest eq "" || $count > [llength [dict get $trees $largest]]} {
+    if {$largest eq "" || $count > [dict get $flops $largest]} {
         set largest $port
     }
 }
 set shares {}
 foreach port $ports {
-    dict set shares $port [expr {max(1, round(double($chains) * [llength [dict get $trees $port]] / $total))}]
+    dict set shares $port [expr {max(1, round(double($chains) * [dict get $flops $port] / $total))}]
 }
 dict incr shares $largest [expr {$chains - [tcl::mathop::+ {*}[dict values $shares]]}]
 
@@ -114,7 +180,7 @@ proc chain_input {block chain} {
 set chain $first
 foreach port $ports {
     set keyed [dict get $trees $port]
-    set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+    set ordered [concat {*}[lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]]
     set count [llength $ordered]
     set parts [dict get $shares $port]
     for {set part 0} {$part < $parts} {incr part} {
