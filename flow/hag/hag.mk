@@ -154,10 +154,11 @@ $(TOP)/cts/hag.odb: $(TOP)/cts/inputs.txt
 	@cat $(TOP)/cts/branches.txt $(TOP)/cts/worst_*.txt
 
 # GLOBAL ROUTE
-# TopMetal1 in full and diodes at the partitions, then routing with repair,
-# judged here before the detailed route.
+# TopMetal1 in full, the grid's stripes in the channels between the
+# partitions and diodes at the partitions, then routing with repair, judged
+# here before the detailed route.
 TOP_GRT_INPUTS = $(TOP)/cts/hag.odb $(TOP_SDC) flow/scripts/hag_fastroute.tcl flow/scripts/hag_global_route.tcl \
-  flow/scripts/hag_antennas.tcl flow/scripts/hag_report_tree.tcl
+  flow/scripts/hag_gap_power.tcl flow/scripts/hag_antennas.tcl flow/scripts/hag_report_tree.tcl
 
 $(TOP)/grt/inputs.txt: $(TOP)/cts/hag.odb FORCE
 	$(call stamp,$@,$(TOP_GRT_INPUTS),$(call config_section,$(TOP_CONFIG),ROUTING,DETAILED ROUTING))
@@ -201,19 +202,25 @@ $(TOP)/route/hag.odb: $(TOP)/route/inputs.txt
 # ECO
 # Slew, capacitance, setup and hold repaired on the routed database, timed
 # at both corners from its extraction, then the nets whose pins changed or
-# moved routed again, in three rounds (flow/scripts/hag_eco.tcl). Each
+# moved routed again, in rounds until one starts clean, at most seven
+# (flow/scripts/hag_eco.tcl). Each
 # round's detailed route stops after 10 minutes. The slow corner is timed
 # with sign-off's 1.12 times the capacitance already, so repair keeps only
 # 5% of the slew and capacitance limits in hand: at 20% it repaired 492 nets
-# for 113 violations (run 015), and each repaired net is routed again.
-TOP_ECO_ROUNDS := 3
+# for 113 violations (run 015), and each repaired net is routed again. A
+# fixed three rounds left a bank input 0.225 ns short at sign-off, where the
+# last round's routes had lengthened it, and a hold margin of 0.03 ns left the shift
+# round's reset input 0.024 ns short at the fast corner (run 017). A setup
+# margin of 0.3 ns made the rounds reroute more and end further short.
+TOP_ECO_ROUNDS := 7
 TOP_ECO_MARGIN := 5
 TOP_ECO_SETUP_MARGIN := 0.1
-TOP_ECO_HOLD_MARGIN := 0.03
+TOP_ECO_HOLD_MARGIN := 0.08
+TOP_ECO_END_MARGIN := 0.05
 TOP_ECO_ROUTE_ARGS := -droute_end_iter 64 -verbose 1 -droute_time_limit 600
 TOP_ECO_INPUTS = $(TOP)/route/hag.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_PART_VIEW_FILES) flow/scripts/hag_eco.tcl $(PNR_REPAIR_HOOK) \
   flow/scripts/cut_resistance.tcl flow/scripts/hag_report_tree.tcl
-TOP_ECO_SETTINGS = $(TOP_ECO_ROUNDS) $(TOP_ECO_MARGIN) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) \
+TOP_ECO_SETTINGS = $(TOP_ECO_ROUNDS) $(TOP_ECO_MARGIN) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_END_MARGIN) $(TOP_ECO_BANK_SETTINGS) \
   $(TOP_ECO_ROUTE_ARGS) $(call config_value,$(TOP_CONFIG),FILL_CELLS)
 
 $(TOP)/eco/inputs.txt: $(TOP)/route/hag.odb FORCE
@@ -221,22 +228,29 @@ $(TOP)/eco/inputs.txt: $(TOP)/route/hag.odb FORCE
 
 eco-top: $(TOP)/eco/hag.odb
 
-# $(call top_eco,OUT_DIR,DATABASE,SDC,ROUNDS)
+# A bank whose routed write side lies under 0.3 ns and 0.8 ns or more below
+# its read side gets a delay cell on its clock pin in the second func round.
+TOP_ECO_BANK_SETTINGS := ECO_BANK_MACRO=$(TOP_BANK) ECO_BANK_WRITE_SLACK=0.3 ECO_BANK_SLACK_GAP=0.8 \
+  ECO_BANK_DELAY_CELL=sg13g2_dlygate4sd3_1
+
+# $(call top_eco,OUT_DIR,DATABASE,SDC,ROUNDS,BANK_CLOCKS)
 top_eco = $(call pnr_script,flow/scripts/hag_eco.tcl,$(1)/eco.log,\
-  ECO_DIR=$(1) ECO_DB=$(2) ECO_SDC=$(3) \
+  ECO_DIR=$(1) ECO_DB=$(2) ECO_SDC=$(3) ECO_BANK_CLOCKS=$(5) $(TOP_ECO_BANK_SETTINGS) \
   ECO_LEFS="$(TOP_LEFS)" ECO_LIBS_SLOW="$(TOP_SLOW_LIBS)" ECO_LIBS_FAST="$(TOP_FAST_LIBS)" \
   ECO_DONT_USE="$(SYNTH_DONT_USE) sg13g2_slgcp_1" ECO_ROUNDS=$(4) ECO_MARGIN=$(TOP_ECO_MARGIN) \
-  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_END_MARGIN=$(TOP_ECO_END_MARGIN) \
   ECO_ROUTE_ARGS="$(TOP_ECO_ROUTE_ARGS)" ECO_HOOK=$(PNR_REPAIR_HOOK) \
   FILL_CELLS="$(call config_value,$(TOP_CONFIG),FILL_CELLS)" PLATFORM_DIR=$(KIT_DIR))
 
-# The rounds time func. A last round times shift, whose reset ports reach
-# their synchronisers' first stage with no input delay: after the tree that
-# path missed hold by 0.063 ns at the fast corner (run 016).
+# A first round times shift, whose reset ports reach their synchronisers'
+# first stage with no input delay: after the tree that path missed hold by
+# 0.063 ns at the fast corner (run 016). The func rounds follow, since the
+# shift round's reroutes, made last, left a bank input 0.032 ns short in
+# func (run 017).
 $(TOP)/eco/hag.odb: $(TOP)/eco/inputs.txt
-	@mkdir -p $(TOP)/eco/func
-	$(call top_eco,$(TOP)/eco/func,$(TOP)/route/hag.odb,$(TOP_SDC),$(TOP_ECO_ROUNDS))
-	$(call top_eco,$(TOP)/eco,$(TOP)/eco/func/hag.odb,$(TOP_SHIFT_SDC),1)
+	@mkdir -p $(TOP)/eco/shift
+	$(call top_eco,$(TOP)/eco/shift,$(TOP)/route/hag.odb,$(TOP_SHIFT_SDC),1,0)
+	$(call top_eco,$(TOP)/eco,$(TOP)/eco/shift/hag.odb,$(TOP_SDC),$(TOP_ECO_ROUNDS),1)
 	$(call top_report,eco,extraction,REPORT_DEF=$(TOP)/eco/hag.def)
 	@cat $(TOP)/eco/worst_*.txt
 
@@ -245,7 +259,7 @@ $(TOP)/eco/hag.odb: $(TOP)/eco/inputs.txt
 # partitions' GDS merged in, then every top pin labelled. The final report
 # estimates from the routes: its extraction stops at a route with shorts,
 # and the route stage's report has extracted already.
-TOP_FINAL_INPUTS = $(TOP)/eco/hag.odb $(TOP_PART_GDS) flow/scripts/gds_labels.py
+TOP_FINAL_INPUTS = $(TOP)/eco/hag.odb $(TOP_PART_GDS) flow/scripts/gds_labels.py flow/scripts/hag_drop_regions.tcl
 
 $(TOP)/final/inputs.txt: $(TOP)/eco/hag.odb $(TOP_PART_GDS) FORCE
 	$(call stamp,$@,$(TOP_FINAL_INPUTS),$(call config_section,$(TOP_CONFIG),FINISH,))
@@ -255,6 +269,7 @@ final-top: $(TOP)/final/hag.gds
 $(TOP)/final/hag.gds: $(TOP)/final/inputs.txt
 	$(call top_stage_in,eco,5_route)
 	rm -f $(TOP_RESULTS)/6_*
+	$(call pnr_script,flow/scripts/hag_drop_regions.tcl,$(TOP)/final/regions.log,FINAL_DB=$(TOP_RESULTS)/5_route.odb)
 	$(call orfs,$(TOP_CONFIG),$(TOP_ORFS),$(TOP)/synth/hag.v,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,$(TOP_ORFS_VARS) RCX_RULES=)
 	cp $(TOP_RESULTS)/6_final.odb $(TOP)/final/hag.odb
 	cp $(TOP_RESULTS)/6_final.def $(TOP)/final/hag.def

@@ -113,10 +113,44 @@ proc critical_net_buffers {block round} {
     puts "eco: round $round buffers $count critical nets"
 }
 
+# BANK CLOCKS
+# The tree schedules each bank's clock from its read and write slack at
+# placement, when the write paths from the central column still look short.
+# In the second round, once the first has repaired the routes, a bank whose
+# write side misses while its read side has slack to spare gets a delay cell
+# on its clock pin, beside the pin: in run 017 the inner bank of group 3 read
+# at +1.515 ns and wrote at -0.097 ns after the ECO.
+proc bank_clock_delays {block} {
+    set dbu [$block getDbUnitsPerMicron]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $::env(ECO_BANK_MACRO)} {
+            continue
+        }
+        set name [$inst getName]
+        set clock_pin [get_pins $name/A_CLK]
+        set read [get_property [lindex [find_timing_paths -from $clock_pin -path_delay max -group_path_count 1] 0] slack]
+        set write [get_property [lindex [find_timing_paths -to [get_pins $name/A_*] -path_delay max -group_path_count 1] 0] slack]
+        if {$write >= $::env(ECO_BANK_WRITE_SLACK) || $read - $write < $::env(ECO_BANK_SLACK_GAP)} {
+            continue
+        }
+        set box [[$inst findITerm A_CLK] getBBox]
+        set bank [$inst getBBox]
+        set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+        set y [expr {([$box yMin] > [$bank yCenter] ? double([$bank yMax]) / $dbu + 12 : double([$bank yMin]) / $dbu - 16)}]
+        insert_buffer -buffer_cell $::env(ECO_BANK_DELAY_CELL) -load_pins $clock_pin -location [list $x $y] \
+            -buffer_name eco_bank_clock -net_name eco_bank_clock
+        puts [format "eco: bank clock of %s delayed, read %.3f ns, write %.3f ns" $name $read $write]
+        incr count
+    }
+    puts "eco: $count bank clocks delayed"
+}
+
 # ROUNDS
 # A round extracts the routed database, repairs it and routes again the
 # nets whose pins changed or moved. Rerouted wires can come out longer than
-# repair estimated, so the next round starts from their extraction. The
+# repair estimated, so the next round starts from their extraction, and the
+# rounds go on until one starts clean or ECO_ROUNDS have run. The
 # slow corner is timed with the nominal extraction's capacitance times 1.12
 # and the fast one with 0.88, as sign-off times them.
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
@@ -132,6 +166,17 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     report_worst_slack -min -digits 3 > $out/whs_round$round.txt
     report_check_types -max_slew -max_capacitance -violators > $out/electrical_round$round.txt
 
+    # A round whose extraction meets setup and hold with ECO_END_MARGIN in
+    # hand ends the ECO, so that the database written is one whose routes
+    # were timed. Sign-off's own extraction read 0.05 ns less setup than
+    # the ECO's in run 016.
+    set setup [worst_slack -max]
+    set hold [worst_slack -min]
+    if {$round > 1 && $setup >= $::env(ECO_END_MARGIN) && $hold >= $::env(ECO_END_MARGIN)} {
+        puts [format "eco: round %d starts clean, setup %.3f ns, hold %.3f ns" $round $setup $hold]
+        break
+    }
+
     set before [dict create]
     foreach net [$block getNets] {
         if {![$net isSpecial]} {
@@ -145,6 +190,9 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
 
     remove_fillers
     global_route -start_incremental
+    if {$round == 2 && $::env(ECO_BANK_CLOCKS)} {
+        bank_clock_delays $block
+    }
     repair_design -slew_margin $::env(ECO_MARGIN) -cap_margin $::env(ECO_MARGIN) -verbose
     bank_pin_buffers $block $round
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose

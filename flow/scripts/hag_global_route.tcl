@@ -39,3 +39,5 @@ foreach blockage [$block getBlockages] {
 puts "wire bands: $released released for repair"
 
 source [file join [file dirname [info script]] hag_antennas.tcl]
+
+source [file join [file dirname [info script]] hag_gap_power.tcl]
