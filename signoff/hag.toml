@@ -118,6 +118,11 @@ names = ["axi_awaddr_i[0]", "axi_awaddr_i[1]", "axi_araddr_i[0]", "axi_araddr_i[
 reason = "AXI addresses are byte addresses and every register is a 32-bit word"
 
 [[allow]]
+what = "unread_input"
+names = ["axi_wdata_i[31]"]
+reason = "no register field is 32 bits wide, so bit 31 of the write data is never stored"
+
+[[allow]]
 what = "constant_output"
 names = ["axi_bresp_o[0]", "axi_rresp_o[0]"]
 reason = "the slave answers only OKAY (0) or SLVERR (2), so bit 0 of a response is always 0"
