@@ -113,6 +113,13 @@ def compare(args):
             if key == "between":
                 launch, capture, between = text.split()
                 print(f"{'':14}{check} {launch} to {capture}: {number(between, path):+.3f} ns")
+        for key, text in entries:
+            if key == "port":
+                interface, port_slack = text.split()
+                port_slack = number(port_slack, path)
+                print(f"{'':14}{check} {interface} ports: {port_slack:+.3f} ns")
+                if port_slack < 0:
+                    misses.append(f"{check} of the {interface} ports at {corner} misses by {-port_slack:.3f} ns")
 
     views = read_result(args.views)
     seen = [text.split()[0] for key, text in views if key == "view"]

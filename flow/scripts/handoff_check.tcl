@@ -30,6 +30,24 @@ if {$path ne ""} {
     puts $out "from [get_full_name [get_property $path startpoint]]"
     puts $out "to [get_full_name [get_property $path endpoint]]"
 }
+# Port paths by interface, for the closure report's table of budgets.
+set interfaces {
+    adc {-from {adc_i[*]}}
+    time {-from {time_i[*] time_slice_i}}
+    ro_ready {-from ro_ready_i}
+    ro_out {-to {ro_data_o[*] ro_valid_o}}
+    axi_in {-from {axi_*_i axi_*_i[*]}}
+    axi_out {-to {axi_*_o axi_*_o[*]}}
+}
+foreach {name ports} $interfaces {
+    lassign $ports direction pattern
+    set path [lindex [find_timing_paths $direction [get_ports $pattern] -path_delay $side -group_path_count 1] 0]
+    if {$path eq ""} {
+        error "no $side path for the $name ports"
+    }
+    puts $out "port $name [format %.4f [get_property $path slack]]"
+}
+
 # Paths between the clocks bound how far apart the chip may bring their
 # edges to the pins.
 foreach from [all_clocks] {
