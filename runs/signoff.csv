@@ -16,15 +16,15 @@ hag,timed_endpoints,67813
 hag,wire_length_um,7.04133e+06
 hag_part,bench_ro_latency_cycles,6
 hag_part,bench_store_rate_pct,100
-hag_part,cell_area_um2,350404
-hag_part,core_area_um2,738112
-hag_part,die_area_um2,753203
+hag_part,cell_area_um2,347106
+hag_part,core_area_um2,739776
+hag_part,die_area_um2,754672
 hag_part,excepted_endpoints,0
 hag_part,exceptions,4
-hag_part,hold_slack_ns,0.092345
+hag_part,hold_slack_ns,0.098278
 hag_part,period_ns,8
-hag_part,power_mw,19.5297
-hag_part,setup_slack_ns,0.521013
+hag_part,power_mw,19.3825
+hag_part,setup_slack_ns,0.024412
 hag_part,synth_cells,18736
 hag_part,timed_endpoints,16250
-hag_part,wire_length_um,1.02926e+06
+hag_part,wire_length_um,1.06484e+06
