@@ -167,12 +167,14 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     report_check_types -max_slew -max_capacitance -violators > $out/electrical_round$round.txt
 
     # A round whose extraction meets setup and hold with ECO_END_MARGIN in
-    # hand ends the ECO, so that the database written is one whose routes
-    # were timed. Sign-off's own extraction read 0.05 ns less setup than
-    # the ECO's in run 016.
+    # hand, and has no slew or capacitance violation, ends the ECO, so that
+    # the database written is one whose routes were timed. Sign-off's own
+    # extraction read 0.05 ns less setup than the ECO's in run 016.
     set setup [worst_slack -max]
     set hold [worst_slack -min]
-    if {$round > 1 && $setup >= $::env(ECO_END_MARGIN) && $hold >= $::env(ECO_END_MARGIN)} {
+    with_output_to_variable electrical { report_check_types -max_slew -max_capacitance -violators }
+    set electrical_clean [expr {[string first VIOLATED $electrical] < 0}]
+    if {$round > 1 && $setup >= $::env(ECO_END_MARGIN) && $hold >= $::env(ECO_END_MARGIN) && $electrical_clean} {
         puts [format "eco: round %d starts clean, setup %.3f ns, hold %.3f ns" $round $setup $hold]
         break
     }
