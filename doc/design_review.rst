@@ -206,3 +206,77 @@ Second reading
        issues no read to the bank of the packer's next write.
      - testbench run ``workload`` (``store_rate_pct`` = 100). Status:
        covered, the run passes.
+
+Review of the store's write path change
+---------------------------------------
+
+Run 016 missed the outline, and its denser trials missed setup on the far
+banks' write data and the groups' read data. The proposed change registered
+the outer banks' write data beside each bank, loaded in the arbitration
+cycle from the queue heads in the arbiter's order, with the bank still
+writing at E3. A reviewer with no part in it worked the cases below through
+the specification and the RTL and ran the locked testbench on a copy of the
+change (24,265 far-bank writes, none different from the grant stage's
+drive). Read after write at one slot, a ring wrap at the margin, the
+packer's bank rule, the skid buffer under toggling ready, a reset in
+mid-write, writers and the packer on one far bank, a disabled ring and idle
+power all held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - WR-1
+     - The write data's channel crossing moves into the arbitration cycle
+       behind the queue heads' read and the select, and ends at a flop
+       (setup 0.2 to 0.5 ns) in place of the bank's data pins (setup -0.94 to
+       -0.20 ns). The crossing keeps logic in its cycle.
+     - high
+     - Register the far banks' whole drive at the grant stage in the central
+       column, so that the crossing is wire alone. A second variant
+       registered every port's head word and decoded bank at the grant stage
+       (407 flops), leaving one AND-OR level before the channel.
+     - Neither variant was taken. At global route both raised the overflow
+       (47,459 and 30,321 tracks against 15,342 without) and the setup miss
+       (-7.257 and -1.952 ns against -1.313 ns), and the floorplan of
+       release 1.1 with its ECO closes the crossings without them (runs 017
+       and 018). Status: closed, no RTL change.
+   * - WR-2
+     - The far banks' address and enables still cross in the grant cycle, and
+       the earlier bank clock that the read side needs takes 1.0 ns of it.
+     - high
+     - As WR-1.
+     - Sign-off timing of run 018 on the banks' address and data pins.
+       Status: closed by run 018.
+   * - WR-3
+     - Hold into a bank's data pins (0.32 to 1.05 ns of hold time) from a
+       register beside it fails unless the bank is clocked at least 0.65 ns
+       early: a register that reloads at the write edge would store another
+       writer's word.
+     - medium
+     - As WR-1. No register stands beside a bank.
+     - Not applicable, the change was not taken.
+   * - WR-4
+     - The eight new clock gates, centred on their registers beside the far
+       banks, take their enables across the channel, and the flow expects 51
+       planned gates.
+     - medium
+     - As WR-1.
+     - Not applicable, the change was not taken.
+   * - WR-5
+     - 512 more flops make the top's clk chains 1,571 flops long, over the
+       floorplan check's limit of 1,500.
+     - medium
+     - As WR-1. The storage audit took 245 flops out instead.
+     - ``make check-floorplan`` on run 017's placement. Status: covered.
+   * - WR-6
+     - The change's cells (about 44,700 um2 with the second read of each
+       queue) take about half the area that the denser floorplan saves.
+     - medium
+     - Count every cell of a change in the area plan before taking it.
+     - The area plan in the physical design note. Status: covered.

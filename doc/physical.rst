@@ -44,18 +44,19 @@ Outline
 ~~~~~~~
 
 The die width comes from the top. The store's banks set the die at about
-3.4 mm, and four partitions with three 40 um channels between them share it,
-so each partition is (3400 - 3 x 40) / 4 = 820 um wide. The core sits one
-row (3.78 um) inside the die at top and bottom and ten sites (4.8 um) at the
-sides.
+3.4 mm, and four partitions with three 9.6 um channels between them share
+it, so each partition is (3398.4 - 3 x 9.6) / 4 = 842.4 um wide. No signal
+of the top crosses those channels (run 016 had none in its 40 um channels),
+so they hold only the halos. The core sits one row (3.78 um) inside the die
+at top and bottom and ten sites (4.8 um) at the sides.
 
 The height comes from the synthesized area. The specification asks for 62%
 or more of the free core (the core less the macros, their halos and the hard
 blockages) after placement. The partition is planned at 79%, with 5% for the
 buffers of placement, because every square micrometre saved in the partition
 row is saved four times across the die. At 82% global routing stopped with
-congestion, and at 79% the route closes with no violation and +0.670 ns of
-setup at nominal capacitance (run 015). The figures of run 015:
+congestion, and at 79% the route closes with no violation (run 015). The
+figures of run 017:
 
 .. list-table::
    :header-rows: 1
@@ -72,12 +73,12 @@ setup at nominal capacitance (run 015). The figures of run 015:
      - 419,819 um2
    * - macro stack and halos, less the FIFO channel's free rows
      - 317,364 um2
-   * - core, 810.24 um wide
-     - 810.24 x 910.98 um
+   * - core, 832.8 um wide
+     - 832.8 x 888.30 um
    * - die
-     - 820 x 918.54 um, 0.7532 mm2
+     - 842.4 x 895.86 um, 0.7547 mm2
    * - utilisation of the free core after placement
-     - 79.3%
+     - 79.1%
 
 The macro stack is 687.49 um wide (macro and east halo) and 491.54 um high
 (two macros, the 50 um FIFO channel and the south halo). The north and west
@@ -530,63 +531,68 @@ which leave synthesis 268 gates of its own).
 Outline
 ~~~~~~~
 
-The partition row sets the width. The partition pitch is 820 um plus the
-40 um channel, rounded down to the 0.48 um site, so that the partitions'
+The partition row sets the width. The partition pitch is 842.4 um plus the
+9.6 um channel, rounded down to the 0.48 um site, so that the partitions'
 tracks fall on the top's. The height follows from the synthesized area, so
 that standard cells fill the planned share of the core less the partitions,
 the banks, their halos, the channels between the partitions and the wire
 bands, and from the bank-port channels' wires
-(``flow/scripts/hag_outline.py``). The figures of run 015:
+(``flow/scripts/hag_outline.py``). The figures of run 017:
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - value
-   * - standard cells after synthesis
-     - 949,449 um2
+   * - standard cells after synthesis (54,893 cells, 10,330 flops)
+     - 937,077 um2
    * - scan flops in place of plain ones
-     - 153,578 um2
+     - 149,986 um2
    * - planned cell area, with 10% for the buffers of placement
-     - 1,213,330 um2
-   * - free core needed at 58%
-     - 2,091,949 um2
-   * - partition row, 4 x 820 + 3 x 39.68
-     - 3,399.04 um, core 3,399.36 um on the site grid
+     - 1,195,769 um2
+   * - free core needed at 61%
+     - 1,960,277 um2
+   * - partition row, 4 x 842.4 + 3 x 9.6
+     - 3,398.40 um on the site grid
    * - central column, core less four bank columns of 784.48
-     - 261.44 um
+     - 260.48 um
    * - ADC rows, four rows of 3.78 (10 um of it the partitions' south halo)
      - 15.12 um
    * - partitions and their north halo
-     - 918.54 + 10 um
+     - 895.86 + 10 um
    * - strip
-     - 408.24 um
+     - 389.34 um
    * - store: four bank rows, 4 um between the pairs, two channels
-     - 736.20 um
-   * - bank-port channel, from its wires
-     - 128.52 um, of which a 45.36 um wire band
+     - 709.70 um
+   * - southern bank-port channel, from its wires
+     - 143.64 um, of which a 64.26 um wire band
+   * - northern bank-port channel, from its cells' area
+     - 86.94 um, of which a 7.56 um wire band
    * - core
-     - 3,399.36 x 2,090.34 um
+     - 3,398.40 x 2,022.30 um
    * - die, with 4.8 um and 3.78 um margins
-     - 3,408.96 x 2,097.90 um, 7.15 mm2
+     - 3,408.00 x 2,029.86 um, 6.92 mm2
 
-Each side of a bank-port channel takes 364 wires from the central column:
-four banks' drive of 75 bits and the group's 64 bits of read data. Over a
-bank only Metal5 runs along the channel and only TopMetal1 across it, so
-these wires keep to the channel's own Metal3 and Metal5, at a 0.42 um pitch.
-At 60% of those tracks they need 127.4 um, 128.52 um on whole rows. The
-rows above the area's share form a wire band in the middle of the channel,
-along the inner columns, where all four banks' wires pass. The band is a
-hard blockage during placement, so that the logic stays out of it, and
-global routing gives it up, so that repair can buffer the channel's wires in
-it. A soft band kept global placement out only where few wires run: at the
-channels' mouths the placer filled it (run 015). Along the outer columns the
-channel takes cells in full, and the strip gives up as much area.
+Each side of a southern bank-port channel took 489 (west) and 510 (east)
+routed wires at the central column's edge in run 016, of which 364 are the
+group's own: four banks' drive of 75 bits and the group's 64 bits of read
+data. The northern channels took 304 and 265. Over a bank only Metal5 runs
+along the channel and only TopMetal1 across it, so these wires keep to the
+channel's own Metal3 and Metal5, at a 0.42 um pitch, and the channels are
+sized for the counted wires at 75% of those tracks. The southern channel of
+run 016 routed at 83% of them, with fewer cells in it. The rows above the
+area's share form a wire band in the middle of the channel, along the inner
+columns, where all four banks' wires pass. The band is a hard blockage
+during placement, so that the logic stays out of it, and global routing
+gives it up, so that repair can buffer the channel's wires in it. A soft
+band kept global placement out only where few wires run: at the channels'
+mouths the placer filled it (run 015). Along the outer columns the channel
+takes cells in full, and the strip gives up as much area.
 
 Area budget
 ~~~~~~~~~~~
 
-From the placed and the routed top of run 015 (``scripts/area_budget.py``):
+From the placed and the routed top of run 017 (``scripts/area_budget.py``):
 
 .. list-table::
    :header-rows: 1
@@ -594,50 +600,34 @@ From the placed and the routed top of run 015 (``scripts/area_budget.py``):
    * - item
      - area (um2)
    * - die
-     - 7,151,657
+     - 6,917,763
    * - margins between die and core
-     - 45,839
-   * - four partitions, 820 x 918.54 um each
-     - 3,012,811
+     - 45,179
+   * - four partitions, 842.4 x 895.86 um each
+     - 3,018,690
    * - sixteen banks
      - 1,490,889
    * - halos of banks and partitions
-     - 229,875
-   * - channels between the partitions
-     - 100,461
-   * - wire bands, during placement
-     - 142,336
+     - 231,095
+   * - channels between the partitions and wire bands, during placement
+     - 128,069
    * - free core during placement
-     - 2,129,446
+     - 2,003,842
    * - standard cells placed: synthesis and scan, repair, port buffers
-     - 1,089,395 + 121,688 + 4,182 = 1,215,265 (57.1%)
+     - 1,081,203 + 111,996 + 4,180 = 1,197,379 (59.8%)
    * - standard cells routed: synthesis and scan, clock tree, repair, hold,
        port buffers
-     - 1,093,192 + 49,495 + 115,378 + 41,348 + 4,171 = 1,303,584
+     - 1,086,089 + 42,807 + 139,008 + 12,331 + 4,340 = 1,284,575
 
-The partitions and banks take 4.50 mm2 of the 7.15, and the partitions are
+The partitions and banks take 4.51 mm2 of the 6.92, and the partitions are
 placed at 79% of their own free core, above their target of 62%. The top's
-cells grow by 18% from synthesis with scan to sign-off. Most of the growth
-is buffering that the kit's fanout limit of 8 and the strip's width ask
-for: in run 014's routed top, of 14,650 repair buffers 9,542 drive trees of
-more than eight loads (the reset of 10,000 registers alone takes 1,973, the
-configuration write data 458, the coincidence table's inputs 700) and 5,108
-split long wires. The clock tree adds 49,495 um2 (3,081 buffers) and hold
-buffers 41,348 um2: 3,507 from the repair after the tree and at global
-route, and 1,128 from the ECO, against 2,860 in all in run 014. Which
-branches they pad was not traced path by path.
-
-The smallest die that the targets allow for these cells has the top at 60%
-of its free core and the partitions at the 79% that routes: 2,025,442 um2 of
-free core, 7.05 mm2. To reach 7.0 mm2 the top needs about 62.6% after
-placement, and every trial at 61% or more routed clean but left the far
-banks' write data and the groups' read data 0.5 to 1.4 ns short after the
-ECO. Those paths cross up to 1.6 mm of bank-port channel within one cycle,
-from the grant registers in the central column to the outer banks and from
-a group's four banks to its read register. Registering each bank's drive
-beside the bank (1,184 flops) would add a cycle to the fetch, within the
-7-cycle bound, but its cells would take the 0.1 mm2 that it saves. The
-outline target stays open at 7.15 mm2 (``signoff/pending``).
+cells grow by 7% from placement to sign-off. Most of the growth is buffering
+that the kit's fanout limit of 8 and the strip's width ask for: in run 014's
+routed top, of 14,650 repair buffers 9,542 drove trees of more than eight
+loads and 5,108 split long wires. The clock tree adds 42,807 um2 and hold
+buffers 12,331 um2 (1,203 cells), against 49,495 and 41,348 um2 (4,635
+cells) in run 016, since the scan chains follow the clock gates now (Hold
+buffers by cause).
 
 Area plan for release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -684,6 +674,14 @@ The sums leave 2.3% in hand with the store change and 2.9% without it. The
 hold buffers and the clock tree do not enter the outline, which counts the
 cells of placement, but they take free core after it: run 016 placed 41,348
 um2 of hold buffers and 49,495 um2 of tree buffers (Hold buffers by cause).
+
+The outcome (run 017) is 6.92 mm2, 1.2% in hand. The top is planned at 61%
+rather than 64%: at 64% global routing left Metal3 at 78% of its tracks and
+the detailed route did not converge, and 60%, 61.5% and 62% gave worse
+placements or missed after the ECO. The store change was not taken. Both of
+its variants raised the overflow in the central column at global route, and
+with the rest of the plan the ECO closes the far banks' write data and the
+groups' read data without it (Rangitoto-HAG design review, WR-1).
 
 Blocks and halos
 ~~~~~~~~~~~~~~~~
@@ -771,6 +769,16 @@ The top has one supply pair, VDD and VSS. The banks' ``VDD!`` and
   connection joins them to the partition's own TopMetal1 supply pins. At
   4.8 um the straps stay under the width from which the kit's wide-line
   spacing (TM2.bR) applies, and 13.2 um lie between neighbours.
+
+None of the TopMetal1 stripes falls into the 9.6 um channels between the
+partitions. Before global routing, one VDD and one VSS stripe of 2.2 um go
+up each channel, 4 um apart and 1.7 um from the partitions' edges, from the
+core's bottom edge to the first TopMetal2 strap of their net above the
+partitions' halo, with a via to each strap of their net that they cross
+(``flow/scripts/hag_gap_power.tcl``). Without them the ADC rows under the
+partitions and the straps over the partitions met the rest of the grid only
+through the chip's grid, and sign-off found both nets in three pieces (run
+017).
 
 Both nets pass the grid's connectivity check after placement. The top's share
 of the static drop is 1.5% per rail. The sign-off run measured 0.10% on the
@@ -1042,7 +1050,44 @@ lack without its hold cells. Nothing was removed and timed again.
 
 The chains are therefore stitched by clock gate now
 (``flow/scripts/hag_scan_stitch.tcl``), so that neighbours in a chain share
-their branch down to the leaves.
+their branch down to the leaves. On run 017's top the same script counts
+1,207 hold buffers (12,352 um2) in place of 4,703:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cause
+     - run 016
+     - run 017
+   * - scan links
+     - 3,667
+     - 56
+   * - clock-gated branches
+     - 497
+     - 413
+   * - bank pins
+     - 184
+     - 413
+   * - ports
+     - 300
+     - 288
+   * - partition pins, reset removal, common tree
+     - 55
+     - 37
+
+The bank pins gained buffers: the ECO clocks two banks later (Routing), which
+takes hold margin from their inputs. The registers of
+``clk`` are clocked 3.0 to 3.75 ns after ``clk_i`` at the slow corner, in
+place of 4.25 to 5.25 ns, and the partitions' pins 1.0 to 1.5 ns after it.
+The tree has 3,880 cells (52,803 um2 with its gates), 121 of its buffers
+drive a single load, and the core reset synchroniser's branch has no run of
+more than one such buffer. ``axi_clk``'s synchronisers still sit behind the
+run of delay buffers that brings ``axi_clk`` to ``clk``'s registers.
+
+The ECO repairs hold to 0.08 ns. It times with its own extraction, scaled
+0.88 at the fast corner as sign-off scales it, but sign-off's extraction
+differs: at a margin of 0.03 ns the shift round's reset input came out
+0.024 ns short of hold at sign-off (run 017).
 
 Routing
 ~~~~~~~
@@ -1070,9 +1115,18 @@ Routing, the ECO, fill and the GDS follow from the ``route-top``,
   the worst missing paths the net of most load over 0.1 pF gets a buffer
   halfway along. Only new and resized cells move in legalisation. The nets
   whose pins changed or moved lose their wires and are routed again, with a
-  round of antenna repair. Rerouted wires can come out longer than repair
-  estimated, so the ECO runs three rounds from the func constraints and a
-  last one from the shift constraints (``flow/scripts/hag_eco.tcl``).
+  round of antenna repair. A first round times the shift constraints, for
+  the reset ports' paths into their synchronisers. Rerouted wires can come
+  out longer than repair estimated, so the func rounds go on until one
+  starts with 0.05 ns of setup and hold in hand, at most seven, and the
+  database written is one whose routes were timed
+  (``flow/scripts/hag_eco.tcl``). In the second func round a bank whose
+  write side lies under 0.3 ns and 0.8 ns or more below its read side gets
+  a delay cell on its clock pin, since the tree scheduled it from estimates
+  in which the write paths still looked short.
+- The ECO repairs hold to 0.08 ns. At 0.03 ns the shift round's reset input
+  came out 0.024 ns short at sign-off's fast corner, where the extraction
+  differs from the ECO's (run 017).
 - The GDS merges the banks' and the routed partitions' GDS, and every top
   pin shape is copied to its layer's label datatype.
 
@@ -1122,5 +1176,8 @@ again. The sign-off figures are in the run record.
 Open items
 ~~~~~~~~~~
 
-- The outline is 7.15 mm2, 0.15 mm2 over the limit (see Area budget).
-- The top is placed at 57.1% of its free core, under its target of 60%.
+- The top is placed at 59.8% of its free core, under its target of 60%
+  (run 017, Area plan for release 1.1).
+- The tree's depth is unchanged: the top's registers are balanced against
+  the partitions' own 1.6 to 2.0 ns of insertion delay (Hold buffers by
+  cause).

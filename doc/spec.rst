@@ -751,14 +751,15 @@ Sizes
 
 The first syntheses gave 18,084 cells for a partition at ``TAPS`` = 2 and
 61,351 for the top's own logic with 10,555 flops, against estimates of 25,000
-and 30,000. No ``TAPS`` from 2 to 8 brings the outline within 7 mm2, so
-``TAPS`` is 2, which comes nearest. With the clock gating of Clock gating the
-RTL gives 18,736 cells a partition and 55,174 at the top. The die is
-3408.96 x 2097.90 um, 7.15 mm2, with the partitions placed at 79% of their
-free core and the top at 57%, so the outline target is open. The derivation
-is in the physical design note (Rangitoto-HAG physical design, Outline and
-Area budget) and the runs behind it in the run records 001, 003, 006, 011,
-013, 014 and 015.
+and 30,000. No ``TAPS`` from 2 to 8 brings the outline within 7 mm2 at the
+first floorplan, so ``TAPS`` is 2, which comes nearest. With the clock gating
+of Clock gating and the storage audit of the top's unit notes (Storage), the
+RTL gives 18,736 cells a partition and 54,893 at the top, with 10,330 flops.
+The die is 3408.00 x 2029.86 um, 6.92 mm2, with the partitions placed at 79%
+of their free core and the top at 59.8%. The derivation is in the physical
+design note (Rangitoto-HAG physical design, Outline, Area budget and Area
+plan for release 1.1) and the runs behind it in the run records 001, 003,
+006, 011, 013, 014, 015 and 017.
 
 RTL freeze
 ----------
@@ -770,7 +771,10 @@ test, named in its commit message. The idle power ratio of run 014 (27.7%
 against 15%) is such a reason. Run 012's clock enables on the FIFO capture
 register, the partition's register-bus registers and the groups' read data
 were made for it, and the gates near the branch roots listed under Clock
-gating were added.
+gating were added. The outline miss of run 016 (7.15 mm2 against 7) and its
+worst setup path, the core reset's recovery through a net of 10,483 loads,
+are the reasons for the storage audit, for data registers without reset and
+for the units' reset registers (commit c5cb7c9).
 
 Memories
 ~~~~~~~~

@@ -79,3 +79,23 @@ run,date,level,stage,TAPS,cells,area_um2,outline_mm2,util_pct,wns_ns,tns_ns,hold
 016,2026-12-25,hag,eco,2,,,7.1517,,0.267,0.000,0.105,,0,three func rounds and a shift round with 68 hold buffers
 016,2026-12-25,hag,signoff,2,55174,1311490,7.1517,57.1,0.061,0.000,0.098,,0,every check passes but the outline goal; first run failed lvs and levels for want of the partition's own run on its GDS
 016,2026-12-25,hag,signoff,2,,,,,,,,,,idle_power_ratio 13.5% on the routed netlists with trees and extracted parasitics; idle 12.70 mW; workload 94.41 mW
+017,2026-12-26,hag_part,route,2,18736,,0.7547,79.1,0.262,0.000,0.096,,0,partitions 842.4 um wide for 9.6 um channels between them
+017,2026-12-26,hag_part,signoff,2,18736,347110,0.7547,79.1,0.024,0.000,0.098,,0,28 checks pass; record stale; worst the rst_ni recovery
+017,2026-12-26,hag,grt,2,55174,,6.8276,,-2.704,,,16208,,trial: run 016 RTL; top 64%; channels for 510 and 304 wires at 83%; 9.6 um partition channels
+017,2026-12-26,hag,grt,2,,,6.8662,,-7.257,,,47459,,trial: far banks' drive registered beside the bank from the queue heads; centre column over its tracks
+017,2026-12-26,hag,grt,2,,,6.9306,,-6.226,,,34190,,trial: as above with channels for 364 wires at 60%
+017,2026-12-26,hag,grt,2,,,6.8405,,-4.694,,,27347,,trial: head words and decoded banks registered at the grant stage (407 flops)
+017,2026-12-26,hag,route,2,,,6.8276,,-2.090,,0.052,21611,35761,trial: run 016 RTL with chains by clock gate at 64%; detailed route stopped in iteration 5
+017,2026-12-26,hag,grt,2,,,6.8920,,-2.110,,,23305,,trial: as above at 61%
+017,2026-12-26,hag,route,2,54833,,6.8534,,-1.313,,,15342,124411,trial: storage audit RTL at 64% and channels at 75%; detailed route stopped in iteration 2
+017,2026-12-26,hag,grt,2,,,6.8920,,-1.261,,,27301,,trial: as above at 62%
+017,2026-12-26,hag,grt,2,,,6.8405,,-1.952,,,30321,,trial: grant-stage registers on the storage audit RTL at 64%
+017,2026-12-26,hag,route,2,,,6.9435,,-1.477,,,23160,61520,trial: as above without them at 60%; detailed route stopped in iteration 3
+017,2026-12-26,hag,eco,2,,,6.9178,,0.169,0.000,0.101,11235,0,trial at seven threads: 61%; route -0.842 ns; three ECO rounds
+017,2026-12-26,hag,place,2,54893,,6.9178,59.8,0.271,,,,,final floorplan: top planned at 61%; partitions 842.4 um; channels for 510 and 304 wires at 75%; chains by clock gate
+017,2026-12-26,hag,grt,2,,,6.9178,,0.271,,,11235,,
+017,2026-12-26,hag,route,2,,,6.9178,,-0.842,,0.108,,0,detailed route closed in about 6 minutes; the same as the trial at seven threads
+017,2026-12-26,hag,eco,2,,,6.9178,,0.169,0.000,0.101,,0,three func rounds and a shift round; hold buffers 12501 um2 against 41348 in run 016
+017,2026-12-26,hag,grt,2,,,6.9049,,-1.737,,,19645,,trial: planned at 61.5%; 59.9% after placement
+017,2026-12-26,hag,eco,2,,,6.8920,60.5,-0.030,-0.030,0.100,12478,0,trial: planned at 62%; route -2.582 ns; the ECO left the coincidence compare 0.030 ns short
+017,2026-12-26,hag,eco,2,,,6.8920,60.5,-0.148,-0.250,0.100,12478,0,trial: as above with four ECO rounds

@@ -1,19 +1,19 @@
 name,figure,value
 hag,bench_ro_latency_cycles,6
 hag,bench_store_rate_pct,100
-hag,cell_area_um2,1.31149e+06
-hag,core_area_um2,7.10582e+06
-hag,die_area_um2,7.15166e+06
-hag,excepted_endpoints,20
+hag,cell_area_um2,1.29202e+06
+hag,core_area_um2,6.87258e+06
+hag,die_area_um2,6.91776e+06
+hag,excepted_endpoints,36
 hag,exceptions,9
-hag,hold_slack_ns,0.098359
+hag,hold_slack_ns,0.05327
 hag,max_delays_ns,24
 hag,period_ns,8
-hag,power_mw,140.463
-hag,setup_slack_ns,0.060909
-hag,synth_cells,55174
-hag,timed_endpoints,67813
-hag,wire_length_um,7.04133e+06
+hag,power_mw,139.379
+hag,setup_slack_ns,0.207791
+hag,synth_cells,54893
+hag,timed_endpoints,54997
+hag,wire_length_um,7.94549e+06
 hag_part,bench_ro_latency_cycles,6
 hag_part,bench_store_rate_pct,100
 hag_part,cell_area_um2,347106
