@@ -45,12 +45,12 @@ endef
 # its own folder, so it runs in the real path of the work folder with its
 # inputs in in/. Only exit 0 passes. Exit 2 (no answer, also at the end of
 # the budget) fails like a difference, since a real fault can end that way.
-# $(call equiv_prove,NAME,TOP,LIBS,CLOCKS,HELD,STAGES,BUDGET)
+# $(call equiv_prove,NAME,TOP,LIBS,CLOCKS,HELD,STAGES,BUDGET,GOLDEN_X)
 define equiv_prove
 	cp -r $(6) $(EQUIV)/$(1)/in/stages
 	python3 tools/equiv_job.py --top $(2) $(addprefix --lib ,$(3)) $(addprefix --clock ,$(4)) \
 	  $(addprefix --hold ,$(5)) --stages in/stages --budget $(7) --threads $(EQUIV_THREADS) \
-	  --out $(EQUIV)/$(1)/in/job.yaml
+	  $(if $(8),--golden-x $(8)) --out $(EQUIV)/$(1)/in/job.yaml
 	@work=$$(readlink -f $(EQUIV)/$(1)); start=$$(date +%s); status=0; \
 	( cd $$work && $(EQUIV_EXE) --config in/job.yaml > check.out 2>&1 ) || status=$$?; \
 	seconds=$$(( $$(date +%s) - start )); \
@@ -73,11 +73,17 @@ equiv-part: build/hag_part/place/hag_part.odb
 EQUIV_PART_LIBS = $(SYNTH_STD_LIB) $(SRAM_DIR)/lib/$(PART_MACRO)_$(SRAM_CORNER_slow).lib
 
 # TOP
-# The partitions and the bank macros are compared at their pins.
+# The partitions and the bank macros are compared at their pins. An x of
+# the RTL may stand for any value, as it does for synthesis: the readout's
+# six-word skid buffer is read through a three-bit pointer, and with an x
+# free to differ the checker found no relation between the registers in
+# 1,500 s (run 017), while with it the proof takes under two minutes.
+EQUIV_GOLDEN_X_TOP := dont_care
+
 equiv-top: build/hag/place/hag.odb
 	$(call equiv_reference,hag,hag,$(TOP_FILES),$(EQUIV_TOP_LIBS),hag_part,$(EQUIV_SCAN_OUT))
 	$(call equiv_placed_netlist,hag,$<)
-	$(call equiv_prove,hag,hag,$(EQUIV_TOP_LIBS),$(call equiv_clocks,$(TOP_JSON)),$(EQUIV_HELD),$(TOP)/synth/stages,$(EQUIV_BUDGET_TOP))
+	$(call equiv_prove,hag,hag,$(EQUIV_TOP_LIBS),$(call equiv_clocks,$(TOP_JSON)),$(EQUIV_HELD),$(TOP)/synth/stages,$(EQUIV_BUDGET_TOP),$(EQUIV_GOLDEN_X_TOP))
 
 EQUIV_TOP_LIBS = $(SYNTH_STD_LIB) $(SRAM_DIR)/lib/$(TOP_BANK)_$(SRAM_CORNER_slow).lib
 

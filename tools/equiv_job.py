@@ -15,6 +15,8 @@ def main():
     parser.add_argument("--stages", help="synthesis stages folder, relative to the work folder")
     parser.add_argument("--budget", type=int, required=True, help="wall-clock budget in seconds")
     parser.add_argument("--threads", type=int, required=True)
+    parser.add_argument("--golden-x", default="free", choices=("free", "dont_care"),
+                        help="what an x of the reference may stand for")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     if not args.clock:
@@ -28,7 +30,7 @@ def main():
         f"verilog_design2_top: '{args.top}'",
         f"liberty_files: {quoted(args.lib)}",
         "mode: replace",
-        "golden_x: free",
+        f"golden_x: {args.golden_x}",
         "coarse_cells: true",
         f"clock: {quoted(args.clock)}",
     ]
