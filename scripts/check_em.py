@@ -79,6 +79,12 @@ def net_shapes(design, macros, net, tech):
         xs = [x + rect[i] for rect in via["rects"] for i in (1, 3)]
         ys = [y + rect[i] for rect in via["rects"] for i in (2, 4)]
         vias.add(via["cut_layer"], (min(xs), min(ys), max(xs), max(ys)), (name, x, y, via["cuts"]))
+        # A via's metal on the layers that it joins carries current between
+        # its cuts and those of the via above, where a stack of vias stands
+        # on no wire of its own.
+        for layer, x1, y1, x2, y2 in via["rects"]:
+            if layer != via["cut_layer"]:
+                wires.add(layer, (x + x1, y + y1, x + x2, y + y2), "wire")
     return wires, vias
 
 
