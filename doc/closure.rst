@@ -3,13 +3,15 @@ Closure report
 
 Rangitoto-HAG is built in IHP SG13G2 at 125 MHz as four hardened channel
 partitions (``hag_part``) and a top (``hag``) with sixteen store banks.
-Release 1.0 (run 016) signs the partition off. The top passes every check of
-the sign-off command but its outline goal and reads SIGNOFF OPEN, so it is
-not signed off. Flat timing across both levels closes in every mode, and
-the idle power is 13.5% of full load against at most 15%. Three targets are
-missed: the outline (7.15 mm2 against 7 mm2), the top's utilisation (57.1%
-against 60%), and the placement-stage hold of both levels, which the tree
-and the ECO repair.
+Release 1.1 (runs 017 and 018) passes the sign-off command at both levels:
+the top within its 7 mm2 outline at 6.92 mm2 and the partition at 0.755
+mm2, each with SIGNOFF PASS and ``signoff run --release``, reproduced from a
+clean checkout. Flat timing across both levels closes in every mode. Three
+of the design's own targets are missed: the idle power is 18.0% of full load
+against at most 15%, the four-state reset check of the top's netlist sees
+its scan chain outputs unknown in func, and the top's utilisation after
+placement is 59.8% against 60%. The placement-stage slack of both levels,
+which the tree, global routing and the ECO repair, is also listed open.
 
 Each figure below names the run that measured it, and each run its commit.
 The SRAM macros are the kit's black boxes, so every figure that rests on
@@ -30,62 +32,68 @@ Targets
    * - setup and hold uncertainty
      - 250 ps, 50 ps
      - 250 ps and 50 ps on every clock of both levels in both modes
-     - 016 (fe2753f)
+     - 018 (b5fa484)
      - met
    * - port budgets
      - ADC 3.2, time 4.0, readout 3.6, AXI 7.2 ns
-     - met at both levels' sign-off and in flat timing
-     - 016 (fe2753f)
+     - met at both levels' sign-off, in flat timing and in the hand-off
+       read-back
+     - 018 (b5fa484)
      - met
    * - utilisation after placement
      - partitions 62%, top 60%, or more
-     - 79.3% in the partition, 57.1% at the top
-     - 015 (fe2753f)
+     - 79.1% in the partition, 59.8% at the top
+     - 017 (b5fa484)
      - met in the partition, missed at the top
    * - plain channels between partitions
      - at most 40 um
-     - 39.68 um, no cell in them
-     - 015 (fe2753f)
+     - 9.6 um, no cell in them
+     - 017 (b5fa484)
      - met
    * - farthest-bank read
      - at most 7 cycles
      - 6 cycles on the RTL and the routed netlist (timing an estimate)
-     - 016 (fe2753f)
+     - 018 (b5fa484)
      - met
+   * - four-state reset
+     - no control output unknown after reset
+     - none on the RTL; on the netlist the top's scan chain outputs in func
+     - 018 (b5fa484)
+     - missed on the netlist
    * - idle power
      - at most 15% of full load
-     - 13.5%, standard cells only (an estimate)
-     - 016 (fe2753f)
-     - met
+     - 18.0%, standard cells only, extracted parasitics (an estimate)
+     - 018 (b5fa484)
+     - missed
    * - static IR drop
      - 3% per rail, 1.5% for each level
-     - 0.07% in the partition, 0.10% at the top (banks an estimate)
-     - 016 (fe2753f)
+     - 0.11% in the partition, 0.11% at the top (banks an estimate)
+     - 018 (b5fa484)
      - met
    * - electromigration
      - within the LEF's DC limits
-     - 10.3% of the limit in the partition, 15.2% at the top
-     - 016 (fe2753f)
+     - 10.0% of the limit in the partition, 12.7% at the top
+     - 018 (b5fa484)
      - met
    * - outline
      - at most 7 mm2
-     - 7.15 mm2 (3408.96 x 2097.90 um)
-     - 016 (fe2753f)
-     - missed
+     - 6.92 mm2 (3408.00 x 2029.86 um)
+     - 017, 018 (b5fa484)
+     - met
    * - cells
      - about 130,000 as placed, ``TAPS`` 2 to 8
-     - 130,118 synthesized at ``TAPS`` = 2, 169,593 placed
-     - 015, 016 (fe2753f)
+     - 129,837 synthesized at ``TAPS`` = 2
+     - 017 (b5fa484)
      - near the estimate when synthesized
    * - sign-off of every level
      - SIGNOFF PASS
-     - SIGNOFF PASS for ``hag_part``, SIGNOFF OPEN for ``hag`` (the outline goal)
-     - 016 (fe2753f)
-     - missed at the top
+     - SIGNOFF PASS for ``hag_part`` and ``hag``
+     - 018 (b5fa484)
+     - met
    * - flat timing
      - closes in every mode, extracted parasitics
-     - closes: func setup +0.061 ns (slow), hold +0.092 ns (func, fast) and +0.063 ns (shift, fast), extracted parasitics of both levels
-     - 016 (fe2753f)
+     - closes: func setup +0.024 ns (slow), hold +0.042 ns (func and shift, fast), extracted parasitics of both levels
+     - 018 (b5fa484)
      - met
 
 Timing
@@ -103,20 +111,22 @@ and sign-off's ``sdc`` check holds them to the specification's limits.
      - hold, fast (ns)
      - run
    * - ``hag_part``
-     - +0.521
-     - +0.092
-     - 016
-   * - ``hag``
-     - +0.061
+     - +0.024
      - +0.098
-     - 016
+     - 018
+   * - ``hag``
+     - +0.208
+     - +0.053
+     - 018
    * - both, flat
-     - +0.061
-     - +0.063
-     - 016
+     - +0.024
+     - +0.042
+     - 018
 
-The top's worst setup paths are the store's: a far bank's write data and a
-group's read data, which cross the bank-port channels in one cycle. The top's bank reads and
+The top's worst setup paths are the store's: the banks' write data and a
+group's read data, which cross the bank-port channels in one cycle. The
+partition's worst is the recovery of its registers from ``rst_ni``, whose
+budget at the pin is 1.2 ns. The top's bank reads and
 writes and the partition's FIFO reads (6.56 ns from the macro's clock at the
 slow corner) rest on the macros' timing views, so the slack of the store's
 read and write paths and of the FIFO reads is an estimate. Both levels
@@ -131,16 +141,18 @@ reached their figures through these changes:
 - The bank drive moved into ``hag_store`` and the bank-port channels were
   sized from their wires, which made the top routable (run 014).
 - An ECO on the routed database repairs slew, capacitance, setup and hold
-  from an extraction scaled as sign-off scales it, in three rounds (run 014),
-  moving only new and resized cells, and ends with a round in shift (runs
-  015 and 016).
+  from an extraction scaled as sign-off scales it (run 014), moving only new
+  and resized cells (run 015). It starts with a round in shift (run 016),
+  goes on until a round starts with 0.05 ns in hand and no electrical
+  violation, and delays the clock of a bank whose routed write side falls
+  short while its read side has time to spare (run 017).
 
 Port budgets
 ~~~~~~~~~~~~
 
 The budgets count from the mean clock arrival at the registers (Integration
 notes, Port budgets). The top's port paths, read back from the hand-off
-views of the run 014 layout:
+views of the release layout in plain ``sta`` (``make handoff-check``):
 
 .. list-table::
    :header-rows: 1
@@ -151,28 +163,28 @@ views of the run 014 layout:
      - hold, fast (ns)
    * - ``adc_i``
      - 3.2 in
-     - +2.734
-     - +0.124
+     - +2.716
+     - +0.138
    * - ``time_i``, ``time_slice_i``
      - 4.0 in
-     - +1.681
-     - +0.076
+     - +1.522
+     - +0.054
    * - ``ro_ready_i``
      - 3.6 in
-     - +0.523
-     - +0.124
+     - +1.188
+     - +0.080
    * - ``ro_data_o``, ``ro_valid_o``
      - 3.6 out
-     - +2.667
-     - +0.359
+     - +1.323
+     - +0.519
    * - AXI inputs
      - 7.2 in
-     - +4.398
-     - +0.081
+     - +1.800
+     - +0.106
    * - AXI outputs
      - 7.2 out
-     - +5.939
-     - +0.173
+     - +6.047
+     - +0.534
 
 One set of partition budgets holds in all four placements: 3.5 ns for
 ``adc_i`` and 1.2 ns for every other pin, derived in the physical design note
@@ -180,9 +192,7 @@ One set of partition budgets holds in all four placements: 3.5 ns for
 top keeps every register that faces a partition pin in a region over that
 partition's pins, the farthest 321 um from its pin (run 005), and because
 the ADC rows carry a soft blockage that keeps the top's logic out of them
-(run 004). Flat timing confirms them. Its worst paths across the partition
-boundary are scan inputs at +0.628 ns and ADC inputs at +0.134 ns of hold
-(run 014).
+(run 004). Flat timing confirms them (run 018).
 
 Floorplan
 ---------
@@ -190,8 +200,8 @@ Floorplan
 Outline
 ~~~~~~~
 
-The outline is 7.15 mm2 against 7 mm2 (3408.96 x 2097.90 um, run 016), and
-stays open after six attempts:
+The outline is 6.92 mm2 against 7 mm2 (3408.00 x 2029.86 um, run 017), 1.2%
+in hand. It took these attempts:
 
 .. list-table::
    :header-rows: 1
@@ -227,41 +237,47 @@ stays open after six attempts:
    * - an ECO that moves only new cells and buffers the worst nets, with
        the top at 58%
      - 7.15
-     - routes and closes its timing
+     - routes and signs off but for the outline
      - 015, 016
+   * - partitions 842.4 um wide with 9.6 um channels, bank-port channels
+       from their routed wires, the storage audit, scan chains by clock
+       gate, the top at 61%
+     - 6.92
+     - routes and signs off
+     - 017, 018
 
-The best figure that signs off is 7.15 mm2. The partitions and banks take
-4.50 mm2. The top's own logic, at 10,575 flops more than twice its estimate
-of 4,500, and its buffers (the kit's fanout limit of 8 alone asks for about
-9,500) take 1.30 mm2 after routing. What limits the outline is the store's
-two kinds of one-cycle path across the bank-port channels: at any density
-of the top that reaches 7 mm2 the detailed route's detours there cost more
-than the ECO wins back (Rangitoto-HAG physical design, Area budget).
+The partitions and banks take 4.51 mm2. The area plan and the trials behind
+the last row are in the physical design note (Area plan for release 1.1)
+and the run record 017. The store's write path was not changed: both
+variants raised the central column's overflow at global route, and the
+floorplan closes the crossings without them.
 
 Utilisation
 ~~~~~~~~~~~
 
-After placement the standard cells fill 79.3% of the partition's free core
-and 57.1% of the top's, against the 62% and 60% that the specification names
-as the least (``make check-floorplan``, run 016). The free core leaves out
+After placement the standard cells fill 79.1% of the partition's free core
+and 59.8% of the top's, against the 62% and 60% that the specification names
+as the least (``make check-floorplan``, run 017). The free core leaves out
 the macros, their halos and the hard placement blockages, among them the
-wire bands. The partition's target is met with room to spare, and its 79%
-saves 0.67 mm2 against run 014. The top stays under its target for the
-reason of the outline: planned at 64% and 68% it routed, but its far banks'
-paths did not close (run 015).
+wire bands. The top misses by 0.2 points after three attempts above it:
+planned at 64% the detailed route did not converge, at 61.5% placement
+gave 59.9%, and at 62% (60.5% after placement) the ECO left the coincidence
+compare 0.030 ns short, and 0.148 ns short with a fourth round (run 017).
 
 Channels between partitions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The partition pitch is 820 um plus the channel, rounded down to the 0.48 um
-site, which gives channels of 39.68 um. They are blocked whole, so they hold
-no cell (``make check-floorplan``, run 015).
+The partition pitch is 842.4 um plus the channel, rounded down to the 0.48
+um site, which gives channels of 9.6 um. They are blocked whole, so they
+hold no cell, and they carry the grid's VDD and VSS stripes that join the
+ADC rows and the straps over the partitions to the rest of the grid
+(``make check-floorplan``, run 017).
 
 Store read latency
 ------------------
 
 A read of the farthest bank takes 6 cycles from ready to data, against at
-most 7, on the RTL and on the routed netlist (``make simchecks``, run 016).
+most 7, on the RTL and on the routed netlist (``make simchecks``, run 018).
 The count is the pipeline's. That the bank read and its select fit one cycle
 rests on the bank's timing view, so the timing behind the count is an
 estimate.
@@ -269,11 +285,13 @@ estimate.
 Idle power
 ----------
 
-The standard cells of the idle run draw 13.5% of those of the workload run
-(12.70 mW against 94.41 mW), on the routed netlists of both levels with their clock trees and
-extracted parasitics at the typical corner (run 016). The figure leaves the
+The standard cells of the idle run draw 18.0% of those of the workload run
+(17.89 mW against 99.18 mW), on the routed netlists of both levels with
+their clock trees and the sign-off runs' extracted parasitics at the typical
+corner (``make simchecks``, run 018). The figure leaves the
 macros out, whose power rests on their own views, so it is an estimate of
-the block's idle behaviour. The target was met by the third attempt:
+the block's idle behaviour. Release 1.0 met the target at 13.5%, and
+release 1.1 misses it:
 
 .. list-table::
    :header-rows: 1
@@ -290,8 +308,19 @@ the block's idle behaviour. The target was met by the third attempt:
      - 012 to 014
    * - run 012's RTL enables, and gates at the roots of the forks, the
        store, the readout, the partition's hit path and its register bus
-     - 16.7% with placement parasitics (run 015), 13.5% routed
+     - 16.7% with placement parasitics (run 015), 13.5% routed (run 016)
      - 015, 016
+   * - release 1.1: the storage audit, data without reset, reset stages,
+       wider partitions, chains by clock gate, the ECO's bank clocks
+     - 18.0% routed (18.1% with placement parasitics)
+     - 018
+
+The idle power rose by about 5 mW with release 1.1, and which change brought
+it is not traced yet. In idle the top draws 7.9 mW, 5.1 mW of it in its clock
+tree, and each partition 2.7 mW, 1.4 mW of it clock. A netlist run from a
+random two-state start, in place of unknown registers, gives the same 18.0%,
+so the unknown power-up values of the registers without reset do not cause
+it.
 
 The rest lies in what runs in idle by the specification (Clock gating): the
 baseline restorers with ``adc_q`` (2.5 mW in the four partitions), the time
@@ -304,15 +333,15 @@ Power grid
 ----------
 
 The 3% of static drop per rail is shared, 1.5% to a partition and 1.5% to
-the top, because their drops add. Sign-off's drop is 0.07% in the partition
-and 0.10% at the top (run 016), each fed over its supply pins. The banks'
+the top, because their drops add. Sign-off's drop is 0.11% in the partition
+and 0.11% at the top (run 018), each fed over its supply pins. The banks'
 current comes from their power views, so the banks' supply drop is an
 estimate.
 
 The electromigration check reads each sign-off run's grid currents and finds
-the worst density at 10.3% of the technology LEF's DC limit in the partition
-and 15.2% at the top (``make layoutchecks``, run 016). The top's TopMetal2
-straps are 4.8 um wide, under the kit's wide-line spacing rule: no line over 5 um wide in the top's GDS, the widest 4.80 um.
+the worst density at 10.0% of the technology LEF's DC limit in the partition
+and 12.7% at the top (``make layoutchecks``, run 018). The top's TopMetal2
+straps are 4.8 um wide, under the kit's wide-line spacing rule: no line over 5 um wide in the top's GDS, none closer than 5 um to one.
 
 Cells
 -----
@@ -327,19 +356,20 @@ Cells
    * - ``hag_part``, each
      - 25,000
      - 18,736
-     - 22,647
+     - 22,391
    * - ``hag``, own logic
      - 30,000
-     - 55,174
-     - 79,005
+     - 54,893
+     - 78,192
    * - whole design
      - about 130,000
-     - 130,118
-     - 169,593
+     - 129,837
+     - 167,756
 
 ``TAPS`` is 2, the value that comes nearest to the outline (runs 001 and
 006). The partition is below its estimate, and the top's own logic is about
-twice its own, with 10,575 flops against 4,500 (run 003). Synthesized, the
+twice its own, with 10,330 flops against 4,500 after the storage audit
+(run 017; the audit is in the top's unit notes, Storage). Synthesized, the
 design is at its estimate. Sign-off's size check, against 1.5 times each
 level's planned cells, passes at both levels.
 
@@ -353,15 +383,15 @@ Sign-off
      - verdict
      - run (commit)
    * - ``hag_part``
-     - SIGNOFF PASS
-     - 016 (fe2753f)
+     - SIGNOFF PASS, and with ``--release``
+     - 018 (b5fa484)
    * - ``hag``
-     - SIGNOFF OPEN: every check passes but the outline goal
-     - 016 (fe2753f)
+     - SIGNOFF PASS, and with ``--release``
+     - 018 (b5fa484)
 
 Flat timing links the partition's routed netlist under each of ``u_part0`` to
 ``u_part3``, reads both levels' extracted parasitics and closes in func and
-shift at both corners (``make layoutchecks``, run 016).
+shift at both corners (``make layoutchecks``, run 018).
 
 Runs that decided something
 ---------------------------
@@ -444,6 +474,27 @@ Runs that decided something
      - top hold in shift, fast, at sign-off
      - -0.063 ns
      - +0.098 ns
+   * - 017
+     - partitions 842.4 um wide, channels from routed wires, top at 61%
+     - outline
+     - 7.15 mm2
+     - 6.92 mm2
+   * - 017
+     - scan chains stitched by clock gate
+     - hold buffers, routed
+     - 41,348 um2
+     - 12,331 um2
+   * - 017
+     - grid stripes in the channels between the partitions
+     - pieces of VDD and VSS at sign-off
+     - 3
+     - 1
+   * - 017
+     - ECO until a timed round is clean, bank clocks delayed by their routed
+       slack
+     - top setup at sign-off
+     - -0.225 ns
+     - +0.208
 
 Not checked
 -----------

@@ -99,3 +99,8 @@ run,date,level,stage,TAPS,cells,area_um2,outline_mm2,util_pct,wns_ns,tns_ns,hold
 017,2026-12-26,hag,grt,2,,,6.9049,,-1.737,,,19645,,trial: planned at 61.5%; 59.9% after placement
 017,2026-12-26,hag,eco,2,,,6.8920,60.5,-0.030,-0.030,0.100,12478,0,trial: planned at 62%; route -2.582 ns; the ECO left the coincidence compare 0.030 ns short
 017,2026-12-26,hag,eco,2,,,6.8920,60.5,-0.148,-0.250,0.100,12478,0,trial: as above with four ECO rounds
+017,2026-12-26,hag,signoff,2,54893,,6.9178,59.8,-0.225,,-0.024,,0,first whole run of the 61% layout: grid in three pieces, region check, unread axi_wdata_i[31], bank input setup and shift hold
+017,2026-12-26,hag,eco,2,,,6.9178,,0.337,0.000,0.087,,0,shift round first; func rounds until a round starts clean; two bank clocks delayed
+018,2026-12-26,hag_part,signoff,2,18736,347110,0.7547,79.1,0.024,0.000,0.098,,0,SIGNOFF PASS with --record; --release PASS; clean checkout PASS
+018,2026-12-26,hag,signoff,2,54893,1292000,6.9178,59.8,0.208,0.000,0.053,,0,SIGNOFF PASS with --record; --release PASS (31 checks); clean checkout of b5fa484 PASS
+018,2026-12-26,hag,signoff,2,,,,,,,,,,idle_power_ratio 18.0% on the routed netlists with extracted parasitics; idle 17.89 mW; workload 99.18 mW; missed

@@ -11,16 +11,25 @@ drains it. It is built in IHP SG13G2 at 125 MHz as four channel partitions
 
 <img src="doc/images/hag_routed.png" width="420" alt="routed top level">
 
-Release 1.0 is commit 486a37c, with the sign-off record and documents after it. The partition
-`hag_part` is signed off (SIGNOFF PASS, run 016). The top `hag` is **not
-signed off**: every check of the sign-off command passes but its outline
-goal, so it reads SIGNOFF OPEN (run 016). Its outline is 7.15 mm2 against
-the 7 mm2 that its limits hold. Two more of the design's own targets are
-open: the top's utilisation after placement (57.1% against 60%) and the
-hold slack of both levels at placement, which the tree and the ECO repair.
-Each stands in `signoff/pending` with its best figure and cause. The idle
-power is 13.5% of full load against at most 15%, and flat timing across
-both levels closes in both modes.
+Release 1.1 is commit b5fa484, with its sign-off record, tools fixes and
+documents after it. Both levels pass the sign-off command: `hag_part` and
+`hag` give SIGNOFF PASS, with `signoff run --release` too, and a clean
+checkout of the release reproduced both (run 018). The top lies within its 7
+mm2 outline at 6.92 mm2. **Three of the design's own targets are open**, so
+the release is not complete:
+
+- the idle power is 18.0% of full load against at most 15% (release 1.0
+  measured 13.5%; the rise came with this release's changes and is not traced
+  yet);
+- the four-state reset check of the top's netlist sees the top's scan chain
+  outputs unknown after reset in func, since some chains now end on data
+  registers without reset;
+- the top's utilisation after placement is 59.8% against 60%, after three
+  attempts above it.
+
+Each stands in `signoff/pending` with its figure and cause, as does the
+placement-stage slack of both levels, which the tree, global routing and the
+ECO repair. Flat timing across both levels closes in both modes.
 
 ## Targets and results
 
@@ -29,30 +38,38 @@ commit that each run was made from. Run records are in `runs/`.
 
 | target | required | measured | run |
 |---|---|---|---|
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +0.521 ns (slow), hold +0.092 ns (fast), DRC, LVS, routing and antennas clean | 016 |
-| top sign-off | SIGNOFF PASS | **SIGNOFF OPEN**, the outline goal only: setup +0.061 ns (slow), hold +0.098 ns (fast), DRC, LVS, routing and antennas clean, 140.5 mW on the workload | 016 |
-| core clock, slow corner | 8.0 ns | met at sign-off in both modes at every corner, both levels | 016 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +0.024 ns (slow), hold +0.098 ns (fast), DRC, LVS, routing and antennas clean | 018 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +0.208 ns (slow), hold +0.053 ns (fast), DRC, LVS, routing and antennas clean, 139.4 mW on the workload | 018 |
+| release bars | `signoff run --release` passes | passes at both levels | 018 |
+| core clock, slow corner | 8.0 ns | met at sign-off in both modes at every corner, both levels | 018 |
 | setup and hold uncertainty | 250 ps, 50 ps | in the constraints of both levels and modes | `constraints/` |
-| port budgets | ADC 3.2, time 4.0, readout 3.6, AXI 7.2 ns | met at both levels' sign-off | 016 |
-| utilisation after placement | partitions 62%, top 60% | partition 79.3%, top 57.1%, **open** at the top | 015, `make check-floorplan` |
-| channels between partitions | at most 40 um | 39.68 um | 015, `make check-floorplan` |
-| outline | at most 7 mm2 | 7.15 mm2 (3408.96 x 2097.90 um), **open** after six attempts | 006, 014, 015, 016 |
-| size | about 130,000 cells, `TAPS` 2 to 8 | 130,118 synthesized at `TAPS` = 2: 18,736 a partition, 55,174 the top | 015 |
-| store rate | 100% | 100% (`store_rate_pct`, RTL and netlists) | 016 |
-| farthest-bank read | at most 7 cycles | 6 cycles, RTL and routed netlist | 016, `make simchecks` |
-| idle power | at most 15% of full load | 13.5% on the routed netlists with their clock trees and extracted parasitics (12.70 mW against 94.41 mW) | 016, `make simchecks` |
-| static IR drop | 1.5% per rail in a partition, 1.5% at the top | 0.07% in the partition, 0.10% at the top | 016 |
-| electromigration | within the LEF's DC limits | 10.3% of the limit in the partition, 15.2% at the top | 016, `make layoutchecks` |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | no line over 5 um wide in the top's GDS, the widest 4.80 um | 016, `make layoutchecks` |
-| flat timing across both levels | closes in every mode | closes: func setup +0.061 ns (slow), hold +0.092 ns (func, fast) and +0.063 ns (shift, fast), extracted parasitics of both levels | 016, `make layoutchecks` |
-| coverage | 90% of lines and branches | 99.9% and 99.0% at the top, 99.7% and 98.9% in the partition | 016 |
-| mutants caught | 85% of 30, 70% of 20 | top 28 and 19, partition 29 and 20; the four survivors are proved equal to the RTL (`make formal`), one of them under the specification's minimum reset lengths | 016 |
+| port budgets | ADC 3.2, time 4.0, readout 3.6, AXI 7.2 ns | met at both levels' sign-off and in the hand-off read-back | 018 |
+| utilisation after placement | partitions 62%, top 60% | partition 79.1%, top 59.8%, **open** at the top | 017, `make check-floorplan` |
+| channels between partitions | at most 40 um | 9.6 um | 017, `make check-floorplan` |
+| outline | at most 7 mm2 | 6.92 mm2 (3408.00 x 2029.86 um) | 017, 018 |
+| size | about 130,000 cells, `TAPS` 2 to 8 | 129,837 synthesized at `TAPS` = 2: 18,736 a partition, 54,893 the top | 017 |
+| store rate | 100% | 100% (`store_rate_pct`, RTL and netlists) | 018 |
+| farthest-bank read | at most 7 cycles | 6 cycles, RTL and routed netlist | 018, `make simchecks` |
+| idle power | at most 15% of full load | **18.0%, open**, on the routed netlists with their clock trees and extracted parasitics (17.89 mW against 99.18 mW) | 018, `make simchecks` |
+| static IR drop | 1.5% per rail in a partition, 1.5% at the top | 0.11% in the partition, 0.11% at the top | 018 |
+| electromigration | within the LEF's DC limits | 10.0% of the limit in the partition, 12.7% at the top | 018, `make layoutchecks` |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | no line over 5 um wide in the top's GDS, none closer than 5 um to one | 018, `make layoutchecks` |
+| four-state reset | no control output unknown after reset | RTL: none; netlist: **open**, the top's scan chain outputs in func | 018, `make simchecks` |
+| flat timing across both levels | closes in every mode | closes: func setup +0.024 ns (slow), hold +0.042 ns (func and shift, fast), extracted parasitics of both levels | 018, `make layoutchecks` |
+| coverage | 90% of lines and branches | 99.9% and 98.8% at the top, 99.7% and 98.9% in the partition | 018 |
+| mutants caught | 85% of 30, 70% of 20 | top 27 and 19, partition 29 and 20; the five survivors are caught by the stage bench or proved equal to the RTL (`make formal`), one of them under the specification's minimum reset lengths | 017, 018 |
 
 | run | made from | what |
 |---|---|---|
 | 014 | e318473 | the top's first clean route and sign-off at 8.05 mm2 |
 | 015 | 0e497b0 to fe2753f | the floorplan trials for 7 mm2 and the idle gating |
-| 016 | 68ba821, fe2753f, 486a37c | the release: `make signoff` from a clean checkout at 68ba821, then the top's ECO with a shift round (fe2753f), whole sign-off runs of both levels with `--record`, `make simchecks layoutchecks` and `signoff run --release`, and `make signoff` again from a clean checkout at 486a37c |
+| 016 | 68ba821, fe2753f, 486a37c | release 1.0: `make signoff` from clean checkouts, the top's ECO with a shift round, whole sign-off runs with `--record` and `signoff run --release` |
+| 017 | c5cb7c9 to 9c99ea0 | the area plan: storage audit, wider partitions, channels from routed wires, chains by clock gate, the top at 61%, and the sign-off fixes that followed |
+| 018 | b5fa484 | release 1.1: whole sign-off runs with `--record`, `make signoff` from a clean checkout and `signoff run --release` on each level |
+
+Release 1.0 (commit 486a37c, 7.15 mm2, the top not signed off) rebuilds with
+`git checkout 486a37c` and `make signoff` in a clean checkout; its record is
+`runs/016-release.rst`.
 
 Figures that rest on the SRAM macros' own timing and power views are
 estimates, since the macros are the kit's black boxes: the fetch timing, the
@@ -63,7 +80,7 @@ banks' supply drop (`doc/closure.rst`).
 
 `make ci` is the test command. It runs the script tests, the testbench,
 coverage and mutants at both levels, the proofs of the surviving mutants
-(`make formal`), the flow of both levels through
+(`make formal`), the store and stage benches, the flow of both levels through
 detailed routing, the early sign-off of each level's constraints, the
 floorplan, slack and router checks, and equivalence of each placed netlist
 with its RTL. The top's ECO, the GDS of both levels and the whole sign-off
@@ -78,6 +95,8 @@ runs are outside CI (`make signoff`).
 | `make equiv` | equivalence of each placed netlist with the RTL |
 | `make model` | the Murphi models of the merge and the store |
 | `make formal` | the equivalence proofs of the mutants that no port can tell apart |
+| `make store-bench`, `make stage-bench` | the hit store against a cycle model, and the top's unit reset and offset registers |
+| `make hold-causes` | the routed top's hold buffers sorted by cause |
 | `make eco-top` | the top's ECO on its routed database |
 | `make signoff-part`, `make signoff-top` | each level to GDS and its whole sign-off run |
 | `make simchecks` | scan shift, four-state reset, netlist latency and idle power |
@@ -103,9 +122,9 @@ top is timed in plain `sta` from its hand-off netlist, the partition's
 Liberty, the SDC and the SPEF, and its worst setup and hold must lie within
 2% of the period of the last sign-off run's figures. Every LEF and Liberty
 view must also read in a fresh OpenROAD session. The integration notes
-describe the views and what the chip must provide. In a clean checkout of
-the release the hand-off read back +0.061 ns of setup and +0.098 ns of hold,
-equal to sign-off's (run 016).
+describe the views and what the chip must provide. The read-back also gives
+the worst setup and hold of each port interface. For release 1.1 it read
+back +0.208 ns of setup and +0.054 ns of hold (run 018).
 
 ## Documents
 
