@@ -170,7 +170,7 @@ a cause and fixed in the flow:
      - ``check_placement: region placement (672)``
      - Every member of the four pin regions was reported outside its
        region, although each lies inside it (checked by geometry, and
-       laypnr's own check passes on the same database). A region box twice
+       the router's own placement check passes on the same database). A region box twice
        as large failed the same way, while run 016's database with its
        regions passed. The regions serve placement and the ECO's
        legalisation alone, so the final database goes without them
