@@ -151,7 +151,30 @@ def read_power(path, run):
     return total, len(reports)
 
 
+def check_power_clocks(path, expected):
+    """The clocks that one power report was timed with, against the func
+    periods: a clock network's power follows its period in the constraints,
+    not the activity, so a report under another mode's clocks is void."""
+    text = read_text(path, "power log")
+    clocks = re.findall(r"^POWER CLOCK (\S+) (\S+)$", text, re.MULTILINE)
+    if not clocks:
+        raise CheckError(f"{path}: no clock listed")
+    for name, period in clocks:
+        if name not in expected:
+            raise CheckError(f"{path}: clock {name} is not a func clock ({', '.join(sorted(expected))})")
+        if abs(float(period) - expected[name]) > 1e-6:
+            raise CheckError(f"{path}: clock {name} has a period of {float(period):g} ns, the func period is {expected[name]:g} ns")
+
+
 def check_power(args):
+    expected = {}
+    for clock in args.clock:
+        name, _, period = clock.partition("=")
+        expected[name] = float(period)
+    if not expected:
+        raise CheckError("no func clock given")
+    for path in args.power:
+        check_power_clocks(path, expected)
     windows = {run: read_window(path, run) for run, path in (("workload", args.workload_window), ("idle", args.idle_window))}
     for run, path in (("workload", args.workload_saif), ("idle", args.idle_saif)):
         check_saif(path, windows[run], run)
@@ -186,6 +209,7 @@ def main():
     parser.add_argument("--workload-saif")
     parser.add_argument("--idle-saif")
     parser.add_argument("--power", action="append", default=[])
+    parser.add_argument("--clock", action="append", default=[], help="NAME=PERIOD_NS of a func clock")
     parser.add_argument("--period-ns", type=float, default=8.0)
     parser.add_argument("--corner", default="typical corner")
     parser.add_argument("--out", help="file that keeps the closing line")

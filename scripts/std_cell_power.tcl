@@ -3,7 +3,14 @@ foreach lib $::env(POWER_LIBS) {
     read_lib $lib
 }
 read_db $::env(POWER_DB)
+# The func constraints with the tree built: the power of a clock's network
+# follows the period that they give it, whatever the activity says, so a
+# shift mode's slow scan clock would understate the idle clock tree.
+set ::clock_tree_built 1
 read_sdc $::env(POWER_SDC)
+foreach clock [all_clocks] {
+    puts "POWER CLOCK [get_name $clock] [get_property $clock period]"
+}
 
 # PARASITICS
 # Extracted ones where given, else estimated from placement.

@@ -127,7 +127,7 @@ def test_latency_run_that_failed_later_fails(tmp_path):
 
 
 # IDLE POWER
-def power_case(tmp_path, idle_total, annotated=1000, unannotated=10, drop=None):
+def power_case(tmp_path, idle_total, annotated=1000, unannotated=10, drop=None, clocks=(("clk", 8.0),)):
     files = {}
     for run, (start, end) in {"workload": (1000, 81000), "idle": (500, 28500)}.items():
         window = tmp_path / f"{run}.log"
@@ -135,7 +135,7 @@ def power_case(tmp_path, idle_total, annotated=1000, unannotated=10, drop=None):
         saif = tmp_path / f"{run}.saif"
         saif.write_text(f"(SAIFILE\n(TIMESCALE 1 ps)\n(DURATION {end - start})\n")
         files[run] = (window, saif)
-    report = []
+    report = [f"POWER CLOCK {name} {period:f}" for name, period in clocks]
     for run, total in (("workload", 1.0e-2), ("idle", idle_total)):
         report.append(f"POWER REPORT {run} tb/dut")
         report.append(f"saif        {annotated}\nunannotated  {unannotated}")
@@ -148,7 +148,8 @@ def power_case(tmp_path, idle_total, annotated=1000, unannotated=10, drop=None):
     power = tmp_path / "power.log"
     power.write_text("\n".join(report) + "\n")
     return ["--workload-window", str(files["workload"][0]), "--idle-window", str(files["idle"][0]),
-            "--workload-saif", str(files["workload"][1]), "--idle-saif", str(files["idle"][1]), "--power", str(power)]
+            "--workload-saif", str(files["workload"][1]), "--idle-saif", str(files["idle"][1]), "--power", str(power),
+            "--clock", "clk=8.0"]
 
 
 def test_idle_power_within_bar_passes(tmp_path):
@@ -177,3 +178,26 @@ def test_power_without_activity_fails(tmp_path):
                      *power_case(tmp_path, 1.0e-3, annotated=10, unannotated=1000))
     assert result.returncode == 1
     assert "of the pins have activity" in result.stdout
+
+
+def test_power_under_shift_clock_fails(tmp_path):
+    # Release 1.0's idle ratio was taken with the top's shift constraints,
+    # whose 40 ns scan clock made its clock tree five times cheaper.
+    result = verdict("power", "--name", "demo", "--key", "idle_power_ratio",
+                     *power_case(tmp_path, 1.0e-3, clocks=(("scan_clk", 40.0),)), pending=tmp_path / "none")
+    assert result.returncode == 1
+    assert "clock scan_clk is not a func clock" in result.stdout
+
+
+def test_power_under_other_period_fails(tmp_path):
+    result = verdict("power", "--name", "demo", "--key", "idle_power_ratio",
+                     *power_case(tmp_path, 1.0e-3, clocks=(("clk", 40.0),)), pending=tmp_path / "none")
+    assert result.returncode == 1
+    assert "clock clk has a period of 40 ns, the func period is 8 ns" in result.stdout
+
+
+def test_power_without_clock_lines_fails(tmp_path):
+    result = verdict("power", "--name", "demo", "--key", "idle_power_ratio",
+                     *power_case(tmp_path, 1.0e-3, clocks=()), pending=tmp_path / "none")
+    assert result.returncode == 1
+    assert "no clock listed" in result.stdout
