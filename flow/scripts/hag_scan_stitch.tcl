@@ -77,6 +77,27 @@ proc clock_source {iterm} {
     return ""
 }
 
+# A flop has a reset when its RESET_B is driven by logic, not by a tie cell.
+# Each chain ends on such a flop, so that scan_out_o is known after reset in
+# func mode: a chain that ended on data without reset would show its
+# unknown power-up value on the port. Reset synchronisers' stages are left
+# out, since a chain may not end on a synchroniser.
+proc has_reset {inst} {
+    if {[string match {u_rst*} [$inst getName]]} {
+        return 0
+    }
+    set pin [$inst findITerm RESET_B]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+        return 0
+    }
+    foreach iterm [[$pin getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match {sg13g2_tie*} [[[$iterm getInst] getMaster] getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 proc serpentine {x y band} {
     set row [expr {$y / $band}]
     return [list $row [expr {$row % 2 ? -$x : $x}]]
@@ -187,7 +208,21 @@ foreach port $ports {
         set from [expr {$part * $count / $parts}]
         set to [expr {($part + 1) * $count / $parts - 1}]
         set previous [chain_input $block $chain]
-        foreach flop [lrange $ordered $from $to] {
+        set members [lrange $ordered $from $to]
+        set last [expr {[llength $members] - 1}]
+        set pick $last
+        while {$pick >= 0 && ![has_reset [lindex $members $pick]]} {
+            incr pick -1
+        }
+        if {$pick < 0} {
+            error "scan: chain $chain has no flop with a reset to end on"
+        }
+        if {$pick != $last} {
+            set end [lindex $members $pick]
+            set members [concat [lreplace $members $pick $pick] [list $end]]
+            puts "scan: chain $chain ends on [$end getName], moved from [expr {$last - $pick}] places before the end"
+        }
+        foreach flop $members {
             [$flop findITerm SCD] connect $previous
             set output [$flop findITerm Q]
             set previous [$output getNet]
