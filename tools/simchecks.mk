@@ -170,6 +170,11 @@ define power_window
 	echo "simulation of the $(1) window: $$(( $$(date +%s) - start )) s"
 endef
 
+# Each level is timed with its func constraints, not with those that its
+# database was last written with: a clock network's power follows the period
+# that the constraints give its clock, and the shift mode's scan clock is
+# five times slower (release 1.0's top was measured so). The verdict checks
+# the clocks that each report lists.
 # $(call power_report,NAME,DB,SDC,SPEF,LIBS,SCOPES)
 define power_report
 	grep -v '^set_driving_cell' $(3) > $(POWER_DIR)/$(1).sdc
@@ -184,12 +189,12 @@ idle-power: sim-netlists
 	rm -f $(POWER_DIR)/*.saif
 	$(call power_window,workload)
 	$(call power_window,idle)
-	$(call power_report,power_part,$(SIMCHECKS)/netlist/hag_part.odb,$(SIMCHECKS)/netlist/hag_part.sdc,\
+	$(call power_report,power_part,$(SIMCHECKS)/netlist/hag_part.odb,$(PART_SDC),\
 	  $(SIM_PART_SPEF),$(POWER_PART_LIBS),hag_tb/dut/u_part0 hag_tb/dut/u_part1 hag_tb/dut/u_part2 hag_tb/dut/u_part3)
-	$(call power_report,power_top,$(SIMCHECKS)/netlist/hag.odb,$(SIMCHECKS)/netlist/hag.sdc,\
+	$(call power_report,power_top,$(SIMCHECKS)/netlist/hag.odb,$(TOP_SDC),\
 	  $(SIM_TOP_SPEF),$(POWER_TOP_LIBS),hag_tb/dut)
 	@python3 scripts/simchecks.py power --name hag --key idle_power_ratio \
 	  --workload-window $(POWER_DIR)/workload.log --idle-window $(POWER_DIR)/idle.log \
 	  --workload-saif $(POWER_DIR)/workload.saif --idle-saif $(POWER_DIR)/idle.saif \
-	  --power $(POWER_DIR)/power_top.log --power $(POWER_DIR)/power_part.log \
+	  --power $(POWER_DIR)/power_top.log --power $(POWER_DIR)/power_part.log --clock clk=8.0 --clock axi_clk=16.0 \
 	  --corner "typical corner, $(if $(SIM_TOP_SPEF),extracted,placement) parasitics" --out $(POWER_DIR)/result.txt
