@@ -645,6 +645,16 @@ an OR of a few, so that each has most of a cycle ahead of its gate.
      - discriminator, integrator and hit builder of channel ``l``
      - channel enabled, or its state not yet clear
    * - partition
+     - ``g_lane[l].u_adc_gate``
+     - the samples' pin register ``adc_q`` of lane ``l``
+     - the sample at the pins differs from ``adc_q``, or the partition's
+       reset
+   * - partition
+     - ``g_lane[l].u_base_gate``
+     - the baseline restorer's accumulator of lane ``l``
+     - the restorer's step is not zero and it is not frozen, or the
+       partition's reset
+   * - partition
      - ``u_hit_gate``
      - merge, FIFO registers, ``ready_q``
      - a channel holds a record, the merge holds one, FIFO level not zero,
@@ -660,6 +670,11 @@ an OR of a few, so that each has most of a cycle ahead of its gate.
      - register bus and all partition registers
      - ``cfg_req_i``, a request or acknowledge in flight, a drop, or reset
        not done
+   * - top
+     - ``u_regs.g_pmt[i].u_neighbour_gate``, ``u_regs.g_pmt[i].u_weight_gate``
+     - the words ``neighbour_o[i]`` and ``dir_weight_o[i]`` of the register
+       file
+     - a write of that word, or the register file's reset
    * - top
      - ``u_merge.g_fork[p].u_fork.u_fork_gate``
      - holding registers, ready and drop count of partition ``p``
@@ -701,16 +716,39 @@ the store's queue and readout engine gates behind the store and readout
 gates. The units that synthesis may gate (``u_regs``, ``u_fifo`` and
 ``u_merge`` in the partition, ``u_store`` at the top) now all sit behind
 planned gates, and synthesis adds no gate behind a planned gate, so their
-load enables stay multiplexers. The top's register file has no planned
-gate. Synthesis gates its registers by their load enables, which stop 2,084
-of its 2,157 bits while the register bus is quiet. A gate at its root would
-turn those enables into multiplexers and clock every bit on each access.
+load enables stay multiplexers. In the top's register file each word of
+the coincidence's tables (``neighbour_o[i]`` and ``dir_weight_o[i]``, 1,705
+bits in all) has a gate of its own, which opens for a write of that word and
+in the register file's reset, and the word loads on every edge that passes.
+Synthesis had gated these words with 217 of its 260 gates, eight bits to a
+gate, since a gate of the kit drives at most eight pins; those gates stood on
+the free tree, spread over the strip east of the store. One gate for all
+1,721 bits of the tables was tried as well (run 019): its branch over the
+tables was 1.4 ns deep and the whole tree followed it, 1.3 ns later than
+before, and the ECO then needed all its rounds. A gate at the root of the
+whole register file opens for every access, reads too, and the idle run
+reads the register file every few hundred cycles (run 019: such a gate
+passed 516 of the idle run's 3,504 clock edges). The rest of the register
+file (291 bits) keeps the gates that synthesis gives its load enables.
+
+In each partition lane the pin register of the samples (``adc_q``) has a
+gate that opens when the sample at the pins differs from the one that it
+holds, and the restorer's accumulator (``acc_q``) a gate that opens when its
+step, cut to the accumulator's width, is not zero and the restorer is not
+frozen. Both open in the partition's reset too. Each then loads exactly when
+its value would change, so the baseline tracks the input as before, but a
+quiet input no longer clocks them: of the idle run's 3,504 clock edges the
+sample gates passed 0 to 24 and the restorer gates 8 to 1,176, the most in
+the partition whose lanes the run pulses (run 019, lanes 0, 3 and 6 of each
+partition). The plan left the restorers ungated; the idle target (at most 15%,
+Requirements, Targets) is not met without these gates (run 019).
 
 In idle (channels disabled, readout stalled with a word shown, register
 bus quiet) only these run:
 
 - the baseline restorers and ``adc_q``, because the baseline must track the
-  input while a channel is disabled,
+  input while a channel is disabled, but each only in the cycles in which it
+  changes (above),
 - the time pipeline, the partitions' ``time_q``, ``stamp_q`` and
   ``hit_wmark_o``, and the forks' ``wmark_o`` and ``level_o``, because slice
   strobes still pass the merge, which orders them against the watermarks,
@@ -740,7 +778,7 @@ Units
    * - partition
      - ``hag_part``
      - eight ``hag_channel``, ``hag_part_merge``, ``hag_hit_fifo``,
-       ``hag_part_regs``, a ``hag_clock_gate`` per channel
+       ``hag_part_regs``, three ``hag_clock_gate`` per channel
    * - wrappers
      - ``hag_sram_2p_512x32``, ``hag_sram_1p_256x64``, ``hag_clock_gate``
      - one macro or cell each, with the BIST inputs tied low and ``*_DLY``

@@ -3,7 +3,7 @@
 # to the RTL and must find a counterexample for its control.
 PYTHON ?= /usr/bin/python3
 FORMAL_DIR ?= build/formal
-FORMAL_JOBS := readout reset_done_gates reset_done_reads hit_fifo hit_valid
+FORMAL_JOBS := readout reset_done_gates reset_done_reads hit_fifo hit_valid base_gate
 
 .PHONY: formal $(addprefix formal-,$(FORMAL_JOBS))
 

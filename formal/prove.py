@@ -227,6 +227,29 @@ def hit_valid_sources(case):
     return sources
 
 
+# BASE GATE
+# The restorer gate's enable has its step term stuck at 1, so that the gate
+# passes every edge while the restorer is not frozen, as before the gate. The
+# accumulator then loads its own value where the step is zero. The control
+# sticks the term at 0, so that the accumulator never follows the input.
+BASE_STEP = "  assign base_step_o = !frozen && |acc_step[BASE_ACC_W-1:0];\n"
+
+
+def base_gate_sources(case):
+    stuck = "1'b1" if case == "proof" else "1'b0"
+    mutant = edit(rtl("hag_channel.sv"), BASE_STEP, f"  assign base_step_o = !frozen && {stuck};\n", "hag_channel")
+    sources = {"sg13g2_slgcp_1.v": ROOT / "sim/sg13g2_slgcp_1.v"}
+    for name in ("hag_pkg.sv", "hag_clock_gate.sv"):
+        sources[name] = ROOT / "rtl" / name
+    sources["base_gate_env.sv"] = FORMAL / "base_gate_env.sv"
+    shared = list(sources)
+    sources.update({"gold_hag_channel.sv": ROOT / "rtl/hag_channel.sv", "gate_hag_channel.sv": mutant})
+    for side in ("gold", "gate"):
+        sources[f"{side}_files.f"] = "\n".join(shared + [f"{side}_hag_channel.sv"]) + "\n"
+    sources["base_gate_cut.ys"] = FORMAL / "base_gate_cut.ys"
+    return sources
+
+
 # Each job: its sources, its SBY file and the outcome expected of each case.
 PROOF_AND_CONTROL = {"proof": "PASS", "control": "FAIL"}
 JOBS = {
@@ -236,6 +259,7 @@ JOBS = {
     "hit_fifo": (hit_fifo_sources, "hit_fifo.sby",
                  {"slot0": "PASS", "slot1": "PASS", "slot2": "PASS", "control": "FAIL"}),
     "hit_valid": (hit_valid_sources, "hit_valid.sby", {"proof": "PASS", "gate": "FAIL", "short_reset": "FAIL"}),
+    "base_gate": (base_gate_sources, "base_gate.sby", PROOF_AND_CONTROL),
 }
 
 

@@ -13,7 +13,7 @@ select -set cut t:hag_time_pipe t:hag_merge4 t:hag_coinc t:hag_dirsum t:hag_pack
 select -set data w:dut.u_regs.neighbour_o w:dut.u_regs.dir_weight_o w:dut.u_regs.coinc_window_o w:dut.u_regs.drop_mark_o %u %u %u
 select -set data @data w:dut.u_regs.thr_high_o w:dut.u_regs.thr_low_o w:dut.u_regs.thr_period_o w:dut.u_regs.thr_step_o %u %u %u %u
 select -set data @data w:dut.u_regs.thr_ring_o w:dut.u_regs.perf_run_o w:dut.u_regs.ring_en_o w:dut.u_regs.merge_en_o %u %u %u %u
-select -set data @data w:dut.part_offset_q w:dut.u_part*.adc_q w:dut.u_part*.time_q w:dut.u_part*.offset_q %u %u %u %u
+select -set data @data w:dut.part_offset_q w:dut.u_part*.g_lane*.adc_q w:dut.u_part*.time_q w:dut.u_part*.offset_q %u %u %u %u
 select -set data @data w:dut.u_part*.stamp_q w:dut.u_part*.hit_wmark_o %u %u
 select -set data @data w:dut.u_part0.ready_q w:dut.u_part1.ready_q w:dut.u_part3.ready_q %u %u %u
 select -set data @data w:dut.u_part2.u_fifo.pf_data_q* w:dut.u_part2.u_fifo.capture_q w:dut.u_part2.u_fifo.out_data_o %u %u %u

@@ -539,6 +539,7 @@ module hag
   hag_regfile u_regs (
     .clk_i          (clk_i),
     .rst_ni         (regs_rst_n),
+    .test_en_i      (test_mode_i),
     .req_i          (reg_req),
     .we_i           (reg_we),
     .addr_i         (reg_addr),

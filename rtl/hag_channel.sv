@@ -2,7 +2,8 @@
 module hag_channel
   import hag_pkg::*;
 (
-  input  logic                        clk_i,          // ungated, restorer
+  input  logic                        clk_i,          // ungated
+  input  logic                        base_clk_i,     // restorer, open while base_step_o
   input  logic                        gated_clk_i,    // discriminator, integrator, hit builder
   input  logic                        rst_ni,
   input  logic [SAMPLE_W-1:0]         sample_i,       // registered at the partition pins
@@ -19,7 +20,8 @@ module hag_channel
   output logic                        rec_valid_o,
   output logic [REC_CH_LSB-1:0]       rec_o,          // saturated, charge, time over threshold
   input  logic                        pop_i,
-  output logic                        drop_o
+  output logic                        drop_o,
+  output logic                        base_step_o     // the restorer's accumulator changes at the next edge
 );
 
   localparam int DIFF_W = SAMPLE_W + 1;
@@ -47,7 +49,13 @@ module hag_channel
   assign acc_error = {1'b0, sample_i, {BASE_FRAC{1'b0}}} - {1'b0, acc_q};
   assign acc_step = acc_error >>> shift_i;
 
-  always_ff @(posedge clk_i or negedge rst_ni) begin
+  // The accumulator changes exactly when it is not frozen and the step, cut
+  // to its width, is not zero (a step of 2**BASE_ACC_W cannot occur, since
+  // the error is under it), so its clock is gated by that: it holds while
+  // the input rests at the baseline.
+  assign base_step_o = !frozen && |acc_step[BASE_ACC_W-1:0];
+
+  always_ff @(posedge base_clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
       acc_q <= '0;
     end else if (!frozen) begin

@@ -31,17 +31,15 @@ module hag_part
   localparam int RESET_STAGES = 4;
 
   // PIN REGISTERS
-  logic [LANES*SAMPLE_W-1:0]  adc_q;
+  // The samples' pin registers are in the lanes (g_lane[l].adc_q).
   logic [STAMP_W-1:0]         time_q;
   logic [OFFSET_W-1:0]        offset_q;
 
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
-      adc_q <= '0;
       time_q <= '0;
       offset_q <= '0;
     end else begin
-      adc_q <= adc_i;
       time_q <= time_i;
       offset_q <= thr_offset_i;
     end
@@ -114,6 +112,39 @@ module hag_part
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     logic busy;
     logic gated_clk;
+    logic base_step;
+    logic base_clk;
+    logic [SAMPLE_W-1:0] adc_q;
+    logic adc_clk;
+
+    // The lane's pin register loads only a sample that differs from the one
+    // that it holds, and in the reset, so that a simulation that starts in
+    // reset, and sees no reset edge, still clears it. The partition's reset
+    // input opens it, not rst_done_o, so that the reset-done register's own
+    // reset reaches no gate but the bus and hit gates.
+    hag_clock_gate u_adc_gate (
+      .clk_i     (clk_i),
+      .en_i      (adc_i[l*SAMPLE_W +: SAMPLE_W] != adc_q || !rst_ni),
+      .test_en_i (test_mode_i),
+      .clk_o     (adc_clk)
+    );
+
+    always_ff @(posedge adc_clk or negedge rst_ni) begin
+      if (!rst_ni) begin
+        adc_q <= '0;
+      end else begin
+        adc_q <= adc_i[l*SAMPLE_W +: SAMPLE_W];
+      end
+    end
+
+    // The restorer's gate opens whenever its accumulator would change, and
+    // in the reset, so the baseline tracks the input as before.
+    hag_clock_gate u_base_gate (
+      .clk_i     (clk_i),
+      .en_i      (base_step || !rst_ni),
+      .test_en_i (test_mode_i),
+      .clk_o     (base_clk)
+    );
 
     hag_clock_gate u_gate (
       .clk_i     (clk_i),
@@ -124,9 +155,10 @@ module hag_part
 
     hag_channel u_channel (
       .clk_i        (clk_i),
+      .base_clk_i   (base_clk),
       .gated_clk_i  (gated_clk),
       .rst_ni       (rst_ni),
-      .sample_i     (adc_q[l*SAMPLE_W +: SAMPLE_W]),
+      .sample_i     (adc_q),
       .stamp_i      (stamp_q),
       .stamp_prev_i (stamp_prev),
       .enable_i     (enable[l]),
@@ -140,7 +172,8 @@ module hag_part
       .rec_valid_o  (rec_valid[l]),
       .rec_o        (rec[l*REC_CH_LSB +: REC_CH_LSB]),
       .pop_i        (pop[l]),
-      .drop_o       (drop[l])
+      .drop_o       (drop[l]),
+      .base_step_o  (base_step)
     );
   end
 

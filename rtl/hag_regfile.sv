@@ -4,6 +4,7 @@ module hag_regfile
 (
   input  logic                                   clk_i,
   input  logic                                   rst_ni,
+  input  logic                                   test_en_i,      // opens the table gates
 
   // REQUEST FROM THE AXI SLAVE
   input  logic                                   req_i,
@@ -254,19 +255,41 @@ module hag_regfile
     end
   end
 
+  // The coincidence's tables have a gate for each word, which opens for a
+  // write of that word and in the reset, so that a simulation that starts in
+  // reset, and sees no reset edge, still loads the reset values. The gate is
+  // the word's load enable; each gate clocks one word, so its branch stays
+  // short (the specification, Clock gating).
   for (genvar i = 0; i < NUM_PMT; i++) begin : g_pmt
-    always_ff @(posedge clk_i or negedge rst_ni) begin
+    logic neighbour_clk;
+    logic weight_clk;
+
+    hag_clock_gate u_neighbour_gate (
+      .clk_i     (clk_i),
+      .en_i      ((local_write && word == 7'(W_NEIGHBOUR + i)) || !rst_ni),
+      .test_en_i (test_en_i),
+      .clk_o     (neighbour_clk)
+    );
+
+    hag_clock_gate u_weight_gate (
+      .clk_i     (clk_i),
+      .en_i      ((local_write && word == 7'(W_DIR_WEIGHT + i)) || !rst_ni),
+      .test_en_i (test_en_i),
+      .clk_o     (weight_clk)
+    );
+
+    always_ff @(posedge neighbour_clk or negedge rst_ni) begin
       if (!rst_ni) begin
         neighbour_o[i] <= '0;
-      end else if (local_write && word == 7'(W_NEIGHBOUR + i)) begin
+      end else begin
         neighbour_o[i] <= wdata_q[NUM_PMT-1:0];
       end
     end
 
-    always_ff @(posedge clk_i or negedge rst_ni) begin
+    always_ff @(posedge weight_clk or negedge rst_ni) begin
       if (!rst_ni) begin
         dir_weight_o[i] <= '0;
-      end else if (local_write && word == 7'(W_DIR_WEIGHT + i)) begin
+      end else begin
         dir_weight_o[i] <= wdata_q[3*DIRW_W-1:0];
       end
     end

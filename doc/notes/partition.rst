@@ -6,8 +6,10 @@ their records in time order in ``hag_part_merge``, queues them in
 ``hag_hit_fifo`` and holds its configuration in ``hag_part_regs``. Each
 channel's discriminator, integrator and hit builder sit behind their own
 ``hag_clock_gate``, enabled by the channel enable OR a busy flag of the
-channel. The restorer, the pin registers, the merge, the FIFO and the
-registers run on the ungated clock.
+channel. Each lane's sample pin register and restorer accumulator have a
+gate each that opens only when the register would change (the specification,
+Clock gating). The merge, the FIFO and the registers sit behind the hit and
+bus gates; the time pins, stamps and watermark run on the ungated clock.
 
 Time stamps
 -----------
@@ -233,7 +235,7 @@ Counts at ``TAPS = 6`` from the RTL, before synthesis.
 
    * - item
      - flops
-   * - restorer accumulator (ungated)
+   * - restorer accumulator (behind its own gate)
      - 16
    * - discriminator state, count, dead-time counter
      - 14

@@ -12,8 +12,8 @@ foreach inst [$block getInsts] {
         lappend gates $inst
     }
 }
-if {[llength $gates] != 51} {
-    error "expected 51 planned clock gates, found [llength $gates]"
+if {[llength $gates] != 113} {
+    error "expected 113 planned clock gates, found [llength $gates]"
 }
 
 set width [[[lindex $gates 0] getMaster] getWidth]

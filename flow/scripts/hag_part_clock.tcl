@@ -15,7 +15,9 @@ foreach inst [$block getInsts] {
         continue
     }
     if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
-        lappend gates $inst
+        if {[string match {g_lane*.u_gate.u_cell} [$inst getName]]} {
+            lappend gates $inst
+        }
     } elseif {[[$inst getMaster] isSequential]} {
         lassign [$inst getLocation] x y
         incr sum_x $x
@@ -36,8 +38,39 @@ foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 }
 detailed_placement
 
-foreach gate $gates {
+# RESTORER AND SAMPLE GATES
+# Each lane's restorer gate and sample gate stand at the centre of the
+# registers that they clock, so that their branches are short.
+set base_gates {}
+foreach inst [$block getInsts] {
+    if {[string match {g_lane*.u_base_gate.u_cell} [$inst getName]] || [string match {g_lane*.u_adc_gate.u_cell} [$inst getName]]} {
+        lappend base_gates $inst
+    }
+}
+if {[llength $base_gates] != 16} {
+    error "expected eight restorer and eight sample gates, found [llength $base_gates]"
+}
+foreach gate $base_gates {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+            incr count
+        }
+    }
+    if {$count == 0} {
+        error "restorer gate [$gate getName] clocks nothing"
+    }
+    $gate setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+}
+detailed_placement
+
+foreach gate [concat $gates $base_gates] {
     $gate setPlacementStatus FIRM
     set_dont_touch [get_cells [$gate getName]]
 }
-puts "placed [llength $gates] channel gates at the centre of $sinks channel registers"
+puts "placed [llength $gates] channel gates at the centre of $sinks channel registers and [llength $base_gates] restorer and sample gates at their registers"
