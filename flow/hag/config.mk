@@ -23,12 +23,15 @@ export CORNERS = slow fast
 # FLOORPLAN
 # flow/scripts/hag_outline.py derives the die from the synthesized area with
 # scan flops and 10% for the buffers of placement, the partitions and the
-# banks, at 61% of the core less the blocks and their halos, and writes the
-# strip and channel heights beside it. The specification asks for 60% or
+# banks, at 61.7% of the core less the blocks and their halos, and writes
+# the strip and channel heights beside it. The specification asks for 60% or
 # more after placement. Planned at 64%, the top's detailed route did not
 # converge (Metal3 at 78% of its tracks at global route); at 60% and 62% the
-# placement left the southern channels over their tracks (run 017).
-export UTILISATION_TARGET = 61
+# placement left the southern channels over their tracks (run 017). With the
+# gated register file of run 019 the outline moves in steps of one row:
+# 61.7% gives 59.7% after placement, and 62% the next row, 60.1%, where the
+# ECO did not converge (run 019).
+export UTILISATION_TARGET = 61.7
 export GROWTH_ALLOWANCE = 10
 include $(HAG_OUTLINE)
 export MAKE_TRACKS = $(HAG_ROOT)/flow/scripts/tracks.tcl

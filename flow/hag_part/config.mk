@@ -57,6 +57,10 @@ export PDN_TCL = $(HAG_ROOT)/flow/scripts/hag_part_pdn.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.78
+# Sign-off times the slow corner with 1.12 times the extracted capacitance,
+# and one repair buffer came out at 304.5 fF against its 300 fF (run 019), so
+# repair keeps 15% of each limit in hand.
+export CAP_MARGIN = 15
 export POST_GLOBAL_PLACE_TCL = $(HAG_ROOT)/flow/scripts/scan_stitch.tcl
 
 # CLOCK TREE
