@@ -158,7 +158,7 @@ $(PART)/cts/hag_part.odb: $(PART)/cts/inputs.txt
 # Global route: port buffers and diodes, then routing with repair, judged
 # here before the detailed route
 PART_GRT_INPUTS = $(PART)/cts/hag_part.odb $(PART_SDC) flow/scripts/fastroute.tcl \
-  flow/scripts/hag_part_ports.tcl flow/scripts/report_tree.tcl
+  flow/scripts/hag_part_ports.tcl flow/scripts/hag_part_repair.tcl flow/scripts/report_tree.tcl
 
 $(PART)/grt/inputs.txt: $(PART)/cts/hag_part.odb FORCE
 	$(call stamp,$@,$(PART_GRT_INPUTS),$(call config_section,$(PART_CONFIG),ROUTING,DETAILED ROUTING))

@@ -78,13 +78,15 @@ export HOLD_SLACK_MARGIN = 0.1
 
 # ROUTING
 # Buffers and diodes at the ports, then global routing with repair at both
-# corners. The layer adjustments are in FASTROUTE_TCL, since the placer reads
-# them too.
+# corners, and design repair once more after timing repair. The layer
+# adjustments are in FASTROUTE_TCL, since the placer reads them too.
 export PRE_GLOBAL_ROUTE_TCL = $(HAG_ROOT)/flow/scripts/hag_part_ports.tcl
+export POST_GLOBAL_ROUTE_TCL = $(HAG_ROOT)/flow/scripts/hag_part_repair.tcl
 # Sign-off times the slow corner with 1.12 times the extracted capacitance,
 # which took 0.38 ns from the FIFO level's path to the watermark at 76%
-# (run 015), so repair here keeps that margin.
-export SETUP_SLACK_MARGIN = 0.4
+# (run 015), and 0.55 ns in run 019, where sign-off read -0.341 ns on it with
+# 0.4 ns kept here; repair keeps 0.7 ns.
+export SETUP_SLACK_MARGIN = 0.7
 
 # DETAILED ROUTING
 # Fill without decap cells, which break the kit's Metal1 rule M1.b, goes in
