@@ -57,10 +57,6 @@ export PDN_TCL = $(HAG_ROOT)/flow/scripts/hag_part_pdn.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.78
-# Sign-off times the slow corner with 1.12 times the extracted capacitance,
-# and one repair buffer came out at 304.5 fF against its 300 fF (run 019), so
-# repair keeps 15% of each limit in hand.
-export CAP_MARGIN = 15
 export POST_GLOBAL_PLACE_TCL = $(HAG_ROOT)/flow/scripts/scan_stitch.tcl
 
 # CLOCK TREE
@@ -82,6 +78,12 @@ export HOLD_SLACK_MARGIN = 0.1
 # adjustments are in FASTROUTE_TCL, since the placer reads them too.
 export PRE_GLOBAL_ROUTE_TCL = $(HAG_ROOT)/flow/scripts/hag_part_ports.tcl
 export POST_GLOBAL_ROUTE_TCL = $(HAG_ROOT)/flow/scripts/hag_part_repair.tcl
+# Sign-off times the slow corner with 1.12 times the extracted capacitance,
+# and one repair buffer came out at 304.5 fF against its 300 fF (run 019), so
+# the design repair after timing repair keeps 15% of each limit in hand.
+# Kept from placement on as CAP_MARGIN, the margin gave a clock tree of 859
+# buffers against 723, and 0.3 mW more idle power a partition (run 019).
+export HAG_CAP_MARGIN = 15
 # Sign-off times the slow corner with 1.12 times the extracted capacitance,
 # which took 0.38 ns from the FIFO level's path to the watermark at 76%
 # (run 015), and 0.55 ns in run 019, where sign-off read -0.341 ns on it with
