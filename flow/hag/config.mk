@@ -23,15 +23,16 @@ export CORNERS = slow fast
 # FLOORPLAN
 # flow/scripts/hag_outline.py derives the die from the synthesized area with
 # scan flops and 10% for the buffers of placement, the partitions and the
-# banks, at 61.7% of the core less the blocks and their halos, and writes
+# banks, at 61.5% of the core less the blocks and their halos, and writes
 # the strip and channel heights beside it. The specification asks for 60% or
 # more after placement. Planned at 64%, the top's detailed route did not
 # converge (Metal3 at 78% of its tracks at global route); at 60% and 62% the
-# placement left the southern channels over their tracks (run 017). With the
-# gated register file of run 019 the outline moves in steps of one row:
-# 61.7% gives 59.7% after placement, and 62% the next row, 60.1%, where the
-# ECO did not converge (run 019).
-export UTILISATION_TARGET = 61.7
+# placement left the southern channels over their tracks (run 017). The
+# outline moves in steps of one row of 3.78 um: in run 019 the die of 2026.08
+# um placed at 59.7%, and the next row down, 2022.30 um, at 60.1% and 59.9%,
+# where the ECO twice ended with the banks' write data short (-1.42 and
+# -0.52 ns).
+export UTILISATION_TARGET = 61.5
 export GROWTH_ALLOWANCE = 10
 include $(HAG_OUTLINE)
 export MAKE_TRACKS = $(HAG_ROOT)/flow/scripts/tracks.tcl
