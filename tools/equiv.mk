@@ -6,7 +6,9 @@ EQUIV_THREADS := 4
 EQUIV_HELD := scan_en_i=0 test_mode_i=0
 EQUIV_SCAN_OUT := scan_out_o
 EQUIV_BUDGET_PART := 240
-EQUIV_BUDGET_TOP := 300
+# The top proved in 93 s with release 1.1's netlist and in 224 s with the
+# 62 table-word gates of run 019, beside a sign-off run.
+EQUIV_BUDGET_TOP := 600
 
 equiv_clocks = $(shell python3 -c 'import json; print(" ".join(c["port"] for c in json.load(open("$(1)"))["clocks"]))')
 
