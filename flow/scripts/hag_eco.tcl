@@ -120,6 +120,48 @@ proc critical_net_buffers {block round} {
 # write side misses while its read side has slack to spare gets a delay cell
 # on its clock pin, beside the pin: in run 017 the inner bank of group 3 read
 # at +1.515 ns and wrote at -0.097 ns after the ECO.
+# SCAN OUTPUT BUFFERS
+# A chain ends on a flop with a reset (flow/scripts/hag_scan_stitch.tcl),
+# and where that flop's output also feeds logic the port sat on the logic's
+# net, which sign-off's port check refuses (run 019: scan_out_o[16], [18]
+# and [19]). Each such port gets a buffer of its own at its pin.
+proc scan_out_buffers {block} {
+    set master [[ord::get_db] findMaster sg13g2_buf_2]
+    set core [$block getCoreArea]
+    set count 0
+    foreach bterm [$block getBTerms] {
+        if {![string match {scan_out_o*} [$bterm getName]]} {
+            continue
+        }
+        set net [$bterm getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$loads == 0} {
+            continue
+        }
+        regsub -all {[][]} [$bterm getName] _ base
+        set buffer [odb::dbInst_create $block $master "eco_scan_out_buffer$base"]
+        set port_net [odb::dbNet_create $block "eco_scan_out$base"]
+        $bterm disconnect
+        $bterm connect $port_net
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $port_net
+        set pin [[lindex [$bterm getBPins] 0] getBBox]
+        $buffer setLocation [expr {min(max([$pin xCenter], [$core xMin]), [$core xMax] - 10000)}] \
+            [expr {min(max([$pin yCenter], [$core yMin]), [$core yMax] - 4000)}]
+        $buffer setPlacementStatus PLACED
+        incr count
+    }
+    puts "eco: $count scan outputs buffered"
+}
+
 proc bank_clock_delays {block} {
     set dbu [$block getDbUnitsPerMicron]
     set count 0
@@ -192,6 +234,9 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
 
     remove_fillers
     global_route -start_incremental
+    if {$round == 1} {
+        scan_out_buffers $block
+    }
     if {$round == 2 && $::env(ECO_BANK_CLOCKS)} {
         bank_clock_delays $block
     }
