@@ -3,15 +3,16 @@ Closure report
 
 Rangitoto-HAG is built in IHP SG13G2 at 125 MHz as four hardened channel
 partitions (``hag_part``) and a top (``hag``) with sixteen store banks.
-Release 1.1 (runs 017 and 018) passes the sign-off command at both levels:
-the top within its 7 mm2 outline at 6.92 mm2 and the partition at 0.755
-mm2, each with SIGNOFF PASS and ``signoff run --release``, reproduced from a
-clean checkout. Flat timing across both levels closes in every mode. Three
-of the design's own targets are missed: the idle power is 18.0% of full load
-against at most 15%, the four-state reset check of the top's netlist sees
-its scan chain outputs unknown in func, and the top's utilisation after
-placement is 59.8% against 60%. The placement-stage slack of both levels,
-which the tree, global routing and the ECO repair, is also listed open.
+Release 1.2 (run 019, commit 016782a) passes the sign-off command at both
+levels: the top within its 7 mm2 outline at 6.90 mm2 and the partition at
+0.755 mm2, each with SIGNOFF PASS and ``signoff run --release``, reproduced
+from a clean checkout. Flat timing across both levels closes in every mode.
+The idle power is 13.6% of full load against at most 15%, and the
+four-state reset check passes on the RTL and on the top's netlist. One of
+the design's own targets is missed: the top's utilisation after placement is
+59.7% against 60%, at the densest outline whose ECO closes. The
+placement-stage slack of both levels, which the tree, global routing and the
+ECO repair, is also listed open.
 
 Each figure below names the run that measured it, and each run its commit.
 The SRAM macros are the kit's black boxes, so every figure that rests on
@@ -32,68 +33,68 @@ Targets
    * - setup and hold uncertainty
      - 250 ps, 50 ps
      - 250 ps and 50 ps on every clock of both levels in both modes
-     - 018 (b5fa484)
+     - 019 (016782a)
      - met
    * - port budgets
      - ADC 3.2, time 4.0, readout 3.6, AXI 7.2 ns
      - met at both levels' sign-off, in flat timing and in the hand-off
        read-back
-     - 018 (b5fa484)
+     - 019 (016782a)
      - met
    * - utilisation after placement
      - partitions 62%, top 60%, or more
-     - 79.1% in the partition, 59.8% at the top
-     - 017 (b5fa484)
+     - 79.6% in the partition, 59.7% at the top
+     - 019 (016782a)
      - met in the partition, missed at the top
    * - plain channels between partitions
      - at most 40 um
      - 9.6 um, no cell in them
-     - 017 (b5fa484)
+     - 019 (016782a)
      - met
    * - farthest-bank read
      - at most 7 cycles
      - 6 cycles on the RTL and the routed netlist (timing an estimate)
-     - 018 (b5fa484)
+     - 019 (016782a)
      - met
    * - four-state reset
      - no control output unknown after reset
-     - none on the RTL; on the netlist the top's scan chain outputs in func
-     - 018 (b5fa484)
-     - missed on the netlist
+     - none on the RTL and none on the top's routed netlist
+     - 019 (016782a)
+     - met
    * - idle power
      - at most 15% of full load
-     - 18.0%, standard cells only, extracted parasitics (an estimate)
-     - 018 (b5fa484)
-     - missed
+     - 13.6%, standard cells only, extracted parasitics (an estimate)
+     - 019 (016782a)
+     - met
    * - static IR drop
      - 3% per rail, 1.5% for each level
-     - 0.11% in the partition, 0.11% at the top (banks an estimate)
-     - 018 (b5fa484)
+     - 0.10% in the partition, 0.14% at the top (banks an estimate)
+     - 019 (016782a)
      - met
    * - electromigration
      - within the LEF's DC limits
-     - 10.0% of the limit in the partition, 12.7% at the top
-     - 018 (b5fa484)
+     - 14.3% of the limit in the partition, 10.6% at the top
+     - 019 (016782a)
      - met
    * - outline
      - at most 7 mm2
-     - 6.92 mm2 (3408.00 x 2029.86 um)
-     - 017, 018 (b5fa484)
+     - 6.90 mm2 (3408.00 x 2026.08 um)
+     - 019 (016782a)
      - met
    * - cells
      - about 130,000 as placed, ``TAPS`` 2 to 8
-     - 129,837 synthesized at ``TAPS`` = 2
-     - 017 (b5fa484)
+     - 129,925 synthesized at ``TAPS`` = 2
+     - 019 (016782a)
      - near the estimate when synthesized
    * - sign-off of every level
      - SIGNOFF PASS
      - SIGNOFF PASS for ``hag_part`` and ``hag``
-     - 018 (b5fa484)
+     - 019 (016782a)
      - met
    * - flat timing
      - closes in every mode, extracted parasitics
-     - closes: func setup +0.024 ns (slow), hold +0.042 ns (func and shift, fast), extracted parasitics of both levels
-     - 018 (b5fa484)
+     - closes: func setup +0.045 ns (slow), hold +0.094 ns (func and shift, fast), extracted parasitics of both levels, 172,394 cells
+     - 019 (016782a)
      - met
 
 Timing
@@ -111,22 +112,24 @@ and sign-off's ``sdc`` check holds them to the specification's limits.
      - hold, fast (ns)
      - run
    * - ``hag_part``
-     - +0.024
-     - +0.098
-     - 018
+     - +0.045
+     - +0.094
+     - 019
    * - ``hag``
-     - +0.208
-     - +0.053
-     - 018
+     - +0.163
+     - +0.115
+     - 019
    * - both, flat
-     - +0.024
-     - +0.042
-     - 018
+     - +0.045
+     - +0.094
+     - 019
 
 The top's worst setup paths are the store's: the banks' write data and a
-group's read data, which cross the bank-port channels in one cycle. The
-partition's worst is the recovery of its registers from ``rst_ni``, whose
-budget at the pin is 1.2 ns. The top's bank reads and
+group's read data, which cross the bank-port channels in one cycle (release
+1.2: bank 1 of group 3 to the group's read data). The partition's worst is
+a channel's hit builder, from ``start_q`` to its lower-bound stamp
+(``lb_q``), at +0.045 ns; its recovery from ``rst_ni``, whose budget at the
+pin is 1.2 ns, has +0.848 ns (run 019). The top's bank reads and
 writes and the partition's FIFO reads (6.56 ns from the macro's clock at the
 slow corner) rest on the macros' timing views, so the slack of the store's
 read and write paths and of the FIFO reads is an estimate. Both levels
@@ -163,28 +166,31 @@ views of the release layout in plain ``sta`` (``make handoff-check``):
      - hold, fast (ns)
    * - ``adc_i``
      - 3.2 in
-     - +2.716
-     - +0.138
+     - +1.998
+     - +0.174
    * - ``time_i``, ``time_slice_i``
      - 4.0 in
-     - +1.522
-     - +0.054
+     - +1.590
+     - +0.189
    * - ``ro_ready_i``
      - 3.6 in
-     - +1.188
-     - +0.080
+     - +0.660
+     - +0.293
    * - ``ro_data_o``, ``ro_valid_o``
      - 3.6 out
-     - +1.323
-     - +0.519
+     - +2.667
+     - +0.328
    * - AXI inputs
      - 7.2 in
-     - +1.800
-     - +0.106
+     - +2.414
+     - +0.244
    * - AXI outputs
      - 7.2 out
-     - +6.047
-     - +0.534
+     - +6.032
+     - +0.442
+
+The read-back is of release 1.2's layouts (run 019): setup +0.163 ns at the
+slow corner and hold +0.115 ns at the fast one, equal to sign-off's.
 
 One set of partition budgets holds in all four placements: 3.5 ns for
 ``adc_i`` and 1.2 ns for every other pin, derived in the physical design note
@@ -192,7 +198,7 @@ One set of partition budgets holds in all four placements: 3.5 ns for
 top keeps every register that faces a partition pin in a region over that
 partition's pins, the farthest 321 um from its pin (run 005), and because
 the ADC rows carry a soft blockage that keeps the top's logic out of them
-(run 004). Flat timing confirms them (run 018).
+(run 004). Flat timing confirms them (run 019).
 
 Floorplan
 ---------
@@ -200,7 +206,7 @@ Floorplan
 Outline
 ~~~~~~~
 
-The outline is 6.92 mm2 against 7 mm2 (3408.00 x 2029.86 um, run 017), 1.2%
+The outline is 6.90 mm2 against 7 mm2 (3408.00 x 2026.08 um, run 019), 1.4%
 in hand. It took these attempts:
 
 .. list-table::
@@ -245,6 +251,11 @@ in hand. It took these attempts:
      - 6.92
      - routes and signs off
      - 017, 018
+   * - the idle gates of run 019 (fewer cells in the register file), the
+       top at 61.5%
+     - 6.90
+     - routes and signs off
+     - 019
 
 The partitions and banks take 4.51 mm2. The area plan and the trials behind
 the last row are in the physical design note (Area plan for release 1.1)
@@ -255,14 +266,16 @@ floorplan closes the crossings without them.
 Utilisation
 ~~~~~~~~~~~
 
-After placement the standard cells fill 79.1% of the partition's free core
-and 59.8% of the top's, against the 62% and 60% that the specification names
-as the least (``make check-floorplan``, run 017). The free core leaves out
+After placement the standard cells fill 79.6% of the partition's free core
+and 59.7% of the top's, against the 62% and 60% that the specification names
+as the least (``make check-floorplan``, run 019). The free core leaves out
 the macros, their halos and the hard placement blockages, among them the
-wire bands. The top misses by 0.2 points after three attempts above it:
-planned at 64% the detailed route did not converge, at 61.5% placement
-gave 59.9%, and at 62% (60.5% after placement) the ECO left the coincidence
-compare 0.030 ns short, and 0.148 ns short with a fourth round (run 017).
+wire bands. The top misses by 0.3 points. The outline moves by rows of 3.78
+um, and at the row below release 1.2's (2022.30 um tall) placement gave
+59.9% and 60.1%, but the ECO ended with the banks' write data 0.52 and 1.42
+ns short (run 019). In run 017, planned at 64% the detailed route did not
+converge, at 61.5% placement gave 59.9%, and at 62% (60.5% after
+placement) the ECO left the coincidence compare 0.030 ns short.
 
 Channels between partitions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -277,7 +290,7 @@ Store read latency
 ------------------
 
 A read of the farthest bank takes 6 cycles from ready to data, against at
-most 7, on the RTL and on the routed netlist (``make simchecks``, run 018).
+most 7, on the RTL and on the routed netlist (``make simchecks``, run 019).
 The count is the pipeline's. That the bank read and its select fit one cycle
 rests on the bank's timing view, so the timing behind the count is an
 estimate.
@@ -285,13 +298,17 @@ estimate.
 Idle power
 ----------
 
-The standard cells of the idle run draw 18.0% of those of the workload run
-(17.89 mW against 99.18 mW), on the routed netlists of both levels with
-their clock trees and the sign-off runs' extracted parasitics at the typical
-corner (``make simchecks``, run 018). The figure leaves the
-macros out, whose power rests on their own views, so it is an estimate of
-the block's idle behaviour. Release 1.0 met the target at 13.5%, and
-release 1.1 misses it:
+The standard cells of the idle run draw 13.6% of those of the workload run,
+on the routed netlists of both levels with their clock trees and the
+sign-off runs' extracted parasitics at the typical corner (``make
+simchecks``, run 019). The figure leaves the macros out, whose power rests
+on their own views, so it is an estimate of the block's idle behaviour.
+Each level is timed with its func constraints, and the check fails a report
+whose clocks are not the func clocks: the power of a clock network follows
+the period that the constraints give its clock. Release 1.0's 13.5% had been
+taken with the shift mode's 40 ns scan clock on the top, which its ECO wrote
+last; timed with the func clocks release 1.0 gives 18.2% and release 1.1
+18.1% (placement parasitics, run 019).
 
 .. list-table::
    :header-rows: 1
@@ -308,40 +325,50 @@ release 1.1 misses it:
      - 012 to 014
    * - run 012's RTL enables, and gates at the roots of the forks, the
        store, the readout, the partition's hit path and its register bus
-     - 16.7% with placement parasitics (run 015), 13.5% routed (run 016)
-     - 015, 016
+     - 16.7% with placement parasitics (run 015); 18.2% routed with the func
+       clocks (the 13.5% of run 016 had the shift mode's clock)
+     - 015, 016, 019
    * - release 1.1: the storage audit, data without reset, reset stages,
        wider partitions, chains by clock gate, the ECO's bank clocks
      - 18.0% routed (18.1% with placement parasitics)
      - 018
+   * - a gate at the root of the top's register file
+     - 18.0% (route stage): the idle run's reads open it
+     - 019
+   * - one gate for the coincidence's tables
+     - 17.6% (route stage); the tree came 1.3 ns later
+     - 019
+   * - a gate for each table word, and gates on each lane's restorer and
+       sample register that open only when the register changes
+     - 13.4% with placement parasitics; 13.6% in release 1.2
+     - 019
 
-The idle power rose by about 5 mW with release 1.1, and which change brought
-it is not traced yet. In idle the top draws 7.9 mW, 5.1 mW of it in its clock
-tree, and each partition 2.7 mW, 1.4 mW of it clock. A netlist run from a
-random two-state start, in place of unknown registers, gives the same 18.0%,
-so the unknown power-up values of the registers without reset do not cause
-it.
-
-The rest lies in what runs in idle by the specification (Clock gating): the
-baseline restorers with ``adc_q`` (2.5 mW in the four partitions), the time
-pipeline and the watermarks, the throttle, the AXI slave, and the tree
-above the gates, which is 8.1 mW of the 16.5 mW measured in run 015. A gate
-at the root of the top's register file raised the ratio, since its 2,084
-bits behind synthesis gates became multiplexers (run 015).
+The earlier rows of runs 012 to 015 were taken with the constraints of each
+database's last stage, so their clock periods are not known from the record
+alone. With release 1.1's netlists timed by the func clocks, the top drew
+6.96 mW in idle, 4.31 mW of it in the tree above its gates, and each
+partition 2.69 mW, 1.41 mW of it in its tree and 0.97 mW in its free
+registers; the restorers' accumulators and the sample registers were 1.3 mW
+of each partition's, with their tree. What runs in idle now is what the
+specification keeps alive (Clock gating): the time pipeline, the
+partitions' time and stamp registers and watermarks, the forks' watermarks
+and levels, the throttle, the AXI slave and the bank groups' read selects,
+and the restorers and sample registers in the cycles in which they change.
 
 Power grid
 ----------
 
 The 3% of static drop per rail is shared, 1.5% to a partition and 1.5% to
-the top, because their drops add. Sign-off's drop is 0.11% in the partition
-and 0.11% at the top (run 018), each fed over its supply pins. The banks'
+the top, because their drops add. Sign-off's drop is 0.10% in the partition
+and 0.14% at the top (run 019), each fed over its supply pins. The banks'
 current comes from their power views, so the banks' supply drop is an
 estimate.
 
 The electromigration check reads each sign-off run's grid currents and finds
-the worst density at 10.0% of the technology LEF's DC limit in the partition
-and 12.7% at the top (``make layoutchecks``, run 018). The top's TopMetal2
-straps are 4.8 um wide, under the kit's wide-line spacing rule: no line over 5 um wide in the top's GDS, none closer than 5 um to one.
+the worst density at 14.3% of the technology LEF's DC limit in the
+partition and 10.6% at the top (``make layoutchecks``, run 019). The top's
+TopMetal2 straps are 4.8 um wide, under the kit's wide-line spacing rule:
+no line over 5 um wide in the top's GDS, none closer than 5 um to one
 
 Cells
 -----
@@ -384,14 +411,14 @@ Sign-off
      - run (commit)
    * - ``hag_part``
      - SIGNOFF PASS, and with ``--release``
-     - 018 (b5fa484)
+     - 019 (016782a)
    * - ``hag``
      - SIGNOFF PASS, and with ``--release``
-     - 018 (b5fa484)
+     - 019 (016782a)
 
 Flat timing links the partition's routed netlist under each of ``u_part0`` to
 ``u_part3``, reads both levels' extracted parasitics and closes in func and
-shift at both corners (``make layoutchecks``, run 018).
+shift at both corners (``make layoutchecks``, run 019).
 
 Runs that decided something
 ---------------------------
@@ -495,6 +522,21 @@ Runs that decided something
      - top setup at sign-off
      - -0.225 ns
      - +0.208
+   * - 019
+     - idle power timed with the func clocks
+     - release 1.0's idle ratio, placement parasitics
+     - 13.6%
+     - 18.2%
+   * - 019
+     - gates per table word, on the restorers and on the sample registers
+     - idle ratio, placement parasitics
+     - 18.1%
+     - 13.4%
+   * - 019
+     - chains ending on flops with a reset
+     - unknown control outputs of the top's netlist after reset
+     - 743 cycles
+     - 0
 
 Not checked
 -----------

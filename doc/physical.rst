@@ -163,9 +163,11 @@ is built by the flow's ``cts-part`` target in three steps:
 - Before the tree, the eight channel gates (``g_lane[*].u_gate``) are moved
   to the centre of the channels' registers and fixed there. That point is
   where the trunk meets the channels, so each gated branch starts beside the
-  ungated restorers' branch, and the tree balances the nine branches from
-  one point. Left alone, the tree builder drags each gate to its own
-  cluster.
+  restorers' branch, and the tree balances the branches from one point.
+  Left alone, the tree builder drags each gate to its own cluster. Each
+  lane's restorer gate and sample gate (``g_lane[*].u_base_gate``,
+  ``g_lane[*].u_adc_gate``) are fixed at the centre of the registers that
+  they clock, so that their branches stay short (run 019).
 - The tree is built with clusters of at most 8 sinks, the kit's fanout limit.
   The 36 gates that synthesis puts on the configuration registers stay next
   to their registers as leaves of the tree.
@@ -537,21 +539,21 @@ tracks fall on the top's. The height follows from the synthesized area, so
 that standard cells fill the planned share of the core less the partitions,
 the banks, their halos, the channels between the partitions and the wire
 bands, and from the bank-port channels' wires
-(``flow/scripts/hag_outline.py``). The figures of run 017:
+(``flow/scripts/hag_outline.py``). The figures of run 019 (release 1.2):
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - value
-   * - standard cells after synthesis (54,893 cells, 10,330 flops)
-     - 937,077 um2
+   * - standard cells after synthesis (54,793 cells, 10,330 flops)
+     - 932,797 um2
    * - scan flops in place of plain ones
-     - 149,986 um2
+     - 150,051 um2
    * - planned cell area, with 10% for the buffers of placement
-     - 1,195,769 um2
-   * - free core needed at 61%
-     - 1,960,277 um2
+     - 1,191,133 um2
+   * - free core needed at 61.5%
+     - 1,936,802 um2
    * - partition row, 4 x 842.4 + 3 x 9.6
      - 3,398.40 um on the site grid
    * - central column, core less four bank columns of 784.48
@@ -561,7 +563,7 @@ bands, and from the bank-port channels' wires
    * - partitions and their north halo
      - 895.86 + 10 um
    * - strip
-     - 389.34 um
+     - 385.56 um
    * - store: four bank rows, 4 um between the pairs, two channels
      - 709.70 um
    * - southern bank-port channel, from its wires
@@ -569,9 +571,9 @@ bands, and from the bank-port channels' wires
    * - northern bank-port channel, from its cells' area
      - 86.94 um, of which a 7.56 um wire band
    * - core
-     - 3,398.40 x 2,022.30 um
+     - 3,398.40 x 2,018.52 um
    * - die, with 4.8 um and 3.78 um margins
-     - 3,408.00 x 2,029.86 um, 6.92 mm2
+     - 3,408.00 x 2,026.08 um, 6.90 mm2
 
 Each side of a southern bank-port channel took 489 (west) and 510 (east)
 routed wires at the central column's edge in run 016, of which 364 are the
@@ -592,7 +594,7 @@ takes cells in full, and the strip gives up as much area.
 Area budget
 ~~~~~~~~~~~
 
-From the placed and the routed top of run 017 (``scripts/area_budget.py``):
+From the placed and the routed top of run 019 (``scripts/area_budget.py``):
 
 .. list-table::
    :header-rows: 1
@@ -600,9 +602,9 @@ From the placed and the routed top of run 017 (``scripts/area_budget.py``):
    * - item
      - area (um2)
    * - die
-     - 6,917,763
+     - 6,904,881
    * - margins between die and core
-     - 45,179
+     - 45,142
    * - four partitions, 842.4 x 895.86 um each
      - 3,018,690
    * - sixteen banks
@@ -612,22 +614,22 @@ From the placed and the routed top of run 017 (``scripts/area_budget.py``):
    * - channels between the partitions and wire bands, during placement
      - 128,069
    * - free core during placement
-     - 2,003,842
+     - 1,990,996
    * - standard cells placed: synthesis and scan, repair, port buffers
-     - 1,081,203 + 111,996 + 4,180 = 1,197,379 (59.8%)
+     - 1,074,858 + 110,461 + 4,082 = 1,189,401 (59.7%)
    * - standard cells routed: synthesis and scan, clock tree, repair, hold,
        port buffers
-     - 1,086,089 + 42,807 + 139,008 + 12,331 + 4,340 = 1,284,575
+     - 1,079,080 + 40,922 + 134,984 + 15,809 + 4,453 = 1,275,248
 
-The partitions and banks take 4.51 mm2 of the 6.92, and the partitions are
-placed at 79% of their own free core, above their target of 62%. The top's
-cells grow by 7% from placement to sign-off. Most of the growth is buffering
-that the kit's fanout limit of 8 and the strip's width ask for: in run 014's
-routed top, of 14,650 repair buffers 9,542 drove trees of more than eight
-loads and 5,108 split long wires. The clock tree adds 42,807 um2 and hold
-buffers 12,331 um2 (1,203 cells), against 49,495 and 41,348 um2 (4,635
-cells) in run 016, since the scan chains follow the clock gates now (Hold
-buffers by cause).
+The partitions and banks take 4.51 mm2 of the 6.90, and the partitions are
+placed at 79.6% of their own free core, above their target of 62%. The
+top's cells grow by 7% from placement to sign-off. Most of the growth is
+buffering that the kit's fanout limit of 8 and the strip's width ask for: in
+run 014's routed top, of 14,650 repair buffers 9,542 drove trees of more
+than eight loads and 5,108 split long wires. The clock tree adds 40,922 um2
+and hold buffers 15,809 um2, against 49,495 and 41,348 um2 in run 016, since
+the scan chains follow the clock gates (Hold buffers by cause). Release 1.1
+(run 017) placed 1,197,379 um2 at 59.8% of a core one row taller.
 
 Area plan for release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -887,13 +889,16 @@ each other, but ``axi_clk``'s 86 registers come 1.9 ns ahead of them, and
 the banks are clocked with the registers whatever their read paths need.
 The tree is therefore built in three steps:
 
-- Before the tree, the 41 planned gates of the RTL move to the centre of the
-  registers that they clock and are fixed there: the merged path's four
+- Before the tree, the 113 planned gates of the RTL move to the centre of
+  the registers that they clock and are fixed there: the merged path's four
   (``u_merge``, ``u_coinc``, ``u_dirsum``, ``u_packer``), the readout's, the
-  five store ports' queues and the coincidence table's 31 entry gates. The
-  tree then reaches each gate from its trunk, 1.3 to 2.9 ns after
-  ``clk_i``, and balances the gated branch below it against the ungated
-  registers. The 16 gates that synthesis adds stay free.
+  five store ports' queues, the coincidence table's 31 entry gates and,
+  since run 019, the register file's 62 table-word gates. The tree then
+  reaches each gate from its trunk and balances the gated branch below it
+  against the ungated registers. The 43 gates that synthesis adds stay free.
+  One gate for all of the tables' 1,721 bits made its branch 1.4 ns deep
+  and the whole tree 1.3 ns later (run 019); a word's gate clocks 24 or 31
+  bits.
 - The tree is built with clusters of at most 8 sinks. The partitions'
   ``clk_i`` pins are sinks with the insertion delay of their views, so the
   tree delivers them about 1.8 ns ahead of the top's registers.
@@ -1176,8 +1181,10 @@ again. The sign-off figures are in the run record.
 Open items
 ~~~~~~~~~~
 
-- The top is placed at 59.8% of its free core, under its target of 60%
-  (run 017, Area plan for release 1.1).
+- The top is placed at 59.7% of its free core, under its target of 60%.
+  The outline moves by rows of 3.78 um, and at the next row down placement
+  reaches 59.9 to 60.1% but the ECO leaves the banks' write data short
+  (run 019; run 017 for the attempts before it).
 - The tree's depth is unchanged: the top's registers are balanced against
   the partitions' own 1.6 to 2.0 ns of insertion delay (Hold buffers by
   cause).

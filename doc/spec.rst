@@ -756,8 +756,11 @@ bus quiet) only these run:
 - the AXI slave,
 - the bank groups' read selects.
 
-The partition's gates stay open until reset is done, because several registers behind them reset to nonzero values and
-a simulation that starts in reset sees no reset edge.
+The partition's bus and hit gates stay open until reset is done, because
+several registers behind them reset to nonzero values and a simulation that
+starts in reset sees no reset edge. The lanes' restorer and sample gates,
+and the register file's table-word gates, open in their reset for the same
+reason.
 
 Units
 -----

@@ -99,8 +99,17 @@ run,date,level,stage,TAPS,cells,area_um2,outline_mm2,util_pct,wns_ns,tns_ns,hold
 017,2026-12-26,hag,grt,2,,,6.9049,,-1.737,,,19645,,trial: planned at 61.5%; 59.9% after placement
 017,2026-12-26,hag,eco,2,,,6.8920,60.5,-0.030,-0.030,0.100,12478,0,trial: planned at 62%; route -2.582 ns; the ECO left the coincidence compare 0.030 ns short
 017,2026-12-26,hag,eco,2,,,6.8920,60.5,-0.148,-0.250,0.100,12478,0,trial: as above with four ECO rounds
-017,2026-12-26,hag,signoff,2,54893,,6.9178,59.8,-0.225,,-0.024,,0,first whole run of the 61% layout: grid in three pieces, region check, unread axi_wdata_i[31], bank input setup and shift hold
+017,2026-12-26,hag,signoff,2,54893,,6.9178,59.8,-0.225,,-0.024,,0,first whole run of the 61% layout: grid in three pieces; region check; unread axi_wdata_i[31]; bank input setup and shift hold
 017,2026-12-26,hag,eco,2,,,6.9178,,0.337,0.000,0.087,,0,shift round first; func rounds until a round starts clean; two bank clocks delayed
 018,2026-12-26,hag_part,signoff,2,18736,347110,0.7547,79.1,0.024,0.000,0.098,,0,SIGNOFF PASS with --record; --release PASS; clean checkout PASS
 018,2026-12-26,hag,signoff,2,54893,1292000,6.9178,59.8,0.208,0.000,0.053,,0,SIGNOFF PASS with --record; --release PASS (31 checks); clean checkout of b5fa484 PASS
 018,2026-12-26,hag,signoff,2,,,,,,,,,,idle_power_ratio 18.0% on the routed netlists with extracted parasitics; idle 17.89 mW; workload 99.18 mW; missed
+019,2026-12-26,hag,route,2,59450,,6.9435,,,,,,,release 1.1 RTL with a gate at the register file's root; idle 18.0% (17.70 mW against 98.28 mW) at route with placement parasitics; tree 1.8 ns later; left out
+019,2026-12-26,hag,eco,2,,,6.9435,60.1,0.064,,0.061,,0,one gate for the coincidence's tables; idle 17.6% at route; tree 1.3 ns later; ECO took seven rounds; left out
+019,2026-12-26,hag_part,cts,2,18736,,0.7547,,,,,,,tree without the insertion delay behind gates: 722 buffers against 723 and 2.08 ns of skew against 0.56; left out
+019,2026-12-26,hag,final,2,54793,,6.9049,59.7,0.361,0.000,0.111,,0,gates per table word and on the lanes' restorers and sample registers; idle 13.4% (12.75 mW against 94.78 mW) with placement parasitics
+019,2026-12-26,hag,eco,2,,,6.8920,60.1,-1.420,,0.110,,,at 62% the next row down: ECO did not converge; left out
+019,2026-12-26,hag,eco,2,,,6.8920,59.9,-0.521,,0.115,,,at 61.7% with the final partition the row down: ECO ended -0.521 ns on a bank's write data; left out
+019,2026-12-26,hag_part,signoff,2,18783,356270,0.7547,79.6,0.045,0.000,0.094,,0,release 1.2 (016782a): SIGNOFF PASS with --record; --release PASS (29 checks); clean checkout PASS; capacitance margin only after timing repair; 0.7 ns of setup kept at global route
+019,2026-12-26,hag,signoff,2,54793,1294500,6.9049,59.7,0.163,0.000,0.115,,0,release 1.2 (016782a): SIGNOFF PASS with --record; --release PASS (31 checks); clean checkout PASS; the first whole run failed the scan ports' buffers
+019,2026-12-26,hag,signoff,2,,,,,,,,,,idle_power_ratio 13.6% on the routed netlists with extracted parasitics; idle 13.12 mW; workload 96.38 mW; met

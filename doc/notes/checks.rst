@@ -151,7 +151,15 @@ equal the window's.
 
 Power is taken by the router's power analysis with the activity annotated,
 at the typical corner (1.20 V, 25 C), with placement parasitics or an
-extracted SPEF when one is given. The top's database gives the top's cells
+extracted SPEF when one is given. Each level is timed with its func
+constraints (``constraints/hag_func.sdc``, ``constraints/hag_part_func.sdc``)
+with the tree built, not with those that its database was last written
+with: the power of a clock network follows the period that the constraints
+give its clock, whatever the activity says, and the shift mode's scan clock
+of 40 ns made release 1.0's top tree five times cheaper (run 019). Each
+report lists the clocks that it was timed with, and the verdict fails one
+whose clocks are not the func clocks given to it (clk 8 ns, axi_clk 16 ns),
+or that lists none. The top's database gives the top's cells
 (``hag_tb/dut``), and the partition's database is read once for each of
 ``u_part0`` to ``u_part3`` with that instance's activity. Standard-cell power
 is the total less the macro and pad groups, so the banks, the FIFO macros
@@ -176,8 +184,9 @@ fail:
 - a copy of the AXI slave whose ``bvalid_q`` has lost its reset, which the
   four-state RTL run rejects;
 - logs and power reports with a latency of 8, an idle ratio of 20%, a
-  missing figure, a missing power row, unannotated activity or a run that
-  exercised nothing.
+  missing figure, a missing power row, unannotated activity, a run that
+  exercised nothing, a scan clock of 40 ns, a func clock of another period,
+  or no clock listed.
 
 The small scan netlist must pass as it stands.
 
