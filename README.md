@@ -12,8 +12,8 @@ drains it. It is built in IHP SG13G2 at 125 MHz as four channel partitions
 <img src="doc/images/hag_routed.png" width="420" alt="routed top level">
 
 Release 1.2 is commit 016782a, with its sign-off record and documents after
-it. It closes the items that release 1.1 (commit b5fa484, run 018) left
-open. Both levels pass the sign-off command: `hag_part` and `hag` give
+it. It closes two of the three items that release 1.1 (commit b5fa484, run
+018) left open. Both levels pass the sign-off command: `hag_part` and `hag` give
 SIGNOFF PASS, with `signoff run --release` too, and a clean checkout of the
 release reproduced both (run 019). The top lies within its 7 mm2 outline at
 6.90 mm2. The idle power is 13.6% of full load, within its 15%: release 1.0's
