@@ -31,8 +31,10 @@ export CORNERS = slow fast
 # outline moves in steps of one row of 3.78 um: in run 019 the die of 2026.08
 # um placed at 59.7%, and the next row down, 2022.30 um, at 60.1% and 59.9%,
 # where the ECO twice ended with the banks' write data short (-1.42 and
-# -0.52 ns).
-export UTILISATION_TARGET = 61.5
+# -0.52 ns). The partitions' pin regions then held only their registers, at
+# a quarter of their area, and left 120,000 um2 of the strip empty. Sized to
+# their registers, they let the die of 2018.52 um place at 60.7% (run 020).
+export UTILISATION_TARGET = 62.5
 export GROWTH_ALLOWANCE = 10
 include $(HAG_OUTLINE)
 export MAKE_TRACKS = $(HAG_ROOT)/flow/scripts/tracks.tcl
@@ -60,8 +62,13 @@ export MACRO_EDGE_HALO = 2
 export PDN_TCL = $(HAG_ROOT)/flow/scripts/hag_pdn.tcl
 
 # PLACEMENT
+# The outer columns' stretch of the bank-port channels takes few cells, so
+# the strip holds most of them. At a density of 0.69 the strip's middle
+# packed to 75 to 80% and its horizontal layers overflowed at global routing
+# (20,320 against 4,574 with the old pin regions, whose empty area had kept
+# the middle open); at 0.65 the strip spreads and 8,400 remain (run 020).
 # Chains 16 to 23 are the top's: one for the AXI clock, the rest for clk.
-export PLACE_DENSITY = 0.69
+export PLACE_DENSITY = 0.65
 export POST_GLOBAL_PLACE_TCL = $(HAG_ROOT)/flow/scripts/hag_scan_stitch.tcl
 export SCAN_FIRST_CHAIN = 16
 export SCAN_CHAINS = 8

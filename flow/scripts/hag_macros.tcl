@@ -122,19 +122,32 @@ proc facing_registers {part} {
     return [lsort -unique $found]
 }
 
-set pin_depth [to_dbu 150]
+# Global placement keeps every other cell out of a region, so a region is
+# only as deep as its registers need at the placement density, with the
+# growth allowance for the buffers that join them. At 150 um the regions
+# held 9,000 um2 of cells in 39,000 um2 each and left 120,000 um2 of the
+# strip empty (run 019).
 set pin_span [to_dbu 260]
+set row_h [[[lindex [$block getRows] 0] getSite] getHeight]
 foreach inst $parts {
     set box [$inst getBBox]
+    set registers [facing_registers $inst]
+    set area 0.0
+    foreach register $registers {
+        set master [$register getMaster]
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    }
+    set needed [expr {$area * (1 + $::env(GROWTH_ALLOWANCE) / 100.0) / $::env(PLACE_DENSITY)}]
+    set pin_depth [expr {int(ceil($needed / $pin_span / $row_h)) * $row_h}]
     set region [odb::dbRegion_create $block "[$inst getName]_pins"]
     odb::dbBox_create $region [expr {[$box xMax] - $pin_span}] [expr {[$box yMax] + $part_halo}] \
         [$box xMax] [expr {[$box yMax] + $part_halo + $pin_depth}]
     set group [odb::dbGroup_create $region "[$inst getName]_pins"]
-    set registers [facing_registers $inst]
     foreach register $registers {
         $group addInst $register
     }
-    puts "[$inst getName]: [llength $registers] registers at its pins"
+    puts [format "%s: %d registers at its pins, %.0f um2, region %.2f um deep" [$inst getName] \
+        [llength $registers] [expr {$area / $dbu / $dbu}] [expr {double($pin_depth) / $dbu}]]
 }
 
 # Global placement would spill logic into the ADC rows, a partition's
