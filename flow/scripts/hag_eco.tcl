@@ -195,7 +195,14 @@ proc bank_clock_delays {block} {
 # rounds go on until one starts clean or ECO_ROUNDS have run. The
 # slow corner is timed with the nominal extraction's capacitance times 1.12
 # and the fast one with 0.88, as sign-off times them.
-for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+# Rounds can also diverge: at a die one row lower, round 4 started at
+# +0.030 ns and the rounds after it ended 1.4 ns short (run 019). Each
+# round's start is kept when it is the best so far, and with no clean start
+# the best one is written out. The rounds run one extraction past the last
+# repair, so that the last repair is judged too.
+set best_round 0
+set best_score -1e9
+for {set round 1} {$round <= $::env(ECO_ROUNDS) + 1} {incr round} {
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -allow_connection_faults
     write_spef $out/round$round.spef
     foreach {corner factor} {slow 1.12 fast 0.88} {
@@ -218,6 +225,19 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     set electrical_clean [expr {[string first VIOLATED $electrical] < 0}]
     if {$round > 1 && $setup >= $::env(ECO_END_MARGIN) && $hold >= $::env(ECO_END_MARGIN) && $electrical_clean} {
         puts [format "eco: round %d starts clean, setup %.3f ns, hold %.3f ns" $round $setup $hold]
+        set best_round 0
+        break
+    }
+    puts [format "eco: round %d starts at setup %.3f ns, hold %.3f ns, %s" $round $setup $hold \
+        [expr {$electrical_clean ? "no slew or capacitance violation" : "slew or capacitance violations"}]]
+    if {$round > 1 && $electrical_clean && min($setup, $hold) > $best_score} {
+        set best_score [expr {min($setup, $hold)}]
+        set best_round $round
+        global_connect
+        write_db $out/best.odb
+        write_sdc -no_timestamp $out/best.sdc
+    }
+    if {$round > $::env(ECO_ROUNDS)} {
         break
     }
 
@@ -299,3 +319,10 @@ global_connect
 check_placement -verbose
 write_db $out/hag.odb
 write_sdc -no_timestamp $out/hag.sdc
+
+# With no clean start, the best round's database replaces the last one.
+if {$best_round > 0 && $best_round != $round} {
+    puts [format "eco: no round started clean; round %d kept, %.3f ns of setup or hold" $best_round $best_score]
+    file copy -force $out/best.odb $out/hag.odb
+    file copy -force $out/best.sdc $out/hag.sdc
+}
