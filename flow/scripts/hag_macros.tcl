@@ -218,7 +218,12 @@ foreach inst $banks {
 }
 
 # The pin edge keeps the full halo for pin access, the other edges the edge
-# halo.
+# halo. A bank's NWell runs along its west and east edges, and a cell's
+# NWell reaches up to 0.30 um past its outline, so the sides keep the kit's
+# 1.8 um of PWell between NWells of different nets (NW.b1) plus that
+# overhang. At 2 um an o21ai_1 on the last site beside the central column
+# broke the rule (run 020).
+set side_halo [expr {max($edge_halo, [to_dbu 2.1])}]
 foreach inst $banks {
     set box [$inst getBBox]
     if {[$inst getOrient] eq "MX"} {
@@ -228,8 +233,8 @@ foreach inst $banks {
         set south $bank_halo
         set north $edge_halo
     }
-    block_box $block $core [expr {[$box xMin] - $edge_halo}] [expr {[$box yMin] - $south}] \
-        [expr {[$box xMax] + $edge_halo}] [expr {[$box yMax] + $north}]
+    block_box $block $core [expr {[$box xMin] - $side_halo}] [expr {[$box yMin] - $south}] \
+        [expr {[$box xMax] + $side_halo}] [expr {[$box yMax] + $north}]
 }
 
 # WIRE BANDS
