@@ -220,7 +220,7 @@ TOP_ECO_END_MARGIN := 0.05
 TOP_ECO_ROUTE_ARGS := -droute_end_iter 64 -verbose 1 -droute_time_limit 600
 TOP_ECO_INPUTS = $(TOP)/route/hag.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_PART_VIEW_FILES) flow/scripts/hag_eco.tcl $(PNR_REPAIR_HOOK) \
   flow/scripts/cut_resistance.tcl flow/scripts/hag_report_tree.tcl
-TOP_ECO_SETTINGS = $(TOP_ECO_ROUNDS) $(TOP_ECO_MARGIN) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_END_MARGIN) $(TOP_ECO_BANK_SETTINGS) \
+TOP_ECO_SETTINGS = $(TOP_ECO_ROUNDS) $(TOP_ECO_MARGIN) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_END_MARGIN) $(TOP_ECO_BANK_SETTINGS) $(TOP_ECO_CLOCK_SLEW) \
   $(TOP_ECO_ROUTE_ARGS) $(call config_value,$(TOP_CONFIG),FILL_CELLS)
 
 $(TOP)/eco/inputs.txt: $(TOP)/route/hag.odb FORCE
@@ -233,9 +233,15 @@ eco-top: $(TOP)/eco/hag.odb
 TOP_ECO_BANK_SETTINGS := ECO_BANK_MACRO=$(TOP_BANK) ECO_BANK_WRITE_SLACK=0.3 ECO_BANK_SLACK_GAP=0.8 \
   ECO_BANK_DELAY_CELL=sg13g2_dlygate4sd3_1
 
+# A register whose clock pin reads over 0.16 ns of slew at the slow corner
+# gets a buffer beside it in the first round. Sign-off allows 150 ps at the
+# typical corner, and the slow corner read 1.24 times the typical slew at
+# the one register over it (run 020), so 0.16 ns keeps about 0.13 ns there.
+TOP_ECO_CLOCK_SLEW := 0.16
+
 # $(call top_eco,OUT_DIR,DATABASE,SDC,ROUNDS,BANK_CLOCKS)
 top_eco = $(call pnr_script,flow/scripts/hag_eco.tcl,$(1)/eco.log,\
-  ECO_DIR=$(1) ECO_DB=$(2) ECO_SDC=$(3) ECO_BANK_CLOCKS=$(5) $(TOP_ECO_BANK_SETTINGS) \
+  ECO_DIR=$(1) ECO_DB=$(2) ECO_SDC=$(3) ECO_BANK_CLOCKS=$(5) $(TOP_ECO_BANK_SETTINGS) ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) \
   ECO_LEFS="$(TOP_LEFS)" ECO_LIBS_SLOW="$(TOP_SLOW_LIBS)" ECO_LIBS_FAST="$(TOP_FAST_LIBS)" \
   ECO_DONT_USE="$(SYNTH_DONT_USE) sg13g2_slgcp_1" ECO_ROUNDS=$(4) ECO_MARGIN=$(TOP_ECO_MARGIN) \
   ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_END_MARGIN=$(TOP_ECO_END_MARGIN) \

@@ -113,13 +113,6 @@ proc critical_net_buffers {block round} {
     puts "eco: round $round buffers $count critical nets"
 }
 
-# BANK CLOCKS
-# The tree schedules each bank's clock from its read and write slack at
-# placement, when the write paths from the central column still look short.
-# In the second round, once the first has repaired the routes, a bank whose
-# write side misses while its read side has slack to spare gets a delay cell
-# on its clock pin, beside the pin: in run 017 the inner bank of group 3 read
-# at +1.515 ns and wrote at -0.097 ns after the ECO.
 # SCAN OUTPUT BUFFERS
 # A chain ends on a flop with a reset (flow/scripts/hag_scan_stitch.tcl),
 # and where that flop's output also feeds logic the port sat on the logic's
@@ -162,6 +155,40 @@ proc scan_out_buffers {block} {
     puts "eco: $count scan outputs buffered"
 }
 
+# CLOCK PIN BUFFERS
+# Sign-off holds the registers' clock pins to 150 ps of slew at the typical
+# corner, which the tree builder does not see. A leaf that reaches a lone
+# register far from its buffer can pass it: in run 020 a register 290 um
+# from its leaf buffer read 172 ps (213 ps at the slow corner). Each
+# register whose clock pin reads more than ECO_CLOCK_SLEW at the slow corner
+# gets a buffer of its own beside it.
+proc clock_pin_buffers {block} {
+    set dbu [$block getDbUnitsPerMicron]
+    set count 0
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        set slew [get_property $pin slew_max]
+        if {$slew eq "" || $slew <= $::env(ECO_CLOCK_SLEW)} {
+            continue
+        }
+        set name [get_full_name $pin]
+        set inst [$block findInst [get_full_name [get_property $pin instance]]]
+        set location [$inst getLocation]
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
+            -location [list [expr {double([lindex $location 0]) / $dbu}] [expr {double([lindex $location 1]) / $dbu}]] \
+            -buffer_name eco_clock_pin -net_name eco_clock_pin
+        puts [format "eco: clock pin %s buffered, %.3f ns at the slow corner" $name $slew]
+        incr count
+    }
+    puts "eco: $count clock pins buffered"
+}
+
+# BANK CLOCKS
+# The tree schedules each bank's clock from its read and write slack at
+# placement, when the write paths from the central column still look short.
+# In the second round, once the first has repaired the routes, a bank whose
+# write side misses while its read side has slack to spare gets a delay cell
+# on its clock pin, beside the pin: in run 017 the inner bank of group 3 read
+# at +1.515 ns and wrote at -0.097 ns after the ECO.
 proc bank_clock_delays {block} {
     set dbu [$block getDbUnitsPerMicron]
     set count 0
@@ -256,6 +283,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) + 1} {incr round} {
     global_route -start_incremental
     if {$round == 1} {
         scan_out_buffers $block
+        clock_pin_buffers $block
     }
     if {$round == 2 && $::env(ECO_BANK_CLOCKS)} {
         bank_clock_delays $block
