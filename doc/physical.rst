@@ -445,32 +445,36 @@ Top level
 The top stands over the partitions and carries the data from their north
 pins up into the store. Its floorplan follows that flow from south to north:
 
-- Six rows under the partitions hold the ADC port buffers. Each ``adc_i``
+- Four rows under the partitions hold the ADC port buffers. Each ``adc_i``
   port stands on the die's south edge straight under the partition pin that
   it feeds, on the same layer, so the samples run up through these rows
   alone. The rows carry a soft blockage, because global placement would
   otherwise push logic out of the partitions into them, a partition's height
   away from everything it drives.
 - ``u_part0`` to ``u_part3`` stand in one row, west to east, in the same
-  orientation, with channels of 39.68 um between them that hold no cells.
+  orientation, with channels of 9.6 um between them that hold no cells.
 - A strip across the whole width between the partitions and the store holds
   the time pipeline, the registers at the partition pins, the forks and
   merge, the coincidence unit, the direction sums, the packer, the throttle
   and the configuration registers that the coincidence unit reads. Time
   enters on the west edge just above the partitions, and its pipeline runs
   east along the strip.
-- The top registers that face a partition's pins are held in a region of
-  260 x 150 um over the stretch of that partition's north edge that holds
-  its pins, because the partition's 1.2 ns budgets assume at most 0.5 mm of
-  wire between a pin and its top register. A register belongs to the region
-  when it reads or drives the pin through its D or Q, directly or behind one
-  gate whose other nets have at most four pins (156 to 159 registers a
-  partition). The farthest is now 321 um from its pin.
+- The top registers that face a partition's pins are held in a region 260
+  um wide over the stretch of that partition's north edge that holds its
+  pins, because the partition's 1.2 ns budgets assume at most 0.5 mm of wire
+  between a pin and its top register. A register belongs to the region when
+  it reads or drives the pin through its D or Q, directly or behind one gate
+  whose other nets have at most four pins (134 to 138 registers a
+  partition). Global placement keeps every other cell out of a region, so a
+  region is only as deep as its registers need at the placement density,
+  with the growth allowance for the buffers that join them: 52.92 to 60.48
+  um. The regions were 150 um deep until run 020, where they held 9,000 um2
+  of cells in 39,000 um2 each and left 120,000 um2 of the strip empty.
 - The store fills the north of the die. Its sixteen banks form a west and an
   east block of two columns by four rows, and each pair of rows faces a
   bank-port channel that holds its ``hag_bank_group``. A channel is as high
-  as its wires need (128.52 um), and its middle is a wire band that keeps
-  cells out (see Outline).
+  as its wires need (143.64 um in the south, 86.94 um in the north), and its
+  middle is a wire band that keeps cells out (see Outline).
 - A central column between the two blocks runs from the strip to the north
   edge. Its south end meets the merged path in the strip, and its north end
   is meant for the readout, the AXI slave and the register file's access
@@ -539,7 +543,7 @@ tracks fall on the top's. The height follows from the synthesized area, so
 that standard cells fill the planned share of the core less the partitions,
 the banks, their halos, the channels between the partitions and the wire
 bands, and from the bank-port channels' wires
-(``flow/scripts/hag_outline.py``). The figures of run 019 (release 1.2):
+(``flow/scripts/hag_outline.py``). The figures of run 020 (release 1.3):
 
 .. list-table::
    :header-rows: 1
@@ -552,8 +556,8 @@ bands, and from the bank-port channels' wires
      - 150,051 um2
    * - planned cell area, with 10% for the buffers of placement
      - 1,191,133 um2
-   * - free core needed at 61.5%
-     - 1,936,802 um2
+   * - free core needed at 62.5%
+     - 1,905,813 um2
    * - partition row, 4 x 842.4 + 3 x 9.6
      - 3,398.40 um on the site grid
    * - central column, core less four bank columns of 784.48
@@ -563,7 +567,7 @@ bands, and from the bank-port channels' wires
    * - partitions and their north halo
      - 895.86 + 10 um
    * - strip
-     - 385.56 um
+     - 378.00 um
    * - store: four bank rows, 4 um between the pairs, two channels
      - 709.70 um
    * - southern bank-port channel, from its wires
@@ -571,9 +575,9 @@ bands, and from the bank-port channels' wires
    * - northern bank-port channel, from its cells' area
      - 86.94 um, of which a 7.56 um wire band
    * - core
-     - 3,398.40 x 2,018.52 um
+     - 3,398.40 x 2,010.96 um
    * - die, with 4.8 um and 3.78 um margins
-     - 3,408.00 x 2,026.08 um, 6.90 mm2
+     - 3,408.00 x 2,018.52 um, 6.88 mm2
 
 Each side of a southern bank-port channel took 489 (west) and 510 (east)
 routed wires at the central column's edge in run 016, of which 364 are the
@@ -591,10 +595,20 @@ band kept global placement out only where few wires run: at the channels'
 mouths the placer filled it (run 015). Along the outer columns the channel
 takes cells in full, and the strip gives up as much area.
 
+The routed top of run 019 took 495 and 534 wires at the southern channels'
+edges and 252 and 270 at the northern ones (``scripts/channel_wires.py``).
+The southern channel then routed without violations at 78% of its tracks,
+so the channels keep the heights derived from run 016. The outer columns'
+stretch of channel takes few cells in practice (2 to 8% of each 100 um
+square in run 020), because nothing there but the outer banks' own drive
+wants to sit so far from the central column. The strip therefore holds
+most of the logic at a higher density than the top's utilisation, and its
+horizontal layers set the placement density (Placement).
+
 Area budget
 ~~~~~~~~~~~
 
-From the placed and the routed top of run 019 (``scripts/area_budget.py``):
+From the placed and the routed top of run 020 (``scripts/area_budget.py``):
 
 .. list-table::
    :header-rows: 1
@@ -602,9 +616,9 @@ From the placed and the routed top of run 019 (``scripts/area_budget.py``):
    * - item
      - area (um2)
    * - die
-     - 6,904,881
+     - 6,879,116
    * - margins between die and core
-     - 45,142
+     - 45,070
    * - four partitions, 842.4 x 895.86 um each
      - 3,018,690
    * - sixteen banks
@@ -614,22 +628,23 @@ From the placed and the routed top of run 019 (``scripts/area_budget.py``):
    * - channels between the partitions and wire bands, during placement
      - 128,069
    * - free core during placement
-     - 1,990,996
+     - 1,965,304
    * - standard cells placed: synthesis and scan, repair, port buffers
-     - 1,074,858 + 110,461 + 4,082 = 1,189,401 (59.7%)
+     - 1,075,181 + 113,890 + 4,186 = 1,193,257 (60.7%)
    * - standard cells routed: synthesis and scan, clock tree, repair, hold,
        port buffers
-     - 1,079,080 + 40,922 + 134,984 + 15,809 + 4,453 = 1,275,248
+     - 1,080,631 + 45,126 + 133,921 + 10,237 + 4,424 = 1,274,339
 
-The partitions and banks take 4.51 mm2 of the 6.90, and the partitions are
+The partitions and banks take 4.51 mm2 of the 6.88, and the partitions are
 placed at 79.6% of their own free core, above their target of 62%. The
 top's cells grow by 7% from placement to sign-off. Most of the growth is
 buffering that the kit's fanout limit of 8 and the strip's width ask for: in
 run 014's routed top, of 14,650 repair buffers 9,542 drove trees of more
-than eight loads and 5,108 split long wires. The clock tree adds 40,922 um2
-and hold buffers 15,809 um2, against 49,495 and 41,348 um2 in run 016, since
-the scan chains follow the clock gates (Hold buffers by cause). Release 1.1
-(run 017) placed 1,197,379 um2 at 59.8% of a core one row taller.
+than eight loads and 5,108 split long wires. The clock tree adds 45,126 um2
+and hold buffers 10,237 um2, against 49,495 and 41,348 um2 in run 016, since
+the scan chains follow the clock gates (Hold buffers by cause). Release 1.2
+(run 019) placed 1,189,401 um2 at 59.7% of a core two rows taller, with the
+pin regions 150 um deep.
 
 Area plan for release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -695,7 +710,7 @@ Blocks and halos
      - place
      - orientation
    * - ``u_part0`` to ``u_part3``
-     - x = 4.80, 864.48, 1,724.16, 2,583.84 um, y = 18.90 um
+     - x = 4.80, 856.80, 1,708.80, 2,560.80 um, y = 18.90 um
      - R0
    * - ``u_store.u_group0``, banks 0 to 3
      - west block, rows 1 and 2 from the south
@@ -716,11 +731,15 @@ Blocks and halos
      - inner and outer column, north of the channel
      - R0, pins south
 
-The bank rows start at y = 1,355.68 um, and the outer columns stand against
+The bank rows start at y = 1,302.76 um, and the outer columns stand against
 the west and east core edges. Banks 1 and 9 are the farthest from the
 readout. Each bank keeps 10 um on its pin edge, for pin access, and 2 um on
-the other edges, for the kit's spacing and the site grid, so that the pairs
-meet 4 um apart. Each partition has a 10 um halo on its north and south
+its north or south edge without pins, so that the pairs meet 4 um apart. The
+west and east edges keep 2.1 um. A bank's NWell runs along them, and a
+cell's NWell reaches up to 0.30 um past its outline, so the kit's 1.8 um of
+PWell between NWells of different nets (NW.b1) needs 2.1 um. With 2 um the
+last site stood 2.08 um from the bank, and an o21ai_1 there broke the rule
+at sign-off (run 020). Each partition has a 10 um halo on its north and south
 edges, which carry its pins. The channels between the partitions are blocked
 whole. All halos are hard placement blockages.
 
@@ -875,6 +894,52 @@ slack moved by 0.27 ns between two placements that did not touch it, so it
 sits within placement noise of the period. The write pointer to a far bank's
 enable carries the bank decode and the AND-OR across about 1.5 mm. Both are
 the first to watch once the tree is built.
+
+The placement density is 0.65. Most of the top's logic lies in the strip,
+since the outer columns' stretch of the bank-port channels takes few cells,
+and the strip's horizontal layers carry the merged path and the store's
+inputs across the die. With the pin regions sized to their registers (run
+020), a density of 0.69 packed the strip's middle to 75 to 80% and global
+routing overflowed there. The old regions of 150 um had kept that area
+open, empty:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin regions, density, die height
+     - utilisation
+     - setup at the tree
+     - setup at global route
+     - overflow at global route
+   * - 150 um, 0.69, 2,026.08 um (run 019)
+     - 59.7%
+     - +0.730 ns
+     - -1.029 ns
+     - 4,574
+   * - compact, 0.69, 2,026.08 um
+     - 60.0%
+     - +0.963 ns
+     - -0.460 ns
+     - 21,536
+   * - compact, 0.69, 2,018.52 um
+     - 60.8%
+     - +0.966 ns
+     - -0.976 ns
+     - 20,320
+   * - compact, 0.69, 2,010.96 um
+     - 61.7%
+     - +0.674 ns
+     - -0.926 ns
+     - 25,734
+   * - compact, 0.65, 2,018.52 um
+     - 60.7%
+     - +0.905 ns
+     - -0.915 ns
+     - 8,400
+
+The last one routed without violations and its ECO closed in five rounds.
+With the banks' sides at 2.1 um it placed at 60.7% again, routed clean, and
+its ECO closed in three rounds (release 1.3, run 020).
 
 Both checks of the placed top pass: the floorplan check (utilisation, halos,
 pin sides, macro pairs, routing layers, scan flops and chains), and the

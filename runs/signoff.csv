@@ -1,19 +1,19 @@
 name,figure,value
 hag,bench_ro_latency_cycles,6
 hag,bench_store_rate_pct,100
-hag,cell_area_um2,1.29447e+06
-hag,core_area_um2,6.85974e+06
-hag,die_area_um2,6.90488e+06
+hag,cell_area_um2,1.26378e+06
+hag,core_area_um2,6.83405e+06
+hag,die_area_um2,6.87912e+06
 hag,excepted_endpoints,36
 hag,exceptions,9
-hag,hold_slack_ns,0.114726
+hag,hold_slack_ns,0.109017
 hag,max_delays_ns,24
 hag,period_ns,8
-hag,power_mw,134.424
-hag,setup_slack_ns,0.162973
+hag,power_mw,134.307
+hag,setup_slack_ns,0.124544
 hag,synth_cells,54793
 hag,timed_endpoints,54687
-hag,wire_length_um,7.62103e+06
+hag,wire_length_um,7.7126e+06
 hag_part,bench_ro_latency_cycles,6
 hag_part,bench_store_rate_pct,100
 hag_part,cell_area_um2,356270
