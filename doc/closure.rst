@@ -3,16 +3,15 @@ Closure report
 
 Rangitoto-HAG is built in IHP SG13G2 at 125 MHz as four hardened channel
 partitions (``hag_part``) and a top (``hag``) with sixteen store banks.
-Release 1.2 (run 019, commit 016782a) passes the sign-off command at both
-levels: the top within its 7 mm2 outline at 6.90 mm2 and the partition at
+Release 1.3 (run 020, commit 4b59b92) passes the sign-off command at both
+levels: the top within its 7 mm2 outline at 6.88 mm2 and the partition at
 0.755 mm2, each with SIGNOFF PASS and ``signoff run --release``, reproduced
 from a clean checkout. Flat timing across both levels closes in every mode.
-The idle power is 13.6% of full load against at most 15%, and the
-four-state reset check passes on the RTL and on the top's netlist. One of
-the design's own targets is missed: the top's utilisation after placement is
-59.7% against 60%, at the densest outline whose ECO closes. The
-placement-stage slack of both levels, which the tree, global routing and the
-ECO repair, is also listed open.
+The idle power is 13.6% of full load against at most 15%, the four-state
+reset check passes on the RTL and on the top's netlist, and the top places
+at 60.7% of its free core against at least 60%. Every one of the design's
+own targets is met. The placement-stage slack of both levels, which the
+tree, global routing and the ECO repair, is listed open.
 
 Each figure below names the run that measured it, and each run its commit.
 The SRAM macros are the kit's black boxes, so every figure that rests on
@@ -33,68 +32,68 @@ Targets
    * - setup and hold uncertainty
      - 250 ps, 50 ps
      - 250 ps and 50 ps on every clock of both levels in both modes
-     - 019 (016782a)
+     - 020 (4b59b92)
      - met
    * - port budgets
      - ADC 3.2, time 4.0, readout 3.6, AXI 7.2 ns
      - met at both levels' sign-off, in flat timing and in the hand-off
        read-back
-     - 019 (016782a)
+     - 020 (4b59b92)
      - met
    * - utilisation after placement
      - partitions 62%, top 60%, or more
-     - 79.6% in the partition, 59.7% at the top
-     - 019 (016782a)
-     - met in the partition, missed at the top
+     - 79.6% in the partition, 60.7% at the top
+     - 020 (4b59b92)
+     - met
    * - plain channels between partitions
      - at most 40 um
      - 9.6 um, no cell in them
-     - 019 (016782a)
+     - 020 (4b59b92)
      - met
    * - farthest-bank read
      - at most 7 cycles
      - 6 cycles on the RTL and the routed netlist (timing an estimate)
-     - 019 (016782a)
+     - 020 (4b59b92)
      - met
    * - four-state reset
      - no control output unknown after reset
      - none on the RTL and none on the top's routed netlist
-     - 019 (016782a)
+     - 020 (4b59b92)
      - met
    * - idle power
      - at most 15% of full load
      - 13.6%, standard cells only, extracted parasitics (an estimate)
-     - 019 (016782a)
+     - 020 (4b59b92)
      - met
    * - static IR drop
      - 3% per rail, 1.5% for each level
-     - 0.10% in the partition, 0.14% at the top (banks an estimate)
-     - 019 (016782a)
+     - 0.10% in the partition, 0.12% at the top (banks an estimate)
+     - 020 (4b59b92)
      - met
    * - electromigration
      - within the LEF's DC limits
-     - 14.3% of the limit in the partition, 10.6% at the top
-     - 019 (016782a)
+     - 14.3% of the limit in the partition, 15.5% at the top
+     - 020 (4b59b92)
      - met
    * - outline
      - at most 7 mm2
-     - 6.90 mm2 (3408.00 x 2026.08 um)
-     - 019 (016782a)
+     - 6.88 mm2 (3408.00 x 2018.52 um)
+     - 020 (4b59b92)
      - met
    * - cells
      - about 130,000 as placed, ``TAPS`` 2 to 8
      - 129,925 synthesized at ``TAPS`` = 2
-     - 019 (016782a)
+     - 020 (4b59b92)
      - near the estimate when synthesized
    * - sign-off of every level
      - SIGNOFF PASS
      - SIGNOFF PASS for ``hag_part`` and ``hag``
-     - 019 (016782a)
+     - 020 (4b59b92)
      - met
    * - flat timing
      - closes in every mode, extracted parasitics
-     - closes: func setup +0.045 ns (slow), hold +0.094 ns (func and shift, fast), extracted parasitics of both levels, 172,394 cells
-     - 019 (016782a)
+     - closes: func setup +0.045 ns (slow), hold +0.094 ns (func and shift, fast), extracted parasitics of both levels, 169,272 cells
+     - 020 (4b59b92)
      - met
 
 Timing
@@ -114,22 +113,23 @@ and sign-off's ``sdc`` check holds them to the specification's limits.
    * - ``hag_part``
      - +0.045
      - +0.094
-     - 019
+     - 020
    * - ``hag``
-     - +0.163
-     - +0.115
-     - 019
+     - +0.125
+     - +0.109
+     - 020
    * - both, flat
      - +0.045
      - +0.094
-     - 019
+     - 020
 
 The top's worst setup paths are the store's: the banks' write data and a
 group's read data, which cross the bank-port channels in one cycle (release
-1.2: bank 1 of group 3 to the group's read data). The partition's worst is
+1.3: the grant stage's ``grant_wr_index[6]`` to bank 1 of group 0's write
+data). The partition's worst is
 a channel's hit builder, from ``start_q`` to its lower-bound stamp
 (``lb_q``), at +0.045 ns; its recovery from ``rst_ni``, whose budget at the
-pin is 1.2 ns, has +0.848 ns (run 019). The top's bank reads and
+pin is 1.2 ns, has +0.848 ns (runs 019 and 020). The top's bank reads and
 writes and the partition's FIFO reads (6.56 ns from the macro's clock at the
 slow corner) rest on the macros' timing views, so the slack of the store's
 read and write paths and of the FIFO reads is an estimate. Both levels
@@ -148,7 +148,9 @@ reached their figures through these changes:
   and resized cells (run 015). It starts with a round in shift (run 016),
   goes on until a round starts with 0.05 ns in hand and no electrical
   violation, and delays the clock of a bank whose routed write side falls
-  short while its read side has time to spare (run 017).
+  short while its read side has time to spare (run 017). It buffers a
+  register whose clock pin slews over 0.16 ns at the slow corner, and keeps
+  the best round when none starts clean (run 020).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -166,31 +168,32 @@ views of the release layout in plain ``sta`` (``make handoff-check``):
      - hold, fast (ns)
    * - ``adc_i``
      - 3.2 in
-     - +1.998
-     - +0.174
+     - +2.075
+     - +0.159
    * - ``time_i``, ``time_slice_i``
      - 4.0 in
-     - +1.590
-     - +0.189
+     - +1.617
+     - +0.225
    * - ``ro_ready_i``
      - 3.6 in
-     - +0.660
-     - +0.293
+     - +0.765
+     - +0.171
    * - ``ro_data_o``, ``ro_valid_o``
      - 3.6 out
-     - +2.667
-     - +0.328
+     - +2.664
+     - +0.336
    * - AXI inputs
      - 7.2 in
-     - +2.414
-     - +0.244
+     - +4.298
+     - +0.164
    * - AXI outputs
      - 7.2 out
-     - +6.032
-     - +0.442
+     - +5.949
+     - +0.378
 
-The read-back is of release 1.2's layouts (run 019): setup +0.163 ns at the
-slow corner and hold +0.115 ns at the fast one, equal to sign-off's.
+The read-back is of release 1.3's layouts (run 020): setup +0.124 ns at the
+slow corner and hold +0.109 ns at the fast one, against sign-off's +0.125
+and +0.109 ns.
 
 One set of partition budgets holds in all four placements: 3.5 ns for
 ``adc_i`` and 1.2 ns for every other pin, derived in the physical design note
@@ -198,7 +201,7 @@ One set of partition budgets holds in all four placements: 3.5 ns for
 top keeps every register that faces a partition pin in a region over that
 partition's pins, the farthest 321 um from its pin (run 005), and because
 the ADC rows carry a soft blockage that keeps the top's logic out of them
-(run 004). Flat timing confirms them (run 019).
+(run 004). Flat timing confirms them (run 020).
 
 Floorplan
 ---------
@@ -206,7 +209,7 @@ Floorplan
 Outline
 ~~~~~~~
 
-The outline is 6.90 mm2 against 7 mm2 (3408.00 x 2026.08 um, run 019), 1.4%
+The outline is 6.88 mm2 against 7 mm2 (3408.00 x 2018.52 um, run 020), 1.7%
 in hand. It took these attempts:
 
 .. list-table::
@@ -256,6 +259,11 @@ in hand. It took these attempts:
      - 6.90
      - routes and signs off
      - 019
+   * - pin regions sized to their registers, placement density 0.65, the
+       top at 62.5%
+     - 6.88
+     - routes and signs off
+     - 020
 
 The partitions and banks take 4.51 mm2. The area plan and the trials behind
 the last row are in the physical design note (Area plan for release 1.1)
@@ -267,15 +275,18 @@ Utilisation
 ~~~~~~~~~~~
 
 After placement the standard cells fill 79.6% of the partition's free core
-and 59.7% of the top's, against the 62% and 60% that the specification names
-as the least (``make check-floorplan``, run 019). The free core leaves out
+and 60.7% of the top's, against the 62% and 60% that the specification names
+as the least (``make check-floorplan``, run 020). The free core leaves out
 the macros, their halos and the hard placement blockages, among them the
-wire bands. The top misses by 0.3 points. The outline moves by rows of 3.78
-um, and at the row below release 1.2's (2022.30 um tall) placement gave
-59.9% and 60.1%, but the ECO ended with the banks' write data 0.52 and 1.42
-ns short (run 019). In run 017, planned at 64% the detailed route did not
-converge, at 61.5% placement gave 59.9%, and at 62% (60.5% after
-placement) the ECO left the coincidence compare 0.030 ns short.
+wire bands. Release 1.2 placed the top at 59.7%, because the regions that
+hold the registers at the partitions' pins kept every other cell out of
+their 260 x 150 um and left 120,000 um2 of the strip empty. Sized to their
+registers, they let a die two rows lower place at 60.7%. The strip then
+packed its middle to 75 to 80% at a placement density of 0.69 and
+overflowed at global routing, so the density is 0.65 (run 020). Before
+that, the row below release 1.2's die placed at 59.9% and 60.1% but its ECO
+ended 0.52 and 1.42 ns short (run 019), and in run 017 the top planned at
+64% did not converge in the detailed route.
 
 Channels between partitions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -290,7 +301,7 @@ Store read latency
 ------------------
 
 A read of the farthest bank takes 6 cycles from ready to data, against at
-most 7, on the RTL and on the routed netlist (``make simchecks``, run 019).
+most 7, on the RTL and on the routed netlist (``make simchecks``, run 020).
 The count is the pipeline's. That the bank read and its select fit one cycle
 rests on the bank's timing view, so the timing behind the count is an
 estimate.
@@ -298,10 +309,10 @@ estimate.
 Idle power
 ----------
 
-The standard cells of the idle run draw 13.6% of those of the workload run,
-on the routed netlists of both levels with their clock trees and the
-sign-off runs' extracted parasitics at the typical corner (``make
-simchecks``, run 019). The figure leaves the macros out, whose power rests
+The standard cells of the idle run draw 13.6% of those of the workload run
+(13.11 against 96.18 mW), on the routed netlists of both levels with their
+clock trees and the sign-off runs' extracted parasitics at the typical
+corner (``make simchecks``, run 020; 13.6% in release 1.2 as well). The figure leaves the macros out, whose power rests
 on their own views, so it is an estimate of the block's idle behaviour.
 Each level is timed with its func constraints, and the check fails a report
 whose clocks are not the func clocks: the power of a clock network follows
@@ -360,15 +371,16 @@ Power grid
 
 The 3% of static drop per rail is shared, 1.5% to a partition and 1.5% to
 the top, because their drops add. Sign-off's drop is 0.10% in the partition
-and 0.14% at the top (run 019), each fed over its supply pins. The banks'
+and 0.12% at the top (run 020), each fed over its supply pins. The banks'
 current comes from their power views, so the banks' supply drop is an
 estimate.
 
 The electromigration check reads each sign-off run's grid currents and finds
 the worst density at 14.3% of the technology LEF's DC limit in the
-partition and 10.6% at the top (``make layoutchecks``, run 019). The top's
+partition and 15.5% at the top (``make layoutchecks``, run 020). The top's
 TopMetal2 straps are 4.8 um wide, under the kit's wide-line spacing rule:
 no line over 5 um wide in the top's GDS, none closer than 5 um to one
+(``make layoutchecks``, run 020).
 
 Cells
 -----
@@ -411,14 +423,14 @@ Sign-off
      - run (commit)
    * - ``hag_part``
      - SIGNOFF PASS, and with ``--release``
-     - 019 (016782a)
+     - 020 (4b59b92)
    * - ``hag``
      - SIGNOFF PASS, and with ``--release``
-     - 019 (016782a)
+     - 020 (4b59b92)
 
 Flat timing links the partition's routed netlist under each of ``u_part0`` to
 ``u_part3``, reads both levels' extracted parasitics and closes in func and
-shift at both corners (``make layoutchecks``, run 019).
+shift at both corners (``make layoutchecks``, run 020).
 
 Runs that decided something
 ---------------------------
@@ -537,6 +549,26 @@ Runs that decided something
      - unknown control outputs of the top's netlist after reset
      - 743 cycles
      - 0
+   * - 020
+     - pin regions sized to their registers
+     - top utilisation after placement
+     - 59.7%
+     - 60.7%
+   * - 020
+     - placement density 0.65 in place of 0.69
+     - overflow at global route, compact regions
+     - 20,320
+     - 8,400
+   * - 020
+     - 2.1 um beside the banks' west and east edges
+     - NW.b1 markers at sign-off
+     - 1
+     - 0
+   * - 020
+     - a buffer at each register clock pin over 0.16 ns
+     - worst register clock slew, typical corner
+     - 172.27 ps
+     - within 150 ps
 
 Not checked
 -----------

@@ -467,9 +467,9 @@ pins up into the store. Its floorplan follows that flow from south to north:
   whose other nets have at most four pins (134 to 138 registers a
   partition). Global placement keeps every other cell out of a region, so a
   region is only as deep as its registers need at the placement density,
-  with the growth allowance for the buffers that join them: 52.92 to 60.48
-  um. The regions were 150 um deep until run 020, where they held 9,000 um2
-  of cells in 39,000 um2 each and left 120,000 um2 of the strip empty.
+  with the growth allowance for the buffers that join them: 56.70 to 60.48
+  um. Until run 020 they were 150 um deep, and each held about 9,000 um2 of
+  cells in 39,000 um2, which left 120,000 um2 of the strip empty.
 - The store fills the north of the die. Its sixteen banks form a west and an
   east block of two columns by four rows, and each pair of rows faces a
   bank-port channel that holds its ``hag_bank_group``. A channel is as high
@@ -1243,13 +1243,17 @@ layout.
 In run 014, where every cell could move, the first round routed 5,349 nets
 again. The sign-off figures are in the run record.
 
+In release 1.3 (run 020) the route stage ended at -2.466 ns. The shift round
+buffered the one register whose clock pin slewed over 0.16 ns, and the func
+rounds started at -1.725, -0.408, +0.109 and +0.104 ns, the second of them
+delaying the clocks of three banks whose write side fell short, and routed
+186, 175 and 18 nets again. The fourth round started clean.
+
 Open items
 ~~~~~~~~~~
 
-- The top is placed at 59.7% of its free core, under its target of 60%.
-  The outline moves by rows of 3.78 um, and at the next row down placement
-  reaches 59.9 to 60.1% but the ECO leaves the banks' write data short
-  (run 019; run 017 for the attempts before it).
+- The ECO's branch that writes out the best earlier round, when no round
+  starts clean, has not been taken in any layout yet (run 020).
 - The tree's depth is unchanged: the top's registers are balanced against
   the partitions' own 1.6 to 2.0 ns of insertion delay (Hold buffers by
   cause).

@@ -21,7 +21,7 @@ placement kept every other cell out of them, as the placed database shows:
 
 So 120,000 um2 of the strip, 6% of the free core, stayed empty. A region is
 now as deep as its registers need at the placement density with the growth
-allowance (52.92 to 60.48 um, commit f966401).
+allowance (56.70 to 60.48 um, commit f966401).
 
 The outer columns' stretch of the bank-port channels also takes few cells (2
 to 8% of each 100 um square), since nothing there but the outer banks' own
@@ -147,4 +147,88 @@ taken.
 Release 1.3
 -----------
 
-To be filled from the release runs.
+Release 1.3 is the layout of commit 4b59b92. The top was signed off in a
+whole run with ``--record`` on a working checkout of its content, and
+``signoff run --release`` ran on both levels' layouts. ``make -k signoff``
+then rebuilt every level from a clean checkout of 4b59b92 at eight threads,
+with the lock present, and ran the sign-off command and the project's own
+checks on its layouts in 51.5 minutes. Its top placed, routed and closed
+exactly as the working run did (the same global route guides, the same
+sign-off figures). The hand-off views were written and read back in plain
+``sta`` (``make handoff handoff-check``). The partition is release 1.2's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - whole run with ``--record``
+     - clean checkout
+     - ``--release``
+   * - ``hag_part``
+     - release 1.2's record (run 019)
+     - SIGNOFF PASS, 29 checks with the record
+     - SIGNOFF PASS, 29 checks
+   * - ``hag``
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 31 checks with the record
+     - SIGNOFF PASS, 31 checks
+
+::
+
+  SIGNOFF PASS hag: 31 passed; not applicable: frozen, rebuilt, faults
+  figures: ... die_area_um2=6.8791e+06 ... power_mw=134.31 period_ns=8
+           setup_slack_ns=0.12454 hold_slack_ns=0.10902 timed_endpoints=54687
+  SIGNOFF PASS hag_part: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``hag_part``
+     - ``hag``
+   * - setup, func, slow
+     - +0.045 ns
+     - +0.125 ns
+   * - hold, fast
+     - +0.094 ns
+     - +0.109 ns
+   * - static IR drop
+     - 0.10%
+     - 0.12%
+   * - power on the workload
+     - 18.51 mW
+     - 134.31 mW
+   * - lines and branches covered
+     - 99.7% and 98.4%
+     - 99.9% and 98.7%
+   * - mutants caught, all and control
+     - 29 of 30, 19 of 20
+     - 27 of 30, 19 of 20
+
+The project's own checks in the clean checkout:
+
+::
+
+  scan shift hag: 8 chains of 81 to 1462 flops and 16 chains through block
+    stubs, 200,328 bits compared over 8,778 shifts, 0 mismatches: pass
+  four-state reset hag netlist: 0 unknown values on control outputs in 743
+    cycles after reset: pass
+  farthest-bank fetch on the top's netlist: ro_latency_cycles 6 against at
+    most 7: pass
+  idle power hag: standard cells 13.11 mW idle against 96.18 mW workload,
+    idle_power_ratio 13.6% against at most 15%, extracted parasitics: pass
+  electromigration hag_part: worst 14.3% of the limit, 0 over it: PASS
+  electromigration hag: worst 15.5% of the limit, 0 over it: PASS
+  TopMetal2 spacing hag: 0 places under 5 um beside a line wider than 5 um: PASS
+  flat timing hag: 169,272 cells, extracted parasitics: worst slack 0.045 ns: PASS
+  PASS utilisation: 60.7% of 1965199 um2 free core (target 60% or more)
+  pass hag.router_violations: 0 violations after the last iteration
+
+Flat timing gives +0.045 ns of setup (func, slow) and +0.094 ns of hold
+(func and shift, fast), both in the partition as before. The top's worst
+setup path at sign-off is a bank's write data, from the grant stage's
+``grant_wr_index[6]`` to bank 1 of group 0. The hand-off read-back gave
++0.124 ns of setup and +0.109 ns of hold.
+
+Not run in this run: ``make ci`` as one command (its parts ran in the clean
+checkout or in CI), and the ECO's branch that keeps an earlier round.

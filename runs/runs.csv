@@ -113,3 +113,12 @@ run,date,level,stage,TAPS,cells,area_um2,outline_mm2,util_pct,wns_ns,tns_ns,hold
 019,2026-12-26,hag_part,signoff,2,18783,356270,0.7547,79.6,0.045,0.000,0.094,,0,release 1.2 (016782a): SIGNOFF PASS with --record; --release PASS (29 checks); clean checkout PASS; capacitance margin only after timing repair; 0.7 ns of setup kept at global route
 019,2026-12-26,hag,signoff,2,54793,1294500,6.9049,59.7,0.163,0.000,0.115,,0,release 1.2 (016782a): SIGNOFF PASS with --record; --release PASS (31 checks); clean checkout PASS; the first whole run failed the scan ports' buffers
 019,2026-12-26,hag,signoff,2,,,,,,,,,,idle_power_ratio 13.6% on the routed netlists with extracted parasitics; idle 13.12 mW; workload 96.38 mW; met
+020,2026-12-26,hag,grt,2,,,6.8534,61.7,-0.926,,,25734,,pin regions sized to their registers at density 0.69 and 2010.96 um; overflow in the strip's middle; left out
+020,2026-12-26,hag,grt,2,,,6.9049,60.0,-0.460,,,21536,,compact pin regions at density 0.69 and release 1.2's 2026.08 um; overflow fivefold; left out
+020,2026-12-26,hag,grt,2,,,6.8791,60.8,-0.976,,,20320,,compact pin regions at density 0.69 and 2018.52 um; left out
+020,2026-12-26,hag,signoff,2,54793,1281400,6.8791,60.7,0.217,,0.111,8400,1,compact pin regions at density 0.65 and 2018.52 um; ECO clean in five rounds; sign-off DRC NW.b1 beside a bank's west edge
+020,2026-12-26,hag,signoff,2,54793,1277700,6.8791,60.7,0.292,,0.109,7708,0,and 2.1 um beside the banks' sides; sign-off clock slew 172.27 ps against 150 at u_regs.addr_q[7]
+020,2026-12-26,hag,signoff,2,54793,1263780,6.8791,60.7,0.125,0.000,0.109,7708,0,release 1.3 layout (4b59b92): and a buffer at each register clock pin over 0.16 ns in the ECO; SIGNOFF PASS with --record
+020,2026-12-26,hag_part,signoff,2,18783,356270,0.7547,79.6,0.045,0.000,0.094,,0,release 1.3 (4b59b92): clean checkout SIGNOFF PASS with the record; --release PASS (29 checks); the partition of release 1.2
+020,2026-12-26,hag,signoff,2,54793,1263780,6.8791,60.7,0.125,0.000,0.109,,0,release 1.3 (4b59b92): clean checkout SIGNOFF PASS with the record (31 checks); --release PASS (31 checks); make -k signoff in 51.5 min
+020,2026-12-26,hag,signoff,2,,,,,,,,,,idle_power_ratio 13.6% on the routed netlists with extracted parasitics; idle 13.11 mW; workload 96.18 mW; EM 14.3% and 15.5%; flat timing +0.045 and +0.094 ns; met

@@ -11,21 +11,17 @@ drains it. It is built in IHP SG13G2 at 125 MHz as four channel partitions
 
 <img src="doc/images/hag_routed.png" width="420" alt="routed top level">
 
-Release 1.2 is commit 016782a, with its sign-off record and documents after
-it. It closes two of the three items that release 1.1 (commit b5fa484, run
-018) left open. Both levels pass the sign-off command: `hag_part` and `hag` give
+Release 1.3 is commit 4b59b92, with its sign-off record and documents after
+it. It closes the one design target that release 1.2 (commit 016782a, run
+019) left open, the top's utilisation after placement: 60.7% against at
+least 60%. Both levels pass the sign-off command: `hag_part` and `hag` give
 SIGNOFF PASS, with `signoff run --release` too, and a clean checkout of the
-release reproduced both (run 019). The top lies within its 7 mm2 outline at
-6.90 mm2. The idle power is 13.6% of full load, within its 15%: release 1.0's
-13.5% had been measured with the shift mode's slow scan clock, and timed with
-the func clocks both earlier releases gave 18%; the gates of run 019 brought
-it down. The top's scan chain outputs are now known after reset in func.
-**One of the design's own targets is open**: the top's utilisation after
-placement is 59.7% against 60%, at the densest outline whose ECO closes.
+release reproduced both (run 020). The top lies within its 7 mm2 outline at
+6.88 mm2. Every one of the design's own checks passes.
 
-It stands in `signoff/pending` with its figure and cause, as does the
-placement-stage slack of both levels, which the tree, global routing and the
-ECO repair. Flat timing across both levels closes in both modes.
+The placement-stage slack of both levels, which the tree, global routing and
+the ECO repair, stands in `signoff/pending` with its figures. Flat timing
+across both levels closes in both modes.
 
 ## Targets and results
 
@@ -34,26 +30,26 @@ commit that each run was made from. Run records are in `runs/`.
 
 | target | required | measured | run |
 |---|---|---|---|
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +0.045 ns (slow), hold +0.094 ns (fast), DRC, LVS, routing and antennas clean | 019 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +0.163 ns (slow), hold +0.115 ns (fast), DRC, LVS, routing and antennas clean, 134.4 mW on the workload | 019 |
-| release bars | `signoff run --release` passes | passes at both levels (29 and 31 checks) | 019 |
-| core clock, slow corner | 8.0 ns | met at sign-off in both modes at every corner, both levels | 019 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +0.045 ns (slow), hold +0.094 ns (fast), DRC, LVS, routing and antennas clean | 020 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +0.125 ns (slow), hold +0.109 ns (fast), DRC, LVS, routing and antennas clean, 134.3 mW on the workload | 020 |
+| release bars | `signoff run --release` passes | passes at both levels (29 and 31 checks) | 020 |
+| core clock, slow corner | 8.0 ns | met at sign-off in both modes at every corner, both levels | 020 |
 | setup and hold uncertainty | 250 ps, 50 ps | in the constraints of both levels and modes | `constraints/` |
-| port budgets | ADC 3.2, time 4.0, readout 3.6, AXI 7.2 ns | met at both levels' sign-off | 019 |
-| utilisation after placement | partitions 62%, top 60% | partition 79.6%, top 59.7%, **open** at the top | 019, `make check-floorplan` |
-| channels between partitions | at most 40 um | 9.6 um | 019, `make check-floorplan` |
-| outline | at most 7 mm2 | 6.90 mm2 (3408.00 x 2026.08 um) | 019 |
-| size | about 130,000 cells, `TAPS` 2 to 8 | 129,925 synthesized at `TAPS` = 2: 18,783 a partition, 54,793 the top | 019 |
-| store rate | 100% | 100% (`store_rate_pct`, RTL and netlists) | 019 |
-| farthest-bank read | at most 7 cycles | 6 cycles, RTL and routed netlist | 019, `make simchecks` |
-| idle power | at most 15% of full load | 13.6% on the routed netlists with their clock trees and extracted parasitics (13.12 mW against 96.38 mW) | 019, `make simchecks` |
-| static IR drop | 1.5% per rail in a partition, 1.5% at the top | 0.10% in the partition, 0.14% at the top | 019 |
-| electromigration | within the LEF's DC limits | 14.3% of the limit in the partition, 10.6% at the top | 019, `make layoutchecks` |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | no line over 5 um wide in the top's GDS, none closer than 5 um to one | 019, `make layoutchecks` |
-| four-state reset | no control output unknown after reset | none, on the RTL and on the top's routed netlist | 019, `make simchecks` |
-| flat timing across both levels | closes in every mode | closes: func setup +0.045 ns (slow), hold +0.094 ns (func and shift, fast), extracted parasitics of both levels, 172,394 cells | 019, `make layoutchecks` |
-| coverage | 90% of lines and branches | 99.9% and 98.7% at the top, 99.7% and 98.4% in the partition | 019 |
-| mutants caught | 85% of 30, 70% of 20 | top 27 and 19, partition 29 and 19; the survivors are caught by the stage bench or proved equal to the RTL (`make formal`), one of them under the specification's minimum reset lengths | 019 |
+| port budgets | ADC 3.2, time 4.0, readout 3.6, AXI 7.2 ns | met at both levels' sign-off | 020 |
+| utilisation after placement | partitions 62%, top 60% | partition 79.6%, top 60.7% | 020, `make check-floorplan` |
+| channels between partitions | at most 40 um | 9.6 um | 020, `make check-floorplan` |
+| outline | at most 7 mm2 | 6.88 mm2 (3408.00 x 2018.52 um) | 020 |
+| size | about 130,000 cells, `TAPS` 2 to 8 | 129,925 synthesized at `TAPS` = 2: 18,783 a partition, 54,793 the top | 020 |
+| store rate | 100% | 100% (`store_rate_pct`, RTL and netlists) | 020 |
+| farthest-bank read | at most 7 cycles | 6 cycles, RTL and routed netlist | 020, `make simchecks` |
+| idle power | at most 15% of full load | 13.6% on the routed netlists with their clock trees and extracted parasitics (13.11 mW against 96.18 mW) | 020, `make simchecks` |
+| static IR drop | 1.5% per rail in a partition, 1.5% at the top | 0.10% in the partition, 0.12% at the top | 020 |
+| electromigration | within the LEF's DC limits | 14.3% of the limit in the partition, 15.5% at the top | 020, `make layoutchecks` |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | no line over 5 um wide in the top's GDS, none closer than 5 um to one | 020, `make layoutchecks` |
+| four-state reset | no control output unknown after reset | none, on the RTL and on the top's routed netlist | 020, `make simchecks` |
+| flat timing across both levels | closes in every mode | closes: func setup +0.045 ns (slow), hold +0.094 ns (func and shift, fast), extracted parasitics of both levels, 169,272 cells | 020, `make layoutchecks` |
+| coverage | 90% of lines and branches | 99.9% and 98.7% at the top, 99.7% and 98.4% in the partition | 020 |
+| mutants caught | 85% of 30, 70% of 20 | top 27 and 19, partition 29 and 19; the survivors are caught by the stage bench or proved equal to the RTL (`make formal`), one of them under the specification's minimum reset lengths | 020 |
 
 | run | made from | what |
 |---|---|---|
@@ -63,12 +59,14 @@ commit that each run was made from. Run records are in `runs/`.
 | 017 | c5cb7c9 to 9c99ea0 | the area plan: storage audit, wider partitions, channels from routed wires, chains by clock gate, the top at 61%, and the sign-off fixes that followed |
 | 018 | b5fa484 | release 1.1: whole sign-off runs with `--record`, `make signoff` from a clean checkout and `signoff run --release` on each level |
 | 019 | 3d66ed0 to 016782a | the idle ratio timed with the func clocks, the idle gates, chains ending on reset flops, the outline by rows, and release 1.2 |
+| 020 | 62ce1d0 to 4b59b92 | pin regions sized to their registers, placement density 0.65, the banks' side halo, clock pin buffers in the ECO, and release 1.3 |
 
-Release 1.1 (commit b5fa484) and release 1.0 (commit 486a37c, 7.15 mm2, the
-top not signed off) rebuild with `git checkout` of their commit and `make
-signoff` in a clean checkout; their records are `runs/018-release.rst` and
-`runs/016-release.rst`. Their idle ratios were taken with other constraints
-than now (`runs/019-idle.rst`).
+Release 1.2 (commit 016782a, the top at 59.7%), release 1.1 (commit
+b5fa484) and release 1.0 (commit 486a37c, 7.15 mm2, the top not signed off)
+rebuild with `git checkout` of their commit and `make signoff` in a clean
+checkout; their records are `runs/019-idle.rst`, `runs/018-release.rst` and
+`runs/016-release.rst`. The idle ratios of releases 1.0 and 1.1 were taken
+with other constraints than now (`runs/019-idle.rst`).
 
 Figures that rest on the SRAM macros' own timing and power views are
 estimates, since the macros are the kit's black boxes: the fetch timing, the
@@ -122,8 +120,8 @@ Liberty, the SDC and the SPEF, and its worst setup and hold must lie within
 2% of the period of the last sign-off run's figures. Every LEF and Liberty
 view must also read in a fresh OpenROAD session. The integration notes
 describe the views and what the chip must provide. The read-back also gives
-the worst setup and hold of each port interface. For release 1.2 it read
-back +0.163 ns of setup and +0.115 ns of hold (run 019).
+the worst setup and hold of each port interface. For release 1.3 it read
+back +0.124 ns of setup and +0.109 ns of hold (run 020).
 
 ## Documents
 
