@@ -155,7 +155,10 @@ with the lock present, and ran the sign-off command and the project's own
 checks on its layouts in 51.5 minutes. Its top placed, routed and closed
 exactly as the working run did (the same global route guides, the same
 sign-off figures). The hand-off views were written and read back in plain
-``sta`` (``make handoff handoff-check``). The partition is release 1.2's.
+``sta`` (``make handoff handoff-check``). ``signoff run --release`` passed
+again on both levels in the clean checkout, after its ``make -k signoff``.
+``.ci/run`` passed on a clean clone of the records' commit with an empty
+home folder in 23 minutes. The partition is release 1.2's.
 
 .. list-table::
    :header-rows: 1
@@ -230,5 +233,5 @@ setup path at sign-off is a bank's write data, from the grant stage's
 ``grant_wr_index[6]`` to bank 1 of group 0. The hand-off read-back gave
 +0.124 ns of setup and +0.109 ns of hold.
 
-Not run in this run: ``make ci`` as one command (its parts ran in the clean
-checkout or in CI), and the ECO's branch that keeps an earlier round.
+Not run in this run: the ECO's branch that keeps an earlier round, which no
+layout needed.
