@@ -216,7 +216,10 @@ Top registers
 
 Addresses are byte addresses on the AXI port. Every register is 32 bits wide.
 Bits not listed read as 0 and ignore writes. Counters saturate at their
-largest value and are cleared only by the core reset.
+largest value and are cleared only by the core reset, except the port
+statistics and ``COINC_COUNT``, which a start of ``PERF_CTRL.run`` clears as
+well. The table is that of release 1.4. Release 1.3 differs in two rows: its
+``ID`` reads 0x4841_4701, and 0x028 is unmapped.
 
 .. list-table::
    :header-rows: 1
@@ -229,8 +232,8 @@ largest value and are cleared only by the core reset.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4841_4701
-     - 
+     - 0x4841_4702
+     - [31:8] 0x4841_47, [7:0] release (0x01 release 1.3, 0x02 release 1.4)
    * - 0x004
      - ``CTRL``
      - RW
@@ -276,6 +279,12 @@ largest value and are cleared only by the core reset.
      - RO
      - 0
      - [15:0] slice strobes lost to a full slice queue
+   * - 0x028
+     - ``COINC_COUNT``
+     - RO
+     - 0
+     - [15:0] coincidences (HIT words with at least one match) that left the
+       coincidence unit while ``PERF_CTRL.run`` read 1
    * - 0x030 + 4p
      - ``MERGE_DROPS[p]``
      - RO
@@ -305,8 +314,8 @@ largest value and are cleared only by the core reset.
      - ``PERF_CTRL``
      - RW
      - 0
-     - [0] run: the port statistics count while 1, and are cleared when it is
-       written from 0 to 1
+     - [0] run: the port statistics and ``COINC_COUNT`` count while 1, and
+       are cleared when it is written from 0 to 1
    * - 0x1A0 + 4k
      - ``PERF_OFFERED[k]``
      - RO
@@ -411,6 +420,22 @@ Where requests meet
    * - a read and a write of one ring slot
      - never in flight together, because the readout keeps 64 slots between
        its next read and the ring's write pointer
+   * - a coincidence held at the coincidence unit's output by a stall
+     - counted once in ``COINC_COUNT``, in the cycle in which it leaves
+   * - a coincidence that leaves in the cycle of the write that sets
+       ``PERF_CTRL.run`` from 0 to 1
+     - not counted: the write clears ``COINC_COUNT`` in that cycle, and the
+       count includes coincidences from the next cycle on
+   * - a coincidence while ``COINC_COUNT`` is 0xFFFF
+     - the count stays at 0xFFFF
+   * - an AXI read of ``COINC_COUNT`` while it counts
+     - the value of the cycle in which the AXI slave takes the register
+       file's answer; the count goes on and loses nothing
+   * - a core reset while ``COINC_COUNT`` counts
+     - the count and ``PERF_CTRL.run`` return to 0, and it counts again only
+       after a write sets ``run``; an access in the first cycle after the
+       reset ends waits, as every access does, until every partition reports
+       reset done, and then reads 0
    * - records of equal time from two partitions
      - either order in the merged stream
    * - a slice strobe and a record of the same time

@@ -473,6 +473,28 @@ offered over the six ports, in percent, over a window in which every writer
 offers at least one word every two cycles, the packer one every cycle and the
 consumer holds ``ro_ready_i`` high.
 
+Coincidence count
+~~~~~~~~~~~~~~~~~
+
+Release 1.4 adds the read-only register ``COINC_COUNT``, which counts the
+coincidences that leave ``hag_coinc``. A coincidence leaves in the cycle in
+which the unit's output holds it (``out_valid_o`` and ``out_coinc_o``) and
+``hag_dirsum`` takes it (``out_ready_i``), so one held at the output by a
+stall counts once. The count runs while ``PERF_CTRL.run`` reads 1 and
+saturates at 0xFFFF. The register file clears it in the cycle of a write that
+sets ``run`` from 0 to 1, so it holds the coincidences from the first cycle
+in which ``run`` reads 1, the cycle in which the port statistics restart. A
+coincidence that leaves in the cycle of that write is not counted, and one
+that leaves in the next cycle is. A write of 0 stops the count and keeps its
+value, and a write of 1 while ``run`` is 1 changes nothing. The core reset
+clears the count. The count joins the read data behind the register file's
+answer register, so a read returns the count of the cycle in which the AXI
+slave takes the answer, while counting goes on.
+
+Release 1.3 has no such register: there 0x028 is unmapped and ``ID`` reads
+0x4841_4701. Release 1.4 is made as an ECO on release 1.3's routed top, so
+its RTL is release 1.3's with the patch of the coincidence count.
+
 Readout
 ~~~~~~~
 

@@ -90,9 +90,17 @@ class Options:
 
 
 # REGISTER FILE
+# Release 1.4 adds COINC_COUNT at 0x028 and its own ID value.
+ID_VALUE = {"1.3": 0x4841_4701, "1.4": 0x4841_4702}
+COINC_COUNT_ADDRESS = 0x028
+COINC_COUNT_MAX = 0xFFFF
+
 
 class Config:
-    def __init__(self):
+    def __init__(self, release="1.4"):
+        if release not in ID_VALUE:
+            raise ValueError(f"unknown release {release}")
+        self.release = release
         self.ring_enable = 0
         self.merge_enable = False
         self.window = 16
@@ -150,6 +158,12 @@ class Config:
             self.dir_weight[(address - 0x100) >> 2] = data & 0xFFFFFF
             return True
         return False
+
+    def id_value(self):
+        return ID_VALUE[self.release]
+
+    def has_coinc_count(self):
+        return self.release != "1.3"
 
     def _write_partition(self, part, offset, data):
         if part >= NUM_PART:
@@ -495,6 +509,14 @@ class Result:
     coincidences: list
     packed: list
     rings: dict
+
+    def coinc_count(self, config):
+        """COINC_COUNT after the run, with PERF_CTRL.run set before the first
+        hit and never cleared, or None where the release has no such register."""
+        if not config.has_coinc_count():
+            return None
+        matched = sum(1 for _, result in self.coincidences if result.matched)
+        return min(matched, COINC_COUNT_MAX)
 
 
 def simulate(config, samples, time0=0, slice_lines=(), taps=TAPS, depth=INTEGRATOR_DEPTH,

@@ -210,6 +210,33 @@ def test_coincidence_ignores_own_bit_and_wraps():
     assert unit.hit(4, 0x00000004, 256).matched
 
 
+def test_release_registers():
+    assert hm.Config(release="1.3").id_value() == 0x4841_4701
+    assert hm.Config().id_value() == 0x4841_4702
+    assert not hm.Config(release="1.3").has_coinc_count()
+    assert not hm.Config().write(hm.COINC_COUNT_ADDRESS, 1)
+    with pytest.raises(ValueError):
+        hm.Config(release="1.5")
+
+
+def test_coinc_count_counts_matched_hits_and_saturates():
+    config = coincidence_config()
+    config.merge_enable = True
+    config.channel_enable[4] = config.channel_enable[5] = True
+    samples = [[0] * hm.NUM_PMT for _ in range(80)]
+    samples[20][5] = 100
+    samples[22][4] = 100
+    samples[60][4] = 100
+    result = hm.simulate(config, samples, time0=1000)
+    assert [r.matched for _, r in result.coincidences] == [False, True, False]
+    assert result.coinc_count(config) == 1
+    assert result.coinc_count(hm.Config(release="1.3")) is None
+
+    matched = [(None, hm.Coincidence(0, True, (0, 0, 0)))] * (hm.COINC_COUNT_MAX + 5)
+    saturated = hm.Result([], [], [], matched, [], {})
+    assert saturated.coinc_count(config) == hm.COINC_COUNT_MAX
+
+
 def test_products_shift_arithmetically():
     unit = hm.CoincidenceUnit(coincidence_config())
     assert unit.products_of(4, -300) == (-12, 23, -36)

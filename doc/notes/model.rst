@@ -35,7 +35,10 @@ What the model computes
 - Store and readout: rings of 512 and 2048 words with the 64-word margin,
   overwrite of the oldest words, fillers in the packed ring up to the next
   FULL_TIME or SLICE word, and bursts of up to 32 words in ring order 0 to 4.
-- Register decode of every register that the data path reads.
+- Register decode of every register that the data path reads, the ``ID``
+  value of releases 1.3 and 1.4, and release 1.4's ``COINC_COUNT`` after a
+  run at light load with ``PERF_CTRL.run`` set before the first hit
+  (``Result.coinc_count``).
 
 The throttle is not modelled. Its offsets can be given to the channels line by
 line, and they stay at 0 at light load with the reset settings.
