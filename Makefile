@@ -259,6 +259,7 @@ image-routed-part: $(PART)/final/hag_part.gds
 
 # TOP LEVEL
 include flow/hag/hag.mk
+include flow/hag_eco1/eco1.mk
 include flow/handoff.mk
 include formal/formal.mk
 
@@ -270,7 +271,7 @@ LEVELS := hag_part hag
 
 .PHONY: ci test-scripts function $(addprefix function-,$(LEVELS)) early check-floorplan check-slack check-route
 
-ci: test-scripts function store-bench stage-bench formal place early check-floorplan check-slack check-route equiv
+ci: test-scripts function function-eco1 store-bench stage-bench formal place early check-floorplan check-slack check-route equiv
 
 test-scripts:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests
@@ -279,6 +280,11 @@ function: $(addprefix function-,$(LEVELS))
 
 $(addprefix function-,$(LEVELS)): function-%:
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/$*.function
+
+# The ECO's testbench and mutants on the patched copy of the RTL.
+.PHONY: function-eco1
+function-eco1: $(ECO1)/src/copy.txt
+	signoff run signoff/hag_eco1.toml --only lock,design,bench,mutants -j 8 --out build/signoff/hag_eco1.function
 
 early: early-part early-top
 
@@ -305,7 +311,8 @@ hold-causes:
 
 # SIGN-OFF
 # Both levels to GDS, the sign-off command on each, then the project's own
-# checks on the final layouts. It runs outside CI.
+# checks on the final layouts, and the same for the ECO of release 1.4 on
+# release 1.3's top. It runs outside CI.
 .PHONY: signoff
 signoff: SIM_PART_DB = $(PART)/final/hag_part.odb
 signoff: SIM_TOP_DB = $(TOP)/final/hag.odb
@@ -313,5 +320,5 @@ signoff: SIM_TOP_DB = $(TOP)/final/hag.odb
 # typical corner, as the exit criteria ask for the routed netlists.
 signoff: SIM_PART_SPEF = build/signoff/hag_part/parasitics/typ_1p20V_25C.spef
 signoff: SIM_TOP_SPEF = build/signoff/hag/parasitics/typ_1p20V_25C.spef
-signoff: signoff-part signoff-top simchecks layoutchecks
+signoff: signoff-part signoff-top simchecks layoutchecks signoff-eco1 simchecks-eco1 layoutchecks-eco1 check-floorplan-eco1
 
