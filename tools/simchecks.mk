@@ -13,6 +13,10 @@ SIM_TOP_SDC ?= $(basename $(SIM_TOP_DB)).sdc
 SIM_PART_SPEF ?=
 SIM_TOP_SPEF ?=
 SIM_PART_VIEWS ?= $(TOP_PART_VIEWS)
+# The testbench and RTL, or a patched copy of both for an ECO.
+SIM_TB ?= tb
+SIM_RTL_FILES ?= $(TOP_FILES)
+SIM_PKG ?= rtl/hag_pkg.sv
 
 SIM = $(SIM_EXE) sim --seed 1 --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --timescale 1ns/1ps +define+FUNCTIONAL
 
@@ -116,7 +120,7 @@ define xcheck_sim
 endef
 
 # XCHECK_FILES and XCHECK_RTL_NAME can name a changed copy of the RTL.
-XCHECK_FILES ?= $(TOP_FILES)
+XCHECK_FILES ?= $(SIM_RTL_FILES)
 XCHECK_RTL_NAME ?= xcheck_rtl
 
 xcheck: xcheck-rtl xcheck-netlist
@@ -132,14 +136,14 @@ xcheck-netlist: sim-netlists
 # their netlist or, with LATENCY_PART=rtl, as RTL.
 LATENCY_PART ?= netlist
 LATENCY_PART_FILES_rtl = $(PART_FILES)
-LATENCY_PART_FILES_netlist = rtl/hag_pkg.sv $(SIM_PART_NETLIST)
+LATENCY_PART_FILES_netlist = $(SIM_PKG) $(SIM_PART_NETLIST)
 LATENCY_LOG = $(SIMCHECKS)/latency/sim.log
 
 latency-netlist: sim-netlists
 	@mkdir -p $(SIMCHECKS)/latency
 	@status=0; start=$$(date +%s); \
-	$(SIM) +incdir+tb $(SIM_LIBERTY_CELLS) $(SIM_MACROS) $(LATENCY_PART_FILES_$(LATENCY_PART)) $(SIM_TOP_NETLIST) \
-	  tb/hag_tb.sv --top hag_tb +test=latency > $(LATENCY_LOG) 2>&1 || status=$$?; \
+	$(SIM) +incdir+$(SIM_TB) $(SIM_LIBERTY_CELLS) $(SIM_MACROS) $(LATENCY_PART_FILES_$(LATENCY_PART)) $(SIM_TOP_NETLIST) \
+	  $(SIM_TB)/hag_tb.sv --top hag_tb +test=latency > $(LATENCY_LOG) 2>&1 || status=$$?; \
 	echo "simulation: $$(( $$(date +%s) - start )) s, exit $$status, log $(LATENCY_LOG)"; \
 	python3 scripts/simchecks.py latency --name "the top's netlist, partitions as $(LATENCY_PART)" \
 	  --key ro_latency_netlist --log $(LATENCY_LOG) --status $$status --out $(SIMCHECKS)/latency/result.txt
@@ -150,20 +154,20 @@ latency-netlist: sim-netlists
 # window's start and the run stopped at its end. The netlist run must open
 # the window at the same time. Power is taken at the typical corner.
 POWER_DIR = $(SIMCHECKS)/power
-POWER_RTL_FILES = $(SIM_LIBERTY_CELLS) $(SIM_MACROS) $(TOP_FILES)
-POWER_NETLIST_FILES = $(SIM_LIBERTY_CELLS) $(SIM_MACROS) rtl/hag_pkg.sv $(SIM_TOP_NETLIST) $(SIM_PART_NETLIST)
+POWER_RTL_FILES = $(SIM_LIBERTY_CELLS) $(SIM_MACROS) $(SIM_RTL_FILES)
+POWER_NETLIST_FILES = $(SIM_LIBERTY_CELLS) $(SIM_MACROS) $(SIM_PKG) $(SIM_TOP_NETLIST) $(SIM_PART_NETLIST)
 POWER_PART_LIBS = $(SIM_LIB) $(SRAM_DIR)/lib/$(PART_MACRO)_typ_1p20V_25C.lib
 POWER_TOP_LIBS = $(SIM_LIB) $(SRAM_DIR)/lib/$(TOP_BANK)_typ_1p20V_25C.lib $(SIM_PART_VIEWS)/hag_part_typ.lib
 POWER_SAIFS = workload $(abspath $(POWER_DIR)/workload.saif) idle $(abspath $(POWER_DIR)/idle.saif)
 
 # $(call power_window,RUN)
 define power_window
-	$(SIM) +incdir+tb $(POWER_RTL_FILES) tb/hag_tb.sv sim/activity_window.sv --top hag_tb --top activity_window \
+	$(SIM) +incdir+$(SIM_TB) $(POWER_RTL_FILES) $(SIM_TB)/hag_tb.sv sim/activity_window.sv --top hag_tb --top activity_window \
 	  +test=$(1) +window=$(1) > $(POWER_DIR)/$(1)_rtl.log 2>&1 || { tail -5 $(POWER_DIR)/$(1)_rtl.log; exit 1; }
 	@from=$$(sed -n 's/^WINDOW $(1) from_ps \([0-9]*\)$$/\1/p' $(POWER_DIR)/$(1)_rtl.log); \
 	test -n "$$from" || { echo "idle power: FAIL, the $(1) run opened no window"; exit 1; }; \
 	start=$$(date +%s); \
-	$(SIM) +incdir+tb $(POWER_NETLIST_FILES) tb/hag_tb.sv sim/activity_window.sv --top hag_tb --top activity_window \
+	$(SIM) +incdir+$(SIM_TB) $(POWER_NETLIST_FILES) $(SIM_TB)/hag_tb.sv sim/activity_window.sv --top hag_tb --top activity_window \
 	  +test=$(1) +window=$(1) +window_from_ps=$$from +window_stop \
 	  --activity $(POWER_DIR)/$(1).saif --activity-scope hag_tb.dut --activity-from $$from \
 	  > $(POWER_DIR)/$(1).log 2>&1 || { tail -5 $(POWER_DIR)/$(1).log; echo "idle power: FAIL, the $(1) run on the netlist"; exit 1; }; \
