@@ -559,6 +559,239 @@ Not covered
   against an absolute cycle, because the bench does not see the cycle in
   which a ``CH_ENABLE`` write takes effect.
 
+Coincidence count (release 1.4)
+-------------------------------
+
+Release 1.4 adds ``COINC_COUNT`` (Rangitoto-HAG specification, Hit store,
+Coincidence count). It is made as an ECO, so ``tb/`` stays the release 1.3
+bench and the checks come as ``eco/hag_eco1_tb.patch``, which ``make
+eco1-src`` applies with the RTL patch to the copy in ``build/hag_eco1/src``.
+Sign-off allows no more than the twelve runs, so each check sits in the run
+whose set-up it needs.
+
+The patched bench expects ``ID`` at 0x4841_4702 in the reset values and in
+``idle`` and ``axi``. ``COINC_COUNT`` joins the reset values and the
+read-only registers of ``axi``, and 0x058 replaces 0x028 among the unmapped
+addresses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - case
+     - run
+     - expected
+   * - ``run`` set before the traffic
+     - ``coinc``
+     - After the pairs, chains and every PMT in turn, the count equals the
+       bench model's coincidences. It does again after the sums section,
+       which starts with a restart.
+   * - the model case
+     - ``model``
+     - ``run`` is set after the case's writes, and the count must equal the
+       case's 30 COINC_A words.
+   * - a write of 1 while ``run`` is 1
+     - ``coinc``
+     - The count is unchanged.
+   * - a write of 0, then of 1
+     - ``coinc``
+     - The count keeps its value through the zero-window section, whose
+       pairs hold coincidences, and reads 0 after the write of 1.
+   * - a coincidence held at the output
+     - ``coinc``
+     - Sixteen hits in consecutive cycles from all four partitions, every PMT
+       a neighbour, with the readout stalled. The packer writes three words
+       for each coincidence, so the coincidence unit's output holds each
+       later one for two cycles or more. The count must equal the model's.
+   * - reads while counting
+     - ``coinc``
+     - ``COINC_COUNT`` is read back to back during 150 random pulses. No
+       value may be below the one before it or above the count after the
+       drain, which must equal the model's.
+   * - the write that starts the count
+     - ``coinc``
+     - Below, start of the count.
+   * - read timing
+     - ``coinc``
+     - Below, read timing.
+   * - saturation
+     - ``coinc``
+     - Below, saturation.
+   * - GAP items
+     - ``overflow``
+     - With no PMT a neighbour, the count stays 0 while the merge queue
+       drops copies and GAP items pass.
+   * - core reset alone while counting
+     - ``resets``
+     - With every PMT a neighbour and traffic on eight channels, the count
+       is read above 0 and ``rst_ni`` is pulsed for 16 cycles with
+       ``rst_axi_ni`` high. A read offered at the first ``axi_clk`` edge
+       after the release must answer OKAY with 0 and take longer than a
+       plain read, and ``PERF_CTRL`` must read 0. Traffic with coincidences
+       then leaves the count at 0 until ``run`` is written, and after that
+       the count equals the model's.
+
+Start of the count
+~~~~~~~~~~~~~~~~~~
+
+The bench does not see the cycle in which a register write takes effect,
+so we locate it with the port statistics, which restart in the same cycle as
+the count. Each of 16 trials stops the count and sends one coincidence: a
+slice strobe, a hit on PMT 5 and, 20 cycles later, one on PMT 12. The strobe
+keeps FULL_TIME words out. The write of 1 to ``PERF_CTRL`` is offered at the
+same ``axi_clk`` phase in every trial, and the pair moves one cycle later
+from trial to trial.
+
+By the pipeline of the merged stream (Merged stream units, Pipeline), a hit
+that leaves the coincidence unit in cycle L is offered to the store as its
+HIT, COINC_A and COINC_B words in cycles L+4 to L+6. With the write in cycle
+W, ``PERF_OFFERED[4]`` counts the words offered after W. It reads 1, 2 and 3
+in the trials with W = L+5, L+4 and L+3, and 3 after them. ``COINC_COUNT``
+must read 0 up to the trial with W = L, the fifth after the first nonzero
+``PERF_OFFERED[4]``, and 1 from the next one on.
+
+Read timing
+~~~~~~~~~~~
+
+A read returns the count of the cycle in which the slave takes the answer.
+Each of 18 offsets runs the same trial twice, once reading ``COINC_COUNT``
+and once ``PERF_OFFERED[4]``, so that both reads are decoded in the same
+cycle R against the hit. ``PERF_OFFERED[4]`` returns its value in R. The
+register file samples the request at the ``clk`` edge after the slave's
+``axi_clk`` edge, so its decode edge is an ``axi_clk`` edge and the slave
+takes the answer at the next one, two cycles later (Top, resets and register
+access, Register file). The count then holds the coincidences up to R+1. The
+count is restarted before each trial, early enough that the strobe's and the
+first hit's words are always counted. ``PERF_OFFERED[4]`` therefore reads 5
+and falls to 4, 3 and 2 in the trials with L = R-6, R-5 and R-4.
+``COINC_COUNT`` must read 1 up to the trial with L = R+1, the seventh after
+the first fall, and 0 from the next one on.
+
+Saturation
+~~~~~~~~~~
+
+The packer writes three words for each coincidence, so the count needs at
+least 196,605 cycles to saturate. Channels 0, 4, 8, 16 and 24 cross once in
+16 cycles each at fixed phases, with every PMT a neighbour and
+``COINC_WINDOW`` at 65535, so every hit after the first is a coincidence.
+Five in 16 cycles stays below the packer's 21 coincidences in 64 cycles
+(three words each and a FULL_TIME word after 63), so no record is lost and
+the bench model counts exactly. The traffic runs in stretches of up to
+24,000 cycles with a read in the middle of each. After each stretch the
+count must equal the model's count, capped at 65535. One stretch must end
+within 40 below the limit, and the two after it must read 65535.
+
+Results
+~~~~~~~
+
+The figures come from the sign-off command's bench check on the patched
+copy and, for release 1.3, on the unpatched RTL, both at ``-j 8``. The runs
+not listed keep their cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cycles, 1.3
+     - cycles, 1.4
+     - processor time, 1.4 (s)
+     - result, 1.4
+   * - ``resets``
+     - 5,677
+     - 8,846
+     - 0.16
+     - pass, 84 counted before the reset, the first read after it takes 21
+       cycles against 10
+   * - ``reset_phase``
+     - 10,437
+     - 10,449
+     - 0.41
+     - pass
+   * - ``axi``
+     - 11,967
+     - 12,003
+     - 0.18
+     - pass
+   * - ``coinc``
+     - 8,413
+     - 239,027
+     - 5.84
+     - pass, 43 reads while counting from 57 to 206, 65,518 just below the
+       limit, then 65,535 with 66,774 coincidences after 214,978 cycles
+   * - ``overflow``
+     - 146,524
+     - 146,548
+     - 3.25
+     - pass
+   * - ``model``
+     - 9,601
+     - 9,611
+     - 0.22
+     - pass, 30 coincidences
+   * - all twelve
+     -
+     -
+     - 11.9
+     - pass (release 1.3: 5.8 s)
+
+The checks fail on changed copies of the patched RTL, run one by one:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - change
+     - first failure
+   * - count on the output valid without the ready
+     - ``coinc`` and ``model``: the count exceeds the model's and the case's
+   * - count every item that leaves
+     - ``coinc``, ``model``, ``resets`` and ``overflow``
+   * - clear one cycle after the write
+     - ``coinc``: the start step comes one trial late
+   * - count a coincidence of the write's own cycle
+     - ``coinc``: the start step comes one trial early
+   * - count taken in the decode cycle
+     - ``coinc``: the read step comes two trials early
+   * - count taken one cycle before the slave's take
+     - ``coinc``: the read step comes one trial early
+   * - no saturation (wraps to 0)
+     - ``coinc``: 609 where the model counts 66,145
+   * - saturation at 0xFFFE
+     - ``coinc``
+   * - ``ID`` left at 0x4841_4701
+     - ``idle``, ``resets``, ``reset_phase`` and ``axi``
+   * - count not cleared by the core reset
+     - ``resets``: the first read after the reset returns the old count
+   * - a write of 1 while ``run`` is 1 clears
+     - ``coinc``
+   * - a write of 0 clears
+     - ``coinc``
+   * - count whatever ``run`` reads
+     - ``coinc`` and ``resets``
+   * - ``COINC_COUNT`` writable
+     - ``axi``: it reads 0xFFFF after a write
+
+The mutants check of sign-off on the patched copy catches 28 of 30 general
+and 19 of 20 control mutants. Two survivors are the lost resets of partition
+1's prefetch slot and of partition 2's reset-done shift register, both
+proved equivalent above. The third holds the test-mode bypass of the
+store's reset stage on, so that the store leaves reset a cycle early. No
+port shows this, and the stage bench fails on such a bypass.
+
+Notes on the release 1.4 checks:
+
+- ``ro_ready_i`` low cannot hold the coincidence unit's output, because a
+  full ring overwrites rather than waits. The stall comes from the packer,
+  which takes three cycles for each coincidence.
+- The start and read timing checks take the depth of the merged stream
+  after the coincidence unit from the unit notes. A change of that depth
+  fails them although the count itself may still be right.
+- Gate-level sign-off runs every run eight times, four times each on the
+  synthesized and the final netlist. A repetition of ``coinc`` now takes
+  about 19 s on the synthesized netlist and 117 s on the final one, against
+  12 s and 74 s for ``overflow``. All of them passed in a full sign-off
+  run of the ECO.
+
 Store bench
 -----------
 
