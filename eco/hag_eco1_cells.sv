@@ -29,8 +29,9 @@ module hag_eco1_cells (
   logic        perf_start;
   logic        coinc_event;
   logic        count_enable;
-  logic        count_clk;
+  logic [1:0]  count_clk;
   logic [15:0] coinc_count_q;
+  logic [15:0] count_next;
   logic        count_read_q;
 
   // DECODE
@@ -43,21 +44,26 @@ module hag_eco1_cells (
   // COUNT
   assign coinc_event = coinc_valid && coinc_ready && coinc_flag;
   assign count_enable = perf_start || (perf_run && coinc_event && coinc_count_q != 16'hFFFF);
+  assign count_next = coinc_count_q + 1'b1;
 
-  hag_clock_gate u_count_gate (
-    .clk_i     (clk_i),
-    .en_i      (count_enable),
-    .test_en_i (test_en_i),
-    .clk_o     (count_clk)
-  );
+  // A gate for each byte keeps each gated clock within the fanout limit of
+  // eight, since the tree that the gates hang from is not built again.
+  for (genvar half = 0; half < 2; half++) begin : g_count_byte
+    hag_clock_gate u_count_gate (
+      .clk_i     (clk_i),
+      .en_i      (count_enable),
+      .test_en_i (test_en_i),
+      .clk_o     (count_clk[half])
+    );
 
-  always_ff @(posedge count_clk or negedge rst_ni) begin
-    if (!rst_ni) begin
-      coinc_count_q <= '0;
-    end else if (perf_start) begin
-      coinc_count_q <= '0;
-    end else begin
-      coinc_count_q <= coinc_count_q + 1'b1;
+    always_ff @(posedge count_clk[half] or negedge rst_ni) begin
+      if (!rst_ni) begin
+        coinc_count_q[8*half +: 8] <= '0;
+      end else if (perf_start) begin
+        coinc_count_q[8*half +: 8] <= '0;
+      end else begin
+        coinc_count_q[8*half +: 8] <= count_next[8*half +: 8];
+      end
     end
   end
 

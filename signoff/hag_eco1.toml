@@ -12,12 +12,13 @@ gds = "build/hag_eco1/final/hag.gds"
 
 # FROZEN LAYOUT
 # The coincidence count goes in as an ECO on release 1.3's final top: new
-# cells on free sites and new wires on the routing layers, with every start
-# cell in its place and TopMetal2 untouched.
+# cells on free sites and new wires on the top's routing layers, Metal1 to
+# TopMetal1 with their vias, while every start cell keeps its place and the
+# chip's supply layer, TopMetal2 with its vias, stays as it is.
 [frozen]
 start = "build/hag/final/hag.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "Via1", "Via2", "Via3", "Via4", "TopVia1"]
+layers = ["TopVia2", "TopMetal2"]
 
 [[mode]]
 name = "func"
@@ -137,3 +138,32 @@ what = "constant_output"
 names = ["axi_bresp_o[0]", "axi_rresp_o[0]"]
 reason = "the slave answers only OKAY (0) or SLVERR (2), so bit 0 of a response is always 0"
 
+
+# ECO TARGETS
+# The ECO's own bounds on the frozen figures, derived in the run record
+# (run 021): no start cell moved, removed or resized; the cells that the
+# script adds are the patch's 101 synthesised cells, a buffer on each of the
+# 17 start nets that the patch reads and one on each of the count's two
+# gated clocks, with up to 40 more for repair; and the nets rerouted are
+# those whose pins the ECO changes, about 200, with the neighbours whose
+# wires the detailed route moves to fit them, about four each.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+min = 101
+max = 160
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1000

@@ -157,6 +157,7 @@ module xcheck_tb;
   // SEQUENCE
   initial begin
     logic [31:0] id;
+    logic [31:0] expected_id;
     rst_ni = 1'b0;
     rst_axi_ni = 1'b0;
     adc_i = '0;
@@ -189,8 +190,10 @@ module xcheck_tb;
     // TRAFFIC
     // Every ring and the merge on, lane 0 of partition 0 enabled, one pulse.
     repeat (40) @(negedge clk_i);
+    // Release 1.4 reads 0x4841_4702, given as +id=48414702.
+    if (!$value$plusargs("id=%h", expected_id)) expected_id = 32'h4841_4701;
     axi_read(12'h000, id);
-    if (id !== 32'h4841_4701) begin
+    if (id !== expected_id) begin
       $error("xcheck: ID reads %h", id);
       unknown++;
     end

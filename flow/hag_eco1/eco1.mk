@@ -58,13 +58,14 @@ $(ECO1)/eco/cells.tcl: $(ECO1)/cells/hag_eco1_cells.v $(ECO1)/synth/hag.v flow/s
 # func times the shift session's reroutes, as in the top's own ECO.
 ECO1_ROUNDS := 4
 ECO1_TAP_CELL := sg13g2_buf_4
+ECO1_CLOCK_CELL := sg13g2_buf_8
 ECO1_CONGESTION_REACH := 5
 ECO1_END_MARGIN := $(TOP_ECO_END_MARGIN)
 ECO1_ROUTE_ARGS := $(TOP_ECO_ROUTE_ARGS)
 ECO1_INPUTS = $(TOP)/final/hag.odb $(TOP)/grt/congestion.rpt $(TOP)/synth/hag.registers.tsv $(ECO1)/eco/cells.tcl \
   $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_PART_VIEW_FILES) flow/scripts/hag_eco1.tcl flow/scripts/cut_resistance.tcl \
   flow/scripts/scale_spef.py $(PNR_REPAIR_HOOK)
-ECO1_SETTINGS = $(ECO1_ROUNDS) $(ECO1_TAP_CELL) $(ECO1_CONGESTION_REACH) $(ECO1_END_MARGIN) $(ECO1_ROUTE_ARGS) $(call config_value,$(TOP_CONFIG),FILL_CELLS)
+ECO1_SETTINGS = $(ECO1_ROUNDS) $(ECO1_TAP_CELL) $(ECO1_CLOCK_CELL) $(ECO1_CONGESTION_REACH) $(ECO1_END_MARGIN) $(ECO1_ROUTE_ARGS) $(call config_value,$(TOP_CONFIG),FILL_CELLS)
 
 $(ECO1)/eco/inputs.txt: $(ECO1)/eco/cells.tcl FORCE
 	$(call stamp,$@,$(ECO1_INPUTS),$(ECO1_SETTINGS))
@@ -76,7 +77,7 @@ eco1_session = $(call pnr_script,flow/scripts/hag_eco1.tcl,$(1)/eco.log,\
   ECO_DIR=$(1) ECO_DB=$(2) ECO_SDC=$(3) ECO_CELLS=$(4) ECO_LABEL=$(5) ECO_FROZEN_CELLS=$(ECO1)/eco/frozen_cells.txt \
   ECO_RECORD=$(TOP)/synth/hag.registers.tsv ECO_CONGESTION=$(TOP)/grt/congestion.rpt \
   ECO_LEFS="$(TOP_LEFS)" ECO_LIBS_SLOW="$(TOP_SLOW_LIBS)" ECO_LIBS_FAST="$(TOP_FAST_LIBS)" \
-  ECO_DONT_USE="$(SYNTH_DONT_USE) sg13g2_slgcp_1" ECO_ROUNDS=$(ECO1_ROUNDS) ECO_TAP_CELL=$(ECO1_TAP_CELL) ECO_CONGESTION_REACH=$(ECO1_CONGESTION_REACH) ECO_END_MARGIN=$(ECO1_END_MARGIN) \
+  ECO_DONT_USE="$(SYNTH_DONT_USE) sg13g2_slgcp_1" ECO_ROUNDS=$(ECO1_ROUNDS) ECO_TAP_CELL=$(ECO1_TAP_CELL) ECO_CLOCK_CELL=$(ECO1_CLOCK_CELL) ECO_CONGESTION_REACH=$(ECO1_CONGESTION_REACH) ECO_END_MARGIN=$(ECO1_END_MARGIN) \
   ECO_ROUTE_ARGS="$(ECO1_ROUTE_ARGS)" ECO_HOOK=$(PNR_REPAIR_HOOK) \
   FILL_CELLS="$(call config_value,$(TOP_CONFIG),FILL_CELLS)" PLATFORM_DIR=$(KIT_DIR))
 
@@ -123,7 +124,7 @@ signoff-eco1: $(ECO1)/final/hag.gds $(ECO1)/synth/hag.v
 ECO1_SIM_VARS = SIMCHECKS=build/simchecks_eco1 SIM_TOP_DB=$(ECO1)/final/hag.odb SIM_PART_DB=$(PART)/final/hag_part.odb \
   SIM_TOP_SPEF=build/signoff/hag_eco1/parasitics/typ_1p20V_25C.spef \
   SIM_PART_SPEF=build/signoff/hag_part/parasitics/typ_1p20V_25C.spef \
-  SIM_TB=$(ECO1)/src/tb SIM_RTL_FILES="$(ECO1_FILES)" SIM_PKG=$(ECO1)/src/rtl/hag_pkg.sv
+  SIM_TB=$(ECO1)/src/tb SIM_RTL_FILES="$(ECO1_FILES)" SIM_PKG=$(ECO1)/src/rtl/hag_pkg.sv XCHECK_ARGS=+id=48414702
 
 simchecks-eco1: $(ECO1)/src/copy.txt
 	$(MAKE) --no-print-directory scan-sim-top xcheck latency-netlist idle-power $(ECO1_SIM_VARS)

@@ -31,9 +31,16 @@ def read_record(path):
 
 
 def tcl_word(text):
-    if re.search(r"[{}\\\s]", text):
+    if re.search(r"[{}\s]", text):
         raise ValueError(f"name {text!r} can't be braced")
     return "{" + text + "}"
+
+
+def database_name(name):
+    """A flat name as the database keeps names read from the netlist, with
+    every bracket escaped, so that netlists and parasitics written from it
+    name the new objects as they name the old ones."""
+    return name.replace("[", "\\[").replace("]", "\\]")
 
 
 def main():
@@ -73,9 +80,11 @@ def main():
         connections = [(pin, unescape(net)) for pin, net in PIN.findall(body)]
         if name in register_names:
             new_name, output_net, output_pin = register_names[name]
+            new_name = database_name(new_name)
+            output_net = database_name(output_net)
             master = SCAN_TWINS.get(master, master)
         elif name.endswith(".u_cell"):
-            new_name = f"{args.scope}.u_coinc_count_gate.u_cell"
+            new_name = database_name(f"{args.scope}.{name}")
             output_net = output_pin = None
         else:
             new_name = f"{args.scope}.{args.prefix}{name.strip('_')}"

@@ -85,6 +85,19 @@ foreach name [split [read $file] \n] {
 }
 close $file
 
+# Start cells that changed master, place or orientation.
+proc start_changes {block frozen start_cells} {
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $frozen $name] && [dict exists $start_cells $name]
+            && [dict get $start_cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+            lappend changed "$name [dict get $start_cells $name] ->\
+                [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]"
+        }
+    }
+    return $changed
+}
 global_route -start_incremental
 
 # The register of the start that holds a register of the RTL, by the
@@ -241,13 +254,32 @@ if {[info exists ::env(ECO_CELLS)] && $::env(ECO_CELLS) ne ""} {
 
     dict set ports answer_clk_i [[$neighbour findITerm CLK] getNet]
 
-    # The answer register's loads, scan aside, move behind the patch.
+    # The answer register's loads, scan aside, move behind the patch. A
+    # scan link can run through hold delay cells (rdata_q[7] in release
+    # 1.3), which stay with it.
+    proc feeds_scan {iterm} {
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+            return 1
+        }
+        set inst [$iterm getInst]
+        set output [$inst findITerm X]
+        if {![string match {sg13g2_dlygate*} [[$inst getMaster] getName]] || $output eq "NULL"} {
+            return 0
+        }
+        foreach load [[$output getNet] getITerms] {
+            if {[$load isInputSignal] && ![feeds_scan $load]} {
+                return 0
+            }
+        }
+        return 1
+    }
+
     set split 0
     for {set bit 0} {$bit < 16} {incr bit} {
         set net [register_net "u_regs.rdata_q\[$bit\]" Q]
         set read_data [odb::dbNet_create $block "u_regs.eco1_rdata_o_$bit"]
         foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SCD"} {
+            if {[$iterm isInputSignal] && ![feeds_scan $iterm]} {
                 $iterm disconnect
                 $iterm connect $read_data
                 incr split
@@ -472,6 +504,58 @@ if {[info exists ::env(ECO_CELLS)] && $::env(ECO_CELLS) ne ""} {
         puts [format "eco1: %s at %.1f %.1f um" [$inst getName] [expr {double($lx) / $dbu}] [expr {double($ly) / $dbu}]]
     }
 
+    # CLOCK OF THE COUNT
+    # The tree is not built again, so each new gate gets a buffer amid its
+    # flops, which keeps their clock pins within sign-off's 150 ps of slew:
+    # one gate alone gave 223 ps at flops that legalisation had spread over
+    # 130 um.
+    set clock_master [$db findMaster $::env(ECO_CLOCK_CELL)]
+    set buffers {}
+    foreach inst $new_cells {
+        set gate_out [$inst findITerm GCLK]
+        if {$gate_out eq "NULL"} {
+            continue
+        }
+        set gated [$gate_out getNet]
+        $gated setSigType CLOCK
+        set loads {}
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach iterm [$gated getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+                set sum_x [expr {$sum_x + [lindex [[$iterm getInst] getLocation] 0]}]
+                set sum_y [expr {$sum_y + [lindex [[$iterm getInst] getLocation] 1]}]
+            }
+        }
+        set base "u_regs.eco1_clock_[llength $buffers]"
+        set buffer [odb::dbInst_create $block $clock_master $base]
+        set net [odb::dbNet_create $block ${base}_net]
+        $net setSigType CLOCK
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        [$buffer findITerm A] connect $gated
+        [$buffer findITerm X] connect $net
+        $buffer setLocation [expr {round($sum_x / [llength $loads])}] [expr {round($sum_y / [llength $loads])}]
+        $buffer setPlacementStatus PLACED
+        lappend buffers $buffer
+    }
+    set new_cells [concat $new_cells $buffers]
+    foreach inst $locked {
+        $inst setPlacementStatus LOCKED
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    puts "eco1: [llength $buffers] clock buffers amid the count's flops"
+    set changes [start_changes $block $frozen $start_cells]
+    if {[llength $changes]} {
+        error "eco1: the patch's legalisation changed [llength $changes] start cells: [join [lrange $changes 0 4] {; }]"
+    }
+
     # SCAN
     # The new flops join the chain of the clk flop nearest to them, after it,
     # each followed by the nearest new flop not yet taken.
@@ -577,28 +661,52 @@ if {[info exists ::env(ECO_CELLS)] && $::env(ECO_CELLS) ne ""} {
 # does. Start cells are held by dont_touch, so repair only sizes new cells
 # and buffers nets that miss, and the margins are the ECO's end margin
 # alone: wider ones would repair start paths that sign-off passed.
-set new_names {}
+set_dont_touch [get_cells *]
+set free 0
 foreach inst [$block getInsts] {
     if {![dict exists $frozen [$inst getName]]} {
-        lappend new_names [string map {\[ \\[ \] \\]} [$inst getName]]
+        $inst setDoNotTouch 0
+        incr free
     }
 }
-set_dont_touch [get_cells *]
-unset_dont_touch [get_cells $new_names]
-puts "eco1: [llength $new_names] cells may change"
 
-# Start cells that changed master, place or orientation.
-proc start_changes {block frozen start_cells} {
-    set changed {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $frozen $name] && [dict exists $start_cells $name]
-            && [dict get $start_cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-            lappend changed $name
+# A net that joins only start cells is the start's own: repair leaves it as
+# it is unless it lies on a path that misses, and its slew and capacitance
+# are sign-off's to judge. Repair of every such net near the patch chained
+# buffers onto a bank's write data and cost that path 0.7 ns (run 021).
+set touched 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set own 1
+    foreach iterm [$net getITerms] {
+        if {![dict exists $frozen [[$iterm getInst] getName]]} {
+            set own 0
+            break
         }
     }
-    return $changed
+    $net setDoNotTouch $own
+    incr touched [expr {!$own}]
 }
+puts "eco1: $free cells and $touched nets may change"
+
+# Slew and capacitance violations on the nets that may change.
+proc eco_violations {block text} {
+    set count 0
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name pin]} {
+            continue
+        }
+        set inst [$block findInst $name]
+        set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin]}]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || ![[$iterm getNet] isDoNotTouch]} {
+            incr count
+        }
+    }
+    return $count
+}
+
 for {set round 1} {$round <= $::env(ECO_ROUNDS) + 1} {incr round} {
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -allow_connection_faults
     write_spef $out/round$round.spef
@@ -611,9 +719,12 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) + 1} {incr round} {
     set setup [worst_slack -max]
     set hold [worst_slack -min]
     with_output_to_variable electrical { report_check_types -max_slew -max_capacitance -violators }
-    set electrical_clean [expr {[string first VIOLATED $electrical] < 0}]
+    set file [open $out/electrical_round$round.txt w]
+    puts $file $electrical
+    close $file
+    set electrical_clean [expr {[eco_violations $block $electrical] == 0}]
     puts [format "eco1: round %d starts at setup %.3f ns, hold %.3f ns, %s" $round $setup $hold \
-        [expr {$electrical_clean ? "no slew or capacitance violation" : "slew or capacitance violations"}]]
+        [expr {$electrical_clean ? "no slew or capacitance violation on the nets that may change" : "slew or capacitance violations"}]]
     if {$setup >= $::env(ECO_END_MARGIN) && $hold >= $::env(ECO_END_MARGIN) && $electrical_clean} {
         break
     }
@@ -627,28 +738,46 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) + 1} {incr round} {
             dict set before [$net getName] [net_pins $net]
         }
     }
-    set masters [dict create]
-    foreach inst [$block getInsts] {
-        dict set masters [$inst getName] [[$inst getMaster] getName]
+
+    # The nets of the paths that miss may change too: the detailed route
+    # moves the wires of the patch's neighbours to fit it, and a bank's
+    # write data, all start nets, came out 0.075 ns short so (run 021).
+    set opened 0
+    foreach kind {max min} {
+        foreach path [find_timing_paths -path_delay $kind -group_path_count 200 -endpoint_path_count 1 \
+            -slack_max $::env(ECO_END_MARGIN)] {
+            foreach point [get_property $path points] {
+                set net [get_nets -quiet -of_objects [get_property $point pin]]
+                if {$net eq ""} {
+                    continue
+                }
+                set db_net [$block findNet [get_full_name $net]]
+                if {$db_net ne "NULL" && [$db_net isDoNotTouch]} {
+                    $db_net setDoNotTouch 0
+                    incr opened
+                }
+            }
+        }
     }
+    puts "eco1: round $round opens $opened start nets on paths that miss"
 
     # The repair moves no cell and rebuilds no logic, so that the start's
-    # cells keep their places and pins.
+    # cells keep their places and pins. They are locked through it as well,
+    # since setup repair moved two tie cells by a site each to seat its
+    # buffers.
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $frozen [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
     global_route -start_incremental
     repair_design -verbose
     repair_timing -setup -setup_margin $::env(ECO_END_MARGIN) -verbose -skip_cell_moves -skip_placing_again \
         -skip_remap -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp
     repair_timing -hold -hold_margin $::env(ECO_END_MARGIN) -verbose -skip_cell_moves -skip_placing_again
 
-    set locked {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-            && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
     detailed_placement
     foreach inst $locked {
         $inst setPlacementStatus PLACED
@@ -656,7 +785,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) + 1} {incr round} {
     check_placement -verbose
     set changes [start_changes $block $frozen $start_cells]
     if {[llength $changes]} {
-        error "eco1: round $round changed [llength $changes] start cells, first [lindex $changes 0]"
+        error "eco1: round $round changed [llength $changes] start cells: [join [lrange $changes 0 4] {; }]"
     }
 
     set changed 0
@@ -683,6 +812,9 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) + 1} {incr round} {
 check_antennas -report_file $out/antennas.txt
 foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+    $net setDoNotTouch 0
 }
 
 # FILL
