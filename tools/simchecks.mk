@@ -112,16 +112,18 @@ scan-sim-case: $(SIM_LIBERTY_CELLS)
 define xcheck_sim
 	@mkdir -p $(SIMCHECKS)/$(1)
 	@status=0; start=$$(date +%s); \
-	$(SIM) -nospecify $(SIM_KIT_CELLS) $(SIM_MACROS) $(2) sim/xcheck_tb.sv --top xcheck_tb \
+	$(SIM) -nospecify $(SIM_KIT_CELLS) $(SIM_MACROS) $(2) sim/xcheck_tb.sv --top xcheck_tb $(XCHECK_ARGS) \
 	  > $(SIMCHECKS)/$(1)/sim.log 2>&1 || status=$$?; \
 	echo "simulation: $$(( $$(date +%s) - start )) s, exit $$status, log $(SIMCHECKS)/$(1)/sim.log"; \
 	python3 scripts/simchecks.py xcheck --name "$(4)" --key $(3) --log $(SIMCHECKS)/$(1)/sim.log \
 	  --status $$status --out $(SIMCHECKS)/$(1)/result.txt
 endef
 
-# XCHECK_FILES and XCHECK_RTL_NAME can name a changed copy of the RTL.
+# XCHECK_FILES and XCHECK_RTL_NAME can name a changed copy of the RTL, and
+# XCHECK_ARGS the ID that it reads (+id=HEX).
 XCHECK_FILES ?= $(SIM_RTL_FILES)
 XCHECK_RTL_NAME ?= xcheck_rtl
+XCHECK_ARGS ?=
 
 xcheck: xcheck-rtl xcheck-netlist
 
