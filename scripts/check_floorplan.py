@@ -350,13 +350,15 @@ def check_layers(report, design, layers, settings, top_layer):
                   "signals and pins on %s and below" % top_layer)
 
 
-def check_scan(report, design, macros, chains, first, longest, excluded):
+def check_scan(report, design, macros, chains, first, longest, excluded, chains_too=True):
     masters = design["components"]
     is_flop = lambda m: {"CLK", "D", "Q"} <= set(macros[m]["pins"])
     flops = [n for n, c in masters.items() if is_flop(c["master"]) and not matches(n, excluded)]
     plain = [n for n in flops if "SCD" not in macros[masters[n]["master"]]["pins"]]
     report.result("scan flops", not plain and flops, "%d scan flops, %d plain%s" % (
         len(flops) - len(plain), len(plain), (" (" + plain[0] + ")") if plain else ""))
+    if not chains_too:
+        return
 
     # Nets by their loads and drivers, then each chain from its input port.
     loads, driver = {}, {}
@@ -432,6 +434,8 @@ def main():
     parser.add_argument("--limits", required=True, help="the level's locked sign-off limits")
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then cells and macros")
     parser.add_argument("--pending", default="signoff/pending", help="open items that may fail")
+    parser.add_argument("--routed", action="store_true",
+                        help="a routed layout, whose scan flops the rule checks but not their chains")
     args = parser.parse_args()
 
     layers, sites, macros = read_lefs(args.lef)
@@ -465,7 +469,11 @@ def main():
         report.result("scan chains", False, "SCAN_CHAINS is %d, the plan has %d" % (chains, targets["chains"]))
     else:
         first = int(settings.get("SCAN_FIRST_CHAIN", "0"))
-        check_scan(report, design, macros, chains, first, targets["longest_chain"], excluded)
+        check_scan(report, design, macros, chains, first, targets["longest_chain"], excluded,
+                   chains_too=not args.routed)
+    if args.routed:
+        print("NOTE scan chains: not traced in a routed layout, where repair buffers share the scan links;"
+              " the scan shift simulation traces them in its netlist")
     print("%s: %d rules failed" % (design["name"], report.failures))
     sys.exit(1 if report.failures else 0)
 

@@ -30,10 +30,10 @@ def dense(case, tmp_path):
     return path
 
 
-def check(def_file, config=ROOT / "flow/hag_part/config.mk"):
+def check(def_file, config=ROOT / "flow/hag_part/config.mk", routed=False):
     command = [sys.executable, str(ROOT / "scripts/check_floorplan.py"), "--def", str(def_file),
                "--config", str(config), "--limits", str(ROOT / "signoff/hag_part.limits.toml"),
-               "--lef", *map(str, LEFS)]
+               "--lef", *map(str, LEFS)] + (["--routed"] if routed else [])
     return subprocess.run(command, capture_output=True, text=True)
 
 
@@ -64,6 +64,17 @@ def test_broken_floorplan_fails(case, rule, tmp_path):
     result = check(dense(case, tmp_path))
     assert result.returncode == 1, result.stdout + result.stderr
     assert failed_rules(result) == [rule]
+
+
+def test_routed_layout_leaves_chains_to_simulation(tmp_path):
+    broken = check(dense("floorplan_chain.def", tmp_path), routed=True)
+    assert broken.returncode == 0, broken.stdout + broken.stderr
+    assert "NOTE scan chains: not traced" in broken.stdout
+    text = dense("floorplan_good.def", tmp_path).read_text()
+    plain = tmp_path / "plain_flop.def"
+    plain.write_text(text.replace("sg13g2_sdfrbpq_1", "sg13g2_dfrbpq_1", 1))
+    result = check(plain, routed=True)
+    assert failed_rules(result) == ["scan flops"], result.stdout + result.stderr
 
 
 @pytest.mark.parametrize("settings, rule", [
