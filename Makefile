@@ -284,7 +284,7 @@ $(addprefix function-,$(LEVELS)): function-%:
 # The ECO's testbench and mutants on the patched copy of the RTL.
 .PHONY: function-eco1
 function-eco1: $(ECO1)/src/copy.txt
-	signoff run signoff/hag_eco1.toml --only lock,design,bench,mutants -j 8 --out build/signoff/hag_eco1.function
+	signoff run signoff/hag_eco1.toml --only lock,design,bench,mutants -j 6 --out build/signoff/hag_eco1.function
 
 early: early-part early-top
 

@@ -134,10 +134,12 @@ layoutchecks-eco1:
 	  EM_TOP_OUT=build/signoff/hag_eco1 FLAT_TOP_OUT=build/signoff/hag_eco1 \
 	  TM2_GDS=$(ECO1)/final/hag.gds TM2_DEF=$(ECO1)/final/hag.def
 
-# Utilisation, keep-outs, pins and chains of the final layout, and the
-# routed wires in the bank-port channels.
+# Utilisation, channels, keep-outs, pins, layers and scan flops of the final
+# layout. The rule's chain trace fails on release 1.3's final layout too,
+# where repair buffers share the scan links, so the chains of a routed
+# layout are left to the scan shift simulation.
 check-floorplan-eco1: $(ECO1)/final/hag.gds
-	python3 scripts/check_floorplan.py --def $(ECO1)/final/hag.def --config $(TOP_CONFIG) \
+	python3 scripts/check_floorplan.py --def $(ECO1)/final/hag.def --routed --config $(TOP_CONFIG) \
 	  --limits signoff/hag.limits.toml --lef $(TOP_LEFS)
 
 image-routed-eco1: $(ECO1)/final/hag.gds

@@ -558,7 +558,9 @@ if {[info exists ::env(ECO_CELLS)] && $::env(ECO_CELLS) ne ""} {
 
     # SCAN
     # The new flops join the chain of the clk flop nearest to them, after it,
-    # each followed by the nearest new flop not yet taken.
+    # each followed by the nearest new flop not yet taken on the same clock
+    # branch while there is one, so that the links cross between branches as
+    # seldom as the top's own chains do.
     set new_flops {}
     foreach inst $new_cells {
         if {[$inst findITerm SCD] ne "NULL"} {
@@ -610,9 +612,19 @@ if {[info exists ::env(ECO_CELLS)] && $::env(ECO_CELLS) ne ""} {
     set left $new_flops
     while {[llength $left]} {
         lassign [$previous getLocation] px py
+        set clock [[$previous findITerm CLK] getNet]
+        set candidates {}
+        foreach inst $left {
+            if {[[$inst findITerm CLK] getNet] eq $clock} {
+                lappend candidates $inst
+            }
+        }
+        if {![llength $candidates]} {
+            set candidates $left
+        }
         set nearest ""
         set nearest_distance 1e30
-        foreach inst $left {
+        foreach inst $candidates {
             lassign [$inst getLocation] x y
             set distance [expr {abs($x - $px) + abs($y - $py)}]
             if {$distance < $nearest_distance} {
@@ -671,8 +683,8 @@ foreach inst [$block getInsts] {
 }
 
 # A net that joins only start cells is the start's own: repair leaves it as
-# it is unless it lies on a path that misses, and its slew and capacitance
-# are sign-off's to judge. Repair of every such net near the patch chained
+# it is unless it lies on a path that misses or breaks a slew or
+# capacitance limit. Repair of every such net near the patch chained
 # buffers onto a bank's write data and cost that path 0.7 ns (run 021).
 set touched 0
 foreach net [$block getNets] {
@@ -691,20 +703,23 @@ foreach net [$block getNets] {
 }
 puts "eco1: $free cells and $touched nets may change"
 
-# Slew and capacitance violations on the nets that may change.
-proc eco_violations {block text} {
-    set count 0
+# The nets of the pins in a slew or capacitance report. A start net among
+# them is opened to repair: a neighbour's reroute took one 0.10 ns over the
+# slew limit (run 021).
+proc violating_nets {block text} {
+    set nets {}
     foreach line [split $text \n] {
         if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name pin]} {
             continue
         }
         set inst [$block findInst $name]
         set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin]}]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || ![[$iterm getNet] isDoNotTouch]} {
-            incr count
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "eco1: no net for $name/$pin in the slew and capacitance report"
         }
+        lappend nets [$iterm getNet]
     }
-    return $count
+    return [lsort -unique $nets]
 }
 
 for {set round 1} {$round <= $::env(ECO_ROUNDS) + 1} {incr round} {
@@ -722,9 +737,10 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) + 1} {incr round} {
     set file [open $out/electrical_round$round.txt w]
     puts $file $electrical
     close $file
-    set electrical_clean [expr {[eco_violations $block $electrical] == 0}]
+    set violating [violating_nets $block $electrical]
+    set electrical_clean [expr {[llength $violating] == 0}]
     puts [format "eco1: round %d starts at setup %.3f ns, hold %.3f ns, %s" $round $setup $hold \
-        [expr {$electrical_clean ? "no slew or capacitance violation on the nets that may change" : "slew or capacitance violations"}]]
+        [expr {$electrical_clean ? "no slew or capacitance violation" : "[llength $violating] nets over a slew or capacitance limit"}]]
     if {$setup >= $::env(ECO_END_MARGIN) && $hold >= $::env(ECO_END_MARGIN) && $electrical_clean} {
         break
     }
@@ -739,10 +755,17 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) + 1} {incr round} {
         }
     }
 
-    # The nets of the paths that miss may change too: the detailed route
-    # moves the wires of the patch's neighbours to fit it, and a bank's
-    # write data, all start nets, came out 0.075 ns short so (run 021).
+    # The nets of the paths that miss, and those over a limit, may change
+    # too: the detailed route moves the wires of the patch's neighbours to
+    # fit it, and a bank's write data, all start nets, came out 0.075 ns
+    # short so (run 021).
     set opened 0
+    foreach net $violating {
+        if {[$net isDoNotTouch]} {
+            $net setDoNotTouch 0
+            incr opened
+        }
+    }
     foreach kind {max min} {
         foreach path [find_timing_paths -path_delay $kind -group_path_count 200 -endpoint_path_count 1 \
             -slack_max $::env(ECO_END_MARGIN)] {
@@ -759,7 +782,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) + 1} {incr round} {
             }
         }
     }
-    puts "eco1: round $round opens $opened start nets on paths that miss"
+    puts "eco1: round $round opens $opened start nets on paths that miss or over a limit"
 
     # The repair moves no cell and rebuilds no logic, so that the start's
     # cells keep their places and pins. They are locked through it as well,
