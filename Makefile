@@ -271,7 +271,16 @@ LEVELS := hag_part hag
 
 .PHONY: ci test-scripts function $(addprefix function-,$(LEVELS)) early check-floorplan check-slack check-route
 
-ci: test-scripts function function-eco1 store-bench stage-bench formal place early check-floorplan check-slack check-route equiv
+# The ECO's bench and mutants run beside the rest, which runs in order, so
+# that CI stays within its 30 minutes.
+CI_STEPS := test-scripts function store-bench stage-bench formal place early check-floorplan check-slack check-route equiv
+
+.PHONY: ci-steps
+ci:
+	$(MAKE) --no-print-directory -j2 ci-steps function-eco1
+
+ci-steps:
+	$(MAKE) --no-print-directory -j1 $(CI_STEPS)
 
 test-scripts:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests

@@ -280,3 +280,71 @@ power all held.
      - medium
      - Count every cell of a change in the area plan before taking it.
      - The area plan in the physical design note. Status: covered.
+
+Review of release 1.4
+---------------------
+
+The coincidence count and its ECO on release 1.3's top were reviewed by a
+reviewer who had no part in them, with the specification, the interface,
+the RTL patch, the patch cells and the physical design note. The reviewer
+found no fault in the patch cells' equivalence with the patched RTL (from
+every register state, reachable or not), the resets of the new flops, the
+start of the count against the port statistics, saturation, or a core or
+AXI reset in mid-read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R14-1
+     - The patch's route moved the wires of a release 1.3 net into a bank's
+       write data (``_082116_`` to ``rebuffer20612``), whose slew came out
+       2.566 ns against 2.507 ns at sign-off. The ECO's rounds saw it and
+       ignored it as a start net, and the physical design note said the
+       sessions started clean.
+     - high
+     - Start nets over a slew or capacitance limit are opened to repair, and
+       a round ends clean only with no violation anywhere.
+     - Sign-off of ``hag_eco1`` in run 021, electrical. Status: covered.
+   * - R14-2
+     - A read of ``COINC_COUNT``: the count can change after the register
+       file raises its acknowledge and before the slave takes the data two
+       cycles later, while the specification promised read data held with
+       the acknowledge.
+     - medium
+     - The specification names the exception. The slave takes its answer at
+       a fixed cycle, so the value is well defined.
+     - Testbench run ``coinc``, read timing. Status: covered, the run passes.
+   * - R14-3
+     - The top's unit notes still listed 0x028 as unmapped, read counters in
+       the decode cycle only, and lacked the new flops among the crossing
+       and storage registers.
+     - medium
+     - Notes updated.
+     - Not a test: the documents.
+   * - R14-4
+     - The clock gating section lacked the count's two gates, whose enable
+       decodes the address and compares the count, against the rule of
+       registered enables.
+     - medium
+     - Gates listed, with the exception and its slack.
+     - Sign-off timing of run 021. Status: covered.
+   * - R14-5
+     - The new gates hang on the free tree and switch in idle; the idle ratio
+       of the ECO's layout had not been measured.
+     - low
+     - Measured on the ECO's routed netlists.
+     - ``make simchecks-eco1``, idle power, run 021: 13.6% against at most
+       15%. Status: covered.
+   * - R14-6
+     - The new flops were chained by distance alone: 11 of 18 new scan links
+       crossed between clock branches, against the chains' rule.
+     - low
+     - They follow each other on one branch before they cross.
+     - ``make simchecks-eco1``, scan shift, and sign-off hold in run 021.
+       Status: covered.

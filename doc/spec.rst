@@ -553,7 +553,9 @@ It passes each access to the core-domain register file by a four-phase
 handshake: the slave raises a request with the address, data and direction
 held, the register file performs the access and raises an acknowledge with
 the read data held, the slave lowers the request and the register file lowers
-the acknowledge. Both clocks come from one source, so the handshake signals
+the acknowledge. In release 1.4 the read data of ``COINC_COUNT`` follows the
+count until the slave takes it, two ``clk`` cycles after the decode cycle
+(Coincidence count). Both clocks come from one source, so the handshake signals
 cross as timed synchronous paths. A write happens entirely or not at all,
 whatever reset of the AXI domain comes in between.
 
@@ -732,6 +734,11 @@ an OR of a few, so that each has most of a cycle ahead of its gate.
      - ``u_store.u_readout.u_gate``
      - readout engine
      - an issue, ``ro_ready_i``, or a slot in flight
+   * - top, release 1.4
+     - ``u_regs.g_count_byte[b].u_count_gate``
+     - one byte of ``COINC_COUNT``
+     - the write that starts the statistics, or a coincidence leaving with
+       ``run`` at 1 and the count below 0xFFFF
 
 The FIFO's slot, capture and output gates sit behind ``u_hit_gate``, and
 the store's queue and readout engine gates behind the store and readout
@@ -752,6 +759,13 @@ whole register file opens for every access, reads too, and the idle run
 reads the register file every few hundred cycles (run 019: such a gate
 passed 516 of the idle run's 3,504 clock edges). The rest of the register
 file (291 bits) keeps the gates that synthesis gives its load enables.
+
+Release 1.4's count gates break the rule that an enable is a registered
+signal or an OR of a few: the enable decodes the register address and
+compares the count with 0xFFFF. They were placed as an ECO, on release 1.3's
+free tree beside the answer register's gate, and the path into their enable
+had 1.6 ns to spare at the slow corner (run 021). Their clock pins switch in idle,
+as the other gates' do.
 
 In each partition lane the pin register of the samples (``adc_q``) has a
 gate that opens when the sample at the pins differs from the one that it

@@ -122,3 +122,10 @@ run,date,level,stage,TAPS,cells,area_um2,outline_mm2,util_pct,wns_ns,tns_ns,hold
 020,2026-12-26,hag_part,signoff,2,18783,356270,0.7547,79.6,0.045,0.000,0.094,,0,release 1.3 (4b59b92): clean checkout SIGNOFF PASS with the record; --release PASS (29 checks); the partition of release 1.2
 020,2026-12-26,hag,signoff,2,54793,1263780,6.8791,60.7,0.125,0.000,0.109,,0,release 1.3 (4b59b92): clean checkout SIGNOFF PASS with the record (31 checks); --release PASS (31 checks); make -k signoff in 51.5 min
 020,2026-12-26,hag,signoff,2,,,,,,,,,,idle_power_ratio 13.6% on the routed netlists with extracted parasitics; idle 13.11 mW; workload 96.18 mW; EM 14.3% and 15.5%; flat timing +0.045 and +0.094 ns; met
+021,2026-12-26,hag_eco1,eco,2,55329,,6.8791,,-1.915,,,,,layout 1: COINC_COUNT ORed into the read mux at rdata_q D pins; ECO's extraction
+021,2026-12-26,hag_eco1,eco,2,55329,,6.8791,,-1.743,,,,,layout 2: count behind the answer register; patch loads the address flops directly
+021,2026-12-26,hag_eco1,signoff,2,55329,,6.8791,,0.1345,,0.109,,0,layout 3: taps and pinned D-pin cells; SIGNOFF FAIL on fanout 16; clock slew 223 ps; unescaped names; frozen layers
+021,2026-12-26,hag_eco1,signoff,2,55329,,6.8791,,0.124,,0.109,,0,layout 4: SIGNOFF PASS; scan shift check FAIL (chain cut at the read data OR of rdata_q[7])
+021,2026-12-26,hag_eco1,eco,2,55329,,6.8791,,-0.599,,0.110,,,layouts 5 to 7: tie cells moved by repair; repair chaining buffers onto a bank's write data; 0.075 ns left on held start nets
+021,2026-12-26,hag_eco1,signoff,2,55329,,6.8791,,0.056,,0.110,,0,layout 8: start nets on missing paths opened; SIGNOFF FAIL on a start net 0.06 ns over its slew limit (ECO's setup shown)
+021,2026-12-26,hag_eco1,signoff,2,55329,1266180,6.8791,60.9,0.108,0.000,0.109,,0,release 1.4 (layout 9): SIGNOFF PASS with the record (31 checks); cells added 142; moved/removed/resized 0; nets rerouted 629; idle 13.6%; flat timing +0.045/+0.094

@@ -14,6 +14,21 @@ hag,setup_slack_ns,0.124544
 hag,synth_cells,54793
 hag,timed_endpoints,54687
 hag,wire_length_um,7.7126e+06
+hag_eco1,bench_ro_latency_cycles,6
+hag_eco1,bench_store_rate_pct,100
+hag_eco1,cell_area_um2,1.26618e+06
+hag_eco1,core_area_um2,6.83405e+06
+hag_eco1,die_area_um2,6.87912e+06
+hag_eco1,excepted_endpoints,36
+hag_eco1,exceptions,9
+hag_eco1,hold_slack_ns,0.109017
+hag_eco1,max_delays_ns,24
+hag_eco1,period_ns,8
+hag_eco1,power_mw,134.38
+hag_eco1,setup_slack_ns,0.108185
+hag_eco1,synth_cells,55329
+hag_eco1,timed_endpoints,54793
+hag_eco1,wire_length_um,7.7385e+06
 hag_part,bench_ro_latency_cycles,6
 hag_part,bench_store_rate_pct,100
 hag_part,cell_area_um2,356270

@@ -562,8 +562,8 @@ Not covered
 Coincidence count (release 1.4)
 -------------------------------
 
-Release 1.4 adds ``COINC_COUNT`` (Rangitoto-HAG specification, Hit store,
-Coincidence count). It is made as an ECO, so ``tb/`` stays the release 1.3
+Release 1.4 adds ``COINC_COUNT`` (Rangitoto-HAG specification, Coincidence
+count). It is made as an ECO, so ``tb/`` stays the release 1.3
 bench and the checks come as ``eco/hag_eco1_tb.patch``, which ``make
 eco1-src`` applies with the RTL patch to the copy in ``build/hag_eco1/src``.
 Sign-off allows no more than the twelve runs, so each check sits in the run

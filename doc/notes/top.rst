@@ -173,8 +173,9 @@ Flops that cross between the clocks
 
 The request flops of the slave (``req_q``, ``we_q``) are cleared by the
 synchronised AXI reset, and the answer flops of the register file
-(``ack_q``, ``err_q``, ``rdata_q``, ``ready_q``) by the register file's reset
-stage. The slave's ``addr_q`` and ``wdata_q`` have no reset and change only
+(``ack_q``, ``err_q``, ``rdata_q``, ``ready_q``, and in release 1.4
+``count_read_q`` and ``coinc_count_q``, which reach the slave through
+``rdata_o``) by the register file's reset stage. The slave's ``addr_q`` and ``wdata_q`` have no reset and change only
 on a take. A synchronised reset changes just after an edge of its own clock,
 so these flops change at the same point of the cycle as in a normal
 update. Because every ``axi_clk`` edge is also a ``clk`` edge, the
@@ -320,13 +321,18 @@ be enabled.
 
 Configuration registers load only on their own write, and synthesis may turn
 the enables into clock gates. Counters and status are read from their units
-in the decode cycle.
+in the decode cycle. Release 1.4's ``COINC_COUNT`` is the exception: the
+register file keeps the count itself (``coinc_count_q``, behind a clock gate
+for each byte) and ORs it into ``rdata_o`` behind the answer register while
+``count_read_q`` marks a read of 0x028, so the slave takes the count of the
+cycle in which it takes the answer.
 
 Address map decisions
 ~~~~~~~~~~~~~~~~~~~~~
 
 - Every address not listed in the interface document is unmapped, including
-  0xC00 to 0xFFF and the gaps in the top map (0x028, 0x02C, 0x054 to 0x05C,
+  0xC00 to 0xFFF and the gaps in the top map (0x028 in release 1.3, 0x02C,
+  0x054 to 0x05C,
   0x070 to 0x07C, 0x0FC, 0x17C, 0x184 to 0x19C, 0x1B8, 0x1BC and 0x1D8 to
   0x7FC).
 - Partition offsets other than 0x00, 0x04, 0x08 and 0x20 to 0x9F are
@@ -353,7 +359,9 @@ Ordering outcomes
    * - write and then read of one register
      - the read returns the written value, since one transfer runs at a time.
    * - read of a counter or status that is changing
-     - the value in the register file's decode cycle.
+     - the value in the register file's decode cycle, and for
+       ``COINC_COUNT`` the value in the cycle in which the slave takes the
+       answer, two cycles after the decode cycle.
    * - register bus
      - one request at a time, so no request ever meets an acknowledge on the
        pins.
@@ -556,6 +564,12 @@ takes no reset, because a valid bit, a count or a pointer qualifies it.
      - 4 + 1
      - 5
      -
+     - yes
+   * - ``u_regs``, release 1.4
+     - coincidence count and its read flag
+     - 16 + 1
+     - 17
+     - ``COINC_COUNT`` [15:0]
      - yes
    * - ``u_axi``
      - slave

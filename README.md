@@ -11,6 +11,16 @@ drains it. It is built in IHP SG13G2 at 125 MHz as four channel partitions
 
 <img src="doc/images/hag_routed.png" width="420" alt="routed top level">
 
+Release 1.4 adds the read-only register `COINC_COUNT` and the ID
+0x4841_4702 as an ECO on release 1.3's routed top (`hag_eco1`, run 021):
+release 1.3's RTL, testbench and scripts stay as they are, the RTL and
+testbench changes are patches in `eco/`, and `flow/scripts/hag_eco1.tcl`
+places 142 cells on free sites of release 1.3's final database, moving,
+removing and resizing none, and routes 629 nets again. `hag_eco1` gives
+SIGNOFF PASS with its own configuration, which includes the top's locked
+limits and a `[frozen]` table, and the project's own checks pass on its
+layout. `hag_part` is release 1.3's.
+
 Release 1.3 is commit 4b59b92, with its sign-off record and documents after
 it. It closes the one design target that release 1.2 (commit 016782a, run
 019) left open, the top's utilisation after placement: 60.7% against at
@@ -50,6 +60,10 @@ commit that each run was made from. Run records are in `runs/`.
 | flat timing across both levels | closes in every mode | closes: func setup +0.045 ns (slow), hold +0.094 ns (func and shift, fast), extracted parasitics of both levels, 169,272 cells | 020, `make layoutchecks` |
 | coverage | 90% of lines and branches | 99.9% and 98.7% at the top, 99.7% and 98.4% in the partition | 020 |
 | mutants caught | 85% of 30, 70% of 20 | top 27 and 19, partition 29 and 19; the survivors are caught by the stage bench or proved equal to the RTL (`make formal`), one of them under the specification's minimum reset lengths | 020 |
+| release 1.4 sign-off (`hag_eco1`) | SIGNOFF PASS | SIGNOFF PASS: setup +0.108 ns (slow), hold +0.109 ns (fast), equivalence with the resynthesised patched RTL, DRC, LVS, routing and antennas clean, 134.4 mW | 021 |
+| release 1.4 frozen layout | ports, pins, pin order, outline and placement kept, TopMetal2 unchanged | 0 changes to each; cells added 142 (goal 101 to 160), moved, removed and resized 0, nets rerouted 629 (goal at most 1,000) | 021 |
+| release 1.4 testbench | the patched bench passes, mutants 85% and 70% | 12 runs pass; mutants 28 of 30 and 19 of 20 on the patched RTL | 021 |
+| release 1.4 own checks | as for release 1.3, on the ECO's layout | scan shift through every chain (10,329 flops), four-state reset on RTL and netlist, fetch latency 6, idle 13.6% (13.12 against 96.28 mW), EM 15.5%, TopMetal2 spacing clean, flat timing +0.045 / +0.094 ns over 169,415 cells, utilisation 60.9%, channels 9.6 um | 021, `make simchecks-eco1 layoutchecks-eco1 check-floorplan-eco1` |
 
 | run | made from | what |
 |---|---|---|
@@ -60,6 +74,7 @@ commit that each run was made from. Run records are in `runs/`.
 | 018 | b5fa484 | release 1.1: whole sign-off runs with `--record`, `make signoff` from a clean checkout and `signoff run --release` on each level |
 | 019 | 3d66ed0 to 016782a | the idle ratio timed with the func clocks, the idle gates, chains ending on reset flops, the outline by rows, and release 1.2 |
 | 020 | 62ce1d0 to 4b59b92 | pin regions sized to their registers, placement density 0.65, the banks' side halo, clock pin buffers in the ECO, and release 1.3 |
+| 021 | f9593de to RELEASE14 | release 1.4: the coincidence count as an ECO on release 1.3's final top |
 
 Release 1.2 (commit 016782a, the top at 59.7%), release 1.1 (commit
 b5fa484) and release 1.0 (commit 486a37c, 7.15 mm2, the top not signed off)
@@ -80,8 +95,12 @@ coverage and mutants at both levels, the proofs of the surviving mutants
 (`make formal`), the store and stage benches, the flow of both levels through
 detailed routing, the early sign-off of each level's constraints, the
 floorplan, slack and router checks, and equivalence of each placed netlist
-with its RTL. The top's ECO, the GDS of both levels and the whole sign-off
-runs are outside CI (`make signoff`).
+with its RTL, and beside these release 1.4's testbench and mutants on the
+patched copy of the RTL. The top's ECO, release 1.4's ECO, the GDS of both
+levels and the whole sign-off runs are outside CI (`make signoff`, which
+builds release 1.3's levels, then release 1.4's ECO, and runs the sign-off
+command on `hag_part`, `hag` and `hag_eco1` and the own checks on each
+layout).
 `.ci/run` installs what it needs and calls it.
 
 | target | what it builds |
@@ -95,6 +114,9 @@ runs are outside CI (`make signoff`).
 | `make store-bench`, `make stage-bench` | the hit store against a cycle model, and the top's unit reset and offset registers |
 | `make hold-causes` | the routed top's hold buffers sorted by cause |
 | `make eco-top` | the top's ECO on its routed database |
+| `make eco-eco1`, `make final-eco1` | release 1.4: the patches applied to a copy, its synthesis, and the ECO on release 1.3's final top |
+| `make signoff-eco1`, `make simchecks-eco1`, `make layoutchecks-eco1`, `make check-floorplan-eco1` | release 1.4's sign-off run and own checks |
+| `make function-eco1` | lock, design, testbench and mutants of release 1.4 on the patched copy (in `make ci`) |
 | `make signoff-part`, `make signoff-top` | each level to GDS and its whole sign-off run |
 | `make simchecks` | scan shift, four-state reset, netlist latency and idle power |
 | `make layoutchecks` | electromigration, TopMetal2 spacing and flat timing |
