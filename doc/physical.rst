@@ -1279,8 +1279,10 @@ flops. ``flow/scripts/hag_eco1.tcl`` then works on the final database:
   nearest clear gcell within five gcells (36 um). Four cells moved so.
 - Fill is taken out. Every filler that no new or resized cell covers goes
   back under its own name afterwards, and the gaps beside the new cells get
-  new fill. The start's 79,586 fillers lost 264 so, and the frozen check
-  compares placement without fill.
+  new fill. The start's 79,586 fillers lost 264 so. The start database that
+  the frozen check reads is release 1.3's final DEF with all its fill, and
+  its placement item passed with those 264 fillers gone, so it counts start
+  cells without fill; ``base_layers``, which would count fill, is not kept.
 - Each start net that the patch reads gets a buffer beside its driver
   (17 nets), because loading the address flops directly cost the read mux
   1.7 ns. The cells that drive a rewired D pin stand beside their register.

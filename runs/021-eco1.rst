@@ -153,6 +153,14 @@ routed netlist, EM 15.5% of the limit, TopMetal2 spacing clean, utilisation
 96.18 mW), and flat timing with the partitions at +0.045 ns setup and
 +0.094 ns hold over 169,415 cells in func and shift, as in release 1.3.
 
+CI
+--
+
+``.ci/run`` passed on a clean clone of b5ee6d5 with an empty HOME in 25.4
+minutes, with the ECO's bench and mutants (``make function-eco1``, 484 s of
+mutants at six threads) beside the other steps, while a clean ``make -k
+signoff`` ran on the same machine.
+
 Not run here: ``make signoff`` from a clean checkout, which builds release
 1.3's levels and then the ECO, is recorded below when it has run.
 

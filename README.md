@@ -74,7 +74,7 @@ commit that each run was made from. Run records are in `runs/`.
 | 018 | b5fa484 | release 1.1: whole sign-off runs with `--record`, `make signoff` from a clean checkout and `signoff run --release` on each level |
 | 019 | 3d66ed0 to 016782a | the idle ratio timed with the func clocks, the idle gates, chains ending on reset flops, the outline by rows, and release 1.2 |
 | 020 | 62ce1d0 to 4b59b92 | pin regions sized to their registers, placement density 0.65, the banks' side halo, clock pin buffers in the ECO, and release 1.3 |
-| 021 | f9593de to RELEASE14 | release 1.4: the coincidence count as an ECO on release 1.3's final top |
+| 021 | f9593de to b5ee6d5 | release 1.4: the coincidence count as an ECO on release 1.3's final top |
 
 Release 1.2 (commit 016782a, the top at 59.7%), release 1.1 (commit
 b5fa484) and release 1.0 (commit 486a37c, 7.15 mm2, the top not signed off)
