@@ -161,8 +161,37 @@ minutes, with the ECO's bench and mutants (``make function-eco1``, 484 s of
 mutants at six threads) beside the other steps, while a clean ``make -k
 signoff`` ran on the same machine.
 
-Not run here: ``make signoff`` from a clean checkout, which builds release
-1.3's levels and then the ECO, is recorded below when it has run.
+Clean checkout
+--------------
+
+``make -k signoff`` in a clean checkout of b5ee6d5 with an empty build
+folder took 87.1 minutes at eight threads, beside the CI run. It rebuilt
+release 1.3's levels with run 020's figures (``hag_part`` and ``hag``
+SIGNOFF PASS with the record compared, scan shift, four-state reset, fetch
+latency 6, idle 13.6% at 13.11 against 96.18 mW, EM 14.3% and 15.5%,
+TopMetal2 spacing, flat timing +0.045 ns over 169,272 cells), then the ECO,
+whose sessions printed the same lines as in the working checkout, and
+``hag_eco1`` gave SIGNOFF PASS with its record compared (32 checks). The
+ECO's own checks passed as above: scan shift, four-state reset, fetch
+latency 6, idle 13.6% (13.12 against 96.28 mW), EM 15.5%, TopMetal2
+spacing, flat timing +0.045 ns over 169,415 cells, utilisation 60.9% and
+9.60 um channels.
+
+``signoff run signoff/hag_eco1.toml --release`` passed on the working
+checkout's layout (32 checks).
+
+Open
+----
+
+- The detailed route moved the wires of 629 nets for 162 whose pins the
+  patch changed, and left release 1.3's worst path 0.041 ns shorter at the
+  ECO's extraction (+0.104 to +0.063 ns; sign-off +0.125 to +0.108 ns).
+  Holding the start's other wires while the patch's nets route would keep
+  them; that was not tried.
+- The count's flops stand up to 130 um from their first places, because
+  the register file's neighbourhood has few gaps as wide as a scan flop.
+- Hand-off views of release 1.4 (``make handoff``) were not built: the
+  hand-off targets build release 1.3's levels.
 
 Targets of the ECO
 ------------------

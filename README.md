@@ -18,8 +18,11 @@ testbench changes are patches in `eco/`, and `flow/scripts/hag_eco1.tcl`
 places 142 cells on free sites of release 1.3's final database, moving,
 removing and resizing none, and routes 629 nets again. `hag_eco1` gives
 SIGNOFF PASS with its own configuration, which includes the top's locked
-limits and a `[frozen]` table, and the project's own checks pass on its
-layout. `hag_part` is release 1.3's.
+limits and a `[frozen]` table, also with `signoff run --release`, and the
+project's own checks pass on its layout. A clean checkout of b5ee6d5
+rebuilt release 1.3's levels with their figures and then release 1.4 with
+`make -k signoff` (87 minutes), every check passing. `hag_part` is release
+1.3's. Release 1.4's hand-off views are not built yet.
 
 Release 1.3 is commit 4b59b92, with its sign-off record and documents after
 it. It closes the one design target that release 1.2 (commit 016782a, run
