@@ -9,7 +9,17 @@ HANDOFF_LEVELS := hag_part hag
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
 HANDOFF_PART_FINAL ?= $(PART)/final
-HANDOFF_TOP_FINAL ?= $(TOP)/final
+
+# Release 1.4 is the ECO on release 1.3's top, so the top's views come from
+# the ECO's final stage and the partition's stay as they are. Release 1.3's
+# views are made with HANDOFF_RELEASE=1.3.
+HANDOFF_RELEASE ?= 1.4
+HANDOFF_TOP_FINAL_1.3 := $(TOP)/final
+HANDOFF_TOP_FINAL_1.4 := $(ECO1)/final
+HANDOFF_RECORD_1.3 := hag
+HANDOFF_RECORD_1.4 := hag_eco1
+HANDOFF_TOP_FINAL ?= $(HANDOFF_TOP_FINAL_$(HANDOFF_RELEASE))
+HANDOFF_RECORD ?= $(HANDOFF_RECORD_$(HANDOFF_RELEASE))
 
 # Sign-off times each corner with the nominal extraction's capacitance
 # scaled by these factors, and the SPEF of each corner carries the same.
@@ -41,7 +51,7 @@ handoff-part: $(call handoff_files,hag_part) $(HANDOFF)/hag_part/hag_part_budget
 handoff-top: $(call handoff_files,hag)
 
 $(HANDOFF)/README.rst: $(HANDOFF_FILES) scripts/handoff_readme.py
-	$(PYTHON) scripts/handoff_readme.py --dir $(HANDOFF) --out $@ \
+	$(PYTHON) scripts/handoff_readme.py --dir $(HANDOFF) --out $@ --release $(HANDOFF_RELEASE) \
 	  $(foreach level,$(HANDOFF_LEVELS),--final $(level)=$(handoff_final_$(level))) \
 	  $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner)=$(basename $(notdir $(KIT_LIB_$(corner))))=$(HANDOFF_CAP_$(corner))) $(HANDOFF_FILES)
 
@@ -151,7 +161,7 @@ $(HANDOFF)/hag_part/hag_part_budgets.csv: $(HANDOFF)/hag_part/hag_part_func.sdc
 # here, so a missing view fails the check.
 HANDOFF_VIEWS ?= $(HANDOFF)
 HANDOFF_CHECK ?= $(HANDOFF)/check
-HANDOFF_SIGNOFF ?= build/signoff/hag/report.json
+HANDOFF_SIGNOFF ?= build/signoff/$(HANDOFF_RECORD)/report.json
 HANDOFF_RECORD_PCT := 2
 handoff_view = $(patsubst $(HANDOFF)/%,$(HANDOFF_VIEWS)/%,$(1))
 
@@ -178,4 +188,5 @@ handoff-check:
 	  || { tail -20 $(HANDOFF_CHECK)/views.log; echo "handoff check: FAIL, the views session"; exit 1; }
 	$(PYTHON) scripts/handoff_check.py compare --signoff $(HANDOFF_SIGNOFF) --record runs/signoff.csv \
 	  --tolerance-pct $(HANDOFF_RECORD_PCT) --setup $(HANDOFF_CHECK)/setup_slow.txt --hold $(HANDOFF_CHECK)/hold_fast.txt \
-	  --views $(HANDOFF_CHECK)/views.txt $(foreach level,$(HANDOFF_LEVELS),--level $(level))
+	  --views $(HANDOFF_CHECK)/views.txt $(foreach level,$(HANDOFF_LEVELS),--level $(level)) --name $(HANDOFF_RECORD) \
+	  $(foreach corner,$(HANDOFF_CORNERS),--liberty $(corner)=$(call handoff_view,$(HANDOFF)/hag/hag_$(corner).lib))

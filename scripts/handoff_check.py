@@ -3,6 +3,7 @@ import argparse
 import csv
 import json
 import os
+import re
 import sys
 
 
@@ -70,9 +71,87 @@ def figure_at(figures, check, corner, source):
     fail(f"{source} has no {check} slack of func at the {corner} corner")
 
 
+# CLOCK INSERTION
+# The Liberty view's clock tree paths at each clock pin, read at the first
+# input transition of their tables (0 ns in the model's templates).
+def insertion(path, pins):
+    if not os.path.isfile(path):
+        fail(f"no Liberty view {path}")
+    with open(path) as file:
+        text = file.read()
+    templates = {name: [number(value, path) for value in index.split(",")]
+                 for name, index in re.findall(r'lu_table_template\((\w+)\)\s*\{[^}]*?index_1\("([^"]*)"\)', text)}
+    delays = {}
+    for pin in pins:
+        start = text.find(f'pin("{pin}")')
+        if start < 0:
+            fail(f"{path} has no pin {pin}")
+        end = text.find("\n    pin(", start + 1)
+        block = text[start:end if end > 0 else len(text)]
+        for side in ("min", "max"):
+            match = re.search(r"timing_type\s*:\s*" + side + r"_clock_tree_path\s*;\s*cell_rise\((\w+)\)\s*\{\s*"
+                              r'values\("([^"]*)"\)', block)
+            if not match:
+                fail(f"{path} has no {side}_clock_tree_path at {pin}")
+            template, values = match.groups()
+            if template not in templates or templates[template][0] != 0:
+                fail(f"{path}: the table of {side}_clock_tree_path at {pin} does not start at 0 ns")
+            delays[(pin, side)] = number(values.split(",")[0], path)
+    return delays
+
+
+# EDGE
+# Pins by the die edge that they stand on, named in order of their first
+# place along it, and the supply shapes by net and layer.
+def edge_summary(views):
+    outline = [text for key, text in views if key == "outline"]
+    if len(outline) != 1:
+        fail("the views session gave no outline of the top")
+    width, height = (number(value, "outline") for value in outline[0].split())
+    print(f"handoff check: outline {width:.2f} x {height:.2f} um")
+    edges = {}
+    for key, text in views:
+        if key != "pin":
+            continue
+        name, layer, *corners = text.split()
+        x0, y0, x1, y1 = (number(value, name) for value in corners)
+        x, y = (x0 + x1) / 2, (y0 + y1) / 2
+        distances = {"west": x, "east": width - x, "south": y, "north": height - y}
+        edge = min(distances, key=distances.get)
+        along = x if edge in ("south", "north") else y
+        edges.setdefault(edge, []).append((along, re.sub(r"\[\d+\]$", "", name), layer))
+    if not edges:
+        fail("the views session gave no signal pin of the top")
+    for edge in ("south", "west", "north", "east"):
+        pins = sorted(edges.get(edge, []))
+        if not pins:
+            print(f"handoff check: pins {edge}: none")
+            continue
+        groups = {}
+        for along, group, layer in pins:
+            groups[group] = groups.get(group, 0) + 1
+        axis = "x" if edge in ("south", "north") else "y"
+        layers = " ".join(sorted({layer for _, _, layer in pins}))
+        names = ", ".join(f"{group} ({count})" for group, count in groups.items())
+        print(f"handoff check: pins {edge}: {len(pins)} on {layers}, {axis} {pins[0][0]:.1f} to {pins[-1][0]:.1f}: {names}")
+    supply = {}
+    for key, text in views:
+        if key == "supply":
+            net, layer, *corners = text.split()
+            x0, y0, x1, y1 = (number(value, net) for value in corners)
+            supply.setdefault((net, layer), []).append((x0, y0, x1, y1))
+    if not supply:
+        fail("the views session gave no supply shape of the top")
+    for (net, layer), boxes in sorted(supply.items()):
+        widths = sorted({round(min(x1 - x0, y1 - y0), 3) for x0, y0, x1, y1 in boxes})
+        spans = (min(box[0] for box in boxes), max(box[2] for box in boxes))
+        print(f"handoff check: supply {net} on {layer}: {len(boxes)} shapes {'/'.join(f'{w:g}' for w in widths)} um wide, "
+              f"x {spans[0]:.1f} to {spans[1]:.1f}")
+
+
 # COMPARISON
 def compare(args):
-    figures, source = signoff_figures(args.signoff, args.record, "hag")
+    figures, source = signoff_figures(args.signoff, args.record, args.name)
     if "period_ns" not in figures:
         fail(f"{source} has no period_ns")
     period = float(figures["period_ns"])
@@ -121,6 +200,16 @@ def compare(args):
                 if port_slack < 0:
                     misses.append(f"{check} of the {interface} ports at {corner} misses by {-port_slack:.3f} ns")
 
+    clock_pins = sorted({port for key, text in read_result(args.setup) if key == "clock" for port in text.split()[2:]})
+    if not clock_pins:
+        fail(f"{args.setup} names no clock pin")
+    for item in args.liberty:
+        corner, path = item.split("=", 1)
+        delays = insertion(path, clock_pins)
+        for pin in clock_pins:
+            print(f"handoff check: insertion at {pin}, {corner}: {delays[(pin, 'min')]:.3f} to "
+                  f"{delays[(pin, 'max')]:.3f} ns")
+
     views = read_result(args.views)
     seen = [text.split()[0] for key, text in views if key == "view"]
     for level in args.level:
@@ -130,8 +219,9 @@ def compare(args):
     for key, text in views:
         if key == "view":
             print(f"handoff check: {text}")
-        elif key != "end":
+        elif key not in ("end", "outline", "pin", "supply"):
             misses.append(f"{key} {text}")
+    edge_summary(views)
 
     misses = list(dict.fromkeys(misses))
     for miss in misses:
@@ -154,6 +244,8 @@ def main():
     judge.add_argument("--hold", required=True)
     judge.add_argument("--views", required=True)
     judge.add_argument("--level", action="append", required=True)
+    judge.add_argument("--name", required=True, help="the sign-off record's name of the top")
+    judge.add_argument("--liberty", action="append", default=[], metavar="CORNER=LIBERTY")
     args = parser.parse_args()
     if args.command == "files":
         check_files(args.paths)

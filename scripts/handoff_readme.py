@@ -56,13 +56,14 @@ def main():
     parser = argparse.ArgumentParser(description="Lists the hand-off views.")
     parser.add_argument("--dir", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--release", required=True)
     parser.add_argument("--final", action="append", default=[], metavar="LEVEL=DIR")
     parser.add_argument("--corner", action="append", default=[], metavar="CORNER=LIBERTY=FACTOR")
     parser.add_argument("files", nargs="+")
     args = parser.parse_args()
 
     lines = ["Rangitoto-HAG hand-off views", "============================", "",
-             f"``make handoff`` wrote these files from {commit()}.",
+             f"``make handoff`` wrote these files of release {args.release} from {commit()}.",
              "Each level's views come from its final stage:", ""]
     lines += [f"- ``{level}`` from ``{folder}``" for level, folder in (item.split("=", 1) for item in args.final)]
     lines += ["", "``make handoff-check`` reads them back and compares the top's timing",

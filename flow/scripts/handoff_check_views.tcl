@@ -46,5 +46,27 @@ foreach lib $::env(HANDOFF_LIBS) {
         puts $out "only_liberty $library $pin"
     }
 }
+# EDGE
+# The top's outline, pins and supply shapes as the chip sees them in its LEF.
+set top [[ord::get_db] findMaster hag]
+if {$top eq "NULL"} {
+    puts $out "missing_lef hag"
+} else {
+    set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+    puts $out "outline [expr {[$top getWidth] / double($dbu)}] [expr {[$top getHeight] / double($dbu)}]"
+    foreach term [$top getMTerms] {
+        set kind [expr {[$term getSigType] in {POWER GROUND} ? "supply" : "pin"}]
+        foreach mpin [$term getMPins] {
+            foreach box [$mpin getGeometry] {
+                set layer [$box getTechLayer]
+                if {$layer eq "NULL"} {
+                    continue
+                }
+                set corners [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
+                puts $out "$kind [$term getName] [$layer getName] $corners"
+            }
+        }
+    }
+}
 puts $out "end"
 close $out
