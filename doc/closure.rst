@@ -3,6 +3,13 @@ Closure report
 
 Rangitoto-HAG is built in IHP SG13G2 at 125 MHz as four hardened channel
 partitions (``hag_part``) and a top (``hag``) with sixteen store banks.
+Release 1.4 (run 021, commit b5ee6d5) adds the register ``COINC_COUNT`` and
+a new ``ID`` as an ECO on release 1.3's final top (``hag_eco1``), which gives
+SIGNOFF PASS and passes ``signoff run --release``. Its hand-off views come
+from the ECO's final database and read back within sign-off's figures (run
+022, commit c8f0c6e). Release 1.4 is described first below, and the rest of
+the report is release 1.3's, on which it rests.
+
 Release 1.3 (run 020, commit 4b59b92) passes the sign-off command at both
 levels: the top within its 7 mm2 outline at 6.88 mm2 and the partition at
 0.755 mm2, each with SIGNOFF PASS and ``signoff run --release``, reproduced
@@ -17,6 +24,117 @@ Each figure below names the run that measured it, and each run its commit.
 The SRAM macros are the kit's black boxes, so every figure that rests on
 their abstracts or on their own timing and power views is marked as an
 estimate.
+
+Release 1.4
+-----------
+
+The ECO (``flow/scripts/hag_eco1.tcl``, described in the physical design
+note under Release 1.4 ECO) places the patch's 101 synthesised cells, 17
+buffers on release 1.3 nets that the patch reads, a clock buffer for each of
+the count's two clock gates and repair buffers on free sites of release
+1.3's final database, routes the changed nets again and repairs them. Its
+sign-off configuration includes the top's locked limits and adds a frozen
+table and goals for the change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - required
+     - release 1.4
+     - run (commit)
+   * - sign-off of ``hag_eco1``
+     - SIGNOFF PASS
+     - SIGNOFF PASS with ``--record``, and ``--release`` (32 checks)
+     - 021 (b5ee6d5)
+   * - setup, slow, and hold, fast
+     - not negative
+     - +0.108 ns and +0.109 ns (release 1.3: +0.125 and +0.109 ns)
+     - 021 (b5ee6d5)
+   * - equivalence
+     - the layout equal to the patched RTL
+     - passes against the patched copy, synthesised with the top's settings
+     - 021 (b5ee6d5)
+   * - frozen layout
+     - ports, pins, pin order, outline, placement, TopMetal2 and TopVia2 as
+       in release 1.3
+     - no change in any
+     - 021 (b5ee6d5)
+   * - cells added
+     - 101 to 160
+     - 142
+     - 021 (b5ee6d5)
+   * - cells moved, removed, resized
+     - 0
+     - 0, 0, 0
+     - 021 (b5ee6d5)
+   * - nets rerouted
+     - at most 1,000
+     - 629, for 162 nets whose pins changed
+     - 021 (b5ee6d5)
+   * - workload power
+     - reported
+     - 134.38 mW (release 1.3: 134.3 mW)
+     - 021 (b5ee6d5)
+   * - testbench and mutants on the patched RTL
+     - every run passes, 85% and 70%
+     - 12 runs pass, 28 of 30 and 19 of 20
+     - 021 (b5ee6d5)
+   * - scan shift
+     - every chain shifts
+     - 24 chains, 10,329 flops at the top, no mismatch
+     - 021 (b5ee6d5)
+   * - four-state reset
+     - no control output unknown
+     - none, RTL and routed netlist (``ID`` 0x4841_4702)
+     - 021 (b5ee6d5)
+   * - farthest-bank read
+     - at most 7 cycles
+     - 6 cycles
+     - 021 (b5ee6d5)
+   * - idle power
+     - at most 15% of full load
+     - 13.6% (13.12 against 96.28 mW, an estimate)
+     - 021 (b5ee6d5)
+   * - electromigration, TopMetal2 spacing
+     - within the LEF's limits, 5 um beside wide lines
+     - 15.5% of the limit, no line over 5 um wide
+     - 021 (b5ee6d5)
+   * - flat timing
+     - closes in every mode
+     - +0.045 ns setup and +0.094 ns hold over 169,415 cells
+     - 021 (b5ee6d5)
+   * - utilisation, channels
+     - top 60% or more, channels at most 40 um
+     - 60.9%, 9.6 um
+     - 021 (b5ee6d5)
+   * - hand-off read-back
+     - within 2% of the period of sign-off
+     - setup +0.108 ns, hold +0.109 ns, against sign-off's +0.108 and
+       +0.109 ns
+     - 022 (c8f0c6e)
+
+The goals for the change were set before the release layout and are derived
+in the run record 021. The own checks ran on the ECO's layout with
+``make simchecks-eco1 layoutchecks-eco1 check-floorplan-eco1``, and the
+hand-off read-back with ``make handoff handoff-check``, whose port paths
+are under Port budgets below. The read-back also gives the hold slack
+between the clocks, +0.212 ns from ``clk`` to ``axi_clk`` and +0.228 ns
+back, and the Liberty view's clock insertion delay at ``clk_i``, 1.829 to
+3.459 ns at the slow corner (Integration notes, Clocks).
+
+These stay open for release 1.4:
+
+- The detailed route moved the wires of 629 nets for the 162 nets that the
+  ECO changed, because the router reroutes the neighbours of each changed
+  net. That took release 1.3's worst path from +0.125 to +0.108 ns at
+  sign-off. Holding the other nets' wires during the patch's route was not
+  tried.
+- ``check_floorplan``'s scan chain trace cannot judge a routed layout, on
+  which it fails for release 1.3's final DEF too. With ``--routed`` it leaves
+  the chains to the scan shift simulation, which passes.
+- The base holds no spare cells, so any later change of release 1.4 needs
+  new base layers (Integration notes, Release 1.4).
 
 Targets
 -------
@@ -156,8 +274,8 @@ Port budgets
 ~~~~~~~~~~~~
 
 The budgets count from the mean clock arrival at the registers (Integration
-notes, Port budgets). The top's port paths, read back from the hand-off
-views of the release layout in plain ``sta`` (``make handoff-check``):
+notes, Port budgets). The top's port paths, read back from release 1.4's
+hand-off views in plain ``sta`` (``make handoff-check``, run 022):
 
 .. list-table::
    :header-rows: 1
@@ -172,28 +290,29 @@ views of the release layout in plain ``sta`` (``make handoff-check``):
      - +0.159
    * - ``time_i``, ``time_slice_i``
      - 4.0 in
-     - +1.617
+     - +1.616
      - +0.225
    * - ``ro_ready_i``
      - 3.6 in
      - +0.765
-     - +0.171
+     - +0.170
    * - ``ro_data_o``, ``ro_valid_o``
      - 3.6 out
-     - +2.664
+     - +2.663
      - +0.336
    * - AXI inputs
      - 7.2 in
-     - +4.298
-     - +0.164
+     - +4.293
+     - +0.163
    * - AXI outputs
      - 7.2 out
-     - +5.949
-     - +0.378
+     - +5.915
+     - +0.379
 
-The read-back is of release 1.3's layouts (run 020): setup +0.124 ns at the
-slow corner and hold +0.109 ns at the fast one, against sign-off's +0.125
-and +0.109 ns.
+Release 1.3's views gave these figures within 5 ps, but for the AXI
+outputs' setup, +5.949 ns (run 020). Its worst paths read back at +0.124 ns
+of setup and +0.109 ns of hold, against sign-off's +0.125 and +0.109 ns.
+Release 1.4 reads +0.108 and +0.109 ns, as its sign-off does.
 
 One set of partition budgets holds in all four placements: 3.5 ns for
 ``adc_i`` and 1.2 ns for every other pin, derived in the physical design note
@@ -427,6 +546,9 @@ Sign-off
    * - ``hag``
      - SIGNOFF PASS, and with ``--release``
      - 020 (4b59b92)
+   * - ``hag_eco1``, release 1.4
+     - SIGNOFF PASS, and with ``--release``
+     - 021 (b5ee6d5)
 
 Flat timing links the partition's routed netlist under each of ``u_part0`` to
 ``u_part3``, reads both levels' extracted parasitics and closes in func and

@@ -3,12 +3,41 @@ Integration notes
 
 ``hag`` is delivered to the chip as one hardened block. It holds the four
 channel partitions (``hag_part``), themselves hardened, and the sixteen store
-banks, and it is a rectangle of 3408.96 x 2097.90 um on the current layout
-(run 016), with its long side against the ADC array to the south. These notes
-give what the chip must provide at the block's edge and how to build and read
-back the views that integration uses. Ports and registers are in the
-interface document (Rangitoto-HAG interface), and the behaviour behind them
-in the specification (Rangitoto-HAG specification).
+banks, and it is a rectangle of 3408.00 x 2018.52 um (release 1.4's LEF,
+read back in run 022), with its long side against the ADC array to the
+south. These notes give what the chip must provide at the block's edge and
+how to build and read back the views that integration uses. Ports and
+registers are in the interface document (Rangitoto-HAG interface), and the
+behaviour behind them in the specification (Rangitoto-HAG specification).
+
+Release 1.4
+-----------
+
+The chip receives release 1.4. It differs from release 1.3 in the register
+file alone:
+
+- ``COINC_COUNT`` (0x028, read-only) counts the coincidences that leave
+  the coincidence unit while ``PERF_CTRL.run`` is 1, and saturates at
+  0xFFFF. A write of ``PERF_CTRL.run`` from 0 to 1 and a core reset clear it
+  (interface document, Top registers). Release 1.3 leaves 0x028 unmapped.
+- ``ID`` reads 0x4841_4702, against 0x4841_4701 in release 1.3, so that
+  software can tell the two apart.
+
+Release 1.4 was made as an ECO on release 1.3's final layout (run 021). The
+ports, pin shapes, pin order, outline, every release 1.3 cell's place and the
+TopMetal2 straps and their vias are those of release 1.3, which sign-off's
+frozen check confirms. The ECO added 142 cells on free sites and changed
+wires on Metal1 to TopMetal1. Everything at the block's edge described below
+is therefore release 1.3's, and the figures inside the block are release
+1.4's.
+
+The hand-off views of the top come from the ECO's final database
+(``build/hag_eco1/final``), and the partition's from its own final
+database, which release 1.4 did not change.
+
+The layout holds no spare cells. Release 1.4 already changed the base
+layers, and any later change of its logic, however small, needs new cells
+and so another set of base layers as well as metal masks.
 
 Clocks
 ------
@@ -40,17 +69,39 @@ paths between them as synchronous, with no synchroniser, so the block relies
 on that phase.
 
 The chip must bring the two rising edges to the pins together, since the
-block's tree balances the registers of both clocks from the pins. On the
-current layout the paths between the clocks keep 0.289 ns of hold slack from
-``axi_clk`` to ``clk`` and 0.252 ns from ``clk`` to ``axi_clk`` at the fast
-corner, after the 50 ps hold uncertainty (run 016). An offset between the
-pins beyond about 0.25 ns in either direction therefore breaks hold. The read-back
-(``make handoff-check``) prints these slacks for each layout.
+block's tree balances the registers of both clocks from the pins. On release
+1.4's layout the paths between the clocks keep 0.228 ns of hold slack from
+``axi_clk`` to ``clk`` and 0.212 ns from ``clk`` to ``axi_clk`` at the fast
+corner, after the 50 ps hold uncertainty (hand-off read-back, run 022). An
+offset between the pins beyond about 0.21 ns in either direction therefore
+breaks hold. The read-back (``make handoff-check``) prints these slacks for
+each layout.
 
 The clock tree's insertion delay is inside the block. Port budgets count from
 the mean clock arrival at the block's registers, not from the clock pins
 (see Port budgets), and the Liberty view gives the insertion delay at each
-clock pin as its clock tree path.
+clock pin as its clock tree paths. The read-back prints them at a 0 ns input
+transition (run 022):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock pin
+     - slow, min to max (ns)
+     - typical (ns)
+     - fast (ns)
+   * - ``clk_i``
+     - 1.829 to 3.459
+     - 1.167 to 2.167
+     - 0.808 to 1.458
+   * - ``clk_axi_i``
+     - 2.913 to 2.928
+     - 1.830 to 1.844
+     - 1.233 to 1.249
+
+The two figures of each pin are the model's ``min_clock_tree_path`` and
+``max_clock_tree_path``, the earliest and the latest clock arrival inside
+the block.
 
 Resets
 ------
@@ -145,7 +196,8 @@ In shift the functional ports keep their func budgets on ``scan_clk``.
 
 Each delay counts from the mean clock arrival at the block's registers. In
 the hand-off constraints this is a ``-reference_pin`` on a register near the
-mean. At sign-off (run 016) the mean arrival after the clock pin was:
+mean. At release 1.4's sign-off (run 021) the mean arrival after the clock
+pin was:
 
 .. list-table::
    :header-rows: 1
@@ -155,13 +207,13 @@ mean. At sign-off (run 016) the mean arrival after the clock pin was:
      - typical (ns)
      - fast (ns)
    * - ``clk``
-     - 4.32
-     - 2.66
-     - 1.72
+     - 3.08
+     - 1.94
+     - 1.31
    * - ``axi_clk``
-     - 4.10
-     - 2.56
-     - 1.73
+     - 2.96
+     - 1.86
+     - 1.25
 
 A chip register that launches into the block or captures from it must be
 clocked with this latency in mind, or the chip must time the boundary with
@@ -170,7 +222,9 @@ the block's Liberty view, which carries it.
 Pins and layers
 ---------------
 
-Every signal pin stands on the die edge. On the current layout (run 016):
+Every signal pin stands on the die edge. In release 1.4's LEF, which keeps
+release 1.3's pins (hand-off read-back, run 022), the pin centres lie as
+follows:
 
 .. list-table::
    :header-rows: 1
@@ -183,16 +237,17 @@ Every signal pin stands on the die edge. On the current layout (run 016):
      - ``adc_i``, 310 pins, channel ``c`` under lane ``c%8`` of partition
        ``c/8``
      - Metal2 and Metal4
-     - x from 46.6 to 3198.2
+     - x from 56.6 to 3214.6
    * - west
      - ``time_i[0]`` to ``time_i[47]``, then ``time_slice_i``
      - Metal3
-     - y from 1026.9 to 1067.2
+     - y from 964.7 to 1005.1
    * - north
-     - ``axi_*``, then ``clk_i``, ``clk_axi_i``, ``rst_ni``, ``rst_axi_ni``,
-       then ``ro_*``, then ``scan_*`` and ``test_mode_i``, west to east
+     - ``axi_*``, then ``rst_axi_ni``, ``rst_ni``, ``clk_axi_i``,
+       ``clk_i``, then ``ro_*``, then ``scan_*`` and ``test_mode_i``, west
+       to east, 226 pins
      - Metal2 and Metal4
-     - x from 1579.7 to 1829.3
+     - x from 1579.7 to 1828.3
 
 The east edge has no pin. The south pins stand straight under the
 partition pins that they feed, so the ADC array must meet them there within
@@ -203,9 +258,10 @@ Power
 -----
 
 The block has one supply pair, VDD and VSS, and its supply pins are
-horizontal TopMetal2 straps across the whole die. They are 4.8 um wide, VDD
-and VSS alternate every 18 um, and each runs from 4.8 um inside the west edge
-to 4.8 um inside the east edge. The straps feed the TopMetal1 stripes,
+horizontal TopMetal2 straps across the whole die, 57 of VDD and 55 of VSS in
+release 1.4's LEF (run 022). They are 4.8 um wide but for the southmost VDD
+strap, which is 2.4 um wide. VDD and VSS alternate every 18 um, and each
+runs from 4.8 um inside the west edge to 4.8 um inside the east edge. The straps feed the TopMetal1 stripes,
 which feed the Metal5 stripes over the banks, and they join the partitions'
 TopMetal1 pins directly. The chip's grid joins the straps, and the block
 needs no other supply connection.
@@ -213,8 +269,8 @@ needs no other supply connection.
 The specification allows 3% of static drop per rail. The two levels share
 it, because their drops add, so a partition has 1.5% and the top 1.5%. The
 sign-off runs feed each level over its supply pins along their whole length,
-so the figures (0.07% in a partition and 0.10% at the top, run 016)
-hold when the chip supplies every strap along its length. A feed at the
+so the figures (0.10% in a partition, run 020, and 0.12% at the top, run
+021) hold when the chip supplies every strap along its length. A feed at the
 strap ends alone has not been analysed, and the chip's own drop up to the
 straps comes on top of the block's. The banks' share of the current comes
 from their power views, so the drop figures are estimates.
@@ -238,8 +294,9 @@ Scan
 ----
 
 The block has full scan with muxed scan flops and 24 chains. Chain ``n``
-runs from ``scan_in_i[n]`` to ``scan_out_o[n]``. The ten reset synchroniser
-flops (``u_rst_*``) stay out of the chains.
+runs from ``scan_in_i[n]`` to ``scan_out_o[n]``. The 18 flops of the reset
+synchronisers and unit reset registers (``u_rst_*``) stay out of the
+chains.
 
 .. list-table::
    :header-rows: 1
@@ -255,13 +312,15 @@ flops (``u_rst_*``) stay out of the chains.
    * - 16
      - bit 16
      - ``axi_clk``
-     - 82
+     - 81
    * - 17 to 23
      - bits 17 to 23
      - ``clk``
-     - up to 1,498
+     - 1,461 to 1,479
 
-The lengths are those of run 016. In shift the tester holds ``scan_en_i``
+The lengths are those that the scan shift simulation traced through release
+1.4's routed netlist (run 021), 10,329 flops at the top and 2,620 in each
+partition. The ECO's 17 new flops lengthened chain 22 from 1,462 to 1,479. In shift the tester holds ``scan_en_i``
 and ``test_mode_i`` at 1 and drives ``scan_clk`` into both clock ports.
 ``test_mode_i`` opens every clock gate and replaces each reset
 synchroniser's output by its reset port, so the tester must hold
@@ -304,9 +363,12 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of both levels into ``build/handoff``, one
-folder for each level, from the final stage of each. Make rebuilds the final
-stages first where they are out of date, and a group of views is written
-again only when the content of its inputs changes.
+folder for each level, from the final stage of each. For release 1.4 the
+top's final stage is the ECO's (``build/hag_eco1/final``), and
+``HANDOFF_RELEASE=1.3`` makes release 1.3's views from the top's own final
+stage instead. Make rebuilds the final stages first where they are out of
+date, and a group of views is written again only when the content of its
+inputs changes.
 
 .. list-table::
    :header-rows: 1
@@ -367,21 +429,24 @@ nothing:
 - A fresh OpenROAD session reads both levels' LEF and all six Liberty views,
   which must read without error, and each Liberty view must name exactly the
   pins of its LEF.
+- The top's clock insertion delay is read from each corner's Liberty view,
+  and its outline, pins and supply straps from its LEF. A view without them
+  fails the check.
 
-On the layout of run 016 it printed:
+On release 1.4's views it printed (run 022):
 
 .. list-table::
    :header-rows: 1
 
    * - check
      - hand-off read-back (ns)
-     - sign-off (ns)
+     - sign-off of ``hag_eco1`` (ns)
    * - setup, func, slow
-     - +0.061
-     - +0.061
+     - +0.108
+     - +0.108
    * - hold, func, fast
-     - +0.098
-     - +0.098
+     - +0.109
+     - +0.109
 
 The read-back needs the corner's SPEF, the derates and the propagated
 clocks, and without any one of them it misses sign-off's setup figure by

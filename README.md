@@ -22,7 +22,8 @@ limits and a `[frozen]` table, also with `signoff run --release`, and the
 project's own checks pass on its layout. A clean checkout of b5ee6d5
 rebuilt release 1.3's levels with their figures and then release 1.4 with
 `make -k signoff` (87 minutes), every check passing. `hag_part` is release
-1.3's. Release 1.4's hand-off views are not built yet.
+1.3's. Release 1.4's hand-off views come from the ECO's final database and
+read back at sign-off's figures (run 022, commit c8f0c6e).
 
 Release 1.3 is commit 4b59b92, with its sign-off record and documents after
 it. It closes the one design target that release 1.2 (commit 016782a, run
@@ -66,6 +67,7 @@ commit that each run was made from. Run records are in `runs/`.
 | release 1.4 sign-off (`hag_eco1`) | SIGNOFF PASS | SIGNOFF PASS: setup +0.108 ns (slow), hold +0.109 ns (fast), equivalence with the resynthesised patched RTL, DRC, LVS, routing and antennas clean, 134.4 mW | 021 |
 | release 1.4 frozen layout | ports, pins, pin order, outline and placement kept, TopMetal2 unchanged | 0 changes to each; cells added 142 (goal 101 to 160), moved, removed and resized 0, nets rerouted 629 (goal at most 1,000) | 021 |
 | release 1.4 testbench | the patched bench passes, mutants 85% and 70% | 12 runs pass; mutants 28 of 30 and 19 of 20 on the patched RTL | 021 |
+| release 1.4 hand-off read-back | within 2% of the period of sign-off, port budgets met | setup +0.108 ns (slow), hold +0.109 ns (fast), as sign-off; port paths +0.765 ns and more in setup, +0.159 ns and more in hold; hold between the clocks +0.212 and +0.228 ns; Liberty insertion at `clk_i` 1.829 to 3.459 ns (slow) | 022, `make handoff handoff-check` |
 | release 1.4 own checks | as for release 1.3, on the ECO's layout | scan shift through every chain (10,329 flops), four-state reset on RTL and netlist, fetch latency 6, idle 13.6% (13.12 against 96.28 mW), EM 15.5%, TopMetal2 spacing clean, flat timing +0.045 / +0.094 ns over 169,415 cells, utilisation 60.9%, channels 9.6 um | 021, `make simchecks-eco1 layoutchecks-eco1 check-floorplan-eco1` |
 
 | run | made from | what |
@@ -78,6 +80,7 @@ commit that each run was made from. Run records are in `runs/`.
 | 019 | 3d66ed0 to 016782a | the idle ratio timed with the func clocks, the idle gates, chains ending on reset flops, the outline by rows, and release 1.2 |
 | 020 | 62ce1d0 to 4b59b92 | pin regions sized to their registers, placement density 0.65, the banks' side halo, clock pin buffers in the ECO, and release 1.3 |
 | 021 | f9593de to b5ee6d5 | release 1.4: the coincidence count as an ECO on release 1.3's final top |
+| 022 | c8f0c6e | release 1.4's hand-off views from the ECO's database, read back |
 
 Release 1.2 (commit 016782a, the top at 59.7%), release 1.1 (commit
 b5fa484) and release 1.0 (commit 486a37c, 7.15 mm2, the top not signed off)
@@ -135,7 +138,8 @@ never committed.
 ## Hand-off
 
 `make handoff` writes the views for chip integration into `build/handoff`,
-a folder for each level, from each level's final stage: the labelled GDS,
+a folder for each level, from each level's final stage, which for release
+1.4's top is the ECO's (`HANDOFF_RELEASE=1.3` makes release 1.3's views): the labelled GDS,
 the LEF abstract, the netlist with and without physical cells, Liberty and
 SPEF at the slow, typical and fast corners, the SDC of each mode, and the
 partition's budgets. Its `README.rst` lists the files with their checksums.
@@ -145,8 +149,11 @@ Liberty, the SDC and the SPEF, and its worst setup and hold must lie within
 2% of the period of the last sign-off run's figures. Every LEF and Liberty
 view must also read in a fresh OpenROAD session. The integration notes
 describe the views and what the chip must provide. The read-back also gives
-the worst setup and hold of each port interface. For release 1.3 it read
-back +0.124 ns of setup and +0.109 ns of hold (run 020).
+the worst setup and hold of each port interface and between the clocks, the
+Liberty view's clock insertion delay, and the outline, pins and supply
+straps of the top's LEF. For release 1.4 it read back +0.108 ns of setup and
++0.109 ns of hold (run 022), and for release 1.3 +0.124 and +0.109 ns (run
+020).
 
 ## Documents
 
