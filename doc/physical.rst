@@ -1323,6 +1323,19 @@ resized, and 629 nets rerouted (run 021).
 .. image:: images/hag_eco1_routed.png
    :width: 500
 
+The region of the change, from x 1220.8 to 3006.1 um and y 1034.6 to
+1853.3 um, shows the 142 new cells as red squares and the 190 nets on their
+pins in red, over the rest of the layout in grey (``make image-region-eco1``).
+The two count clock buffers (``u_regs.eco1_clock_0`` and ``_1``) are cyan.
+The squares mark places and are not drawn to scale. The patch itself is the
+cluster of about 150 x 120 um east of the middle, beside the register file,
+and the region reaches west to the buffers placed beside the drivers of the
+start nets that the patch reads, in the coincidence unit and the packer.
+The banks of groups 2 and 3 stand north of it.
+
+.. image:: images/hag_eco1_region.png
+   :width: 700
+
 Open items
 ~~~~~~~~~~
 

@@ -153,6 +153,17 @@ routed netlist, EM 15.5% of the limit, TopMetal2 spacing clean, utilisation
 96.18 mW), and flat timing with the partitions at +0.045 ns setup and
 +0.094 ns hold over 169,415 cells in func and shift, as in release 1.3.
 
+The region of the change in release 1.4's layout, drawn afterwards from the
+same database (``make image-region-eco1``, run 022): the 142 new cells as
+red squares and their 190 nets in red, the count's two clock buffers in
+cyan, over the rest of the layout in grey. The cluster east of the middle is
+the patch beside the register file. The buffers on the start nets that the
+patch reads stand beside their drivers, west as far as the coincidence unit
+and the packer.
+
+.. image:: ../doc/images/hag_eco1_region.png
+   :width: 700
+
 CI
 --
 

@@ -114,7 +114,7 @@ $(ECO1)/final/hag.gds: $(ECO1)/final/inputs.txt
 	  > $(ECO1)/final/gds_labels.log
 
 # SIGN-OFF
-.PHONY: signoff-eco1 simchecks-eco1 layoutchecks-eco1 check-floorplan-eco1 image-routed-eco1
+.PHONY: signoff-eco1 simchecks-eco1 layoutchecks-eco1 check-floorplan-eco1 image-routed-eco1 image-region-eco1
 
 signoff-eco1: $(ECO1)/final/hag.gds $(ECO1)/synth/hag.v
 	signoff run signoff/hag_eco1.toml -j $(TOOL_THREADS) $(SIGNOFF_ECO1_ARGS) --out build/signoff/hag_eco1
@@ -146,3 +146,19 @@ image-routed-eco1: $(ECO1)/final/hag.gds
 	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(TOP_LEFS)" IMAGE_DEF=$(ECO1)/final/hag.def IMAGE_WIDTH=1000 \
 	  IMAGE_PNG=$(ECO1)/final/hag_routed.png openroad -no_init -no_splash -exit flow/scripts/save_image.tcl
 	python3 flow/scripts/hag_png_palette.py $(ECO1)/final/hag_routed.png doc/images/hag_eco1_routed.png
+
+# The ECO's region, with the cells that release 1.3's layout lacks and
+# their nets over the dimmed layout around them.
+ECO1_CLOCK_BUFFERS := u_regs.eco1_clock_0 u_regs.eco1_clock_1
+
+$(ECO1)/final/new_cells.txt: $(ECO1)/final/hag.gds $(TOP)/final/hag.gds flow/scripts/eco_new_cells.py
+	python3 flow/scripts/eco_new_cells.py --start $(TOP)/final/hag.def --eco $(ECO1)/final/hag.def \
+	  --lef $(TOP_LEFS) --out $@
+
+image-region-eco1: $(ECO1)/final/new_cells.txt
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(TOP_LEFS)" IMAGE_DEF=$(ECO1)/final/hag.def IMAGE_CELLS=$< \
+	  IMAGE_CLOCK_BUFFERS="$(ECO1_CLOCK_BUFFERS)" IMAGE_MARGIN=20 IMAGE_WIDTH=1200 \
+	  IMAGE_OVERLAY=$(ECO1)/final/hag_region_overlay.png IMAGE_CONTEXT=$(ECO1)/final/hag_region_context.png \
+	  openroad -gui -no_init -no_splash -exit flow/scripts/hag_eco1_region.tcl
+	python3 flow/scripts/hag_png_overlay.py $(ECO1)/final/hag_region_context.png $(ECO1)/final/hag_region_overlay.png \
+	  doc/images/hag_eco1_region.png
