@@ -238,7 +238,7 @@ part_view = $(call pnr_script,flow/scripts/write_views.tcl,$(PART)/views/$(1).lo
   PLATFORM_DIR=$(KIT_DIR))
 
 # Sign-off of the partition, every check
-signoff-part: $(PART)/final/hag_part.gds
+signoff-part: $(PART)/final/hag_part.gds $(SIM_CHECK)/result.txt
 	signoff run signoff/hag_part.toml -j $(TOOL_THREADS) --out build/signoff/hag_part
 
 # Checks of the placed partition
@@ -275,9 +275,32 @@ LEVELS := hag_part hag
 # that CI stays within its 30 minutes.
 CI_STEPS := test-scripts function store-bench stage-bench formal place early check-floorplan check-slack check-route equiv
 
-.PHONY: ci-steps
+.PHONY: ci-steps check-simulator
 ci:
+	$(MAKE) --no-print-directory check-simulator
 	$(MAKE) --no-print-directory -j2 ci-steps function-eco1
+
+# SIMULATOR
+# The bench's checkpoint handshake waits on a flag that another process
+# clears in the same time step. Verilator 5.032 misses that wake-up, and ten
+# of the twelve runs then stop at the watchdog, so the simulator on PATH
+# must pass this case before any bench runs.
+SIM_CHECK := build/simulator
+SIM_CHECK_CASE := tests/cases/simulator/wait_same_step.sv
+
+check-simulator: $(SIM_CHECK)/result.txt
+
+$(SIM_CHECK)/inputs.txt: FORCE
+	$(call stamp,$@,$(SIM_CHECK_CASE),$(shell verilator --version 2>&1))
+
+$(SIM_CHECK)/result.txt: $(SIM_CHECK)/inputs.txt
+	rm -rf $(SIM_CHECK)/obj $@
+	verilator --binary --timing --top-module wait_same_step --Mdir $(SIM_CHECK)/obj -j $(TOOL_THREADS) \
+	  $(SIM_CHECK_CASE) > $(SIM_CHECK)/build.log 2>&1 || { tail -20 $(SIM_CHECK)/build.log; exit 1; }
+	$(SIM_CHECK)/obj/Vwait_same_step > $(SIM_CHECK)/run.log 2>&1 \
+	  || { cat $(SIM_CHECK)/run.log; echo "check-simulator: FAIL, $$(verilator --version) misses the bench's wake-up"; exit 1; }
+	echo "$$(verilator --version): $$(grep '^PASS' $(SIM_CHECK)/run.log)" > $@
+	cat $@
 
 ci-steps:
 	$(MAKE) --no-print-directory -j1 $(CI_STEPS)
@@ -287,12 +310,12 @@ test-scripts:
 
 function: $(addprefix function-,$(LEVELS))
 
-$(addprefix function-,$(LEVELS)): function-%:
+$(addprefix function-,$(LEVELS)): function-%: $(SIM_CHECK)/result.txt
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/$*.function
 
 # The ECO's testbench and mutants on the patched copy of the RTL.
 .PHONY: function-eco1
-function-eco1: $(ECO1)/src/copy.txt
+function-eco1: $(ECO1)/src/copy.txt $(SIM_CHECK)/result.txt
 	signoff run signoff/hag_eco1.toml --only lock,design,bench,mutants -j 6 --out build/signoff/hag_eco1.function
 
 early: early-part early-top

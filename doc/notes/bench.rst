@@ -973,3 +973,54 @@ throttle at a given level, so the top-level bench let both changes through
 stage-bench`` fails on both: on a copy of ``hag.sv`` with the store's stage
 bypassed it reports 8 errors, and with bit 1 of partition 2's offset held
 low 24.
+
+Simulator release
+-----------------
+
+The bench runs in Verilator 5.046, the release on ``PATH``. Under Debian's
+Verilator 5.032 ten runs (``smoke``, ``workload``, ``idle``, ``latency``,
+``resets``, ``reset_phase``, ``coinc``, ``channel``, ``slices`` and
+``overflow``) stop at the watchdog, and ``model`` hangs after its 645
+expected words, on the RTL and on the netlists of both levels. Only ``axi``
+passes. We traced it as follows (run 022).
+
+``model`` draws no random stimulus, so the two releases can be compared
+cycle by cycle. Every signal of the bench and of the design to a depth of
+three is equal in both from cycle 0 to 9,600. At 76,804 ns, the falling edge
+that starts cycle 9,601, 5.046 resumes the test process after its last
+checkpoint and ends the run, while 5.032 leaves it suspended in
+``request_checkpoint`` and idles to the watchdog at cycle 40,001. The other
+runs hang the same way, each at its first checkpoint whose request and
+clear fall in the same time step (``smoke`` at cycle 4,370, ``latency`` at
+580, ``workload`` at 18,478).
+
+``request_checkpoint`` (``hag_tb_readout.svh``) sets ``checkpoint_req`` and
+waits for it to fall, and the cycle process clears it on the same falling
+edge after the checkpoint. Where the test process runs first, the clear
+comes in the same evaluation pass as the wait. 5.032 takes the value that a
+``wait`` compares against once per pass, before it resumes the waiting
+process, so it sees the flag low before and after and never wakes the
+process. 5.046 samples the value when the process suspends and sees the
+change. No legal order of the two processes leaves the wait blocked, so
+this is a fault of Verilator 5.032, in ``wait (expression)`` whose operand
+another process changes back within the waiter's own pass. The design is
+not involved, since the stimulus at its ports is equal in both releases up
+to the missed wake-up.
+
+``tests/cases/simulator/wait_same_step.sv`` holds the case in 27 lines.
+``make check-simulator`` builds and runs it with the Verilator on ``PATH``,
+and the testbench and sign-off targets and CI depend on it. It fails with 5.032 and
+passes with 5.046.
+
+The bench itself has an order dependence here: the checkpoint falls in the
+cycle of the request or in the next, as the processes are ordered, which
+shows as ``register writes done`` at cycle 2,862 under 5.032 and 2,861 under
+5.046 in ``model``. No check depends on that cycle. The bench is locked, so
+the weakness stands in ``signoff/pending``. Polling at each falling edge
+(``do @(negedge clk_i); while (checkpoint_req);``) in place of the ``wait``
+removes both. With it all twelve runs pass under both releases on the RTL
+of both levels, and under 5.032 on the top's routed netlist.
+
+Note also that ``$urandom`` gives other sequences for the same seed in the
+two releases, so a seed does not reproduce a run across releases. In
+``smoke`` the ports first differ at cycle 657 for that reason alone.

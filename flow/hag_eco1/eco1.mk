@@ -116,7 +116,7 @@ $(ECO1)/final/hag.gds: $(ECO1)/final/inputs.txt
 # SIGN-OFF
 .PHONY: signoff-eco1 simchecks-eco1 layoutchecks-eco1 check-floorplan-eco1 image-routed-eco1 image-region-eco1
 
-signoff-eco1: $(ECO1)/final/hag.gds $(ECO1)/synth/hag.v
+signoff-eco1: $(ECO1)/final/hag.gds $(ECO1)/synth/hag.v $(SIM_CHECK)/result.txt
 	signoff run signoff/hag_eco1.toml -j $(TOOL_THREADS) $(SIGNOFF_ECO1_ARGS) --out build/signoff/hag_eco1
 
 # The project's own checks on the ECO's layout, each in a folder of its own,
