@@ -202,7 +202,7 @@ Open
 - The count's flops stand up to 130 um from their first places, because
   the register file's neighbourhood has few gaps as wide as a scan flop.
 - Hand-off views of release 1.4 (``make handoff``) were not built: the
-  hand-off targets build release 1.3's levels.
+  hand-off targets build release 1.3's levels. Run 022 builds them.
 
 Targets of the ECO
 ------------------
