@@ -126,13 +126,17 @@ layout).
 | `make signoff-part`, `make signoff-top` | each level to GDS and its whole sign-off run |
 | `make simchecks` | scan shift, four-state reset, netlist latency and idle power |
 | `make layoutchecks` | electromigration, TopMetal2 spacing and flat timing |
-| `make signoff` | all of the above, outside CI |
+| `make handoff`, `make handoff-check` | release 1.4's hand-off views and their read-back (`HANDOFF_RELEASE=1.3` for release 1.3's) |
+| `make image-region-eco1` | the picture of release 1.4's change (`doc/images/hag_eco1_region.png`) |
+| `make check-simulator` | the simulator on `PATH` against the bench's checkpoint handshake, ahead of every testbench and sign-off target |
+| `make signoff` | all of the above but the hand-off and pictures, outside CI |
 
 The project needs the installed sign-off command (`signoff`), which is the
 sign-off of this design, OpenROAD-flow-scripts with the IHP SG13G2 kit,
-Verilator, Rumur for `make model`, and Python with pytest. The team's
-synthesis, layout, simulation and equivalence tools, their versions and the
-step each runs are in `tools/README.rst`. `build/` holds every result and is
+Verilator 5.046 (5.032 hangs the bench, see `tools/README.rst`), Rumur for
+`make model`, and Python with pytest. The team's synthesis, layout,
+simulation and equivalence tools, their versions and the step each runs are
+in `tools/README.rst`. `build/` holds every result and is
 never committed.
 
 ## Hand-off
