@@ -13,8 +13,8 @@ behaviour behind them in the specification (Rangitoto-HAG specification).
 Release 1.4
 -----------
 
-The chip receives release 1.4. It differs from release 1.3 in the register
-file alone:
+The chip receives release 1.4. Its ports and timing at the edge are release
+1.3's, and it differs from release 1.3 in two registers:
 
 - ``COINC_COUNT`` (0x028, read-only) counts the coincidences that leave
   the coincidence unit while ``PERF_CTRL.run`` is 1, and saturates at
