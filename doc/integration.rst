@@ -13,7 +13,7 @@ behaviour behind them in the specification (Rangitoto-HAG specification).
 Release 1.4
 -----------
 
-The chip receives release 1.4. Its ports and timing at the edge are release
+The chip receives release 1.4. Its ports and pins are release
 1.3's, and it differs from release 1.3 in two registers:
 
 - ``COINC_COUNT`` (0x028, read-only) counts the coincidences that leave
