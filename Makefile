@@ -39,6 +39,11 @@ SRAM_CORNER_slow := slow_1p08V_125C
 SRAM_CORNER_typ := typ_1p20V_25C
 SRAM_CORNER_fast := fast_1p32V_m55C
 
+# The simulator check (SIMULATOR below) is a prerequisite of the rules of
+# every level, so its folder is set before them.
+SIM_CHECK := build/simulator
+SIM_CHECK_CASE := tests/cases/simulator/wait_same_step.sv
+
 # ALL LEVELS
 # The top's rules add its targets to PLACE_TARGETS.
 PLACE_TARGETS := place-part place-top
@@ -285,9 +290,6 @@ ci:
 # clears in the same time step. Verilator 5.032 misses that wake-up, and ten
 # of the twelve runs then stop at the watchdog, so the simulator on PATH
 # must pass this case before any bench runs.
-SIM_CHECK := build/simulator
-SIM_CHECK_CASE := tests/cases/simulator/wait_same_step.sv
-
 check-simulator: $(SIM_CHECK)/result.txt
 
 $(SIM_CHECK)/inputs.txt: FORCE
