@@ -7,7 +7,8 @@ Release 1.4 (run 021, commit b5ee6d5) adds the register ``COINC_COUNT`` and
 a new ``ID`` as an ECO on release 1.3's final top (``hag_eco1``), which gives
 SIGNOFF PASS and passes ``signoff run --release``. Its hand-off views come
 from the ECO's final database and read back within sign-off's figures (run
-022, commit c8f0c6e). Release 1.4 is described first below, and the rest of
+022, commit c8f0c6e, and from a clean checkout of 005653c with ``make -k
+signoff``). Release 1.4 is described first below, and the rest of
 the report is release 1.3's, on which it rests.
 
 Release 1.3 (run 020, commit 4b59b92) passes the sign-off command at both
@@ -112,7 +113,7 @@ table and goals for the change.
      - within 2% of the period of sign-off
      - setup +0.108 ns, hold +0.109 ns, against sign-off's +0.108 and
        +0.109 ns
-     - 022 (c8f0c6e)
+     - 022 (c8f0c6e, 005653c)
 
 The goals for the change were set before the release layout and are derived
 in the run record 021. The own checks ran on the ECO's layout with

@@ -24,7 +24,8 @@ Liberty view without a clock tree path, on views without an outline and on
 a record of another name (``tests/test_handoff_check.py``).
 
 On the working build at c8f0c6e, ``make handoff`` took 4.0 minutes and
-``make handoff-check`` passed:
+``make handoff-check`` passed, and a clean checkout of 005653c gave the same
+(below):
 
 ::
 
@@ -111,6 +112,43 @@ bench is locked. In copies, polling at each falling edge in place of the
 levels, and under 5.032 on the top's routed netlist. A second variant,
 clearing the flag with a non-blocking assignment, failed ``channel`` and
 ``overflow`` under 5.032 and was dropped.
+
+Clean checkout
+--------------
+
+``make -k signoff`` and then ``make handoff handoff-check`` ran from a clean
+checkout of 005653c. Sign-off took 99.5 minutes, 31 of them beside the CI
+run below, and passed every target: ``hag_part``, ``hag`` and ``hag_eco1``
+gave SIGNOFF PASS with their records compared, with run 020's and run 021's
+figures, and every own check passed.
+
+::
+
+  SIGNOFF PASS hag_part: 28 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults
+  SIGNOFF PASS hag: 30 passed; not applicable: lock, frozen, rebuilt, faults
+  SIGNOFF PASS hag_eco1: 31 passed; not applicable: lock, rebuilt, faults
+  handoff check: PASS
+
+The lock check has nothing to compare in a checkout outside the project's
+folder, as in run 021. The hand-off took 5.0 minutes and read back the
+figures above line for line. Its LEF, netlists, Liberty, SDC and budgets
+are byte-equal to the working build's. The SPEF files differ only in their
+date line and the GDS files only in the time stamps of their library and
+cell records.
+
+A first clean run of 42eb764 stopped at ``signoff-part``, whose rule named
+``/result.txt``: the simulator check's folder was set after the levels'
+rules, which expand their prerequisites where they are read. 005653c sets it
+before them.
+
+CI
+--
+
+``.ci/run`` passed on a clean clone of 005653c with an empty ``HOME`` in
+30.9 minutes, beside the clean sign-off run (25.4 minutes alone in run 021).
+It ran ``make check-simulator`` first. A first attempt that also emptied
+the environment lost ``FLOW_HOME`` and failed in synthesis, and was
+discarded.
 
 Not run
 -------

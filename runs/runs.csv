@@ -130,3 +130,4 @@ run,date,level,stage,TAPS,cells,area_um2,outline_mm2,util_pct,wns_ns,tns_ns,hold
 021,2026-12-26,hag_eco1,signoff,2,55329,,6.8791,,0.056,,0.110,,0,layout 8: start nets on missing paths opened; SIGNOFF FAIL on a start net 0.06 ns over its slew limit (ECO's setup shown)
 021,2026-12-26,hag_eco1,signoff,2,55329,1266180,6.8791,60.9,0.108,0.000,0.109,,0,release 1.4 (layout 9): SIGNOFF PASS with the record (31 checks); cells added 142; moved/removed/resized 0; nets rerouted 629; idle 13.6%; flat timing +0.045/+0.094
 022,2026-12-27,hag_eco1,handoff,2,55329,1266180,6.8791,60.9,0.108,0.000,0.109,,0,release 1.4 hand-off views from the ECO's final database; read-back setup +0.108 hold +0.109 as sign-off; clock hold +0.212/+0.228; no layout change
+022,2026-12-27,hag_eco1,signoff,2,55329,1266180,6.8791,60.9,0.108,0.000,0.109,,0,clean checkout of 005653c: make -k signoff 99.5 min (SIGNOFF PASS hag_part/hag/hag_eco1 with records) then make handoff handoff-check PASS; CI 30.9 min beside it

@@ -23,7 +23,9 @@ project's own checks pass on its layout. A clean checkout of b5ee6d5
 rebuilt release 1.3's levels with their figures and then release 1.4 with
 `make -k signoff` (87 minutes), every check passing. `hag_part` is release
 1.3's. Release 1.4's hand-off views come from the ECO's final database and
-read back at sign-off's figures (run 022, commit c8f0c6e).
+read back at sign-off's figures (run 022). A clean checkout of 005653c
+passed `make -k signoff` again (99.5 minutes) and then `make handoff
+handoff-check`.
 
 Release 1.3 is commit 4b59b92, with its sign-off record and documents after
 it. It closes the one design target that release 1.2 (commit 016782a, run
@@ -80,7 +82,7 @@ commit that each run was made from. Run records are in `runs/`.
 | 019 | 3d66ed0 to 016782a | the idle ratio timed with the func clocks, the idle gates, chains ending on reset flops, the outline by rows, and release 1.2 |
 | 020 | 62ce1d0 to 4b59b92 | pin regions sized to their registers, placement density 0.65, the banks' side halo, clock pin buffers in the ECO, and release 1.3 |
 | 021 | f9593de to b5ee6d5 | release 1.4: the coincidence count as an ECO on release 1.3's final top |
-| 022 | c8f0c6e | release 1.4's hand-off views from the ECO's database, read back |
+| 022 | c8f0c6e to 005653c | release 1.4's hand-off views from the ECO's database, read back, from a clean checkout too |
 
 Release 1.2 (commit 016782a, the top at 59.7%), release 1.1 (commit
 b5fa484) and release 1.0 (commit 486a37c, 7.15 mm2, the top not signed off)
