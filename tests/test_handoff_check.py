@@ -6,11 +6,11 @@ ROOT = Path(__file__).resolve().parents[1]
 CASES = ROOT / "tests" / "cases" / "handoff"
 
 
-def compare(name, liberty):
+def compare(name, liberty, views="views.txt"):
     command = [sys.executable, str(ROOT / "scripts" / "handoff_check.py"), "compare",
                "--signoff", str(CASES / "no_report.json"), "--record", str(CASES / "record.csv"),
                "--tolerance-pct", "2", "--setup", str(CASES / "setup_slow.txt"),
-               "--hold", str(CASES / "hold_fast.txt"), "--views", str(CASES / "views.txt"),
+               "--hold", str(CASES / "hold_fast.txt"), "--views", str(CASES / views),
                "--level", "demo", "--name", name, "--liberty", f"slow={CASES / liberty}"]
     return subprocess.run(command, capture_output=True, text=True)
 
@@ -35,11 +35,6 @@ def test_view_without_clock_tree_path_fails():
 
 
 def test_views_without_outline_fail():
-    command = [sys.executable, str(ROOT / "scripts" / "handoff_check.py"), "compare",
-               "--signoff", str(CASES / "no_report.json"), "--record", str(CASES / "record.csv"),
-               "--tolerance-pct", "2", "--setup", str(CASES / "setup_slow.txt"),
-               "--hold", str(CASES / "hold_fast.txt"), "--views", str(CASES / "views_no_outline.txt"),
-               "--level", "demo", "--name", "demo"]
-    result = subprocess.run(command, capture_output=True, text=True)
+    result = compare("demo", "clock_tree.lib", views="views_no_outline.txt")
     assert result.returncode == 1
     assert "no outline of the top" in result.stdout
