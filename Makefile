@@ -44,6 +44,26 @@ SRAM_CORNER_fast := fast_1p32V_m55C
 SIM_CHECK := build/simulator
 SIM_CHECK_CASE := tests/cases/simulator/wait_same_step.sv
 
+# TESTBENCH
+# The testbench in tb/ is the specification's and stays as it is. The
+# patches in patches/, in the order of their names, add the later releases'
+# tests to a copy of it in build/src/tb, which every bench run reads.
+BENCH_SRC := build/src
+BENCH_PATCHES := $(sort $(wildcard patches/tb_*.patch))
+BENCH_COPY := $(BENCH_SRC)/copy.txt
+
+$(BENCH_SRC)/inputs.txt: FORCE
+	$(call stamp,$@,$(sort $(wildcard tb/*)) $(BENCH_PATCHES),)
+
+$(BENCH_COPY): $(BENCH_SRC)/inputs.txt
+	rm -rf $(BENCH_SRC)/tb
+	cp -r tb $(BENCH_SRC)/
+	for patch in $(BENCH_PATCHES); do patch -p1 -s -d $(BENCH_SRC) < $$patch; done
+	cd $(BENCH_SRC) && sha256sum tb/* > copy.txt
+
+.PHONY: bench-src
+bench-src: $(BENCH_COPY)
+
 # ALL LEVELS
 # The top's rules add its targets to PLACE_TARGETS.
 PLACE_TARGETS := place-part place-top
@@ -243,7 +263,7 @@ part_view = $(call pnr_script,flow/scripts/write_views.tcl,$(PART)/views/$(1).lo
   PLATFORM_DIR=$(KIT_DIR))
 
 # Sign-off of the partition, every check
-signoff-part: $(PART)/final/hag_part.gds $(SIM_CHECK)/result.txt
+signoff-part: $(PART)/final/hag_part.gds $(BENCH_COPY) $(SIM_CHECK)/result.txt
 	signoff run signoff/hag_part.toml -j $(TOOL_THREADS) --out build/signoff/hag_part
 
 # Checks of the placed partition
@@ -264,7 +284,6 @@ image-routed-part: $(PART)/final/hag_part.gds
 
 # TOP LEVEL
 include flow/hag/hag.mk
-include flow/hag_eco1/eco1.mk
 include flow/handoff.mk
 include formal/formal.mk
 
@@ -276,14 +295,12 @@ LEVELS := hag_part hag
 
 .PHONY: ci test-scripts function $(addprefix function-,$(LEVELS)) early check-floorplan check-slack check-route
 
-# The ECO's bench and mutants run beside the rest, which runs in order, so
-# that CI stays within its 30 minutes.
 CI_STEPS := test-scripts function store-bench stage-bench formal place early check-floorplan check-slack check-route equiv
 
 .PHONY: ci-steps check-simulator
 ci:
 	$(MAKE) --no-print-directory check-simulator
-	$(MAKE) --no-print-directory -j2 ci-steps function-eco1
+	$(MAKE) --no-print-directory ci-steps
 
 # SIMULATOR
 # The bench's checkpoint handshake waits on a flag that another process
@@ -312,13 +329,8 @@ test-scripts:
 
 function: $(addprefix function-,$(LEVELS))
 
-$(addprefix function-,$(LEVELS)): function-%: $(SIM_CHECK)/result.txt
+$(addprefix function-,$(LEVELS)): function-%: $(BENCH_COPY) $(SIM_CHECK)/result.txt
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/$*.function
-
-# The ECO's testbench and mutants on the patched copy of the RTL.
-.PHONY: function-eco1
-function-eco1: $(ECO1)/src/copy.txt $(SIM_CHECK)/result.txt
-	signoff run signoff/hag_eco1.toml --only lock,design,bench,mutants -j 6 --out build/signoff/hag_eco1.function
 
 early: early-part early-top
 
@@ -345,8 +357,7 @@ hold-causes:
 
 # SIGN-OFF
 # Both levels to GDS, the sign-off command on each, then the project's own
-# checks on the final layouts, and the same for the ECO of release 1.4 on
-# release 1.3's top. It runs outside CI.
+# checks on the final layouts. It runs outside CI.
 .PHONY: signoff
 signoff: SIM_PART_DB = $(PART)/final/hag_part.odb
 signoff: SIM_TOP_DB = $(TOP)/final/hag.odb
@@ -354,5 +365,5 @@ signoff: SIM_TOP_DB = $(TOP)/final/hag.odb
 # typical corner, as the exit criteria ask for the routed netlists.
 signoff: SIM_PART_SPEF = build/signoff/hag_part/parasitics/typ_1p20V_25C.spef
 signoff: SIM_TOP_SPEF = build/signoff/hag/parasitics/typ_1p20V_25C.spef
-signoff: signoff-part signoff-top simchecks layoutchecks signoff-eco1 simchecks-eco1 layoutchecks-eco1 check-floorplan-eco1
+signoff: signoff-part signoff-top simchecks layoutchecks
 

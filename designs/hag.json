@@ -55,10 +55,10 @@
   "bench": {
     "top": "hag_tb",
     "files": [
-      "tb/hag_tb.sv"
+      "build/src/tb/hag_tb.sv"
     ],
     "inc": [
-      "tb"
+      "build/src/tb"
     ],
     "data": [
       "tests/cases"

@@ -43,10 +43,10 @@
       "rtl/hag_regfile.sv",
       "rtl/hag_axi_slave.sv",
       "rtl/hag.sv",
-      "tb/hag_tb.sv"
+      "build/src/tb/hag_tb.sv"
     ],
     "inc": [
-      "tb"
+      "build/src/tb"
     ],
     "data": [
       "tests/cases"

@@ -10,16 +10,11 @@ HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
 HANDOFF_PART_FINAL ?= $(PART)/final
 
-# Release 1.4 is the ECO on release 1.3's top, so the top's views come from
-# the ECO's final stage and the partition's stay as they are. Release 1.3's
-# views are made with HANDOFF_RELEASE=1.3.
-HANDOFF_RELEASE ?= 1.4
-HANDOFF_TOP_FINAL_1.3 := $(TOP)/final
-HANDOFF_TOP_FINAL_1.4 := $(ECO1)/final
-HANDOFF_RECORD_1.3 := hag
-HANDOFF_RECORD_1.4 := hag_eco1
-HANDOFF_TOP_FINAL ?= $(HANDOFF_TOP_FINAL_$(HANDOFF_RELEASE))
-HANDOFF_RECORD ?= $(HANDOFF_RECORD_$(HANDOFF_RELEASE))
+# Both levels' views come from their final stages, and the read-back
+# compares them with the top's last sign-off run.
+HANDOFF_RELEASE := 1.5
+HANDOFF_TOP_FINAL ?= $(TOP)/final
+HANDOFF_RECORD ?= hag
 
 # Sign-off times each corner with the nominal extraction's capacitance
 # scaled by these factors, and the SPEF of each corner carries the same.

@@ -96,6 +96,7 @@ module hag
   logic [NUM_PMT-1:0]                  coinc_mask;
   logic                                coinc_flag;
   logic                                coinc_ready;
+  logic                                coinc_event;
   logic [NUM_PMT-1:0][2:0][PROD_W-1:0] table_prod;
   logic                                sum_valid;
   logic [1:0]                          sum_kind;
@@ -536,6 +537,8 @@ module hag
   );
 
   // REGISTER FILE
+  assign coinc_event = coinc_valid && coinc_ready && coinc_flag;
+
   hag_regfile u_regs (
     .clk_i          (clk_i),
     .rst_ni         (regs_rst_n),
@@ -572,7 +575,8 @@ module hag
     .ring_lost_i    (ring_lost),
     .thr_offset_i   (thr_offset),
     .perf_offered_i (perf_offered),
-    .perf_taken_i   (perf_taken)
+    .perf_taken_i   (perf_taken),
+    .coinc_i        (coinc_event)
   );
 
   // AXI SLAVE

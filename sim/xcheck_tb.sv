@@ -190,8 +190,8 @@ module xcheck_tb;
     // TRAFFIC
     // Every ring and the merge on, lane 0 of partition 0 enabled, one pulse.
     repeat (40) @(negedge clk_i);
-    // Release 1.4 reads 0x4841_4702, given as +id=48414702.
-    if (!$value$plusargs("id=%h", expected_id)) expected_id = 32'h4841_4701;
+    // The ID's reset value; +id=HEX gives another release's.
+    if (!$value$plusargs("id=%h", expected_id)) expected_id = 32'h4841_4703;
     axi_read(12'h000, id);
     if (id !== expected_id) begin
       $error("xcheck: ID reads %h", id);

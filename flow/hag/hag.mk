@@ -288,7 +288,7 @@ $(TOP)/final/hag.gds: $(TOP)/final/inputs.txt
 # SIGNOFF_TOP_ARGS=--record writes the figures to runs/signoff.csv.
 SIGNOFF_TOP_ARGS ?=
 
-signoff-top: $(TOP)/final/hag.gds $(SIM_CHECK)/result.txt
+signoff-top: $(TOP)/final/hag.gds $(BENCH_COPY) $(SIM_CHECK)/result.txt
 	signoff run signoff/hag.toml -j $(TOOL_THREADS) $(SIGNOFF_TOP_ARGS) --out build/signoff/hag
 
 # CHECKS OF THE PLACED TOP
