@@ -13,14 +13,16 @@ SIM_TOP_SDC ?= $(basename $(SIM_TOP_DB)).sdc
 SIM_PART_SPEF ?=
 SIM_TOP_SPEF ?=
 SIM_PART_VIEWS ?= $(TOP_PART_VIEWS)
-# The testbench and RTL, or a patched copy of both for an ECO.
-SIM_TB ?= tb
+# The patched copy of the testbench (BENCH_SRC in the Makefile) and the RTL.
+SIM_TB ?= $(BENCH_SRC)/tb
 SIM_RTL_FILES ?= $(TOP_FILES)
 SIM_PKG ?= rtl/hag_pkg.sv
 
 SIM = $(SIM_EXE) sim --seed 1 --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --timescale 1ns/1ps +define+FUNCTIONAL
 
 simchecks: scan-sim-part scan-sim-top xcheck latency-netlist idle-power
+
+latency-netlist idle-power: $(BENCH_COPY)
 
 # CELL MODELS
 # Four-state runs take the kit's models without timing. Runs whose flops
