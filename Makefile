@@ -295,7 +295,7 @@ LEVELS := hag_part hag
 
 .PHONY: ci test-scripts function $(addprefix function-,$(LEVELS)) early check-floorplan check-slack check-route
 
-CI_STEPS := test-scripts function store-bench stage-bench formal place early check-floorplan check-slack check-route equiv
+CI_STEPS := test-scripts function store-bench stage-bench formal place early check-floorplan check-route check-slack equiv
 
 .PHONY: ci-steps check-simulator
 ci:
@@ -336,11 +336,19 @@ early: early-part early-top
 
 check-floorplan: check-floorplan-part check-floorplan-top
 
-check-slack: $(PART)/place/hag_part.def $(TOP)/place/hag.def
+# Placed and routed slack of both levels: setup at both corners, hold at
+# both corners. The top's route stage is judged before its ECO, which runs
+# outside CI.
+route_slack = --setup $(1)/worst_setup_slow.txt $(1)/worst_setup_fast.txt \
+  --hold $(1)/worst_hold_fast.txt $(1)/worst_hold_slow.txt
+
+check-slack: $(PART)/place/hag_part.def $(TOP)/place/hag.def $(PART)/route/hag_part.odb $(TOP)/route/hag.odb
 	$(PYTHON) scripts/check_slack.py --level hag_part --stage placed \
 	  --setup $(PART)/place/worst_setup.txt --hold $(PART)/place/worst_hold.txt
 	$(PYTHON) scripts/check_slack.py --level hag --stage placed \
 	  --setup $(TOP)/place/worst_setup.txt --hold $(TOP)/place/worst_hold.txt
+	$(PYTHON) scripts/check_slack.py --level hag_part --stage routed $(call route_slack,$(PART)/route)
+	$(PYTHON) scripts/check_slack.py --level hag --stage routed $(call route_slack,$(TOP)/route)
 
 # Both levels through detailed routing: the partition in the flow that
 # builds its views, the top here. The top's ECO and final stages run

@@ -4,16 +4,32 @@ import re
 import sys
 from pathlib import Path
 
-PATTERN = re.compile(r"^worst slack (max|min) (-?\d+(?:\.\d+)?)\s*$")
+# A placed stage's report gives one line, a routed stage's a table of path
+# groups with their worst slack under the header "Group Slack".
+WORST_LINE = re.compile(r"^worst slack (max|min) (-?\d+(?:\.\d+)?)$")
+GROUP_HEADER = re.compile(r"^Group\s+Slack$")
+GROUP_RULE = re.compile(r"^-+$")
+GROUP_LINE = re.compile(r"^(\S+)\s+(-?\d+(?:\.\d+)?)$")
 
 
 def read_slack(path):
-    text = Path(path).read_text()
-    for line in text.splitlines():
-        match = PATTERN.match(line.strip())
+    lines = [line.strip() for line in Path(path).read_text().splitlines() if line.strip()]
+    if len(lines) == 1:
+        match = WORST_LINE.match(lines[0])
         if match:
             return float(match.group(2))
-    raise ValueError(f"{path}: no 'worst slack' line")
+    if lines and GROUP_HEADER.match(lines[0]):
+        slacks = []
+        for line in lines[1:]:
+            if GROUP_RULE.match(line):
+                continue
+            match = GROUP_LINE.match(line)
+            if not match:
+                raise ValueError(f"{path}: unparsed line '{line}'")
+            slacks.append(float(match.group(2)))
+        if slacks:
+            return min(slacks)
+    raise ValueError(f"{path}: no slack figure")
 
 
 def pending_keys(path):
@@ -31,16 +47,16 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
     parser.add_argument("--stage", required=True)
-    parser.add_argument("--setup", required=True)
-    parser.add_argument("--hold", required=True)
+    parser.add_argument("--setup", required=True, nargs="+", help="reports, one a corner")
+    parser.add_argument("--hold", required=True, nargs="+", help="reports, one a corner")
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
 
     keys = pending_keys(args.pending)
     failed = False
-    for kind, path in (("setup", args.setup), ("hold", args.hold)):
+    for kind, paths in (("setup", args.setup), ("hold", args.hold)):
         try:
-            slack = read_slack(path)
+            slack = min(read_slack(path) for path in paths)
         except (OSError, ValueError) as error:
             print(f"FAIL {args.level} {args.stage} {kind}: {error}")
             failed = True
