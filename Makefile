@@ -327,10 +327,31 @@ ci-steps:
 test-scripts:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests
 
-function: $(addprefix function-,$(LEVELS))
+function: $(addprefix function-,$(LEVELS)) function-taps8
 
 $(addprefix function-,$(LEVELS)): function-%: $(BENCH_COPY) $(SIM_CHECK)/result.txt
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/$*.function
+
+# EIGHT TAPS
+# The layout is built at TAPS = 2. A copy of the RTL at TAPS = 8, the top of
+# the range that the design accepts, runs the testbench on its own, since
+# the partition's register bus and the write data are wider from four taps.
+TAPS8 := build/taps8
+
+$(TAPS8)/inputs.txt: FORCE
+	$(call stamp,$@,$(sort $(wildcard rtl/*.sv)),)
+
+$(TAPS8)/rtl/copy.txt: $(TAPS8)/inputs.txt
+	rm -rf $(TAPS8)/rtl
+	mkdir -p $(TAPS8)/rtl
+	cp rtl/*.sv $(TAPS8)/rtl/
+	sed -i 's/^\( *parameter int TAPS = \)[0-9]*;/\18;/' $(TAPS8)/rtl/hag_pkg.sv
+	grep -q '^ *parameter int TAPS = 8;' $(TAPS8)/rtl/hag_pkg.sv
+	cd $(TAPS8)/rtl && sha256sum *.sv > copy.txt
+
+.PHONY: function-taps8
+function-taps8: $(TAPS8)/rtl/copy.txt $(BENCH_COPY) $(SIM_CHECK)/result.txt
+	signoff run signoff/hag_taps8.toml --only bench -j 8 --out build/signoff/hag_taps8
 
 early: early-part early-top
 

@@ -65,7 +65,8 @@
       "+test=channel",
       "+test=slices",
       "+test=overflow",
-      "+test=model"
+      "+test=model",
+      "+test=weights"
     ]
   },
   "spec": "doc/spec.rst",

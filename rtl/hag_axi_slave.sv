@@ -41,7 +41,7 @@ module hag_axi_slave
   logic                  req_q;
   logic                  we_q;
   logic [AXI_ADDR_W-1:2] addr_q;
-  logic [NUM_PMT-1:0]    wdata_q;      // bit 31 is never written to a register
+  logic [REG_WDATA_W-1:0] wdata_q;     // up to the widest field written
   logic                  bvalid_q;
   logic                  rvalid_q;
   logic                  slverr_q;
@@ -121,7 +121,7 @@ module hag_axi_slave
 
   always_ff @(posedge clk_i) begin
     if (write_take) begin
-      wdata_q <= axi_wdata_i[NUM_PMT-1:0];
+      wdata_q <= axi_wdata_i[REG_WDATA_W-1:0];
     end
   end
 

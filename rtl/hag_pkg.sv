@@ -30,6 +30,7 @@ package hag_pkg;
   parameter int THRESH_W = 10;
   parameter int SHIFT_W = 3;
   parameter int WEIGHT_W = 8;
+  parameter int WEIGHT_WORD_W = ((TAPS < 4) ? TAPS : 4) * WEIGHT_W;   // weights in one bus word
   parameter int BASE_FRAC = 6;          // baseline accumulator fraction bits
   parameter int BASE_ACC_W = SAMPLE_W + BASE_FRAC;
 
@@ -78,5 +79,7 @@ package hag_pkg;
   // REGISTER BUS TO PARTITIONS
   parameter int CFG_ADDR_W = 8;
   parameter int AXI_ADDR_W = 12;
+  // Widest field written, a NEIGHBOUR row or, from four taps on, a weight word
+  parameter int REG_WDATA_W = (WEIGHT_WORD_W > NUM_PMT) ? WEIGHT_WORD_W : NUM_PMT;
 
 endpackage

@@ -81,14 +81,14 @@ module hag_regfile
   // A partition reads write data up to its widest field, the weights of one
   // bus word, and its read data above the baseline field (bits [25:16]) are
   // always 0. The bits beyond these are not stored.
-  localparam int PART_WEIGHT_BITS = ((TAPS < 4) ? TAPS : 4) * WEIGHT_W;
+  localparam int PART_WEIGHT_BITS = WEIGHT_WORD_W;
   localparam int PART_BASELINE_TOP = 16 + SAMPLE_W;
   localparam int PART_WDATA_W = (PART_WEIGHT_BITS > THRESH_W) ? PART_WEIGHT_BITS : THRESH_W;
   localparam int PART_RDATA_W = (PART_WEIGHT_BITS > PART_BASELINE_TOP) ? PART_WEIGHT_BITS : PART_BASELINE_TOP;
 
-  // The widest write field is a NEIGHBOUR row, so bit 31 of the write data
-  // is never read.
-  localparam int WDATA_W = NUM_PMT;
+  // Write data is kept up to the widest field written, so below four taps
+  // bit 31 is never read.
+  localparam int WDATA_W = REG_WDATA_W;
 
   // RESET VALUES
   localparam logic [WINDOW_W-1:0] COINC_WINDOW_RESET = 16;

@@ -131,7 +131,7 @@ reason = "AXI addresses are byte addresses and every register is a 32-bit word"
 [[allow]]
 what = "unread_input"
 names = ["axi_wdata_i[31]"]
-reason = "no register field is 32 bits wide, so bit 31 of the write data is never stored"
+reason = "below four taps the widest register field written is a 31-bit NEIGHBOUR row, so at TAPS = 2 bit 31 of the write data is not stored; from four taps on it is, as the sign of tap 3 and tap 7"
 
 [[allow]]
 what = "constant_output"

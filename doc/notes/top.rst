@@ -544,8 +544,9 @@ takes no reset, because a valid bit, a count or a pointer qualifies it.
      - request capture, handshake, read data
      - 1 + 10 + 31 + 4 + 32
      - 79, 78
-     - the widest written field is a 31-bit ``NEIGHBOUR`` row, so write
-       data bit 31 is never read
+     - write data is kept up to the widest field written, a 31-bit
+       ``NEIGHBOUR`` row at ``TAPS`` = 2 and a 32-bit weight word from four
+       taps on
      - capture only valid
    * - ``u_regs``
      - partition requests
@@ -575,7 +576,8 @@ takes no reset, because a valid bit, a count or a pointer qualifies it.
      - slave
      - 81
      - 82, 81
-     - write data bit 31 is never read
+     - write data bit 31 is kept only from four taps on, like the register
+       file's
      - address and data valid
    * - ``u_store``
      - writer queues, packer queue
