@@ -107,6 +107,7 @@ module hag
   logic                                sum_ready;
   logic                                pk_valid;
   logic [REC_W-1:0]                    pk_data;
+  logic                                pk_keep;
   logic                                pk_ready;
 
   // STATUS
@@ -494,8 +495,10 @@ module hag
     .in_sum_i       (sum_value),
     .in_ready_o     (sum_ready),
     .now_i          (now),
+    .ring_en_i      (ring_en[NUM_PART]),
     .pk_valid_o     (pk_valid),
     .pk_data_o      (pk_data),
+    .pk_keep_o      (pk_keep),
     .pk_ready_i     (pk_ready)
   );
 
@@ -524,6 +527,7 @@ module hag
     .wr_ready_o       (wr_ready),
     .pk_valid_i       (pk_valid),
     .pk_data_i        (pk_data),
+    .pk_keep_i        (pk_keep),
     .pk_ready_o       (pk_ready),
     .ro_data_o        (ro_data_o),
     .ro_valid_o       (ro_valid_o),

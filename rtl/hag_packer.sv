@@ -19,8 +19,10 @@ module hag_packer
   input  logic [TIME_W-1:0]                      now_i,
 
   // STORE PORT
+  input  logic                                   ring_en_i,      // CTRL.ring_en[4]
   output logic                                   pk_valid_o,
   output logic [REC_W-1:0]                       pk_data_o,
+  output logic                                   pk_keep_o,      // word goes into the packed ring
   input  logic                                   pk_ready_i
 );
 
@@ -48,6 +50,8 @@ module hag_packer
   logic [2:0][SUM_REG_W-1:0] item_sum_held;
 
   step_t                     step;
+  logic                      ring_on;
+  logic                      ring_take;
   logic                      base_valid;
   logic [TIME_W-1:0]         base;
   logic [COUNT_W-1:0]        count;
@@ -67,10 +71,12 @@ module hag_packer
 
   // CLOCK GATE
   // The input buffer leaves reset with its ready low, so the gate also opens
-  // until that ready has risen.
+  // until that ready has risen. It opens as well while CTRL.ring_en[4]
+  // differs from the packer's copy, so that a switch of the packed ring is
+  // seen while the packer is idle.
   hag_clock_gate u_gate (
     .clk_i     (clk_i),
-    .en_i      (in_valid_i || item_valid || pk_valid_o || !in_ready_o),
+    .en_i      (in_valid_i || item_valid || pk_valid_o || !in_ready_o || (ring_en_i != ring_on)),
     .test_en_i (test_en_i),
     .clk_o     (gclk)
   );
@@ -105,11 +111,13 @@ module hag_packer
   assign hit_time = {now_i[TIME_W-1:STAMP_W] - (TIME_W-STAMP_W)'(epoch_back), stamp};
 
   // A base older than 2^31 cycles makes the 32-bit difference ambiguous, so
-  // it counts as no base.
+  // it counts as no base. Items for a disabled ring get no FULL_TIME word,
+  // because their words are dropped and an extra word would slow the merged
+  // path.
   assign delta = stamp - base[STAMP_W-1:0];
   assign base_age = now_i - base;
   assign delta_fits = (delta[STAMP_W-1:DELTA_W] == '0) && (base_age < (TIME_W'(1) << (STAMP_W - 1)));
-  assign need_full = !base_valid || !delta_fits || (count == COUNT_W'(TIME_BASE_EVERY - 1));
+  assign need_full = ring_on && (!base_valid || !delta_fits || (count == COUNT_W'(TIME_BASE_EVERY - 1)));
 
   // WORD SELECT
   assign issue = item_valid && (!pk_valid_o || pk_ready_i);
@@ -180,10 +188,27 @@ module hag_packer
     end
   end
 
+  // PACKED RING ENABLE
+  // The enable is taken only between items, so the words of one item all
+  // reach the ring or are all dropped. Each word carries it to the store.
+  assign ring_take = item_pop || (step == STEP_FIRST && !issue);
+
+  always_ff @(posedge gclk or negedge rst_ni) begin
+    if (!rst_ni) begin
+      ring_on <= 1'b0;
+    end else if (ring_take) begin
+      ring_on <= ring_en_i;
+    end
+  end
+
+  // A disabled ring clears the time base, and a dropped word never sets it,
+  // so the first HIT that reaches the ring follows a FULL_TIME or SLICE word.
   always_ff @(posedge gclk or negedge rst_ni) begin
     if (!rst_ni) begin
       base_valid <= 1'b0;
-    end else if (issue && (base_from_slice || base_from_hit)) begin
+    end else if (ring_take && !ring_en_i) begin
+      base_valid <= 1'b0;
+    end else if (issue && ring_on && (base_from_slice || base_from_hit)) begin
       base_valid <= 1'b1;
     end
   end
@@ -221,6 +246,7 @@ module hag_packer
   always_ff @(posedge gclk) begin
     if (!pk_valid_o || pk_ready_i) begin
       pk_data_o <= word;
+      pk_keep_o <= ring_on;
     end
   end
 

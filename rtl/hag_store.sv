@@ -12,6 +12,7 @@ module hag_store
 
   input  logic             pk_valid_i,
   input  logic [63:0]      pk_data_i,
+  input  logic             pk_keep_i,
   output logic             pk_ready_o,
 
   output logic [63:0]      ro_data_o,
@@ -124,8 +125,10 @@ module hag_store
   end
 
   // PACKER QUEUE
-  assign pk_push = pk_valid_i && ring_en_i[PACKER] && pk_queue_ready;
-  assign pk_ready_o = pk_queue_ready || !ring_en_i[PACKER];
+  // The packer marks the words of items that it took with the packed ring
+  // disabled, and those are taken and dropped here.
+  assign pk_push = pk_valid_i && pk_keep_i && pk_queue_ready;
+  assign pk_ready_o = pk_queue_ready || !pk_keep_i;
 
   hag_store_queue #(
     .INDEX_W (PACKER_INDEX_W)

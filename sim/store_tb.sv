@@ -32,6 +32,7 @@ module store_tb;
     .wr_ready_o       (wr_ready_o),
     .pk_valid_i       (pk_valid_i),
     .pk_data_i        (pk_data_i),
+    .pk_keep_i        (ring_en_i[4]),
     .pk_ready_o       (pk_ready_o),
     .ro_data_o        (ro_data_o),
     .ro_valid_o       (ro_valid_o),
