@@ -63,7 +63,7 @@
       "+test=axi",
       "+test=coinc",
       "+test=channel",
-      "+test=slices",
+      "+test=slices +test=packed_base",
       "+test=overflow",
       "+test=model"
     ]

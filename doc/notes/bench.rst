@@ -109,7 +109,10 @@ Runs
 ----
 
 Each run is selected by ``+test=NAME``. The design review cases are those of
-the project's design review table.
+the project's design review table. A run that also names
+``+test=packed_base`` goes on with that test after its own, from a new reset,
+because sign-off allows no more than twelve runs. The ``slices`` entry does
+so.
 
 .. list-table::
    :header-rows: 1
@@ -258,8 +261,20 @@ the project's design review table.
        outnumber ``RING_LOST[4]``, the header counts must add up to it, and
        after one stall in the middle of a full burst, with the writer
        stopped, exactly one filler may come out.
-     - Four-way merge, Packer, Readout
-     - DR-03
+
+       Then ``packed_base``, with the packed ring decoded from the words
+       that it delivered rather than against the reference packer. First
+       the start-up sequence of the integration notes with a strobe 30
+       cycles after reset done and ``CTRL`` still 0: the ring's first word
+       must be a time base, and every record must come out as a HIT. Then,
+       under load on all 31 channels, ``CTRL`` at 0x10F for 400 cycles with
+       a strobe inside, and six short disables. No HIT of the long disable
+       may come out, ``RING_LOST[4]`` stays 0, and a consumer that keeps its
+       time base across every switch must decode each HIT to a reference
+       record. Last, an enable with the packer idle must be followed by a
+       time base.
+     - Four-way merge, Packer, Hit store, Readout
+     - DR-03, SR-7
      -
    * - ``overflow``
      - A light partition beside a backlog of about 200 records below
