@@ -188,8 +188,13 @@ Second reading
      - The readout replaces packed words by fillers after a loss up to the
        next FULL_TIME or SLICE word, and the packer writes a time-base word
        at least every 64 words.
-     - testbench run ``overflow`` and the reference model's tests. Status:
-       covered, the runs and the model's tests pass.
+     - testbench run ``workload``, whose packed ring loses over 7,000 words:
+       every packed word after a loss must be a filler up to the next
+       FULL_TIME or SLICE word, and every HIT must decode to a reference
+       record. Store bench case ``margin`` (the discard against the model in
+       every cycle) and the reference model's tests. Run ``overflow`` loses
+       no packed word. Status: covered, the runs and the model's tests
+       pass.
    * - SR-5
      - A read in flight to the oldest slot of a full ring could meet a write
        of the same slot and return a record 512 places newer.
@@ -204,8 +209,29 @@ Second reading
      - high
      - The packer has priority over the partition writers, and the readout
        issues no read to the bank of the packer's next write.
-     - testbench run ``workload`` (``store_rate_pct`` = 100). Status:
-       covered, the run passes.
+     - Store bench cases ``latency``, ``packer`` and ``roundrobin``, whose
+       model checks in every cycle that the readout never takes a bank from
+       the packer's head and that the packer wins over the writers. The
+       testbench run ``workload`` passes even when a few packer cycles are
+       lost, and only the sign-off goal ``store_rate_pct`` = 100 on its
+       figure holds this case. Status: covered by the store bench and the
+       goal.
+   * - SR-7
+     - The packer kept its time base from every word that it issued, while
+       the store dropped the words of a disabled packed ring. After a slice
+       strobe before ``CTRL`` was written, or after the packed ring was
+       switched off and on under load, the ring's first HIT words referred
+       to words that it never took, with no loss in the header.
+     - high
+     - The packer takes ``CTRL.ring_en[4]`` between items and marks each
+       word with it, and the store drops by that mark. A disabled ring
+       clears the time base, so the first HIT after reset or after an
+       enable follows a FULL_TIME or SLICE word.
+     - testbench run ``packed_base`` (in the ``slices`` entry): the
+       start-up sequence of the integration notes, the packed ring switched
+       off for 400 cycles and six times briefly under load on all channels,
+       and an enable with the packer idle. Every HIT is decoded from the
+       words that the ring delivered. Status: covered, the run passes.
 
 Review of the store's write path change
 ---------------------------------------

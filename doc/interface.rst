@@ -413,6 +413,12 @@ Where requests meet
    * - two store ports on one bank in one cycle
      - the readout first, then the packer, then the partition writers in
        round robin; a port's own words land in the order it sent them
+   * - the packed ring disabled in ``CTRL`` and enabled again
+     - items that the packer took while it saw the ring disabled are dropped
+       whole, and the first HIT word after the enable follows a FULL_TIME or
+       SLICE word, so the consumer can rebuild every HIT word's time from
+       what it receives. An item started before the disable is still written
+       whole
    * - a write to a ring that is full
      - the oldest word is overwritten and counted in ``RING_LOST`` and in the
        next header of that ring; a word announced by a header and lost

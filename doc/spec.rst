@@ -146,9 +146,11 @@ Bits [63:60] give the type of every packed word.
      - GAP
      - [35:32] partition mask, [15:0] dropped copies, as in the GAP item
 
-The time base is the time of the last FULL_TIME or SLICE word, or of the last
-HIT word, whichever came last. A HIT word's difference is its time stamp less
-the time base.
+The time base is the time of the last FULL_TIME, SLICE or HIT word that the
+packed ring took. A HIT word's difference is its time stamp less the time
+base. Every HIT word in the ring follows a FULL_TIME or SLICE word that the
+ring took after reset and after the last enable of the ring, so a consumer
+can rebuild the time of every HIT word that it receives.
 
 Burst header
 ~~~~~~~~~~~~
@@ -406,10 +408,11 @@ Packer
 
 ``hag_packer`` writes words into the packed ring in this order for each item:
 
-- HIT: a FULL_TIME word first if there is no time base since reset, if the
-  difference (unsigned) does not fit in 28 bits, or if 63 words or more of
-  any type have been written since the last FULL_TIME or SLICE word; then the
-  HIT word; then COINC_A and COINC_B for a coincidence.
+- HIT: a FULL_TIME word first if the packed ring has taken no time base
+  since reset or since the packer last saw it disabled, if the difference
+  (unsigned) does not fit in 28 bits, or if 63 words or more of any type
+  have been written since the last FULL_TIME or SLICE word; then the HIT
+  word; then COINC_A and COINC_B for a coincidence.
 - SLICE: the SLICE word.
 - GAP: the GAP word.
 
@@ -420,6 +423,14 @@ hits reach the packer, but slice strobes still do, so the packed ring then
 holds SLICE words alone. A word waits while the packer's store port is full, and the packer's
 ready then holds the merged path. A pending item opens the packer's clock
 gate.
+
+The packer takes ``CTRL.ring_en[4]`` only between items and marks every word
+of an item with it. The store drops the marked words of a disabled ring
+(Hit store), so an item reaches the packed ring whole or not at all. While
+the packer sees the ring disabled it keeps no time base and writes no
+FULL_TIME words, so the first HIT after an enable is preceded by a FULL_TIME
+word unless a SLICE word comes first. A change of ``CTRL.ring_en[4]`` opens
+the packer's clock gate, so that a switch is seen while the packer is idle.
 
 Occupancy throttle
 ~~~~~~~~~~~~~~~~~~
@@ -450,7 +461,10 @@ as the readout sees it, advances over a word in the cycle after the word is
 written.
 
 A writer never waits for ring space. A full ring overwrites its oldest word,
-and a ring that is disabled in ``CTRL.ring_en`` takes no writes. To keep a
+and a ring that is disabled in ``CTRL.ring_en`` takes no writes. The packed
+ring follows the packer's copy of the enable (Packer), so the words of an
+item that the packer started before a disable are still written, and those
+of an item started before an enable are dropped. To keep a
 read in flight from meeting a write to the same slot, the readout keeps
 ``RING_MARGIN`` (64) slots between each word that it reads and the ring's
 visible write pointer: when a ring holds more than 1984 (raw 448) unread
@@ -711,7 +725,8 @@ an OR of a few, so that each has most of a cycle ahead of its gate.
    * - top
      - ``u_coinc``, ``u_dirsum``, ``u_packer`` gates
      - merged path after the merge
-     - an item pending in the unit
+     - an item pending in the unit, and for the packer a change of
+       ``CTRL.ring_en[4]``
    * - top
      - ``u_store.u_store_gate``
      - store queues, grant stage, write pointers, port statistics

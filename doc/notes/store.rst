@@ -29,6 +29,10 @@ Ports of ``hag_store``
      - 1, 64, 1
      - in, in, out
      - the packer
+   * - ``pk_keep_i``
+     - 1
+     - in
+     - the packer's word goes into the packed ring; low drops it
    * - ``ro_data_o``, ``ro_valid_o``, ``ro_ready_i``
      - 64, 1, 1
      - out, out, in
@@ -59,6 +63,13 @@ is decoded from the queue's count register alone, so it carries no path from
 the arbiters. A word granted in the same cycle does not make room, as in the
 merge queues. A word offered to a disabled ring is taken and dropped. Words
 already queued when a ring is disabled are still written.
+
+The packer port decides by ``pk_keep_i`` instead of ``CTRL.ring_en[4]``. The
+packer sets it from its own copy of the enable, which it takes between
+items, so that its time base follows the words that the ring actually
+takes (Merged stream units, Packer). The packer's ready is high while its
+queue has room or ``pk_keep_i`` is low. The readout still uses
+``ring_en_i[4]`` to decide whether it drains the packed ring.
 
 Write path
 ----------
@@ -301,6 +312,9 @@ When two requests meet
      - not taken, ready rises in the next cycle
    * - ring disabled with words in its queue
      - the queued words are written, later words are taken and dropped
+   * - packed ring disabled while the packer is part-way through an item
+     - the item's words are still written, because they carry
+       ``pk_keep_i`` from the item's start
    * - ring disabled during its burst
      - the burst completes
 

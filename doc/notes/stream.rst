@@ -294,7 +294,8 @@ with its last word.
 
 A FULL_TIME word goes before a HIT when any of these holds:
 
-- no FULL_TIME or SLICE word has been written since reset;
+- the packed ring has taken no FULL_TIME, SLICE or HIT word since reset or
+  since the packer last saw it disabled (``base_valid`` low);
 - the difference to the time base does not fit in 28 bits;
 - 63 or more words have been written since the last FULL_TIME or SLICE word.
 
@@ -316,10 +317,29 @@ age test catches a base so old that the 32-bit difference has wrapped, and it
 is made from ``now_i`` each cycle, so it holds after any time with the gate
 closed.
 
+The packer keeps its own copy of ``CTRL.ring_en[4]`` (``ring_on``), loaded
+only where no item is part-way through (``ring_take``: the last word of an
+item leaves, or no word leaves with the step at the first word). Each word
+takes ``ring_on`` into ``pk_keep_o`` beside ``pk_data_o``, and the store
+pushes a word into the packer queue only with that bit set. A word without
+it is taken and dropped. The time base follows the ring:
+
+- a load of ``ring_on`` with the enable low clears ``base_valid``;
+- a FULL_TIME, SLICE or HIT word sets ``base_valid`` only with ``ring_on``
+  set, so a dropped word never sets it;
+- with ``ring_on`` low no FULL_TIME word is issued, so dropping an item
+  costs the merged path no extra cycle.
+
+The first item after an enable therefore starts with a FULL_TIME or SLICE
+word. The mark travels with the word, so a word that waits in the output
+register while the enable changes keeps its fate, and the words already in
+the store's packer queue are written.
+
 The clock gate is open while an item is offered or held, while a word waits
-for the store, and after reset until the input buffer has raised its ready.
-A slice still waiting in the merge needs no packer clock, because the SLICE
-item opens the gate when it arrives.
+for the store, after reset until the input buffer has raised its ready, and
+while ``CTRL.ring_en[4]`` differs from ``ring_on``. A slice still waiting in
+the merge needs no packer clock, because the SLICE item opens the gate when
+it arrives.
 
 Occupancy throttle
 ------------------
@@ -372,6 +392,13 @@ Ordering outcomes
    * - hit stamp older than the time base
      - cannot occur in order. It would read as a difference that does not
        fit, and a FULL_TIME word would follow
+   * - ``CTRL.ring_en[4]`` changes while an item is part-way through the
+       packer
+     - the item's remaining words keep the enable that its first word took,
+       and the change applies from the next item
+   * - packed ring disabled and enabled with the packer idle
+     - the gate opens for the change, ``base_valid`` clears, and the next
+       HIT gets a FULL_TIME word
 
 Size
 ----
