@@ -430,15 +430,16 @@ gives no cells by unit.
      - read stage 351, sums 165
    * - ``hag_packer``
      - 2,418
-     - 453
-     - input buffer 331, word 65, time base 49, count and step 8
+     - 455
+     - input buffer 331, word and its ring mark 66, time base and ring
+       enable 50, count and step 8
    * - ``hag_throttle``
      - 546
      - 48
      - period 16, offsets 24, flags 8
    * - all
      - 31,138
-     - 5,366
+     - 5,368
      -
 
 The three adder trees take most of ``hag_dirsum``, and the 31 window
