@@ -71,13 +71,12 @@
       "+test=latency",
       "+test=resets",
       "+test=reset_phase",
-      "+test=axi",
+      "+test=axi +test=weights",
       "+test=coinc",
       "+test=channel",
       "+test=slices +test=packed_base",
       "+test=overflow",
-      "+test=model",
-      "+test=weights"
+      "+test=model"
     ]
   },
   "spec": "doc/spec.rst",

@@ -71,10 +71,9 @@
       "+test=latency",
       "+test=resets",
       "+test=reset_phase",
-      "+test=axi",
-      "+test=slices",
-      "+test=overflow",
-      "+test=weights"
+      "+test=axi +test=weights",
+      "+test=slices +test=packed_base",
+      "+test=overflow"
     ]
   },
   "spec": "doc/spec.rst",
