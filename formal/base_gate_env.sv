@@ -1,7 +1,7 @@
-// One lane's channel with the restorer's gate as the partition builds it
-// (rtl/hag_part.sv, g_lane): the gate opens for the channel's base_step_o or
-// in the reset. The lane's own gate is open throughout, and every input
-// changes only at a rising clk edge.
+// One lane's channel with the restorer's gates as the partition builds them
+// (rtl/hag_part.sv, g_lane): each gate opens for its bit of the channel's
+// base_step_o or in the reset. The lane's own gate is open throughout, and
+// every input changes only at a rising clk edge.
 module base_gate_env
   import hag_pkg::*;
 (
@@ -62,14 +62,21 @@ module base_gate_env
   end
 
   // LANE
-  logic base_step;
-  logic base_clk;
+  logic [1:0] base_step;
+  logic [1:0] base_clk;
 
   hag_clock_gate u_base_gate (
     .clk_i     (clk_i),
-    .en_i      (base_step || !rst_q),
+    .en_i      (base_step[0] || !rst_q),
     .test_en_i (1'b0),
-    .clk_o     (base_clk)
+    .clk_o     (base_clk[0])
+  );
+
+  hag_clock_gate u_base_high_gate (
+    .clk_i     (clk_i),
+    .en_i      (base_step[1] || !rst_q),
+    .test_en_i (1'b0),
+    .clk_o     (base_clk[1])
   );
 
   hag_channel dut (

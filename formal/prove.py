@@ -228,16 +228,20 @@ def hit_valid_sources(case):
 
 
 # BASE GATE
-# The restorer gate's enable has its step term stuck at 1, so that the gate
-# passes every edge while the restorer is not frozen, as before the gate. The
-# accumulator then loads its own value where the step is zero. The control
-# sticks the term at 0, so that the accumulator never follows the input.
-BASE_STEP = "  assign base_step_o = !frozen && |acc_step[BASE_ACC_W-1:0];\n"
+# The restorer gates' enables have their step terms stuck at 1, so that both
+# gates pass every edge while the restorer is not frozen, as before the gates.
+# The accumulator then loads its own value where the step leaves its bits
+# unchanged. The control sticks the terms at 0, so that the accumulator never
+# follows the input.
+BASE_STEP = """  assign base_step_o[0] = !frozen && |acc_step[BASE_LOW_W-1:0];
+  assign base_step_o[1] = !frozen && (low_carry ? !(&acc_step[BASE_ACC_W-1:BASE_LOW_W])
+                                                : |acc_step[BASE_ACC_W-1:BASE_LOW_W]);
+"""
 
 
 def base_gate_sources(case):
     stuck = "1'b1" if case == "proof" else "1'b0"
-    mutant = edit(rtl("hag_channel.sv"), BASE_STEP, f"  assign base_step_o = !frozen && {stuck};\n", "hag_channel")
+    mutant = edit(rtl("hag_channel.sv"), BASE_STEP, f"  assign base_step_o = {{2{{!frozen && {stuck}}}}};\n", "hag_channel")
     sources = {"sg13g2_slgcp_1.v": ROOT / "sim/sg13g2_slgcp_1.v"}
     for name in ("hag_pkg.sv", "hag_clock_gate.sv"):
         sources[name] = ROOT / "rtl" / name

@@ -3,7 +3,7 @@ module hag_channel
   import hag_pkg::*;
 (
   input  logic                        clk_i,          // ungated
-  input  logic                        base_clk_i,     // restorer, open while base_step_o
+  input  logic [1:0]                  base_clk_i,     // restorer's low and high bits, each open while its base_step_o
   input  logic                        gated_clk_i,    // discriminator, integrator, hit builder
   input  logic                        rst_ni,
   input  logic [SAMPLE_W-1:0]         sample_i,       // registered at the partition pins
@@ -21,7 +21,7 @@ module hag_channel
   output logic [REC_CH_LSB-1:0]       rec_o,          // saturated, charge, time over threshold
   input  logic                        pop_i,
   output logic                        drop_o,
-  output logic                        base_step_o     // the restorer's accumulator changes at the next edge
+  output logic [1:0]                  base_step_o     // the restorer's low and high bits change at the next edge
 );
 
   localparam int DIFF_W = SAMPLE_W + 1;
@@ -36,30 +36,50 @@ module hag_channel
   localparam logic [1:0] REARM = 2'd2;
 
   // BASELINE RESTORER
+  localparam int BASE_LOW_W = 4;  // accumulator bits behind the low gate
+
+  logic        [BASE_LOW_W-1:0]            acc_low_q;
+  logic        [BASE_ACC_W-1:BASE_LOW_W]   acc_high_q;
   logic        [BASE_ACC_W-1:0] acc_q;
   logic signed [BASE_ACC_W:0]   acc_error;
   logic signed [BASE_ACC_W:0]   acc_step;
+  logic        [BASE_ACC_W-1:0] acc_next;
+  logic                         low_carry;
   logic        [SAMPLE_W-1:0]   baseline;
   logic signed [DIFF_W-1:0]     diff;
   logic                         frozen;
 
+  assign acc_q = {acc_high_q, acc_low_q};
   assign baseline = acc_q[BASE_ACC_W-1:BASE_FRAC];
   assign baseline_o = baseline;
   assign diff = {1'b0, sample_i} - {1'b0, baseline};
   assign acc_error = {1'b0, sample_i, {BASE_FRAC{1'b0}}} - {1'b0, acc_q};
   assign acc_step = acc_error >>> shift_i;
+  assign acc_next = acc_q + acc_step[BASE_ACC_W-1:0];
+  assign low_carry = ({1'b0, acc_low_q} + {1'b0, acc_step[BASE_LOW_W-1:0]}) >> BASE_LOW_W != '0;
 
-  // The accumulator changes exactly when it is not frozen and the step, cut
-  // to its width, is not zero (a step of 2**BASE_ACC_W cannot occur, since
-  // the error is under it), so its clock is gated by that: it holds while
-  // the input rests at the baseline.
-  assign base_step_o = !frozen && |acc_step[BASE_ACC_W-1:0];
+  // The accumulator's low and high bits have a gate each, so that a step of a
+  // few LSBs clocks only the low bits. The low bits change exactly when the
+  // step's low bits are not zero. The high bits change exactly when the
+  // step's high bits are not zero without a carry out of the low bits, or
+  // not all ones with one.
+  assign base_step_o[0] = !frozen && |acc_step[BASE_LOW_W-1:0];
+  assign base_step_o[1] = !frozen && (low_carry ? !(&acc_step[BASE_ACC_W-1:BASE_LOW_W])
+                                                : |acc_step[BASE_ACC_W-1:BASE_LOW_W]);
 
-  always_ff @(posedge base_clk_i or negedge rst_ni) begin
+  always_ff @(posedge base_clk_i[0] or negedge rst_ni) begin
     if (!rst_ni) begin
-      acc_q <= '0;
+      acc_low_q <= '0;
     end else if (!frozen) begin
-      acc_q <= acc_q + acc_step[BASE_ACC_W-1:0];
+      acc_low_q <= acc_next[BASE_LOW_W-1:0];
+    end
+  end
+
+  always_ff @(posedge base_clk_i[1] or negedge rst_ni) begin
+    if (!rst_ni) begin
+      acc_high_q <= '0;
+    end else if (!frozen) begin
+      acc_high_q <= acc_next[BASE_ACC_W-1:BASE_LOW_W];
     end
   end
 

@@ -31,7 +31,7 @@ module hag_part
   localparam int RESET_STAGES = 4;
 
   // PIN REGISTERS
-  // The samples' pin registers are in the lanes (g_lane[l].adc_q).
+  // The samples' pin registers are in the lanes (g_lane[l].adc_low_q and adc_high_q).
   logic [STAMP_W-1:0]         time_q;
   logic [OFFSET_W-1:0]        offset_q;
 
@@ -110,40 +110,74 @@ module hag_part
   logic [LANES-1:0]             pop;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
+    localparam int ADC_LOW_W = 4;  // sample bits behind the low gate
+
     logic busy;
     logic gated_clk;
-    logic base_step;
-    logic base_clk;
+    logic [1:0] base_step;
+    logic [1:0] base_clk;
+    logic [ADC_LOW_W-1:0] adc_low_q;
+    logic [SAMPLE_W-1:ADC_LOW_W] adc_high_q;
     logic [SAMPLE_W-1:0] adc_q;
-    logic adc_clk;
+    logic [SAMPLE_W-1:0] adc;
+    logic adc_low_clk;
+    logic adc_high_clk;
 
-    // The lane's pin register loads only a sample that differs from the one
-    // that it holds, and in the reset, so that a simulation that starts in
-    // reset, and sees no reset edge, still clears it. The partition's reset
-    // input opens it, not rst_done_o, so that the reset-done register's own
-    // reset reaches no gate but the bus and hit gates.
+    assign adc = adc_i[l*SAMPLE_W +: SAMPLE_W];
+    assign adc_q = {adc_high_q, adc_low_q};
+
+    // The lane's pin register has a gate for its low and one for its high
+    // bits, and each loads only bits that differ from those that it holds,
+    // so that one LSB of noise clocks only the low bits. Both open in the
+    // reset, so that a simulation that starts in reset, and sees no reset
+    // edge, still clears them. The partition's reset input opens them, not
+    // rst_done_o, so that the reset-done register's own reset reaches no gate
+    // but the bus and hit gates.
     hag_clock_gate u_adc_gate (
       .clk_i     (clk_i),
-      .en_i      (adc_i[l*SAMPLE_W +: SAMPLE_W] != adc_q || !rst_ni),
+      .en_i      (adc[ADC_LOW_W-1:0] != adc_low_q || !rst_ni),
       .test_en_i (test_mode_i),
-      .clk_o     (adc_clk)
+      .clk_o     (adc_low_clk)
     );
 
-    always_ff @(posedge adc_clk or negedge rst_ni) begin
+    hag_clock_gate u_adc_high_gate (
+      .clk_i     (clk_i),
+      .en_i      (adc[SAMPLE_W-1:ADC_LOW_W] != adc_high_q || !rst_ni),
+      .test_en_i (test_mode_i),
+      .clk_o     (adc_high_clk)
+    );
+
+    always_ff @(posedge adc_low_clk or negedge rst_ni) begin
       if (!rst_ni) begin
-        adc_q <= '0;
+        adc_low_q <= '0;
       end else begin
-        adc_q <= adc_i[l*SAMPLE_W +: SAMPLE_W];
+        adc_low_q <= adc[ADC_LOW_W-1:0];
       end
     end
 
-    // The restorer's gate opens whenever its accumulator would change, and
-    // in the reset, so the baseline tracks the input as before.
+    always_ff @(posedge adc_high_clk or negedge rst_ni) begin
+      if (!rst_ni) begin
+        adc_high_q <= '0;
+      end else begin
+        adc_high_q <= adc[SAMPLE_W-1:ADC_LOW_W];
+      end
+    end
+
+    // The restorer's low and high gates open whenever their bits of the
+    // accumulator would change, and in the reset, so the baseline tracks the
+    // input as before.
     hag_clock_gate u_base_gate (
       .clk_i     (clk_i),
-      .en_i      (base_step || !rst_ni),
+      .en_i      (base_step[0] || !rst_ni),
       .test_en_i (test_mode_i),
-      .clk_o     (base_clk)
+      .clk_o     (base_clk[0])
+    );
+
+    hag_clock_gate u_base_high_gate (
+      .clk_i     (clk_i),
+      .en_i      (base_step[1] || !rst_ni),
+      .test_en_i (test_mode_i),
+      .clk_o     (base_clk[1])
     );
 
     hag_clock_gate u_gate (

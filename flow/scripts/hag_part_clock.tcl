@@ -39,16 +39,19 @@ foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 detailed_placement
 
 # RESTORER AND SAMPLE GATES
-# Each lane's restorer gate and sample gate stand at the centre of the
-# registers that they clock, so that their branches are short.
+# Each lane's restorer and sample gates, low and high bits, stand at the
+# centre of the registers that they clock, so that their branches are short.
 set base_gates {}
 foreach inst [$block getInsts] {
-    if {[string match {g_lane*.u_base_gate.u_cell} [$inst getName]] || [string match {g_lane*.u_adc_gate.u_cell} [$inst getName]]} {
-        lappend base_gates $inst
+    foreach pattern {g_lane*.u_base_gate.u_cell g_lane*.u_base_high_gate.u_cell
+                     g_lane*.u_adc_gate.u_cell g_lane*.u_adc_high_gate.u_cell} {
+        if {[string match $pattern [$inst getName]]} {
+            lappend base_gates $inst
+        }
     }
 }
-if {[llength $base_gates] != 16} {
-    error "expected eight restorer and eight sample gates, found [llength $base_gates]"
+if {[llength $base_gates] != 32} {
+    error "expected sixteen restorer and sixteen sample gates, found [llength $base_gates]"
 }
 foreach gate $base_gates {
     set sum_x 0
