@@ -165,9 +165,10 @@ is built by the flow's ``cts-part`` target in three steps:
   where the trunk meets the channels, so each gated branch starts beside the
   restorers' branch, and the tree balances the branches from one point.
   Left alone, the tree builder drags each gate to its own cluster. Each
-  lane's restorer gate and sample gate (``g_lane[*].u_base_gate``,
-  ``g_lane[*].u_adc_gate``) are fixed at the centre of the registers that
-  they clock, so that their branches stay short (run 019).
+  lane's four restorer and sample gates (``g_lane[*].u_base_gate``,
+  ``u_base_high_gate``, ``u_adc_gate`` and ``u_adc_high_gate``) are fixed at
+  the centre of the registers that they clock, so that their branches stay
+  short (run 019).
 - The tree is built with clusters of at most 8 sinks, the kit's fanout limit.
   The 36 gates that synthesis puts on the configuration registers stay next
   to their registers as leaves of the tree.

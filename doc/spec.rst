@@ -670,13 +670,23 @@ an OR of a few, so that each has most of a cycle ahead of its gate.
      - channel enabled, or its state not yet clear
    * - partition
      - ``g_lane[l].u_adc_gate``
-     - the samples' pin register ``adc_q`` of lane ``l``
-     - the sample at the pins differs from ``adc_q``, or the partition's
-       reset
+     - bits 3 to 0 of the samples' pin register ``adc_q`` of lane ``l``
+     - those bits of the sample at the pins differ from ``adc_q``, or the
+       partition's reset
+   * - partition
+     - ``g_lane[l].u_adc_high_gate``
+     - bits 9 to 4 of ``adc_q`` of lane ``l``
+     - those bits of the sample at the pins differ from ``adc_q``, or the
+       partition's reset
    * - partition
      - ``g_lane[l].u_base_gate``
-     - the baseline restorer's accumulator of lane ``l``
-     - the restorer's step is not zero and it is not frozen, or the
+     - bits 3 to 0 of the baseline restorer's accumulator of lane ``l``
+     - the restorer is not frozen and its step changes those bits, or the
+       partition's reset
+   * - partition
+     - ``g_lane[l].u_base_high_gate``
+     - bits 15 to 4 of the restorer's accumulator of lane ``l``
+     - the restorer is not frozen and its step changes those bits, or the
        partition's reset
    * - partition
      - ``u_hit_gate``
@@ -767,30 +777,43 @@ free tree beside the answer register's gate, and the path into their enable
 had 1.6 ns to spare at the slow corner (run 021). Their clock pins switch in idle,
 as the other gates' do.
 
-In each partition lane the pin register of the samples (``adc_q``) has a
-gate that opens when the sample at the pins differs from the one that it
-holds, and the restorer's accumulator (``acc_q``) a gate that opens when its
-step, cut to the accumulator's width, is not zero and the restorer is not
-frozen. Both open in the partition's reset too. Each then loads exactly when
-its value would change, so the baseline tracks the input as before, but a
-quiet input no longer clocks them: of the idle run's 3,504 clock edges the
-sample gates passed 0 to 24 and the restorer gates 8 to 1,176, the most in
-the partition whose lanes the run pulses (run 019, lanes 0, 3 and 6 of each
-partition). The plan left the restorers ungated; the idle target (at most 15%,
-Requirements, Targets) is not met without these gates (run 019).
+In each partition lane the pin register of the samples (``adc_q``) and the
+restorer's accumulator (``acc_q``) are each split into their bits 3 to 0 and
+their high bits, with a gate for each part. A sample gate opens when its bits
+of the sample at the pins differ from those that ``adc_q`` holds. A restorer
+gate opens when the restorer is not frozen and the step changes its bits of
+the accumulator. The low bits change when the step's low bits are not zero,
+and the high bits when the step's high bits plus the carry out of the low
+bits are not zero. All four gates open in the partition's reset too. Each
+part then loads exactly when its value would change, so the baseline tracks
+the input as before, but a quiet input clocks none of them. With one gate
+each, the idle run's 3,504 clock edges passed 0 to 24 sample gates and 8 to
+1,176 restorer gates, the most in the partition whose lanes the run pulses
+(run 019, lanes 0, 3 and 6 of each partition). A noisy input opens the low
+gates on most edges, and the high gates only when a carry or a borrow
+crosses bit 4. The plan left the restorers ungated; the idle target (at most
+15%, Requirements, Targets) is not met without these gates (run 019).
 
 In idle (channels disabled, readout stalled with a word shown, register
 bus quiet) only these run:
 
 - the baseline restorers and ``adc_q``, because the baseline must track the
-  input while a channel is disabled, but each only in the cycles in which it
-  changes (above),
+  input while a channel is disabled, but each part only in the cycles in
+  which it changes (above),
 - the time pipeline, the partitions' ``time_q``, ``stamp_q`` and
   ``hit_wmark_o``, and the forks' ``wmark_o`` and ``level_o``, because slice
   strobes still pass the merge, which orders them against the watermarks,
 - the throttle, the throttle offset registers and the reset synchronisers,
 - the AXI slave,
 - the bank groups' read selects.
+
+A real pedestal is noisy, so the idle figure is taken with one LSB of noise
+on every channel (Own checks, Idle power). The restorers and ``adc_q`` then
+change on most clock edges. With the split gates the standard-cell idle
+power is 19.54 mW against 97.38 mW under full load, a ratio of 20.1%, and the
+15% target is not met (Channel partition, Idle with a noisy input). The
+layout before the split gave 13.6% with a steady pedestal and 21.4% with the
+noisy one.
 
 The partition's bus and hit gates stay open until reset is done, because
 several registers behind them reset to nonzero values and a simulation that
@@ -817,7 +840,7 @@ Units
    * - partition
      - ``hag_part``
      - eight ``hag_channel``, ``hag_part_merge``, ``hag_hit_fifo``,
-       ``hag_part_regs``, three ``hag_clock_gate`` per channel
+       ``hag_part_regs``, five ``hag_clock_gate`` per channel
    * - wrappers
      - ``hag_sram_2p_512x32``, ``hag_sram_1p_256x64``, ``hag_clock_gate``
      - one macro or cell each, with the BIST inputs tied low and ``*_DLY``

@@ -146,8 +146,8 @@ the project's design review table.
      - DR-01, DR-02, DR-05, SR-4, SR-6
      - ``store_rate_pct``
    * - ``idle``
-     - Rings enabled, channels disabled while their inputs still pulse,
-       ``ro_ready_i`` low, time running, AXI reads and writes every 200
+     - Rings enabled, channels disabled while their inputs still pulse on
+       a noisy pedestal (Noisy pedestal), ``ro_ready_i`` low, time running, AXI reads and writes every 200
        cycles. ``ro_valid_o`` must stay low and nothing may come out once
        ready rises.
      - Clock gating, Register file
@@ -791,6 +791,23 @@ Notes on the release 1.4 checks:
   about 19 s on the synthesized netlist and 117 s on the final one, against
   12 s and 74 s for ``overflow``. All of them passed in a full sign-off
   run of the ECO.
+
+Noisy pedestal
+--------------
+
+``patches/tb_5_idle_noise.patch`` gives the ``idle`` run a pedestal that is
+drawn afresh for every channel in every cycle from ``ped[c] - 1`` to
+``ped[c] + 1``, so that the restorers and pin registers of the disabled
+channels work as they would on a real input. The pulses keep their heights
+above the nominal pedestal, and every other run keeps its steady pedestal,
+so the workload run and its power are as before.
+
+The baseline then moves while a ``BASELINE`` read is in flight, and the
+exact compare with the model's value at the response fails (baseline 40
+read, 39 expected, at cycle 399 of ``idle``). Under the noisy pedestal the
+bench keeps the model's baseline of every channel for the last 64 cycles,
+and the value read must be one that the model held between the request and
+the response. With a steady pedestal the compare stays exact.
 
 Store bench
 -----------

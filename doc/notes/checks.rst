@@ -142,6 +142,12 @@ run with that of its ``workload`` run, each over its own window:
   the write that clears it, as seen on the AXI ports (10,012 cycles);
 - idle: while the run checks that ``ro_valid_o`` stays low (3,504 cycles).
 
+The idle run draws every channel's pedestal afresh in every cycle from one
+LSB below to one LSB above its nominal value, so that the pin registers and
+restorers of the disabled channels see a real input. The workload run's
+pedestal is steady, as before. The bench's own note gives the run
+(Testbench, Noisy pedestal).
+
 ``sim/activity_window.sv`` marks these windows beside the testbench. Each run
 first goes through the RTL to find the start of its window. It is then run
 on the netlists of the top and of the partitions with switching activity

@@ -6,10 +6,11 @@ their records in time order in ``hag_part_merge``, queues them in
 ``hag_hit_fifo`` and holds its configuration in ``hag_part_regs``. Each
 channel's discriminator, integrator and hit builder sit behind their own
 ``hag_clock_gate``, enabled by the channel enable OR a busy flag of the
-channel. Each lane's sample pin register and restorer accumulator have a
-gate each that opens only when the register would change (the specification,
-Clock gating). The merge, the FIFO and the registers sit behind the hit and
-bus gates; the time pins, stamps and watermark run on the ungated clock.
+channel. Each lane's sample pin register and restorer accumulator are split
+into low and high bits, with a gate for each part that opens only when those
+bits would change (the specification, Clock gating). The merge, the FIFO and
+the registers sit behind the hit and bus gates; the time pins, stamps and
+watermark run on the ungated clock.
 
 Time stamps
 -----------
@@ -225,6 +226,75 @@ Other depths:
   the second edge after the merge pops a record.
 - ``rst_done_o`` rises four cycles after ``rst_ni`` is released.
 
+Idle with a noisy input
+-----------------------
+
+A disabled channel still tracks its input, so on a real pedestal its pin
+register and restorer change on most clock edges. We measure idle with one
+LSB of noise on every channel (Own checks, Idle power). The table gives the
+standard-cell power of the four partitions in the idle window by group, at
+the typical corner with the routed parasitics. The base layout has one gate
+on each of ``adc_q`` and ``acc_q``, and the split layout the low and high
+gates of Clock gating.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group (mW, four partitions)
+     - base, steady pedestal
+     - base, noisy pedestal
+     - split, noisy pedestal
+   * - ungated clock tree from ``clk_i``
+     - 3.45
+     - 3.45
+     - 3.92
+   * - restorer arithmetic and gate enables
+     - 0.15
+     - 3.20
+     - 3.23
+   * - restorer accumulators
+     - 0.25
+     - 1.66
+     - 1.10
+   * - sample pin registers
+     - 0.01
+     - 0.93
+     - 0.65
+   * - restorer and sample branches below their gates
+     - 0.10
+     - 1.08
+     - 0.42
+   * - restorer and sample gates and the sample compare
+     - 0.13
+     - 0.71
+     - 0.79
+   * - discriminator input (delay line input, threshold compare)
+     - 0.02
+     - 0.34
+     - 0.23
+   * - all partitions
+     - 6.71
+     - 14.12
+     - 12.89
+
+The split clocks only the low bits for a step of a few LSBs, and saves
+1.23 mW in the partitions. Its 16 extra gates in each partition add
+0.47 mW to the ungated tree. Two more changes that keep the function were laid out and measured on
+top of the split, and neither was kept:
+
+- Holding the discriminator's difference at zero while the lane gate is
+  closed saved 0.17 mW of idle power, but the full-load power of that layout
+  fell by 1.80 mW, so the ratio rose from 20.1% to 20.3%.
+- Working out the restorer's step as a size and a direction, so that an
+  error that crosses zero no longer flips a sign-extended word, left the
+  restorer's logic at the same power, while that layout's ungated tree grew
+  by 0.35 mW a partition (ratio 21.3%).
+
+The rest of the increase is the restorer's subtract, shift and add and its
+registers, which must follow the input in every cycle in which it moves.
+The idle target is therefore not met with a noisy pedestal (the
+specification, Clock gating).
+
 Flop estimate
 -------------
 
@@ -235,7 +305,7 @@ Counts at ``TAPS = 6`` from the RTL, before synthesis.
 
    * - item
      - flops
-   * - restorer accumulator (behind its own gate)
+   * - restorer accumulator (behind its own two gates)
      - 16
    * - discriminator state, count, dead-time counter
      - 14
