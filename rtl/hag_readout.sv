@@ -195,7 +195,7 @@ module hag_readout
       packed_loss_pending <= 1'b0;
     end else if (skip[RINGS-1]) begin
       packed_loss_pending <= 1'b1;
-    end else if (issue && slot_read && burst_ring == 3'(RINGS - 1)) begin
+    end else if (read_step[RINGS-1]) begin
       packed_loss_pending <= 1'b0;
     end
   end
