@@ -19,6 +19,7 @@ module readout_miter
     logic [63:0]      ro_data;
     logic             ro_valid;
     logic             issue;
+    logic             offer;
     logic [4:0][15:0] ring_lost;
     logic [3:0]       raw_lost_event;
   } outputs_t;
@@ -42,6 +43,7 @@ module readout_miter
     .ro_valid_o       (original.ro_valid),
     .ro_ready_i       (ro_ready_i),
     .issue_o          (original.issue),
+    .offer_o          (original.offer),
     .ring_lost_o      (original.ring_lost),
     .raw_lost_event_o (original.raw_lost_event)
   );
@@ -62,6 +64,7 @@ module readout_miter
     .ro_valid_o       (mutant.ro_valid),
     .ro_ready_i       (ro_ready_i),
     .issue_o          (mutant.issue),
+    .offer_o          (mutant.offer),
     .ring_lost_o      (mutant.ring_lost),
     .raw_lost_event_o (mutant.raw_lost_event)
   );

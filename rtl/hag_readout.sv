@@ -21,6 +21,7 @@ module hag_readout
   input  logic             ro_ready_i,
 
   output logic             issue_o,         // a read or a header left the engine
+  output logic             offer_o,         // an issue, or a word held back
   output logic [4:0][15:0] ring_lost_o,
   output logic [3:0]       raw_lost_event_o
 );
@@ -42,6 +43,8 @@ module hag_readout
     logic filler;
     logic packed_ring;
     logic after_loss;  // first packed read after the packed ring lost words
+    logic ahead;       // word read by an earlier slot
+    logic fetch;       // read for a later slot, kept in the ahead buffer
   } slot_t;
 
   logic              clk_engine;
@@ -51,8 +54,12 @@ module hag_readout
   logic [4:0][11:0]  unread;
   logic [4:0]        idle_skip;        // drop without a read of the ring in this cycle
   logic [4:0][11:0]  idle_ptr_next;
+  logic [4:0][11:0]  early_ptr_next;   // after a read at idle_ptr_next
+  logic [4:0]        bank_busy;        // idle_ptr_next meets the packer's next bank
+  logic [4:0][11:0]  choose_ptr_next;  // burst pointer after a choice of the ring
   logic [4:0]        slot_held;
   logic [4:0]        read_step;
+  logic [4:0]        early_step;
   logic [4:0]        skip;
   logic [4:0][15:0]  lost_since_header;
   logic              packed_loss_pending;
@@ -69,6 +76,7 @@ module hag_readout
 
   logic [4:0]        avail;
   logic              found;
+  logic [4:0]        pick;             // found_ring, one-hot
   logic [2:0]        found_ring;
   logic [11:0]       found_unread;
   logic [4:0][15:0]  header_lost_ring; // a ring's next header count, its own drop included
@@ -76,6 +84,29 @@ module hag_readout
   logic [5:0]        found_count;
   logic [15:0]       header_lost_next;
   logic [11:0]       burst_resume;
+  logic [11:0]       found_ptr_choose;
+  logic [11:0]       burst_resume_early;
+  logic              found_busy;
+  logic              resume_busy;
+  logic              header_pending;   // burst chosen, its header not yet issued
+  logic [1:0]        ahead_count;      // words read ahead of their slots
+  logic              last_slot;
+  logic              issue_slot;
+  logic              issue_pending;
+  logic              choose;
+  logic              choose_open;      // a ring found now would be chosen
+  logic              direct_read;
+  logic              burst_read;
+  logic              filler_read;
+  logic              choose_read;
+  logic              early_read;
+  logic              read_ahead;
+  logic              port_free;
+  logic              found_select;
+  logic              offer;
+  logic              held_q;
+  logic [2:0]        read_ring;
+  logic [11:0]       read_addr;
   logic              may_issue;
   logic              header_free;
   logic              slot_read;
@@ -86,6 +117,12 @@ module hag_readout
   slot_t [STAGES:1]  slot;
 
   logic [63:0]       return_data;
+  logic [1:0][63:0]  ahead_data;
+  logic [1:0]        ahead_loss;
+  logic              ahead_head;
+  logic              ahead_tail;
+  logic [63:0]       slot_data;
+  logic              slot_loss;
   logic              discard;
   logic              keep_word;
   logic [63:0]       word;
@@ -138,6 +175,11 @@ module hag_readout
     logic [W-1:0] read_ptr;
     logic [W-1:0] left;
     logic         skip_read;
+    logic [W-1:0] read_ptr_read;
+    logic [W-1:0] ptr_plus_one;
+    logic [W-1:0] ptr_plus_two;
+    logic         busy_now;
+    logic         busy_next;
 
     if (r == RINGS - 1) begin : g_packed
       assign write_ptr = pk_wptr_i;
@@ -145,20 +187,30 @@ module hag_readout
       assign write_ptr = raw_wptr_i[r];
     end
 
-    // Both outcomes are formed ahead of the late read step, which only selects.
+    // Every outcome is formed ahead of the late skip and read step, which
+    // only select.
     assign left = write_ptr - read_ptr;
     assign idle_skip[r] = left > W'(LIMIT);
     assign skip_read = left > W'(LIMIT + 1);
     assign skip[r] = read_step[r] ? skip_read : idle_skip[r];
     assign unread[r] = 12'(left);
-    assign idle_ptr_next[r] = 12'(read_ptr + W'(idle_skip[r]));
+    assign ptr_plus_one = read_ptr + W'(1);
+    assign ptr_plus_two = read_ptr + W'(2);
+    assign idle_ptr_next[r] = 12'(idle_skip[r] ? ptr_plus_one : read_ptr);
+    assign early_ptr_next[r] = 12'(idle_skip[r] ? ptr_plus_two : ptr_plus_one);
+    assign read_ptr_read = skip_read ? ptr_plus_two : ptr_plus_one;
+    assign busy_now = pk_next_valid_i && read_ptr[3:0] == pk_next_bank_i;
+    assign busy_next = pk_next_valid_i && ptr_plus_one[3:0] == pk_next_bank_i;
+    assign bank_busy[r] = idle_skip[r] ? busy_next : busy_now;
+    assign choose_ptr_next[r] = 12'(idle_skip[r] ? (busy_next ? ptr_plus_one : ptr_plus_two)
+                                                  : (busy_now ? read_ptr : ptr_plus_one));
     assign slot_held[r] = burst_ptr[W-1:0] == read_ptr;
 
     always_ff @(posedge clk_free or negedge rst_ni) begin
       if (!rst_ni) begin
         read_ptr <= '0;
       end else begin
-        read_ptr <= read_ptr + W'(read_step[r]) + W'(skip[r]);
+        read_ptr <= read_step[r] ? read_ptr_read : early_step[r] ? W'(early_ptr_next[r]) : W'(idle_ptr_next[r]);
       end
     end
 
@@ -173,7 +225,7 @@ module hag_readout
     always_ff @(posedge clk_free or negedge rst_ni) begin
       if (!rst_ni) begin
         lost_since_header[r] <= '0;
-      end else if (issue_header && found_ring == 3'(r)) begin
+      end else if (choose && found_ring == 3'(r)) begin
         lost_since_header[r] <= '0;
       end else if (skip[r] && lost_since_header[r] != 16'hFFFF) begin
         lost_since_header[r] <= lost_since_header[r] + 1'b1;
@@ -190,8 +242,12 @@ module hag_readout
   end
 
   // The first packed read after a loss starts the discard at the return stage.
+  // An early read comes after its own cycle's drop, so it takes that loss
+  // with it.
   always_ff @(posedge clk_free or negedge rst_ni) begin
     if (!rst_ni) begin
+      packed_loss_pending <= 1'b0;
+    end else if (early_step[RINGS-1]) begin
       packed_loss_pending <= 1'b0;
     end else if (skip[RINGS-1]) begin
       packed_loss_pending <= 1'b1;
@@ -207,11 +263,13 @@ module hag_readout
 
   always_comb begin
     found = 1'b0;
+    pick = '0;
     found_ring = '0;
     for (int k = 0; k < RINGS; k++) begin
       for (int r = 0; r < RINGS; r++) begin
         if (!found && avail[r] && (r >= int'(visit) ? r - int'(visit) : r + RINGS - int'(visit)) == k) begin
           found = 1'b1;
+          pick[r] = 1'b1;
           found_ring = 3'(r);
         end
       end
@@ -219,31 +277,38 @@ module hag_readout
   end
 
   // RING SELECT
-  // A header cycle reads no ring, and a filler reads nothing from its ring.
   always_comb begin
     found_unread = '0;
     header_lost_next = '0;
     found_ptr = '0;
+    found_ptr_choose = '0;
+    found_busy = 1'b0;
     slot_read = 1'b0;
     burst_resume = '0;
+    burst_resume_early = '0;
+    resume_busy = 1'b0;
     for (int r = 0; r < RINGS; r++) begin
       if (found_ring == 3'(r)) begin
         found_unread = unread[r];
         header_lost_next = header_lost_ring[r];
         found_ptr = idle_ptr_next[r];
+        found_ptr_choose = choose_ptr_next[r];
+        found_busy = bank_busy[r];
       end
       if (burst_ring == 3'(r)) begin
         slot_read = slot_held[r];
         burst_resume = idle_ptr_next[r];
+        burst_resume_early = early_ptr_next[r];
+        resume_busy = bank_busy[r];
       end
     end
   end
 
   assign found_count = (found_unread > 12'(BURST_MAX)) ? 6'(BURST_MAX) : 6'(found_unread);
 
-  // The header counts a word dropped in its own cycle, because the burst
-  // starts after it. Each ring's count is formed beside the ring search, so
-  // that the search only selects it.
+  // The header counts a word dropped in the cycle in which its ring is
+  // chosen, because the burst starts after it. Each ring's count is formed
+  // beside the ring search, so that the search only selects it.
   for (genvar r = 0; r < RINGS; r++) begin : g_header_lost
     assign header_lost_ring[r] = (idle_skip[r] && lost_since_header[r] != 16'hFFFF) ? lost_since_header[r] + 1'b1 : lost_since_header[r];
   end
@@ -254,26 +319,59 @@ module hag_readout
   assign may_issue = (reserved == '0) || (ready_q && reserved < 3'(HOLD_WORDS));
   assign header_free = !(slot[1].header || slot[2].header || slot[3].header || slot[4].header);
   assign packer_wait = slot_read && pk_next_valid_i && pk_next_bank_i == burst_ptr[3:0];
-  assign issue_header = !burst_active && found && header_free && may_issue;
-  assign issue = issue_header || (burst_active && may_issue && !packer_wait);
+  assign last_slot = burst_left == 6'd1;
+  assign issue_slot = burst_active && !header_pending && may_issue && (ahead_count != '0 || !packer_wait);
+  assign issue_pending = header_pending && may_issue;
+
+  // The next burst is chosen with the last slot of a burst when that slot
+  // reads no bank, or with its own header when the engine is idle.
+  assign port_free = !(ahead_count == '0 && slot_read);
+  assign choose_open = header_free && !header_pending
+                    && (burst_active ? issue_slot && last_slot && port_free : may_issue);
+  assign choose = found && choose_open;
+  assign issue_header = issue_pending || (choose && !burst_active);
+  assign issue = issue_header || issue_slot;
+  assign offer = may_issue && (burst_active || found);
+
+  // READ AHEAD
+  // A slot that reads no bank of its own (a header, a filler, a slot whose
+  // word was read before, the last slot of a burst) reads a later word of
+  // the burst in its place, when the packer leaves that bank free. Up to two
+  // words are read ahead of their slots, so a read that meets the packer's
+  // bank is put off without losing a slot.
+  assign direct_read = issue_slot && ahead_count == '0 && slot_read;
+  assign burst_read = (issue_slot || issue_pending) && slot_read && !packer_wait
+                   && burst_left > 6'(ahead_count);
+  assign filler_read = issue_slot && ahead_count == '0 && !slot_read && !last_slot && !resume_busy;
+  assign choose_read = choose && !found_busy;
+  assign early_read = filler_read || choose_read;
+  assign read_ahead = early_read || (burst_read && !direct_read);
 
   for (genvar r = 0; r < RINGS; r++) begin : g_step
-    assign read_step[r] = issue && burst_active && slot_read && burst_ring == 3'(r);
+    assign read_step[r] = burst_read && burst_ring == 3'(r);
+    assign early_step[r] = (choose_open && pick[r] && !bank_busy[r]) || (filler_read && burst_ring == 3'(r));
   end
+
+  assign found_select = !burst_active || (!header_pending && last_slot && port_free);
+  assign read_ring = found_select ? found_ring : burst_ring;
+  assign read_addr = found_select ? found_ptr : (slot_read ? burst_ptr : burst_resume);
 
   always_comb begin
     slot_new = '0;
     slot_new.valid = issue;
     slot_new.header = issue_header;
-    slot_new.filler = burst_active && !slot_read;
+    slot_new.filler = issue_slot && ahead_count == '0 && !slot_read;
     slot_new.packed_ring = burst_ring == 3'(RINGS - 1);
-    slot_new.after_loss = packed_loss_pending;
+    slot_new.after_loss = packed_loss_pending || (early_step[RINGS-1] && idle_skip[RINGS-1]);
+    slot_new.ahead = issue_slot && ahead_count != '0;
+    slot_new.fetch = read_ahead;
   end
 
   // ENGINE CLOCK GATE
   // The gate closes while the output waits for the consumer with nothing in
   // flight. Ring pointers and loss counters stay on the readout clock.
-  assign engine_enable = issue
+  assign engine_enable = offer
+                      || held_q
                       || ro_ready_i
                       || slot[1].valid
                       || slot[2].valid
@@ -295,24 +393,37 @@ module hag_readout
   always_ff @(posedge clk_engine or negedge rst_ni) begin
     if (!rst_ni) begin
       burst_active <= 1'b0;
+      header_pending <= 1'b0;
       burst_ring <= '0;
       burst_left <= '0;
       burst_ptr <= '0;
       visit <= '0;
-    end else if (issue_header) begin
+    end else if (choose) begin
       burst_active <= 1'b1;
+      header_pending <= burst_active;
       burst_ring <= found_ring;
       burst_left <= found_count;
-      burst_ptr <= found_ptr;
+      burst_ptr <= found_ptr_choose;
       visit <= (found_ring == 3'(RINGS - 1)) ? '0 : found_ring + 1'b1;
     end else if (issue) begin
-      burst_active <= burst_left != 6'd1;
-      burst_left <= burst_left - 1'b1;
-      if (slot_read) begin
-        burst_ptr <= burst_ptr + 1'b1;
-      end else begin
-        burst_ptr <= burst_resume;
+      if (issue_slot) begin
+        burst_active <= !last_slot;
+        burst_left <= burst_left - 1'b1;
       end
+      header_pending <= 1'b0;
+      if (burst_read) begin
+        burst_ptr <= burst_ptr + 1'b1;
+      end else if (slot_new.filler) begin
+        burst_ptr <= filler_read ? burst_resume_early : burst_resume;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_engine or negedge rst_ni) begin
+    if (!rst_ni) begin
+      ahead_count <= '0;
+    end else if (issue) begin
+      ahead_count <= ahead_count - 2'(slot_new.ahead) + 2'(read_ahead);
     end
   end
 
@@ -322,7 +433,7 @@ module hag_readout
       header_ring <= '0;
       header_lost <= '0;
       header_count <= '0;
-    end else if (issue_header) begin
+    end else if (choose) begin
       header_ring <= found_ring;
       header_lost <= header_lost_next;
       header_count <= found_count;
@@ -334,15 +445,15 @@ module hag_readout
     if (!rst_ni) begin
       rd_valid_o <= 1'b0;
     end else begin
-      rd_valid_o <= issue && burst_active && slot_read;
+      rd_valid_o <= burst_read || early_read;
     end
   end
 
   always_ff @(posedge clk_engine) begin
-    if (burst_ring == 3'(RINGS - 1)) begin
-      rd_addr_o <= {1'b1, burst_ptr[10:0]};
+    if (read_ring == 3'(RINGS - 1)) begin
+      rd_addr_o <= {1'b1, read_addr[10:0]};
     end else begin
-      rd_addr_o <= {1'b0, burst_ring[1:0], burst_ptr[8:0]};
+      rd_addr_o <= {1'b0, read_ring[1:0], read_addr[8:0]};
     end
   end
 
@@ -358,7 +469,18 @@ module hag_readout
     end
   end
 
+  // A cycle in which the engine could issue and has a word to give, but
+  // holds it back, is offered and not taken.
+  always_ff @(posedge clk_engine or negedge rst_ni) begin
+    if (!rst_ni) begin
+      held_q <= 1'b0;
+    end else begin
+      held_q <= offer && !issue;
+    end
+  end
+
   assign issue_o = slot[1].valid && !slot[1].filler;
+  assign offer_o = issue_o || held_q;
 
   // RETURN REGISTER, E5
   // The output register loads the return word also while it stays invalid,
@@ -371,13 +493,35 @@ module hag_readout
     end
   end
 
+  // AHEAD BUFFER
+  // Holds the words read ahead until their own slots reach this stage.
+  always_ff @(posedge clk_engine) begin
+    if (slot[STAGES].fetch) begin
+      ahead_data[ahead_tail] <= return_data;
+      ahead_loss[ahead_tail] <= slot[STAGES].after_loss;
+    end
+  end
+
+  always_ff @(posedge clk_engine or negedge rst_ni) begin
+    if (!rst_ni) begin
+      ahead_head <= 1'b0;
+      ahead_tail <= 1'b0;
+    end else begin
+      ahead_head <= ahead_head ^ slot[STAGES].ahead;
+      ahead_tail <= ahead_tail ^ slot[STAGES].fetch;
+    end
+  end
+
+  assign slot_data = slot[STAGES].ahead ? ahead_data[ahead_head] : return_data;
+  assign slot_loss = slot[STAGES].ahead ? ahead_loss[ahead_head] : slot[STAGES].after_loss;
+
   // WORD AT THE RETURN STAGE
   // Packed words after a loss have lost their time base and are sent as
   // fillers up to the next word that sets a new one.
   assign keep_word = !slot[STAGES].packed_ring
-                  || !(discard || slot[STAGES].after_loss)
-                  || return_data[63:60] == PK_FULL_TIME
-                  || return_data[63:60] == PK_SLICE;
+                  || !(discard || slot_loss)
+                  || slot_data[63:60] == PK_FULL_TIME
+                  || slot_data[63:60] == PK_SLICE;
 
   always_comb begin
     if (slot[STAGES].header) begin
@@ -385,7 +529,7 @@ module hag_readout
     end else if (slot[STAGES].filler || !keep_word) begin
       word = FILLER;
     end else begin
-      word = return_data;
+      word = slot_data;
     end
   end
 

@@ -70,6 +70,7 @@ module hag_store
   logic [3:0][63:0]        group_rdata;
   logic [63:0]             rd_data;
   logic                    rd_issue;
+  logic                    rd_offer;
   logic                    pk_next_valid;
   logic [3:0]              pk_next_bank;
 
@@ -84,7 +85,7 @@ module hag_store
   assign store_enable = (|wr_valid_i)
                      || pk_valid_i
                      || rd_valid
-                     || rd_issue
+                     || rd_offer
                      || (|request)
                      || (|grant_valid)
                      || (perf_run_i != perf_run_q);
@@ -323,6 +324,7 @@ module hag_store
     .ro_valid_o       (ro_valid_o),
     .ro_ready_i       (ro_ready_i),
     .issue_o          (rd_issue),
+    .offer_o          (rd_offer),
     .ring_lost_o      (ring_lost_o),
     .raw_lost_event_o (raw_lost_event_o)
   );
@@ -332,7 +334,7 @@ module hag_store
   logic [PORTS-1:0] offered;
   logic [PORTS-1:0] taken;
 
-  assign offered = {rd_issue, pk_valid_i, wr_valid_i};
+  assign offered = {rd_offer, pk_valid_i, wr_valid_i};
   assign taken = {rd_issue, pk_valid_i && pk_ready_o, wr_valid_i & wr_ready_o};
   assign perf_clear = perf_run_i && !perf_run_q;
 

@@ -330,8 +330,9 @@ module store_tb;
 
   // READ LATENCY
   // The header waits at the output with ready low. Ready rises, and the
-  // data word must show six edges after the edge that samples it, seven
-  // when the packer is offered a word for the same bank in the next cycle.
+  // data word must show six edges after the edge that samples it, also when
+  // the packer is offered a word for the same bank in the next cycle,
+  // because the header's own cycle read the word ahead.
   task automatic measure_latency(int bank, bit with_packer, output int latency);
     longint e0;
     drain();
@@ -372,8 +373,8 @@ module store_tb;
       int b;
       b = far_banks[i];
       measure_latency(b, 1'b1, latency_packer[b]);
-      if (latency_packer[b] != 7)
-        model_error($sformatf("latency of bank %0d behind the packer is %0d, expected 7", b, latency_packer[b]));
+      if (latency_packer[b] != 6)
+        model_error($sformatf("latency of bank %0d behind the packer is %0d, expected 6", b, latency_packer[b]));
     end
   endtask
 
@@ -585,7 +586,7 @@ module store_tb;
         if (perf_offered_o[q] != offered_start[q] || perf_taken_o[q] != taken_start[q])
           model_error($sformatf("perf: port %0d counts %0d of %0d in the window, the bench saw %0d of %0d", q,
                                 perf_taken_o[q], perf_offered_o[q], taken_start[q], offered_start[q]));
-      if (perf_offered_o[5] != perf_taken_o[5]) model_error("perf: the readout port did not take every word");
+      if (perf_taken_o[5] > perf_offered_o[5]) model_error("perf: the readout port took more words than it offered");
       ticks(20);
     end
     drain();
@@ -649,6 +650,8 @@ module store_tb;
              cover_drops[3], cover_drops[4]);
     $display("store_tb: reads held for the packer with 0 and 1 words queued %0d %0d, with 2 %0d",
              cover_packer_wait[0], cover_packer_wait[1], cover_packer_wait[2]);
+    $display("store_tb: reads made ahead %0d, put off for the packer without a held slot %0d, bursts chosen beside a last slot %0d",
+             cover_read_ahead, cover_put_off, cover_early_choice);
     $display("store_tb: cycles with the packer queue at 0, 1 and 2 words %0d %0d %0d",
              cover_packer_count[0], cover_packer_count[1], cover_packer_count[2]);
     $display("store_tb: bank cycles with 2, 3 and 4 writer heads %0d %0d %0d, packer meets writer %0d, read meets write %0d",

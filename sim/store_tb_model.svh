@@ -20,9 +20,16 @@
     longint      index;                 // word of the ring, counted from reset
     logic [63:0] word;
     bit          start_discard;
-    longint      read_edge;             // E3
     longint      out_edge;              // E6
   } slot_t;
+
+  typedef struct {
+    int          ring;
+    longint      index;
+    logic [63:0] word;
+    bit          start_discard;
+    longint      read_edge;             // E3
+  } read_t;
 
   function automatic int ring_words(int ring);
     return (ring == 4) ? PACKED_WORDS : RAW_WORDS;
@@ -47,9 +54,13 @@
   int          lost [5];
   int          lost_since_header [5];
   bit          lost_event [4];
-  int          burst_left;
+  int          burst_left;            // slots of the burst still to issue
   int          burst_ring;
-  bit          filler_pending;
+  longint      burst_next;            // next word of the burst to read
+  bit          header_pending;        // burst chosen, its header not yet issued
+  logic [63:0] header_word;
+  read_t       ahead [$];             // words read ahead of their slots
+  read_t       bank_reads [$];        // reads on their way to the bank
   longint      last_header_edge;
   int          last_ring;
   bit          packed_drop_seen;
@@ -62,9 +73,13 @@
   int          perf_taken [6];
   bit          perf_run_q;
   bit          readout_event_q;
+  bit          readout_offer_q;
 
   // COVERAGE
   int          cover_packer_wait [3];   // reads held with 0, 1 or 2 packer words queued
+  int          cover_put_off;           // reads put off for the packer without a lost slot
+  int          cover_read_ahead;        // reads made ahead of their slots
+  int          cover_early_choice;      // bursts chosen beside the last slot of a burst
   int          cover_packer_count [3];  // cycles with the packer queue at 0, 1 and 2 words
   int          cover_writer_meet [5];   // cycles with 2, 3 or 4 writer heads on one bank
   int          cover_packer_meets_writer;
@@ -95,7 +110,11 @@
     reserved = 0;
     burst_left = 0;
     burst_ring = 0;
-    filler_pending = 1'b0;
+    burst_next = 0;
+    header_pending = 1'b0;
+    header_word = '0;
+    ahead.delete();
+    bank_reads.delete();
     last_header_edge = -1000;
     last_ring = 4;
     packed_drop_seen = 1'b0;
@@ -110,7 +129,38 @@
     end
     perf_run_q = 1'b0;
     readout_event_q = 1'b0;
+    readout_offer_q = 1'b0;
   endtask
+
+  // READS OF THE READOUT
+  function automatic bit idle_drop(int r);
+    return (visible[r] - read_pointer[r]) > ring_limit(r);
+  endfunction
+
+  function automatic void drop_word(int r);
+    read_pointer[r]++;
+    lost[r] = sat16(lost[r] + 1);
+    lost_since_header[r] = sat16(lost_since_header[r] + 1);
+    cover_drops[r]++;
+    if (r == 4) packed_drop_seen = 1'b1;
+  endfunction
+
+  // Reads the oldest word held by ring r. A packed read after a drop starts
+  // the discard.
+  function automatic read_t read_word(int r, longint next_edge);
+    read_t word_read;
+    word_read = '{ring: r, index: read_pointer[r], word: history[r][read_pointer[r] % HISTORY],
+                  start_discard: 1'b0, read_edge: next_edge + 2};
+    if (r == 4 && packed_drop_seen) begin
+      word_read.start_discard = 1'b1;
+      packed_drop_seen = 1'b0;
+    end
+    if (visible[r] == read_pointer[r] + 1) cover_close_reads++;
+    read_pointer[r]++;
+    bank_reads.push_back(word_read);
+    cover_reads++;
+    return word_read;
+  endfunction
 
   // PORT VALUES OF THIS CYCLE
   function automatic bit model_writer_ready(int q, logic [4:0] ring_en);
@@ -144,6 +194,7 @@
     int          header_ring;
     bit          drop [5];
     bit          readout_event;
+    bit          readout_offer;
     int          heads_on_bank;
     longint      next_edge;
 
@@ -200,89 +251,185 @@
     packer_bank = int'((visible[4] + longint'(grant_valid[4]) + longint'(grant[4])) % 16);
 
     // READOUT ISSUE
-    issue = 1'b0;
-    header_now = 1'b0;
-    burst_was_active = (burst_left > 0);
-    readout_event = 1'b0;
-    if (reserved == 0 || (ready_q && reserved < PLACES)) begin
-      if (burst_left > 0) begin
-        if (filler_pending) begin
-          slot = '{kind: SLOT_FILLER, ring: burst_ring, index: -1, word: FILLER, start_discard: 1'b0,
-                   read_edge: -1, out_edge: next_edge + 5};
-          filler_pending = 1'b0;
-          burst_left--;
-          issue = 1'b1;
-          cover_fillers++;
-        end else if (packer_flag && int'(read_pointer[burst_ring] % 16) == packer_bank) begin
-          if (queue_data[4].size() == 2) cover_packer_wait[2]++;
-          else if (queue_data[4].size() == 1) cover_packer_wait[1]++;
-          else cover_packer_wait[0]++;
-        end else begin
-          slot = '{kind: SLOT_READ, ring: burst_ring, index: read_pointer[burst_ring],
-                   word: history[burst_ring][read_pointer[burst_ring] % HISTORY], start_discard: 1'b0,
-                   read_edge: next_edge + 2, out_edge: next_edge + 5};
-          if (burst_ring == 4 && packed_drop_seen) begin
-            slot.start_discard = 1'b1;
-            packed_drop_seen = 1'b0;
+    // A slot that reads no bank of its own reads a later word of the burst
+    // ahead, up to two words. A read on the packer's next bank is put off,
+    // and the slot is held only when no word was read ahead.
+    begin
+      bit     may_issue;
+      bit     burst_active;
+      bit     slot_read;
+      bit     packer_wait;
+      bit     issue_slot;
+      bit     issue_pending;
+      bit     found;
+      int     found_ring;
+      bit     choose;
+      bit     read_done;
+      bit     early_ring [5];
+      bit     early_drop [5];
+      bit     resume_after_margin;
+      int     words_ahead;
+      read_t  word_read;
+
+      issue = 1'b0;
+      header_now = 1'b0;
+      readout_event = 1'b0;
+      read_done = 1'b0;
+      resume_after_margin = 1'b0;
+      for (int r = 0; r < 5; r++) begin
+        early_ring[r] = 1'b0;
+        early_drop[r] = 1'b0;
+      end
+      burst_was_active = (burst_left > 0);
+      may_issue = (reserved == 0 || (ready_q && reserved < PLACES));
+      burst_active = burst_left > 0;
+      words_ahead = ahead.size();
+      slot_read = burst_active && burst_next == read_pointer[burst_ring];
+      packer_wait = slot_read && packer_flag && int'(burst_next % 16) == packer_bank;
+      issue_slot = burst_active && !header_pending && may_issue && (words_ahead > 0 || !packer_wait);
+      issue_pending = header_pending && may_issue;
+
+      found = 1'b0;
+      found_ring = 0;
+      for (int i = 1; i <= 5; i++) begin
+        int r;
+        r = (last_ring + i) % 5;
+        if (ring_en[r] && visible[r] > read_pointer[r]) begin
+          found = 1'b1;
+          found_ring = r;
+          break;
+        end
+      end
+      choose = found && !header_pending && next_edge - last_header_edge >= HEADER_SPACING
+            && (burst_active ? issue_slot && burst_left == 1 && !(words_ahead == 0 && slot_read) : may_issue);
+
+      // DATA SLOT
+      if (issue_slot) begin
+        if (words_ahead > 0) begin
+          read_t held;
+          held = ahead.pop_front();
+          slot = '{kind: SLOT_READ, ring: held.ring, index: held.index, word: held.word,
+                   start_discard: held.start_discard, out_edge: next_edge + 5};
+          if (slot_read && !packer_wait && burst_left > words_ahead) begin
+            ahead.push_back(read_word(burst_ring, next_edge));
+            burst_next++;
+            read_done = 1'b1;
+            cover_read_ahead++;
+          end else if (packer_wait && burst_left > words_ahead) begin
+            cover_put_off++;
           end
-          if (visible[burst_ring] == read_pointer[burst_ring] + 1) cover_close_reads++;
-          read_pointer[burst_ring]++;
-          burst_left--;
-          issue = 1'b1;
           readout_event = 1'b1;
-          cover_reads++;
-        end
-      end else if (next_edge - last_header_edge >= HEADER_SPACING) begin
-        for (int i = 1; i <= 5; i++) begin
-          int r;
-          r = (last_ring + i) % 5;
-          if (ring_en[r] && visible[r] > read_pointer[r]) begin
-            header_now = 1'b1;
-            header_ring = r;
-            break;
+        end else if (slot_read) begin
+          word_read = read_word(burst_ring, next_edge);
+          slot = '{kind: SLOT_READ, ring: burst_ring, index: word_read.index, word: word_read.word,
+                   start_discard: word_read.start_discard, out_edge: next_edge + 5};
+          burst_next++;
+          read_done = 1'b1;
+          readout_event = 1'b1;
+        end else begin
+          // The burst resumes at the oldest word still held, which the
+          // filler reads ahead when the packer leaves its bank free.
+          slot = '{kind: SLOT_FILLER, ring: burst_ring, index: -1, word: FILLER, start_discard: 1'b0,
+                   out_edge: next_edge + 5};
+          cover_fillers++;
+          if (burst_left > 1 && !(packer_flag
+                                  && int'((read_pointer[burst_ring] + longint'(idle_drop(burst_ring))) % 16) == packer_bank)) begin
+            early_ring[burst_ring] = 1'b1;
+            early_drop[burst_ring] = idle_drop(burst_ring);
+            if (early_drop[burst_ring]) drop_word(burst_ring);
+            ahead.push_back(read_word(burst_ring, next_edge));
+            burst_next = read_pointer[burst_ring];
+            read_done = 1'b1;
+            cover_read_ahead++;
+          end else begin
+            resume_after_margin = 1'b1;
           end
         end
-        if (header_now) begin
-          longint unread;
-          unread = visible[header_ring] - read_pointer[header_ring];
-          burst_left = (unread > BURST_MAX) ? BURST_MAX : int'(unread);
-          burst_ring = header_ring;
-          filler_pending = 1'b0;
-          last_ring = header_ring;
+        burst_left--;
+        issue = 1'b1;
+      end else if (burst_active && !header_pending && may_issue) begin
+        if (queue_data[4].size() == 2) cover_packer_wait[2]++;
+        else if (queue_data[4].size() == 1) cover_packer_wait[1]++;
+        else cover_packer_wait[0]++;
+      end
+
+      // PENDING HEADER
+      if (issue_pending) begin
+        slot = '{kind: SLOT_HEADER, ring: burst_ring, index: burst_left, word: header_word, start_discard: 1'b0,
+                 out_edge: next_edge + 5};
+        header_pending = 1'b0;
+        last_header_edge = next_edge;
+        issue = 1'b1;
+        readout_event = 1'b1;
+        cover_headers++;
+        if (slot_read && !packer_wait && burst_left > words_ahead) begin
+          ahead.push_back(read_word(burst_ring, next_edge));
+          burst_next++;
+          read_done = 1'b1;
+          cover_read_ahead++;
+        end else if (packer_wait) begin
+          cover_put_off++;
+        end
+      end
+
+      // CHOICE OF THE NEXT BURST
+      // The header counts the word that its ring drops in this cycle.
+      if (choose) begin
+        longint unread;
+        unread = visible[found_ring] - read_pointer[found_ring];
+        header_now = 1'b1;
+        header_ring = found_ring;
+        burst_left = (unread > BURST_MAX) ? BURST_MAX : int'(unread);
+        burst_ring = found_ring;
+        last_ring = found_ring;
+        resume_after_margin = 1'b1;
+        if (!(packer_flag && int'((read_pointer[found_ring] + longint'(idle_drop(found_ring))) % 16) == packer_bank)) begin
+          early_ring[found_ring] = 1'b1;
+          early_drop[found_ring] = idle_drop(found_ring);
+          if (early_drop[found_ring]) drop_word(found_ring);
+          ahead.push_back(read_word(found_ring, next_edge));
+          read_done = 1'b1;
+          cover_read_ahead++;
+        end
+        if (burst_was_active) begin
+          header_pending = 1'b1;
+          cover_early_choice++;
+        end else begin
+          slot = '{kind: SLOT_HEADER, ring: found_ring, index: burst_left, word: '0, start_discard: 1'b0,
+                   out_edge: next_edge + 5};
           last_header_edge = next_edge;
-          slot = '{kind: SLOT_HEADER, ring: header_ring, index: burst_left, word: '0, start_discard: 1'b0,
-                   read_edge: -1, out_edge: next_edge + 5};
           issue = 1'b1;
           readout_event = 1'b1;
           cover_headers++;
         end
       end
-    end
+      readout_offer = readout_event || (may_issue && (burst_active || found) && !issue);
 
-    // RING MARGIN
-    // A ring over its limit after this cycle's read loses its oldest word.
-    for (int r = 0; r < 5; r++) begin
-      drop[r] = (visible[r] - read_pointer[r]) > ring_limit(r);
-      if (drop[r]) begin
-        read_pointer[r]++;
-        lost[r] = sat16(lost[r] + 1);
-        lost_since_header[r] = sat16(lost_since_header[r] + 1);
-        cover_drops[r]++;
-        if (r == 4) packed_drop_seen = 1'b1;
-        // A filler issued in this cycle already stands for this word.
-        if (burst_was_active && burst_left > 0 && burst_ring == r && !(issue && slot.kind == SLOT_FILLER))
-          filler_pending = 1'b1;
+      // RING MARGIN
+      // A ring over its limit after this cycle's read loses its oldest word.
+      // A ring read ahead in a slot without a read of its own dropped first.
+      for (int r = 0; r < 5; r++) begin
+        if (early_ring[r]) begin
+          drop[r] = early_drop[r];
+        end else begin
+          drop[r] = idle_drop(r);
+          if (drop[r]) drop_word(r);
+        end
       end
+      for (int p = 0; p < 4; p++) lost_event[p] = drop[p];
+      if (resume_after_margin) burst_next = read_pointer[burst_ring];
+      if (header_now) begin
+        header_word = {8'hA0 + 8'(header_ring), 16'(lost_since_header[header_ring]), 24'h0, 16'(burst_left)};
+        if (!header_pending) slot.word = header_word;
+        lost_since_header[header_ring] = 0;
+      end
+      request_valid = read_done;
+      request_bank = read_done ? int'(bank_reads[$].index % 16) : 0;
+      if (trace)
+        $display("step %0d: issue %b kind %0d ready_q %b reserved %0d ahead %0d pending %b vis0 %0d rptr0 %0d q0 %0d gs0 %b drop0 %b",
+                 next_edge, issue, issue ? slot.kind : -1, ready_q, reserved, ahead.size(), header_pending,
+                 visible[0], read_pointer[0], queue_data[0].size(), grant_valid[0], drop[0]);
     end
-    if (header_now) begin
-      slot.word = {8'hA0 + 8'(header_ring), 16'(lost_since_header[header_ring]), 24'h0, 16'(burst_left)};
-      lost_since_header[header_ring] = 0;
-    end
-    for (int p = 0; p < 4; p++) lost_event[p] = drop[p];
-    if (trace)
-      $display("step %0d: issue %b kind %0d ready_q %b reserved %0d vis0 %0d rptr0 %0d q0 %0d gs0 %b drop0 %b pending %b",
-               next_edge, issue, issue ? slot.kind : -1, ready_q, reserved, visible[0], read_pointer[0],
-               queue_data[0].size(), grant_valid[0], drop[0], filler_pending);
 
     // PORT STATISTICS
     for (int q = 0; q < 5; q++) begin
@@ -294,16 +441,19 @@
         perf_taken[q] = sat16(perf_taken[q] + int'(valid[q] && ready[q]));
       end
     end
-    // The readout's event is counted in the cycle its slot is in the
-    // request register.
+    // The readout's events are counted in the cycle after the issue
+    // decision, when a slot is in the request register. A cycle in which it
+    // could issue and has a word to give, but holds it back, is offered and
+    // not taken.
     if (perf_run && !perf_run_q) begin
-      perf_offered[5] = int'(readout_event_q);
+      perf_offered[5] = int'(readout_offer_q);
       perf_taken[5] = int'(readout_event_q);
     end else if (perf_run) begin
-      perf_offered[5] = sat16(perf_offered[5] + int'(readout_event_q));
+      perf_offered[5] = sat16(perf_offered[5] + int'(readout_offer_q));
       perf_taken[5] = sat16(perf_taken[5] + int'(readout_event_q));
     end
     readout_event_q = readout_event;
+    readout_offer_q = readout_offer;
     perf_run_q = perf_run;
 
     // EDGE: BANK WRITES
@@ -316,14 +466,14 @@
 
     // EDGE: BANK READS AT E3
     // A read must find the word of its own pass round the ring.
-    foreach (in_flight[i]) begin
-      if (in_flight[i].kind == SLOT_READ && in_flight[i].read_edge == next_edge) begin
-        longint owner;
-        owner = slot_owner[in_flight[i].ring][in_flight[i].index % ring_words(in_flight[i].ring)];
-        if (owner != in_flight[i].index)
-          model_error($sformatf("model: read of ring %0d word %0d finds word %0d in its slot",
-                                in_flight[i].ring, in_flight[i].index, owner));
-      end
+    while (bank_reads.size() > 0 && bank_reads[0].read_edge == next_edge) begin
+      read_t at_bank;
+      longint owner;
+      at_bank = bank_reads.pop_front();
+      owner = slot_owner[at_bank.ring][at_bank.index % ring_words(at_bank.ring)];
+      if (owner != at_bank.index)
+        model_error($sformatf("model: read of ring %0d word %0d finds word %0d in its slot",
+                              at_bank.ring, at_bank.index, owner));
     end
 
     // EDGE: GRANT STAGE AND QUEUES
@@ -358,8 +508,6 @@
       port_words.push_back(word);
     end
     if (issue) in_flight.push_back(slot);
-    request_valid = issue && (slot.kind == SLOT_READ);
-    request_bank = int'(slot.index % 16);
     reserved = reserved + int'(issue) - int'(take);
     ready_q = ro_ready;
     edge_count = next_edge;
