@@ -76,7 +76,9 @@
       "+test=channel",
       "+test=slices",
       "+test=overflow",
-      "+test=model"
+      "+test=model",
+      "+test=header_loss",
+      "+test=full_rate"
     ]
   },
   "spec": "doc/spec.rst",
