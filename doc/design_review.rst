@@ -187,9 +187,14 @@ Second reading
      - high
      - The readout replaces packed words by fillers after a loss up to the
        next FULL_TIME or SLICE word, and the packer writes a time-base word
-       at least every 64 words.
-     - testbench run ``overflow`` and the reference model's tests. Status:
-       covered, the runs and the model's tests pass.
+       at least every 64 words. Only a read of the packed ring ends the
+       wait for the discard, so a header issued after a filler slot does not.
+     - testbench runs ``workload`` (packed stream decoded after its losses)
+       and ``header_loss`` (a loss of 757 words while the packed ring's own
+       header waits at the output), the store bench's ``margin`` case
+       (discard against the cycle model) and the reference model's tests.
+       ``overflow`` loses no packed word. Status: covered, the runs and the
+       model's tests pass.
    * - SR-5
      - A read in flight to the oldest slot of a full ring could meet a write
        of the same slot and return a record 512 places newer.
@@ -203,9 +208,16 @@ Second reading
        the writers and the readout, and a lost cycle is never recovered.
      - high
      - The packer has priority over the partition writers, and the readout
-       issues no read to the bank of the packer's next write.
-     - testbench run ``workload`` (``store_rate_pct`` = 100). Status:
-       covered, the run passes.
+       issues no read to the bank of the packer's next write. The readout
+       reads up to two words ahead, so that it puts such a read off without
+       losing a slot, and a slot it holds back counts as offered and not
+       taken at its port.
+     - testbench runs ``workload`` (``store_rate_pct`` = 100 with held slots
+       counted) and ``full_rate`` (a word at the port in every one of 4,012
+       cycles while the packer writes in every cycle, ``PERF_TAKEN[4]`` equal
+       to ``PERF_OFFERED[4]``, held headers counted as offered), and the
+       store bench, whose model never lets a read take the packer head's
+       bank. Status: covered, the runs pass.
 
 Review of the store's write path change
 ---------------------------------------

@@ -321,12 +321,14 @@ well. The table is that of release 1.4. Release 1.3 differs in two rows: its
      - RO
      - 0
      - [15:0] cycles in which store port ``k`` had a word to give (0 to 3
-       writers, 4 packer, 5 readout)
+       writers, 4 packer, 5 readout). The readout also counts the cycles in
+       which it holds a read or header back.
    * - 0x1C0 + 4k
      - ``PERF_TAKEN[k]``
      - RO
      - 0
      - [15:0] of those cycles, the ones in which the store took the word
+       (for the readout, those with a read or header issued)
    * - 0x800 + 0x100p + a
      - partition ``p``
      - 

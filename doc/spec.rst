@@ -466,9 +466,13 @@ Port statistics
 While ``PERF_CTRL.run`` is 1 the store counts, for each of its six ports, the
 cycles in which the port had a word to give and the cycles in which the store
 took it. A writer or the packer gives a word when it presents one to its
-queue, and the store takes it when the queue has room. The readout gives a
-word in every cycle in which it issues a read or sends a header, and the store
-always takes it. The figure ``store_rate_pct`` is the lowest ratio of taken to
+queue, and the store takes it when the queue has room. The readout has a word
+to give in every cycle in which a burst is under way or an enabled ring holds
+unread words and its flow control allows an issue (Readout). The store takes
+it in the cycles in which the readout issues a read or sends a header. A cycle
+in which the readout holds its word back, for the packer's bank or for the
+spacing of its headers, is therefore offered and not taken. Filler slots count
+as neither. The figure ``store_rate_pct`` is the lowest ratio of taken to
 offered over the six ports, in percent, over a window in which every writer
 offers at least one word every two cycles, the packer one every cycle and the
 consumer holds ``ro_ready_i`` high.
@@ -513,12 +517,24 @@ since their time differences have lost their base. These fillers stand for
 words that were read, so they are not counted as lost.
 
 The readout issues no read to a bank on which the packer will have a queue
-head in the next cycle, and waits one cycle instead, so that the packer never
-loses a bank cycle. That bank is the one after the current head's bank when
-the packer holds a head, else the bank of its next address, and the rule
-applies only when the packer will in fact have a head: it holds two words, or
-holds one and is offered another, or holds none and is offered one. Applied
-to an idle packer the rule would stall the readout for good on that bank.
+head in the next cycle, so that the packer never loses a bank cycle. That bank
+is the one after the current head's bank when the packer holds a head, else
+the bank of its next address, and the rule applies only when the packer will
+in fact have a head: it holds two words, or holds one and is offered another,
+or holds none and is offered one. Applied to an idle packer the rule would
+stall the readout for good on that bank.
+
+The packer and a burst both move on by one bank a cycle, so a read that meets
+the packer's bank once would meet it in every later cycle of the burst. To
+keep one word a cycle at the port, the readout reads up to two words of a
+burst ahead of their slots. A slot that needs no read of its own (a header, a
+filler, a slot whose word was read ahead, or the last slot of a burst) reads
+the burst's next word in its place when the packer leaves that bank free. The
+next burst is chosen together with the last slot of a burst when that slot
+reads no bank, so that its first word can be read in that cycle and its
+second in the header's cycle. While a word is read ahead, a read that meets
+the packer's bank is put off by one cycle and the slot still issues. A slot is
+held back only when no word is read ahead.
 
 The read pipeline is:
 
@@ -543,7 +559,8 @@ The read pipeline is:
      - output register, ``ro_valid_o`` and ``ro_data_o``
 
 A read of the farthest bank therefore takes six cycles from ready to data,
-seven with the wait for the packer's bank, against a limit of seven.
+seven when the first read of a burst is held back for the packer's bank,
+against a limit of seven.
 
 Register file and AXI slave
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -792,6 +792,77 @@ Notes on the release 1.4 checks:
   12 s and 74 s for ``overflow``. All of them passed in a full sign-off
   run of the ECO.
 
+Readout runs
+------------
+
+``patches/tb_4_readout.patch`` adds two runs for the readout's behaviour at
+the packer's bank and after a packed loss. Both stay off the exact reference
+for the rings they overrun and check invariants instead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 56 20 12
+
+   * - run
+     - what it checks
+     - specification
+     - review
+   * - ``header_loss``
+     - ``CTRL`` 0x110, every PMT a neighbour of every other,
+       ``COINC_WINDOW`` 4, throttle stopped. A hundred one-sample hits on
+       rotating PMTs five cycles apart are read as they come. With
+       ``ro_ready_i`` low, one more hit makes a header of the packed ring
+       (no loss, one word) wait at the output, and 900 hits three cycles
+       apart, each a coincidence of three packed words, overrun the ring
+       behind it. After ready rises, every packed HIT must decode to a
+       reference record in time order, packed words after each loss must be
+       fillers up to the next FULL_TIME or SLICE word, and the header counts
+       must add up to ``RING_LOST[4]``.
+     - Readout
+     - SR-4
+   * - ``full_rate``
+     - All 31 channels pulse one sample 300 over the pedestal every 8 to 12
+       cycles, every PMT a neighbour of every other, ``COINC_WINDOW``
+       0xFFFF, ``DROP_MARK`` 64, throttle stopped, ``ro_ready_i`` high.
+       After 2,000 cycles every ring holds hundreds of unread words and the
+       packer writes in every cycle. In a window of about 4,000 cycles
+       ``ro_valid_o`` must be high in every cycle. The packer and the readout
+       must each offer a word in all but 16 cycles of the window, and the
+       store must take every one (``PERF_TAKEN[4]`` and ``[5]`` equal to
+       ``PERF_OFFERED[4]`` and ``[5]``).
+       Then raw ring 0 alone gets a record about every other cycle, so that
+       headers wait for the one before them. ``PERF_OFFERED[5]`` must exceed
+       ``PERF_TAKEN[5]``, which must match the words at the port within 16.
+     - Port statistics, Readout
+     - SR-6
+
+The two runs take the design's bench to fourteen runs. Sign-off's design
+check allows twelve, so it fails until these checks sit in existing runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cycles
+     - processor time (s)
+     - result
+   * - ``header_loss``
+     - 6,919
+     - 0.19
+     - pass, ``RING_LOST[4]`` 757 and equal to the header counts, 36
+       fillers, 741 hits decoded
+   * - ``full_rate``
+     - 15,416
+     - 0.80
+     - pass, a word in each of 4,012 cycles, ``PERF_OFFERED[5]`` and
+       ``PERF_TAKEN[5]`` both 4,012, then 2,012 offered and 1,408 taken
+       with waiting headers
+   * - ``workload``
+     - 18,829
+     - 0.89
+     - pass, ``store_rate_pct`` 100, the readout offered and took 10,012
+       words in 10,012 cycles
+
 Store bench
 -----------
 
@@ -803,8 +874,9 @@ Hit store, Port statistics and Readout of the specification and from the
 store's unit notes. It holds the writer and packer queues, the per-bank
 arbitration with its round-robin pointers, the grant stage, the visible
 write pointers, the readout engine (ready sample, reserved count, burst and
-header state, ring margin, fillers, packed-word discard and the packer's
-bank rule) and the skid buffer as a queue of words in issue order.
+header state, ring margin, fillers, packed-word discard, the packer's bank
+rule and the reads ahead of their slots) and the skid buffer as a queue of
+words in issue order.
 
 In every cycle the bench compares ``ro_valid_o`` and ``ro_data_o``, every
 writer's ready and ``pk_ready_o``, ``ring_lost_o``, ``raw_lost_event_o`` and
@@ -833,7 +905,8 @@ discard after a packed loss meets FULL_TIME and SLICE words at random.
      - For each of the 16 banks a header waits with ready low, and the data
        word must show six edges after the edge that samples ready high. For
        banks 0, 1, 9 and 15 the packer is offered a word for the same bank
-       in the next cycle, and the word must show after seven.
+       in the next cycle, and the word must still show after six, because
+       the header's own cycle read it ahead.
    * - ``close``
      - Each ring alone at one word a cycle with ready high, across several
        wraps, then all rings at once. The readout trails the writer and
@@ -891,11 +964,12 @@ fails the bench.
   as the unit notes (Readout engine) state. A burst of one word therefore
   delays the next header by three cycles. Bursts of 32 words are not
   slowed.
-- A drop on the ring of a burst makes the next slot a filler, unless a
-  filler of that burst is issued in the same cycle, which then stands for
-  the dropped word too.
-- ``PERF_OFFERED[5]`` counts a read or header in the cycle after its issue
-  decision, when the slot is in the request register.
+- A drop on the ring of a burst makes the next slot whose word is not yet
+  read a filler, unless a filler of that burst is issued in the same cycle,
+  which then stands for the dropped word too.
+- ``PERF_TAKEN[5]`` counts a read or header, and ``PERF_OFFERED[5]`` also a
+  held slot, in the cycle after the issue decision, when the slot is in the
+  request register.
 
 The packer's queue never holds two words. The packer offers one word a
 cycle at most and the packer's bank rule lets it be granted in every cycle
@@ -905,8 +979,8 @@ reached from the ports.
 Results
 ~~~~~~~
 
-Four seeds take 387,288 cycles and about 10 s. With seed 1 the bench
-checks 67,928 words at the port (2,754 headers, 2,030 fillers and 1,078
+Four seeds take 386,730 cycles and about 13 s. With seed 1 the bench
+checks 68,715 words at the port (2,770 headers, 786 fillers and 1,036
 discarded packed words among them).
 
 .. list-table::
@@ -917,15 +991,21 @@ discarded packed words among them).
    * - read latency, every bank
      - 6 cycles
    * - read latency behind the packer, banks 0, 1, 9 and 15
-     - 7 cycles
+     - 6 cycles
    * - ``store_rate_pct`` in the traffic window
      - 100
    * - words delivered per cycle with ready high, traffic window
-     - 0.998
-   * - reads held for the packer with 0 and 1 words queued
-     - 183 and 85
+     - 1.000
+   * - reads made ahead of their slots
+     - 64,341
+   * - reads put off for the packer with a slot issued
+     - 164
+   * - slots held for the packer with 0 and 1 words queued
+     - 52 and 5
+   * - bursts chosen beside the last slot of a burst
+     - 2,349
    * - bank cycles with 2, 3 and 4 writer heads
-     - 21,819, 81 and 106
+     - 21,751, 127 and 108
    * - resets with words queued and in the grant stage
      - 24
 
@@ -944,7 +1024,7 @@ The bench fails on changed copies of the store's RTL:
    * - visible raw pointers delayed by one register before the readout
      - the first header comes a cycle late
    * - packer's bank rule removed
-     - the readout's timing differs after a read on the packer's bank
+     - the packer's ready falls where the model keeps it high
    * - write data taken from the queue head instead of the granted entry
      - the first data word reads back as zero
    * - grant stage not cleared by reset, registers starting at zero

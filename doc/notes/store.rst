@@ -196,7 +196,10 @@ The engine visits the rings in the order 0 to 4 and starts a burst on the
 first enabled ring that holds unread words, searching from the ring after the
 last one served. The header slot carries the ring, the words lost since the
 ring's previous header and a count of ``min(unread, 32)``. Further slots of
-the burst are reads of consecutive words.
+the burst are reads of consecutive words. The next ring is chosen in the
+cycle of the burst's last slot when that slot reads no bank, and its header
+slot then issues in the following cycle (``header_pending``). An idle engine
+chooses the ring and issues the header in one cycle.
 
 Flow control uses a count of reserved places: slots issued and not yet taken
 at the port, against the six skid entries and the output register. A slot is
@@ -212,12 +215,34 @@ register keep their reset, because ``ro_data_o`` shows the return word also
 while ``ro_valid_o`` is low. The output register loads on ``ro_ready_i`` itself and the skid buffer
 takes every word that arrives while the output holds one.
 
-The engine holds back a read whose bank equals the bank of the packer's head
-in the next cycle, and issues it one cycle later. The store gives that bank as
-the bank of the packer's head address, plus one when the packer is granted in
-this cycle, and flags it only when the packer will have a head in the next
-cycle. A waiting read then meets the packer's following bank, so it waits
-once at most.
+The engine issues no read whose bank equals the bank of the packer's head in
+the next cycle. The store gives that bank as the bank of the packer's head
+address, plus one when the packer is granted in this cycle, and flags it only
+when the packer will have a head in the next cycle. A read put off by one
+cycle then meets the packer's following bank, so it waits once at most.
+
+Because a burst and the packer both advance one bank a cycle, a burst that
+starts on the packer's next bank would wait at its first read, and each wait
+would leave a cycle without a word at the port six cycles later. The engine
+therefore reads ahead. Every slot that needs no read of its own reads the
+burst's next word instead, when its bank is free of the packer:
+
+- the header slot, and the last slot of a burst with the next ring's first
+  word when the next burst is chosen beside it,
+- a filler, which reads the word at which the burst resumes,
+- a slot whose own word was read ahead, while the burst has words left to
+  read and fewer than two are read ahead.
+
+``ahead_count`` counts the words read and not yet issued as slots (at most
+two). A read ahead carries the slot tag ``fetch``, and at the return stage its
+word goes into a two-entry buffer with its discard flag. A slot whose word was
+read ahead carries ``ahead`` and takes its word from that buffer in place of
+the return register. Slot order and word order are the same, so the buffer is
+a plain FIFO. While a word is read ahead, a read that meets the packer's bank
+is put off and the slot issues from the buffer. A slot is held back only when
+nothing is read ahead. A read ahead in a header or filler slot follows that
+cycle's drop on its ring, so it reads the oldest word after the drop, and the
+ring's read pointer moves past both.
 
 Ring margin and losses
 ----------------------
@@ -240,7 +265,9 @@ of the burst would be dropped in turn. The model shows that two slots of
 margin suffice, so the 63 left here are ample. The check is made for every
 slot of a burst, as that rule requires. A read of slot ``s`` is issued only
 while ``s`` is at the read pointer, which leaves at most 449 (raw) or 1985
-(packed) words from ``s`` to the visible write pointer. The writer's next
+(packed) words from ``s`` to the visible write pointer. A read ahead in a
+header or filler slot comes after that cycle's drop and leaves at most 448
+or 1984. The writer's next
 accepted word is at most five further on (four queue entries and the grant
 stage), so it is at least 58 slots short of ``s`` plus the ring size. A read
 reaches its bank two cycles after it is issued, so no read meets a write to
@@ -253,12 +280,14 @@ Decisions where the specification is silent:
   such a burst has also fallen under the margin while the writer keeps pace,
   and a single wait would turn the rest of the burst into fillers. A filler
   therefore marks one or more lost words, and the next header gives the count.
-- A word dropped in the cycle of a header is counted in that header, because
-  the burst starts after it. Words dropped later count in the ring's next
+- A word dropped in the cycle in which a ring is chosen is counted in that
+  ring's header, because the burst starts after it. Words dropped later count in the ring's next
   header. At the end of a run ``RING_LOST`` can exceed the sum of the header
   counts by the drops after the last header.
 - The discard of packed words after a loss starts with the first packed read
-  issued after the drop, so words read before it are sent. It lasts across
+  issued after the drop, so words read before it are sent. A read ahead in a
+  header or filler slot comes after that cycle's drop and starts the discard
+  itself. A header issued without a packed read leaves the discard pending. It lasts across
   bursts of other rings and ends at the first FULL_TIME or SLICE word read,
   which is sent.
 - A burst in flight is finished when its ring is disabled. The header has
@@ -267,13 +296,16 @@ Decisions where the specification is silent:
   serves the return stage. A header then follows the previous one by five
   cycles at least, so a burst of one word delays the next header by three
   cycles. Bursts of 32 words are not slowed.
-- A drop on the ring of a burst makes the burst's next slot a filler. When a
-  filler of that burst is issued in the same cycle, that filler stands for
-  the dropped word too.
-- ``PERF_OFFERED[5]`` and ``PERF_TAKEN[5]`` count reads and headers, not
-  fillers, in the cycle after the issue decision, when the slot is in the
-  request register. Writing ``PERF_CTRL.run`` from 0 to 1 restarts every
-  counter with the events of that cycle.
+- A drop on the ring of a burst makes the next slot whose word is not yet
+  read a filler. When a filler of that burst is issued in the same cycle,
+  that filler stands for the dropped word too.
+- ``PERF_TAKEN[5]`` counts reads and headers, not fillers, in the cycle
+  after the issue decision, when the slot is in the request register.
+  ``PERF_OFFERED[5]`` counts the same slots and, one cycle after it, every
+  cycle in which the engine may issue and a burst is under way or a ring
+  holds unread words, but no slot issues (``held_q``). Writing
+  ``PERF_CTRL.run`` from 0 to 1 restarts every counter with the events of
+  that cycle.
 
 When two requests meet
 ----------------------
@@ -291,7 +323,8 @@ When two requests meet
      - round robin per bank, starting after the writer that bank granted last
        (writer 0 after reset)
    * - readout read and the packer's next write on one bank
-     - the readout waits one cycle, and the packer is never held by it
+     - the read is put off by one cycle, the slot is held only when no word
+       is read ahead, and the packer is never held by it
    * - a read and a write on one slot
      - cannot occur, the readout drops words at the margin first
    * - a word written and read in the same cycle
@@ -309,8 +342,9 @@ Clock gating
 
 Each queue sits behind its own ``hag_clock_gate``, enabled in cycles with a
 push or a pop. The readout engine's data path (slot pipeline, return and
-output registers, skid buffer, header and burst state) sits behind one gate,
-enabled by an issue, a slot in flight or ``ro_ready_i``. It closes while the
+output registers, skid buffer, read-ahead buffer, header and burst state)
+sits behind one gate, enabled by a cycle in which the engine may issue and has
+a word to give, a held cycle to count, a slot in flight or ``ro_ready_i``. It closes while the
 output waits for the consumer with nothing in flight. ``ready_q``, the read
 pointers and the loss counters stay on the free clock.
 
@@ -344,14 +378,21 @@ Flops by part, as written in the RTL.
      - 129
    * - grant stage, visible write pointers, round-robin pointers
      - 111
-   * - ready sample, slot pipeline, request, header, burst state, reserved count
-     - 93
+   * - read-ahead buffer and its pointers
+     - 132
+   * - ready sample, slot pipeline, request, header, burst state, read-ahead
+       count, reserved count, held flag
+     - 107
    * - total
-     - 2,592
+     - 2,738
 
-A trial synthesis of ``hag_store`` alone at the slow corner gives about 19,200
-cells, 2,718 of them flops, with the 8 ns clock met by the estimate of the
-layout. The four groups take about 7,100 cells, most of them the five-input
+A trial synthesis of ``hag_store`` alone at the slow corner gives about 20,100
+cells, 2,739 of them flops. The read-ahead adds about 1,400 cells, and its
+longest paths (ring search to the burst pointer and the request address)
+stay shorter than the ring margin check into ``RING_LOST`` and the read
+pointers. The read pointers take their next value by a late select between
+outcomes formed ahead, so the read-ahead's step signals add one multiplexer
+level there. The four groups take about 7,100 cells, most of them the five-input
 AND-OR of the write data at each bank (1,024 bits). The five write ports need
 it as long as every bank can take any of them in the same cycle. The queue
 and skid entries are loaded by enable, and with clock gating in synthesis
