@@ -833,6 +833,11 @@ for the rings they overrun and check invariants instead.
        Then raw ring 0 alone gets a record about every other cycle, so that
        headers wait for the one before them. ``PERF_OFFERED[5]`` must exceed
        ``PERF_TAKEN[5]``, which must match the words at the port within 16.
+       Last, ring 2 alone gets a record about every other cycle while ready
+       is high in three cycles of ten, so that burst slots fall and bursts
+       resume behind fillers. Every record of ring 2 must be the next
+       reference record, and the record after a filler may not be the
+       reference's next after the record before it.
      - Port statistics, Readout
      - SR-6
 
@@ -848,18 +853,19 @@ check allows twelve, so it fails until these checks sit in existing runs.
      - result
    * - ``header_loss``
      - 6,919
-     - 0.19
+     - 0.17
      - pass, ``RING_LOST[4]`` 757 and equal to the header counts, 36
        fillers, 741 hits decoded
    * - ``full_rate``
-     - 15,416
-     - 0.80
+     - 19,109
+     - 0.73
      - pass, a word in each of 4,012 cycles, ``PERF_OFFERED[5]`` and
        ``PERF_TAKEN[5]`` both 4,012, then 2,012 offered and 1,408 taken
-       with waiting headers
+       with waiting headers, then 60 fillers of ring 2, each after a
+       missing record
    * - ``workload``
      - 18,829
-     - 0.89
+     - 0.98
      - pass, ``store_rate_pct`` 100, the readout offered and took 10,012
        words in 10,012 cycles
 

@@ -231,7 +231,7 @@ burst's next word instead, when its bank is free of the packer:
   word when the next burst is chosen beside it,
 - a filler, which reads the word at which the burst resumes,
 - a slot whose own word was read ahead, while the burst has words left to
-  read and fewer than two are read ahead.
+  read.
 
 ``ahead_count`` counts the words read and not yet issued as slots (at most
 two). A read ahead carries the slot tag ``fetch``, and at the return stage its
