@@ -524,9 +524,9 @@ in fact have a head: it holds two words, or holds one and is offered another,
 or holds none and is offered one. Applied to an idle packer the rule would
 stall the readout for good on that bank.
 
-The packer and a burst both move on by one bank a cycle, so a read that meets
-the packer's bank once would meet it in every later cycle of the burst. To
-keep one word a cycle at the port, the readout reads up to two words of a
+The packer and a burst both move on by one bank a cycle, so a burst that
+meets the packer's bank gets past it only by falling a cycle behind. To keep
+one word a cycle at the port, the readout reads up to two words of a
 burst ahead of their slots. A slot that needs no read of its own (a header, a
 filler, a slot whose word was read ahead, or the last slot of a burst) reads
 the burst's next word in its place when the packer leaves that bank free. The
