@@ -68,14 +68,14 @@
       "+test=smoke",
       "+test=workload",
       "+test=idle",
-      "+test=latency",
+      "+test=latency +test=full_rate",
       "+test=resets",
       "+test=reset_phase",
       "+test=axi +test=weights",
       "+test=coinc",
       "+test=channel",
       "+test=slices +test=packed_base",
-      "+test=overflow",
+      "+test=overflow +test=header_loss",
       "+test=model"
     ]
   },

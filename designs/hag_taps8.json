@@ -68,12 +68,12 @@
       "+test=smoke",
       "+test=workload",
       "+test=idle",
-      "+test=latency",
+      "+test=latency +test=full_rate",
       "+test=resets",
       "+test=reset_phase",
       "+test=axi +test=weights",
       "+test=slices +test=packed_base",
-      "+test=overflow"
+      "+test=overflow +test=header_loss"
     ]
   },
   "spec": "doc/spec.rst",

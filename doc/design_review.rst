@@ -187,14 +187,14 @@ Second reading
      - high
      - The readout replaces packed words by fillers after a loss up to the
        next FULL_TIME or SLICE word, and the packer writes a time-base word
-       at least every 64 words.
-     - testbench run ``workload``, whose packed ring loses over 7,000 words:
-       every packed word after a loss must be a filler up to the next
-       FULL_TIME or SLICE word, and every HIT must decode to a reference
-       record. Store bench case ``margin`` (the discard against the model in
-       every cycle) and the reference model's tests. Run ``overflow`` loses
-       no packed word. Status: covered, the runs and the model's tests
-       pass.
+       at least every 64 words. Only a read of the packed ring ends the
+       wait for the discard, so a header issued after a filler slot does not.
+     - testbench runs ``workload`` (packed stream decoded after its losses)
+       and ``header_loss`` (a loss of 757 words while the packed ring's own
+       header waits at the output), the store bench's ``margin`` case
+       (discard against the cycle model) and the reference model's tests.
+       ``overflow`` loses no packed word. Status: covered, the runs and the
+       model's tests pass.
    * - SR-5
      - A read in flight to the oldest slot of a full ring could meet a write
        of the same slot and return a record 512 places newer.
@@ -208,30 +208,16 @@ Second reading
        the writers and the readout, and a lost cycle is never recovered.
      - high
      - The packer has priority over the partition writers, and the readout
-       issues no read to the bank of the packer's next write.
-     - Store bench cases ``latency``, ``packer`` and ``roundrobin``, whose
-       model checks in every cycle that the readout never takes a bank from
-       the packer's head and that the packer wins over the writers. The
-       testbench run ``workload`` passes even when a few packer cycles are
-       lost, and only the sign-off goal ``store_rate_pct`` = 100 on its
-       figure holds this case. Status: covered by the store bench and the
-       goal.
-   * - SR-7
-     - The packer kept its time base from every word that it issued, while
-       the store dropped the words of a disabled packed ring. After a slice
-       strobe before ``CTRL`` was written, or after the packed ring was
-       switched off and on under load, the ring's first HIT words referred
-       to words that it never took, with no loss in the header.
-     - high
-     - The packer takes ``CTRL.ring_en[4]`` between items and marks each
-       word with it, and the store drops by that mark. A disabled ring
-       clears the time base, so the first HIT after reset or after an
-       enable follows a FULL_TIME or SLICE word.
-     - testbench run ``packed_base`` (in the ``slices`` entry): the
-       start-up sequence of the integration notes, the packed ring switched
-       off for 400 cycles and six times briefly under load on all channels,
-       and an enable with the packer idle. Every HIT is decoded from the
-       words that the ring delivered. Status: covered, the run passes.
+       issues no read to the bank of the packer's next write. The readout
+       reads up to two words ahead, so that it puts such a read off without
+       losing a slot, and a slot it holds back counts as offered and not
+       taken at its port.
+     - testbench runs ``workload`` (``store_rate_pct`` = 100 with held slots
+       counted) and ``full_rate`` (a word at the port in every one of 4,012
+       cycles while the packer writes in every cycle, ``PERF_TAKEN[4]`` equal
+       to ``PERF_OFFERED[4]``, held headers counted as offered), and the
+       store bench, whose model never lets a read take the packer head's
+       bank. Status: covered, the runs pass.
 
 Review of the store's write path change
 ---------------------------------------
