@@ -360,3 +360,66 @@ AXI reset in mid-read.
      - They follow each other on one branch before they cross.
      - ``make simchecks-eco1``, scan shift, and sign-off hold in run 021.
        Status: covered.
+
+Faults of release 1.4
+---------------------
+
+Four faults of release 1.4's RTL were found after its release, each with a
+legal input that the runs of the time did not reach. Release 1.5 mends each
+cause, and a bench run that failed on release 1.4's RTL passes on the
+mended one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F14-1
+     - The packer kept its time base from every word that it issued, while
+       the store dropped the words of a disabled packed ring. After a slice
+       strobe before ``CTRL`` was written, or after the packed ring was
+       switched off and on under load, the ring's first HIT words referred
+       to words that it never took, with no loss in the header.
+     - high
+     - The packer takes ``CTRL.ring_en[4]`` between items and marks each
+       word with it, and the store drops by that mark. A disabled ring
+       clears the time base, so the first HIT after reset or after an
+       enable follows a FULL_TIME or SLICE word.
+     - Testbench run ``packed_base`` (after ``slices``): the start-up
+       sequence of the integration notes, the packed ring switched off for
+       400 cycles and six times briefly under load on all channels, and an
+       enable with the packer idle. Every HIT is decoded from the words that
+       the ring delivered. Status: covered, the run passes.
+   * - F14-2
+     - A packed-ring loss while the ring's own header waited at the output
+       was followed by data words: the header, issued after a filler slot,
+       ended the wait for the discard.
+     - high
+     - Only a read of the packed ring ends the wait for the discard.
+     - Testbench run ``header_loss`` (after ``overflow``). Status: covered,
+       the run passes.
+   * - F14-3
+     - At each burst start that met the packer's bank the readout held its
+       read for a cycle, and with ``ro_ready_i`` high the port lost a word
+       six cycles later (8 cycles in 4,012 under full load).
+     - high
+     - The readout reads up to two words ahead in slots that read no bank
+       of their own, and puts a read that meets the packer's bank off
+       behind them. A slot still held back counts as offered and not taken
+       in the port statistics.
+     - Testbench run ``full_rate`` (after ``latency``): a word in every
+       cycle of the window. Status: covered, the run passes.
+   * - F14-4
+     - At ``TAPS`` 4 to 8 the AXI slave and the register file kept 31 bits
+       of the write data, so bit 31 of ``WEIGHT_LO`` and ``WEIGHT_HI``, the
+       sign of tap 3 and tap 7, was lost.
+     - medium
+     - Write data is kept up to the widest field written at the ``TAPS``
+       built (``REG_WDATA_W``).
+     - Testbench run ``weights`` (after ``axi``) at ``TAPS`` = 2 and, with
+       ``make function-taps8``, at ``TAPS`` = 8. Status: covered, the runs
+       pass.

@@ -218,8 +218,7 @@ Addresses are byte addresses on the AXI port. Every register is 32 bits wide.
 Bits not listed read as 0 and ignore writes. Counters saturate at their
 largest value and are cleared only by the core reset, except the port
 statistics and ``COINC_COUNT``, which a start of ``PERF_CTRL.run`` clears as
-well. The table is that of release 1.4. Release 1.3 differs in two rows: its
-``ID`` reads 0x4841_4701, and 0x028 is unmapped.
+well.
 
 .. list-table::
    :header-rows: 1
@@ -232,8 +231,9 @@ well. The table is that of release 1.4. Release 1.3 differs in two rows: its
    * - 0x000
      - ``ID``
      - RO
-     - 0x4841_4702
-     - [31:8] 0x4841_47, [7:0] release (0x01 release 1.3, 0x02 release 1.4)
+     - 0x4841_4703
+     - [31:8] 0x4841_47, [7:0] release (0x01 release 1.3, 0x02 release 1.4,
+       0x03 release 1.5)
    * - 0x004
      - ``CTRL``
      - RW

@@ -1250,92 +1250,19 @@ rounds started at -1.725, -0.408, +0.109 and +0.104 ns, the second of them
 delaying the clocks of three banks whose write side fell short, and routed
 186, 175 and 18 nets again. The fourth round started clean.
 
-Release 1.4 ECO
-~~~~~~~~~~~~~~~
+Release 1.4's ECO
+~~~~~~~~~~~~~~~~~
 
-Release 1.4 adds ``COINC_COUNT`` as an ECO on release 1.3's final top
-(``make eco-eco1 final-eco1``). Release 1.3's RTL, testbench and scripts
-stay as they are, so ``make`` still rebuilds its databases; the RTL and
-testbench changes are patches in ``eco/`` that make applies to a copy in
-``build/hag_eco1/src``. The patched copy is synthesised with the top's
-settings and is the reference for equivalence. The figures are from run 021.
-
-The RTL patch puts the count behind the register file's answer register
-(``rdata_o = rdata_q | count``), not into the read mux. The read mux paths
-into ``rdata_q`` had 0.13 to 0.85 ns in release 1.3's layout, and a first
-layout with the count ORed in at ``rdata_q``'s D pins missed by 1.9 ns,
-while the path from ``rdata_q`` to the AXI slave had 5.5 ns. Only the two ID
-bits and the error flag change at D pins, where the paths have 0.43 ns and
-more.
-
-The patch's cells are written against release 1.3's nets
-(``eco/hag_eco1_cells.sv``: the decode, the count with a clock gate for each
-byte, ``count_read_q`` on the answer register's gated clock, the read data
-OR, the ID bits and the error flag) and synthesised alone, 101 cells with 17
-flops. ``flow/scripts/hag_eco1.tcl`` then works on the final database:
-
-- The start's global-route congestion report is read first. It overflowed
-  on 3,787 gcells by 7,708 tracks, most of them in the strip's middle. A new
-  cell whose place falls on an overflowing gcell or beside one goes to the
-  nearest clear gcell within five gcells (36 um). Four cells moved so.
-- Fill is taken out. Every filler that no new or resized cell covers goes
-  back under its own name afterwards, and the gaps beside the new cells get
-  new fill. The start's 79,586 fillers lost 264 so. The start database that
-  the frozen check reads is release 1.3's final DEF with all its fill, and
-  its placement item passed with those 264 fillers gone, so it counts start
-  cells without fill; ``base_layers``, which would count fill, is not kept.
-- Each start net that the patch reads gets a buffer beside its driver
-  (17 nets), because loading the address flops directly cost the read mux
-  1.7 ns. The cells that drive a rewired D pin stand beside their register.
-  The others go to the mean place of what they connect to.
-- Legalisation moves only new cells. The count's flops need a wider gap
-  than most around the register file, so some went up to 130 um from their
-  first place. Each clock gate of the count gets a buffer amid its eight
-  flops, since the tree is not built again: one gate on all sixteen flops
-  gave 223 ps of slew at their clock pins.
-- The new flops are scan flops, stitched after the clk chain flop nearest
-  to them (``u_regs.rdata_q[16]``), each followed by the nearest one not yet
-  taken on the same clock branch while there is one. A scan link that runs
-  through a hold delay cell stays with the register's output when its
-  functional loads move behind the patch.
-- The nets whose pins changed (162) lose their wires and are routed again,
-  with an incremental global route and a detailed route.
-- Rounds of repair follow, timed from the extraction as in the top's own
-  ECO, until one starts with 0.05 ns in hand and no slew or capacitance
-  violation. Start cells are locked and held by dont_touch, and repair moves
-  no cell and rebuilds no logic: setup repair had moved two start tie cells
-  by a site to seat its buffers. It may change the new cells, the nets that
-  join them, and the start nets on paths that miss or over a limit, because
-  the detailed route moves the wires of the patch's neighbours. Repairing
-  every start net near the patch chained buffers onto a bank's write data
-  instead and cost it 0.7 ns. A round that changes a start cell stops the
-  ECO.
-- The patch session is timed in func. A shift session then checks the new
-  scan links for hold, and a last func session times its reroutes.
-
-In the release layout the patch session's first round started at -1.040
-ns, with four nets over a slew or capacitance limit, opened 43 start nets
-and routed 34 nets again, and the second round started at +0.063 ns setup
-and +0.110 ns hold with no violation. The shift and func sessions started
-clean. Sign-off read +0.108 ns of setup and +0.109 ns of hold (release 1.3:
-+0.125 and +0.109 ns), with 142 cells added, none moved, removed or
-resized, and 629 nets rerouted (run 021).
-
-.. image:: images/hag_eco1_routed.png
-   :width: 500
-
-The region of the change, from x 1220.8 to 3006.1 um and y 1034.6 to
-1853.3 um, shows the 142 new cells as red squares and the 190 nets on their
-pins in red, over the rest of the layout in grey (``make image-region-eco1``).
-The two count clock buffers (``u_regs.eco1_clock_0`` and ``_1``) are cyan.
-The squares mark places and are not drawn to scale. The patch itself is the
-cluster of about 150 x 120 um east of the middle, beside the register file,
-and the region reaches west to the buffers placed beside the drivers of the
-start nets that the patch reads, in the coincidence unit and the packer.
-The banks of groups 2 and 3 stand north of it.
-
-.. image:: images/hag_eco1_region.png
-   :width: 700
+Release 1.4 added ``COINC_COUNT`` as an ECO on release 1.3's final top, with
+142 cells on free sites and 629 nets routed again, and no start cell moved,
+removed or resized (run 021). Release 1.5 is laid out anew from its RTL,
+which holds the count, so the ECO's scripts and patches are outside the
+build and CI: ``flow/hag_eco1/eco1.mk``, ``flow/scripts/hag_eco1.tcl``,
+``flow/scripts/hag_eco1_region.tcl``, ``flow/scripts/eco_cells.py``,
+``flow/scripts/eco_new_cells.py``, ``eco/``, ``designs/hag_eco1.json`` and
+``signoff/hag_eco1.toml``. They run at commit 2533750 (``make eco-eco1
+final-eco1 signoff-eco1``), and the run record holds the method, the
+figures and the pictures of the change.
 
 Open items
 ~~~~~~~~~~

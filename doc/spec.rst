@@ -494,7 +494,7 @@ consumer holds ``ro_ready_i`` high.
 Coincidence count
 ~~~~~~~~~~~~~~~~~
 
-Release 1.4 adds the read-only register ``COINC_COUNT``, which counts the
+The read-only register ``COINC_COUNT`` counts the
 coincidences that leave ``hag_coinc``. A coincidence leaves in the cycle in
 which the unit's output holds it (``out_valid_o`` and ``out_coinc_o``) and
 ``hag_dirsum`` takes it (``out_ready_i``), so one held at the output by a
@@ -508,10 +508,6 @@ value, and a write of 1 while ``run`` is 1 changes nothing. The core reset
 clears the count. The count joins the read data behind the register file's
 answer register, so a read returns the count of the cycle in which the AXI
 slave takes the answer, while counting goes on.
-
-Release 1.3 has no such register: there 0x028 is unmapped and ``ID`` reads
-0x4841_4701. Release 1.4 is made as an ECO on release 1.3's routed top, so
-its RTL is release 1.3's with the patch of the coincidence count.
 
 Readout
 ~~~~~~~
@@ -584,7 +580,7 @@ It passes each access to the core-domain register file by a four-phase
 handshake: the slave raises a request with the address, data and direction
 held, the register file performs the access and raises an acknowledge with
 the read data held, the slave lowers the request and the register file lowers
-the acknowledge. In release 1.4 the read data of ``COINC_COUNT`` follows the
+the acknowledge. The read data of ``COINC_COUNT`` follows the
 count until the slave takes it, two ``clk`` cycles after the decode cycle
 (Coincidence count). Both clocks come from one source, so the handshake signals
 cross as timed synchronous paths. A write happens entirely or not at all,
@@ -776,7 +772,7 @@ an OR of a few, so that each has most of a cycle ahead of its gate.
      - ``u_store.u_readout.u_gate``
      - readout engine
      - an issue, ``ro_ready_i``, or a slot in flight
-   * - top, release 1.4
+   * - top
      - ``u_regs.g_count_byte[b].u_count_gate``
      - one byte of ``COINC_COUNT``
      - the write that starts the statistics, or a coincidence leaving with
@@ -802,12 +798,9 @@ reads the register file every few hundred cycles (run 019: such a gate
 passed 516 of the idle run's 3,504 clock edges). The rest of the register
 file (291 bits) keeps the gates that synthesis gives its load enables.
 
-Release 1.4's count gates break the rule that an enable is a registered
-signal or an OR of a few: the enable decodes the register address and
-compares the count with 0xFFFF. They were placed as an ECO, on release 1.3's
-free tree beside the answer register's gate, and the path into their enable
-had 1.6 ns to spare at the slow corner (run 021). Their clock pins switch in idle,
-as the other gates' do.
+The count gates break the rule that an enable is a registered signal or an
+OR of a few: the enable decodes the register address and compares the count
+with 0xFFFF. Their clock pins switch in idle, as the other gates' do.
 
 In each partition lane the pin register of the samples (``adc_q``) and the
 restorer's accumulator (``acc_q``) are each split into their bits 3 to 0 and

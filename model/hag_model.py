@@ -91,13 +91,13 @@ class Options:
 
 # REGISTER FILE
 # Release 1.4 adds COINC_COUNT at 0x028 and its own ID value.
-ID_VALUE = {"1.3": 0x4841_4701, "1.4": 0x4841_4702}
+ID_VALUE = {"1.3": 0x4841_4701, "1.4": 0x4841_4702, "1.5": 0x4841_4703}
 COINC_COUNT_ADDRESS = 0x028
 COINC_COUNT_MAX = 0xFFFF
 
 
 class Config:
-    def __init__(self, release="1.4"):
+    def __init__(self, release="1.5"):
         if release not in ID_VALUE:
             raise ValueError(f"unknown release {release}")
         self.release = release

@@ -212,11 +212,13 @@ def test_coincidence_ignores_own_bit_and_wraps():
 
 def test_release_registers():
     assert hm.Config(release="1.3").id_value() == 0x4841_4701
-    assert hm.Config().id_value() == 0x4841_4702
+    assert hm.Config(release="1.4").id_value() == 0x4841_4702
+    assert hm.Config().id_value() == 0x4841_4703
     assert not hm.Config(release="1.3").has_coinc_count()
+    assert hm.Config(release="1.4").has_coinc_count()
     assert not hm.Config().write(hm.COINC_COUNT_ADDRESS, 1)
     with pytest.raises(ValueError):
-        hm.Config(release="1.5")
+        hm.Config(release="1.6")
 
 
 def test_coinc_count_counts_matched_hits_and_saturates():

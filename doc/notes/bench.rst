@@ -575,18 +575,15 @@ Not covered
   against an absolute cycle, because the bench does not see the cycle in
   which a ``CH_ENABLE`` write takes effect.
 
-Coincidence count (release 1.4)
--------------------------------
+Coincidence count
+-----------------
 
-Release 1.4 adds ``COINC_COUNT`` (Rangitoto-HAG specification, Coincidence
-count). It is made as an ECO, so ``tb/`` stays the release 1.3
-bench and the checks come as ``eco/hag_eco1_tb.patch``, which ``make
-eco1-src`` applies with the RTL patch to the copy in ``build/hag_eco1/src``.
-Sign-off allows no more than the twelve runs, so each check sits in the run
-whose set-up it needs.
+``COINC_COUNT`` (Rangitoto-HAG specification, Coincidence count) is checked
+by ``patches/tb_1_coinc_count.patch``. Sign-off allows no more than the
+twelve runs, so each check sits in the run whose set-up it needs.
 
-The patched bench expects ``ID`` at 0x4841_4702 in the reset values and in
-``idle`` and ``axi``. ``COINC_COUNT`` joins the reset values and the
+The patched bench expects ``ID`` at 0x4841_4703 (``tb_2``) in the reset
+values and in ``idle`` and ``axi``. ``COINC_COUNT`` joins the reset values and the
 read-only registers of ``axi``, and 0x058 replaces 0x028 among the unmapped
 addresses.
 
@@ -700,9 +697,9 @@ within 40 below the limit, and the two after it must read 65535.
 Results
 ~~~~~~~
 
-The figures come from the sign-off command's bench check on the patched
-copy and, for release 1.3, on the unpatched RTL, both at ``-j 8``. The runs
-not listed keep their cycles.
+The figures come from the sign-off command's bench check of run 021, on
+release 1.4's patched RTL and, for release 1.3, on the unpatched RTL, both
+at ``-j 8``. The runs not listed keep their cycles.
 
 .. list-table::
    :header-rows: 1
@@ -750,7 +747,8 @@ not listed keep their cycles.
      - 11.9
      - pass (release 1.3: 5.8 s)
 
-The checks fail on changed copies of the patched RTL, run one by one:
+The checks failed on changed copies of release 1.4's RTL, run one by one
+(run 021):
 
 .. list-table::
    :header-rows: 1
@@ -774,7 +772,7 @@ The checks fail on changed copies of the patched RTL, run one by one:
      - ``coinc``: 609 where the model counts 66,145
    * - saturation at 0xFFFE
      - ``coinc``
-   * - ``ID`` left at 0x4841_4701
+   * - ``ID`` left at release 1.3's 0x4841_4701
      - ``idle``, ``resets``, ``reset_phase`` and ``axi``
    * - count not cleared by the core reset
      - ``resets``: the first read after the reset returns the old count
@@ -787,14 +785,14 @@ The checks fail on changed copies of the patched RTL, run one by one:
    * - ``COINC_COUNT`` writable
      - ``axi``: it reads 0xFFFF after a write
 
-The mutants check of sign-off on the patched copy catches 28 of 30 general
+The mutants check of sign-off on release 1.4's RTL caught 28 of 30 general
 and 19 of 20 control mutants. Two survivors are the lost resets of partition
 1's prefetch slot and of partition 2's reset-done shift register, both
 proved equivalent above. The third holds the test-mode bypass of the
 store's reset stage on, so that the store leaves reset a cycle early. No
 port shows this, and the stage bench fails on such a bypass.
 
-Notes on the release 1.4 checks:
+Notes on these checks:
 
 - ``ro_ready_i`` low cannot hold the coincidence unit's output, because a
   full ring overwrites rather than waits. The stall comes from the packer,
@@ -805,8 +803,7 @@ Notes on the release 1.4 checks:
 - Gate-level sign-off runs every run eight times, four times each on the
   synthesized and the final netlist. A repetition of ``coinc`` now takes
   about 19 s on the synthesized netlist and 117 s on the final one, against
-  12 s and 74 s for ``overflow``. All of them passed in a full sign-off
-  run of the ECO.
+  12 s and 74 s for ``overflow`` (run 021).
 
 Noisy pedestal
 --------------

@@ -36,7 +36,7 @@ What the model computes
   overwrite of the oldest words, fillers in the packed ring up to the next
   FULL_TIME or SLICE word, and bursts of up to 32 words in ring order 0 to 4.
 - Register decode of every register that the data path reads, the ``ID``
-  value of releases 1.3 and 1.4, and release 1.4's ``COINC_COUNT`` after a
+  value of releases 1.3 to 1.5, and ``COINC_COUNT`` (from release 1.4) after a
   run at light load with ``PERF_CTRL.run`` set before the first hit
   (``Result.coinc_count``).
 

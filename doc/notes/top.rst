@@ -173,8 +173,8 @@ Flops that cross between the clocks
 
 The request flops of the slave (``req_q``, ``we_q``) are cleared by the
 synchronised AXI reset, and the answer flops of the register file
-(``ack_q``, ``err_q``, ``rdata_q``, ``ready_q``, and in release 1.4
-``count_read_q`` and ``coinc_count_q``, which reach the slave through
+(``ack_q``, ``err_q``, ``rdata_q``, ``ready_q``, ``count_read_q`` and
+``coinc_count_q``, which reach the slave through
 ``rdata_o``) by the register file's reset stage. The slave's ``addr_q`` and ``wdata_q`` have no reset and change only
 on a take. A synchronised reset changes just after an edge of its own clock,
 so these flops change at the same point of the cycle as in a normal
@@ -321,7 +321,7 @@ be enabled.
 
 Configuration registers load only on their own write, and synthesis may turn
 the enables into clock gates. Counters and status are read from their units
-in the decode cycle. Release 1.4's ``COINC_COUNT`` is the exception: the
+in the decode cycle. ``COINC_COUNT`` is the exception: the
 register file keeps the count itself (``coinc_count_q``, behind a clock gate
 for each byte) and ORs it into ``rdata_o`` behind the answer register while
 ``count_read_q`` marks a read of 0x028, so the slave takes the count of the
@@ -331,7 +331,7 @@ Address map decisions
 ~~~~~~~~~~~~~~~~~~~~~
 
 - Every address not listed in the interface document is unmapped, including
-  0xC00 to 0xFFF and the gaps in the top map (0x028 in release 1.3, 0x02C,
+  0xC00 to 0xFFF and the gaps in the top map (0x02C,
   0x054 to 0x05C,
   0x070 to 0x07C, 0x0FC, 0x17C, 0x184 to 0x19C, 0x1B8, 0x1BC and 0x1D8 to
   0x7FC).
@@ -566,7 +566,7 @@ takes no reset, because a valid bit, a count or a pointer qualifies it.
      - 5
      -
      - yes
-   * - ``u_regs``, release 1.4
+   * - ``u_regs``
      - coincidence count and its read flag
      - 16 + 1
      - 17
