@@ -228,10 +228,11 @@ def hit_valid_sources(case):
 
 
 # BASE GATE
-# The restorer gates' enables have their step terms stuck at 1, so that both
-# gates pass every edge while the restorer is not frozen, as before the gates.
-# The accumulator then loads its own value where the step leaves its bits
-# unchanged. The control sticks the terms at 0, so that the accumulator never
+# The restorer gates' enables are stuck at 1, so that both gates pass every
+# edge, frozen or not, as a gate does whose step term or reset term is stuck
+# at 1 (the surviving mutants of the partition). The accumulator then loads
+# its own value where the step leaves its bits unchanged, and holds while
+# frozen. The control sticks the enables at 0, so that the accumulator never
 # follows the input.
 BASE_STEP = """  assign base_step_o[0] = !frozen && |acc_step[BASE_LOW_W-1:0];
   assign base_step_o[1] = !frozen && (low_carry ? !(&acc_step[BASE_ACC_W-1:BASE_LOW_W])
@@ -240,8 +241,8 @@ BASE_STEP = """  assign base_step_o[0] = !frozen && |acc_step[BASE_LOW_W-1:0];
 
 
 def base_gate_sources(case):
-    stuck = "1'b1" if case == "proof" else "1'b0"
-    mutant = edit(rtl("hag_channel.sv"), BASE_STEP, f"  assign base_step_o = {{2{{!frozen && {stuck}}}}};\n", "hag_channel")
+    stuck = "2'b11" if case == "proof" else "2'b00"
+    mutant = edit(rtl("hag_channel.sv"), BASE_STEP, f"  assign base_step_o = {stuck};\n", "hag_channel")
     sources = {"sg13g2_slgcp_1.v": ROOT / "sim/sg13g2_slgcp_1.v"}
     for name in ("hag_pkg.sv", "hag_clock_gate.sv"):
         sources[name] = ROOT / "rtl" / name

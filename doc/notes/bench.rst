@@ -386,8 +386,8 @@ register block, one branch of the packer's output stage and the test-mode
 reset bypass.
 
 The mutants check of sign-off catches 28 of 30 general and 19 of 20
-control mutants at the top, and 29 of 30 general and all 20 control mutants
-in the partition. The survivors are described below.
+control mutants at the top, and 28 of 30 general and all 20 control mutants
+in the partition (run 023). The survivors are described below.
 
 Survivors
 ---------
@@ -434,6 +434,15 @@ included, and gives up after about a minute.
    * - The lost reset of the hit FIFO's output valid (``out_valid_o``)
      - proved equivalent with resets of the specified lengths
      - ``hit_valid`` proof, below
+   * - The test-mode bypass of the store writer's reset stage stuck on
+       (``hag_reset_sync``), so that the queue leaves reset a cycle early
+     - caught by the stage bench
+     - ``make stage-bench`` checks each unit's reset stage
+   * - The low restorer gate's step term stuck at 1
+       (``base_step_o[0]``), and the high restorer gate's reset term stuck
+       at 1 (``u_base_high_gate``), which open a gate more often
+     - proved equivalent
+     - ``base_gate`` proof, below, with both gates open on every edge
 
 Drop counter saturation
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -467,8 +476,8 @@ start from zeros, see the same inputs and must give the same outputs in
 every step. The engine is ABC's signal correspondence followed by PDR, with
 ``multiclock`` on, so the clock gates keep their latches. Each job also runs
 a control, a copy that differs for real, and passes only if the control
-fails. ``make formal`` runs all five jobs, four solvers side by side, in
-under three minutes.
+fails. ``make formal`` runs all six jobs, four solvers side by side; the
+reset-done jobs take most of its time (about five minutes in run 023).
 
 .. list-table::
    :header-rows: 1
@@ -504,6 +513,13 @@ under three minutes.
        through a fork register in the core reset domain with a free ready,
        every other output directly, and the macros are cut out.
      - the gate without its reset-done term, and core resets of one cycle
+   * - ``base_gate``
+     - ``hag_channel`` behind its two restorer gates as the partition builds
+       them, against a copy whose gates are open on every edge. Every input
+       changes at a rising ``clk`` edge and the reset is asserted at the
+       start.
+     - both gates closed throughout, so that the accumulator never follows
+       the input
 
 Both reset-done jobs run the top inside an environment that gives
 ``axi_clk`` as every second ``clk`` edge, holds each reset for at least its
