@@ -58,7 +58,7 @@ $(BENCH_SRC)/inputs.txt: FORCE
 $(BENCH_COPY): $(BENCH_SRC)/inputs.txt
 	rm -rf $(BENCH_SRC)/tb
 	cp -r tb $(BENCH_SRC)/
-	for patch in $(BENCH_PATCHES); do patch -p1 -s -d $(BENCH_SRC) < $$patch; done
+	for patch in $(BENCH_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(BENCH_SRC) < $$patch; done
 	cd $(BENCH_SRC) && sha256sum tb/* > copy.txt
 
 .PHONY: bench-src
