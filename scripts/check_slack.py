@@ -9,7 +9,7 @@ from pathlib import Path
 WORST_LINE = re.compile(r"^worst slack (max|min) (-?\d+(?:\.\d+)?)$")
 GROUP_HEADER = re.compile(r"^Group\s+Slack$")
 GROUP_RULE = re.compile(r"^-+$")
-GROUP_LINE = re.compile(r"^(\S+)\s+(-?\d+(?:\.\d+)?)$")
+GROUP_LINE = re.compile(r"^(\S.*?)\s+(-?\d+(?:\.\d+)?)$")
 
 
 def read_slack(path):
