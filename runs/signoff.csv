@@ -31,15 +31,15 @@ hag_eco1,timed_endpoints,54793
 hag_eco1,wire_length_um,7.7385e+06
 hag_part,bench_ro_latency_cycles,6
 hag_part,bench_store_rate_pct,100
-hag_part,cell_area_um2,356270
-hag_part,core_area_um2,739776
-hag_part,die_area_um2,754672
+hag_part,cell_area_um2,357299
+hag_part,core_area_um2,742924
+hag_part,die_area_um2,757857
 hag_part,excepted_endpoints,0
 hag_part,exceptions,4
-hag_part,hold_slack_ns,0.093884
+hag_part,hold_slack_ns,0.093642
 hag_part,period_ns,8
-hag_part,power_mw,18.5081
-hag_part,setup_slack_ns,0.044992
-hag_part,synth_cells,18783
-hag_part,timed_endpoints,16282
-hag_part,wire_length_um,1.04755e+06
+hag_part,power_mw,18.5865
+hag_part,setup_slack_ns,0.537989
+hag_part,synth_cells,18886
+hag_part,timed_endpoints,16314
+hag_part,wire_length_um,1.06457e+06
