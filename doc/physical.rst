@@ -1186,7 +1186,11 @@ Routing, the ECO, fill and the GDS follow from the ``route-top``,
   the worst missing paths the net of most load over 0.1 pF gets a buffer
   halfway along. Only new and resized cells move in legalisation. The nets
   whose pins changed or moved lose their wires and are routed again, with a
-  round of antenna repair. A first round times the shift constraints, for
+  round of antenna repair. So does a net over a slew or capacitance limit
+  whose wire runs more than three times its pins' half perimeter plus
+  200 um, because repair keeps its pins and so never reroutes it: in run
+  023 one net ran 4,170 um for a span of 384 um, and its load's slew stayed
+  over the limit through all seven rounds. A first round times the shift constraints, for
   the reset ports' paths into their synchronisers. Rerouted wires can come
   out longer than repair estimated, so the func rounds go on until one
   starts with 0.05 ns of setup and hold in hand, at most seven, and the

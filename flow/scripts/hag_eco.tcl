@@ -37,6 +37,29 @@ proc net_pins {net} {
     return [lsort $pins]
 }
 
+# A routed wire far longer than the span of its pins.
+proc wire_detoured {net wire dbu} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {[llength $xs] < 2} {
+        return 0
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set span [expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $dbu}]
+    return [expr {[$wire getLength] / double($dbu) > 3.0 * $span + 200.0}]
+}
+
 define_process_corner -ext_model_index 0 nominal
 
 # BANK PINS
@@ -314,23 +337,41 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) + 1} {incr round} {
     }
     check_placement -verbose
 
-    # The nets whose pins changed or moved lose their wires; the others
-    # keep theirs.
+    # The nets whose pins changed or moved lose their wires, and so do the
+    # nets over a slew or capacitance limit at the round's start that the
+    # router detoured: a wire over three times the half perimeter of its
+    # pins plus 200 um. One such net ran 4,170 um for a span of 384 um, and
+    # its slew stayed over the limit in every round, since repair keeps its
+    # pins (run 023). The others keep their wires.
+    set limited [dict create]
+    foreach line [split $electrical "\n"] {
+        if {[regexp {^(\S+)\s.*VIOLATED} $line -> pin_name]} {
+            foreach limited_net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]] {
+                dict set limited [get_full_name $limited_net] 1
+            }
+        }
+    }
     set changed 0
+    set detoured 0
+    set dbu [$block getDbUnitsPerMicron]
     foreach net [$block getNets] {
         if {[$net isSpecial]} {
             continue
         }
         set name [$net getName]
+        set wire [$net getWire]
         if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
-            set wire [$net getWire]
             if {$wire ne "NULL"} {
                 odb::dbWire_destroy $wire
             }
             incr changed
+        } elseif {$wire ne "NULL" && [dict exists $limited $name] && [wire_detoured $net $wire $dbu]} {
+            odb::dbWire_destroy $wire
+            incr changed
+            incr detoured
         }
     }
-    puts "eco: round $round routes $changed nets again"
+    puts "eco: round $round routes $changed nets again, $detoured of them detoured"
     global_route -end_incremental -congestion_report_file $out/congestion_round$round.rpt
     detailed_route {*}$::env(ECO_ROUTE_ARGS) -output_drc $out/drc.rpt
 
