@@ -233,7 +233,7 @@ A disabled channel still tracks its input, so on a real pedestal its pin
 register and restorer change on most clock edges. We measure idle with one
 LSB of noise on every channel (Own checks, Idle power). The table gives the
 standard-cell power of the four partitions in the idle window by group, at
-the typical corner with the routed parasitics. The base layout has one gate
+the typical corner with the flow's routed parasitics (run 023). The base layout has one gate
 on each of ``adc_q`` and ``acc_q``, and the split layout the low and high
 gates of Clock gating.
 
