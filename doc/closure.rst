@@ -3,139 +3,104 @@ Closure report
 
 Rangitoto-HAG is built in IHP SG13G2 at 125 MHz as four hardened channel
 partitions (``hag_part``) and a top (``hag``) with sixteen store banks.
-Release 1.4 (run 021, commit b5ee6d5) adds the register ``COINC_COUNT`` and
-a new ``ID`` as an ECO on release 1.3's final top (``hag_eco1``), which gives
-SIGNOFF PASS and passes ``signoff run --release``. Its hand-off views come
-from the ECO's final database and read back within sign-off's figures (run
-022, commit c8f0c6e, and from a clean checkout of 005653c with ``make -k
-signoff``). Release 1.4 is described first below, and the rest of
-the report is release 1.3's, on which it rests.
-
-Release 1.3 (run 020, commit 4b59b92) passes the sign-off command at both
-levels: the top within its 7 mm2 outline at 6.88 mm2 and the partition at
-0.755 mm2, each with SIGNOFF PASS and ``signoff run --release``, reproduced
-from a clean checkout. Flat timing across both levels closes in every mode.
-The idle power is 13.6% of full load against at most 15%, the four-state
-reset check passes on the RTL and on the top's netlist, and the top places
-at 60.7% of its free core against at least 60%. Every one of the design's
-own targets is met. The placement-stage slack of both levels, which the
-tree, global routing and the ECO repair, is listed open.
+Release 1.5 (run 023) lays both levels out anew from the RTL, which
+mends four faults of release 1.4 and holds its coincidence count.
+The partition gives SIGNOFF PASS, with ``--record`` and ``signoff run
+--release``. The top is not signed off: its timing closes at sign-off
+(+0.110 ns setup, +0.110 ns hold) and every other check passes, but the
+ECO that closes its timing left 367 router violations, 236 DRC faults, 25
+LVS shorts and 21 antenna nets among the store's wires (Release 1.5). One of the design's own targets is missed: the
+idle power with a noisy pedestal is 19.8% of full load against at most
+15% (Idle power). Every other own target is met, the top's sign-off aside. The partition's placed
+slack and the top's route-stage setup, which the tree, global routing and
+the top's ECO repair, are listed open.
 
 Each figure below names the run that measured it, and each run its commit.
+Where a section gives the figures of an earlier run, they explain how a
+setting was chosen, and the table of release 1.5 holds the current figure.
 The SRAM macros are the kit's black boxes, so every figure that rests on
 their abstracts or on their own timing and power views is marked as an
 estimate.
 
-Release 1.4
+Release 1.5
 -----------
-
-The ECO (``flow/scripts/hag_eco1.tcl``, described in the physical design
-note under Release 1.4 ECO) places the patch's 101 synthesised cells, 17
-buffers on release 1.3 nets that the patch reads, a clock buffer for each of
-the count's two clock gates and repair buffers on free sites of release
-1.3's final database, routes the changed nets again and repairs them. Its
-sign-off configuration includes the top's locked limits and adds a frozen
-table and goals for the change.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - required
-     - release 1.4
-     - run (commit)
-   * - sign-off of ``hag_eco1``
+     - release 1.5
+     - run
+   * - faults of release 1.4
+     - a bench run for each, failing on release 1.4's RTL
+     - ``packed_base``, ``header_loss``, ``full_rate`` and ``weights`` fail
+       on release 1.4's RTL and pass, ``weights`` at ``TAPS`` 2 and 8
+     - 023
+   * - testbench, coverage and mutants
+     - every run passes, 90%, 85% and 70%
+     - 12 runs at each level and 9 at ``TAPS`` = 8 pass; lines and branches
+       99.9% and 98.3% at the top, 99.7% and 97.9% in the partition;
+       mutants 28 of 30 and 19 of 20 at the top, 28 of 30 and 20 of 20 in
+       the partition
+     - 023
+   * - store rate and readout rate
+     - 100%, a word every cycle under full load
+     - 100%, with held-back readout cycles counted as offered; a word in
+       each of 4,012 cycles (``full_rate``)
+     - 023
+   * - sign-off of ``hag_part``
      - SIGNOFF PASS
-     - SIGNOFF PASS with ``--record``, and ``--release`` (32 checks)
-     - 021 (b5ee6d5)
-   * - setup, slow, and hold, fast
-     - not negative
-     - +0.108 ns and +0.109 ns (release 1.3: +0.125 and +0.109 ns)
-     - 021 (b5ee6d5)
-   * - equivalence
-     - the layout equal to the patched RTL
-     - passes against the patched copy, synthesised with the top's settings
-     - 021 (b5ee6d5)
-   * - frozen layout
-     - ports, pins, pin order, outline, placement, TopMetal2 and TopVia2 as
-       in release 1.3
-     - no change in any
-     - 021 (b5ee6d5)
-   * - cells added
-     - 101 to 160
-     - 142
-     - 021 (b5ee6d5)
-   * - cells moved, removed, resized
-     - 0
-     - 0, 0, 0
-     - 021 (b5ee6d5)
-   * - nets rerouted
-     - at most 1,000
-     - 629, for 162 nets whose pins changed
-     - 021 (b5ee6d5)
-   * - workload power
-     - reported
-     - 134.38 mW (release 1.3: 134.3 mW)
-     - 021 (b5ee6d5)
-   * - testbench and mutants on the patched RTL
-     - every run passes, 85% and 70%
-     - 12 runs pass, 28 of 30 and 19 of 20
-     - 021 (b5ee6d5)
-   * - scan shift
-     - every chain shifts
-     - 24 chains, 10,329 flops at the top, no mismatch
-     - 021 (b5ee6d5)
-   * - four-state reset
-     - no control output unknown
-     - none, RTL and routed netlist (``ID`` 0x4841_4702)
-     - 021 (b5ee6d5)
-   * - farthest-bank read
-     - at most 7 cycles
-     - 6 cycles
-     - 021 (b5ee6d5)
+     - SIGNOFF PASS with ``--record`` (28 checks) and ``--release`` (29):
+       setup +0.538 ns (slow), hold +0.094 ns (fast), 18.59 mW
+     - 023
+   * - sign-off of ``hag``
+     - SIGNOFF PASS
+     - not signed off: 26 checks pass, with setup +0.110 ns (slow), hold
+       +0.110 ns (fast), 137.0 mW; routing, DRC, LVS and antennas fail
+       among the store's wires after the ECO (367 router violations, 236
+       DRC faults, 25 shorts, 21 antenna nets), listed in
+       ``signoff/pending``
+     - 023
    * - idle power
      - at most 15% of full load
-     - 13.6% (13.12 against 96.28 mW, an estimate)
-     - 021 (b5ee6d5)
-   * - electromigration, TopMetal2 spacing
-     - within the LEF's limits, 5 um beside wide lines
-     - 15.5% of the limit, no line over 5 um wide
-     - 021 (b5ee6d5)
-   * - flat timing
-     - closes in every mode
-     - +0.045 ns setup and +0.094 ns hold over 169,415 cells
-     - 021 (b5ee6d5)
-   * - utilisation, channels
-     - top 60% or more, channels at most 40 um
-     - 60.9%, 9.6 um
-     - 021 (b5ee6d5)
-   * - hand-off read-back
-     - within 2% of the period of sign-off
-     - setup +0.108 ns, hold +0.109 ns, against sign-off's +0.108 and
-       +0.109 ns
-     - 022 (c8f0c6e, 005653c)
+     - missed: 19.8% (19.61 against 98.98 mW)
+     - 023
+   * - routed slack in CI
+     - judged at both levels, misses listed
+     - partition +0.603 ns setup and +0.097 ns hold at the route stage;
+       top -1.814 ns setup (listed, before the ECO) and +0.008 ns hold
+     - 023
 
-The goals for the change were set before the release layout and are derived
-in the run record 021. The own checks ran on the ECO's layout with
-``make simchecks-eco1 layoutchecks-eco1 check-floorplan-eco1``, and the
-hand-off read-back with ``make handoff handoff-check``, whose port paths
-are under Port budgets below. The read-back also gives the hold slack
-between the clocks, +0.212 ns from ``clk`` to ``axi_clk`` and +0.228 ns
-back, and the Liberty view's clock insertion delay at ``clk_i``, 1.829 to
-3.459 ns at the slow corner (Integration notes, Clocks).
+The own checks ran on the final layouts with ``make simchecks
+layoutchecks check-floorplan``, and the hand-off read-back with ``make
+handoff handoff-check`` (Targets).
 
-These stay open for release 1.4:
+These stay open for release 1.5:
 
-- The detailed route moved the wires of 629 nets for the 162 nets that the
-  ECO changed, because the router reroutes the neighbours of each changed
-  net. That took release 1.3's worst path from +0.125 to +0.108 ns at
-  sign-off. Holding the other nets' wires during the patch's route was not
-  tried.
-- ``check_floorplan``'s scan chain trace cannot judge a routed layout, on
-  which it fails for release 1.3's final DEF too. With ``--routed`` it leaves
-  the chains to the scan shift simulation, which passes.
-- The base holds no spare cells, so any later change of release 1.4 needs
-  new base layers (Integration notes, Release 1.4).
+- The top's sign-off. Its route stage closes with no router violation, but
+  the ECO's rounds route 4,567, 140, 104 and 31 nets again among the
+  store's wires, where the router finds more nets than tracks (about x
+  1,600 to 2,300 um, y 1,200 to 1,860 um, over the banks of group 2), and
+  it stops repairing after ten starts that leave violations. Sign-off then
+  reads 367 router violations, 236 DRC faults, 25 LVS shorts and 21 antenna
+  nets. A session that routed the whole database again from its wires, with
+  20 minutes, ended at 443 violations and judged that the layout does not
+  close there. The layout of the RTL before the mends, without the
+  readout's reads ahead (some 1,400 cells and 146 flops in the store), met
+  timing in its ECO's third round; its routing was not signed off. Fewer
+  wires over the group 2 banks, or a wider channel beside them, is the
+  next step.
+- The idle target (above, and Idle power).
+- ``check_floorplan``'s scan chain trace cannot judge a routed layout. With
+  ``--routed`` it leaves the chains to the scan shift simulation, which
+  passes.
+- The base holds no spare cells, so any later change needs new base layers.
+- At ``TAPS`` = 8 three bench runs are left out (``channel``, ``coinc`` and
+  ``model``), because their stimulus or locked data is fixed for two taps
+  (``signoff/pending``, ``bench_taps8_runs``).
+- CI took 57 minutes on a clean clone of 9fde17c beside the top's ECO and
+  the partition's sign-off, against an aim of 30 minutes.
 
 Targets
 -------
@@ -146,73 +111,78 @@ Targets
    * - target
      - required
      - final figure
-     - run (commit)
+     - run
      - status
    * - setup and hold uncertainty
      - 250 ps, 50 ps
      - 250 ps and 50 ps on every clock of both levels in both modes
-     - 020 (4b59b92)
+     - 023
      - met
    * - port budgets
      - ADC 3.2, time 4.0, readout 3.6, AXI 7.2 ns
-     - met at both levels' sign-off, in flat timing and in the hand-off
-       read-back
-     - 020 (4b59b92)
+     - met at both levels' sign-off, in flat timing and in the hand-off read-back
+     - 023
      - met
    * - utilisation after placement
      - partitions 62%, top 60%, or more
-     - 79.6% in the partition, 60.7% at the top
-     - 020 (4b59b92)
+     - 79.4% in the partition, 61.2% at the top
+     - 023
      - met
    * - plain channels between partitions
      - at most 40 um
      - 9.6 um, no cell in them
-     - 020 (4b59b92)
+     - 023
+     - met
+   * - store rate
+     - 100%
+     - 100%, held-back readout cycles counted as offered
+     - 023
      - met
    * - farthest-bank read
      - at most 7 cycles
-     - 6 cycles on the RTL and the routed netlist (timing an estimate)
-     - 020 (4b59b92)
+     - 6 cycles, RTL and routed netlist (timing an estimate)
+     - 023
      - met
    * - four-state reset
      - no control output unknown after reset
-     - none on the RTL and none on the top's routed netlist
-     - 020 (4b59b92)
+     - none, on the RTL and on the top's routed netlist
+     - 023
      - met
    * - idle power
      - at most 15% of full load
-     - 13.6%, standard cells only, extracted parasitics (an estimate)
-     - 020 (4b59b92)
-     - met
+     - 19.8% (19.61 against 98.98 mW), standard cells only, extracted parasitics, noisy pedestal (an estimate)
+     - 023
+     - missed, listed in ``signoff/pending``
    * - static IR drop
      - 3% per rail, 1.5% for each level
-     - 0.10% in the partition, 0.12% at the top (banks an estimate)
-     - 020 (4b59b92)
+     - 0.08% in the partition, 0.11% at the top (banks an estimate)
+     - 023
      - met
    * - electromigration
      - within the LEF's DC limits
-     - 14.3% of the limit in the partition, 15.5% at the top
-     - 020 (4b59b92)
+     - 10.1% of the limit in the partition, 19.3% at the top
+     - 023
      - met
    * - outline
      - at most 7 mm2
-     - 6.88 mm2 (3408.00 x 2018.52 um)
-     - 020 (4b59b92)
+     - 6.92 mm2 (3408.00 x 2029.86 um)
+     - 023
      - met
    * - cells
      - about 130,000 as placed, ``TAPS`` 2 to 8
-     - 129,925 synthesized at ``TAPS`` = 2
-     - 020 (4b59b92)
+     - 132,402 synthesized at ``TAPS`` = 2
+     - 023
      - near the estimate when synthesized
    * - sign-off of every level
      - SIGNOFF PASS
-     - SIGNOFF PASS for ``hag_part`` and ``hag``
-     - 020 (4b59b92)
-     - met
+     - SIGNOFF PASS for ``hag_part``; ``hag`` fails routing, DRC, LVS and
+       antennas among the store's wires after its ECO
+     - 023
+     - missed at the top, listed in ``signoff/pending``
    * - flat timing
      - closes in every mode, extracted parasitics
-     - closes: func setup +0.045 ns (slow), hold +0.094 ns (func and shift, fast), extracted parasitics of both levels, 169,272 cells
-     - 020 (4b59b92)
+     - closes: func setup +0.110 ns (slow), hold +0.094 ns (func and shift, fast), extracted parasitics of both levels, 174,936 cells
+     - 023
      - met
 
 Timing
@@ -275,8 +245,8 @@ Port budgets
 ~~~~~~~~~~~~
 
 The budgets count from the mean clock arrival at the registers (Integration
-notes, Port budgets). The top's port paths, read back from release 1.4's
-hand-off views in plain ``sta`` (``make handoff-check``, run 022):
+notes, Port budgets). The top's port paths, read back from release 1.5's
+hand-off views in plain ``sta`` (``make handoff-check``, run 023):
 
 .. list-table::
    :header-rows: 1
@@ -287,33 +257,33 @@ hand-off views in plain ``sta`` (``make handoff-check``, run 022):
      - hold, fast (ns)
    * - ``adc_i``
      - 3.2 in
-     - +2.075
-     - +0.159
+     - +2.311
+     - +0.169
    * - ``time_i``, ``time_slice_i``
      - 4.0 in
-     - +1.616
-     - +0.225
+     - +1.454
+     - +0.193
    * - ``ro_ready_i``
      - 3.6 in
-     - +0.765
-     - +0.170
+     - +0.500
+     - +0.251
    * - ``ro_data_o``, ``ro_valid_o``
      - 3.6 out
-     - +2.663
-     - +0.336
+     - +2.958
+     - +0.287
    * - AXI inputs
      - 7.2 in
-     - +4.293
-     - +0.163
+     - +3.883
+     - +0.191
    * - AXI outputs
      - 7.2 out
-     - +5.915
-     - +0.379
+     - +5.892
+     - +0.395
 
-Release 1.3's views gave these figures within 5 ps, but for the AXI
-outputs' setup, +5.949 ns (run 020). Its worst paths read back at +0.124 ns
-of setup and +0.109 ns of hold, against sign-off's +0.125 and +0.109 ns.
-Release 1.4 reads +0.108 and +0.109 ns, as its sign-off does.
+Its worst paths read back at +0.110 ns of setup and +0.110 ns of hold, as
+sign-off's. ``ro_ready_i`` has less in hand than in release 1.4 (+0.765 ns,
+run 022): its paths run into the readout's issue logic, which the reads
+ahead made deeper.
 
 One set of partition budgets holds in all four placements: 3.5 ns for
 ``adc_i`` and 1.2 ns for every other pin, derived in the physical design note
@@ -321,7 +291,7 @@ One set of partition budgets holds in all four placements: 3.5 ns for
 top keeps every register that faces a partition pin in a region over that
 partition's pins, the farthest 321 um from its pin (run 005), and because
 the ADC rows carry a soft blockage that keeps the top's logic out of them
-(run 004). Flat timing confirms them (run 020).
+(run 004). Flat timing confirms them (run 023).
 
 Floorplan
 ---------
@@ -429,11 +399,16 @@ estimate.
 Idle power
 ----------
 
-The standard cells of the idle run draw 13.6% of those of the workload run
-(13.11 against 96.18 mW), on the routed netlists of both levels with their
-clock trees and the sign-off runs' extracted parasitics at the typical
-corner (``make simchecks``, run 020; 13.6% in release 1.2 as well). The figure leaves the macros out, whose power rests
-on their own views, so it is an estimate of the block's idle behaviour.
+The idle run's pedestal carries one LSB of random noise on every channel in
+every cycle. Its standard cells draw 19.8% (19.61 against 98.98 mW) of those of the workload run,
+on the routed netlists of both levels with their clock trees and the
+sign-off runs' extracted parasitics at the typical corner (``make
+simchecks``, run 023). The target of at most 15% is missed, and
+``idle_power_ratio`` stands in ``signoff/pending``. With a steady pedestal
+release 1.3 gave 13.6% (13.11 against 96.18 mW, run 020), but that figure
+holds only for an ADC input that never changes. The figure leaves the
+macros out, whose power rests on their own views, so it is an estimate of
+the block's idle behaviour.
 Each level is timed with its func constraints, and the check fails a report
 whose clocks are not the func clocks: the power of a clock network follows
 the period that the constraints give its clock. Release 1.0's 13.5% had been
@@ -473,6 +448,19 @@ last; timed with the func clocks release 1.0 gives 18.2% and release 1.1
        sample register that open only when the register changes
      - 13.4% with placement parasitics; 13.6% in release 1.2
      - 019
+   * - the same layout, measured with the noisy pedestal
+     - 21.4% (the flow's extraction; 13.6% with the steady one)
+     - 023
+   * - low and high gates on each lane's sample and restorer registers, so
+       that a one-LSB change clocks only bits 3 to 0 (kept)
+     - 20.1% (the flow's extraction); 19.8% at sign-off
+     - 023
+   * - as above, and the discriminator's input held while the lane is off
+     - 20.3%: the full load fell more than idle
+     - 023
+   * - as above, and the restorer's step as size and direction
+     - 21.3%: the restorer's logic drew as much, the tree more
+     - 023
 
 The earlier rows of runs 012 to 015 were taken with the constraints of each
 database's last stage, so their clock periods are not known from the record
@@ -484,7 +472,11 @@ of each partition's, with their tree. What runs in idle now is what the
 specification keeps alive (Clock gating): the time pipeline, the
 partitions' time and stamp registers and watermarks, the forks' watermarks
 and levels, the throttle, the AXI slave and the bank groups' read selects,
-and the restorers and sample registers in the cycles in which they change.
+and the restorers and sample registers in the cycles in which they change. With the noisy pedestal the restorers' arithmetic, their accumulators,
+the sample registers and the clock branches below their gates rise from
+0.51 to 6.87 mW over the four partitions (run 023, the base layout). They
+must follow a moving input while a channel is disabled (Rangitoto-HAG
+specification, Baseline restorer), so no further gate removes that power.
 
 Power grid
 ----------

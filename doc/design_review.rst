@@ -345,20 +345,23 @@ AXI reset in mid-read.
        registered enables.
      - medium
      - Gates listed, with the exception and its slack.
-     - Sign-off timing of run 021. Status: covered.
+     - Sign-off timing of runs 021 and 023. Status: covered.
    * - R14-5
      - The new gates hang on the free tree and switch in idle; the idle ratio
        of the ECO's layout had not been measured.
      - low
      - Measured on the ECO's routed netlists.
-     - ``make simchecks-eco1``, idle power, run 021: 13.6% against at most
-       15%. Status: covered.
+     - ``make simchecks``, idle power: 13.6% against at most 15% with a
+       steady pedestal (run 021), 19.8% with the noisy pedestal of release
+       1.5 (run 023). Status: open, the idle target is missed (closure
+       report, Idle power).
    * - R14-6
      - The new flops were chained by distance alone: 11 of 18 new scan links
        crossed between clock branches, against the chains' rule.
      - low
      - They follow each other on one branch before they cross.
      - ``make simchecks-eco1``, scan shift, and sign-off hold in run 021.
+       Release 1.5 chains the flops with the flow's own stitching (run 023).
        Status: covered.
 
 Faults of release 1.4

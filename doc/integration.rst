@@ -3,41 +3,40 @@ Integration notes
 
 ``hag`` is delivered to the chip as one hardened block. It holds the four
 channel partitions (``hag_part``), themselves hardened, and the sixteen store
-banks, and it is a rectangle of 3408.00 x 2018.52 um (release 1.4's LEF,
-read back in run 022), with its long side against the ADC array to the
+banks, and it is a rectangle of 3408.00 x 2029.86 um (release 1.5's LEF,
+read back in run 023), with its long side against the ADC array to the
 south. These notes give what the chip must provide at the block's edge and
 how to build and read back the views that integration uses. Ports and
 registers are in the interface document (Rangitoto-HAG interface), and the
 behaviour behind them in the specification (Rangitoto-HAG specification).
 
-Release 1.4
+Release 1.5
 -----------
 
-The chip receives release 1.4. Its ports and pins are release
-1.3's, and it differs from release 1.3 in two registers:
+The chip receives release 1.5, laid out anew at both levels from its RTL
+(run 023). Against release 1.4 it differs in these points:
 
-- ``COINC_COUNT`` (0x028, read-only) counts the coincidences that leave
-  the coincidence unit while ``PERF_CTRL.run`` is 1, and saturates at
-  0xFFFF. A write of ``PERF_CTRL.run`` from 0 to 1 and a core reset clear it
-  (interface document, Top registers). Release 1.3 leaves 0x028 unmapped.
-- ``ID`` reads 0x4841_4702, against 0x4841_4701 in release 1.3, so that
-  software can tell the two apart.
+- ``ID`` reads 0x4841_4703 (release 1.4: 0x4841_4702, release 1.3:
+  0x4841_4701), so that software can tell the releases apart.
+- The first HIT word that the packed ring receives after reset, and after
+  each enable of the packed ring, follows a FULL_TIME or SLICE word in the
+  ring, so a consumer can decode every HIT word that it reads.
+- After a loss of packed words, the readout sends fillers up to the next
+  FULL_TIME or SLICE word also when the packed ring's own header waited at
+  the output during the loss.
+- With ``ro_ready_i`` held high the port gives a word in every cycle while
+  the rings hold words, and ``PERF_OFFERED[5]`` counts a cycle in which the
+  readout holds a read back as offered and not taken.
+- Built with ``TAPS`` 4 to 8, bit 31 of ``WEIGHT_LO`` and ``WEIGHT_HI`` is
+  stored. The delivered block is built at ``TAPS`` = 2, where nothing
+  changes.
 
-Release 1.4 was made as an ECO on release 1.3's final layout (run 021). The
-ports, pin shapes, pin order, outline, every release 1.3 cell's place and the
-TopMetal2 straps and their vias are those of release 1.3, which sign-off's
-frozen check confirms. The ECO added 142 cells on free sites and changed
-wires on Metal1 to TopMetal1. Everything at the block's edge described below
-is therefore release 1.3's, and the figures inside the block are release
-1.4's.
-
-The hand-off views of the top come from the ECO's final database
-(``build/hag_eco1/final``), and the partition's from its own final
-database, which release 1.4 did not change.
-
-The layout holds no spare cells. Release 1.4 already changed the base
-layers, and any later change of its logic, however small, needs new cells
-and so another set of base layers as well as metal masks.
+``COINC_COUNT`` (0x028) is in release 1.5's RTL and layout, as release 1.4
+added it. The ports are release 1.4's, but the outline, the pins' places
+and the supply straps are new, the top is not signed off (its routing
+fails among the store's wires, closure report), and every figure below is release 1.5's
+unless it names another run. Release 1.4's views, from its ECO on release
+1.3's top, are built at commit 2533750.
 
 Clocks
 ------
@@ -70,10 +69,10 @@ on that phase.
 
 The chip must bring the two rising edges to the pins together, since the
 block's tree balances the registers of both clocks from the pins. On release
-1.4's layout the paths between the clocks keep 0.228 ns of hold slack from
-``axi_clk`` to ``clk`` and 0.212 ns from ``clk`` to ``axi_clk`` at the fast
-corner, after the 50 ps hold uncertainty (hand-off read-back, run 022). An
-offset between the pins beyond about 0.21 ns in either direction therefore
+1.5's layout the paths between the clocks keep 0.221 ns of hold slack from
+``axi_clk`` to ``clk`` and 0.234 ns from ``clk`` to ``axi_clk`` at the fast
+corner, after the 50 ps hold uncertainty (hand-off read-back, run 023). An
+offset between the pins beyond about 0.22 ns in either direction therefore
 breaks hold. The read-back (``make handoff-check``) prints these slacks for
 each layout.
 
@@ -81,7 +80,7 @@ The clock tree's insertion delay is inside the block. Port budgets count from
 the mean clock arrival at the block's registers, not from the clock pins
 (see Port budgets), and the Liberty view gives the insertion delay at each
 clock pin as its clock tree paths. The read-back prints them at a 0 ns input
-transition (run 022):
+transition (run 023):
 
 .. list-table::
    :header-rows: 1
@@ -91,13 +90,13 @@ transition (run 022):
      - typical (ns)
      - fast (ns)
    * - ``clk_i``
-     - 1.829 to 3.459
-     - 1.167 to 2.167
-     - 0.808 to 1.458
+     - 1.921 to 3.383
+     - 1.219 to 2.206
+     - 0.827 to 1.538
    * - ``clk_axi_i``
-     - 2.913 to 2.928
-     - 1.830 to 1.844
-     - 1.233 to 1.249
+     - 2.757 to 2.833
+     - 1.702 to 1.768
+     - 1.128 to 1.185
 
 The two figures of each pin are the model's ``min_clock_tree_path`` and
 ``max_clock_tree_path``, the earliest and the latest clock arrival inside
@@ -196,8 +195,8 @@ In shift the functional ports keep their func budgets on ``scan_clk``.
 
 Each delay counts from the mean clock arrival at the block's registers. In
 the hand-off constraints this is a ``-reference_pin`` on a register near the
-mean. At release 1.4's sign-off (run 021) the mean arrival after the clock
-pin was:
+mean. At release 1.5's sign-off (run 023) the mean arrival at the port
+registers after the clock pin was:
 
 .. list-table::
    :header-rows: 1
@@ -207,13 +206,13 @@ pin was:
      - typical (ns)
      - fast (ns)
    * - ``clk``
-     - 3.08
-     - 1.94
-     - 1.31
+     - 2.86
+     - 1.82
+     - 1.23
    * - ``axi_clk``
-     - 2.96
-     - 1.86
-     - 1.25
+     - 2.84
+     - 1.76
+     - 1.17
 
 A chip register that launches into the block or captures from it must be
 clocked with this latency in mind, or the chip must time the boundary with
@@ -222,9 +221,8 @@ the block's Liberty view, which carries it.
 Pins and layers
 ---------------
 
-Every signal pin stands on the die edge. In release 1.4's LEF, which keeps
-release 1.3's pins (hand-off read-back, run 022), the pin centres lie as
-follows:
+Every signal pin stands on the die edge. In release 1.5's LEF (hand-off
+read-back, run 023) the pin centres lie as follows:
 
 .. list-table::
    :header-rows: 1
@@ -237,11 +235,11 @@ follows:
      - ``adc_i``, 310 pins, channel ``c`` under lane ``c%8`` of partition
        ``c/8``
      - Metal2 and Metal4
-     - x from 56.6 to 3214.6
+     - x from 42.7 to 3192.5
    * - west
      - ``time_i[0]`` to ``time_i[47]``, then ``time_slice_i``
      - Metal3
-     - y from 964.7 to 1005.1
+     - y from 965.6 to 1005.9
    * - north
      - ``axi_*``, then ``rst_axi_ni``, ``rst_ni``, ``clk_axi_i``,
        ``clk_i``, then ``ro_*``, then ``scan_*`` and ``test_mode_i``, west
@@ -258,8 +256,8 @@ Power
 -----
 
 The block has one supply pair, VDD and VSS, and its supply pins are
-horizontal TopMetal2 straps across the whole die, 57 of VDD and 55 of VSS in
-release 1.4's LEF (run 022). They are 4.8 um wide but for the southmost VDD
+horizontal TopMetal2 straps across the whole die, 57 of VDD and 56 of VSS in
+release 1.5's LEF (run 023). They are 4.8 um wide but for the southmost VDD
 strap, which is 2.4 um wide. VDD and VSS alternate every 18 um, and each
 runs from 4.8 um inside the west edge to 4.8 um inside the east edge. The straps feed the TopMetal1 stripes,
 which feed the Metal5 stripes over the banks, and they join the partitions'
@@ -269,8 +267,8 @@ needs no other supply connection.
 The specification allows 3% of static drop per rail. The two levels share
 it, because their drops add, so a partition has 1.5% and the top 1.5%. The
 sign-off runs feed each level over its supply pins along their whole length,
-so the figures (0.10% in a partition, run 020, and 0.12% at the top, run
-021) hold when the chip supplies every strap along its length. A feed at the
+so the figures (0.08% in a partition and 0.11% at the top, run 023) hold
+when the chip supplies every strap along its length. A feed at the
 strap ends alone has not been analysed, and the chip's own drop up to the
 straps comes on top of the block's. The banks' share of the current comes
 from their power views, so the drop figures are estimates.
@@ -316,11 +314,11 @@ chains.
    * - 17 to 23
      - bits 17 to 23
      - ``clk``
-     - 1,461 to 1,479
+     - 1,485 to 1,486
 
 The lengths are those that the scan shift simulation traced through release
-1.4's routed netlist (run 021), 10,329 flops at the top and 2,620 in each
-partition. The ECO's 17 new flops lengthened chain 22 from 1,462 to 1,479. In shift the tester holds ``scan_en_i``
+1.5's routed netlists (run 023), 10,477 flops at the top and 2,620 in each
+partition. In shift the tester holds ``scan_en_i``
 and ``test_mode_i`` at 1 and drives ``scan_clk`` into both clock ports.
 ``test_mode_i`` opens every clock gate and replaces each reset
 synchroniser's output by its reset port, so the tester must hold
@@ -363,10 +361,7 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of both levels into ``build/handoff``, one
-folder for each level, from the final stage of each. For release 1.4 the
-top's final stage is the ECO's (``build/hag_eco1/final``), and
-``HANDOFF_RELEASE=1.3`` makes release 1.3's views from the top's own final
-stage instead. Make rebuilds the final stages first where they are out of
+folder for each level, from the final stage of each. Make rebuilds the final stages first where they are out of
 date, and a group of views is written again only when the content of its
 inputs changes.
 
@@ -433,20 +428,26 @@ nothing:
   and its outline, pins and supply straps from its LEF. A view without them
   fails the check.
 
-On release 1.4's views it printed (run 022):
+On release 1.5's views it printed (run 023):
 
 .. list-table::
    :header-rows: 1
 
    * - check
      - hand-off read-back (ns)
-     - sign-off of ``hag_eco1`` (ns)
+     - sign-off of ``hag`` (ns)
    * - setup, func, slow
-     - +0.108
-     - +0.108
+     - +0.110
+     - +0.110
    * - hold, func, fast
-     - +0.109
-     - +0.109
+     - +0.110
+     - +0.110
+
+The read-back found 37 drivers without parasitics in the top's SPEF. The
+top's layout is not signed off: its routing holds shorts and spacing
+faults among the store's wires after the ECO (closure report, Release
+1.5), so these views are those of the best routed database, not of a
+signed-off one.
 
 The read-back needs the corner's SPEF, the derates and the propagated
 clocks, and without any one of them it misses sign-off's setup figure by

@@ -835,10 +835,10 @@ bus quiet) only these run:
 A real pedestal is noisy, so the idle figure is taken with one LSB of noise
 on every channel (Own checks, Idle power). The restorers and ``adc_q`` then
 change on most clock edges. With the split gates the standard-cell idle
-power is 19.54 mW against 97.38 mW under full load, a ratio of 20.1%, and the
-15% target is not met (Channel partition, Idle with a noisy input). The
-layout before the split gave 13.6% with a steady pedestal and 21.4% with the
-noisy one.
+power is 19.61 mW against 98.98 mW under full load, a ratio of 19.8% (run
+023), and the 15% target is not met (Channel partition, Idle with a noisy
+input). The layout before the split gave 13.6% with a steady pedestal and
+21.4% with the noisy one.
 
 The partition's bus and hit gates stay open until reset is done, because
 several registers behind them reset to nonzero values and a simulation that

@@ -131,3 +131,9 @@ run,date,level,stage,TAPS,cells,area_um2,outline_mm2,util_pct,wns_ns,tns_ns,hold
 021,2026-12-26,hag_eco1,signoff,2,55329,1266180,6.8791,60.9,0.108,0.000,0.109,,0,release 1.4 (layout 9): SIGNOFF PASS with the record (31 checks); cells added 142; moved/removed/resized 0; nets rerouted 629; idle 13.6%; flat timing +0.045/+0.094
 022,2026-12-27,hag_eco1,handoff,2,55329,1266180,6.8791,60.9,0.108,0.000,0.109,,0,release 1.4 hand-off views from the ECO's final database; read-back setup +0.108 hold +0.109 as sign-off; clock hold +0.212/+0.228; no layout change
 022,2026-12-27,hag_eco1,signoff,2,55329,1266180,6.8791,60.9,0.108,0.000,0.109,,0,clean checkout of 005653c: make -k signoff 99.5 min (SIGNOFF PASS hag_part/hag/hag_eco1 with records) then make handoff handoff-check PASS; CI 30.9 min beside it
+023,2026-12-27,hag_part,route,2,18886,357299,0.7579,79.4,0.603,0.000,0.097,,0,release 1.5 RTL: split sample and restorer gates; placed -0.415/-0.441
+023,2026-12-27,hag_part,signoff,2,18886,357299,0.7579,79.4,0.538,0.000,0.094,,0,SIGNOFF PASS with the record (28 checks) and --release (29)
+023,2026-12-27,hag,route,2,56858,,6.9178,61.2,-1.814,-19.997,0.008,13652,0,release 1.5 RTL: packer time base, readout reads ahead, held slots counted, write data width; placed +0.167/+0.021
+023,2026-12-27,hag,eco,2,56858,,6.9178,61.2,-0.102,,0.111,,434,first ECO: seven func rounds, never electrically clean (a detoured net); not kept
+023,2026-12-27,hag,eco,2,56858,1328800,6.9178,61.2,0.242,0.000,0.130,,434,ECO with detoured nets rerouted: fifth func round clean in timing and limits; the router left 434 violations
+023,2026-12-27,hag,signoff,2,56858,1328800,6.9178,61.2,0.110,0.000,0.110,,236,SIGNOFF FAIL with the record: routing 367, drc 236, lvs 25 shorts, antenna 21 nets; 26 checks pass; 137.0 mW
