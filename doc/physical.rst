@@ -1254,6 +1254,14 @@ rounds started at -1.725, -0.408, +0.109 and +0.104 ns, the second of them
 delaying the clocks of three banks whose write side fell short, and routed
 186, 175 and 18 nets again. The fourth round started clean.
 
+In release 1.5 (run 023) the route stage ended at -1.814 ns. The func
+rounds started at -2.373, -1.118, +0.073 and +0.087 ns and routed 4,567,
+140, 104 and 31 nets again, and the fifth started clean at +0.109 ns. Their
+detailed routes left 434 violations among the store's wires over the banks
+of group 2, where the router found more nets than tracks and stopped
+repairing, and the ECO's stop rule does not read router violations. The
+top is therefore not signed off (closure report, Release 1.5).
+
 Release 1.4's ECO
 ~~~~~~~~~~~~~~~~~
 
