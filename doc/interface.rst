@@ -51,7 +51,8 @@ Ports of ``hag``
      - 1
      - in
      - ``clk``
-     - slice strobe, one cycle; the slice time is ``time_i`` in that cycle.
+     - slice strobe, one cycle; each cycle with ``time_slice_i`` high is one
+       strobe, and the slice time is ``time_i`` in that cycle.
        After a core reset the first strobe taken is the one sampled at the
        fourth rising edge after ``rst_ni`` rises, with the first ADC sample
    * - ``ro_data_o``
@@ -406,8 +407,9 @@ Where requests meet
        and 0xC00 to 0xFFF
      - SLVERR; a read returns 0
    * - a core reset during an AXI transfer
-     - the transfer ends with SLVERR, and the port accepts again once every
-       partition reports reset done
+     - SLVERR, unless the register file's acknowledge reached the slave
+       before the reset did; then the normal response. The port accepts again
+       once every partition reports reset done
    * - an AXI reset during a transfer
      - the transfer is dropped without a response; a register write already
        passed to the register file completes, one not yet passed never
@@ -445,6 +447,6 @@ Where requests meet
        reset ends waits, as every access does, until every partition reports
        reset done, and then reads 0
    * - records of equal time from two partitions
-     - either order in the merged stream
+     - the lower partition first in the merged stream
    * - a slice strobe and a record of the same time
      - the SLICE word comes first, and the record belongs to the new slice

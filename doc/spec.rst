@@ -62,7 +62,9 @@ Data flow
 
 The time stamp of a record is the value that ``time_i`` had in the cycle in
 which the crossing sample was on ``adc_i``. We require the timing unit to
-advance ``time_i`` by exactly one every cycle, and the design relies on it in
+advance ``time_i`` by exactly one every cycle; ``time_i`` counts modulo 2^48,
+and the times of FULL_TIME and SLICE words and the time differences wrap with
+it. The design relies on the advance by one in
 two places: the time stamp is formed from a delayed copy of the time plus a
 fixed offset, and the packer rebuilds 48-bit times from 32-bit stamps.
 
@@ -231,7 +233,8 @@ The charge of a pulse whose crossing sample is ``n0`` is
 with the channel's signed 8-bit weights ``w[k]``. It is formed as a pipelined
 multiply and adder tree over a delay line of ``d`` and saturated to 18 bits.
 The window runs on after the pulse has closed when the pulse is shorter than
-``TAPS`` samples.
+``TAPS`` samples. All taps of a record are weighted with the weights in force
+when its last sample is weighted.
 
 Hit builder
 ~~~~~~~~~~~
@@ -367,8 +370,9 @@ the partition pins to the merge head, so that it never overtakes the record
 it covers. The merge emits the earliest head that is a record (the lower
 partition on a tie) when it is not later than every other head. The frontier
 is the earliest head. A watermark bounds records from below but does not
-exclude a later record of equal time, so records of equal time from
-different partitions may leave in either order.
+exclude a later record of equal time, so a record waits while a lower
+partition's head is a watermark of its time: records of equal time from
+different partitions leave the lower partition first.
 
 A slice strobe's time goes into a queue of four. A SLICE item is emitted once
 the frontier is not earlier than the slice time, ahead of any record with a

@@ -73,8 +73,9 @@ notes now state:
 - The packer writes FULL_TIME before a HIT once 63 words or more follow the
   last time base, and the difference is unsigned.
 - The coincidence difference ``t - t_j`` is unsigned modulo 2\ :sup:`32`.
-- Records of equal time from different partitions may leave the merge in
-  either order, so no exact run has two partitions cross in one cycle.
+- Records of equal time from different partitions leave the merge the lower
+  partition first (specification, Four-way merge); no exact run has two
+  partitions cross in one cycle.
 - Unused partition offsets answer SLVERR, and writes to read-only registers
   answer OKAY and change nothing (Top, resets and register access, Address
   map decisions).
@@ -305,9 +306,8 @@ reset after the run's own checks: ``packed_base`` after ``slices``,
        listed strobes and ``time_i`` meeting the case time at line 0, and
        compares every ring with the case's expected words. A missing or
        empty file fails the run. Note that the case holds one tie of two
-       partitions (channels 7 and 8 at line 3500), which the specification
-       lets leave the merge in either order. The current RTL gives the
-       case's order.
+       partitions (channels 7 and 8 at line 3500), which leave the merge
+       the lower partition first, as the case expects.
      - all of the above at light load
      -
      -

@@ -387,7 +387,8 @@ Ordering outcomes
    * - difference equal to the window, and one more
      - a match, and no match
    * - merge disabled
-     - no copies and no GAP items. SLICE items are still emitted once every
+     - no copies and no GAP items; a GAP already pending is still emitted.
+       SLICE items are still emitted once every
        head has passed them
    * - hit stamp older than the time base
      - cannot occur in order. It would read as a difference that does not

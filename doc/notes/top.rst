@@ -258,7 +258,8 @@ unmapped. ``BRESP`` and ``RRESP`` come from one flop, so their bit 0 is always
    :header-rows: 1
 
    * - transfer
-     - ``axi_clk`` edges from valids first sampled to response valid
+     - ``axi_clk`` edges from valids first sampled to response valid,
+       counting the edge that first samples the valids as the first
    * - top register, read or write
      - 4
    * - partition register, read or write
