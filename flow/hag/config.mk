@@ -100,6 +100,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # The detailed route costs the far banks' write data about 2.3 ns against
 # the global route's estimate (run 015), so repair here keeps a margin.
 export SETUP_SLACK_MARGIN = 0.5
+# Repair runs again on the routes of the nets that the flow's repair
+# changed, whose detours through the central column undid it (run 023).
+export POST_GLOBAL_ROUTE_TCL = $(HAG_ROOT)/flow/scripts/hag_grt_repair.tcl
+export GRT_REPAIR_ROUNDS = 4
 
 # DETAILED ROUTING
 # Fill without decap cells, which break the kit's Metal1 rule M1.b, goes in

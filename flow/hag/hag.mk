@@ -158,7 +158,7 @@ $(TOP)/cts/hag.odb: $(TOP)/cts/inputs.txt
 # partitions and diodes at the partitions, then routing with repair, judged
 # here before the detailed route.
 TOP_GRT_INPUTS = $(TOP)/cts/hag.odb $(TOP_SDC) flow/scripts/hag_fastroute.tcl flow/scripts/hag_global_route.tcl \
-  flow/scripts/hag_gap_power.tcl flow/scripts/hag_antennas.tcl flow/scripts/hag_report_tree.tcl
+  flow/scripts/hag_grt_repair.tcl flow/scripts/hag_gap_power.tcl flow/scripts/hag_antennas.tcl flow/scripts/hag_report_tree.tcl
 
 $(TOP)/grt/inputs.txt: $(TOP)/cts/hag.odb FORCE
 	$(call stamp,$@,$(TOP_GRT_INPUTS),$(call config_section,$(TOP_CONFIG),ROUTING,DETAILED ROUTING))
