@@ -200,27 +200,24 @@ $(TOP)/route/hag.odb: $(TOP)/route/inputs.txt
 	@cat $(TOP)/route/worst_*.txt
 
 # ECO
-# Slew, capacitance, setup and hold repaired on the routed database, timed
-# at both corners from its extraction, then the nets whose pins changed or
-# moved routed again, in rounds until one starts clean, at most seven
-# (flow/scripts/hag_eco.tcl). Each
-# round's detailed route stops after 10 minutes. The slow corner is timed
-# with sign-off's 1.12 times the capacitance already, so repair keeps only
-# 5% of the slew and capacitance limits in hand: at 20% it repaired 492 nets
-# for 113 violations (run 015), and each repaired net is routed again. A
-# fixed three rounds left a bank input 0.225 ns short at sign-off, where the
-# last round's routes had lengthened it, and a hold margin of 0.03 ns left the shift
-# round's reset input 0.024 ns short at the fast corner (run 017). A setup
-# margin of 0.3 ns made the rounds reroute more and end further short.
-TOP_ECO_ROUNDS := 7
+# Scan output and clock pin buffers, then the router's own repair of slew,
+# capacitance, setup and hold on the extracted routes, which routes each
+# round's changes and takes back those that do not route
+# (flow/scripts/hag_eco.tcl). The repair extracts with sign-off's 1.12 times
+# the capacitance of the slow corner, and the result is judged at both
+# corners as sign-off times them (1.12 and 0.88). Its limits keep only 5% of
+# the slew and capacitance limits in hand: at 20% the old rounds repaired
+# 492 nets for 113 violations (run 015). A hold margin of 0.03 ns left the
+# shift mode's reset input 0.024 ns short at the fast corner (run 017).
+# The router's time limit holds for all of the repair's routes together.
 TOP_ECO_MARGIN := 5
-TOP_ECO_SETUP_MARGIN := 0.1
+TOP_ECO_SETUP_MARGIN := 0.15
 TOP_ECO_HOLD_MARGIN := 0.08
-TOP_ECO_END_MARGIN := 0.05
-TOP_ECO_ROUTE_ARGS := -droute_end_iter 64 -verbose 1 -droute_time_limit 600
+TOP_ECO_CAPS := ECO_SLOW_CAP=1.12 ECO_FAST_CAP=0.88
+TOP_ECO_ROUTE_ARGS := -droute_end_iter 64 -verbose 1 -droute_time_limit 2700
 TOP_ECO_INPUTS = $(TOP)/route/hag.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_PART_VIEW_FILES) flow/scripts/hag_eco.tcl $(PNR_REPAIR_HOOK) \
-  flow/scripts/cut_resistance.tcl flow/scripts/hag_report_tree.tcl
-TOP_ECO_SETTINGS = $(TOP_ECO_ROUNDS) $(TOP_ECO_MARGIN) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_END_MARGIN) $(TOP_ECO_BANK_SETTINGS) $(TOP_ECO_CLOCK_SLEW) \
+  flow/scripts/cut_resistance.tcl flow/scripts/scale_spef.py flow/scripts/scale_rules.py flow/scripts/hag_report_tree.tcl
+TOP_ECO_SETTINGS = $(TOP_ECO_MARGIN) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_CAPS) $(TOP_ECO_CLOCK_SLEW) \
   $(TOP_ECO_ROUTE_ARGS) $(call config_value,$(TOP_CONFIG),FILL_CELLS)
 
 $(TOP)/eco/inputs.txt: $(TOP)/route/hag.odb FORCE
@@ -228,35 +225,32 @@ $(TOP)/eco/inputs.txt: $(TOP)/route/hag.odb FORCE
 
 eco-top: $(TOP)/eco/hag.odb
 
-# A bank whose routed write side lies under 0.3 ns and 0.8 ns or more below
-# its read side gets a delay cell on its clock pin in the second func round.
-TOP_ECO_BANK_SETTINGS := ECO_BANK_MACRO=$(TOP_BANK) ECO_BANK_WRITE_SLACK=0.3 ECO_BANK_SLACK_GAP=0.8 \
-  ECO_BANK_DELAY_CELL=sg13g2_dlygate4sd3_1
-
 # A register whose clock pin reads over 0.16 ns of slew at the slow corner
-# gets a buffer beside it in the first round. Sign-off allows 150 ps at the
-# typical corner, and the slow corner read 1.24 times the typical slew at
-# the one register over it (run 020), so 0.16 ns keeps about 0.13 ns there.
+# gets a buffer beside it. Sign-off allows 150 ps at the typical corner, and
+# the slow corner read 1.24 times the typical slew at the one register over
+# it (run 020), so 0.16 ns keeps about 0.13 ns there.
 TOP_ECO_CLOCK_SLEW := 0.16
 
-# $(call top_eco,OUT_DIR,DATABASE,SDC,ROUNDS,BANK_CLOCKS)
+# $(call top_eco,OUT_DIR,DATABASE,SDC,PASSES)
 top_eco = $(call pnr_script,flow/scripts/hag_eco.tcl,$(1)/eco.log,\
-  ECO_DIR=$(1) ECO_DB=$(2) ECO_SDC=$(3) ECO_BANK_CLOCKS=$(5) $(TOP_ECO_BANK_SETTINGS) ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) \
+  ECO_DIR=$(1) ECO_DB=$(2) ECO_SDC=$(3) ECO_PASSES="$(4)" ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) $(TOP_ECO_CAPS) \
   ECO_LEFS="$(TOP_LEFS)" ECO_LIBS_SLOW="$(TOP_SLOW_LIBS)" ECO_LIBS_FAST="$(TOP_FAST_LIBS)" \
-  ECO_DONT_USE="$(SYNTH_DONT_USE) sg13g2_slgcp_1" ECO_ROUNDS=$(4) ECO_MARGIN=$(TOP_ECO_MARGIN) \
-  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_END_MARGIN=$(TOP_ECO_END_MARGIN) \
+  ECO_DONT_USE="$(SYNTH_DONT_USE) sg13g2_slgcp_1" ECO_MARGIN=$(TOP_ECO_MARGIN) \
+  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
   ECO_ROUTE_ARGS="$(TOP_ECO_ROUTE_ARGS)" ECO_HOOK=$(PNR_REPAIR_HOOK) \
   FILL_CELLS="$(call config_value,$(TOP_CONFIG),FILL_CELLS)" PLATFORM_DIR=$(KIT_DIR))
 
-# A first round times shift, whose reset ports reach their synchronisers'
+# Shift is repaired first, whose reset ports reach their synchronisers'
 # first stage with no input delay: after the tree that path missed hold by
-# 0.063 ns at the fast corner (run 016). The func rounds follow, since the
-# shift round's reroutes, made last, left a bank input 0.032 ns short in
-# func (run 017).
+# 0.063 ns at the fast corner (run 016). Its setup has nanoseconds in hand,
+# so one pass at the slow corner's capacitance serves. Func follows, so
+# that its repair has the last word (run 017: the shift round's reroutes,
+# made last, left a bank input 0.032 ns short in func), first at nominal
+# capacitance and then at the slow corner's.
 $(TOP)/eco/hag.odb: $(TOP)/eco/inputs.txt
 	@mkdir -p $(TOP)/eco/shift
-	$(call top_eco,$(TOP)/eco/shift,$(TOP)/route/hag.odb,$(TOP_SHIFT_SDC),1,0)
-	$(call top_eco,$(TOP)/eco,$(TOP)/eco/shift/hag.odb,$(TOP_SDC),$(TOP_ECO_ROUNDS),1)
+	$(call top_eco,$(TOP)/eco/shift,$(TOP)/route/hag.odb,$(TOP_SHIFT_SDC),slow)
+	$(call top_eco,$(TOP)/eco,$(TOP)/eco/shift/hag.odb,$(TOP_SDC),nominal slow)
 	$(call top_report,eco,extraction,REPORT_DEF=$(TOP)/eco/hag.def)
 	@cat $(TOP)/eco/worst_*.txt
 
