@@ -3,17 +3,14 @@ Closure report
 
 Rangitoto-HAG is built in IHP SG13G2 at 125 MHz as four hardened channel
 partitions (``hag_part``) and a top (``hag``) with sixteen store banks.
-Release 1.5 (run 023) lays both levels out anew from the RTL, which
-mends four faults of release 1.4 and holds its coincidence count.
-The partition gives SIGNOFF PASS, with ``--record`` and ``signoff run
---release``. The top is not signed off: its timing closes at sign-off
-(+0.110 ns setup, +0.110 ns hold) and every other check passes, but the
-ECO that closes its timing left 367 router violations, 236 DRC faults, 25
-LVS shorts and 21 antenna nets among the store's wires (Release 1.5). One of the design's own targets is missed: the
-idle power with a noisy pedestal is 19.8% of full load against at most
-15% (Idle power). Every other own target is met, the top's sign-off aside. The partition's placed
-slack and the top's route-stage setup, which the tree, global routing and
-the top's ECO repair, are listed open.
+Release 1.5 lays both levels out anew from the RTL, which mends four faults
+of release 1.4 and holds its coincidence count: the partition in run 023,
+the top in run 024. Both give SIGNOFF PASS, with ``--record`` and ``signoff
+run --release``. One of the design's own targets is missed: the idle power
+with a noisy pedestal is 19.9% of full load against at most 15% (Idle
+power). Every other own target is met. The partition's placed slack and the
+top's route-stage setup, which the tree, global routing and the top's ECO
+repair, are listed open.
 
 Each figure below names the run that measured it, and each run its commit.
 Where a section gives the figures of an earlier run, they explain how a
@@ -56,21 +53,19 @@ Release 1.5
      - 023
    * - sign-off of ``hag``
      - SIGNOFF PASS
-     - not signed off: 26 checks pass, with setup +0.110 ns (slow), hold
-       +0.110 ns (fast), 137.0 mW; routing, DRC, LVS and antennas fail
-       among the store's wires after the ECO (367 router violations, 236
-       DRC faults, 25 shorts, 21 antenna nets), listed in
-       ``signoff/pending``
-     - 023
+     - SIGNOFF PASS with ``--record`` (30 checks) and ``--release``: setup
+       +0.232 ns (slow), hold +0.095 ns (fast), 136.68 mW
+     - 024
    * - idle power
      - at most 15% of full load
-     - missed: 19.8% (19.61 against 98.98 mW)
-     - 023
+     - missed: 19.9% (19.56 against 98.48 mW)
+     - 024
    * - routed slack in CI
      - judged at both levels, misses listed
-     - partition +0.603 ns setup and +0.097 ns hold at the route stage;
-       top -1.814 ns setup (listed, before the ECO) and +0.008 ns hold
-     - 023
+     - partition +0.603 ns setup and +0.097 ns hold at the route stage
+       (run 023); top -1.351 ns setup (listed, before the ECO) and
+       +0.104 ns hold (run 024)
+     - 023, 024
 
 The own checks ran on the final layouts with ``make simchecks
 layoutchecks check-floorplan``, and the hand-off read-back with ``make
@@ -78,19 +73,13 @@ handoff handoff-check`` (Targets).
 
 These stay open for release 1.5:
 
-- The top's sign-off. Its route stage closes with no router violation, but
-  the ECO's rounds route 4,567, 140, 104 and 31 nets again among the
-  store's wires, where the router finds more nets than tracks (about x
-  1,600 to 2,300 um, y 1,200 to 1,860 um, over the banks of group 2), and
-  it stops repairing after ten starts that leave violations. Sign-off then
-  reads 367 router violations, 236 DRC faults, 25 LVS shorts and 21 antenna
-  nets. A session that routed the whole database again from its wires, with
-  20 minutes, ended at 443 violations and judged that the layout does not
-  close there. The layout of the RTL before the mends, without the
-  readout's reads ahead (some 1,400 cells and 146 flops in the store), met
-  timing in its ECO's third round; its routing was not signed off. Fewer
-  wires over the group 2 banks, or a wider channel beside them, is the
-  next step.
+- The top's route stage ends 1.351 ns short (run 024): the detailed route
+  takes 309 nets round the banks, because part of the logic that selects a
+  bank's drive stands in another group's channel or in the strip under the
+  banks. The ECO repairs it (+0.232 ns at sign-off), but a placement that
+  keeps each group's logic at its own channel would leave the ECO less to
+  do; regions that held it in the channels during global placement crowded
+  the strip and did not route in time (run 024).
 - The idle target (above, and Idle power).
 - ``check_floorplan``'s scan chain trace cannot judge a routed layout. With
   ``--routed`` it leaves the chains to the scan shift simulation, which
@@ -121,7 +110,7 @@ Targets
    * - port budgets
      - ADC 3.2, time 4.0, readout 3.6, AXI 7.2 ns
      - met at both levels' sign-off, in flat timing and in the hand-off read-back
-     - 023
+     - 023, 024
      - met
    * - utilisation after placement
      - partitions 62%, top 60%, or more
@@ -141,27 +130,27 @@ Targets
    * - farthest-bank read
      - at most 7 cycles
      - 6 cycles, RTL and routed netlist (timing an estimate)
-     - 023
+     - 024
      - met
    * - four-state reset
      - no control output unknown after reset
      - none, on the RTL and on the top's routed netlist
-     - 023
+     - 024
      - met
    * - idle power
      - at most 15% of full load
-     - 19.8% (19.61 against 98.98 mW), standard cells only, extracted parasitics, noisy pedestal (an estimate)
-     - 023
+     - 19.9% (19.56 against 98.48 mW), standard cells only, extracted parasitics, noisy pedestal (an estimate)
+     - 024
      - missed, listed in ``signoff/pending``
    * - static IR drop
      - 3% per rail, 1.5% for each level
-     - 0.08% in the partition, 0.11% at the top (banks an estimate)
-     - 023
+     - 0.08% in the partition (run 023), 0.12% at the top (run 024; banks an estimate)
+     - 023, 024
      - met
    * - electromigration
      - within the LEF's DC limits
-     - 10.1% of the limit in the partition, 19.3% at the top
-     - 023
+     - 10.1% of the limit in the partition (run 023), 18.8% at the top (run 024)
+     - 023, 024
      - met
    * - outline
      - at most 7 mm2
@@ -175,14 +164,14 @@ Targets
      - near the estimate when synthesized
    * - sign-off of every level
      - SIGNOFF PASS
-     - SIGNOFF PASS for ``hag_part``; ``hag`` fails routing, DRC, LVS and
-       antennas among the store's wires after its ECO
-     - 023
-     - missed at the top, listed in ``signoff/pending``
+     - SIGNOFF PASS for ``hag_part`` (run 023) and ``hag`` (run 024), each
+       with ``--record`` and ``--release``
+     - 023, 024
+     - met
    * - flat timing
      - closes in every mode, extracted parasitics
-     - closes: func setup +0.110 ns (slow), hold +0.094 ns (func and shift, fast), extracted parasitics of both levels, 174,936 cells
-     - 023
+     - closes: func setup +0.232 ns (slow), hold +0.092 ns (func) and +0.091 ns (shift) at the fast corner, extracted parasitics of both levels, 172,866 cells
+     - 024
      - met
 
 Timing
@@ -200,25 +189,24 @@ and sign-off's ``sdc`` check holds them to the specification's limits.
      - hold, fast (ns)
      - run
    * - ``hag_part``
-     - +0.045
+     - +0.538
      - +0.094
-     - 020
+     - 023
    * - ``hag``
-     - +0.125
-     - +0.109
-     - 020
+     - +0.232
+     - +0.095
+     - 024
    * - both, flat
-     - +0.045
-     - +0.094
-     - 020
+     - +0.232
+     - +0.091
+     - 024
 
 The top's worst setup paths are the store's: the banks' write data and a
-group's read data, which cross the bank-port channels in one cycle (release
-1.3: the grant stage's ``grant_wr_index[6]`` to bank 1 of group 0's write
-data). The partition's worst is
-a channel's hit builder, from ``start_q`` to its lower-bound stamp
-(``lb_q``), at +0.045 ns; its recovery from ``rst_ni``, whose budget at the
-pin is 1.2 ns, has +0.848 ns (runs 019 and 020). The top's bank reads and
+group's read data, which cross the bank-port channels in one cycle (run 024:
+bank 1 of group 2's read data into its register, +0.232 ns). In runs 019
+and 020 the partition's worst was a channel's hit builder, from ``start_q``
+to its lower-bound stamp (``lb_q``), at +0.045 ns; its recovery from
+``rst_ni``, whose budget at the pin is 1.2 ns, had +0.848 ns. The top's bank reads and
 writes and the partition's FIFO reads (6.56 ns from the macro's clock at the
 slow corner) rest on the macros' timing views, so the slack of the store's
 read and write paths and of the FIFO reads is an estimate. Both levels
@@ -232,21 +220,19 @@ reached their figures through these changes:
   write slack (run 011).
 - The bank drive moved into ``hag_store`` and the bank-port channels were
   sized from their wires, which made the top routable (run 014).
-- An ECO on the routed database repairs slew, capacitance, setup and hold
-  from an extraction scaled as sign-off scales it (run 014), moving only new
-  and resized cells (run 015). It starts with a round in shift (run 016),
-  goes on until a round starts with 0.05 ns in hand and no electrical
-  violation, and delays the clock of a bank whose routed write side falls
-  short while its read side has time to spare (run 017). It buffers a
-  register whose clock pin slews over 0.16 ns at the slow corner, and keeps
-  the best round when none starts clean (run 020).
+- An ECO on the routed database repairs slew, capacitance, setup and hold,
+  shift first (run 016), and buffers a register whose clock pin slews over
+  0.16 ns at the slow corner (run 020). Since run 024 the repair is the
+  router's own repair of routed timing, which takes back what does not
+  route, at nominal capacitance and then at the slow corner's 1.12 times,
+  and the global route repairs again after the repaired nets' new routes.
 
 Port budgets
 ~~~~~~~~~~~~
 
 The budgets count from the mean clock arrival at the registers (Integration
 notes, Port budgets). The top's port paths, read back from release 1.5's
-hand-off views in plain ``sta`` (``make handoff-check``, run 023):
+hand-off views in plain ``sta`` (``make handoff-check``, run 024):
 
 .. list-table::
    :header-rows: 1
@@ -257,33 +243,33 @@ hand-off views in plain ``sta`` (``make handoff-check``, run 023):
      - hold, fast (ns)
    * - ``adc_i``
      - 3.2 in
-     - +2.311
-     - +0.169
+     - +2.313
+     - +0.156
    * - ``time_i``, ``time_slice_i``
      - 4.0 in
-     - +1.454
-     - +0.193
+     - +1.444
+     - +0.096
    * - ``ro_ready_i``
      - 3.6 in
-     - +0.500
-     - +0.251
+     - +0.659
+     - +0.224
    * - ``ro_data_o``, ``ro_valid_o``
      - 3.6 out
-     - +2.958
-     - +0.287
+     - +3.132
+     - +0.212
    * - AXI inputs
      - 7.2 in
-     - +3.883
-     - +0.191
+     - +3.831
+     - +0.130
    * - AXI outputs
      - 7.2 out
-     - +5.892
-     - +0.395
+     - +5.906
+     - +0.287
 
-Its worst paths read back at +0.110 ns of setup and +0.110 ns of hold, as
-sign-off's. ``ro_ready_i`` has less in hand than in release 1.4 (+0.765 ns,
-run 022): its paths run into the readout's issue logic, which the reads
-ahead made deeper.
+Its worst paths read back at +0.232 ns of setup and +0.096 ns of hold,
+against sign-off's +0.232 and +0.095 ns. ``ro_ready_i`` has less in hand
+than in release 1.4 (+0.765 ns, run 022): its paths run into the readout's
+issue logic, which the reads ahead made deeper.
 
 One set of partition budgets holds in all four placements: 3.5 ns for
 ``adc_i`` and 1.2 ns for every other pin, derived in the physical design note
@@ -400,10 +386,10 @@ Idle power
 ----------
 
 The idle run's pedestal carries one LSB of random noise on every channel in
-every cycle. Its standard cells draw 19.8% (19.61 against 98.98 mW) of those of the workload run,
+every cycle. Its standard cells draw 19.9% (19.56 against 98.48 mW) of those of the workload run,
 on the routed netlists of both levels with their clock trees and the
 sign-off runs' extracted parasitics at the typical corner (``make
-simchecks``, run 023). The target of at most 15% is missed, and
+simchecks``, run 024; 19.8% on run 023's top). The target of at most 15% is missed, and
 ``idle_power_ratio`` stands in ``signoff/pending``. With a steady pedestal
 release 1.3 gave 13.6% (13.11 against 96.18 mW, run 020), but that figure
 holds only for an ADC input that never changes. The figure leaves the
@@ -533,10 +519,13 @@ Sign-off
    * - level
      - verdict
      - run (commit)
-   * - ``hag_part``
+   * - ``hag_part``, release 1.5
      - SIGNOFF PASS, and with ``--release``
-     - 020 (4b59b92)
-   * - ``hag``
+     - 023 (b3c4b5a)
+   * - ``hag``, release 1.5
+     - SIGNOFF PASS, and with ``--release``
+     - 024 (c1c7db3)
+   * - ``hag_part`` and ``hag``, release 1.3
      - SIGNOFF PASS, and with ``--release``
      - 020 (4b59b92)
    * - ``hag_eco1``, release 1.4
@@ -545,7 +534,7 @@ Sign-off
 
 Flat timing links the partition's routed netlist under each of ``u_part0`` to
 ``u_part3``, reads both levels' extracted parasitics and closes in func and
-shift at both corners (``make layoutchecks``, run 020).
+shift at both corners (``make layoutchecks``, run 024).
 
 Runs that decided something
 ---------------------------
@@ -684,6 +673,21 @@ Runs that decided something
      - worst register clock slew, typical corner
      - 172.27 ps
      - within 150 ps
+   * - 023
+     - split gates on each lane's sample and restorer registers
+     - idle ratio, noisy pedestal, the flow's extraction
+     - 21.4%
+     - 20.1%
+   * - 024
+     - repair again after the repaired nets' new global routes
+     - top setup at global route
+     - -1.198 ns
+     - +0.191 ns
+   * - 024
+     - the router's own repair of routed timing as the top's ECO
+     - router violations after the ECO
+     - 434 (run 023), 74 (run 023's ECO on run 024's routes)
+     - 0, SIGNOFF PASS
 
 Not checked
 -----------

@@ -352,8 +352,8 @@ AXI reset in mid-read.
      - low
      - Measured on the ECO's routed netlists.
      - ``make simchecks``, idle power: 13.6% against at most 15% with a
-       steady pedestal (run 021), 19.8% with the noisy pedestal of release
-       1.5 (run 023). Status: open, the idle target is missed (closure
+       steady pedestal (run 021), 19.9% with the noisy pedestal of release
+       1.5 (run 024). Status: open, the idle target is missed (closure
        report, Idle power).
    * - R14-6
      - The new flops were chained by distance alone: 11 of 18 new scan links

@@ -4,7 +4,7 @@ Integration notes
 ``hag`` is delivered to the chip as one hardened block. It holds the four
 channel partitions (``hag_part``), themselves hardened, and the sixteen store
 banks, and it is a rectangle of 3408.00 x 2029.86 um (release 1.5's LEF,
-read back in run 023), with its long side against the ADC array to the
+read back in run 024), with its long side against the ADC array to the
 south. These notes give what the chip must provide at the block's edge and
 how to build and read back the views that integration uses. Ports and
 registers are in the interface document (Rangitoto-HAG interface), and the
@@ -14,7 +14,7 @@ Release 1.5
 -----------
 
 The chip receives release 1.5, laid out anew at both levels from its RTL
-(run 023). Against release 1.4 it differs in these points:
+(the partition in run 023, the top in run 024). Against release 1.4 it differs in these points:
 
 - ``ID`` reads 0x4841_4703 (release 1.4: 0x4841_4702, release 1.3:
   0x4841_4701), so that software can tell the releases apart.
@@ -33,9 +33,8 @@ The chip receives release 1.5, laid out anew at both levels from its RTL
 
 ``COINC_COUNT`` (0x028) is in release 1.5's RTL and layout, as release 1.4
 added it. The ports are release 1.4's, but the outline, the pins' places
-and the supply straps are new, the top is not signed off (its routing
-fails among the store's wires, closure report), and every figure below is release 1.5's
-unless it names another run. Release 1.4's views, from its ECO on release
+and the supply straps are new, both levels give SIGNOFF PASS, and every
+figure below is release 1.5's unless it names another run. Release 1.4's views, from its ECO on release
 1.3's top, are built at commit 2533750.
 
 Clocks
@@ -69,10 +68,10 @@ on that phase.
 
 The chip must bring the two rising edges to the pins together, since the
 block's tree balances the registers of both clocks from the pins. On release
-1.5's layout the paths between the clocks keep 0.221 ns of hold slack from
-``axi_clk`` to ``clk`` and 0.234 ns from ``clk`` to ``axi_clk`` at the fast
-corner, after the 50 ps hold uncertainty (hand-off read-back, run 023). An
-offset between the pins beyond about 0.22 ns in either direction therefore
+1.5's layout the paths between the clocks keep 0.228 ns of hold slack from
+``axi_clk`` to ``clk`` and 0.196 ns from ``clk`` to ``axi_clk`` at the fast
+corner, after the 50 ps hold uncertainty (hand-off read-back, run 024). An
+offset between the pins beyond about 0.19 ns in either direction therefore
 breaks hold. The read-back (``make handoff-check``) prints these slacks for
 each layout.
 
@@ -80,7 +79,7 @@ The clock tree's insertion delay is inside the block. Port budgets count from
 the mean clock arrival at the block's registers, not from the clock pins
 (see Port budgets), and the Liberty view gives the insertion delay at each
 clock pin as its clock tree paths. The read-back prints them at a 0 ns input
-transition (run 023):
+transition (run 024):
 
 .. list-table::
    :header-rows: 1
@@ -90,13 +89,13 @@ transition (run 023):
      - typical (ns)
      - fast (ns)
    * - ``clk_i``
-     - 1.921 to 3.383
-     - 1.219 to 2.206
-     - 0.827 to 1.538
+     - 1.925 to 3.332
+     - 1.216 to 2.159
+     - 0.823 to 1.495
    * - ``clk_axi_i``
-     - 2.757 to 2.833
-     - 1.702 to 1.768
-     - 1.128 to 1.185
+     - 2.754 to 2.817
+     - 1.701 to 1.751
+     - 1.127 to 1.176
 
 The two figures of each pin are the model's ``min_clock_tree_path`` and
 ``max_clock_tree_path``, the earliest and the latest clock arrival inside
@@ -195,7 +194,8 @@ In shift the functional ports keep their func budgets on ``scan_clk``.
 
 Each delay counts from the mean clock arrival at the block's registers. In
 the hand-off constraints this is a ``-reference_pin`` on a register near the
-mean. At release 1.5's sign-off (run 023) the mean arrival at the port
+mean. At the sign-off of run 023, whose clock tree run 024 keeps with one
+more buffer at a register's clock pin, the mean arrival at the port
 registers after the clock pin was:
 
 .. list-table::
@@ -222,7 +222,7 @@ Pins and layers
 ---------------
 
 Every signal pin stands on the die edge. In release 1.5's LEF (hand-off
-read-back, run 023) the pin centres lie as follows:
+read-back, run 024) the pin centres lie as follows:
 
 .. list-table::
    :header-rows: 1
@@ -257,7 +257,7 @@ Power
 
 The block has one supply pair, VDD and VSS, and its supply pins are
 horizontal TopMetal2 straps across the whole die, 57 of VDD and 56 of VSS in
-release 1.5's LEF (run 023). They are 4.8 um wide but for the southmost VDD
+release 1.5's LEF (run 024). They are 4.8 um wide but for the southmost VDD
 strap, which is 2.4 um wide. VDD and VSS alternate every 18 um, and each
 runs from 4.8 um inside the west edge to 4.8 um inside the east edge. The straps feed the TopMetal1 stripes,
 which feed the Metal5 stripes over the banks, and they join the partitions'
@@ -267,7 +267,8 @@ needs no other supply connection.
 The specification allows 3% of static drop per rail. The two levels share
 it, because their drops add, so a partition has 1.5% and the top 1.5%. The
 sign-off runs feed each level over its supply pins along their whole length,
-so the figures (0.08% in a partition and 0.11% at the top, run 023) hold
+so the figures (0.08% in a partition, run 023, and 0.12% at the top, run
+024) hold
 when the chip supplies every strap along its length. A feed at the
 strap ends alone has not been analysed, and the chip's own drop up to the
 straps comes on top of the block's. The banks' share of the current comes
@@ -317,7 +318,7 @@ chains.
      - 1,485 to 1,486
 
 The lengths are those that the scan shift simulation traced through release
-1.5's routed netlists (run 023), 10,477 flops at the top and 2,620 in each
+1.5's routed netlists (run 024), 10,477 flops at the top and 2,620 in each
 partition. In shift the tester holds ``scan_en_i``
 and ``test_mode_i`` at 1 and drives ``scan_clk`` into both clock ports.
 ``test_mode_i`` opens every clock gate and replaces each reset
@@ -428,7 +429,7 @@ nothing:
   and its outline, pins and supply straps from its LEF. A view without them
   fails the check.
 
-On release 1.5's views it printed (run 023):
+On release 1.5's views it printed (run 024):
 
 .. list-table::
    :header-rows: 1
@@ -437,17 +438,13 @@ On release 1.5's views it printed (run 023):
      - hand-off read-back (ns)
      - sign-off of ``hag`` (ns)
    * - setup, func, slow
-     - +0.110
-     - +0.110
+     - +0.232
+     - +0.232
    * - hold, func, fast
-     - +0.110
-     - +0.110
+     - +0.096
+     - +0.095
 
-The read-back found 37 drivers without parasitics in the top's SPEF. The
-top's layout is not signed off: its routing holds shorts and spacing
-faults among the store's wires after the ECO (closure report, Release
-1.5), so these views are those of the best routed database, not of a
-signed-off one.
+The read-back found 39 drivers without parasitics in the top's SPEF.
 
 The read-back needs the corner's SPEF, the derates and the propagated
 clocks, and without any one of them it misses sign-off's setup figure by

@@ -1146,8 +1146,8 @@ their branch down to the leaves. On run 017's top the same script counts
      - 55
      - 37
 
-The bank pins gained buffers: the ECO clocks two banks later (Routing), which
-takes hold margin from their inputs. The registers of
+The bank pins gained buffers: run 017's ECO clocked two banks later, which
+took hold margin from their inputs. The registers of
 ``clk`` are clocked 3.0 to 3.75 ns after ``clk_i`` at the slow corner, in
 place of 4.25 to 5.25 ns, and the partitions' pins 1.0 to 1.5 ns after it.
 The tree has 3,880 cells (52,803 um2 with its gates), 121 of its buffers
@@ -1177,28 +1177,24 @@ Routing, the ECO, fill and the GDS follow from the ``route-top``,
 - Global routing first gives up the wire bands, so that repair can buffer
   the channels' wires in them, and its repair keeps 0.5 ns of setup margin,
   since the detailed route costs the far banks' write data up to 2.3 ns
-  against the global route's estimate (run 015).
-- An ECO on the routed database then repairs slew, capacitance, setup and
-  hold from its extraction, timed at the slow corner with the capacitance
-  times 1.12 and at the fast corner times 0.88, as sign-off times them, with
-  5% of the slew and capacitance limits in hand. A bank input still over the
-  macro's slew limit gets a buffer beside it in the channel, and on each of
-  the worst missing paths the net of most load over 0.1 pF gets a buffer
-  halfway along. Only new and resized cells move in legalisation. The nets
-  whose pins changed or moved lose their wires and are routed again, with a
-  round of antenna repair. So does a net over a slew or capacitance limit
-  whose wire runs more than three times its pins' half perimeter plus
-  200 um, because repair keeps its pins and so never reroutes it: in run
-  023 one net ran 4,170 um for a span of 384 um, and its load's slew stayed
-  over the limit through all seven rounds. A first round times the shift constraints, for
-  the reset ports' paths into their synchronisers. Rerouted wires can come
-  out longer than repair estimated, so the func rounds go on until one
-  starts with 0.05 ns of setup and hold in hand, at most seven, and the
-  database written is one whose routes were timed
-  (``flow/scripts/hag_eco.tcl``). In the second func round a bank whose
-  write side lies under 0.3 ns and 0.8 ns or more below its read side gets
-  a delay cell on its clock pin, since the tree scheduled it from estimates
-  in which the write paths still looked short.
+  against the global route's estimate (run 015). The repaired nets' new
+  routes detour through the central column, so repair runs again on them,
+  changing only the cells of failing paths, in up to four rounds, and the
+  guides are written anew (``flow/scripts/hag_grt_repair.tcl``): in run 024
+  the stage report went from -1.198 to +0.191 ns.
+- An ECO on the routed database (``flow/scripts/hag_eco.tcl``) first buffers
+  the scan outputs that sit on logic nets and the register clock pins over
+  0.16 ns of slew, and routes them. Then the router's own repair of routed
+  timing (``repair_routed_timing``) repairs slew, capacitance, setup and
+  hold on extracted wires with 5% of the slew and capacitance limits in
+  hand, routes each round's changes, and takes back the cells that do not
+  route or gain. Shift is repaired first, for the reset ports' paths into
+  their synchronisers, with extraction rules whose capacitance is scaled by
+  1.12 (``flow/scripts/scale_rules.py``). Func follows, first at nominal
+  capacitance and then at 1.12 times, since with 1.12 times from the start
+  the repair left run 024's 1.83 ns miss untouched. The result is judged at
+  both corners with the capacitance times 1.12 (slow) and 0.88 (fast), as
+  sign-off times them, and the router's violations are counted.
 - The ECO repairs hold to 0.08 ns. At 0.03 ns the shift round's reset input
   came out 0.024 ns short at sign-off's fast corner, where the extraction
   differs from the ECO's (run 017).
@@ -1244,7 +1240,7 @@ buffer 4 bank inputs, and route 2,132, 261 and 64 nets again. A last round
 timed from the shift constraints adds 68 hold buffers for the reset ports'
 paths into their synchronisers and routes 123 nets again (run 016). No net
 over 0.1 pF was left on a missing path for the critical-net step in this
-layout.
+layout (an ECO step that the router's own repair has replaced since run 024).
 In run 014, where every cell could move, the first round routed 5,349 nets
 again. The sign-off figures are in the run record.
 
@@ -1254,13 +1250,18 @@ rounds started at -1.725, -0.408, +0.109 and +0.104 ns, the second of them
 delaying the clocks of three banks whose write side fell short, and routed
 186, 175 and 18 nets again. The fourth round started clean.
 
-In release 1.5 (run 023) the route stage ended at -1.814 ns. The func
-rounds started at -2.373, -1.118, +0.073 and +0.087 ns and routed 4,567,
-140, 104 and 31 nets again, and the fifth started clean at +0.109 ns. Their
-detailed routes left 434 violations among the store's wires over the banks
-of group 2, where the router found more nets than tracks and stopped
-repairing, and the ECO's stop rule does not read router violations. The
-top is therefore not signed off (closure report, Release 1.5).
+In release 1.5 (run 023) the route stage ended at -1.814 ns, and the ECO's
+own rounds then met timing and left 434 violations among the store's wires
+over the banks of group 2, where the router found more nets than tracks.
+In run 024 the same placement and tree, with repair after the last global
+routes, routed clean at -1.351 ns; the old rounds, now stopping on router
+violations, ended 1.149 ns short with 74 violations, and the router's own
+repair ended at +0.169 ns setup and +0.092 ns hold with none. The detailed
+route takes 309 nets round the banks, up to 3,084 um for a span of 689 um,
+because the cells that select a bank's drive stand partly in another
+group's channel or in the strip under the banks; regions that held each
+group's cells in its channel during global placement left the strip
+crowded and did not route in time (run 024).
 
 Release 1.4's ECO
 ~~~~~~~~~~~~~~~~~
@@ -1279,8 +1280,6 @@ figures and the pictures of the change.
 Open items
 ~~~~~~~~~~
 
-- The ECO's branch that writes out the best earlier round, when no round
-  starts clean, has not been taken in any layout yet (run 020).
 - The tree's depth is unchanged: the top's registers are balanced against
   the partitions' own 1.6 to 2.0 ns of insertion delay (Hold buffers by
   cause).

@@ -839,8 +839,8 @@ bus quiet) only these run:
 A real pedestal is noisy, so the idle figure is taken with one LSB of noise
 on every channel (Own checks, Idle power). The restorers and ``adc_q`` then
 change on most clock edges. With the split gates the standard-cell idle
-power is 19.61 mW against 98.98 mW under full load, a ratio of 19.8% (run
-023), and the 15% target is not met (Channel partition, Idle with a noisy
+power is 19.56 mW against 98.48 mW under full load, a ratio of 19.9% (run
+024), and the 15% target is not met (Channel partition, Idle with a noisy
 input). The layout before the split gave 13.6% with a steady pedestal and
 21.4% with the noisy one.
 

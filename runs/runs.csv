@@ -137,3 +137,15 @@ run,date,level,stage,TAPS,cells,area_um2,outline_mm2,util_pct,wns_ns,tns_ns,hold
 023,2026-12-27,hag,eco,2,56858,,6.9178,61.2,-0.102,,0.111,,434,first ECO: seven func rounds, never electrically clean (a detoured net); not kept
 023,2026-12-27,hag,eco,2,56858,1328800,6.9178,61.2,0.242,0.000,0.130,,434,ECO with detoured nets rerouted: fifth func round clean in timing and limits; the router left 434 violations
 023,2026-12-27,hag,signoff,2,56858,1328800,6.9178,61.2,0.110,0.000,0.110,,236,SIGNOFF FAIL with the record: routing 367, drc 236, lvs 25 shorts, antenna 21 nets; 26 checks pass; 137.0 mW
+024,2026-12-27,hag,grt,2,56858,,6.9178,61.2,0.191,,0.106,13652,,repair again after the repaired nets' new routes (four rounds); stage report from -1.198; overflow of the first global route
+024,2026-12-27,hag,grt,2,,,6.9178,,-0.193,,,,,trial: six rounds with a buffer at each bank input over its limit; left out
+024,2026-12-27,hag,grt,2,,,6.9178,,-0.296,,,21547,,trial: TopMetal1 held back by half at global routing
+024,2026-12-27,hag,route,2,,,6.9178,,-1.731,,,,0,trial: TopMetal1 held back by half; worse than given in full; left out
+024,2026-12-27,hag,grt,2,,,6.9178,,-0.008,,-0.013,16255,,trial: each group's own cells held in its channel during global placement; 13% more global-route wire
+024,2026-12-27,hag,route,2,,,6.9178,,,,,,6167,trial: the regions above; 6167 violations after 14 minutes of the router's second start; stopped
+024,2026-12-27,hag,grt,2,,,6.9178,,-1.969,,,54888,,trial: regions on the column half and the channel's first 500 um; left out
+024,2026-12-27,hag,route,2,,,6.9178,61.2,-1.351,-11.055,0.104,,0,detailed route clean in 11 minutes; 309 nets detoured round the banks (up to 3084 um for a span of 689 um)
+024,2026-12-27,hag,eco,2,,,6.9178,,-1.149,,0.112,,74,run 023's ECO rounds with a stop rule reading router violations: never routed clean; left out
+024,2026-12-27,hag,eco,2,,,6.9178,,-0.559,,0.092,,0,trial: router's routed repair at nominal capacitance alone (+0.156 ns by its own reading); 32 slew or capacitance violations at 1.12 times; left out
+024,2026-12-27,hag,eco,2,,,6.9178,,-1.833,,0.092,,0,trial: router's routed repair at 1.12 times the capacitance alone after the shift repair; no cell changed for setup; left out
+024,2026-12-27,hag,eco,2,,,6.9178,,0.169,0.000,0.092,,0,router's routed repair: shift at 1.12 times the capacitance, func at nominal then 1.12; judged as sign-off scales the corners
