@@ -7,6 +7,9 @@ TOOL_THREADS ?= 8
 # The router's own setting of repair effort, for the repair on routed
 # databases.
 PNR_REPAIR_HOOK := tools/repair_effort.tcl
+# The router's own repair commands under the names that the flow's scripts
+# call.
+PNR_ROUTER_HOOK := tools/router_repair.tcl
 
 KIT_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
