@@ -1185,7 +1185,7 @@ Routing, the ECO, fill and the GDS follow from the ``route-top``,
 - An ECO on the routed database (``flow/scripts/hag_eco.tcl``) first buffers
   the scan outputs that sit on logic nets and the register clock pins over
   0.16 ns of slew, and routes them. Then the router's own repair of routed
-  timing (``repair_routed_timing``) repairs slew, capacitance, setup and
+  timing (``routed_repair`` in the router hook) repairs slew, capacitance, setup and
   hold on extracted wires with 5% of the slew and capacitance limits in
   hand, routes each round's changes, and takes back the cells that do not
   route or gain. Shift is repaired first, for the reset ports' paths into

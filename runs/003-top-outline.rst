@@ -7,11 +7,10 @@ macros. Registers were kept as written, and the configuration registers of
 ``u_regs`` and the store's queues were allowed clock gates on their write
 enables.
 
-::
-
-  Note: [FLOW-040] 60931 cells, 10555 of them registers, area 5889051.8;
-  the clock of 8.00 ns is met with 0.04 ns to spare, by an estimate of the
-  layout (wires, clock tree, buffers at the ports)
+Synthesis counted 60,931 cells, 10,555 of them registers, and an area of
+5,889,052 um2, and estimated that the 8.00 ns clock is met with 0.04 ns to
+spare, wires, clock tree and port buffers included (its note is in
+``tools/log_excerpts.rst``).
 
 The area includes the banks and the partitions' Liberty area. The top's own
 logic is about twice the plan's estimate:

@@ -52,11 +52,9 @@ Global route
 
 Global routing did not converge. The overflow lies over the first bank-port
 channel and the two bank rows beside it, where global routing asks for up
-to twice the tracks::
-
-  [WARNING GRT-9012] 10% of the die asks for more than detailed routing can fill,
-  up to 233% near (1843.2, 1828.8) um. With 14504 tracks over 115% and 417 gcell
-  edges short of free tracks
+to twice the tracks: 10% of the die asked for more than the detailed route
+can fill, up to 233% near (1843.2, 1828.8) um, with 14,504 tracks over 115%
+and 417 gcell edges short of free tracks (``tools/log_excerpts.rst``).
 
 Every ``hag_bank_group`` receives the five ports' write data and selects it
 per bank at the bank's pins, so about 400 wires run the whole 1.57 mm of a
@@ -96,9 +94,8 @@ limit of 10 minutes and one round of antenna repair. A first detailed route
 of 30 minutes on the earlier netlist ended with 20,106 violations, and its
 antenna round routed the channel afresh from 27,643, so it was stopped. On
 the current netlist the route stops at 8,883 violations, and the antenna
-repair declines while the route is so far from closing::
-
-  [WARNING ANT-9407] Antennas stay: the route is far from closing (DRT-9976).
+repair declines while the route is so far from closing
+(``tools/log_excerpts.rst``).
 
 Sign-off
 --------

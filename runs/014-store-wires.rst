@@ -298,12 +298,11 @@ in place of 60% (``hag_outline.py --wire-fill 0.7``, trial folder
 ``build/exp_fill70``): 109.62 um channels and a 3408.96 x 2324.70 um die,
 7.92 mm2. Global routing left 12,152 tracks of overflow (8,708 at 60%),
 and the detailed route stopped itself after 10 minutes with 667
-violations, where the 60% channels had 18 at the same iteration::
-
-  [WARNING DRT-9910] 667 violations are left after 8 rounds; this call does not close the route.
-  [INFO DRT-9984] Why: the count falls too slowly to reach 0 (723 to 722 in 16 passes). Cure:
-  fewer wires over blocks (most over u_store.u_group0.u_bank0.u_macro): move or turn them so
-  that buses go round, widen the channels, or thin out the supply straps that cross them.
+violations, where the 60% channels had 18 at the same iteration. The
+router's note (``tools/log_excerpts.rst``) found that the count fell too
+slowly (723 to 722 in 16 passes) and named fewer wires over the banks,
+most over bank 0 of group 0, as the cure: turn them so that buses go round,
+widen the channels, or thin out the supply straps that cross them.
 
 The channels stay at 60% of their tracks, and the outline stays open at
 8.05 mm2.

@@ -13,7 +13,7 @@ The patch
 ---------
 
 The resynthesised patched RTL has 55,329 cells against release 1.3's 54,813
-(FLOW-040 counts), 16 registers more, but synthesis rebuilt the logic around
+(synthesis's own counts), 16 registers more, but synthesis rebuilt the logic around
 the change: 346 fewer ``nor2_1`` and 340 more ``nand2_1``, for instance. So
 the ECO does not copy cones from that netlist. The cells that the change
 needs are written against release 1.3's nets (``eco/hag_eco1_cells.sv``) and

@@ -181,14 +181,10 @@ with 137.0 mW on the workload, and fails four:
 
 The route stage had routed clean. The ECO's detailed routes, each held to
 ten minutes, left 434 violations after its last round, and the router's
-own note named the cause:
-
-::
-
-  [WARNING DRT-9910] 434 violations are left after 9 rounds; this layout does not close.
-  [INFO DRT-9984] Why: the count falls too slowly to reach 0 (571 to 576 in 16 passes).
-    Cure: fewer wires over blocks (most over u_store.u_group2.u_bank0.u_macro)
-  [WARNING DRT-9976] 10 start(s) in a row left 56 violations or more, and the router rests.
+own note (``tools/log_excerpts.rst``) named the cause: the count fell too
+slowly (571 to 576 in 16 passes), the cure was fewer wires over the banks,
+most over bank 0 of group 2, and after ten starts in a row with 56
+violations or more the router stopped repairing.
 
 The ECO's stop rule reads timing and limits, not router violations, so it
 ended "clean" on a layout that does not route. A session that took the

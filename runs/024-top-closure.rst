@@ -92,7 +92,7 @@ nets again and left 61 violations; its func rounds started at -2.093 ns
 first, and went through 75, 54, 48, 43 and 54 violations to end 1.149 ns
 short with 74, over the southern banks of group 2 again.
 
-The router's own repair of routed timing (``repair_routed_timing``) extracts,
+The router's own repair of routed timing (``routed_repair``, ``tools/``) extracts,
 repairs, routes each round's changes, and takes back the cells that do not
 route or gain. On the route stage's database, at nominal capacitance, it
 met +0.156 ns setup and +0.092 ns hold with no violation, which read

@@ -15,7 +15,7 @@ TOP_GROWTH = $(call config_value,$(TOP_CONFIG),GROWTH_ALLOWANCE)
 TOP_ORFS = $(TOP)/orfs
 TOP_RESULTS = $(TOP_ORFS)/results/ihp-sg13g2/hag/base
 TOP_ORFS_VARS = HAG_OUTLINE=$(abspath $(TOP)/floorplan/outline.mk) HAG_PART_VIEWS=$(abspath $(TOP_PART_VIEWS)) \
-  HAG_PART_GDS=$(abspath $(TOP_PART_GDS))
+  HAG_PART_GDS=$(abspath $(TOP_PART_GDS)) HAG_ROUTER_HOOK=$(abspath $(PNR_ROUTER_HOOK))
 
 # The partitions are black boxes here, timed and placed by the views that
 # the partition flow writes. Another folder of views can stand in for them.
@@ -158,7 +158,7 @@ $(TOP)/cts/hag.odb: $(TOP)/cts/inputs.txt
 # partitions and diodes at the partitions, then routing with repair, judged
 # here before the detailed route.
 TOP_GRT_INPUTS = $(TOP)/cts/hag.odb $(TOP_SDC) flow/scripts/hag_fastroute.tcl flow/scripts/hag_global_route.tcl \
-  flow/scripts/hag_grt_repair.tcl flow/scripts/hag_gap_power.tcl flow/scripts/hag_antennas.tcl flow/scripts/hag_report_tree.tcl
+  flow/scripts/hag_grt_repair.tcl $(PNR_ROUTER_HOOK) flow/scripts/hag_gap_power.tcl flow/scripts/hag_antennas.tcl flow/scripts/hag_report_tree.tcl
 
 $(TOP)/grt/inputs.txt: $(TOP)/cts/hag.odb FORCE
 	$(call stamp,$@,$(TOP_GRT_INPUTS),$(call config_section,$(TOP_CONFIG),ROUTING,DETAILED ROUTING))
@@ -215,7 +215,7 @@ TOP_ECO_SETUP_MARGIN := 0.15
 TOP_ECO_HOLD_MARGIN := 0.08
 TOP_ECO_CAPS := ECO_SLOW_CAP=1.12 ECO_FAST_CAP=0.88
 TOP_ECO_ROUTE_ARGS := -droute_end_iter 64 -verbose 1 -droute_time_limit 2700
-TOP_ECO_INPUTS = $(TOP)/route/hag.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_PART_VIEW_FILES) flow/scripts/hag_eco.tcl $(PNR_REPAIR_HOOK) \
+TOP_ECO_INPUTS = $(TOP)/route/hag.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_PART_VIEW_FILES) flow/scripts/hag_eco.tcl $(PNR_REPAIR_HOOK) $(PNR_ROUTER_HOOK) \
   flow/scripts/cut_resistance.tcl flow/scripts/scale_spef.py flow/scripts/scale_rules.py flow/scripts/hag_report_tree.tcl
 TOP_ECO_SETTINGS = $(TOP_ECO_MARGIN) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_CAPS) $(TOP_ECO_CLOCK_SLEW) \
   $(TOP_ECO_ROUTE_ARGS) $(call config_value,$(TOP_CONFIG),FILL_CELLS)
@@ -237,7 +237,7 @@ top_eco = $(call pnr_script,flow/scripts/hag_eco.tcl,$(1)/eco.log,\
   ECO_LEFS="$(TOP_LEFS)" ECO_LIBS_SLOW="$(TOP_SLOW_LIBS)" ECO_LIBS_FAST="$(TOP_FAST_LIBS)" \
   ECO_DONT_USE="$(SYNTH_DONT_USE) sg13g2_slgcp_1" ECO_MARGIN=$(TOP_ECO_MARGIN) \
   ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
-  ECO_ROUTE_ARGS="$(TOP_ECO_ROUTE_ARGS)" ECO_HOOK=$(PNR_REPAIR_HOOK) \
+  ECO_ROUTE_ARGS="$(TOP_ECO_ROUTE_ARGS)" ECO_HOOK=$(PNR_REPAIR_HOOK) ECO_ROUTER_HOOK=$(PNR_ROUTER_HOOK) \
   FILL_CELLS="$(call config_value,$(TOP_CONFIG),FILL_CELLS)" PLATFORM_DIR=$(KIT_DIR))
 
 # Shift is repaired first, whose reset ports reach their synchronisers'

@@ -1,8 +1,8 @@
 # ECO ON THE ROUTED TOP
 # Scan output and clock pin buffers, routed, then the router's own repair of
-# slew, capacitance, setup and hold on extracted wires (repair_routed_timing),
-# which routes each round's changes and takes back those that do not route
-# or gain. The database is judged at both corners from its extraction at
+# slew, capacitance, setup and hold on extracted wires (routed_repair, from
+# the router hook ECO_ROUTER_HOOK), which routes each round's changes and
+# takes back those that do not route or gain. The database is judged at both corners from its extraction at
 # the end.
 #
 # Until run 023 the ECO repaired in rounds of its own and routed the changed
@@ -36,6 +36,7 @@ set_dont_use $::env(ECO_DONT_USE)
 if {[info exists ::env(ECO_HOOK)] && $::env(ECO_HOOK) ne ""} {
     source $::env(ECO_HOOK)
 }
+source $::env(ECO_ROUTER_HOOK)
 define_process_corner -ext_model_index 0 nominal
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
@@ -206,10 +207,7 @@ exec python3 [file join [file dirname [info script]] scale_rules.py] $rules $out
 foreach pass $::env(ECO_PASSES) {
     set pass_rules [dict get [dict create nominal $rules slow $out/slow.rules] $pass]
     puts "eco: repair on the $pass extraction"
-    repair_routed_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -more_rounds \
-        -extract_args [list -ext_model_file $pass_rules -allow_connection_faults] \
-        -design_args [list -slew_margin $::env(ECO_MARGIN) -cap_margin $::env(ECO_MARGIN)] \
-        -route_args $::env(ECO_ROUTE_ARGS)
+    routed_repair $pass_rules
 }
 set router_violations [detailed_route_num_drvs]
 filler_placement $::env(FILL_CELLS)

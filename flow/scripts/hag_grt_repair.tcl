@@ -7,8 +7,9 @@
 # over 4,567 nets that no longer routed. Here the repair runs again on the
 # routes that it leaves, in rounds until a round starts with setup and hold
 # met and no slew or capacitance violation, at most GRT_REPAIR_ROUNDS. Each
-# round changes only the cells of failing paths, and the guides are written
-# again from the last routes.
+# round changes only the cells of failing paths (failing_path_repair, from
+# the router hook HAG_ROUTER_HOOK), and the guides are written again from
+# the last routes.
 #
 # The rounds do not converge steadily: each one's new routes detour in the
 # column again. In run 024 four rounds started at -1.043, -1.564, -0.441 and
@@ -16,6 +17,7 @@
 # inputs over the macro's slew limit, which the ECO mends. Six rounds with a
 # buffer at each such bank input ended at -0.030 ns, and rounds that routed
 # the whole design again rather than the changed nets at -0.217 ns.
+source $::env(HAG_ROUTER_HOOK)
 set rounds $::env(GRT_REPAIR_ROUNDS)
 for {set round 1} {$round <= $rounds + 1} {incr round} {
     estimate_parasitics -global_routing
@@ -33,7 +35,7 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
     }
     global_route -start_incremental
     repair_design_helper
-    repair_timing_helper -few_cells
+    failing_path_repair
     detailed_placement
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_repair$round.rpt
 }
