@@ -88,8 +88,8 @@ These stay open for release 1.5:
 - At ``TAPS`` = 8 three bench runs are left out (``channel``, ``coinc`` and
   ``model``), because their stimulus or locked data is fixed for two taps
   (``signoff/pending``, ``bench_taps8_runs``).
-- CI took 57 minutes on a clean clone of 9fde17c beside the top's ECO and
-  the partition's sign-off, against an aim of 30 minutes.
+- CI took 38.5 minutes on a clean clone of c8dff42, beside a ``make -k
+  signoff`` of the same commit, against an aim of 30 minutes (run 024).
 
 Targets
 -------

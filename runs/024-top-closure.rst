@@ -182,4 +182,18 @@ Own checks and hand-off
 CI and what was not run
 -----------------------
 
-CI_RESULT
+``.ci/run`` passed on a clean clone of c8dff42 with an empty home folder
+in 38.5 minutes, beside a ``make -k signoff`` of the same commit in another
+clean clone. There the partition gave SIGNOFF PASS (28 checks), and the
+top's global route, route stage and ECO printed the same rounds and
+figures as the working build; its ECO's and final stage's DEF and the final
+netlist are byte for byte those of the working build, whose sign-off runs
+are above. Its whole sign-off of the top gave SIGNOFF PASS (30 checks,
+setup +0.232 ns, hold +0.095 ns, 136.68 mW), and its own checks gave the
+figures of the table above: idle 19.9%, scan shift and four-state reset
+clean, fetch 6 cycles, EM 10.1% and 18.8%, TopMetal2 clean, flat timing
++0.091 ns at worst (read from the clean build's result files).
+
+The ECO's scratch runs of the trials are not kept. The shift repair's
+figures are its own readings (hold -0.024 ns at its start, with the slow
+corner's capacitance at both corners).
