@@ -149,3 +149,5 @@ run,date,level,stage,TAPS,cells,area_um2,outline_mm2,util_pct,wns_ns,tns_ns,hold
 024,2026-12-27,hag,eco,2,,,6.9178,,-0.559,,0.092,,0,trial: router's routed repair at nominal capacitance alone (+0.156 ns by its own reading); 32 slew or capacitance violations at 1.12 times; left out
 024,2026-12-27,hag,eco,2,,,6.9178,,-1.833,,0.092,,0,trial: router's routed repair at 1.12 times the capacitance alone after the shift repair; no cell changed for setup; left out
 024,2026-12-27,hag,eco,2,,,6.9178,,0.169,0.000,0.092,,0,router's routed repair: shift at 1.12 times the capacitance, func at nominal then 1.12; judged as sign-off scales the corners
+024,2026-12-27,hag,signoff,2,56858,1316400,6.9178,61.2,0.232,0.000,0.095,,0,SIGNOFF PASS with --record (30 checks) and --release (31 checks); 136.68 mW; a clean checkout of c8dff42 gave the same
+024,2026-12-27,hag,signoff,2,,,,,,,,,,idle_power_ratio 19.9% on the routed netlists with the sign-off runs' parasitics; idle 19.56 mW; workload 98.48 mW; EM 10.1% and 18.8%; flat timing +0.232 and +0.091 ns; missed
