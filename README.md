@@ -83,7 +83,7 @@ commit that each run was made from. Run records are in `runs/`.
 | 021 | f9593de to b5ee6d5 | release 1.4: the coincidence count as an ECO on release 1.3's final top |
 | 022 | c8f0c6e to 005653c | release 1.4's hand-off views from the ECO's database, read back, from a clean checkout too |
 | 023 | 384cfdb to b3c4b5a | release 1.5: the faults of release 1.4 mended, the eased checks restored, both levels laid out anew |
-| 024 | 5a86456 to c1c7db3 | release 1.5's top routed and signed off: repair after the last global routes, the router's own repair of routed timing as the ECO |
+| 024 | 5a86456 to c8dff42 | release 1.5's top routed and signed off: repair after the last global routes, the router's own repair of routed timing as the ECO |
 
 Release 1.4 (commit b5ee6d5, an ECO on release 1.3's top, with its hand-off
 views at 2533750) and release 1.3 (commit 4b59b92) rebuild the same way at
