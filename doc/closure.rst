@@ -524,7 +524,7 @@ Sign-off
      - 023 (b3c4b5a)
    * - ``hag``, release 1.5
      - SIGNOFF PASS, and with ``--release``
-     - 024 (c8dff42)
+     - 024 (c1c7db3; a clean checkout of c8dff42 gives the same layout and verdict)
    * - ``hag_part`` and ``hag``, release 1.3
      - SIGNOFF PASS, and with ``--release``
      - 020 (4b59b92)
