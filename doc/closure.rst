@@ -88,8 +88,10 @@ These stay open for release 1.5:
 - At ``TAPS`` = 8 three bench runs are left out (``channel``, ``coinc`` and
   ``model``), because their stimulus or locked data is fixed for two taps
   (``signoff/pending``, ``bench_taps8_runs``).
-- CI took 38.5 minutes on a clean clone of c8dff42, beside a ``make -k
-  signoff`` of the same commit, against an aim of 30 minutes (run 024).
+- CI takes 38 minutes against an aim of 30: 38.0 minutes alone on a clean
+  clone of 67dd61d, 38.5 minutes on c8dff42 beside a ``make -k signoff``
+  (run 024). The top's detailed route, which CI needs for its routed slack,
+  takes about 11 of them.
 
 Targets
 -------

@@ -184,7 +184,8 @@ CI and what was not run
 
 ``.ci/run`` passed on a clean clone of c8dff42 with an empty home folder
 in 38.5 minutes, beside a ``make -k signoff`` of the same commit in another
-clean clone. There the partition gave SIGNOFF PASS (28 checks), and the
+clean clone, and alone on a clean clone of 67dd61d (documents changed
+since) in 38.0 minutes. There the partition gave SIGNOFF PASS (28 checks), and the
 top's global route, route stage and ECO printed the same rounds and
 figures as the working build; its ECO's and final stage's DEF and the final
 netlist are byte for byte those of the working build, whose sign-off runs
