@@ -55,11 +55,15 @@ module hag_readout
   logic [4:0]        idle_skip;        // drop without a read of the ring in this cycle
   logic [4:0][11:0]  idle_ptr_next;
   logic [4:0][11:0]  early_ptr_next;   // after a read at idle_ptr_next
-  logic [4:0]        bank_busy;        // idle_ptr_next meets the packer's next bank
+  logic [4:0]        bank_busy;        // idle_ptr_next is on a bank to avoid
+  logic [4:0]        first_busy;       // a choice of the ring reads no word
+  logic [4:0][11:0]  pass_ptr_next;    // after a choice that passes over the first word
   logic [4:0][11:0]  choose_ptr_next;  // burst pointer after a choice of the ring
   logic [4:0]        slot_held;
   logic [4:0]        read_step;
   logic [4:0]        early_step;
+  logic [4:0]        swap_step;        // burst word passed over, the next one read
+  logic [4:0]        choose_swap_step;
   logic [4:0]        skip;
   logic [4:0][15:0]  lost_since_header;
   logic              packed_loss_pending;
@@ -87,6 +91,7 @@ module hag_readout
   logic [11:0]       found_ptr_choose;
   logic [11:0]       burst_resume_early;
   logic              found_busy;
+  logic [11:0]       found_ptr_after;
   logic              resume_busy;
   logic              header_pending;   // burst chosen, its header not yet issued
   logic [1:0]        ahead_count;      // words read ahead of their slots
@@ -110,7 +115,18 @@ module hag_readout
   logic              may_issue;
   logic              header_free;
   logic              slot_read;
-  logic              packer_wait;
+  logic [15:0]       busy_bank;        // banks that the next request avoids
+  logic              prior_valid;      // request before the one at E1
+  logic [3:0]        prior_bank;
+  logic              packer_bank;      // burst_ptr is on the packer's next bank
+  logic              slot_busy;
+  logic              put_off_free;     // a put-off read leaves a word ahead
+  logic              passed;           // burst_ptr passed over, the word after it read ahead
+  logic              data_swap;
+  logic              header_swap;
+  logic              choose_swap;
+  logic              swap_read;
+  logic              pass_read;
   logic              issue;
   logic              issue_header;
   slot_t             slot_new;
@@ -178,8 +194,11 @@ module hag_readout
     logic [W-1:0] read_ptr_read;
     logic [W-1:0] ptr_plus_one;
     logic [W-1:0] ptr_plus_two;
+    logic [W-1:0] ptr_plus_three;
     logic         busy_now;
     logic         busy_next;
+    logic         packer_now;
+    logic         packer_next;
 
     if (r == RINGS - 1) begin : g_packed
       assign write_ptr = pk_wptr_i;
@@ -192,25 +211,39 @@ module hag_readout
     assign left = write_ptr - read_ptr;
     assign idle_skip[r] = left > W'(LIMIT);
     assign skip_read = left > W'(LIMIT + 1);
-    assign skip[r] = read_step[r] ? skip_read : idle_skip[r];
+    assign skip[r] = read_step[r] ? skip_read : !swap_step[r] && idle_skip[r];
     assign unread[r] = 12'(left);
     assign ptr_plus_one = read_ptr + W'(1);
     assign ptr_plus_two = read_ptr + W'(2);
+    assign ptr_plus_three = read_ptr + W'(3);
     assign idle_ptr_next[r] = 12'(idle_skip[r] ? ptr_plus_one : read_ptr);
     assign early_ptr_next[r] = 12'(idle_skip[r] ? ptr_plus_two : ptr_plus_one);
+    assign pass_ptr_next[r] = 12'(idle_skip[r] ? ptr_plus_three : ptr_plus_two);
     assign read_ptr_read = skip_read ? ptr_plus_two : ptr_plus_one;
-    assign busy_now = pk_next_valid_i && read_ptr[3:0] == pk_next_bank_i;
-    assign busy_next = pk_next_valid_i && ptr_plus_one[3:0] == pk_next_bank_i;
+    assign busy_now = busy_bank[read_ptr[3:0]];
+    assign busy_next = busy_bank[ptr_plus_one[3:0]];
+    assign packer_now = pk_next_valid_i && read_ptr[3:0] == pk_next_bank_i;
+    assign packer_next = pk_next_valid_i && ptr_plus_one[3:0] == pk_next_bank_i;
     assign bank_busy[r] = idle_skip[r] ? busy_next : busy_now;
-    assign choose_ptr_next[r] = 12'(idle_skip[r] ? (busy_next ? ptr_plus_one : ptr_plus_two)
-                                                  : (busy_now ? read_ptr : ptr_plus_one));
+    assign first_busy[r] = burst_active ? bank_busy[r] : (idle_skip[r] ? packer_next : packer_now);
+    assign choose_ptr_next[r] = first_busy[r] ? idle_ptr_next[r] : early_ptr_next[r];
     assign slot_held[r] = burst_ptr[W-1:0] == read_ptr;
 
     always_ff @(posedge clk_free or negedge rst_ni) begin
       if (!rst_ni) begin
         read_ptr <= '0;
       end else begin
-        read_ptr <= read_step[r] ? read_ptr_read : early_step[r] ? W'(early_ptr_next[r]) : W'(idle_ptr_next[r]);
+        if (read_step[r]) begin
+          read_ptr <= read_ptr_read;
+        end else if (swap_step[r]) begin
+          read_ptr <= ptr_plus_two;
+        end else if (choose_swap_step[r]) begin
+          read_ptr <= W'(pass_ptr_next[r]);
+        end else if (early_step[r]) begin
+          read_ptr <= W'(early_ptr_next[r]);
+        end else begin
+          read_ptr <= W'(idle_ptr_next[r]);
+        end
       end
     end
 
@@ -243,7 +276,8 @@ module hag_readout
 
   // The first packed read after a loss starts the discard at the return stage.
   // An early read comes after its own cycle's drop, so it takes that loss
-  // with it.
+  // with it. A word read past a passed-over one leaves the loss to the
+  // passed word, which comes first at the port.
   always_ff @(posedge clk_free or negedge rst_ni) begin
     if (!rst_ni) begin
       packed_loss_pending <= 1'b0;
@@ -251,7 +285,7 @@ module hag_readout
       packed_loss_pending <= 1'b0;
     end else if (skip[RINGS-1]) begin
       packed_loss_pending <= 1'b1;
-    end else if (read_step[RINGS-1]) begin
+    end else if (read_step[RINGS-1] || (pass_read && burst_ring == 3'(RINGS - 1))) begin
       packed_loss_pending <= 1'b0;
     end
   end
@@ -283,6 +317,7 @@ module hag_readout
     found_ptr = '0;
     found_ptr_choose = '0;
     found_busy = 1'b0;
+    found_ptr_after = '0;
     slot_read = 1'b0;
     burst_resume = '0;
     burst_resume_early = '0;
@@ -293,7 +328,8 @@ module hag_readout
         header_lost_next = header_lost_ring[r];
         found_ptr = idle_ptr_next[r];
         found_ptr_choose = choose_ptr_next[r];
-        found_busy = bank_busy[r];
+        found_busy = first_busy[r];
+        found_ptr_after = early_ptr_next[r];
       end
       if (burst_ring == 3'(r)) begin
         slot_read = slot_held[r];
@@ -313,18 +349,45 @@ module hag_readout
     assign header_lost_ring[r] = (idle_skip[r] && lost_since_header[r] != 16'hFFFF) ? lost_since_header[r] + 1'b1 : lost_since_header[r];
   end
 
+  // BANKS TO AVOID
+  // Every request avoids the bank of the packer's head in the next cycle, so
+  // that the packer never loses a bank cycle. A read ahead also avoids the
+  // banks of the two requests before it, where the burst keeps a word ahead
+  // without it, because partition writers that share a bank keep each cycle
+  // that the readout takes from that bank in their queues for a while.
+  always_comb begin
+    busy_bank = '0;
+    if (pk_next_valid_i) busy_bank[pk_next_bank_i] = 1'b1;
+    if (rd_valid_o) busy_bank[rd_addr_o[3:0]] = 1'b1;
+    if (prior_valid) busy_bank[prior_bank] = 1'b1;
+  end
+
+  always_ff @(posedge clk_engine or negedge rst_ni) begin
+    if (!rst_ni) begin
+      prior_valid <= 1'b0;
+      prior_bank <= '0;
+    end else begin
+      prior_valid <= rd_valid_o;
+      prior_bank <= rd_addr_o[3:0];
+    end
+  end
+
   // ISSUE
   // The first word is fetched while nothing is held or in flight. Later slots
   // need ready sampled high and a free place in the skid buffer.
   assign may_issue = (reserved == '0) || (ready_q && reserved < 3'(HOLD_WORDS));
   assign header_free = !(slot[1].header || slot[2].header || slot[3].header || slot[4].header);
-  assign packer_wait = slot_read && pk_next_valid_i && pk_next_bank_i == burst_ptr[3:0];
+  assign packer_bank = pk_next_valid_i && pk_next_bank_i == burst_ptr[3:0];
+  assign slot_busy = slot_read && busy_bank[burst_ptr[3:0]];
   assign last_slot = burst_left == 6'd1;
-  assign issue_slot = burst_active && !header_pending && may_issue && (ahead_count != '0 || !packer_wait);
+  assign issue_slot = burst_active && !header_pending && may_issue
+                   && (!packer_bank || (!passed && (ahead_count != '0 || !slot_read)));
   assign issue_pending = header_pending && may_issue;
 
   // The next burst is chosen with the last slot of a burst when that slot
-  // reads no bank, or with its own header when the engine is idle.
+  // reads no bank, or with its own header when the engine is idle. Beside a
+  // last slot the choice skips a busy first word, which its header then
+  // reads. With its own header it avoids only the packer's bank.
   assign port_free = !(ahead_count == '0 && slot_read);
   assign choose_open = header_free && !header_pending
                     && (burst_active ? issue_slot && last_slot && port_free : may_issue);
@@ -336,35 +399,61 @@ module hag_readout
   // READ AHEAD
   // A slot that reads no bank of its own (a header, a filler, a slot whose
   // word was read before, the last slot of a burst) reads a later word of
-  // the burst in its place, when the packer leaves that bank free. Up to two
-  // words are read ahead of their slots, so a read that meets the packer's
-  // bank is put off without losing a slot.
+  // the burst in its place. Up to two words are read ahead of their slots,
+  // so a read on a busy bank is put off without losing a slot.
+  assign put_off_free = issue_slot ? ahead_count == 2'd2 : ahead_count != '0;
   assign direct_read = issue_slot && ahead_count == '0 && slot_read;
-  assign burst_read = (issue_slot || issue_pending) && slot_read && !packer_wait
-                   && burst_left > 6'(ahead_count);
+  assign burst_read = (issue_slot || issue_pending) && slot_read && !packer_bank
+                   && !(slot_busy && put_off_free) && burst_left > 6'(ahead_count);
   assign filler_read = issue_slot && ahead_count == '0 && !slot_read && !last_slot && !resume_busy;
   assign choose_read = choose && !found_busy;
   assign early_read = filler_read || choose_read;
   assign read_ahead = early_read || (burst_read && !direct_read);
 
+  // PASSING THE PACKER'S BANK
+  // When the next slot would take the word on the packer's bank straight
+  // from its own read, the word after it is read ahead instead and the next
+  // slot reads the passed word. The packer moves on by one bank a cycle, so
+  // a burst keeps one word ahead however often the packer stops and restarts
+  // on the bank of its next read.
+  assign data_swap = issue_slot && !passed && ahead_count == 2'd1 && slot_read && packer_bank
+                  && burst_left > 6'd2;
+  assign header_swap = issue_pending && ahead_count == '0 && slot_read && packer_bank
+                    && burst_left > 6'd1;
+  assign choose_swap = choose && !burst_active && found_busy && found_unread > 12'd1;
+  assign swap_read = data_swap || header_swap;
+  assign pass_read = issue_slot && passed;
+
   for (genvar r = 0; r < RINGS; r++) begin : g_step
     assign read_step[r] = burst_read && burst_ring == 3'(r);
-    assign early_step[r] = (choose_open && pick[r] && !bank_busy[r]) || (filler_read && burst_ring == 3'(r));
+    assign swap_step[r] = swap_read && burst_ring == 3'(r);
+    assign early_step[r] = (choose_open && pick[r] && !first_busy[r]) || (filler_read && burst_ring == 3'(r));
+    assign choose_swap_step[r] = choose_swap && pick[r];
   end
 
   assign found_select = !burst_active || (!header_pending && last_slot && port_free);
   assign read_ring = found_select ? found_ring : burst_ring;
-  assign read_addr = found_select ? found_ptr : (slot_read ? burst_ptr : burst_resume);
+
+  always_comb begin
+    if (found_select) begin
+      read_addr = found_busy ? found_ptr_after : found_ptr;
+    end else if (passed || !slot_read) begin
+      read_addr = passed ? burst_ptr : burst_resume;
+    end else begin
+      read_addr = packer_bank ? burst_ptr + 12'd1 : burst_ptr;
+    end
+  end
 
   always_comb begin
     slot_new = '0;
     slot_new.valid = issue;
     slot_new.header = issue_header;
-    slot_new.filler = issue_slot && ahead_count == '0 && !slot_read;
+    slot_new.filler = issue_slot && ahead_count == '0 && !slot_read && !passed;
     slot_new.packed_ring = burst_ring == 3'(RINGS - 1);
-    slot_new.after_loss = packed_loss_pending || (early_step[RINGS-1] && idle_skip[RINGS-1]);
-    slot_new.ahead = issue_slot && ahead_count != '0;
-    slot_new.fetch = read_ahead;
+    slot_new.after_loss = !(swap_read || choose_swap)
+                       && (packed_loss_pending || (early_step[RINGS-1] && idle_skip[RINGS-1]));
+    slot_new.ahead = issue_slot && ahead_count != '0 && !passed;
+    slot_new.fetch = read_ahead || swap_read || choose_swap;
   end
 
   // ENGINE CLOCK GATE
@@ -398,6 +487,7 @@ module hag_readout
       burst_left <= '0;
       burst_ptr <= '0;
       visit <= '0;
+      passed <= 1'b0;
     end else if (choose) begin
       burst_active <= 1'b1;
       header_pending <= burst_active;
@@ -405,14 +495,18 @@ module hag_readout
       burst_left <= found_count;
       burst_ptr <= found_ptr_choose;
       visit <= (found_ring == 3'(RINGS - 1)) ? '0 : found_ring + 1'b1;
+      passed <= choose_swap;
     end else if (issue) begin
       if (issue_slot) begin
         burst_active <= !last_slot;
         burst_left <= burst_left - 1'b1;
       end
       header_pending <= 1'b0;
+      passed <= swap_read;
       if (burst_read) begin
         burst_ptr <= burst_ptr + 1'b1;
+      end else if (pass_read) begin
+        burst_ptr <= burst_ptr + 12'd2;
       end else if (slot_new.filler) begin
         burst_ptr <= filler_read ? burst_resume_early : burst_resume;
       end
@@ -423,7 +517,7 @@ module hag_readout
     if (!rst_ni) begin
       ahead_count <= '0;
     end else if (issue) begin
-      ahead_count <= ahead_count - 2'(slot_new.ahead) + 2'(read_ahead);
+      ahead_count <= ahead_count - 2'(slot_new.ahead) + 2'(slot_new.fetch);
     end
   end
 
@@ -445,7 +539,7 @@ module hag_readout
     if (!rst_ni) begin
       rd_valid_o <= 1'b0;
     end else begin
-      rd_valid_o <= burst_read || early_read;
+      rd_valid_o <= burst_read || early_read || swap_read || choose_swap || pass_read;
     end
   end
 

@@ -157,6 +157,9 @@ module hag_store
   assign pk_next_bank = pk_head_bank + 4'(grant[PACKER]);
 
   // ARBITRATION
+  // Among writers on one bank the one with the most words queued goes
+  // first, so a writer that lost a cycle to the readout or the packer
+  // catches up on the writers that share its bank. Equal queues take turns.
   always_comb begin
     grant[PACKER] = request[PACKER] && !(rd_valid && rd_addr[3:0] == request_bank[PACKER]);
     for (int i = 0; i < WRITERS; i++) begin
@@ -172,7 +175,8 @@ module hag_store
       for (int j = 0; j < WRITERS; j++) begin
         logic [1:0] other_rank;
         other_rank = 2'(j) - writer_first[request_bank[i]];
-        if (j != i && request[j] && request_bank[j] == request_bank[i] && other_rank < rank) begin
+        if (j != i && request[j] && request_bank[j] == request_bank[i]
+            && (wr_count[j] > wr_count[i] || (wr_count[j] == wr_count[i] && other_rank < rank))) begin
           grant[i] = 1'b0;
         end
       end

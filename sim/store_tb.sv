@@ -651,8 +651,8 @@ module store_tb;
              cover_drops[3], cover_drops[4]);
     $display("store_tb: reads held for the packer with 0 and 1 words queued %0d %0d, with 2 %0d",
              cover_packer_wait[0], cover_packer_wait[1], cover_packer_wait[2]);
-    $display("store_tb: reads made ahead %0d, put off for the packer without a held slot %0d, bursts chosen beside a last slot %0d",
-             cover_read_ahead, cover_put_off, cover_early_choice);
+    $display("store_tb: reads made ahead %0d, put off for a busy bank without a held slot %0d, words passed over %0d, bursts chosen beside a last slot %0d",
+             cover_read_ahead, cover_put_off, cover_passed, cover_early_choice);
     $display("store_tb: cycles with the packer queue at 0, 1 and 2 words %0d %0d %0d",
              cover_packer_count[0], cover_packer_count[1], cover_packer_count[2]);
     $display("store_tb: bank cycles with 2, 3 and 4 writer heads %0d %0d %0d, packer meets writer %0d, read meets write %0d",

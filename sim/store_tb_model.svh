@@ -67,6 +67,9 @@
   bit          discard;
   bit          request_valid;
   int          request_bank;
+  bit          prior_valid;           // the request before request_bank
+  int          prior_bank;
+  bit          passed;                // burst_next passed over, the word after it read ahead
   slot_t       in_flight [$];
   logic [63:0] port_words [$];
   int          perf_offered [6];
@@ -79,6 +82,7 @@
   int          cover_packer_wait [3];   // reads held with 0, 1 or 2 packer words queued
   int          cover_put_off;           // reads put off for the packer without a lost slot
   int          cover_read_ahead;        // reads made ahead of their slots
+  int          cover_passed;            // words passed over for a busy bank
   int          cover_early_choice;      // bursts chosen beside the last slot of a burst
   int          cover_packer_count [3];  // cycles with the packer queue at 0, 1 and 2 words
   int          cover_writer_meet [5];   // cycles with 2, 3 or 4 writer heads on one bank
@@ -121,6 +125,9 @@
     discard = 1'b0;
     request_valid = 1'b0;
     request_bank = 0;
+    prior_valid = 1'b0;
+    prior_bank = 0;
+    passed = 1'b0;
     in_flight.delete();
     port_words.delete();
     for (int k = 0; k < 6; k++) begin
@@ -160,6 +167,35 @@
     bank_reads.push_back(word_read);
     cover_reads++;
     return word_read;
+  endfunction
+
+  // Reads word index of ring r without moving the read pointer. Only the
+  // first read in port order takes a pending discard.
+  function automatic read_t read_word_at(int r, longint index, longint next_edge, bit first);
+    read_t word_read;
+    word_read = '{ring: r, index: index, word: history[r][index % HISTORY],
+                  start_discard: 1'b0, read_edge: next_edge + 2};
+    if (first && r == 4 && packed_drop_seen) begin
+      word_read.start_discard = 1'b1;
+      packed_drop_seen = 1'b0;
+    end
+    bank_reads.push_back(word_read);
+    cover_reads++;
+    return word_read;
+  endfunction
+
+  // Passes over the oldest word of ring r, reads the one after it ahead and
+  // takes both from the ring. The next slot reads the passed word.
+  function automatic void pass_word(int r, longint next_edge);
+    ahead.push_back(read_word_at(r, read_pointer[r] + 1, next_edge, 1'b0));
+    read_pointer[r] += 2;
+    passed = 1'b1;
+    cover_passed++;
+  endfunction
+
+  function automatic bit bank_busy(int bank, bit packer_flag, int packer_bank);
+    return (packer_flag && bank == packer_bank) || (request_valid && bank == request_bank)
+        || (prior_valid && bank == prior_bank);
   endfunction
 
   // PORT VALUES OF THIS CYCLE
@@ -235,13 +271,21 @@
         grant[4] = 1'b1;
         continue;
       end
-      for (int i = 0; i < 4; i++) begin
-        int w;
-        w = (writer_next[b] + i) % 4;
-        if (queue_data[w].size() > 0 && head_bank[w] == b) begin
-          grant[w] = 1'b1;
-          writer_next[b] = (w + 1) % 4;
-          break;
+      // The writer with the most words queued goes first, and writers with
+      // equal queues take turns.
+      begin
+        int chosen;
+        chosen = -1;
+        for (int i = 0; i < 4; i++) begin
+          int w;
+          w = (writer_next[b] + i) % 4;
+          if (queue_data[w].size() > 0 && head_bank[w] == b
+              && (chosen < 0 || queue_data[w].size() > queue_data[chosen].size()))
+            chosen = w;
+        end
+        if (chosen >= 0) begin
+          grant[chosen] = 1'b1;
+          writer_next[b] = (chosen + 1) % 4;
         end
       end
     end
@@ -252,17 +296,23 @@
 
     // READOUT ISSUE
     // A slot that reads no bank of its own reads a later word of the burst
-    // ahead, up to two words. A read on the packer's next bank is put off,
-    // and the slot is held only when no word was read ahead.
+    // ahead, up to two words. Every read avoids the packer's next bank, and
+    // a read ahead also the banks of the two requests before it where a word
+    // stays ahead without it. When the next slot would read the word on the
+    // packer's bank itself, the word after it is read ahead instead and the
+    // next slot reads the passed word.
     begin
       bit     may_issue;
       bit     burst_active;
       bit     slot_read;
-      bit     packer_wait;
+      bit     slot_busy;
+      bit     packer_hit;
       bit     issue_slot;
       bit     issue_pending;
       bit     found;
       int     found_ring;
+      bit     found_busy;
+      longint found_first;
       bit     choose;
       bit     read_done;
       bit     early_ring [5];
@@ -285,8 +335,10 @@
       burst_active = burst_left > 0;
       words_ahead = ahead.size();
       slot_read = burst_active && burst_next == read_pointer[burst_ring];
-      packer_wait = slot_read && packer_flag && int'(burst_next % 16) == packer_bank;
-      issue_slot = burst_active && !header_pending && may_issue && (words_ahead > 0 || !packer_wait);
+      packer_hit = packer_flag && int'(burst_next % 16) == packer_bank;
+      slot_busy = slot_read && bank_busy(int'(burst_next % 16), packer_flag, packer_bank);
+      issue_slot = burst_active && !header_pending && may_issue
+                && (!packer_hit || (!passed && (words_ahead > 0 || !slot_read)));
       issue_pending = header_pending && may_issue;
 
       found = 1'b0;
@@ -300,22 +352,36 @@
           break;
         end
       end
+      found_first = read_pointer[found_ring] + longint'(idle_drop(found_ring));
+      if (burst_active) found_busy = bank_busy(int'(found_first % 16), packer_flag, packer_bank);
+      else found_busy = packer_flag && int'(found_first % 16) == packer_bank;
       choose = found && !header_pending && next_edge - last_header_edge >= HEADER_SPACING
             && (burst_active ? issue_slot && burst_left == 1 && !(words_ahead == 0 && slot_read) : may_issue);
 
       // DATA SLOT
       if (issue_slot) begin
-        if (words_ahead > 0) begin
+        if (passed) begin
+          word_read = read_word_at(burst_ring, burst_next, next_edge, 1'b1);
+          slot = '{kind: SLOT_READ, ring: burst_ring, index: word_read.index, word: word_read.word,
+                   start_discard: word_read.start_discard, out_edge: next_edge + 5};
+          burst_next += 2;
+          passed = 1'b0;
+          read_done = 1'b1;
+          readout_event = 1'b1;
+        end else if (words_ahead > 0) begin
           read_t held;
           held = ahead.pop_front();
           slot = '{kind: SLOT_READ, ring: held.ring, index: held.index, word: held.word,
                    start_discard: held.start_discard, out_edge: next_edge + 5};
-          if (slot_read && !packer_wait && burst_left > words_ahead) begin
+          if (slot_read && !packer_hit && !(slot_busy && words_ahead == 2) && burst_left > words_ahead) begin
             ahead.push_back(read_word(burst_ring, next_edge));
             burst_next++;
             read_done = 1'b1;
             cover_read_ahead++;
-          end else if (packer_wait && burst_left > words_ahead) begin
+          end else if (words_ahead == 1 && slot_read && packer_hit && burst_left > 2) begin
+            pass_word(burst_ring, next_edge);
+            read_done = 1'b1;
+          end else if (slot_busy && burst_left > words_ahead) begin
             cover_put_off++;
           end
           readout_event = 1'b1;
@@ -328,12 +394,13 @@
           readout_event = 1'b1;
         end else begin
           // The burst resumes at the oldest word still held, which the
-          // filler reads ahead when the packer leaves its bank free.
+          // filler reads ahead when its bank is free.
           slot = '{kind: SLOT_FILLER, ring: burst_ring, index: -1, word: FILLER, start_discard: 1'b0,
                    out_edge: next_edge + 5};
           cover_fillers++;
-          if (burst_left > 1 && !(packer_flag
-                                  && int'((read_pointer[burst_ring] + longint'(idle_drop(burst_ring))) % 16) == packer_bank)) begin
+          if (burst_left > 1
+              && !bank_busy(int'((read_pointer[burst_ring] + longint'(idle_drop(burst_ring))) % 16),
+                            packer_flag, packer_bank)) begin
             early_ring[burst_ring] = 1'b1;
             early_drop[burst_ring] = idle_drop(burst_ring);
             if (early_drop[burst_ring]) drop_word(burst_ring);
@@ -362,12 +429,15 @@
         issue = 1'b1;
         readout_event = 1'b1;
         cover_headers++;
-        if (slot_read && !packer_wait && burst_left > words_ahead) begin
+        if (slot_read && !packer_hit && !(slot_busy && words_ahead > 0) && burst_left > words_ahead) begin
           ahead.push_back(read_word(burst_ring, next_edge));
           burst_next++;
           read_done = 1'b1;
           cover_read_ahead++;
-        end else if (packer_wait) begin
+        end else if (words_ahead == 0 && slot_read && packer_hit && burst_left > 1) begin
+          pass_word(burst_ring, next_edge);
+          read_done = 1'b1;
+        end else if (slot_busy) begin
           cover_put_off++;
         end
       end
@@ -383,13 +453,21 @@
         burst_ring = found_ring;
         last_ring = found_ring;
         resume_after_margin = 1'b1;
-        if (!(packer_flag && int'((read_pointer[found_ring] + longint'(idle_drop(found_ring))) % 16) == packer_bank)) begin
+        if (!found_busy) begin
           early_ring[found_ring] = 1'b1;
           early_drop[found_ring] = idle_drop(found_ring);
           if (early_drop[found_ring]) drop_word(found_ring);
           ahead.push_back(read_word(found_ring, next_edge));
           read_done = 1'b1;
           cover_read_ahead++;
+        end else if (!burst_was_active && unread > 1) begin
+          early_ring[found_ring] = 1'b1;
+          early_drop[found_ring] = idle_drop(found_ring);
+          if (early_drop[found_ring]) drop_word(found_ring);
+          burst_next = read_pointer[found_ring];
+          pass_word(found_ring, next_edge);
+          resume_after_margin = 1'b0;
+          read_done = 1'b1;
         end
         if (burst_was_active) begin
           header_pending = 1'b1;
@@ -423,6 +501,8 @@
         if (!header_pending) slot.word = header_word;
         lost_since_header[header_ring] = 0;
       end
+      prior_valid = request_valid;
+      prior_bank = request_bank;
       request_valid = read_done;
       request_bank = read_done ? int'(bank_reads[$].index % 16) : 0;
       if (trace)
