@@ -45,6 +45,8 @@ module hag_readout
     logic after_loss;  // first packed read after the packed ring lost words
     logic ahead;       // word read by an earlier slot
     logic fetch;       // read for a later slot, kept in the ahead buffer
+    logic hold;        // read of a passed word whose slot waits, kept apart
+    logic held;        // word read by hold
   } slot_t;
 
   logic              clk_engine;
@@ -122,11 +124,14 @@ module hag_readout
   logic              slot_busy;
   logic              put_off_free;     // a put-off read leaves a word ahead
   logic              passed;           // burst_ptr passed over, the word after it read ahead
+  logic              passed_held;      // the passed word is read into passed_data
   logic              data_swap;
   logic              header_swap;
   logic              choose_swap;
   logic              swap_read;
   logic              pass_read;
+  logic              hold_read;
+  logic              held_slot;
   logic              issue;
   logic              issue_header;
   slot_t             slot_new;
@@ -137,6 +142,8 @@ module hag_readout
   logic [1:0]        ahead_loss;
   logic              ahead_head;
   logic              ahead_tail;
+  logic [63:0]       passed_data;
+  logic              passed_loss;
   logic [63:0]       slot_data;
   logic              slot_loss;
   logic              discard;
@@ -285,7 +292,7 @@ module hag_readout
       packed_loss_pending <= 1'b0;
     end else if (skip[RINGS-1]) begin
       packed_loss_pending <= 1'b1;
-    end else if (read_step[RINGS-1] || (pass_read && burst_ring == 3'(RINGS - 1))) begin
+    end else if (read_step[RINGS-1] || ((pass_read || hold_read) && burst_ring == 3'(RINGS - 1))) begin
       packed_loss_pending <= 1'b0;
     end
   end
@@ -381,7 +388,7 @@ module hag_readout
   assign slot_busy = slot_read && busy_bank[burst_ptr[3:0]];
   assign last_slot = burst_left == 6'd1;
   assign issue_slot = burst_active && !header_pending && may_issue
-                   && (!packer_bank || (!passed && (ahead_count != '0 || !slot_read)));
+                   && (passed_held || !packer_bank || (!passed && (ahead_count != '0 || !slot_read)));
   assign issue_pending = header_pending && may_issue;
 
   // The next burst is chosen with the last slot of a burst when that slot
@@ -415,14 +422,18 @@ module hag_readout
   // from its own read, the word after it is read ahead instead and the next
   // slot reads the passed word. The packer moves on by one bank a cycle, so
   // a burst keeps one word ahead however often the packer stops and restarts
-  // on the bank of its next read.
+  // on the bank of its next read. The passed word has left the ring's count,
+  // so it is read in the next cycle in any case, into passed_data when its
+  // slot must wait for the consumer, before the writer can come round to it.
   assign data_swap = issue_slot && !passed && ahead_count == 2'd1 && slot_read && packer_bank
                   && burst_left > 6'd2;
   assign header_swap = issue_pending && ahead_count == '0 && slot_read && packer_bank
                     && burst_left > 6'd1;
   assign choose_swap = choose && !burst_active && found_busy && found_unread > 12'd1;
   assign swap_read = data_swap || header_swap;
-  assign pass_read = issue_slot && passed;
+  assign pass_read = issue_slot && passed && !passed_held;
+  assign hold_read = passed && !passed_held && !issue_slot && !packer_bank;
+  assign held_slot = issue_slot && passed_held;
 
   for (genvar r = 0; r < RINGS; r++) begin : g_step
     assign read_step[r] = burst_read && burst_ring == 3'(r);
@@ -454,6 +465,8 @@ module hag_readout
                        && (packed_loss_pending || (early_step[RINGS-1] && idle_skip[RINGS-1]));
     slot_new.ahead = issue_slot && ahead_count != '0 && !passed;
     slot_new.fetch = read_ahead || swap_read || choose_swap;
+    slot_new.hold = hold_read;
+    slot_new.held = held_slot;
   end
 
   // ENGINE CLOCK GATE
@@ -488,6 +501,7 @@ module hag_readout
       burst_ptr <= '0;
       visit <= '0;
       passed <= 1'b0;
+      passed_held <= 1'b0;
     end else if (choose) begin
       burst_active <= 1'b1;
       header_pending <= burst_active;
@@ -503,13 +517,16 @@ module hag_readout
       end
       header_pending <= 1'b0;
       passed <= swap_read;
+      passed_held <= 1'b0;
       if (burst_read) begin
         burst_ptr <= burst_ptr + 1'b1;
-      end else if (pass_read) begin
+      end else if (pass_read || held_slot) begin
         burst_ptr <= burst_ptr + 12'd2;
       end else if (slot_new.filler) begin
         burst_ptr <= filler_read ? burst_resume_early : burst_resume;
       end
+    end else if (hold_read) begin
+      passed_held <= 1'b1;
     end
   end
 
@@ -539,7 +556,7 @@ module hag_readout
     if (!rst_ni) begin
       rd_valid_o <= 1'b0;
     end else begin
-      rd_valid_o <= burst_read || early_read || swap_read || choose_swap || pass_read;
+      rd_valid_o <= burst_read || early_read || swap_read || choose_swap || pass_read || hold_read;
     end
   end
 
@@ -606,8 +623,26 @@ module hag_readout
     end
   end
 
-  assign slot_data = slot[STAGES].ahead ? ahead_data[ahead_head] : return_data;
-  assign slot_loss = slot[STAGES].ahead ? ahead_loss[ahead_head] : slot[STAGES].after_loss;
+  // PASSED WORD
+  always_ff @(posedge clk_engine) begin
+    if (slot[STAGES].hold) begin
+      passed_data <= return_data;
+      passed_loss <= slot[STAGES].after_loss;
+    end
+  end
+
+  always_comb begin
+    if (slot[STAGES].held) begin
+      slot_data = passed_data;
+      slot_loss = passed_loss;
+    end else if (slot[STAGES].ahead) begin
+      slot_data = ahead_data[ahead_head];
+      slot_loss = ahead_loss[ahead_head];
+    end else begin
+      slot_data = return_data;
+      slot_loss = slot[STAGES].after_loss;
+    end
+  end
 
   // WORD AT THE RETURN STAGE
   // Packed words after a loss have lost their time base and are sent as

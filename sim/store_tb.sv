@@ -453,6 +453,34 @@ module store_tb;
     end
   endtask
 
+  // PASSED WORD WITH THE CONSUMER STALLED
+  // Only the packed ring is enabled, held at its limit while the packer
+  // writes with pauses. Whenever a passed word's slot has to wait, ready
+  // stays low for 150 cycles, longer than the writer takes to come round to
+  // a word behind the ring's margin.
+  task automatic case_passed_stall();
+    int stalls;
+    reset_store();
+    ring_en_i = 5'b10000;
+    set_ready(0);
+    produce(4, 2, 90, -1);
+    ticks(2200);
+    set_ready(2, 60);
+    stalls = 0;
+    for (int n = 0; n < 60000 && stalls < 6; n++) begin
+      tick();
+      if (passed_held) begin
+        set_ready(0);
+        ticks(150);
+        set_ready(2, 60);
+        stalls++;
+      end
+    end
+    if (stalls == 0) model_error("passed stall: no passed word waited for the consumer");
+    drain();
+    ring_en_i = 5'b11111;
+  endtask
+
   // SKID BUFFER
   // Every ring holds words and ready follows patterns, random chances and
   // long stalls while the writers go on at random.
@@ -651,8 +679,8 @@ module store_tb;
              cover_drops[3], cover_drops[4]);
     $display("store_tb: reads held for the packer with 0 and 1 words queued %0d %0d, with 2 %0d",
              cover_packer_wait[0], cover_packer_wait[1], cover_packer_wait[2]);
-    $display("store_tb: reads made ahead %0d, put off for a busy bank without a held slot %0d, words passed over %0d, bursts chosen beside a last slot %0d",
-             cover_read_ahead, cover_put_off, cover_passed, cover_early_choice);
+    $display("store_tb: reads made ahead %0d, put off for a busy bank without a held slot %0d, words passed over %0d (%0d read while their slot waited), bursts chosen beside a last slot %0d",
+             cover_read_ahead, cover_put_off, cover_passed, cover_passed_held, cover_early_choice);
     $display("store_tb: cycles with the packer queue at 0, 1 and 2 words %0d %0d %0d",
              cover_packer_count[0], cover_packer_count[1], cover_packer_count[2]);
     $display("store_tb: bank cycles with 2, 3 and 4 writer heads %0d %0d %0d, packer meets writer %0d, read meets write %0d",
@@ -667,6 +695,7 @@ module store_tb;
     if (only == "all" || only == "margin")     case_margin();
     if (only == "all" || only == "packer")     case_packer_bank();
     if (only == "all" || only == "skid")       case_skid();
+    if (only == "all" || only == "stall")      case_passed_stall();
     if (only == "all" || only == "reset")      case_reset();
     if (only == "all" || only == "roundrobin") case_round_robin();
     if (only == "all" || only == "disable")    case_disable();

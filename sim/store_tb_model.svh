@@ -70,6 +70,8 @@
   bit          prior_valid;           // the request before request_bank
   int          prior_bank;
   bit          passed;                // burst_next passed over, the word after it read ahead
+  bit          passed_held;           // the passed word is read, its slot waits
+  read_t       passed_word;
   slot_t       in_flight [$];
   logic [63:0] port_words [$];
   int          perf_offered [6];
@@ -82,7 +84,8 @@
   int          cover_packer_wait [3];   // reads held with 0, 1 or 2 packer words queued
   int          cover_put_off;           // reads put off for the packer without a lost slot
   int          cover_read_ahead;        // reads made ahead of their slots
-  int          cover_passed;            // words passed over for a busy bank
+  int          cover_passed;            // words passed over for the packer's bank
+  int          cover_passed_held;       // passed words read while their slot waits
   int          cover_early_choice;      // bursts chosen beside the last slot of a burst
   int          cover_packer_count [3];  // cycles with the packer queue at 0, 1 and 2 words
   int          cover_writer_meet [5];   // cycles with 2, 3 or 4 writer heads on one bank
@@ -128,6 +131,7 @@
     prior_valid = 1'b0;
     prior_bank = 0;
     passed = 1'b0;
+    passed_held = 1'b0;
     in_flight.delete();
     port_words.delete();
     for (int k = 0; k < 6; k++) begin
@@ -338,7 +342,7 @@
       packer_hit = packer_flag && int'(burst_next % 16) == packer_bank;
       slot_busy = slot_read && bank_busy(int'(burst_next % 16), packer_flag, packer_bank);
       issue_slot = burst_active && !header_pending && may_issue
-                && (!packer_hit || (!passed && (words_ahead > 0 || !slot_read)));
+                && (passed_held || !packer_hit || (!passed && (words_ahead > 0 || !slot_read)));
       issue_pending = header_pending && may_issue;
 
       found = 1'b0;
@@ -360,7 +364,14 @@
 
       // DATA SLOT
       if (issue_slot) begin
-        if (passed) begin
+        if (passed_held) begin
+          slot = '{kind: SLOT_READ, ring: burst_ring, index: passed_word.index, word: passed_word.word,
+                   start_discard: passed_word.start_discard, out_edge: next_edge + 5};
+          burst_next += 2;
+          passed = 1'b0;
+          passed_held = 1'b0;
+          readout_event = 1'b1;
+        end else if (passed) begin
           word_read = read_word_at(burst_ring, burst_next, next_edge, 1'b1);
           slot = '{kind: SLOT_READ, ring: burst_ring, index: word_read.index, word: word_read.word,
                    start_discard: word_read.start_discard, out_edge: next_edge + 5};
@@ -414,6 +425,13 @@
         end
         burst_left--;
         issue = 1'b1;
+      end else if (passed && !passed_held && !packer_hit) begin
+        // The passed word has left the ring's count, so it is read now even
+        // though its slot waits.
+        passed_word = read_word_at(burst_ring, burst_next, next_edge, 1'b1);
+        passed_held = 1'b1;
+        read_done = 1'b1;
+        cover_passed_held++;
       end else if (burst_active && !header_pending && may_issue) begin
         if (queue_data[4].size() == 2) cover_packer_wait[2]++;
         else if (queue_data[4].size() == 1) cover_packer_wait[1]++;
