@@ -58,6 +58,7 @@ module hag_readout
   logic [4:0][11:0]  idle_ptr_next;
   logic [4:0][11:0]  early_ptr_next;   // after a read at idle_ptr_next
   logic [4:0]        bank_busy;        // idle_ptr_next is on a bank to avoid
+  logic [4:0]        first_packer;     // idle_ptr_next is on the packer's next bank
   logic [4:0]        first_busy;       // a choice of the ring reads no word
   logic [4:0][11:0]  pass_ptr_next;    // after a choice that passes over the first word
   logic [4:0][11:0]  choose_ptr_next;  // burst pointer after a choice of the ring
@@ -65,7 +66,7 @@ module hag_readout
   logic [4:0]        read_step;
   logic [4:0]        early_step;
   logic [4:0]        swap_step;        // burst word passed over, the next one read
-  logic [4:0]        choose_swap_step;
+  logic [4:0]        early_swap_step;  // first word passed over, the next one read
   logic [4:0]        skip;
   logic [4:0][15:0]  lost_since_header;
   logic              packed_loss_pending;
@@ -94,7 +95,7 @@ module hag_readout
   logic [11:0]       burst_resume_early;
   logic              found_busy;
   logic [11:0]       found_ptr_after;
-  logic              resume_busy;
+  logic              resume_packer;
   logic              header_pending;   // burst chosen, its header not yet issued
   logic [1:0]        ahead_count;      // words read ahead of their slots
   logic              last_slot;
@@ -128,6 +129,7 @@ module hag_readout
   logic              data_swap;
   logic              header_swap;
   logic              choose_swap;
+  logic              filler_swap;
   logic              swap_read;
   logic              pass_read;
   logic              hold_read;
@@ -232,7 +234,8 @@ module hag_readout
     assign packer_now = pk_next_valid_i && read_ptr[3:0] == pk_next_bank_i;
     assign packer_next = pk_next_valid_i && ptr_plus_one[3:0] == pk_next_bank_i;
     assign bank_busy[r] = idle_skip[r] ? busy_next : busy_now;
-    assign first_busy[r] = burst_active ? bank_busy[r] : (idle_skip[r] ? packer_next : packer_now);
+    assign first_packer[r] = idle_skip[r] ? packer_next : packer_now;
+    assign first_busy[r] = burst_active ? bank_busy[r] : first_packer[r];
     assign choose_ptr_next[r] = first_busy[r] ? idle_ptr_next[r] : early_ptr_next[r];
     assign slot_held[r] = burst_ptr[W-1:0] == read_ptr;
 
@@ -244,7 +247,7 @@ module hag_readout
           read_ptr <= read_ptr_read;
         end else if (swap_step[r]) begin
           read_ptr <= ptr_plus_two;
-        end else if (choose_swap_step[r]) begin
+        end else if (early_swap_step[r]) begin
           read_ptr <= W'(pass_ptr_next[r]);
         end else if (early_step[r]) begin
           read_ptr <= W'(early_ptr_next[r]);
@@ -328,7 +331,7 @@ module hag_readout
     slot_read = 1'b0;
     burst_resume = '0;
     burst_resume_early = '0;
-    resume_busy = 1'b0;
+    resume_packer = 1'b0;
     for (int r = 0; r < RINGS; r++) begin
       if (found_ring == 3'(r)) begin
         found_unread = unread[r];
@@ -342,7 +345,7 @@ module hag_readout
         slot_read = slot_held[r];
         burst_resume = idle_ptr_next[r];
         burst_resume_early = early_ptr_next[r];
-        resume_busy = bank_busy[r];
+        resume_packer = first_packer[r];
       end
     end
   end
@@ -412,7 +415,7 @@ module hag_readout
   assign direct_read = issue_slot && ahead_count == '0 && slot_read;
   assign burst_read = (issue_slot || issue_pending) && slot_read && !packer_bank
                    && !(slot_busy && put_off_free) && burst_left > 6'(ahead_count);
-  assign filler_read = issue_slot && ahead_count == '0 && !slot_read && !last_slot && !resume_busy;
+  assign filler_read = issue_slot && ahead_count == '0 && !slot_read && !last_slot && !resume_packer;
   assign choose_read = choose && !found_busy;
   assign early_read = filler_read || choose_read;
   assign read_ahead = early_read || (burst_read && !direct_read);
@@ -430,6 +433,7 @@ module hag_readout
   assign header_swap = issue_pending && ahead_count == '0 && slot_read && packer_bank
                     && burst_left > 6'd1;
   assign choose_swap = choose && !burst_active && found_busy && found_unread > 12'd1;
+  assign filler_swap = issue_slot && ahead_count == '0 && !slot_read && resume_packer && burst_left > 6'd2;
   assign swap_read = data_swap || header_swap;
   assign pass_read = issue_slot && passed && !passed_held;
   assign hold_read = passed && !passed_held && !issue_slot && !packer_bank;
@@ -439,7 +443,7 @@ module hag_readout
     assign read_step[r] = burst_read && burst_ring == 3'(r);
     assign swap_step[r] = swap_read && burst_ring == 3'(r);
     assign early_step[r] = (choose_open && pick[r] && !first_busy[r]) || (filler_read && burst_ring == 3'(r));
-    assign choose_swap_step[r] = choose_swap && pick[r];
+    assign early_swap_step[r] = (choose_swap && pick[r]) || (filler_swap && burst_ring == 3'(r));
   end
 
   assign found_select = !burst_active || (!header_pending && last_slot && port_free);
@@ -449,7 +453,7 @@ module hag_readout
     if (found_select) begin
       read_addr = found_busy ? found_ptr_after : found_ptr;
     end else if (passed || !slot_read) begin
-      read_addr = passed ? burst_ptr : burst_resume;
+      read_addr = passed ? burst_ptr : (resume_packer ? burst_resume_early : burst_resume);
     end else begin
       read_addr = packer_bank ? burst_ptr + 12'd1 : burst_ptr;
     end
@@ -461,10 +465,10 @@ module hag_readout
     slot_new.header = issue_header;
     slot_new.filler = issue_slot && ahead_count == '0 && !slot_read && !passed;
     slot_new.packed_ring = burst_ring == 3'(RINGS - 1);
-    slot_new.after_loss = !(swap_read || choose_swap)
+    slot_new.after_loss = !(swap_read || choose_swap || filler_swap)
                        && (packed_loss_pending || (early_step[RINGS-1] && idle_skip[RINGS-1]));
     slot_new.ahead = issue_slot && ahead_count != '0 && !passed;
-    slot_new.fetch = read_ahead || swap_read || choose_swap;
+    slot_new.fetch = read_ahead || swap_read || choose_swap || filler_swap;
     slot_new.hold = hold_read;
     slot_new.held = held_slot;
   end
@@ -516,7 +520,7 @@ module hag_readout
         burst_left <= burst_left - 1'b1;
       end
       header_pending <= 1'b0;
-      passed <= swap_read;
+      passed <= swap_read || filler_swap;
       passed_held <= 1'b0;
       if (burst_read) begin
         burst_ptr <= burst_ptr + 1'b1;
@@ -556,7 +560,7 @@ module hag_readout
     if (!rst_ni) begin
       rd_valid_o <= 1'b0;
     end else begin
-      rd_valid_o <= burst_read || early_read || swap_read || choose_swap || pass_read || hold_read;
+      rd_valid_o <= burst_read || early_read || swap_read || choose_swap || filler_swap || pass_read || hold_read;
     end
   end
 

@@ -405,13 +405,14 @@
           readout_event = 1'b1;
         end else begin
           // The burst resumes at the oldest word still held, which the
-          // filler reads ahead when its bank is free.
+          // filler reads ahead, or passes when it is on the packer's bank.
+          bit resume_packer;
+          resume_packer = packer_flag
+                       && int'((read_pointer[burst_ring] + longint'(idle_drop(burst_ring))) % 16) == packer_bank;
           slot = '{kind: SLOT_FILLER, ring: burst_ring, index: -1, word: FILLER, start_discard: 1'b0,
                    out_edge: next_edge + 5};
           cover_fillers++;
-          if (burst_left > 1
-              && !bank_busy(int'((read_pointer[burst_ring] + longint'(idle_drop(burst_ring))) % 16),
-                            packer_flag, packer_bank)) begin
+          if (burst_left > 1 && !resume_packer) begin
             early_ring[burst_ring] = 1'b1;
             early_drop[burst_ring] = idle_drop(burst_ring);
             if (early_drop[burst_ring]) drop_word(burst_ring);
@@ -419,6 +420,13 @@
             burst_next = read_pointer[burst_ring];
             read_done = 1'b1;
             cover_read_ahead++;
+          end else if (burst_left > 2) begin
+            early_ring[burst_ring] = 1'b1;
+            early_drop[burst_ring] = idle_drop(burst_ring);
+            if (early_drop[burst_ring]) drop_word(burst_ring);
+            burst_next = read_pointer[burst_ring];
+            pass_word(burst_ring, next_edge);
+            read_done = 1'b1;
           end else begin
             resume_after_margin = 1'b1;
           end
