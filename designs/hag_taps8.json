@@ -66,9 +66,9 @@
     "seconds": 10,
     "plusargs": [
       "+test=smoke",
-      "+test=workload",
+      "+test=workload +test=writer_rate",
       "+test=idle",
-      "+test=latency +test=full_rate",
+      "+test=latency +test=full_rate +test=packer_pauses",
       "+test=resets",
       "+test=reset_phase",
       "+test=axi +test=weights",
