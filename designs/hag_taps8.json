@@ -66,7 +66,7 @@
     "seconds": 10,
     "plusargs": [
       "+test=smoke",
-      "+test=workload +test=writer_rate",
+      "+test=workload +test=writer_rate +test=writer_ties",
       "+test=idle",
       "+test=latency +test=full_rate +test=packer_pauses",
       "+test=resets",
