@@ -45,8 +45,7 @@ module hag_readout
     logic after_loss;  // first packed read after the packed ring lost words
     logic ahead;       // word read by an earlier slot
     logic fetch;       // read for a later slot, kept in the ahead buffer
-    logic hold;        // read of a passed word whose slot waits, kept apart
-    logic held;        // word read by hold
+    logic hold;        // read of a passed word whose slot waits, put before the words ahead
   } slot_t;
 
   logic              clk_engine;
@@ -125,7 +124,7 @@ module hag_readout
   logic              slot_busy;
   logic              put_off_free;     // a put-off read leaves a word ahead
   logic              passed;           // burst_ptr passed over, the word after it read ahead
-  logic              passed_held;      // the passed word is read into passed_data
+  logic              passed_held;      // the passed word is read into the ahead buffer
   logic              data_swap;
   logic              header_swap;
   logic              choose_swap;
@@ -144,8 +143,6 @@ module hag_readout
   logic [1:0]        ahead_loss;
   logic              ahead_head;
   logic              ahead_tail;
-  logic [63:0]       passed_data;
-  logic              passed_loss;
   logic [63:0]       slot_data;
   logic              slot_loss;
   logic              discard;
@@ -426,8 +423,9 @@ module hag_readout
   // slot reads the passed word. The packer moves on by one bank a cycle, so
   // a burst keeps one word ahead however often the packer stops and restarts
   // on the bank of its next read. The passed word has left the ring's count,
-  // so it is read in the next cycle in any case, into passed_data when its
-  // slot must wait for the consumer, before the writer can come round to it.
+  // so it is read in the next cycle in any case, before the writer can come
+  // round to it. When its slot must wait for the consumer, the word goes into
+  // the ahead buffer in front of the word read past it.
   assign data_swap = issue_slot && !passed && ahead_count == 2'd1 && slot_read && packer_bank
                   && burst_left > 6'd2;
   assign header_swap = issue_pending && ahead_count == '0 && slot_read && packer_bank
@@ -467,10 +465,9 @@ module hag_readout
     slot_new.packed_ring = burst_ring == 3'(RINGS - 1);
     slot_new.after_loss = !(swap_read || choose_swap || filler_swap)
                        && (packed_loss_pending || (early_step[RINGS-1] && idle_skip[RINGS-1]));
-    slot_new.ahead = issue_slot && ahead_count != '0 && !passed;
+    slot_new.ahead = issue_slot && ahead_count != '0 && (!passed || passed_held);
     slot_new.fetch = read_ahead || swap_read || choose_swap || filler_swap;
     slot_new.hold = hold_read;
-    slot_new.held = held_slot;
   end
 
   // ENGINE CLOCK GATE
@@ -539,6 +536,8 @@ module hag_readout
       ahead_count <= '0;
     end else if (issue) begin
       ahead_count <= ahead_count - 2'(slot_new.ahead) + 2'(slot_new.fetch);
+    end else if (hold_read) begin
+      ahead_count <= ahead_count + 2'd1;
     end
   end
 
@@ -609,11 +608,16 @@ module hag_readout
   end
 
   // AHEAD BUFFER
-  // Holds the words read ahead until their own slots reach this stage.
+  // Holds the words read ahead until their own slots reach this stage. A
+  // passed word read for a waiting slot arrives after the word read past it
+  // and goes in front of it, where the buffer always has a free entry.
   always_ff @(posedge clk_engine) begin
     if (slot[STAGES].fetch) begin
       ahead_data[ahead_tail] <= return_data;
       ahead_loss[ahead_tail] <= slot[STAGES].after_loss;
+    end else if (slot[STAGES].hold) begin
+      ahead_data[!ahead_head] <= return_data;
+      ahead_loss[!ahead_head] <= slot[STAGES].after_loss;
     end
   end
 
@@ -622,31 +626,13 @@ module hag_readout
       ahead_head <= 1'b0;
       ahead_tail <= 1'b0;
     end else begin
-      ahead_head <= ahead_head ^ slot[STAGES].ahead;
+      ahead_head <= ahead_head ^ slot[STAGES].ahead ^ slot[STAGES].hold;
       ahead_tail <= ahead_tail ^ slot[STAGES].fetch;
     end
   end
 
-  // PASSED WORD
-  always_ff @(posedge clk_engine) begin
-    if (slot[STAGES].hold) begin
-      passed_data <= return_data;
-      passed_loss <= slot[STAGES].after_loss;
-    end
-  end
-
-  always_comb begin
-    if (slot[STAGES].held) begin
-      slot_data = passed_data;
-      slot_loss = passed_loss;
-    end else if (slot[STAGES].ahead) begin
-      slot_data = ahead_data[ahead_head];
-      slot_loss = ahead_loss[ahead_head];
-    end else begin
-      slot_data = return_data;
-      slot_loss = slot[STAGES].after_loss;
-    end
-  end
+  assign slot_data = slot[STAGES].ahead ? ahead_data[ahead_head] : return_data;
+  assign slot_loss = slot[STAGES].ahead ? ahead_loss[ahead_head] : slot[STAGES].after_loss;
 
   // WORD AT THE RETURN STAGE
   // Packed words after a loss have lost their time base and are sent as

@@ -70,8 +70,7 @@
   bit          prior_valid;           // the request before request_bank
   int          prior_bank;
   bit          passed;                // burst_next passed over, the word after it read ahead
-  bit          passed_held;           // the passed word is read, its slot waits
-  read_t       passed_word;
+  bit          passed_held;           // the passed word is read ahead, its slot waits
   slot_t       in_flight [$];
   logic [63:0] port_words [$];
   int          perf_offered [6];
@@ -365,8 +364,10 @@
       // DATA SLOT
       if (issue_slot) begin
         if (passed_held) begin
-          slot = '{kind: SLOT_READ, ring: burst_ring, index: passed_word.index, word: passed_word.word,
-                   start_discard: passed_word.start_discard, out_edge: next_edge + 5};
+          read_t held;
+          held = ahead.pop_front();
+          slot = '{kind: SLOT_READ, ring: held.ring, index: held.index, word: held.word,
+                   start_discard: held.start_discard, out_edge: next_edge + 5};
           burst_next += 2;
           passed = 1'b0;
           passed_held = 1'b0;
@@ -435,8 +436,8 @@
         issue = 1'b1;
       end else if (passed && !passed_held && !packer_hit) begin
         // The passed word has left the ring's count, so it is read now even
-        // though its slot waits.
-        passed_word = read_word_at(burst_ring, burst_next, next_edge, 1'b1);
+        // though its slot waits, and goes in front of the word read past it.
+        ahead.push_front(read_word_at(burst_ring, burst_next, next_edge, 1'b1));
         passed_held = 1'b1;
         read_done = 1'b1;
         cover_passed_held++;
