@@ -56,9 +56,7 @@ module hag_readout
   logic [4:0]        idle_skip;        // drop without a read of the ring in this cycle
   logic [4:0][11:0]  idle_ptr_next;
   logic [4:0][11:0]  early_ptr_next;   // after a read at idle_ptr_next
-  logic [4:0]        bank_busy;        // idle_ptr_next is on a bank to avoid
-  logic [4:0]        first_packer;     // idle_ptr_next is on the packer's next bank
-  logic [4:0]        first_busy;       // a choice of the ring reads no word
+  logic [4:0]        bank_busy;        // idle_ptr_next meets the packer's next bank
   logic [4:0][11:0]  pass_ptr_next;    // after a choice that passes over the first word
   logic [4:0][11:0]  choose_ptr_next;  // burst pointer after a choice of the ring
   logic [4:0]        slot_held;
@@ -117,12 +115,7 @@ module hag_readout
   logic              may_issue;
   logic              header_free;
   logic              slot_read;
-  logic [15:0]       busy_bank;        // banks that the next request avoids
-  logic              prior_valid;      // request before the one at E1
-  logic [3:0]        prior_bank;
   logic              packer_bank;      // burst_ptr is on the packer's next bank
-  logic              slot_busy;
-  logic              put_off_free;     // a put-off read leaves a word ahead
   logic              passed;           // burst_ptr passed over, the word after it read ahead
   logic              passed_held;      // the passed word is read into the ahead buffer
   logic              data_swap;
@@ -203,8 +196,6 @@ module hag_readout
     logic [W-1:0] ptr_plus_three;
     logic         busy_now;
     logic         busy_next;
-    logic         packer_now;
-    logic         packer_next;
 
     if (r == RINGS - 1) begin : g_packed
       assign write_ptr = pk_wptr_i;
@@ -226,14 +217,10 @@ module hag_readout
     assign early_ptr_next[r] = 12'(idle_skip[r] ? ptr_plus_two : ptr_plus_one);
     assign pass_ptr_next[r] = 12'(idle_skip[r] ? ptr_plus_three : ptr_plus_two);
     assign read_ptr_read = skip_read ? ptr_plus_two : ptr_plus_one;
-    assign busy_now = busy_bank[read_ptr[3:0]];
-    assign busy_next = busy_bank[ptr_plus_one[3:0]];
-    assign packer_now = pk_next_valid_i && read_ptr[3:0] == pk_next_bank_i;
-    assign packer_next = pk_next_valid_i && ptr_plus_one[3:0] == pk_next_bank_i;
+    assign busy_now = pk_next_valid_i && read_ptr[3:0] == pk_next_bank_i;
+    assign busy_next = pk_next_valid_i && ptr_plus_one[3:0] == pk_next_bank_i;
     assign bank_busy[r] = idle_skip[r] ? busy_next : busy_now;
-    assign first_packer[r] = idle_skip[r] ? packer_next : packer_now;
-    assign first_busy[r] = burst_active ? bank_busy[r] : first_packer[r];
-    assign choose_ptr_next[r] = first_busy[r] ? idle_ptr_next[r] : early_ptr_next[r];
+    assign choose_ptr_next[r] = bank_busy[r] ? idle_ptr_next[r] : early_ptr_next[r];
     assign slot_held[r] = burst_ptr[W-1:0] == read_ptr;
 
     always_ff @(posedge clk_free or negedge rst_ni) begin
@@ -335,14 +322,14 @@ module hag_readout
         header_lost_next = header_lost_ring[r];
         found_ptr = idle_ptr_next[r];
         found_ptr_choose = choose_ptr_next[r];
-        found_busy = first_busy[r];
+        found_busy = bank_busy[r];
         found_ptr_after = early_ptr_next[r];
       end
       if (burst_ring == 3'(r)) begin
         slot_read = slot_held[r];
         burst_resume = idle_ptr_next[r];
         burst_resume_early = early_ptr_next[r];
-        resume_packer = first_packer[r];
+        resume_packer = bank_busy[r];
       end
     end
   end
@@ -356,45 +343,19 @@ module hag_readout
     assign header_lost_ring[r] = (idle_skip[r] && lost_since_header[r] != 16'hFFFF) ? lost_since_header[r] + 1'b1 : lost_since_header[r];
   end
 
-  // BANKS TO AVOID
-  // Every request avoids the bank of the packer's head in the next cycle, so
-  // that the packer never loses a bank cycle. A read ahead also avoids the
-  // banks of the two requests before it, where the burst keeps a word ahead
-  // without it, because partition writers that share a bank keep each cycle
-  // that the readout takes from that bank in their queues for a while.
-  always_comb begin
-    busy_bank = '0;
-    if (pk_next_valid_i) busy_bank[pk_next_bank_i] = 1'b1;
-    if (rd_valid_o) busy_bank[rd_addr_o[3:0]] = 1'b1;
-    if (prior_valid) busy_bank[prior_bank] = 1'b1;
-  end
-
-  always_ff @(posedge clk_engine or negedge rst_ni) begin
-    if (!rst_ni) begin
-      prior_valid <= 1'b0;
-      prior_bank <= '0;
-    end else begin
-      prior_valid <= rd_valid_o;
-      prior_bank <= rd_addr_o[3:0];
-    end
-  end
-
   // ISSUE
   // The first word is fetched while nothing is held or in flight. Later slots
   // need ready sampled high and a free place in the skid buffer.
   assign may_issue = (reserved == '0) || (ready_q && reserved < 3'(HOLD_WORDS));
   assign header_free = !(slot[1].header || slot[2].header || slot[3].header || slot[4].header);
   assign packer_bank = pk_next_valid_i && pk_next_bank_i == burst_ptr[3:0];
-  assign slot_busy = slot_read && busy_bank[burst_ptr[3:0]];
   assign last_slot = burst_left == 6'd1;
   assign issue_slot = burst_active && !header_pending && may_issue
                    && (passed_held || !packer_bank || (!passed && (ahead_count != '0 || !slot_read)));
   assign issue_pending = header_pending && may_issue;
 
   // The next burst is chosen with the last slot of a burst when that slot
-  // reads no bank, or with its own header when the engine is idle. Beside a
-  // last slot the choice skips a busy first word, which its header then
-  // reads. With its own header it avoids only the packer's bank.
+  // reads no bank, or with its own header when the engine is idle.
   assign port_free = !(ahead_count == '0 && slot_read);
   assign choose_open = header_free && !header_pending
                     && (burst_active ? issue_slot && last_slot && port_free : may_issue);
@@ -404,14 +365,15 @@ module hag_readout
   assign offer = may_issue && (burst_active || found);
 
   // READ AHEAD
-  // A slot that reads no bank of its own (a header, a filler, a slot whose
-  // word was read before, the last slot of a burst) reads a later word of
-  // the burst in its place. Up to two words are read ahead of their slots,
-  // so a read on a busy bank is put off without losing a slot.
-  assign put_off_free = issue_slot ? ahead_count == 2'd2 : ahead_count != '0;
+  // No read goes to the bank of the packer's head in the next cycle, so that
+  // the packer never loses a bank cycle. A slot that reads no bank of its
+  // own (a header, a filler, a slot whose word was read before, the last
+  // slot of a burst) reads a later word of the burst in its place. Up to two
+  // words are read ahead of their slots, so a read that meets the packer's
+  // bank is put off without losing a slot.
   assign direct_read = issue_slot && ahead_count == '0 && slot_read;
   assign burst_read = (issue_slot || issue_pending) && slot_read && !packer_bank
-                   && !(slot_busy && put_off_free) && burst_left > 6'(ahead_count);
+                   && burst_left > 6'(ahead_count);
   assign filler_read = issue_slot && ahead_count == '0 && !slot_read && !last_slot && !resume_packer;
   assign choose_read = choose && !found_busy;
   assign early_read = filler_read || choose_read;
@@ -440,7 +402,7 @@ module hag_readout
   for (genvar r = 0; r < RINGS; r++) begin : g_step
     assign read_step[r] = burst_read && burst_ring == 3'(r);
     assign swap_step[r] = swap_read && burst_ring == 3'(r);
-    assign early_step[r] = (choose_open && pick[r] && !first_busy[r]) || (filler_read && burst_ring == 3'(r));
+    assign early_step[r] = (choose_open && pick[r] && !bank_busy[r]) || (filler_read && burst_ring == 3'(r));
     assign early_swap_step[r] = (choose_swap && pick[r]) || (filler_swap && burst_ring == 3'(r));
   end
 

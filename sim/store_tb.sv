@@ -679,7 +679,7 @@ module store_tb;
              cover_drops[3], cover_drops[4]);
     $display("store_tb: reads held for the packer with 0 and 1 words queued %0d %0d, with 2 %0d",
              cover_packer_wait[0], cover_packer_wait[1], cover_packer_wait[2]);
-    $display("store_tb: reads made ahead %0d, put off for a busy bank without a held slot %0d, words passed over %0d (%0d read while their slot waited), bursts chosen beside a last slot %0d",
+    $display("store_tb: reads made ahead %0d, put off for the packer without a held slot %0d, words passed over %0d (%0d read while their slot waited), bursts chosen beside a last slot %0d",
              cover_read_ahead, cover_put_off, cover_passed, cover_passed_held, cover_early_choice);
     $display("store_tb: cycles with the packer queue at 0, 1 and 2 words %0d %0d %0d",
              cover_packer_count[0], cover_packer_count[1], cover_packer_count[2]);

@@ -67,8 +67,6 @@
   bit          discard;
   bit          request_valid;
   int          request_bank;
-  bit          prior_valid;           // the request before request_bank
-  int          prior_bank;
   bit          passed;                // burst_next passed over, the word after it read ahead
   bit          passed_held;           // the passed word is read ahead, its slot waits
   slot_t       in_flight [$];
@@ -127,8 +125,6 @@
     discard = 1'b0;
     request_valid = 1'b0;
     request_bank = 0;
-    prior_valid = 1'b0;
-    prior_bank = 0;
     passed = 1'b0;
     passed_held = 1'b0;
     in_flight.delete();
@@ -194,11 +190,6 @@
     read_pointer[r] += 2;
     passed = 1'b1;
     cover_passed++;
-  endfunction
-
-  function automatic bit bank_busy(int bank, bit packer_flag, int packer_bank);
-    return (packer_flag && bank == packer_bank) || (request_valid && bank == request_bank)
-        || (prior_valid && bank == prior_bank);
   endfunction
 
   // PORT VALUES OF THIS CYCLE
@@ -299,16 +290,13 @@
 
     // READOUT ISSUE
     // A slot that reads no bank of its own reads a later word of the burst
-    // ahead, up to two words. Every read avoids the packer's next bank, and
-    // a read ahead also the banks of the two requests before it where a word
-    // stays ahead without it. When the next slot would read the word on the
-    // packer's bank itself, the word after it is read ahead instead and the
-    // next slot reads the passed word.
+    // ahead, up to two words. No read goes to the packer's next bank. When
+    // the next slot would read the word on that bank itself, the word after
+    // it is read ahead instead and the next slot reads the passed word.
     begin
       bit     may_issue;
       bit     burst_active;
       bit     slot_read;
-      bit     slot_busy;
       bit     packer_hit;
       bit     issue_slot;
       bit     issue_pending;
@@ -339,7 +327,6 @@
       words_ahead = ahead.size();
       slot_read = burst_active && burst_next == read_pointer[burst_ring];
       packer_hit = packer_flag && int'(burst_next % 16) == packer_bank;
-      slot_busy = slot_read && bank_busy(int'(burst_next % 16), packer_flag, packer_bank);
       issue_slot = burst_active && !header_pending && may_issue
                 && (passed_held || !packer_hit || (!passed && (words_ahead > 0 || !slot_read)));
       issue_pending = header_pending && may_issue;
@@ -356,8 +343,7 @@
         end
       end
       found_first = read_pointer[found_ring] + longint'(idle_drop(found_ring));
-      if (burst_active) found_busy = bank_busy(int'(found_first % 16), packer_flag, packer_bank);
-      else found_busy = packer_flag && int'(found_first % 16) == packer_bank;
+      found_busy = packer_flag && int'(found_first % 16) == packer_bank;
       choose = found && !header_pending && next_edge - last_header_edge >= HEADER_SPACING
             && (burst_active ? issue_slot && burst_left == 1 && !(words_ahead == 0 && slot_read) : may_issue);
 
@@ -385,7 +371,7 @@
           held = ahead.pop_front();
           slot = '{kind: SLOT_READ, ring: held.ring, index: held.index, word: held.word,
                    start_discard: held.start_discard, out_edge: next_edge + 5};
-          if (slot_read && !packer_hit && !(slot_busy && words_ahead == 2) && burst_left > words_ahead) begin
+          if (slot_read && !packer_hit && burst_left > words_ahead) begin
             ahead.push_back(read_word(burst_ring, next_edge));
             burst_next++;
             read_done = 1'b1;
@@ -393,7 +379,7 @@
           end else if (words_ahead == 1 && slot_read && packer_hit && burst_left > 2) begin
             pass_word(burst_ring, next_edge);
             read_done = 1'b1;
-          end else if (slot_busy && burst_left > words_ahead) begin
+          end else if (slot_read && packer_hit && burst_left > words_ahead) begin
             cover_put_off++;
           end
           readout_event = 1'b1;
@@ -456,7 +442,7 @@
         issue = 1'b1;
         readout_event = 1'b1;
         cover_headers++;
-        if (slot_read && !packer_hit && !(slot_busy && words_ahead > 0) && burst_left > words_ahead) begin
+        if (slot_read && !packer_hit && burst_left > words_ahead) begin
           ahead.push_back(read_word(burst_ring, next_edge));
           burst_next++;
           read_done = 1'b1;
@@ -464,7 +450,7 @@
         end else if (words_ahead == 0 && slot_read && packer_hit && burst_left > 1) begin
           pass_word(burst_ring, next_edge);
           read_done = 1'b1;
-        end else if (slot_busy) begin
+        end else if (slot_read && packer_hit) begin
           cover_put_off++;
         end
       end
@@ -528,8 +514,6 @@
         if (!header_pending) slot.word = header_word;
         lost_since_header[header_ring] = 0;
       end
-      prior_valid = request_valid;
-      prior_bank = request_bank;
       request_valid = read_done;
       request_bank = read_done ? int'(bank_reads[$].index % 16) : 0;
       if (trace)
