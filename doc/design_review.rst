@@ -209,15 +209,21 @@ Second reading
      - high
      - The packer has priority over the partition writers, and the readout
        issues no read to the bank of the packer's next write. The readout
-       reads up to two words ahead, so that it puts such a read off without
-       losing a slot, and a slot it holds back counts as offered and not
-       taken at its port.
+       reads up to two words ahead and puts such a read off behind them, or
+       passes the word and reads it in the next cycle when the next slot
+       would need it at once, so that it loses no slot however often the
+       packer restarts on that bank. A slot it holds back counts as offered
+       and not taken at its port. The writers on a bank go fullest first, so
+       that a writer that lost the bank's cycle to the readout or the packer
+       catches up.
      - testbench runs ``workload`` (``store_rate_pct`` = 100 with held slots
-       counted) and ``full_rate`` (a word at the port in every one of 4,012
-       cycles while the packer writes in every cycle, ``PERF_TAKEN[4]`` equal
-       to ``PERF_OFFERED[4]``, held headers counted as offered), and the
-       store bench, whose model never lets a read take the packer head's
-       bank. Status: covered, the runs pass.
+       counted), ``writer_rate`` (every port takes every word of the
+       sustained workload over 14,012 cycles), ``full_rate`` (a word at the
+       port in every one of 4,012 cycles while the packer writes in every
+       cycle, held headers counted as offered) and ``packer_pauses`` (a word
+       in every cycle while the packer pauses during bursts of a backlogged
+       packed ring), and the store bench, whose model never lets a read take
+       the packer head's bank. Status: covered, the runs pass.
 
 Review of the store's write path change
 ---------------------------------------
@@ -411,11 +417,14 @@ mended one.
        six cycles later (8 cycles in 4,012 under full load).
      - high
      - The readout reads up to two words ahead in slots that read no bank
-       of their own, and puts a read that meets the packer's bank off
-       behind them. A slot still held back counts as offered and not taken
-       in the port statistics.
-     - Testbench run ``full_rate`` (after ``latency``): a word in every
-       cycle of the window. Status: covered, the run passes.
+       of their own, puts a read that meets the packer's bank off behind
+       them, and with one word ahead (none in a header or a filler) passes
+       the word on the packer's bank and reads it in the next cycle. A slot
+       still held back counts as offered and not taken in the port
+       statistics.
+     - Testbench runs ``full_rate`` (after ``latency``) and
+       ``packer_pauses`` (F15-1): a word in every cycle of the window.
+       Status: covered, the runs pass.
    * - F14-4
      - At ``TAPS`` 4 to 8 the AXI slave and the register file kept 31 bits
        of the write data, so bit 31 of ``WEIGHT_LO`` and ``WEIGHT_HI``, the
@@ -426,3 +435,44 @@ mended one.
      - Testbench run ``weights`` (after ``axi``) at ``TAPS`` = 2 and, with
        ``make function-taps8``, at ``TAPS`` = 8. Status: covered, the runs
        pass.
+
+Faults of release 1.5
+---------------------
+
+Two faults of release 1.5's RTL were found after its layout, each with a
+legal input that the runs of the time did not reach. The mended layout
+(run 025) mends each cause, and a bench run that fails on release 1.5's
+RTL passes on the mended one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F15-1
+     - With the packed ring backlogged and the packer pausing during bursts,
+       each restart of the packer on the bank of the burst's next read cost
+       a word read ahead, and from the third in a burst a slot was held with
+       ``ro_ready_i`` high (7 cycles in 8,000 without a word at the port).
+     - high
+     - With one word ahead in a data slot, or none in a header or a filler,
+       the readout passes the word on the packer's bank, reads the word
+       after it and reads the passed one in the next cycle, into the ahead
+       buffer when its slot must wait.
+     - Testbench run ``packer_pauses`` (after ``full_rate``) and the store
+       bench's stalled-consumer case. Status: covered, the runs pass.
+   * - F15-2
+     - Under the sustained workload partition writers whose heads share a
+       bank were granted in turn, no faster than they were fed, and a bank
+       that lost two of three cycles to the readout and the packer refused a
+       record of the third writer (7,005 of 7,006 taken).
+     - high
+     - The writers on a bank go fullest first, so that a writer that lost a
+       cycle of its bank to the readout or the packer catches up on the
+       others.
+     - Testbench run ``writer_rate`` (after ``workload``). Status: covered,
+       the run passes.

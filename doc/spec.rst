@@ -458,8 +458,9 @@ the packed ring words 2048 to 4095.
 Six ports reach the banks: four partition writers, the packer and the
 readout. Each writer has a queue of four words and the packer one of two. In
 each cycle every bank grants one port: the readout first, then the packer,
-then the partition writers in round robin. Only a queue's head requests, so a
-port's words land in order. A granted request is registered in the central
+then the partition writer with the most words queued, and writers with equal
+queues in round robin. Only a queue's head requests, so a port's words land
+in order. A granted request is registered in the central
 column and reaches the bank's pins in the next cycle. A ring's write pointer,
 as the readout sees it, advances over a word in the cycle after the word is
 written.
@@ -487,9 +488,10 @@ took it. A writer or the packer gives a word when it presents one to its
 queue, and the store takes it when the queue has room. The readout has a word
 to give in every cycle in which a burst is under way or an enabled ring holds
 unread words and its flow control allows an issue (Readout). The store takes
-it in the cycles in which the readout issues a read or sends a header. A cycle
-in which the readout holds its word back, for the packer's bank or for the
-spacing of its headers, is therefore offered and not taken. Filler slots count
+it in the cycles in which the readout issues a slot with a word, read then or
+before, or sends a header. A cycle in which the readout holds its word back,
+for the packer's bank with no word read ahead or for the spacing of its
+headers, is therefore offered and not taken. Filler slots count
 as neither. The figure ``store_rate_pct`` is the lowest ratio of taken to
 offered over the six ports, in percent, over a window in which every writer
 offers at least one word every two cycles, the packer one every cycle and the
@@ -543,12 +545,23 @@ meets the packer's bank gets past it only by falling a cycle behind. To keep
 one word a cycle at the port, the readout reads up to two words of a
 burst ahead of their slots. A slot that needs no read of its own (a header, a
 filler, a slot whose word was read ahead, or the last slot of a burst) reads
-the burst's next word in its place when the packer leaves that bank free. The
-next burst is chosen together with the last slot of a burst when that slot
-reads no bank, so that its first word can be read in that cycle and its
-second in the header's cycle. While a word is read ahead, a read that meets
-the packer's bank is put off by one cycle and the slot still issues. A slot is
-held back only when no word is read ahead.
+the burst's next word in its place. The next burst is chosen together with
+the last slot of a burst when that slot reads no bank, so that its first word
+can be read in that cycle and its second in the header's cycle. While two
+words are read ahead, a read that meets the packer's bank is put off by one
+cycle and the slot still issues. When the next slot would need the word on
+the packer's bank at once (one word ahead in a data slot, none in a header
+or a filler),
+the readout reads the word after it instead and reads the passed word in the
+next cycle, which the packer has left by then. A burst therefore keeps a word
+ahead however often the packer stops and restarts on the bank of its next
+read. The passed word is read in that cycle even if its slot has to wait for
+the consumer, and the slot then takes it as a word read ahead.
+
+Partition writers whose heads share a bank are granted no faster than they
+are fed, so a bank cycle that the readout or the packer takes from them
+stays in their queues. The writer with the most words queued is granted
+first, so that the one that lost the cycle catches up on the others.
 
 The read pipeline is:
 
@@ -573,8 +586,8 @@ The read pipeline is:
      - output register, ``ro_valid_o`` and ``ro_data_o``
 
 A read of the farthest bank therefore takes six cycles from ready to data,
-seven when the first read of a burst is held back for the packer's bank,
-against a limit of seven.
+also when a burst's first word is on the packer's bank, against a limit of
+seven.
 
 Register file and AXI slave
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

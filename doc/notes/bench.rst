@@ -113,7 +113,8 @@ Each run is selected by ``+test=NAME``. The design review cases are those of
 the project's design review table. Sign-off allows no more than twelve
 runs, so the later tests follow a run that also names them, each from a new
 reset after the run's own checks: ``packed_base`` after ``slices``,
-``full_rate`` after ``latency``, ``weights`` after ``axi`` and
+``full_rate`` and ``packer_pauses`` after ``latency``, ``writer_rate`` and
+``writer_ties`` after ``workload``, ``weights`` after ``axi`` and
 ``header_loss`` after ``overflow``. Each can also run alone.
 
 .. list-table::
@@ -380,14 +381,21 @@ In the workload window every writer offered 5,006 words in 10,012 cycles and
 the packer 10,003, and the store took all of them. The runs also pass with
 other seeds of ``$urandom`` and with random initial values.
 
-Over all runs the RTL reaches 99.9% of its lines and 99.0% of its branches.
+Over all runs the RTL reaches 99.4% of its lines and 97.6% of its branches
+at the top (run 025).
 What is left is the saturation of the gap counter, an unused partition
-register block, one branch of the packer's output stage and the test-mode
-reset bypass.
+register block, one branch of the packer's output stage, the test-mode
+reset bypass and three cases of the readout: a passed word read while its
+slot waits for the consumer, which the store bench's ``stall`` case reaches
+(43 times with seed 1), a filler that passes its resume word, and a read
+in a cycle in which its ring drops a word.
 
-The mutants check of sign-off catches 28 of 30 general and 19 of 20
-control mutants at the top, and 28 of 30 general and all 20 control mutants
-in the partition (run 023). The survivors are described below.
+The mutants check of sign-off catches 29 of 30 general and 19 of 20
+control mutants at the top (run 025), and 28 of 30 general and all 20
+control mutants in the partition (run 023). The survivors are described
+below. In run 025 one more survived at first, the round-robin term of
+the store's arbitration stuck at 1 for writers 0 and 2, which stops both
+when their queues are equal; ``writer_ties`` now catches it.
 
 Survivors
 ---------
@@ -888,7 +896,7 @@ for the rings they overrun and check invariants instead.
      - SR-6
 
 ``full_rate`` follows ``latency`` and ``header_loss`` follows ``overflow``
-in the bench's twelve entries.
+in the bench's twelve entries. The figures below are run 023's.
 
 .. list-table::
    :header-rows: 1
@@ -915,6 +923,75 @@ in the bench's twelve entries.
      - pass, ``store_rate_pct`` 100, the readout offered and took 10,012
        words in 10,012 cycles
 
+Store rate runs
+---------------
+
+``patches/tb_7_store_rates.patch`` adds three runs for the store's rates
+under load. Each drives its pulses from a fixed schedule (channel ``c``
+every ``period[c]`` cycles from ``first[c]``) and counts the cycles without
+a word at the port in a process of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 56 20 12
+
+   * - run
+     - what it checks
+     - specification
+     - review
+   * - ``packer_pauses``
+     - ``CTRL`` 0x110, every PMT a neighbour of every other,
+       ``COINC_WINDOW`` 0xFFFF. Channel ``c`` pulses one sample 300 over the
+       pedestal every 90 + (17c mod 41) cycles from cycle 16c mod 97, for
+       14,000 cycles, so that the packer writes in about seven cycles of
+       eight with pauses of a cycle or two. ``ro_ready_i`` is low for the
+       first 3,000 cycles, which fills the packed ring to its margin, and
+       high from then on. In an 8,000-cycle window from cycle 3,200
+       ``ro_valid_o`` must be high in every cycle, and so from 16 cycles
+       after ready rises to the end of the pulses, and the store must take
+       every word of the packer and the readout. Every packed HIT must then
+       decode to a reference record.
+     - Readout, Port statistics
+     - SR-6, F14-3, F15-1
+   * - ``writer_rate``
+     - The sustained workload: ``CTRL`` 0x11F, every PMT a neighbour of
+       every other, ``COINC_WINDOW`` 0xFFFF, ``DROP_MARK`` 64, ready high.
+       Channel ``c`` pulses every 8 cycles from cycle ``c`` mod 8 for
+       19,000 cycles, so each writer offers a record every other cycle and
+       the packer a word in every cycle. In a 14,000-cycle window from cycle
+       2,000 every port must take every word it offers, each writer must
+       offer at least every other cycle, and the port must show a word in
+       every cycle.
+     - Hit store, Port statistics
+     - SR-6, F15-2
+   * - ``writer_ties``
+     - From reset, ``CTRL`` 0x005 and only partitions 0 and 2 enabled, with
+       the same pulses every 8 cycles, so that their writers offer in the
+       same cycles at the same ring positions and meet on every bank with
+       queues of equal length. Both must take every record over 4,000
+       cycles.
+     - Hit store
+     - F15-2
+
+On release 1.5's RTL ``packer_pauses`` fails with 4 cycles without a word
+(8,008 of 8,012 readout words taken) and ``writer_rate`` with 7,005 of
+7,006 records of writer 2. ``writer_ties`` passes there and catches a
+mutant that stops both writers when their queues are equal (run 025).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result (run 025)
+   * - ``packer_pauses``
+     - pass, a word in every cycle, 8,012 of 8,012 readout words and 6,992
+       of 6,992 packer words, ``RING_LOST[4]`` 610
+   * - ``writer_rate``
+     - pass, 7,006 of 7,006 records of each writer, 14,012 of 14,012 words
+       of the packer and of the readout, a word in every cycle
+   * - ``writer_ties``
+     - pass, 2,006 of 2,006 records of writers 0 and 2
+
 Store bench
 -----------
 
@@ -924,11 +1001,12 @@ kit's behavioural bank models, and compares every output in every cycle
 with a cycle model of the store. The model is written from the sections
 Hit store, Port statistics and Readout of the specification and from the
 store's unit notes. It holds the writer and packer queues, the per-bank
-arbitration with its round-robin pointers, the grant stage, the visible
-write pointers, the readout engine (ready sample, reserved count, burst and
-header state, ring margin, fillers, packed-word discard, the packer's bank
-rule and the reads ahead of their slots) and the skid buffer as a queue of
-words in issue order.
+arbitration (fullest writer first, round-robin pointers among equal
+queues), the grant stage, the visible write pointers, the readout engine
+(ready sample, reserved count, burst and header state, ring margin,
+fillers, packed-word discard, the packer's bank rule, the reads ahead of
+their slots and the passed words) and the skid buffer as a queue of words
+in issue order.
 
 In every cycle the bench compares ``ro_valid_o`` and ``ro_data_o``, every
 writer's ready and ``pk_ready_o``, ``ring_lost_o``, ``raw_lost_event_o`` and
@@ -971,6 +1049,11 @@ discard after a packed loss meets FULL_TIME and SLICE words at random.
    * - ``packer``
      - Ring 0 read at full speed while the packer is offered words at 10 to
        100 percent, and a raw word on the next bank of an idle packer.
+   * - ``stall``
+     - Only the packed ring, held at its limit while the packer writes with
+       pauses. Whenever a passed word's slot has to wait, ready stays low
+       for 150 cycles, longer than the writer takes to come round to a word
+       behind the ring's margin. At least one such wait must occur.
    * - ``skid``
      - All rings hold words while ready follows the patterns 10, 01, 1100,
        110, 100 and 1000000000, random ready at 10, 50 and 90 percent,
@@ -1031,8 +1114,8 @@ reached from the ports.
 Results
 ~~~~~~~
 
-Four seeds take 386,730 cycles and about 13 s. With seed 1 the bench
-checks 68,715 words at the port (2,770 headers, 786 fillers and 1,036
+Four seeds take 411,822 cycles and about 15 s (run 025). With seed 1 the
+bench checks 71,711 words at the port (2,856 headers, 939 fillers and 1,439
 discarded packed words among them).
 
 .. list-table::
@@ -1049,15 +1132,17 @@ discarded packed words among them).
    * - words delivered per cycle with ready high, traffic window
      - 1.000
    * - reads made ahead of their slots
-     - 64,341
+     - 67,804
    * - reads put off for the packer with a slot issued
-     - 164
-   * - slots held for the packer with 0 and 1 words queued
-     - 52 and 5
+     - 113
+   * - words passed over for the packer, read while their slot waited
+     - 137, 43
+   * - slots held for the packer
+     - 0 (52 and 5 with 0 and 1 packer words queued on release 1.5's RTL)
    * - bursts chosen beside the last slot of a burst
-     - 2,349
+     - 2,477
    * - bank cycles with 2, 3 and 4 writer heads
-     - 21,751, 127 and 108
+     - 19,730, 119 and 106
    * - resets with words queued and in the grant stage
      - 24
 
@@ -1081,6 +1166,10 @@ The bench fails on changed copies of the store's RTL:
      - the first data word reads back as zero
    * - grant stage not cleared by reset, registers starting at zero
      - a word granted before a reset is written and read out after it
+   * - a passed word read only when its slot issues (071646a, with its own
+       model)
+     - ``stall``: read of ring 4 word 614 finds word 2662 in its slot
+       (run 025)
 
 Stage bench
 -----------

@@ -81,10 +81,23 @@ in the grant stage, so no address is stored per entry.
 
 In each cycle the arbiters compare the bank bits (address bits [3:0]) of the
 readout request and of the five queue heads. A bank grants the readout first,
-then the packer, then the writers in round robin. Each bank keeps its own
-round-robin pointer, which moves to the writer after the one it granted. The
-granted port's queue pops at once, so the next word of that port requests in
-the next cycle, and a port's words reach the banks in order.
+then the packer, then the writer with the most words queued. Writers with
+equal queues take turns: each bank keeps its own round-robin pointer, which
+moves to the writer after the one it granted. The granted port's queue pops
+at once, so the next word of that port requests in the next cycle, and a
+port's words reach the banks in order.
+
+Writers fed at the full rate of one word every two cycles move on by half a
+bank a cycle, so writers whose ring pointers agree in their bank bits share
+a bank for as long as they are fed, and each is granted no faster than it is
+fed. In turn, the third writer of such a train sits at three of its four
+entries, and a cycle that the readout or the packer takes from the train's
+bank stays in the queues. Two such cycles close together, such as the
+readout's reads of one bank at a burst change or a packed burst read a
+cycle ahead of the packer on the same banks, then refuse a record (release
+1.5, sustained workload). Granting the fullest queue first lets the writer
+that lost the cycle overtake the others on that bank, whose queues have
+room, and spreads the train's backlog over its writers.
 
 The grant stage registers a valid bit per port, the queue entry index of each
 writing port and the readout's address. It needs no address of a writing port,
@@ -236,7 +249,7 @@ Because a burst and the packer both advance one bank a cycle, a burst that
 starts on the packer's next bank would wait at its first read, and each wait
 would leave a cycle without a word at the port six cycles later. The engine
 therefore reads ahead. Every slot that needs no read of its own reads the
-burst's next word instead, when its bank is free of the packer:
+burst's next word instead, when its bank is free:
 
 - the header slot, and the last slot of a burst with the next ring's first
   word when the next burst is chosen beside it,
@@ -249,11 +262,38 @@ two). A read ahead carries the slot tag ``fetch``, and at the return stage its
 word goes into a two-entry buffer with its discard flag. A slot whose word was
 read ahead carries ``ahead`` and takes its word from that buffer in place of
 the return register. Slot order and word order are the same, so the buffer is
-a plain FIFO. While a word is read ahead, a read that meets the packer's bank
-is put off and the slot issues from the buffer. A slot is held back only when
-nothing is read ahead. A read ahead in a header or filler slot follows that
-cycle's drop on its ring, so it reads the oldest word after the drop, and the
-ring's read pointer moves past both.
+a plain FIFO. While two words are read ahead, a read that meets the packer's
+bank is put off and the slot issues from the buffer. A read ahead in a header
+or filler slot follows that cycle's drop on its ring, so it reads the oldest
+word after the drop, and the ring's read pointer moves past both.
+
+Words ahead come back only in slots without a read of their own, one a burst
+in steady state, while the packer can stop and restart on the bank of the
+burst's next read any number of times in a burst. A put-off read costs a word
+ahead, so with put-offs alone a burst ran out of them at the third restart and
+held a slot (release 1.5, packed ring backlogged). Instead, when the next
+slot would take the word on the packer's bank straight from its own read,
+the engine passes it:
+
+- In the pass cycle it reads the word after it, which goes into the buffer
+  as a word ahead, and moves the ring's read pointer past both words. The
+  flag ``passed`` marks ``burst_ptr`` as the passed word.
+- In the next cycle it reads the passed word. The packer has moved on by one
+  bank or stopped, so that bank is free. If the passed word's slot issues in
+  that cycle, the read is its own. If the slot waits for the consumer, the
+  read carries the tag ``hold``, and at the return stage its word goes into
+  the buffer entry in front of the head, which is always free then, so that
+  the slot takes it as a word read ahead. The passed word has left the
+  ring's count, so it must be read before the writer can come round to it.
+
+A pass is made from one word ahead in a data slot, from none in a pending
+header or a filler, and from an idle engine's header when the chosen ring's
+first word is on the packer's bank, whenever the burst has a word after the
+passed one. A burst then keeps a word ahead whatever the packer does. A slot
+meets the packer's bank with no word ahead only near the end of a burst,
+after a read put off or a filler without a word after the passed one, and
+the packer has left that bank when the slot reads it. The store bench holds
+no slot for the packer's bank in six seeds (run 025).
 
 Ring margin and losses
 ----------------------
@@ -282,7 +322,9 @@ or 1984. The writer's next
 accepted word is at most five further on (four queue entries and the grant
 stage), so it is at least 58 slots short of ``s`` plus the ring size. A read
 reaches its bank two cycles after it is issued, so no read meets a write to
-its slot.
+its slot. A pass reads the word after the read pointer and takes both words
+from the count, and the passed word is read in the next cycle, while the
+ring has gained one word at most, so it keeps the same margin.
 
 Decisions where the specification is silent:
 
@@ -298,7 +340,8 @@ Decisions where the specification is silent:
 - The discard of packed words after a loss starts with the first packed read
   issued after the drop, so words read before it are sent. A read ahead in a
   header or filler slot comes after that cycle's drop and starts the discard
-  itself. A header issued without a packed read leaves the discard pending. It lasts across
+  itself. At a pass the discard waits for the passed word, which comes first
+  at the port, and not for the word read past it. A header issued without a packed read leaves the discard pending. It lasts across
   bursts of other rings and ends at the first FULL_TIME or SLICE word read,
   which is sent.
 - A burst in flight is finished when its ring is disabled. The header has
@@ -331,11 +374,13 @@ When two requests meet
    * - packer and a partition writer on one bank
      - the packer is granted
    * - two or more partition writers on one bank
-     - round robin per bank, starting after the writer that bank granted last
+     - the writer with the most words queued, and among equal queues round
+       robin per bank, starting after the writer that bank granted last
        (writer 0 after reset)
    * - readout read and the packer's next write on one bank
-     - the read is put off by one cycle, the slot is held only when no word
-       is read ahead, and the packer is never held by it
+     - with two words ahead the read is put off by one cycle, with one (none
+       in a header) the word is passed and read in the next cycle, and the
+       packer is never held by it
    * - a read and a write on one slot
      - cannot occur, the readout drops words at the margin first
    * - a word written and read in the same cycle
@@ -395,10 +440,10 @@ Flops by part, as written in the RTL.
    * - read-ahead buffer and its pointers
      - 132
    * - ready sample, slot pipeline, request, header, burst state, read-ahead
-       count, reserved count, held flag
-     - 107
+       count, reserved count, held flag, passed-word state
+     - 114
    * - total
-     - 2,738
+     - 2,745
 
 A trial synthesis of ``hag_store`` alone at the slow corner gives about 20,100
 cells, 2,739 of them flops. The read-ahead adds about 1,400 cells, and its
