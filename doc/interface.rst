@@ -415,8 +415,9 @@ Where requests meet
        passed to the register file completes, one not yet passed never
        happens, so a register never holds a mix of old and new bits
    * - two store ports on one bank in one cycle
-     - the readout first, then the packer, then the partition writers in
-       round robin; a port's own words land in the order it sent them
+     - the readout first, then the packer, then the partition writer with
+       the most words queued, and writers with equal queues in turn; a
+       port's own words land in the order it sent them
    * - the packed ring disabled in ``CTRL`` and enabled again
      - items that the packer took while it saw the ring disabled are dropped
        whole, and the first HIT word after the enable follows a FULL_TIME or

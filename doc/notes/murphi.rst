@@ -159,10 +159,13 @@ Checks
 Left out
 ~~~~~~~~
 
-The model leaves out the other three writers and their round robin, the other
-banks, the packer's data and ring, bursts, headers and their counts, filler
-words, the packed ring's replacement of words up to the next time base, the
-lost-word counters and the port statistics.
+The model leaves out the other three writers and their arbitration, the
+other banks, the packer's data and ring, bursts, headers and their counts,
+filler words, the packed ring's replacement of words up to the next time
+base, the lost-word counters and the port statistics. It reads one word a
+slot in ring order, so it also leaves out the reads ahead and the passes of
+the packer's bank, which read a word before the one ahead of it; the store
+bench checks those against the margin (Store bench).
 
 Results
 -------
