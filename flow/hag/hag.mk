@@ -217,7 +217,7 @@ TOP_ECO_CAPS := ECO_SLOW_CAP=1.12 ECO_FAST_CAP=0.88
 TOP_ECO_ROUTE_ARGS := -droute_end_iter 64 -verbose 1 -droute_time_limit 2700
 TOP_ECO_INPUTS = $(TOP)/route/hag.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_PART_VIEW_FILES) flow/scripts/hag_eco.tcl $(PNR_REPAIR_HOOK) $(PNR_ROUTER_HOOK) \
   flow/scripts/cut_resistance.tcl flow/scripts/scale_spef.py flow/scripts/scale_rules.py flow/scripts/hag_report_tree.tcl
-TOP_ECO_SETTINGS = $(TOP_ECO_MARGIN) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_CAPS) $(TOP_ECO_CLOCK_SLEW) \
+TOP_ECO_SETTINGS = $(TOP_ECO_MARGIN) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_CAPS) $(TOP_ECO_CLOCK_SLEW) $(TOP_ECO_PORT_SKEW) \
   $(TOP_ECO_ROUTE_ARGS) $(call config_value,$(TOP_CONFIG),FILL_CELLS)
 
 $(TOP)/eco/inputs.txt: $(TOP)/route/hag.odb FORCE
@@ -231,9 +231,16 @@ eco-top: $(TOP)/eco/hag.odb
 # it (run 020), so 0.16 ns keeps about 0.13 ns there.
 TOP_ECO_CLOCK_SLEW := 0.16
 
+# A port register whose clock arrives more than 0.4 ns from the mean of
+# clk's port registers, by the ECO's placement estimate, gets its clock
+# from an earlier tree net. Sign-off allows 0.5 ns with its extraction, which
+# read the late register of run 025 1.35 times as far off as the estimate.
+TOP_ECO_PORT_SKEW := 0.4
+
 # $(call top_eco,OUT_DIR,DATABASE,SDC,PASSES)
 top_eco = $(call pnr_script,flow/scripts/hag_eco.tcl,$(1)/eco.log,\
   ECO_DIR=$(1) ECO_DB=$(2) ECO_SDC=$(3) ECO_PASSES="$(4)" ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) $(TOP_ECO_CAPS) \
+  ECO_PORT_SKEW=$(TOP_ECO_PORT_SKEW) $(5) \
   ECO_LEFS="$(TOP_LEFS)" ECO_LIBS_SLOW="$(TOP_SLOW_LIBS)" ECO_LIBS_FAST="$(TOP_FAST_LIBS)" \
   ECO_DONT_USE="$(SYNTH_DONT_USE) sg13g2_slgcp_1" ECO_MARGIN=$(TOP_ECO_MARGIN) \
   ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
@@ -246,11 +253,14 @@ top_eco = $(call pnr_script,flow/scripts/hag_eco.tcl,$(1)/eco.log,\
 # so one pass at the slow corner's capacitance serves. Func follows, so
 # that its repair has the last word (run 017: the shift round's reroutes,
 # made last, left a bank input 0.032 ns short in func), first at nominal
-# capacitance and then at the slow corner's.
+# capacitance and then at the slow corner's. Last, the port registers that
+# the tree reaches far from their clock's mean get earlier clocks, and func
+# is repaired once more at the slow corner's capacitance.
 $(TOP)/eco/hag.odb: $(TOP)/eco/inputs.txt
-	@mkdir -p $(TOP)/eco/shift
+	@mkdir -p $(TOP)/eco/shift $(TOP)/eco/func
 	$(call top_eco,$(TOP)/eco/shift,$(TOP)/route/hag.odb,$(TOP_SHIFT_SDC),slow)
-	$(call top_eco,$(TOP)/eco,$(TOP)/eco/shift/hag.odb,$(TOP_SDC),nominal slow)
+	$(call top_eco,$(TOP)/eco/func,$(TOP)/eco/shift/hag.odb,$(TOP_SDC),nominal slow)
+	$(call top_eco,$(TOP)/eco,$(TOP)/eco/func/hag.odb,$(TOP_SDC),slow,ECO_PORT_CLOCKS=1)
 	$(call top_report,eco,extraction,REPORT_DEF=$(TOP)/eco/hag.def)
 	@cat $(TOP)/eco/worst_*.txt
 

@@ -139,6 +139,146 @@ proc clock_pin_buffers {block} {
     puts "eco: $count clock pins buffered"
 }
 
+# PORT REGISTER CLOCKS
+# Sign-off holds every register on a port path within 500 ps of the mean
+# arrival of its clock's port registers. A chain end that the tree reaches
+# late breaks it: in run 025 scan_out_o[17] ended on group 2's read flag,
+# which the tree reached 0.705 ns after the mean. With ECO_PORT_CLOCKS set,
+# each port register more than ECO_PORT_SKEW from that mean gets a buffer
+# beside its clock pin, fed from the tree net of clk_i that brings it
+# nearest to the mean.
+proc port_registers {} {
+    set inputs {}
+    foreach port [all_inputs] {
+        if {![regexp {^(clk|rst|scan_en|test_mode)} [get_full_name $port]]} {
+            lappend inputs $port
+        }
+    }
+    set registers [dict create]
+    foreach pin [concat [get_fanout -from $inputs -flat -endpoints_only] \
+                     [get_fanin -to [all_outputs] -flat -startpoints_only]] {
+        set name [get_full_name $pin]
+        set slash [string last / $name]
+        if {$slash < 0} {
+            continue
+        }
+        set inst [string range $name 0 [expr {$slash - 1}]]
+        set cell [get_cells -quiet $inst]
+        if {$cell eq "" || [get_property $cell is_macro] || [get_pins -quiet $inst/CLK] eq ""
+            || [string match {*gcp*} [get_property $cell ref_name]]} {
+            continue
+        }
+        dict set registers $inst 1
+    }
+    return [dict keys $registers]
+}
+
+proc on_clk {pin} {
+    expr {[lsearch -exact [lmap clock [get_property $pin clocks] {get_property $clock name}] clk] >= 0}
+}
+
+proc port_register_clocks {block} {
+    set dbu [$block getDbUnitsPerMicron]
+    estimate_parasitics -placement
+    set arrivals {}
+    foreach name [port_registers] {
+        set pin [get_pins -quiet $name/CLK]
+        if {$pin eq "" || ![on_clk $pin]} {
+            continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival ne "" && $arrival > 0 && $arrival < 1e10} {
+            lappend arrivals [list $name $arrival]
+        }
+    }
+    set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals {lindex $entry 1}]] / [llength $arrivals]}]
+    puts [format "eco: %d port registers of clk, mean clock arrival %.3f ns" [llength $arrivals] $mean]
+
+    set master [[ord::get_db] findMaster sg13g2_buf_4]
+    set count 0
+    foreach entry $arrivals {
+        lassign $entry name arrival
+        if {abs($arrival - $mean) <= $::env(ECO_PORT_SKEW)} {
+            continue
+        }
+        set inst [$block findInst $name]
+        set iterm [$inst findITerm CLK]
+        set box [$iterm getBBox]
+        set buffer [odb::dbInst_create $block $master eco_port_clock_$count]
+        set net [odb::dbNet_create $block eco_port_clock_$count]
+        $net setSigType CLOCK
+        $iterm disconnect
+        $iterm connect $net
+        [$buffer findITerm X] connect $net
+        $buffer setLocation [expr {[$box xCenter] - [$master getWidth] / 2}] [$box yCenter]
+        $buffer setPlacementStatus PLACED
+
+        # Tree nets of clk_i with a driver of their own and few loads, as
+        # candidates; the first pick allows 0.15 ns for buffer and wire,
+        # later picks the error of the one before.
+        set candidates {}
+        foreach tree [$block getNets] {
+            if {[$tree getSigType] ne "CLOCK" || [llength [$tree getITerms]] > 8
+                || [string match {bank_clock_*} [$tree getName]] || [string match {eco_port_clock_*} [$tree getName]]} {
+                continue
+            }
+            foreach driver [$tree getITerms] {
+                if {![$driver isOutputSignal]} {
+                    continue
+                }
+                set driver_pin [get_pins -quiet "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+                if {$driver_pin eq "" || ![on_clk $driver_pin]} {
+                    continue
+                }
+                set at [get_property $driver_pin arrival_max_rise]
+                if {$at ne "" && $at > 0 && $at < 1e10} {
+                    set where [[$driver getInst] getBBox]
+                    lappend candidates [list $tree $at [$where xCenter] [$where yCenter]]
+                }
+            }
+        }
+        set extra 0.15
+        set tried {}
+        set closest ""
+        for {set pick 0} {$pick < 8} {incr pick} {
+            set best ""
+            set best_cost 1e9
+            foreach candidate $candidates {
+                lassign $candidate tree at x y
+                set distance [expr {double(abs($x - [$box xCenter]) + abs($y - [$box yCenter])) / $dbu}]
+                set cost [expr {abs($at + $extra - $mean) + $distance / 2000.0}]
+                if {[$tree getName] ni $tried && $cost < $best_cost} {
+                    lassign $candidate best best_at
+                    set best_cost $cost
+                }
+            }
+            if {$best eq ""} {
+                break
+            }
+            lappend tried [$best getName]
+            [$buffer findITerm A] disconnect
+            [$buffer findITerm A] connect $best
+            estimate_parasitics -placement
+            set reached [get_property [get_pins $name/CLK] arrival_max_rise]
+            if {$closest eq "" || abs($reached - $mean) < abs($closest_reached - $mean)} {
+                set closest $best
+                set closest_reached $reached
+            }
+            if {abs($reached - $mean) < $::env(ECO_PORT_SKEW) / 2.0} {
+                break
+            }
+            set extra [expr {$reached - $best_at}]
+        }
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $closest
+        set_dont_touch [get_cells eco_port_clock_$count]
+        puts [format "eco: port register %s clock at %.3f ns, fed from %s, now %.3f ns" \
+            $name $arrival [$closest getName] $closest_reached]
+        incr count
+    }
+    puts "eco: $count port register clocks moved"
+}
+
 # STRUCTURAL EDITS
 # Timed on the database as it came, scan outputs and slow clock pins get
 # their buffers, which are placed, and their nets routed.
@@ -158,6 +298,9 @@ remove_fillers
 global_route -start_incremental
 scan_out_buffers $block
 clock_pin_buffers $block
+if {[info exists ::env(ECO_PORT_CLOCKS)] && $::env(ECO_PORT_CLOCKS)} {
+    port_register_clocks $block
+}
 
 # Only new cells move in legalisation.
 set locked {}
