@@ -204,7 +204,7 @@ proc port_register_clocks {block} {
         set inst [$block findInst $name]
         set iterm [$inst findITerm CLK]
         set box [$iterm getBBox]
-        set buffer [odb::dbInst_create $block $master eco_port_clock_$count]
+        set buffer [odb::dbInst_create $block $master eco_port_clock_buffer_$count]
         set net [odb::dbNet_create $block eco_port_clock_$count]
         $net setSigType CLOCK
         $iterm disconnect
@@ -271,7 +271,7 @@ proc port_register_clocks {block} {
         }
         [$buffer findITerm A] disconnect
         [$buffer findITerm A] connect $closest
-        set_dont_touch [get_cells eco_port_clock_$count]
+        set_dont_touch [get_cells eco_port_clock_buffer_$count]
         puts [format "eco: port register %s clock at %.3f ns, fed from %s, now %.3f ns" \
             $name $arrival [$closest getName] $closest_reached]
         incr count
