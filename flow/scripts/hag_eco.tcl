@@ -145,8 +145,8 @@ proc clock_pin_buffers {block} {
 # late breaks it: in run 025 scan_out_o[17] ended on group 2's read flag,
 # which the tree reached 0.705 ns after the mean. With ECO_PORT_CLOCKS set,
 # each port register more than ECO_PORT_SKEW from that mean gets a buffer
-# beside its clock pin, fed from the tree net of clk_i that brings it
-# nearest to the mean.
+# beside its clock pin, fed from the net of its own branch of the tree, below
+# the same clock gate, that brings it nearest to the mean.
 proc port_registers {} {
     set inputs {}
     foreach port [all_inputs] {
@@ -171,6 +171,41 @@ proc port_registers {} {
         dict set registers $inst 1
     }
     return [dict keys $registers]
+}
+
+# The net at the top of a clock net's chain of buffers and inverters (a
+# clock gate's output or the clock port), with the chain's inversion. A
+# register may only move to a net with the same root and inversion.
+proc clock_root {net} {
+    set inversions 0
+    while {[llength [$net getBTerms]] == 0} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match {sg13g2_inv_*} $master]} {
+            incr inversions
+        } elseif {![string match {sg13g2_buf_*} $master]} {
+            break
+        }
+        set next NULL
+        foreach input [$driver getITerms] {
+            if {[$input isInputSignal]} {
+                set next [$input getNet]
+            }
+        }
+        if {$next eq "NULL"} {
+            break
+        }
+        set net $next
+    }
+    return [list [$net getName] [expr {$inversions % 2}]]
 }
 
 proc on_clk {pin} {
@@ -204,6 +239,7 @@ proc port_register_clocks {block} {
         set inst [$block findInst $name]
         set iterm [$inst findITerm CLK]
         set box [$iterm getBBox]
+        set root [clock_root [$iterm getNet]]
         set buffer [odb::dbInst_create $block $master eco_port_clock_buffer_$count]
         set net [odb::dbNet_create $block eco_port_clock_$count]
         $net setSigType CLOCK
@@ -213,13 +249,14 @@ proc port_register_clocks {block} {
         $buffer setLocation [expr {[$box xCenter] - [$master getWidth] / 2}] [$box yCenter]
         $buffer setPlacementStatus PLACED
 
-        # Tree nets of clk_i with a driver of their own and few loads, as
+        # Nets of the register's own branch of the tree with few loads, as
         # candidates; the first pick allows 0.15 ns for buffer and wire,
         # later picks the error of the one before.
         set candidates {}
         foreach tree [$block getNets] {
             if {[$tree getSigType] ne "CLOCK" || [llength [$tree getITerms]] > 8
-                || [string match {bank_clock_*} [$tree getName]] || [string match {eco_port_clock_*} [$tree getName]]} {
+                || [string match {bank_clock_*} [$tree getName]] || [string match {eco_port_clock_*} [$tree getName]]
+                || [clock_root $tree] ne $root} {
                 continue
             }
             foreach driver [$tree getITerms] {
