@@ -1,19 +1,19 @@
 name,figure,value
 hag,bench_ro_latency_cycles,6
 hag,bench_store_rate_pct,100
-hag,cell_area_um2,1.3164e+06
-hag,core_area_um2,6.87258e+06
-hag,die_area_um2,6.91776e+06
+hag,cell_area_um2,1.28311e+06
+hag,core_area_um2,6.85974e+06
+hag,die_area_um2,6.90488e+06
 hag,excepted_endpoints,36
 hag,exceptions,9
-hag,hold_slack_ns,0.095356
+hag,hold_slack_ns,0.097231
 hag,max_delays_ns,24
 hag,period_ns,8
-hag,power_mw,136.676
-hag,setup_slack_ns,0.232104
-hag,synth_cells,56858
-hag,timed_endpoints,55419
-hag,wire_length_um,8.01615e+06
+hag,power_mw,134.332
+hag,setup_slack_ns,0.214913
+hag,synth_cells,57073
+hag,timed_endpoints,55461
+hag,wire_length_um,7.71848e+06
 hag_eco1,bench_ro_latency_cycles,6
 hag_eco1,bench_store_rate_pct,100
 hag_eco1,cell_area_um2,1.26618e+06
