@@ -3,14 +3,16 @@ Closure report
 
 Rangitoto-HAG is built in IHP SG13G2 at 125 MHz as four hardened channel
 partitions (``hag_part``) and a top (``hag``) with sixteen store banks.
-Release 1.5 lays both levels out anew from the RTL, which mends four faults
-of release 1.4 and holds its coincidence count: the partition in run 023,
-the top in run 024. Both give SIGNOFF PASS, with ``--record`` and ``signoff
-run --release``. One of the design's own targets is missed: the idle power
-with a noisy pedestal is 19.9% of full load against at most 15% (Idle
-power). Every other own target is met. The partition's placed slack and the
-top's route-stage setup, which the tree, global routing and the top's ECO
-repair, are listed open.
+Release 1.5 lays both levels out from the RTL, which mends four faults of
+release 1.4 and holds its coincidence count: the partition in run 023, the
+top in run 025, which also mends two faults of release 1.5's store rates
+(the readout's slot held while the packer pauses, a partition writer
+refused under the sustained workload). Both give SIGNOFF PASS, with
+``--record`` and ``signoff run --release``. One of the design's own targets
+is missed: the idle power with a noisy pedestal is 19.7% of full load
+against at most 15% (Idle power). Every other own target is met. The placed
+slack of both levels and the top's route-stage setup and router violations,
+which the tree, global routing and the top's ECO repair, are listed open.
 
 Each figure below names the run that measured it, and each run its commit.
 Where a section gives the figures of an earlier run, they explain how a
@@ -34,38 +36,47 @@ Release 1.5
      - ``packed_base``, ``header_loss``, ``full_rate`` and ``weights`` fail
        on release 1.4's RTL and pass, ``weights`` at ``TAPS`` 2 and 8
      - 023
+   * - faults of release 1.5
+     - a bench run for each, failing on release 1.5's RTL
+     - ``packer_pauses`` and ``writer_rate`` fail on release 1.5's RTL and
+       pass, at ``TAPS`` 2 and 8
+     - 025
    * - testbench, coverage and mutants
      - every run passes, 90%, 85% and 70%
      - 12 runs at each level and 9 at ``TAPS`` = 8 pass; lines and branches
-       99.9% and 98.3% at the top, 99.7% and 97.9% in the partition;
-       mutants 28 of 30 and 19 of 20 at the top, 28 of 30 and 20 of 20 in
-       the partition
-     - 023
+       99.4% and 97.6% at the top (run 025), 99.7% and 97.9% in the
+       partition; mutants 29 of 30 and 19 of 20 at the top (run 025), 28 of
+       30 and 20 of 20 in the partition
+     - 023, 025
    * - store rate and readout rate
      - 100%, a word every cycle under full load
-     - 100%, with held-back readout cycles counted as offered; a word in
-       each of 4,012 cycles (``full_rate``)
-     - 023
+     - 100%, with held-back readout cycles counted as offered; every port
+       takes every word of the sustained workload over 14,012 cycles
+       (``writer_rate``); a word in each of 4,012 cycles with the packer
+       writing in every cycle (``full_rate``) and in each of 8,012 with the
+       packer pausing during bursts (``packer_pauses``)
+     - 025
    * - sign-off of ``hag_part``
      - SIGNOFF PASS
      - SIGNOFF PASS with ``--record`` (28 checks) and ``--release`` (29):
-       setup +0.538 ns (slow), hold +0.094 ns (fast), 18.59 mW
-     - 023
+       setup +0.538 ns (slow), hold +0.094 ns (fast), 18.59 mW; the same
+       layout passed again in run 025 (29 checks)
+     - 023, 025
    * - sign-off of ``hag``
      - SIGNOFF PASS
      - SIGNOFF PASS with ``--record`` (30 checks) and ``--release``: setup
-       +0.232 ns (slow), hold +0.095 ns (fast), 136.68 mW
-     - 024
+       +0.215 ns (slow), hold +0.097 ns (fast), 134.33 mW
+     - 025
    * - idle power
      - at most 15% of full load
-     - missed: 19.9% (19.56 against 98.48 mW)
-     - 024
+     - missed: 19.7% (19.50 against 98.78 mW)
+     - 025
    * - routed slack in CI
      - judged at both levels, misses listed
      - partition +0.603 ns setup and +0.097 ns hold at the route stage
-       (run 023); top -1.351 ns setup (listed, before the ECO) and
-       +0.104 ns hold (run 024)
-     - 023, 024
+       (run 023); top -2.535 ns setup and 123 router violations (listed,
+       before the ECO) and +0.073 ns hold (run 025)
+     - 023, 025
 
 The own checks ran on the final layouts with ``make simchecks
 layoutchecks check-floorplan``, and the hand-off read-back with ``make
@@ -73,13 +84,16 @@ handoff handoff-check`` (Targets).
 
 These stay open for release 1.5:
 
-- The top's route stage ends 1.351 ns short (run 024): the detailed route
-  takes 309 nets round the banks, because part of the logic that selects a
-  bank's drive stands in another group's channel or in the strip under the
-  banks. The ECO repairs it (+0.232 ns at sign-off), but a placement that
-  keeps each group's logic at its own channel would leave the ECO less to
-  do; regions that held it in the channels during global placement crowded
-  the strip and did not route in time (run 024).
+- The top's route stage ends 2.535 ns short with 123 router violations over
+  the southern banks of group 2 (run 025): the detailed route takes nets
+  round the banks, because part of the logic that selects a bank's drive
+  stands in another group's channel or in the strip under the banks, and
+  the central column beside the southern bank row is crowded. The ECO
+  repairs both (+0.215 ns at sign-off), but a placement that keeps each
+  group's logic at its own channel would leave the ECO less to do; regions
+  that held it in the channels during global placement crowded the strip
+  and did not route in time (run 024), and the mended store's first
+  placements did not route at all (run 025).
 - The idle target (above, and Idle power).
 - ``check_floorplan``'s scan chain trace cannot judge a routed layout. With
   ``--routed`` it leaves the chains to the scan shift simulation, which
@@ -88,10 +102,10 @@ These stay open for release 1.5:
 - At ``TAPS`` = 8 three bench runs are left out (``channel``, ``coinc`` and
   ``model``), because their stimulus or locked data is fixed for two taps
   (``signoff/pending``, ``bench_taps8_runs``).
-- CI takes 38 minutes against an aim of 30: 38.0 minutes alone on a clean
-  clone of 67dd61d, 38.5 minutes on c8dff42 beside a ``make -k signoff``
-  (run 024). The top's detailed route, which CI needs for its routed slack,
-  takes about 11 of them.
+- CI takes 39 minutes against an aim of 30: 39.4 minutes on a clean clone
+  of 2a27f02 beside the working build's layout runs (run 025). The top's
+  detailed route, which CI needs for its routed slack, takes about 14 of
+  them.
 
 Targets
 -------
@@ -112,12 +126,12 @@ Targets
    * - port budgets
      - ADC 3.2, time 4.0, readout 3.6, AXI 7.2 ns
      - met at both levels' sign-off, in flat timing and in the hand-off read-back
-     - 023, 024
+     - 023, 025
      - met
    * - utilisation after placement
      - partitions 62%, top 60%, or more
-     - 79.4% in the partition, 61.2% at the top
-     - 023
+     - 79.4% in the partition (run 023), 61.7% at the top (run 025)
+     - 023, 025
      - met
    * - plain channels between partitions
      - at most 40 um
@@ -126,54 +140,55 @@ Targets
      - met
    * - store rate
      - 100%
-     - 100%, held-back readout cycles counted as offered
-     - 023
+     - 100%, held-back readout cycles counted as offered; every port takes
+       every word of the sustained workload (``writer_rate``)
+     - 025
      - met
    * - farthest-bank read
      - at most 7 cycles
      - 6 cycles, RTL and routed netlist (timing an estimate)
-     - 024
+     - 025
      - met
    * - four-state reset
      - no control output unknown after reset
      - none, on the RTL and on the top's routed netlist
-     - 024
+     - 025
      - met
    * - idle power
      - at most 15% of full load
-     - 19.9% (19.56 against 98.48 mW), standard cells only, extracted parasitics, noisy pedestal (an estimate)
-     - 024
+     - 19.7% (19.50 against 98.78 mW), standard cells only, extracted parasitics, noisy pedestal (an estimate)
+     - 025
      - missed, listed in ``signoff/pending``
    * - static IR drop
      - 3% per rail, 1.5% for each level
-     - 0.08% in the partition (run 023), 0.12% at the top (run 024; banks an estimate)
-     - 023, 024
+     - 0.08% in the partition (run 023), 0.13% at the top (run 025; banks an estimate)
+     - 023, 025
      - met
    * - electromigration
      - within the LEF's DC limits
-     - 10.1% of the limit in the partition (run 023), 18.8% at the top (run 024)
-     - 023, 024
+     - 10.1% of the limit in the partition (run 023), 16.4% at the top (run 025)
+     - 023, 025
      - met
    * - outline
      - at most 7 mm2
-     - 6.92 mm2 (3408.00 x 2029.86 um)
-     - 023
+     - 6.91 mm2 (3408.00 x 2026.08 um)
+     - 025
      - met
    * - cells
      - about 130,000 as placed, ``TAPS`` 2 to 8
-     - 132,402 synthesized at ``TAPS`` = 2
-     - 023
+     - 132,637 synthesized at ``TAPS`` = 2
+     - 025
      - near the estimate when synthesized
    * - sign-off of every level
      - SIGNOFF PASS
-     - SIGNOFF PASS for ``hag_part`` (run 023) and ``hag`` (run 024), each
+     - SIGNOFF PASS for ``hag_part`` (run 023) and ``hag`` (run 025), each
        with ``--record`` and ``--release``
-     - 023, 024
+     - 023, 025
      - met
    * - flat timing
      - closes in every mode, extracted parasitics
-     - closes: func setup +0.232 ns (slow), hold +0.092 ns (func) and +0.091 ns (shift) at the fast corner, extracted parasitics of both levels, 172,866 cells
-     - 024
+     - closes: func setup +0.215 ns (slow), hold +0.094 ns (func) and +0.094 ns (shift) at the fast corner, extracted parasitics of both levels, 170,945 cells
+     - 025
      - met
 
 Timing
@@ -195,17 +210,17 @@ and sign-off's ``sdc`` check holds them to the specification's limits.
      - +0.094
      - 023
    * - ``hag``
-     - +0.232
-     - +0.095
-     - 024
+     - +0.215
+     - +0.097
+     - 025
    * - both, flat
-     - +0.232
-     - +0.091
-     - 024
+     - +0.215
+     - +0.094
+     - 025
 
 The top's worst setup paths are the store's: the banks' write data and a
-group's read data, which cross the bank-port channels in one cycle (run 024:
-bank 1 of group 2's read data into its register, +0.232 ns). In runs 019
+group's read data, which cross the bank-port channels in one cycle (run 025:
+a writer's grant index into bank 1 of group 3, +0.215 ns). In runs 019
 and 020 the partition's worst was a channel's hit builder, from ``start_q``
 to its lower-bound stamp (``lb_q``), at +0.045 ns; its recovery from
 ``rst_ni``, whose budget at the pin is 1.2 ns, had +0.848 ns. The top's bank reads and
@@ -228,13 +243,15 @@ reached their figures through these changes:
   router's own repair of routed timing, which takes back what does not
   route, at nominal capacitance and then at the slow corner's 1.12 times,
   and the global route repairs again after the repaired nets' new routes.
+  Since run 025 a last step gives the port registers that the tree reaches
+  far from their clock's mean an earlier net of their own branch.
 
 Port budgets
 ~~~~~~~~~~~~
 
 The budgets count from the mean clock arrival at the registers (Integration
 notes, Port budgets). The top's port paths, read back from release 1.5's
-hand-off views in plain ``sta`` (``make handoff-check``, run 024):
+hand-off views in plain ``sta`` (``make handoff-check``, run 025):
 
 .. list-table::
    :header-rows: 1
@@ -245,31 +262,31 @@ hand-off views in plain ``sta`` (``make handoff-check``, run 024):
      - hold, fast (ns)
    * - ``adc_i``
      - 3.2 in
-     - +2.313
-     - +0.156
+     - +2.310
+     - +0.187
    * - ``time_i``, ``time_slice_i``
      - 4.0 in
-     - +1.444
-     - +0.096
+     - +1.032
+     - +0.263
    * - ``ro_ready_i``
      - 3.6 in
-     - +0.659
-     - +0.224
+     - +0.656
+     - +0.209
    * - ``ro_data_o``, ``ro_valid_o``
      - 3.6 out
-     - +3.132
-     - +0.212
+     - +2.881
+     - +0.242
    * - AXI inputs
      - 7.2 in
-     - +3.831
-     - +0.130
+     - +2.702
+     - +0.100
    * - AXI outputs
      - 7.2 out
-     - +5.906
-     - +0.287
+     - +5.704
+     - +0.335
 
-Its worst paths read back at +0.232 ns of setup and +0.096 ns of hold,
-against sign-off's +0.232 and +0.095 ns. ``ro_ready_i`` has less in hand
+Its worst paths read back at +0.215 ns of setup and +0.097 ns of hold,
+against sign-off's +0.215 and +0.097 ns. ``ro_ready_i`` has less in hand
 than in release 1.4 (+0.765 ns, run 022): its paths run into the readout's
 issue logic, which the reads ahead made deeper.
 
@@ -388,10 +405,10 @@ Idle power
 ----------
 
 The idle run's pedestal carries one LSB of random noise on every channel in
-every cycle. Its standard cells draw 19.9% (19.56 against 98.48 mW) of those of the workload run,
+every cycle. Its standard cells draw 19.7% (19.50 against 98.78 mW) of those of the workload run,
 on the routed netlists of both levels with their clock trees and the
 sign-off runs' extracted parasitics at the typical corner (``make
-simchecks``, run 024; 19.8% on run 023's top). The target of at most 15% is missed, and
+simchecks``, run 025; 19.9% on run 024's top, 19.8% on run 023's). The target of at most 15% is missed, and
 ``idle_power_ratio`` stands in ``signoff/pending``. With a steady pedestal
 release 1.3 gave 13.6% (13.11 against 96.18 mW, run 020), but that figure
 holds only for an ADC input that never changes. The figure leaves the
@@ -526,7 +543,7 @@ Sign-off
      - 023 (b3c4b5a)
    * - ``hag``, release 1.5
      - SIGNOFF PASS, and with ``--release``
-     - 024 (c1c7db3; a clean checkout of c8dff42 gives the same layout and verdict)
+     - 025 (37c812f, layout of 42eed43)
    * - ``hag_part`` and ``hag``, release 1.3
      - SIGNOFF PASS, and with ``--release``
      - 020 (4b59b92)
@@ -536,7 +553,7 @@ Sign-off
 
 Flat timing links the partition's routed netlist under each of ``u_part0`` to
 ``u_part3``, reads both levels' extracted parasitics and closes in func and
-shift at both corners (``make layoutchecks``, run 024).
+shift at both corners (``make layoutchecks``, run 025).
 
 Runs that decided something
 ---------------------------
@@ -690,6 +707,16 @@ Runs that decided something
      - router violations after the ECO
      - 434 (run 023), 74 (run 023's ECO on run 024's routes)
      - 0, SIGNOFF PASS
+   * - 025
+     - the readout's rule against its own recent banks taken out
+     - violations in the top's first detailed-route iteration
+     - 46,387
+     - 17,867, 123 at the route stage's end
+   * - 025
+     - earlier tree nets for the port registers far from their mean
+     - port register clock skew at sign-off
+     - 0.705 ns
+     - within 0.5 ns, SIGNOFF PASS
 
 Not checked
 -----------

@@ -3,8 +3,8 @@ Integration notes
 
 ``hag`` is delivered to the chip as one hardened block. It holds the four
 channel partitions (``hag_part``), themselves hardened, and the sixteen store
-banks, and it is a rectangle of 3408.00 x 2029.86 um (release 1.5's LEF,
-read back in run 024), with its long side against the ADC array to the
+banks, and it is a rectangle of 3408.00 x 2026.08 um (release 1.5's LEF,
+read back in run 025), with its long side against the ADC array to the
 south. These notes give what the chip must provide at the block's edge and
 how to build and read back the views that integration uses. Ports and
 registers are in the interface document (Rangitoto-HAG interface), and the
@@ -13,8 +13,8 @@ behaviour behind them in the specification (Rangitoto-HAG specification).
 Release 1.5
 -----------
 
-The chip receives release 1.5, laid out anew at both levels from its RTL
-(the partition in run 023, the top in run 024). Against release 1.4 it differs in these points:
+The chip receives release 1.5, laid out at both levels from its RTL (the
+partition in run 023, the top in run 025). Against release 1.4 it differs in these points:
 
 - ``ID`` reads 0x4841_4703 (release 1.4: 0x4841_4702, release 1.3:
   0x4841_4701), so that software can tell the releases apart.
@@ -25,8 +25,12 @@ The chip receives release 1.5, laid out anew at both levels from its RTL
   FULL_TIME or SLICE word also when the packed ring's own header waited at
   the output during the loss.
 - With ``ro_ready_i`` held high the port gives a word in every cycle while
-  the rings hold words, and ``PERF_OFFERED[5]`` counts a cycle in which the
-  readout holds a read back as offered and not taken.
+  the rings hold words, also while the packer pauses during the bursts of a
+  backlogged packed ring, and ``PERF_OFFERED[5]`` counts a cycle in which
+  the readout holds a read back as offered and not taken.
+- Under the sustained workload the store takes every record that a
+  partition offers: among writers on one bank the one with the most words
+  queued goes first.
 - Built with ``TAPS`` 4 to 8, bit 31 of ``WEIGHT_LO`` and ``WEIGHT_HI`` is
   stored. The delivered block is built at ``TAPS`` = 2, where nothing
   changes.
@@ -34,8 +38,10 @@ The chip receives release 1.5, laid out anew at both levels from its RTL
 ``COINC_COUNT`` (0x028) is in release 1.5's RTL and layout, as release 1.4
 added it. The ports are release 1.4's, but the outline, the pins' places
 and the supply straps are new, both levels give SIGNOFF PASS, and every
-figure below is release 1.5's unless it names another run. Release 1.4's views, from its ECO on release
-1.3's top, are built at commit 2533750.
+figure below is release 1.5's unless it names another run. The mends of
+run 025 change no port and no register, and ``ID`` reads as before them.
+Release 1.4's views, from its ECO on release 1.3's top, are built at commit
+2533750.
 
 Clocks
 ------
@@ -68,10 +74,10 @@ on that phase.
 
 The chip must bring the two rising edges to the pins together, since the
 block's tree balances the registers of both clocks from the pins. On release
-1.5's layout the paths between the clocks keep 0.228 ns of hold slack from
-``axi_clk`` to ``clk`` and 0.196 ns from ``clk`` to ``axi_clk`` at the fast
-corner, after the 50 ps hold uncertainty (hand-off read-back, run 024). An
-offset between the pins beyond about 0.19 ns in either direction therefore
+1.5's layout the paths between the clocks keep 0.174 ns of hold slack from
+``axi_clk`` to ``clk`` and 0.187 ns from ``clk`` to ``axi_clk`` at the fast
+corner, after the 50 ps hold uncertainty (hand-off read-back, run 025). An
+offset between the pins beyond about 0.17 ns in either direction therefore
 breaks hold. The read-back (``make handoff-check``) prints these slacks for
 each layout.
 
@@ -79,7 +85,7 @@ The clock tree's insertion delay is inside the block. Port budgets count from
 the mean clock arrival at the block's registers, not from the clock pins
 (see Port budgets), and the Liberty view gives the insertion delay at each
 clock pin as its clock tree paths. The read-back prints them at a 0 ns input
-transition (run 024):
+transition (run 025):
 
 .. list-table::
    :header-rows: 1
@@ -89,13 +95,13 @@ transition (run 024):
      - typical (ns)
      - fast (ns)
    * - ``clk_i``
-     - 1.925 to 3.332
-     - 1.216 to 2.159
-     - 0.823 to 1.495
+     - 2.089 to 3.946
+     - 1.317 to 2.404
+     - 0.892 to 1.543
    * - ``clk_axi_i``
-     - 2.754 to 2.817
-     - 1.701 to 1.751
-     - 1.127 to 1.176
+     - 3.156 to 3.185
+     - 1.961 to 1.999
+     - 1.310 to 1.352
 
 The two figures of each pin are the model's ``min_clock_tree_path`` and
 ``max_clock_tree_path``, the earliest and the latest clock arrival inside
@@ -194,9 +200,8 @@ In shift the functional ports keep their func budgets on ``scan_clk``.
 
 Each delay counts from the mean clock arrival at the block's registers. In
 the hand-off constraints this is a ``-reference_pin`` on a register near the
-mean. At the sign-off of run 023, whose clock tree run 024 keeps with one
-more buffer at a register's clock pin, the mean arrival at the port
-registers after the clock pin was:
+mean. At the sign-off of run 025 the register nearest the mean arrival at
+the port registers was reached this long after the clock pin:
 
 .. list-table::
    :header-rows: 1
@@ -206,13 +211,13 @@ registers after the clock pin was:
      - typical (ns)
      - fast (ns)
    * - ``clk``
-     - 2.86
-     - 1.82
-     - 1.23
+     - 3.30
+     - 2.08
+     - 1.39
    * - ``axi_clk``
-     - 2.84
-     - 1.76
-     - 1.17
+     - 3.20
+     - 2.01
+     - 1.35
 
 A chip register that launches into the block or captures from it must be
 clocked with this latency in mind, or the chip must time the boundary with
@@ -222,7 +227,7 @@ Pins and layers
 ---------------
 
 Every signal pin stands on the die edge. In release 1.5's LEF (hand-off
-read-back, run 024) the pin centres lie as follows:
+read-back, run 025) the pin centres lie as follows:
 
 .. list-table::
    :header-rows: 1
@@ -239,7 +244,7 @@ read-back, run 024) the pin centres lie as follows:
    * - west
      - ``time_i[0]`` to ``time_i[47]``, then ``time_slice_i``
      - Metal3
-     - y from 965.6 to 1005.9
+     - y from 978.2 to 1018.5
    * - north
      - ``axi_*``, then ``rst_axi_ni``, ``rst_ni``, ``clk_axi_i``,
        ``clk_i``, then ``ro_*``, then ``scan_*`` and ``test_mode_i``, west
@@ -257,7 +262,7 @@ Power
 
 The block has one supply pair, VDD and VSS, and its supply pins are
 horizontal TopMetal2 straps across the whole die, 57 of VDD and 56 of VSS in
-release 1.5's LEF (run 024). They are 4.8 um wide but for the southmost VDD
+release 1.5's LEF (run 025). They are 4.8 um wide but for the southmost VDD
 strap, which is 2.4 um wide. VDD and VSS alternate every 18 um, and each
 runs from 4.8 um inside the west edge to 4.8 um inside the east edge. The straps feed the TopMetal1 stripes,
 which feed the Metal5 stripes over the banks, and they join the partitions'
@@ -267,8 +272,8 @@ needs no other supply connection.
 The specification allows 3% of static drop per rail. The two levels share
 it, because their drops add, so a partition has 1.5% and the top 1.5%. The
 sign-off runs feed each level over its supply pins along their whole length,
-so the figures (0.08% in a partition, run 023, and 0.12% at the top, run
-024) hold
+so the figures (0.08% in a partition, run 023, and 0.13% at the top, run
+025) hold
 when the chip supplies every strap along its length. A feed at the
 strap ends alone has not been analysed, and the chip's own drop up to the
 straps comes on top of the block's. The banks' share of the current comes
@@ -315,10 +320,10 @@ chains.
    * - 17 to 23
      - bits 17 to 23
      - ``clk``
-     - 1,485 to 1,486
+     - 1,486 to 1,487
 
 The lengths are those that the scan shift simulation traced through release
-1.5's routed netlists (run 024), 10,477 flops at the top and 2,620 in each
+1.5's routed netlists (run 025), 10,484 flops at the top and 2,620 in each
 partition. In shift the tester holds ``scan_en_i``
 and ``test_mode_i`` at 1 and drives ``scan_clk`` into both clock ports.
 ``test_mode_i`` opens every clock gate and replaces each reset
@@ -429,7 +434,7 @@ nothing:
   and its outline, pins and supply straps from its LEF. A view without them
   fails the check.
 
-On release 1.5's views it printed (run 024):
+On release 1.5's views it printed (run 025):
 
 .. list-table::
    :header-rows: 1
@@ -438,13 +443,13 @@ On release 1.5's views it printed (run 024):
      - hand-off read-back (ns)
      - sign-off of ``hag`` (ns)
    * - setup, func, slow
-     - +0.232
-     - +0.232
+     - +0.215
+     - +0.215
    * - hold, func, fast
-     - +0.096
-     - +0.095
+     - +0.097
+     - +0.097
 
-The read-back found 39 drivers without parasitics in the top's SPEF.
+The read-back found 37 drivers without parasitics in the top's SPEF.
 
 The read-back needs the corner's SPEF, the derates and the propagated
 clocks, and without any one of them it misses sign-off's setup figure by

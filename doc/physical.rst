@@ -1195,6 +1195,14 @@ Routing, the ECO, fill and the GDS follow from the ``route-top``,
   the repair left run 024's 1.83 ns miss untouched. The result is judged at
   both corners with the capacitance times 1.12 (slow) and 0.88 (fast), as
   sign-off times them, and the router's violations are counted.
+- A last ECO step finds the port registers as sign-off counts them (525 of
+  ``clk`` in run 025) and gives each one whose clock arrives more than
+  0.4 ns from their mean, by the placement estimate, a buffer beside its
+  clock pin. The buffer is fed from the net of the register's own branch of
+  the tree, below the same clock gate, that brings it nearest to the mean,
+  and func is repaired once more at 1.12 times the capacitance. Sign-off
+  allows 0.5 ns with its extraction, which read the late register of run
+  025 1.35 times as far off as the estimate.
 - The ECO repairs hold to 0.08 ns. At 0.03 ns the shift round's reset input
   came out 0.024 ns short at sign-off's fast corner, where the extraction
   differs from the ECO's (run 017).
@@ -1262,6 +1270,18 @@ because the cells that select a bank's drive stand partly in another
 group's channel or in the strip under the banks; regions that held each
 group's cells in its channel during global placement left the strip
 crowded and did not route in time (run 024).
+
+The mended store of run 025 added about 1,100 cells to the top, most of
+them in the readout and the arbitration in the central column. Its first
+placements held the column beside the southern bank row at 60 to 66% of
+its area against 47 to 57% before, and their detailed routes began at
+46,000 to 66,000 violations against 21,500 and did not converge. With the
+readout's rule against its own recent banks taken out again (about 200
+cells), the column there held 41 to 53%, and the route began at 17,867 and
+ended at 123 violations and -2.535 ns. The ECO met +0.177 ns with none.
+Scan chain 17 now ends on group 2's read flag, which the tree reached
+0.705 ns after the mean of the port registers at sign-off, and the port
+register step moved it and one more register to earlier nets.
 
 Release 1.4's ECO
 ~~~~~~~~~~~~~~~~~

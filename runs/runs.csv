@@ -151,3 +151,18 @@ run,date,level,stage,TAPS,cells,area_um2,outline_mm2,util_pct,wns_ns,tns_ns,hold
 024,2026-12-27,hag,eco,2,,,6.9178,,0.169,0.000,0.092,,0,router's routed repair: shift at 1.12 times the capacitance, func at nominal then 1.12; judged as sign-off scales the corners
 024,2026-12-27,hag,signoff,2,56858,1316400,6.9178,61.2,0.232,0.000,0.095,,0,SIGNOFF PASS with --record (30 checks) and --release (31 checks); 136.68 mW; a clean checkout of c8dff42 gave the same
 024,2026-12-27,hag,signoff,2,,,,,,,,,,idle_power_ratio 19.9% on the routed netlists with the sign-off runs' parasitics; idle 19.56 mW; workload 98.48 mW; EM 10.1% and 18.8%; flat timing +0.232 and +0.091 ns; missed
+025,2026-12-28,hag,route,2,,,,,-1.454,-8.411,0.078,10585,,trial: the first readout mend (the pass and reads ahead off the readout's last two banks; no writer rule); 1606 router violations at the time limit; not kept
+025,2026-12-28,hag,route,2,,,6.9306,,,,,22719,36331,readout mend with the held passed word and the filler's pass (bf2960b): grt 690 edges short of tracks; route stopped at its time limit
+025,2026-12-28,hag,grt,2,,,6.9435,,-0.454,,,28531,,trial: the wire bands kept at run 023's heights; left out
+025,2026-12-28,hag,grt,2,,,6.9306,,-2.527,,,,,trial: placement density 0.62; 483 edges short of tracks; left out
+025,2026-12-28,hag,grt,2,,,6.9306,,-1.769,,,36879,,trial: placement density 0.68; 357 edges short of tracks; left out
+025,2026-12-28,hag,route,2,,,6.9306,,,,,19586,56146,trial: placement density 0.70; grt 139 edges short of tracks but the detailed route began at 55912 violations; stopped
+025,2026-12-28,hag,route,2,,,,,,,,,36581,passed word in the ahead buffer (332e406): grt 633 edges short of tracks; 46387 violations in the first iteration; stopped
+025,2026-12-28,hag,grt,2,57093,,6.9049,61.7,-0.771,,0.065,13206,,reads ahead off only the packer's bank (5201f5d): 134 edges short of tracks; grt repair rounds from -1.006 ns; placed -0.703/+0.035
+025,2026-12-28,hag,route,2,57093,,6.9049,61.7,-2.535,-65.564,0.073,,123,route stage: 17867 violations in the first iteration; 123 left where the count stopped falling; over the southern banks of group 2
+025,2026-12-28,hag,eco,2,57093,,6.9049,61.7,0.177,0.000,0.092,,0,router's routed repair as in run 024: shift at 1.12 times the capacitance; func at nominal then 1.12; no router violation
+025,2026-12-28,hag,eco,2,57093,,6.9049,61.7,0.177,0.000,0.064,,0,port register clocks: u_regs.wdata_q[1] and group 2's read flag from 3.818 and 3.819 ns to 3.095 and 3.057 ns (mean 3.130 ns); func repaired at 1.12 times
+025,2026-12-28,hag,route,2,,,6.9049,,-2.086,-52.321,,,677,trial: placement density 0.70 on the final RTL; 677 violations left against 123 at 0.65; left out
+025,2026-12-28,hag_part,signoff,2,18886,357299,0.7579,79.4,0.538,0.000,0.094,,0,run 023's partition signed off again for the top's checks: SIGNOFF PASS (29 checks); 18.59 mW
+025,2026-12-28,hag,signoff,2,57073,1283110,6.9049,61.7,0.215,0.000,0.097,,0,SIGNOFF PASS with --record (30 checks) and --release; 134.33 mW
+025,2026-12-28,hag,signoff,2,,,,,,,,,,idle_power_ratio 19.7% on the routed netlists with the sign-off runs' parasitics; idle 19.50 mW; workload 98.78 mW; EM 10.1% and 16.4%; flat timing +0.215 and +0.094 ns; missed

@@ -11,23 +11,34 @@ drains it. It is built in IHP SG13G2 at 125 MHz as four channel partitions
 
 <img src="doc/images/hag_routed.png" width="420" alt="routed top level">
 
-Release 1.5 is a new layout of both levels from the RTL (runs 023 and
-024). It mends four faults of release 1.4: HIT words of the packed ring
-whose time base never reached the ring after reset or after an enable, data
-words in place of fillers after a loss while the packed ring's own header
-waited, a cycle without a word at the port at burst starts that met the
-packer's bank, and bit 31 of the write data dropped at `TAPS` 4 to 8. The
-readout's port statistics now count a held-back cycle as offered, the idle
-run's pedestal carries one LSB of noise, and CI judges the routed slack of
-both levels. The coincidence count of release 1.4 is part of the RTL, and
-`ID` reads 0x4841_4703. Both levels give SIGNOFF PASS, with `--record` and
-`signoff run --release`: the partition in run 023, the top in run 024, whose
-global route repairs again after the repaired nets' new routes and whose ECO
-is the router's own repair of routed timing, which takes back what does not
-route (`runs/024-top-closure.rst`).
+Release 1.5 is a layout of both levels from the RTL: the partition of run
+023 and a top laid out anew in run 025, which mends two faults of the
+store's rates. With the packed ring backlogged and the packer pausing during
+bursts, the readout held a slot and the port went a cycle without a word;
+the readout now passes the word on the packer's bank and reads it in the
+next cycle, so that a burst keeps a word ahead however often the packer
+restarts. Under the sustained workload a partition writer was refused,
+because writers whose heads share a bank were granted in turn, no faster
+than they are fed; the writer with the most words queued now goes first
+(`runs/025-store-rates.rst`). Release 1.5 also mends four faults of release
+1.4: HIT words of the packed ring whose time base never reached the ring
+after reset or after an enable, data words in place of fillers after a loss
+while the packed ring's own header waited, a cycle without a word at the
+port at burst starts that met the packer's bank, and bit 31 of the write
+data dropped at `TAPS` 4 to 8. The readout's port statistics count a
+held-back cycle as offered, the idle run's pedestal carries one LSB of
+noise, and CI judges the routed slack of both levels. The coincidence count
+of release 1.4 is part of the RTL, and `ID` reads 0x4841_4703, as before the
+mends. Both levels give SIGNOFF PASS, with `--record` and `signoff run
+--release`: the partition in run 023 (again in run 025), the top in run 025.
+The top's flow is run 024's: its global route repairs again after the
+repaired nets' new routes, and its ECO is the router's own repair of routed
+timing, which takes back what does not route, with a last step that gives
+the port registers that the tree reaches far from their clock's mean an
+earlier tree net.
 
-One of the design's own targets is missed: idle power is 19.9% of full
-load against at most 15%, with the noisy pedestal (run 024). The restorers of the
+One of the design's own targets is missed: idle power is 19.7% of full
+load against at most 15%, with the noisy pedestal (run 025). The restorers of the
 disabled channels must follow the input, and their arithmetic and
 registers then switch on most clock edges. Three changes were tried, and
 the best, low and high gates on each lane's sample and restorer registers,
@@ -35,9 +46,9 @@ is in the layout (run 023, `runs/023-release15.rst`). The miss stands in
 `signoff/pending` as `idle_power_ratio`, so the design is not signed off
 against every own target.
 
-The placed slack of the partition and the top's route-stage setup, which
-the tree, global routing and the top's ECO repair, stand in
-`signoff/pending` with their figures.
+The placed slack of both levels and the top's route-stage setup and router
+violations, which the tree, global routing and the top's ECO repair, stand
+in `signoff/pending` with their figures.
 
 ## Targets and results
 
@@ -46,30 +57,31 @@ commit that each run was made from. Run records are in `runs/`.
 
 | target | required | measured | run |
 |---|---|---|---|
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record` and `--release`: setup +0.538 ns (slow), hold +0.094 ns (fast), DRC, LVS, routing and antennas clean, 18.59 mW on the workload | 023 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record` (30 checks) and `--release`: setup +0.232 ns (slow), hold +0.095 ns (fast), DRC, LVS, routing and antennas clean, 136.68 mW on the workload | 024 |
-| core clock, slow corner | 8.0 ns | met at sign-off in both modes at every corner, both levels | 023, 024 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record` and `--release`: setup +0.538 ns (slow), hold +0.094 ns (fast), DRC, LVS, routing and antennas clean, 18.59 mW on the workload (023); the same layout again in run 025 (29 checks, 18.59 mW) | 023, 025 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record` (30 checks) and `--release`: setup +0.215 ns (slow), hold +0.097 ns (fast), DRC, LVS, routing and antennas clean, 134.33 mW on the workload | 025 |
+| core clock, slow corner | 8.0 ns | met at sign-off in both modes at every corner, both levels | 023, 025 |
 | setup and hold uncertainty | 250 ps, 50 ps | in the constraints of both levels and modes | `constraints/` |
-| port budgets | ADC 3.2, time 4.0, readout 3.6, AXI 7.2 ns | met at both levels' sign-off | 023, 024 |
-| utilisation after placement | partitions 62%, top 60% | partition 79.4%, top 61.2% | 023, `make check-floorplan` |
+| port budgets | ADC 3.2, time 4.0, readout 3.6, AXI 7.2 ns | met at both levels' sign-off | 023, 025 |
+| utilisation after placement | partitions 62%, top 60% | partition 79.4%, top 61.7% | 023, 025, `make check-floorplan` |
 | channels between partitions | at most 40 um | 9.6 um | 023, `make check-floorplan` |
-| outline | at most 7 mm2 | 6.92 mm2 (3408.00 x 2029.86 um) | 023 |
-| size | about 130,000 cells, `TAPS` 2 to 8 | 132,402 synthesized at `TAPS` = 2: 18,886 a partition, 56,858 the top | 023 |
-| store rate | 100%, a held-back readout cycle counted as offered | 100% (`store_rate_pct`; the readout offered and took 10,012 words in 10,012 cycles) | 023 |
-| readout rate at full load | a word every cycle | a word in each of 4,012 cycles with the packer writing in every cycle (`full_rate`) | 023 |
-| farthest-bank read | at most 7 cycles | 6 cycles, RTL and routed netlist | 024, `make simchecks` |
-| idle power | at most 15% of full load | **missed**: 19.9% (19.56 against 98.48 mW) | 024, `make simchecks` |
-| static IR drop | 1.5% per rail in a partition, 1.5% at the top | 0.08% in the partition (023), 0.12% at the top (024) | 023, 024 |
-| electromigration | within the LEF's DC limits | 10.1% of the limit in the partition (023), 18.8% at the top (024) | 023, 024, `make layoutchecks` |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | no line over 5 um wide in the top's GDS, none closer than 5 um to one | 024, `make layoutchecks` |
-| four-state reset | no control output unknown after reset | none, on the RTL and on the top's routed netlist | 024, `make simchecks` |
-| scan | every chain shifts | every chain shifts on the routed netlists, 10,477 scan flops in 8 chains of 81 to 1,486 at the top and 4 chains of 655 in each partition, no mismatch | 024, `make simchecks` |
-| flat timing across both levels | closes in every mode | closes: func setup +0.232 ns (slow), hold +0.092 ns (func) and +0.091 ns (shift) at the fast corner, extracted parasitics of both levels, 172,866 cells | 024, `make layoutchecks` |
-| coverage | 90% of lines and branches | 99.9% and 98.3% at the top, 99.7% and 97.9% in the partition | 023 |
-| mutants caught | 85% of 30, 70% of 20 | top 28 and 19, partition 28 and 20; the survivors are caught by the stage bench or proved equal to the RTL (`make formal`), one of them under the specification's minimum reset lengths | 023 |
+| outline | at most 7 mm2 | 6.91 mm2 (3408.00 x 2026.08 um) | 025 |
+| size | about 130,000 cells, `TAPS` 2 to 8 | 132,637 synthesized at `TAPS` = 2: 18,886 a partition, 57,093 the top | 023, 025 |
+| store rate | 100%, a held-back readout cycle counted as offered | 100% (`store_rate_pct`; the readout offered and took 10,012 words in 10,012 cycles); under the sustained workload every port takes every word it offers over 14,012 cycles (`writer_rate`) | 025 |
+| readout rate at full load | a word every cycle | a word in each of 4,012 cycles with the packer writing in every cycle (`full_rate`), and in each of 8,012 cycles with the packer pausing during the bursts of a backlogged packed ring (`packer_pauses`) | 025 |
+| farthest-bank read | at most 7 cycles | 6 cycles, RTL and routed netlist | 025, `make simchecks` |
+| idle power | at most 15% of full load | **missed**: 19.7% (19.50 against 98.78 mW) | 025, `make simchecks` |
+| static IR drop | 1.5% per rail in a partition, 1.5% at the top | 0.08% in the partition (023), 0.13% at the top (025) | 023, 025 |
+| electromigration | within the LEF's DC limits | 10.1% of the limit in the partition (023), 16.4% at the top (025) | 023, 025, `make layoutchecks` |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | no place closer than 5 um to a line over 5 um wide among the top's 113 TopMetal2 shapes | 025, `make layoutchecks` |
+| four-state reset | no control output unknown after reset | none, on the RTL and on the top's routed netlist | 025, `make simchecks` |
+| scan | every chain shifts | every chain shifts on the routed netlists, 10,484 scan flops in 8 chains of 81 to 1,487 at the top and 4 chains of 655 in each partition, no mismatch | 025, `make simchecks` |
+| flat timing across both levels | closes in every mode | closes: func setup +0.215 ns (slow), hold +0.094 ns (func) and +0.094 ns (shift) at the fast corner, extracted parasitics of both levels, 170,945 cells | 025, `make layoutchecks` |
+| coverage | 90% of lines and branches | 99.4% and 97.6% at the top (025), 99.7% and 97.9% in the partition (023) | 023, 025 |
+| mutants caught | 85% of 30, 70% of 20 | top 29 and 19 (025), partition 28 and 20 (023); the survivors are caught by the stage bench or proved equal to the RTL (`make formal`), one of them under the specification's minimum reset lengths | 023, 025 |
 | faults of release 1.4 | a bench run each that fails on release 1.4's RTL and passes | `packed_base`, `header_loss`, `full_rate`, `weights` (also at `TAPS` = 8) | 023 |
-| routed slack in CI | judged at both levels | partition +0.603 / +0.097 ns (023); top's route stage -1.351 ns setup (listed, before its ECO) / +0.104 ns hold (024) | 023, 024, `make check-slack` |
-| hand-off read-back | within 2% of the period of sign-off | setup +0.232 ns (slow), hold +0.096 ns (fast), against sign-off's +0.232 and +0.095 ns; port paths +0.659 ns and more in setup, +0.096 ns and more in hold; hold between the clocks +0.196 and +0.228 ns; Liberty insertion at `clk_i` 1.925 to 3.332 ns (slow); 39 drivers without parasitics in the top's SPEF | 024, `make handoff handoff-check` |
+| faults of release 1.5 | a bench run each that fails on release 1.5's RTL and passes | `packer_pauses`, `writer_rate` (also at `TAPS` = 8) | 025 |
+| routed slack in CI | judged at both levels | partition +0.603 / +0.097 ns (023); top's route stage -2.535 ns setup and 123 router violations (listed, before its ECO) / +0.073 ns hold (025) | 023, 025, `make check-slack` |
+| hand-off read-back | within 2% of the period of sign-off | setup +0.215 ns (slow), hold +0.097 ns (fast), against sign-off's +0.215 and +0.097 ns; port paths +0.656 ns and more in setup, +0.100 ns and more in hold; hold between the clocks +0.187 and +0.174 ns; Liberty insertion at `clk_i` 2.089 to 3.946 ns (slow); 37 drivers without parasitics in the top's SPEF | 025, `make handoff handoff-check` |
 
 | run | made from | what |
 |---|---|---|
@@ -84,8 +96,10 @@ commit that each run was made from. Run records are in `runs/`.
 | 022 | c8f0c6e to 005653c | release 1.4's hand-off views from the ECO's database, read back, from a clean checkout too |
 | 023 | 384cfdb to b3c4b5a | release 1.5: the faults of release 1.4 mended, the eased checks restored, both levels laid out anew |
 | 024 | 5a86456 to c8dff42 | release 1.5's top routed and signed off: repair after the last global routes, the router's own repair of routed timing as the ECO |
+| 025 | 071646a to 37c812f | the store's rates mended: the readout passes the packer's bank, writers on one bank go fullest first; the top laid out anew, with a last ECO step for the port registers' clocks |
 
-Release 1.4 (commit b5ee6d5, an ECO on release 1.3's top, with its hand-off
+Release 1.5's top before the store's mends (run 024) rebuilds with `make
+signoff` at commit c8dff42 (`runs/024-top-closure.rst`). Release 1.4 (commit b5ee6d5, an ECO on release 1.3's top, with its hand-off
 views at 2533750) and release 1.3 (commit 4b59b92) rebuild the same way at
 their commits, with the records `runs/021-eco1.rst`, `runs/022-handoff.rst`
 and `runs/020-utilisation.rst`. Release 1.2 (commit 016782a, the top at 59.7%), release 1.1 (commit
@@ -163,8 +177,8 @@ view must also read in a fresh OpenROAD session. The integration notes
 describe the views and what the chip must provide. The read-back also gives
 the worst setup and hold of each port interface and between the clocks, the
 Liberty view's clock insertion delay, and the outline, pins and supply
-straps of the top's LEF. For release 1.5 it read back +0.232 ns of setup and +0.096 ns of hold (run
-024).
+straps of the top's LEF. For release 1.5 it read back +0.215 ns of setup and +0.097 ns of hold (run
+025).
 
 ## Documents
 
